@@ -1,0 +1,309 @@
+Tourmaline-BFE specification
+============================
+
+Tourmaline-BFE turns eight 64b/66b lanes of frequency-domain antenna samples
+into beam-domain PRACH and SRS tones for one 100 MHz carrier of a 32T32R radio
+unit. Each lane carries four antennas. The block multiplies every tagged tone by
+a per-lane weight set, sums the eight lanes into eight beams, accumulates PRACH
+occasions across their repetitions and streams the beams north as AXI4-Stream.
+It is built as one hardened lane partition (``bfe_lane``, instances
+``u_lane0`` to ``u_lane7``, lane 0 at the west) under the top level
+``tourmaline_bfe``, which holds the shared logic and all sixteen SRAMs.
+
+This document is the reference for verification. Register and port details are
+in the interface description (Tourmaline-BFE interface, all sections).
+
+Lane framing
+------------
+
+Each lane delivers one 66-bit word on every rising edge of its ``rx_clk``
+(195.3125 MHz, 5.12 ns). Bit 0 of ``rx_dataN`` is the first bit on the line.
+The SerDes does not align words to blocks, so a 66-bit block can start at any
+of the 66 bit positions of a word. Taking bit j of word n as line bit 66n + j,
+a block at offset k is line bits 66n + k to 66n + k + 65.
+
+Within a block, bits 1:0 are the sync header and bits 65:2 are the payload
+P[63:0], P[0] first on the line.
+
+==============  ============  ==============================================
+header (1:0)    block         payload
+==============  ============  ==============================================
+``2'b10``       data          scrambled: two antennas of one tone
+``2'b01``       control       scrambled idle block (P[7:0] = 8'h1E after
+                              descrambling, rest zero), or the alignment
+                              marker, which is not scrambled
+``2'b00/11``    invalid       counts against block lock
+==============  ============  ==============================================
+
+The alignment marker is a control block whose raw payload equals
+``64'hFFDE973E_002168C1``. It is sent unscrambled, as in multi-lane Ethernet,
+and it is detected ahead of the descrambler and kept out of the descrambler's
+history. Any other control block is an idle block and is discarded after it
+has passed through the descrambler.
+
+Data and idle payloads are scrambled with the self-synchronous polynomial
+x^58 + x^39 + 1 in line order: the line bit is s_i = p_i xor s_(i-39) xor
+s_(i-58), where s is the sequence of scrambled payload bits of data and idle
+blocks only. The descrambler recovers p_i = s_i xor s_(i-39) xor s_(i-58).
+Sync headers and marker payloads never enter the history.
+
+A descrambled data payload holds two antennas, each 16-bit two's complement I
+and Q:
+
+============  ================
+P bits        field
+============  ================
+15:0          antenna a, I
+31:16         antenna a, Q
+47:32         antenna b, I
+63:48         antenna b, Q
+============  ================
+
+A tone is two data words: the first holds antennas 0 (a) and 1 (b), the second
+antennas 2 and 3. A symbol is one alignment marker followed by exactly 6,552
+data blocks (3,276 tones). Idle blocks may stand anywhere after the marker,
+inside the symbol or between symbols. At full rate the data blocks of a symbol
+are back to back, one tone every 10.24 ns or 11.52 core cycles, and a symbol
+period of 35.7 us gives one tone every 12.3 core cycles on average.
+
+Block lock
+----------
+
+The front end keeps a 66-position realigner: it concatenates the previous and
+the current word and selects the block at the current offset. Lock follows the
+sync-header state machine of IEEE 802.3 clause 49 in a reduced form:
+
+* Out of lock, every invalid header slips the offset by one bit and restarts
+  the count. After 64 consecutive valid headers the lane is locked.
+* In lock, a window of 64 headers with 16 or more invalid ones loses lock,
+  and the search restarts at the next offset.
+
+A lane locks from any of the 66 offsets.
+
+Elastic buffer and lane state
+-----------------------------
+
+From an alignment marker on, the front end writes every data block into the
+elastic buffer: 16 entries of 64 data bits and a start-of-symbol flag (SOS),
+which is set on the first data block after a marker. The buffer is built from
+flip-flops and is also the deskew store. Its 5-bit write and read pointers
+cross in Gray code through two-stage synchronizers. The read side, in the
+``core_clk`` domain, reads one entry a cycle on command.
+
+A write into a full buffer is dropped and sets the overflow status. The write
+side then discards every data block up to the next marker, and writes from
+that marker on when there is room. A read command that finds the buffer empty
+does not move the read pointer and pulses the underflow status.
+
+The two sides of a lane follow a four-phase handshake, so that a pointer is
+only reset while the other side is known not to use it:
+
+==========  ====================================================================
+side        behaviour
+==========  ====================================================================
+rx, DOWN    entered on ``rx_rst_n``, loss of lock, or the core side leaving UP;
+            writes stop and ``rx_ready`` is low. When it sees ``core_ready``
+            low, it is locked and out of reset, it resets the write pointer and
+            enters WAIT.
+rx, WAIT    ``rx_ready`` high. When it sees ``core_ready`` high it enters
+            ACTIVE.
+rx, ACTIVE  writes from the next marker on.
+core, DOWN  entered on the core reset or ``rx_ready`` low; ``core_ready`` low,
+            no reads. When it sees ``rx_ready`` low it resets the read pointer
+            and enters WAIT.
+core, WAIT  when it sees ``rx_ready`` high it enters UP.
+core, UP    ``core_ready`` high; the lane reports ``status_up``.
+==========  ====================================================================
+
+``rx_ready`` crosses into ``core_clk`` and ``core_ready`` into ``rx_clk``
+through two-stage synchronizers. Pointer flip-flops have no reset and are
+cleared only on entry to WAIT, so no pointer ever jumps while the other side
+reads it, and a reset of any length on either side takes the lane down and up
+again cleanly.
+
+Release unit
+------------
+
+Reading is lockstep across lanes. The release unit in the top keeps the
+release set: the lanes that are enabled in ``LANE_ENABLE``, up, and were added
+at a join point. A lane that goes down or is disabled leaves the set at once.
+Lanes that are enabled and up join only at these points:
+
+* when the last tone of a symbol is released,
+* when a flush is started,
+* while the unit is idle and no lane of the set holds a word.
+
+This keeps a lane that returns in mid-symbol out until its writing has
+restarted at a marker, so the others are not stalled.
+
+``symbol_strobe`` arms the unit. When the unit is idle and armed, and every
+lane of a non-empty set shows SOS at the head with at least two words, it
+starts the symbol, clears the arm and releases tone 0. It then releases tone k
+whenever every lane of the set holds a whole tone beyond the tones in flight,
+at most one tone in 8 cycles, tagged or not. After tone 3,275 it is idle
+again. If the set becomes empty during a symbol, the symbol is abandoned.
+
+A release broadcasts a read command to every lane of the set. Untagged tones
+are read and dropped. Every lane reads the tone in the same cycle, so lane
+skew and clock phase change only the buffer fill, never the latency.
+
+Strobe window
+~~~~~~~~~~~~~
+
+A strobe is inside its window when the unit is not releasing a symbol and no
+lane of the set holds more than 10 words. A strobe outside the window sets
+``STROBE_ERROR`` and still arms the unit. With six words of lane skew the
+window closes about 55 ns after the earliest lane's first data word, because
+the first read of that lane needs about four more word times to free a slot on
+the write side.
+
+Flush
+~~~~~
+
+When a lane reports an overflow, the unit clears the current symbol and the
+arm is kept, sets ``FLUSH_SEEN``, joins every enabled lane that is up, and
+sends a flush command to every lane of the set. Each lane then discards its
+head word and every following word up to the next SOS. The flush ends when no
+lane of the set is flushing. A strobe during a flush arms the unit and is
+inside its window. Lanes that run before the first strobe therefore overflow
+once, flush to the next marker, and start with the next strobe.
+
+Latency
+~~~~~~~
+
+Cycle 0 is the ``core_clk`` edge at which a tone's second word enters the
+buffer read register. When ``symbol_strobe`` is sampled high at edge P and
+every lane of the set already shows the symbol's first tone, cycle 0 of that
+tone is edge P + 6. The last beam of a tone is in the north port register at
+cycle 23. This count does not depend on reset history, skew or phase.
+
+MAC array
+---------
+
+Each lane has ``MAC_UNITS`` = 4 units. A unit is a complex multiplier (16-bit
+sample by 8-bit weight, two pipeline stages) and a one-cycle complex
+accumulator of 26 bits for I and for Q. Weights are symmetric 8-bit values
+from -127 to 127.
+
+A tone takes 8 MAC cycles c = 0 to 7. In cycle c every unit takes antenna
+c mod 4, and unit u works on beam u for c < 4 and beam u + 4 for c >= 4. The
+weight word for cycle c holds the four complex weights of that cycle:
+
+===========  ==========================
+bits         field
+===========  ==========================
+16u+7:16u    unit u, weight I
+16u+15:16u+8 unit u, weight Q
+===========  ==========================
+
+A weight set is eight such words, at address set x 8 + c of the lane's weight
+SRAM. With three units (not built) a tone takes 11 cycles with a split binding
+fed through a two-word staging register, which still keeps ahead of the peak
+of one tone in 11.52 cycles.
+
+The product of sample (sI, sQ) and weight (wI, wQ) is (sI wI - sQ wQ,
+sI wQ + sQ wI). Four products peak at 4 x 2 x 32768 x 127 = 33,292,288 in
+magnitude, which 26 bits hold.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Timing at the lane ports, with T the edge at which the lane samples
+``cmd_read`` high:
+
+======================  ===================================
+edge                    event
+======================  ===================================
+T + 1                   word 0 into the buffer read register
+T + 2                   word 1 into the buffer read register (cycle 0)
+T + 3 + c               ``weight_data`` for MAC cycle c sampled (c = 0..7)
+T + 10 + b              ``psum_data`` holds beam b, ``psum_valid`` high
+======================  ===================================
+
+``psum_data`` is {Q[25:0], I[25:0]}. It is zero and ``psum_valid`` is low in
+every other cycle, and for untagged tones. Each unit's clock gate is enabled
+while a tagged tone is anywhere in its pipeline, from the operand register
+(T + 3) to the last accumulate (T + 13).
+
+Top datapath
+------------
+
+The top adds the eight lanes in a registered three-level tree to 29 bits I and
+Q. The PRACH combiner adds each beam sum of a PRACH tone into its word of that
+beam's accumulation SRAM (address = tone - first tone), saturating I and Q to
+32 bits at every read-add-write. The first repetition writes the sum, the last
+one sends the saturated total to the formatter, and an occasion of one
+repetition sends the sum at once. SRS tones pass the combiner with the same
+latency and no SRAM access, sign-extended to 32 bits.
+
+Occasion map
+------------
+
+The map holds eight entries. Software writes the shadow copy and commits it
+with ``CONTROL.COMMIT``. The commit takes effect at the next symbol start. A
+commit is rejected, with ``COMMIT_ERROR`` set and the active map unchanged, if
+the shadow holds more than one valid PRACH entry, or a valid entry with a tone
+count of zero, a last tone beyond 3,275, a PRACH tone count above 256 or a
+repetition count outside 1 to 12. Writes to the shadow while a commit is
+pending are dropped with SLVERR.
+
+At each symbol start the map tags every tone. A tone belongs to the running
+PRACH occasion if it lies in it, otherwise to the lowest-numbered valid SRS
+entry that holds it, otherwise it is untagged.
+
+A PRACH occasion starts at a symbol start when none is running and the active
+map holds a valid PRACH entry whose occasion number differs from the last one
+completed since reset. The entry is latched and runs for its repetition count,
+one repetition a started symbol, whatever is committed meanwhile. An entry with
+the number of the running or last occasion is that occasion, not a new one.
+
+Beam stream
+-----------
+
+For each tagged tone that produces output (every SRS tone, PRACH tones in the
+last repetition), the formatter sends eight words, beams 0 to 7, in
+consecutive cycles. ``beam_tdata`` holds I in bits 31:0 and Q in 63:32.
+
+==========  ==================================================
+tuser bits  field
+==========  ==================================================
+11:0        tone index in the symbol
+14:12       beam
+22:15       occasion number
+23          kind, 1 for PRACH
+==========  ==================================================
+
+``beam_tlast`` marks beam 7 of the last tone of an occasion in the symbol.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ==============================================
+clock          frequency    source
+=============  ===========  ==============================================
+``core_clk``   1.125 GHz    north pin, mux with ``scan_clk`` at the root
+``axi_clk``    562.5 MHz    clock gate on the core root passing every
+                            second pulse
+``rx_clkN``    195.3125     south pins, mux with ``scan_clk`` in the lane
+``scan_clk``   100 MHz      west pin, every tree in scan shift
+=============  ===========  ==============================================
+
+``axi_phase`` is a registered ``core_clk`` output, high in the core cycle that
+ends on an ``axi_clk`` rising edge.
+
+=================  ==================  ====================================
+reset              minimum length      scope
+=================  ==================  ====================================
+``core_rst_n``     8 core cycles       core logic of the top and the lanes;
+                                       lanes go down on both sides
+``axi_rst_n``      8 core cycles       AXI slave and shadow map; ``axi_clk``
+                                       runs at the core rate while it is
+                                       asserted
+``rx_rst_nN``      8 rx_clk cycles     that lane's rx side
+=================  ==================  ====================================
+
+Each raw reset is synchronized by two flip-flops in its own domain. The
+``axi_clk`` divider is reset by ``axi_rst_n`` synchronized on ``core_clk``,
+never by the core reset, so the AXI domain keeps its clock and its state
+through a core reset. While the core reset is asserted the AXI slave accepts
+no address or data. Both resets must be asserted together at power-up.

@@ -1,0 +1,36 @@
+include = "signoff/tourmaline_bfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tourmaline_bfe/1_synth.v"
+odb = "build/tourmaline_bfe/6_final.odb"
+gds = "build/tourmaline_bfe/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tourmaline_bfe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tourmaline_bfe.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "bfe_lane"
+lef = "build/bfe_lane/views/bfe_lane.lef"
+gds = "build/bfe_lane/6_final.gds"
+lib = { slow = "build/bfe_lane/views/bfe_lane_SS.lib", typical = "build/bfe_lane/views/bfe_lane_TT.lib", fast = "build/bfe_lane/views/bfe_lane_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed design"
