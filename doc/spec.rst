@@ -101,10 +101,11 @@ only reset while the other side is known not to use it:
 ==========  ====================================================================
 side        behaviour
 ==========  ====================================================================
-rx, DOWN    entered on ``rx_rst_n``, loss of lock, or the core side leaving UP;
-            writes stop and ``rx_ready`` is low. When it sees ``core_ready``
-            low, it is locked and out of reset, it resets the write pointer and
-            enters WAIT.
+rx, DOWN    entered on ``rx_rst_n``, loss of lock, the core reset, or the core
+            side leaving UP; writes stop and ``rx_ready`` is low. It stays
+            DOWN for the whole core reset. When it sees ``core_ready`` low, it
+            is locked and out of reset, it resets the write pointer and enters
+            WAIT.
 rx, WAIT    ``rx_ready`` high. When it sees ``core_ready`` high it enters
             ACTIVE.
 rx, ACTIVE  writes from the next marker on.
@@ -162,8 +163,11 @@ Flush
 
 When a lane reports an overflow, the unit clears the current symbol and the
 arm is kept, sets ``FLUSH_SEEN``, joins every enabled lane that is up, and
-sends a flush command to every lane of the set. Each lane then discards its
-head word and every following word up to the next SOS. The flush ends when no
+sends a flush command to every lane of the set. Each lane then discards every
+word that it holds when the command arrives, and every following word up to
+the next SOS. The symbol in which the overflow happened is therefore dropped
+by every lane, even where its SOS was already in the buffer behind older
+words. The flush ends when no
 lane of the set is flushing. A strobe during a flush arms the unit and is
 inside its window. Lanes that run before the first strobe therefore overflow
 once, flush to the next marker, and start with the next strobe.
@@ -189,12 +193,12 @@ A tone takes 8 MAC cycles c = 0 to 7. In cycle c every unit takes antenna
 c mod 4, and unit u works on beam u for c < 4 and beam u + 4 for c >= 4. The
 weight word for cycle c holds the four complex weights of that cycle:
 
-===========  ==========================
-bits         field
-===========  ==========================
-16u+7:16u    unit u, weight I
-16u+15:16u+8 unit u, weight Q
-===========  ==========================
+==============  ==========================
+bits            field
+==============  ==========================
+16u+7:16u       unit u, weight I
+16u+15:16u+8    unit u, weight Q
+==============  ==========================
 
 A weight set is eight such words, at address set x 8 + c of the lane's weight
 SRAM. With three units (not built) a tone takes 11 cycles with a split binding

@@ -1,0 +1,251 @@
+Tourmaline-BFE design review
+============================
+
+The plan was reviewed by reading, against the requirements, before any design
+work began. The review worked concrete cases through normal full-band
+operation, limits, errors and mode changes, and recomputed the area, pin,
+timing and power budgets. Each finding below gives the case that fails, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or flow check that covers it.
+
+Testbench runs are selected with ``+test=NAME``. The table says what covers
+each case. Results are recorded with the runs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 7 30 30 12
+
+   * - \#
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - high
+     - Every antenna sample is I = Q = -32768 and one beam's weights are
+       I = Q = -128. Each product then has an imaginary part of 2^23, four
+       antennas add to 2^25, and the 26-bit lane sum wraps to -2^25. The
+       29-bit tree wraps in the same way.
+     - Weights are symmetric, from -127 to 127, and the write path stores a
+       byte of 8'h80 as 8'h81. Four products then peak at
+       4 x 2 x 32768 x 127 = 33,292,288, which 26 bits hold, and eight lanes
+       peak at 266,338,304, which 29 bits hold. The reference model applies
+       the same rule.
+     - ``corners``
+   * - 2
+     - high
+     - Lane 3 loses block lock, or ``rx_rst_n3`` or the core reset is
+       asserted alone, in mid-traffic. The release unit waits for the lane
+       forever, the other lanes overflow within a few word times, a pointer
+       that is reset jumps several Gray steps, and after a core reset alone
+       the lanes never line up again.
+     - A lane goes down on both sides through a four-phase handshake, and
+       its pointers are cleared only when the other side is known not to use
+       them. Writing restarts at the next alignment marker, and a lane that
+       is down leaves the release set in hardware. Sticky flags record the
+       event, and each reset's minimum length covers both synchronizers.
+     - ``resets``
+   * - 3
+     - high
+     - The AXI4-Lite port is timed against ``axi_clk``, which is made inside
+       the block and whose phase reaches no pin. A fabric that launches on
+       the ``core_clk`` edge that the divider swallows misses setup by about
+       90 ps, or changes data inside the hold window.
+     - The west output ``axi_phase`` is a registered ``core_clk`` signal,
+       high in the cycle that ends on an ``axi_clk`` rising edge, with an
+       output budget of 55% of the core period (489 ps). The divider's reset
+       was changed later (case c below).
+     - ``axi``, whose AXI master takes its phase from ``axi_phase`` and
+       checks it against the divider's edges
+   * - 4
+     - high
+     - A symbol has no occasion, so every tone is untagged. The release unit
+       releases the next tone two cycles later on ready flags that are still
+       stale, and the slowest lane underflows and stays misaligned for the
+       rest of the symbol.
+     - At most one tone is released in 8 cycles, tagged or not, and the
+       release unit counts the tones in flight against the whole tones that
+       each lane reports.
+     - ``skew``, seeds 1 to 3
+   * - 5
+     - medium
+     - The last tagged tone of an occasion is followed by an untagged tone.
+       A clock gate that is enabled for the 8-cycle slot only stops the unit
+       on edges 9 to 11, and beams 4 to 7 of that tone lose three antennas.
+     - Each unit's clock gate stays enabled while a tagged tone is anywhere
+       in its 11-edge pipeline.
+     - ``map``
+   * - 6
+     - medium
+     - Inside a symbol a lane delivers a tone every 11.52 core cycles. A
+       12-cycle schedule meets a goal of 12 cycles but overflows a buffer
+       within about 100 tones of a full-band symbol.
+     - The goal ``bench_tone_cycles`` is at most 11, and the workload sends
+       the data words of each symbol back to back.
+     - ``workload``, which prints ``FIGURE tone_cycles``
+   * - 7
+     - medium
+     - Five units need 80 bits of weights a cycle from a 64-bit port, so a
+       tone still takes 8 cycles and the fifth unit only adds area. Three
+       units that take one word a cycle need 11 words a set, which is 176
+       words in a 128-word SRAM.
+     - ``MAC_UNITS`` is 3 or 4. Every weight set is eight words of four
+       weights, and three units read them through a two-word staging
+       register with an 11-cycle split binding. If four units fall below the
+       cell estimate, the planned size is corrected.
+     - first synthesis cell count, then ``workload`` at the chosen value
+   * - 8
+     - medium
+     - A PRACH occasion of 12 repetitions (format B4) at full scale. The
+       running sum passes 2^31 at the ninth repetition and wraps in the
+       SRAM, so saturating only at the last repetition acts on a wrapped
+       value.
+     - The combiner saturates to 32 bits at every read-add-write, and an
+       occasion has 1 to 12 repetitions.
+     - ``corners``
+   * - 9
+     - medium
+     - ``symbol_strobe`` comes late by more than about 80 ns and the
+       earliest lane overflows. An early strobe retags the last tones of the
+       previous symbol, and after a missing strobe the next one releases a
+       mix of two symbols.
+     - The specification states the strobe window. A symbol starts only when
+       every lane of the set shows the start-of-symbol flag, and a strobe
+       outside the window sets a sticky error. Cases a and e below replaced
+       the discard and the window's end.
+     - ``strobe``, with a late, an early and a missing strobe
+   * - 10
+     - medium
+     - The alignment marker is sent unscrambled, as multi-lane Ethernet
+       sends it, but passes through the descrambler first. The marker is
+       never found, and the next data word is descrambled wrongly.
+     - The marker is found ahead of the descrambler and kept out of its
+       history.
+     - ``workload``, whose lane source scrambles data and idle blocks but
+       not markers, and checks tone 0 of every symbol
+   * - 11
+     - medium
+     - A testbench built on the kit's model of ``fakeram_256x64``, which ORs
+       each write into the old word. Writing 6 and then 3 reads back 7.
+     - The project writes its own models of both SRAMs from their Liberty
+       views.
+     - ``map``, with PRACH occasions of several repetitions
+   * - 12
+     - medium
+     - A map entry takes two AXI writes, and the strobe falls between them.
+     - The map is double-buffered and committed with ``CONTROL.COMMIT``,
+       which takes effect at the next symbol start. Software writes only
+       weight sets that no active entry uses, and the interface states what
+       a read of a word that is being written returns.
+     - ``map``, with a commit and a strobe in the same cycle and with writes
+       across a strobe
+   * - 13
+     - medium
+     - Two PRACH occasions in the same symbols (frequency-multiplexed
+       occasions) need 278 words in a 256-word SRAM, and both add into
+       words 0 to 138.
+     - One PRACH occasion runs at a time. A commit with a second valid
+       PRACH entry is rejected with ``COMMIT_ERROR``.
+     - ``map``
+   * - 14
+     - medium
+     - The 16 SRAMs put about 80 mW into the 410 x 44 um band, about
+       4.4 W/mm2. Scaled from 1.3% at 1.6 W/mm2, the band would drop about
+       3.6%, against the 2% then left for the top. Adding 5 mW to each
+       SRAM's Liberty power would count 8 to 9.5 mW a macro.
+     - The IR-drop limit is shared as 0.5% in the partition and 2.5% at the
+       top. Bumps at about 35 um pitch over the band are the analysis's
+       sources, and the top's analysis adds 5 mW less each SRAM's own
+       Liberty power, so that each SRAM totals 5 mW.
+     - IR analysis at sign-off, both levels
+   * - 15
+     - medium
+     - Measured over the whole top core outside the partitions, the top's
+       utilization is 37%, because the channels and end strips count, and
+       the placer spreads the band's logic into them.
+     - The top's utilization is measured over the band north of the
+       partition row. The channels and end strips carry hard placement
+       blockages.
+     - floorplan check in CI
+   * - 16
+     - medium
+     - The planned sizes (``cells``) of 54,000 for the lane and 26,000 for
+       the top let a synthesized lane of 81,000 cells pass the size check.
+     - None. The planned size is a ceiling at twice each level's estimate on
+       purpose, because synthesis settings alone move the count by about
+       half. The project's own cell count tracks the estimates of 27,000 per
+       lane and 13,000 at the top.
+     - first synthesis cell count, then every synthesis
+   * - 17
+     - low
+     - The SerDes word boundary is one bit off the block boundary, and block
+       lock has nothing to slip.
+     - Block lock slips an internal 66-position realigner.
+     - ``lanes``, at every offset from 1 to 65 bits
+
+Specification review
+--------------------
+
+A later review of the specification worked five more cases through the
+release unit, the strobe window, the resets and the occasion map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 7 30 30 12
+
+   * - \#
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - a
+     - high
+     - The lanes run before the first strobe. A strobe outside the window
+       sent the lanes back to their next marker, so a timing unit that
+       starts its strobes after the lanes have started never gets a symbol.
+     - A strobe outside the window sets ``STROBE_ERROR`` and still arms the
+       unit. When any buffer overflows, every lane is flushed to its next
+       marker together (Tourmaline-BFE specification, Flush).
+     - ``strobe``
+   * - b
+     - high
+     - A lane comes back up in mid-symbol. Its buffer stays empty until its
+       next marker, and every other lane stalls waiting for it.
+     - A lane joins the release set only at the join points (Tourmaline-BFE
+       specification, Release unit).
+     - ``lanes``
+   * - c
+     - high
+     - The AXI domain gets no reset at power-up, because the core reset
+       stopped ``axi_clk``.
+     - The divider is reset by the AXI reset and never by the core reset,
+       and it passes every pulse while the AXI reset is asserted. No READY
+       output is high during either reset (Tourmaline-BFE specification,
+       Clocks and resets, and Tourmaline-BFE interface, Top-level ports).
+     - ``reset_cycles``
+   * - d
+     - medium
+     - A map commit lands while a PRACH occasion is running, with no defined
+       effect on it.
+     - The occasion is latched at its start and runs to its end. An entry
+       with the running or last occasion number is that occasion, not a new
+       one (Tourmaline-BFE specification, Occasion map).
+     - ``map``
+   * - e
+     - medium
+     - The strobe window ended too late, so a strobe that was still allowed
+       could overflow the earliest lane.
+     - The window closes when a lane of the set holds more than 10 words,
+       about 55 ns after the earliest lane's first data word at six words of
+       skew (Tourmaline-BFE specification, Strobe window).
+     - ``strobe``
+
+Note that the 55 ns of case e follows from the word time. The earliest lane
+writes its eleventh word 10 x 5.12 = 51.2 ns after its first, and the count
+reaches the release unit 3 to 4 ns later, through the pointer synchronizers
+and the register stage between the lane and the top. Tourmaline-BFE clocking,
+Strobe window, shows that a strobe accepted at that point leaves one free
+entry.

@@ -1,0 +1,198 @@
+Tourmaline-BFE integration
+==========================
+
+Tourmaline-BFE is delivered as one hard macro, ``tourmaline_bfe``, of
+410 x 186.2 um, which contains eight copies of the hardened lane partition
+``bfe_lane`` and sixteen SRAMs. It takes eight lanes from the front-end die
+at its south edge, streams beams to the fronthaul framer at its north edge,
+and has its control, strobe, reset and scan pins on its west edge
+(Tourmaline-BFE floorplan, Pins). One block serves one 100 MHz carrier.
+
+Hand-off views
+--------------
+
+The views are written by the last stages of the flow and are not built yet.
+
+===============================  ============  ==================  ==============
+view                             ``bfe_lane``  ``tourmaline_bfe``  status
+===============================  ============  ==================  ==============
+GDS                              yes           yes                 not yet built
+LEF abstract                     yes           yes                 not yet built
+Liberty, SS, TT and FF           yes           yes                 not yet built
+final netlist                    yes           yes                 not yet built
+SPEF, one for each corner        yes           yes                 not yet built
+SDC, ``func`` and ``shift``      yes           yes                 not yet built
+pin order                        yes           yes                 not yet built
+===============================  ============  ==================  ==============
+
+The lane's views let you time the design flat. The Liberty views are written
+one corner at a time, from constraints without a driving cell on the clock
+ports, so their arcs leave out the delay of your clock driver. The kit has no
+layout for ``fakeregfile_128x64`` and ``fakeram_256x64``, so the GDS refers
+to these two cells by name and you must merge their layout. Every figure that
+rests on the SRAMs' typical-only Liberty is an estimate. The pin order lists
+every pin with its edge, layer and position along the edge.
+
+Power enters on the block's M8 and M9 mesh. Place bumps over the north 44 um
+of the block (the band of SRAMs and shared logic) at about 35 um pitch, as
+the IR analysis assumed (Tourmaline-BFE floorplan, IR-drop budget). The 3%
+static-drop budget counts from the bumps, so the package's drop comes on
+top.
+
+Clocks
+------
+
+You provide every clock except ``axi_clk``, which the block makes from
+``core_clk`` (Tourmaline-BFE clocking, AXI clock and phase).
+
+=============  ===========  ==========  ==============================================
+pin            frequency    edge        notes
+=============  ===========  ==========  ==============================================
+``core_clk``   1.125 GHz    north       insertion up to 595 ps inside the block, to be
+                                        balanced with the framer and the timing unit
+``rx_clkN``    195.3125     south       from lane N's SerDes, any phase, asynchronous
+               MHz                      to ``core_clk``
+``scan_clk``   100 MHz      west        needed in shift only
+=============  ===========  ==========  ==============================================
+
+The port budgets assume that your registers on each interface see their clock
+edge at the same time as the block's registers, which is what the insertion
+limit allows you to arrange.
+
+Resets and power-up
+-------------------
+
+Every reset pin is asynchronous and active low, and is synchronized inside
+the block.
+
+===============  ====================  =============================================
+pin              minimum length        clock that must run during the reset
+===============  ====================  =============================================
+``core_rst_n``   8 core cycles         ``core_clk``
+``axi_rst_n``    8 core cycles         ``core_clk``
+``rx_rst_nN``    8 ``rx_clkN`` cycles  ``rx_clkN``
+===============  ====================  =============================================
+
+To power up the block:
+
+1. Hold ``test_mode`` and ``scan_en`` low.
+2. Start ``core_clk`` and assert ``core_rst_n`` and ``axi_rst_n`` together.
+   Assert every ``rx_rst_nN`` as well.
+3. Keep each reset asserted for at least its minimum length with its clock
+   running.
+4. Release the resets. The order is free, because no READY output goes high
+   until both the core reset and the AXI reset have ended.
+5. Load the weights and the occasion map, and then start the symbol strobes.
+
+The lanes come up by themselves when they lock, and ``LANE_ENABLE`` resets to
+8'hFF. Lanes that run before the first strobe overflow once and are flushed
+to their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
+Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS`` after the first symbol. Later you
+can reset one lane, the core or the AXI slave alone (Tourmaline-BFE clocking,
+Resets). A lane that returns joins the others at the next join point
+(Tourmaline-BFE specification, Release unit).
+
+Interface budgets
+-----------------
+
+Your side of each port has these budgets, counted from the clock edge at
+the block's registers (Tourmaline-BFE clocking, Port budgets of the top).
+
+==================  ============  ================================================
+port                clock         your side
+==================  ============  ================================================
+``rx_dataN``        ``rx_clkN``   word valid at the pin from 0.5 to 2.3 ns after
+                                  the ``rx_clkN`` rising edge
+``symbol_strobe``   ``core_clk``  at the pin within 355 ps of your launching edge
+``beam_*``          ``core_clk``  400 ps from the pin to your register, setup
+                                  included
+``axi_phase``       ``core_clk``  489 ps from the pin to your register, setup
+                                  included
+``s_axil_*`` in     ``axi_clk``   at the pin within 980 ps of your launching edge
+``s_axil_*`` out    ``axi_clk``   980 ps from the pin to your register, setup
+                                  included
+==================  ============  ================================================
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with a 4 fF load. The beam stream has no backpressure, so the framer must take
+a word in every cycle in which ``beam_tvalid`` is high.
+
+AXI port
+~~~~~~~~
+
+The AXI4-Lite slave runs on ``axi_clk``, whose rising edges are every second
+``core_clk`` edge. Your fabric must launch and sample AXI signals only on the
+``core_clk`` edges that end a cycle in which ``axi_phase`` is high. The usual
+way is to clock the fabric's AXI registers with ``core_clk`` and enable them
+with ``axi_phase``. The phase follows the block's divider, which only the AXI
+reset restarts, so it stays valid through a core reset, and a transaction
+that was accepted before a core reset still receives its response.
+
+Symbol strobe
+~~~~~~~~~~~~~
+
+Drive ``symbol_strobe`` high for one ``core_clk`` cycle for each symbol. The
+strobe must fall inside its window, which opens when the previous symbol's
+last tone has been released and closes when any lane holds more than 10 words,
+about 55 ns after the earliest lane's first data word of the new symbol at
+six words of skew. At full rate the window is about 2.2 us long
+(Tourmaline-BFE clocking, Strobe window). A strobe outside the window sets
+``STROBE_ERROR`` and still arms the release unit.
+
+The symbol's latency does not depend on the strobe's place in the window.
+When every lane already shows the symbol's first tone, that tone's cycle 0 is
+the sixth core edge after the strobe is sampled, and the last beam of every
+tone is in the north port register 23 cycles after its cycle 0
+(Tourmaline-BFE specification, Latency).
+
+Software sequence
+-----------------
+
+The register map is in Tourmaline-BFE interface, Registers. After reset, read
+``ID`` (32'h4246_4531) and clear the bits of ``LANE_ENABLE`` for any lane that
+you do not use.
+
+Each lane has its own sixteen weight sets of eight words, one word for each
+MAC cycle. For example, lane 2, set 5, MAC cycle 3 is word 5 x 8 + 3 = 43 of
+lane 2, at byte address 0x2000 + 0x800 + 8 x 43 = 0x2958 for units 0 and 1
+and 0x295C for units 2 and 3. Write only weight sets that no active map entry
+uses.
+
+To change the occasion map:
+
+1. Clear ``COMMIT_ERROR`` by writing 1 to it in ``BLOCK_ERRORS``, so that
+   the sticky bit reports this commit only.
+2. Write the shadow entries (``MAP_ENTRY_e_0`` and ``MAP_ENTRY_e_1``).
+3. Write 1 to ``CONTROL.COMMIT``.
+4. Poll ``CONTROL`` until ``COMMIT`` reads 0.
+5. Read ``BLOCK_ERRORS``. If ``COMMIT_ERROR`` is set, the commit was rejected
+   and the active map is unchanged. Otherwise the new map has been in use
+   since a symbol start.
+
+Do not write the shadow map while a commit is pending, because such writes
+are dropped with SLVERR and set ``SHADOW_WRITE_ERROR``. A commit applies to
+the symbol of a strobe when its write handshake completes no later than the
+core edge at which that strobe is sampled.
+
+To replace the weights of an entry in service, load the new weights into an
+idle set, commit a map whose entry names the new set, and wait until
+``COMMIT`` reads 0. The old set is then idle and can be rewritten.
+
+A PRACH occasion runs to its end once it has started, whatever is committed
+meanwhile. To start a new occasion, commit a PRACH entry whose occasion number
+differs from the one in ``PRACH_STATUS``, because an entry with the running or
+last number is that same occasion (Tourmaline-BFE specification, Occasion
+map).
+
+Scan
+----
+
+The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 4L to
+4L + 3 are in lane L (one on ``rx_clk`` and three on ``core_clk``), and
+chains 32 to 35 are in the top. No chain mixes functional clock domains.
+
+To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
+up to 100 MHz. ``scan_clk`` then drives every tree, because the ``core_clk``
+and ``rx_clk`` muxes select it and every clock gate, the ``axi_clk`` gate
+included, is enabled by ``scan_en``. The constraints cover shift and function,
+and in function both pins must be low.
