@@ -15,10 +15,14 @@ module bfe_mac_unit (
     logic signed [15:0] sample_q_q;
     logic signed [7:0]  weight_i_q;
     logic signed [7:0]  weight_q_q;
-    logic signed [23:0] product_ii_q;
-    logic signed [23:0] product_qq_q;
-    logic signed [23:0] product_iq_q;
-    logic signed [23:0] product_qi_q;
+    logic signed [19:0] product_ii_low_q;
+    logic signed [19:0] product_ii_high_q;
+    logic signed [19:0] product_qq_low_q;
+    logic signed [19:0] product_qq_high_q;
+    logic signed [19:0] product_iq_low_q;
+    logic signed [19:0] product_iq_high_q;
+    logic signed [19:0] product_qi_low_q;
+    logic signed [19:0] product_qi_high_q;
     logic signed [24:0] sum_i_q;
     logic signed [24:0] sum_q_q;
     logic signed [25:0] accumulator_i_q;
@@ -41,18 +45,25 @@ module bfe_mac_unit (
         weight_q_q <= weight_data[15:8];
     end
 
-    // real products
+    // Split each real product at the weight nibble boundary, so the first
+    // stage holds two 16x4 partial products instead of one 16x8 product. The
+    // low nibble is unsigned and the high nibble carries the weight's sign.
     always_ff @(posedge unit_clk) begin
-        product_ii_q <= sample_i_q * weight_i_q;
-        product_qq_q <= sample_q_q * weight_q_q;
-        product_iq_q <= sample_i_q * weight_q_q;
-        product_qi_q <= sample_q_q * weight_i_q;
+        product_ii_low_q <= sample_i_q * $signed({1'b0, weight_i_q[3:0]});
+        product_ii_high_q <= sample_i_q * $signed(weight_i_q[7:4]);
+        product_qq_low_q <= sample_q_q * $signed({1'b0, weight_q_q[3:0]});
+        product_qq_high_q <= sample_q_q * $signed(weight_q_q[7:4]);
+        product_iq_low_q <= sample_i_q * $signed({1'b0, weight_q_q[3:0]});
+        product_iq_high_q <= sample_i_q * $signed(weight_q_q[7:4]);
+        product_qi_low_q <= sample_q_q * $signed({1'b0, weight_i_q[3:0]});
+        product_qi_high_q <= sample_q_q * $signed(weight_i_q[7:4]);
     end
 
-    // complex sums
+    // Add the four partial products of each output in one expression, so
+    // synthesis builds a carry-save tree with a single carry-propagate adder.
     always_ff @(posedge unit_clk) begin
-        sum_i_q <= product_ii_q - product_qq_q;
-        sum_q_q <= product_iq_q + product_qi_q;
+        sum_i_q <= 25'(product_ii_low_q) + (25'(product_ii_high_q) <<< 4) - 25'(product_qq_low_q) - (25'(product_qq_high_q) <<< 4);
+        sum_q_q <= 25'(product_iq_low_q) + (25'(product_iq_high_q) <<< 4) + 25'(product_qi_low_q) + (25'(product_qi_high_q) <<< 4);
     end
 
     // Accumulate over the four antennas of a beam. The gate also passes edges
