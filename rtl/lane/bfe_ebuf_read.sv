@@ -45,8 +45,12 @@ module bfe_ebuf_read (
     logic        missed_q;
     logic        read_now;
     logic        flush_active;
-    logic        flush_first;
-    logic        flush_first_q;
+    logic [4:0]  held_end_q;
+    logic        held_left_q;
+    logic        held_left_next;
+    logic        last_held;
+    logic        held_after_command;
+    logic        purging;
     logic        flush_done;
     logic        discard;
     logic        advance;
@@ -161,19 +165,34 @@ module bfe_ebuf_read (
         read_data_q <= head_word;
     end
 
-    // flush the head word, then every word up to the next SOS
+    // flush every word held at the command, then every word up to the next SOS
+    // The held words are the words_q count of the command cycle, taken from the
+    // synchronized write pointer one edge earlier, and an SOS among them is
+    // discarded too. Using the count keeps the pointer subtractor off this path.
     assign flush_active = up_q && (cmd_flush_q || flushing_q);
-    assign flush_first  = cmd_flush_q || flush_first_q;
-    assign discard      = flush_active && nonempty_q && !read_now && (flush_first || !sos_q);
-    assign flush_done   = flush_active && !flush_first && nonempty_q && sos_q;
+    assign purging      = cmd_flush_q || held_left_q;
+    assign discard      = flush_active && nonempty_q && !read_now && (purging || !sos_q);
+    assign flush_done   = flush_active && !purging && nonempty_q && sos_q;
+
+    // mark the end of the held words
+    always_ff @(posedge core_clk) begin
+        if (cmd_flush_q) begin
+            held_end_q <= read_binary_q + words_q;
+        end
+    end
+
+    // track whether the head is still a held word, reads counting as well
+    assign last_held          = read_binary_next == held_end_q;
+    assign held_after_command = advance ? words_q[4:1] != 4'd0 : words_q != 5'd0;
+    assign held_left_next     = cmd_flush_q ? held_after_command : held_left_q && !(advance && last_held);
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            flushing_q    <= 1'b0;
-            flush_first_q <= 1'b0;
+            flushing_q  <= 1'b0;
+            held_left_q <= 1'b0;
         end else begin
-            flushing_q    <= flush_active && !flush_done;
-            flush_first_q <= flush_active && flush_first && !discard;
+            flushing_q  <= flush_active && !flush_done;
+            held_left_q <= flush_active && held_left_next;
         end
     end
 
