@@ -34,8 +34,13 @@ address and data may arrive in either order. A read and a write accepted in the
 same ``axi_clk`` cycle are ordered read first, so the read returns the value
 from before the write. No READY output is high while the core reset or the AXI
 reset is asserted, and no VALID output is high while the AXI reset is
-asserted. A transaction accepted before the core reset takes effect still
-receives its response.
+asserted. The core reset takes effect at the first ``axi_clk`` edge after
+its synchronizer, so READY can stay high for one core cycle after that, and a
+transaction accepted then still receives its response.
+
+``axi_phase`` follows ``axi_clk`` through a core reset. While the AXI reset is
+asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is high in every
+cycle.
 
 The fabric launches and samples AXI signals on the ``core_clk`` edges that end
 a cycle in which ``axi_phase`` is high.

@@ -131,8 +131,11 @@ at a join point. A lane that goes down or is disabled leaves the set at once.
 Lanes that are enabled and up join only at these points:
 
 * when the last tone of a symbol is released,
-* when a flush is started,
+* when a flush starts and when it ends,
 * while the unit is idle and no lane of the set holds a word.
+
+A lane that loses lock therefore rejoins at the end of the flush that its
+loss caused, in time for the next symbol.
 
 This keeps a lane that returns in mid-symbol out until its writing has
 restarted at a marker, so the others are not stalled.
@@ -152,23 +155,28 @@ Strobe window
 ~~~~~~~~~~~~~
 
 A strobe is inside its window when the unit is not releasing a symbol and no
-lane of the set holds more than 10 words. A strobe outside the window sets
-``STROBE_ERROR`` and still arms the unit. With six words of lane skew the
-window closes about 55 ns after the earliest lane's first data word, because
-the first read of that lane needs about four more word times to free a slot on
-the write side.
+lane of the set holds more than 10 words (12 while a released tone is still
+in flight). A strobe outside the window sets ``STROBE_ERROR`` and still arms
+the unit. The count is the read side's, which trails the pins by about four
+word times (port register, realigner, descrambler and pointer crossing), so
+the window closes about 75 ns after the earliest lane's first data word
+reaches its pins. After a strobe at that point the earliest lane peaks at 15
+of its 16 entries, because its first read needs about four more word times to
+free a slot on the write side.
 
 Flush
 ~~~~~
 
-When a lane reports an overflow, the unit clears the current symbol and the
-arm is kept, sets ``FLUSH_SEEN``, joins every enabled lane that is up, and
+When an enabled lane reports an overflow, the unit clears the current symbol
+and the arm is kept, sets ``FLUSH_SEEN``, joins every enabled lane that is up, and
 sends a flush command to every lane of the set. Each lane then discards every
 word that it holds when the command arrives, and every following word up to
 the next SOS. The symbol in which the overflow happened is therefore dropped
 by every lane, even where its SOS was already in the buffer behind older
 words. The flush ends when no
-lane of the set is flushing. A strobe during a flush arms the unit and is
+lane of the set is flushing. Overflow reports in the first 64 cycles of a
+flush are ignored, because the lanes that overflow within the skew report it
+after the flush has reached them. A strobe during a flush arms the unit and is
 inside its window. Lanes that run before the first strobe therefore overflow
 once, flush to the next marker, and start with the next strobe.
 
@@ -245,10 +253,13 @@ Occasion map
 
 The map holds eight entries. Software writes the shadow copy and commits it
 with ``CONTROL.COMMIT``. The commit takes effect at the next symbol start. A
-commit is rejected, with ``COMMIT_ERROR`` set and the active map unchanged, if
-the shadow holds more than one valid PRACH entry, or a valid entry with a tone
+commit is checked when it is requested. It is rejected, with
+``COMMIT_ERROR`` set, no commit pending and the active map unchanged, if the
+shadow holds more than one valid PRACH entry, or a valid entry with a tone
 count of zero, a last tone beyond 3,275, a PRACH tone count above 256 or a
-repetition count outside 1 to 12. Writes to the shadow while a commit is
+repetition count outside 1 to 12 (checked on every valid entry). An AXI
+reset while a commit is pending clears the shadow, and the pending commit
+then applies the empty map. The active map is empty after a core reset. Writes to the shadow while a commit is
 pending are dropped with SLVERR.
 
 At each symbol start the map tags every tone. A tone belongs to the running
@@ -258,7 +269,8 @@ entry that holds it, otherwise it is untagged.
 A PRACH occasion starts at a symbol start when none is running and the active
 map holds a valid PRACH entry whose occasion number differs from the last one
 completed since reset. The entry is latched and runs for its repetition count,
-one repetition a started symbol, whatever is committed meanwhile. An entry with
+one repetition a started symbol, whatever is committed meanwhile. A symbol
+that is abandoned or cleared by a flush still uses up its repetition. An entry with
 the number of the running or last occasion is that occasion, not a new one.
 
 Beam stream

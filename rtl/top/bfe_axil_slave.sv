@@ -71,6 +71,7 @@ module bfe_axil_slave (
     logic        awready_q;
     logic        wready_q;
     logic        bvalid_q;
+    logic        write_done_q;
     logic [1:0]  bresp_q;
 
     // read channel state
@@ -93,6 +94,7 @@ module bfe_axil_slave (
     // {REPETITIONS, OCCASION, WEIGHT_SET}
     logic [25:0] shadow_word0_q [8];
     logic [15:0] shadow_word1_q [8];
+    logic        shadow_write_q;
 
     // write decode
     logic        aw_take;
@@ -182,31 +184,34 @@ module bfe_axil_slave (
         end
     end
 
-    // build byte masks for the two shadow words
-    assign write_mask0 = {{2{write_strb[3]}}, {8{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
-    assign write_mask1 = {{8{write_strb[1]}}, {8{write_strb[0]}}};
-    assign write_bits0 = {write_data[31], write_data[24], write_data[23:0]};
-    assign write_bits1 = write_data[15:0];
+    // build byte masks for the two shadow words from the held write
+    assign write_mask0 = {{2{w_strb_q[3]}}, {8{w_strb_q[2]}}, {8{w_strb_q[1]}}, {8{w_strb_q[0]}}};
+    assign write_mask1 = {{8{w_strb_q[1]}}, {8{w_strb_q[0]}}};
+    assign write_bits0 = {w_data_q[31], w_data_q[24], w_data_q[23:0]};
+    assign write_bits1 = w_data_q[15:0];
 
-    // track the write channel
+    // Respond one axi cycle after the write, when the shadow and the core
+    // registers hold it.
     assign aw_full_next = aw_have & ~w_have;
     assign w_full_next  = w_have & ~aw_have;
-    assign bvalid_next  = write_exec | (s_axil_bvalid & ~s_axil_bready);
+    assign bvalid_next  = write_done_q | (s_axil_bvalid & ~s_axil_bready);
 
     always_ff @(posedge axi_clk) begin
         if (axi_reset) begin
-            aw_full_q <= 1'b0;
-            w_full_q  <= 1'b0;
-            awready_q <= 1'b0;
-            wready_q  <= 1'b0;
-            bvalid_q  <= 1'b0;
-            bresp_q   <= RESP_OKAY;
+            aw_full_q    <= 1'b0;
+            w_full_q     <= 1'b0;
+            awready_q    <= 1'b0;
+            wready_q     <= 1'b0;
+            bvalid_q     <= 1'b0;
+            write_done_q <= 1'b0;
+            bresp_q      <= RESP_OKAY;
         end else begin
-            aw_full_q <= aw_full_next;
-            w_full_q  <= w_full_next;
-            awready_q <= ~core_reset_for_axi & ~aw_full_next & ~bvalid_next;
-            wready_q  <= ~core_reset_for_axi & ~w_full_next & ~bvalid_next;
-            bvalid_q  <= bvalid_next;
+            aw_full_q    <= aw_full_next;
+            w_full_q     <= w_full_next;
+            awready_q    <= ~core_reset_for_axi & ~aw_full_next & ~write_exec & ~bvalid_next;
+            wready_q     <= ~core_reset_for_axi & ~w_full_next & ~write_exec & ~bvalid_next;
+            write_done_q <= write_exec;
+            bvalid_q     <= bvalid_next;
             if (write_exec) begin
                 bresp_q <= write_resp;
             end
@@ -224,14 +229,24 @@ module bfe_axil_slave (
         end
     end
 
-    // write the shadow map
+    // Write the shadow one axi cycle after the handshake, from the held
+    // address and data, to keep the port paths short. No read is accepted
+    // on that edge, so a later read still sees the write.
+    always_ff @(posedge axi_clk) begin
+        if (axi_reset) begin
+            shadow_write_q <= 1'b0;
+        end else begin
+            shadow_write_q <= write_exec & write_is_map & ~write_refused;
+        end
+    end
+
     always_ff @(posedge axi_clk) begin
         for (int entry = 0; entry < 8; entry++) begin
             if (axi_reset) begin
                 shadow_word0_q[entry] <= '0;
                 shadow_word1_q[entry] <= '0;
-            end else if (write_exec & write_is_map & ~write_refused & (write_addr[5:3] == entry[2:0])) begin
-                if (~write_addr[2]) begin
+            end else if (shadow_write_q & (aw_addr_q[5:3] == entry[2:0])) begin
+                if (~aw_addr_q[2]) begin
                     shadow_word0_q[entry] <= (shadow_word0_q[entry] & ~write_mask0) | (write_bits0 & write_mask0);
                 end else begin
                     shadow_word1_q[entry] <= (shadow_word1_q[entry] & ~write_mask1) | (write_bits1 & write_mask1);
@@ -335,7 +350,7 @@ module bfe_axil_slave (
             rdata_q   <= 32'd0;
             rresp_q   <= RESP_OKAY;
         end else begin
-            arready_q <= ~core_reset_for_axi & ~rvalid_next;
+            arready_q <= ~core_reset_for_axi & ~rvalid_next & ~(write_exec & write_is_map);
             rvalid_q  <= rvalid_next;
             if (ar_take) begin
                 rdata_q <= read_data;

@@ -51,18 +51,20 @@ module bfe_release (
 
     localparam logic [11:0] LAST_TONE = 12'd3275;
 
-    // A release reaches col_status_words six cycles after R: column R+1,
-    // lane input R+2, reads at R+3 and R+4, lane status R+5, column R+6.
+    // A release shows in col_status_words by R + 6 at the latest: column
+    // R+1, lane input R+2, reads in the two cycles after, lane status
+    // register, column register. A count one cycle too long only costs
+    // margin, because the slot already spaces releases by eight cycles.
     localparam int STATUS_DELAY = 6;
 
     // words a lane may hold when the strobe arrives
     localparam logic [4:0] WINDOW_WORDS = 5'd10;
 
     // Lanes that overflowed before the flush reached them still report it
-    // for some cycles, and a second flush would make a lane that is already
-    // empty discard the next start-of-symbol word. The first 64 cycles of a
+    // for some cycles, and a second flush would make a lane that has already
+    // reached the next start of symbol discard it. The first 64 cycles of a
     // flush therefore ignore overflow reports, and the flushing flags, which
-    // arrive five cycles after the flush edge.
+    // arrive about five cycles after the flush edge.
     localparam logic [5:0] FLUSH_WAIT = 6'd63;
 
     localparam logic [1:0] STATE_IDLE  = 2'd0;
@@ -80,6 +82,8 @@ module bfe_release (
     logic [5:0]              flush_timer_q;
     logic                    flush_settling_q;
     logic [11:0]             next_tone_q;
+    logic [11:0]             tone_after_q;
+    logic                    tone_is_last_q;
     logic                    strobe_error_q;
     logic                    flush_seen_q;
 
@@ -132,7 +136,8 @@ module bfe_release (
     // allows at most one of them, so a flag is enough.
     assign in_flight = in_flight_q;
 
-    // judge every lane on its reported words
+    // Judge every lane on its reported words, less the two words of a tone
+    // in flight.
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
             if (in_flight) begin
@@ -166,11 +171,13 @@ module bfe_release (
     assign release_tone = running & ~set_empty & all_have_tone & slot_open & ~flush_start;
     assign start        = idle & armed_q & ~set_empty & all_have_start & slot_open & ~flush_start;
     assign release_now  = start | release_tone;
-    assign last_release = release_tone & (next_tone_q == LAST_TONE);
+    assign last_release = release_tone & tone_is_last_q;
     assign flush_end    = flushing & ~flush_settling_q & ~any_flushing & ~flush_start;
 
-    // join lanes only where no lane can be caught in mid-symbol
-    assign join_point = last_release | flush_start | (idle & none_hold_word);
+    // Join lanes only where no lane can be caught in mid-symbol. The end of a
+    // flush is a join point too, so that a lane that went down and came back
+    // during the flush takes part in the next symbol.
+    assign join_point = last_release | flush_start | flush_end | (idle & none_hold_word);
 
     // check the strobe window
     assign strobe_outside = strobe_q & ~flushing & (running | any_over_window);
@@ -245,12 +252,19 @@ module bfe_release (
             if (last_release | abandon | flush_start) begin
                 next_tone_q <= 12'd0;
             end else if (release_now) begin
-                next_tone_q <= next_tone_q + 12'd1;
+                next_tone_q <= tone_after_q;
             end
 
             strobe_error_q <= strobe_outside;
             flush_seen_q   <= flush_start;
         end
+    end
+
+    // Prepare the tone count ahead of the decision. The slot leaves seven
+    // cycles between releases, so one cycle of delay is free.
+    always_ff @(posedge clk) begin
+        tone_after_q   <= next_tone_q + 12'd1;
+        tone_is_last_q <= (next_tone_q == LAST_TONE);
     end
 
     // register the release at R
