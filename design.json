@@ -1,7 +1,36 @@
 {
   "top": "tourmaline_bfe",
   "files": [
-    "rtl/common/bfe_sync2.sv"
+    "rtl/common/bfe_clock_gate.sv",
+    "rtl/common/bfe_clock_mux.sv",
+    "rtl/common/bfe_reset_sync.sv",
+    "rtl/common/bfe_sync2.sv",
+    "rtl/lane/bfe_ebuf_read.sv",
+    "rtl/lane/bfe_ebuf_store.sv",
+    "rtl/lane/bfe_ebuf_write.sv",
+    "rtl/lane/bfe_lane.sv",
+    "rtl/lane/bfe_lane_frontend.sv",
+    "rtl/lane/bfe_mac_array.sv",
+    "rtl/lane/bfe_mac_control.sv",
+    "rtl/lane/bfe_mac_unit.sv",
+    "rtl/lane/bfe_psum_output.sv",
+    "rtl/lane/bfe_rx_align.sv",
+    "rtl/lane/bfe_rx_descramble.sv",
+    "rtl/lane/bfe_tone_register.sv",
+    "rtl/top/bfe_accum_sram.sv",
+    "rtl/top/bfe_adder_tree.sv",
+    "rtl/top/bfe_axil_slave.sv",
+    "rtl/top/bfe_clock_reset.sv",
+    "rtl/top/bfe_column.sv",
+    "rtl/top/bfe_combiner.sv",
+    "rtl/top/bfe_ctrl_start_tag.sv",
+    "rtl/top/bfe_dp_tag_delay.sv",
+    "rtl/top/bfe_formatter.sv",
+    "rtl/top/bfe_occasion_map.sv",
+    "rtl/top/bfe_registers.sv",
+    "rtl/top/bfe_release.sv",
+    "rtl/top/bfe_weight_sram.sv",
+    "rtl/top/tourmaline_bfe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -112,11 +141,11 @@
     "top": "tourmaline_bfe_tb",
     "files": [
       "model/bfe_model_pkg.sv",
+      "tb/bfe_tb_pkg.sv",
       "tb/tourmaline_bfe_tb.sv"
     ],
     "inc": [
-      "tb",
-      "model"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -138,7 +167,8 @@
   "model": "model/bfe_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bfe_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,7 +1,22 @@
 {
   "top": "bfe_lane",
   "files": [
-    "rtl/common/bfe_sync2.sv"
+    "rtl/common/bfe_clock_gate.sv",
+    "rtl/common/bfe_clock_mux.sv",
+    "rtl/common/bfe_reset_sync.sv",
+    "rtl/common/bfe_sync2.sv",
+    "rtl/lane/bfe_ebuf_read.sv",
+    "rtl/lane/bfe_ebuf_store.sv",
+    "rtl/lane/bfe_ebuf_write.sv",
+    "rtl/lane/bfe_lane.sv",
+    "rtl/lane/bfe_lane_frontend.sv",
+    "rtl/lane/bfe_mac_array.sv",
+    "rtl/lane/bfe_mac_control.sv",
+    "rtl/lane/bfe_mac_unit.sv",
+    "rtl/lane/bfe_psum_output.sv",
+    "rtl/lane/bfe_rx_align.sv",
+    "rtl/lane/bfe_rx_descramble.sv",
+    "rtl/lane/bfe_tone_register.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,12 +51,28 @@
   "bench": {
     "top": "tourmaline_bfe_tb",
     "files": [
+      "rtl/top/bfe_accum_sram.sv",
+      "rtl/top/bfe_adder_tree.sv",
+      "rtl/top/bfe_axil_slave.sv",
+      "rtl/top/bfe_clock_reset.sv",
+      "rtl/top/bfe_column.sv",
+      "rtl/top/bfe_combiner.sv",
+      "rtl/top/bfe_ctrl_start_tag.sv",
+      "rtl/top/bfe_dp_tag_delay.sv",
+      "rtl/top/bfe_formatter.sv",
+      "rtl/top/bfe_occasion_map.sv",
+      "rtl/top/bfe_registers.sv",
+      "rtl/top/bfe_release.sv",
+      "rtl/top/bfe_weight_sram.sv",
+      "rtl/top/tourmaline_bfe.sv",
+      "rtl/models/fakeregfile_128x64.sv",
+      "rtl/models/fakeram_256x64.sv",
       "model/bfe_model_pkg.sv",
+      "tb/bfe_tb_pkg.sv",
       "tb/tourmaline_bfe_tb.sv"
     ],
     "inc": [
-      "tb",
-      "model"
+      "tb"
     ],
     "data": [],
     "seconds": 40,

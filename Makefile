@@ -1,0 +1,235 @@
+# Tourmaline-BFE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS := 4
+
+# RTL sources
+# rtl/models holds simulation models of the SRAMs and is never synthesized.
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+LANE_RTL := $(RTL_COMMON) $(RTL_LANE)
+TOP_RTL := $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
+
+# ASAP7 views
+# The first flavour gives flip-flops, ties, taps and clock buffers.
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+NLDM := $(KIT)/lib/NLDM
+VT := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT),\
+	$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS := $(strip $(call corner_libs,SS))
+FF_LIBS := $(strip $(call corner_libs,FF))
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT),$(KIT)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+PRIMARY := $(firstword $(VT:VT=))
+DFF_LIB := $(NLDM)/asap7sc7p5t_SEQ_$(firstword $(VT))_SS_nldm_220123.lib
+
+# SRAM macros, typical view only
+SRAMS := fakeregfile_128x64 fakeram_256x64
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(NLDM)/$(sram).lib)
+
+# Cell choices
+# DFFHQx4 has no scan twin. The rest is the kit's barred set.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TIEHI_CELL := TIEHIx1_ASAP7_75t_$(PRIMARY) H
+TIELO_CELL := TIELOx1_ASAP7_75t_$(PRIMARY) L
+BUFFER_CELL := BUFx2_ASAP7_75t_$(PRIMARY) A Y
+ABC_DRIVER_CELL := BUFx2_ASAP7_75t_$(PRIMARY)
+ABC_LOAD_FF := 3.898
+TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY)
+CLOCK_PERIOD_PS := 888.8
+
+# Stage runner
+# Each setting is hashed into the stage's stamp and exported to its tool.
+STAGE := flow/stage.sh
+settings = $(foreach name,$(1),-s '$(name)=$($(name))')
+inputs = $(addprefix -i ,$(1))
+outputs = $(addprefix -o ,$(1))
+KIT_SETTINGS := THREADS SS_LIBS FF_LIBS TECH_LEF CELL_LEFS DONT_USE_CELLS
+SYNTH_SETTINGS := $(KIT_SETTINGS) DFF_LIB TIEHI_CELL TIELO_CELL BUFFER_CELL \
+	ABC_DRIVER_CELL ABC_LOAD_FF CLOCK_PERIOD_PS
+OPENROAD_RUN := $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: help
+help:
+	@echo "lane partition:  make lane-synth lane-floorplan lane-pdn lane-place lane-image lane-check"
+	@echo "top level:       make top-synth top-floorplan top-pdn top-place top-image top-check"
+
+# ---------------------------------------------------------------------------
+# Lane partition bfe_lane
+# ---------------------------------------------------------------------------
+
+LANE_BUILD ?= build/bfe_lane
+LANE_REPORTS := $(LANE_BUILD)/reports
+LANE_FLOW := flow/bfe_lane
+LANE_FUNC_SDC ?= constraints/bfe_lane.func.sdc
+LANE_SETTINGS = -s DESIGN_TOP=bfe_lane -s BUILD_DIR=$(LANE_BUILD) \
+	-s REPORTS_DIR=$(LANE_REPORTS) -s 'MACRO_LEFS=' -s 'MACRO_LIBS='
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-image lane-check lane-clean
+
+lane-synth:
+	@mkdir -p $(LANE_REPORTS)
+	@$(STAGE) $(LANE_BUILD) 1_synth \
+	  $(call inputs,$(LANE_RTL) flow/synth.tcl $(SS_LIBS)) \
+	  $(call settings,$(SYNTH_SETTINGS)) $(LANE_SETTINGS) \
+	  -s 'RTL_FILES=$(LANE_RTL)' -s 'SYNTH_BLACKBOXES=' \
+	  -s SYNTH_NETLIST=$(LANE_BUILD)/1_synth.v \
+	  $(call outputs,$(LANE_BUILD)/1_synth.v $(LANE_REPORTS)/1_synth_stat.txt \
+	    $(LANE_REPORTS)/1_synth_summary.txt) \
+	  -- $(YOSYS) -q -l $(LANE_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl
+
+lane-floorplan: lane-synth
+	@$(STAGE) $(LANE_BUILD) 2_floorplan \
+	  $(call inputs,$(LANE_BUILD)/1_synth.v flow/common.tcl $(LANE_FLOW)/floorplan.tcl \
+	    $(TECH_LEF) $(CELL_LEFS)) \
+	  $(call settings,$(KIT_SETTINGS) TAP_CELL TIEHI_CELL TIELO_CELL) $(LANE_SETTINGS) \
+	  $(call outputs,$(LANE_BUILD)/2_floorplan.odb $(LANE_REPORTS)/2_floorplan.txt) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/floorplan.tcl
+
+lane-pdn: lane-floorplan
+	@$(STAGE) $(LANE_BUILD) 3_pdn \
+	  $(call inputs,$(LANE_BUILD)/2_floorplan.odb flow/common.tcl $(LANE_FLOW)/pdn.tcl) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) \
+	  $(call outputs,$(LANE_BUILD)/3_pdn.odb $(LANE_REPORTS)/3_pdn.txt) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/pdn.tcl
+
+lane-place: lane-pdn
+	@$(STAGE) $(LANE_BUILD) 4_place \
+	  $(call inputs,$(LANE_BUILD)/3_pdn.odb flow/common.tcl $(LANE_FLOW)/place.tcl \
+	    $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
+	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(LANE_SETTINGS) \
+	  -s SDC_FILE=$(LANE_FUNC_SDC) \
+	  $(call outputs,$(LANE_BUILD)/4_place.odb $(LANE_BUILD)/4_place.sdc \
+	    $(LANE_REPORTS)/4_place_summary.txt $(LANE_REPORTS)/4_place_paths.txt \
+	    $(LANE_REPORTS)/4_place_global_route.txt) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/place.tcl
+
+LANE_IMAGE_GROUPS := u_frontend.u_align.* u_frontend.u_descramble.* u_frontend.u_store.* \
+	u_frontend.u_write.* u_frontend.u_read.* u_tone_register.* u_mac_array.* u_psum_output.*
+
+lane-image: lane-place
+	@$(STAGE) $(LANE_BUILD) 4_image \
+	  $(call inputs,$(LANE_BUILD)/4_place.odb flow/save_image.tcl) \
+	  -s IMAGE_INPUT=$(LANE_BUILD)/4_place.odb -s IMAGE_OUTPUT=$(LANE_REPORTS)/4_place.png \
+	  -s 'IMAGE_GROUPS=$(LANE_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen \
+	  $(call outputs,$(LANE_REPORTS)/4_place.png) \
+	  -- $(OPENROAD_RUN) flow/save_image.tcl
+
+lane-check: lane-place
+	CHECK_LEVEL=bfe_lane CHECK_DATABASE=$(LANE_BUILD)/4_place.odb \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+lane-clean:
+	rm -rf $(LANE_BUILD)
+
+# ---------------------------------------------------------------------------
+# Top level tourmaline_bfe
+# ---------------------------------------------------------------------------
+
+TOP_BUILD ?= build/tourmaline_bfe
+TOP_REPORTS := $(TOP_BUILD)/reports
+
+.PHONY: top-synth
+
+top-synth:
+	@mkdir -p $(TOP_REPORTS)
+	@$(STAGE) $(TOP_BUILD) 1_synth \
+	  $(call inputs,$(TOP_RTL) flow/synth.tcl $(SS_LIBS) $(SRAM_LIBS)) \
+	  $(call settings,$(SYNTH_SETTINGS)) \
+	  -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) -s REPORTS_DIR=$(TOP_REPORTS) \
+	  -s 'MACRO_LIBS=$(SRAM_LIBS)' -s 'RTL_FILES=$(TOP_RTL)' -s 'SYNTH_BLACKBOXES=bfe_lane' \
+	  -s SYNTH_NETLIST=$(TOP_BUILD)/1_synth.v \
+	  $(call outputs,$(TOP_BUILD)/1_synth.v $(TOP_REPORTS)/1_synth_stat.txt \
+	    $(TOP_REPORTS)/1_synth_summary.txt) \
+	  -- $(YOSYS) -q -l $(TOP_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl
+
+# ---------------------------------------------------------------------------
+# Top level floorplan, power grid and placement, lane abstract views
+# ---------------------------------------------------------------------------
+
+# Lane views for the top
+# The LEF needs the lane's supply pins, so it comes from the power grid or
+# later. The timing views should come from the placed lane or later.
+LANE_ABSTRACT_STAGE ?= 4_place
+LANE_ABSTRACT_DB := $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_LEF := $(LANE_VIEWS)/bfe_lane.lef
+lane_abstract_target_3_pdn := lane-pdn
+lane_abstract_target_4_place := lane-place
+TT_LIBS := $(strip $(call corner_libs,TT))
+
+TOP_FLOW := flow/tourmaline_bfe
+TOP_FUNC_SDC ?= constraints/tourmaline_bfe.func.sdc
+TOP_PLACE_DENSITY ?= 0.60
+TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
+	-s REPORTS_DIR=$(TOP_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' \
+	-s 'MACRO_LIBS=$(SRAM_LIBS)' -s FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image
+
+lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
+	@mkdir -p $(LANE_VIEWS)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(SS_LIBS)';; TT) libs='$(TT_LIBS)';; FF) libs='$(FF_LIBS)';; esac; \
+	  lef=0; outputs="-o $(LANE_VIEWS)/bfe_lane_$$corner.lib"; \
+	  if [ $$corner = SS ]; then lef=1; outputs="$$outputs -o $(LANE_LEF)"; fi; \
+	  $(STAGE) $(LANE_BUILD) abstract_$$corner \
+	    $(call inputs,$(LANE_ABSTRACT_DB) $(LANE_FLOW)/abstract.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl) \
+	    -s THREADS=$(THREADS) -s ABSTRACT_SOURCE=$(LANE_ABSTRACT_DB) -s ABSTRACT_CORNER=$$corner \
+	    -s "CORNER_LIBS=$$libs" -s ABSTRACT_LEF=$$lef -s VIEWS_DIR=$(LANE_VIEWS) \
+	    -s LANE_SDC=$(LANE_FUNC_SDC) $$outputs \
+	    -- $(OPENROAD_RUN) $(LANE_FLOW)/abstract.tcl || exit 1; \
+	done
+
+top-floorplan: top-synth lane-abstract
+	@$(STAGE) $(TOP_BUILD) 2_floorplan \
+	  $(call inputs,$(TOP_BUILD)/1_synth.v flow/common.tcl $(TOP_FLOW)/floorplan.tcl \
+	    $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
+	  $(call settings,$(KIT_SETTINGS) TAP_CELL TIEHI_CELL TIELO_CELL) $(TOP_SETTINGS) \
+	  $(call outputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_REPORTS)/floorplan.rpt) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/floorplan.tcl
+
+top-pdn: top-floorplan
+	@$(STAGE) $(TOP_BUILD) 3_pdn \
+	  $(call inputs,$(TOP_BUILD)/2_floorplan.odb flow/common.tcl $(TOP_FLOW)/pdn.tcl) \
+	  $(call settings,$(KIT_SETTINGS)) $(TOP_SETTINGS) \
+	  $(call outputs,$(TOP_BUILD)/3_pdn.odb $(TOP_REPORTS)/bumps.rpt) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/pdn.tcl
+
+top-place: top-pdn
+	@$(STAGE) $(TOP_BUILD) 4_place \
+	  $(call inputs,$(TOP_BUILD)/3_pdn.odb flow/common.tcl $(TOP_FLOW)/place.tcl \
+	    $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(LANE_VIEWS)/bfe_lane_SS.lib $(LANE_VIEWS)/bfe_lane_FF.lib) \
+	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(TOP_SETTINGS) \
+	  -s SDC_FILE=$(TOP_FUNC_SDC) -s LANE_VIEWS=$(LANE_VIEWS) -s PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  $(call outputs,$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.sdc \
+	    $(TOP_REPORTS)/4_place_summary.txt $(TOP_REPORTS)/4_place_paths.txt) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/place.tcl
+
+top-check: top-place
+	CHECK_LEVEL=tourmaline_bfe CHECK_DATABASE=$(TOP_BUILD)/4_place.odb \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+TOP_IMAGE_GROUPS := u_axil_slave.* u_occasion_map.* u_release.* g_column* u_adder_tree.* \
+	u_combiner.* u_formatter.* u_tag_delay.*
+
+top-image: top-place
+	@$(STAGE) $(TOP_BUILD) 4_image \
+	  $(call inputs,$(TOP_BUILD)/4_place.odb flow/save_image.tcl) \
+	  -s IMAGE_INPUT=$(TOP_BUILD)/4_place.odb -s IMAGE_OUTPUT=$(TOP_REPORTS)/4_place.png \
+	  -s 'IMAGE_GROUPS=$(TOP_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen \
+	  $(call outputs,$(TOP_REPORTS)/4_place.png) \
+	  -- $(OPENROAD_RUN) flow/save_image.tcl

@@ -1,0 +1,439 @@
+# Floorplan check
+
+set level $::env(CHECK_LEVEL)
+set database $::env(CHECK_DATABASE)
+puts "check: $level floorplan targets on $database"
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc result {passed text} {
+    global failures
+    if {$passed} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+# Utilization over the core, placed cells and taps included
+proc check_utilization {target low high} {
+    global block
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set cell_area 0.0
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        if {![$inst isPlaced]} {
+            incr unplaced
+        }
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * $cell_area / $core_area}]
+    result [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
+    result [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "utilization %.1f%% of %.0f um2 (target %.0f%%, allowed %.0f%% to %.0f%%)" \
+            $utilization $core_area $target $low $high]
+}
+
+# Edge of each signal pin, and its layer
+proc pin_edges {} {
+    global block
+    set die [$block getDieArea]
+    set edges {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set bpins [$bterm getBPins]
+        if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+            dict set edges $name [list none none]
+            continue
+        }
+        set box [lindex [[lindex $bpins 0] getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        if {[$box yMax] == [$die yMax]} {
+            set edge north
+        } elseif {[$box yMin] == [$die yMin]} {
+            set edge south
+        } elseif {[$box xMin] == [$die xMin]} {
+            set edge west
+        } elseif {[$box xMax] == [$die xMax]} {
+            set edge east
+        } else {
+            set edge inside
+        }
+        dict set edges $name [list $edge $layer]
+    }
+    return $edges
+}
+
+# Pins on the allowed edges, and the named pins on their own edge
+proc check_pins {allowed rules} {
+    set wrong {}
+    set counts {}
+    dict for {name place} [pin_edges] {
+        lassign $place edge layer
+        dict lappend counts $edge $name
+        set wanted $allowed
+        foreach {pattern edges} $rules {
+            if {[string match $pattern $name]} {
+                set wanted $edges
+                break
+            }
+        }
+        if {$edge ni $wanted} {
+            lappend wrong "$name on $edge (wanted [join $wanted { or }])"
+        }
+    }
+    set summary {}
+    dict for {edge names} $counts {
+        lappend summary "$edge [llength $names]"
+    }
+    result [expr {![llength $wrong]}] "pin edges: [join $summary {, }]"
+    foreach line [lrange $wrong 0 19] {
+        puts "     $line"
+    }
+}
+
+# Highest signal layer, in the flow settings and on the pins
+# Routed wires are held to the same layer by the sign-off routing check.
+proc check_layers {top_layer supply_layer} {
+    global block tech
+    set limit [[$tech findLayer $top_layer] getRoutingLevel]
+    set setting [$block getMaxRoutingLayer]
+    result [expr {$setting > 0 && $setting <= $limit}] \
+        "signal routing limit in the database: level $setting (at most $top_layer, level $limit)"
+    set above {}
+    dict for {name place} [pin_edges] {
+        set layer [lindex $place 1]
+        if {$layer ne "none" && [[$tech findLayer $layer] getRoutingLevel] > $limit} {
+            lappend above $name
+        }
+    }
+    result [expr {![llength $above]}] "signal pins at or below $top_layer ([llength $above] above)"
+    set supply_limit [[$tech findLayer $supply_layer] getRoutingLevel]
+    set high_supply 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                if {[[$box getTechLayer] getRoutingLevel] > $supply_limit} {
+                    incr high_supply
+                }
+            }
+        }
+    }
+    result [expr {$high_supply == 0}] "supply straps at or below $supply_layer ($high_supply above)"
+}
+
+# Instances that overlap a placement blockage
+proc check_blockages {} {
+    global block
+    set blockages [$block getBlockages]
+    set overlaps 0
+    foreach blockage $blockages {
+        set area [$blockage getBBox]
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+                [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+                incr overlaps
+                puts "     [$inst getName] lies in a placement blockage"
+            }
+        }
+    }
+    result [expr {$overlaps == 0}] "placement blockages kept clear ([llength $blockages] blockages, $overlaps cells inside)"
+}
+
+# Median height of a group of instances, as a share of the core height
+proc check_band {pattern low high text} {
+    global block
+    set core [$block getCoreArea]
+    set heights {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend heights [expr {double([lindex [$inst getLocation] 1] - [$core yMin]) / [$core dy]}]
+        }
+    }
+    if {![llength $heights]} {
+        result 0 "$text: no instance matches $pattern"
+        return
+    }
+    set median [lindex [lsort -real $heights] [expr {[llength $heights] / 2}]]
+    result [expr {$median >= $low && $median <= $high}] \
+        [format "%s: median at %.0f%% of the core height (allowed %.0f%% to %.0f%%)" \
+            $text [expr {100 * $median}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# Lane partition
+proc check_bfe_lane {} {
+    check_utilization 58 50 60
+    check_pins {north} {rx_clk south rx_rst_n south rx_data* south}
+    check_layers M5 M6
+    check_blockages
+    check_band u_frontend.u_align.* 0.0 0.34 "block lock logic in the south third"
+    check_band u_frontend.u_store.* 0.0 0.34 "buffer storage in the south third"
+    check_band u_mac_array.* 0.34 1.0 "MAC array north of the front end"
+}
+
+# ---------------------------------------------------------------------------
+# Top level tourmaline_bfe
+# ---------------------------------------------------------------------------
+
+# Edge that an SRAM's signal pins face, from their mean position
+proc top_pin_side {inst} {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set total 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set total [expr {$total + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        incr count
+    }
+    return [expr {$total / $count < $centre ? "west" : "east"}]
+}
+
+# Column of an SRAM, the one index in its instance path
+proc top_column {inst} {
+    set indices [lsort -unique -integer [regexp -all -inline -- {[0-9]+} [$inst getName]]]
+    if {[llength $indices] != 1 || [lindex $indices 0] > 7} {
+        return ""
+    }
+    return [lindex $indices 0]
+}
+
+# Partition row: eight unmirrored lanes in order from the west, in line,
+# with channels of at most 10 um
+proc top_check_lanes {lanes} {
+    global block
+    set core [$block getCoreArea]
+    set previous ""
+    set first [[dict get $lanes u_lane0] getBBox]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set inst [dict get $lanes u_lane$lane]
+        set box [$inst getBBox]
+        result [expr {[$inst getOrient] eq "R0"}] "u_lane$lane unmirrored ([$inst getOrient])"
+        result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
+            "u_lane$lane fixed ([$inst getPlacementStatus])"
+        result [expr {[$box yMin] == [$first yMin]}] "u_lane$lane in line with u_lane0"
+        if {$previous ne ""} {
+            set channel [ord::dbu_to_microns [expr {[$box xMin] - $previous}]]
+            result [expr {$channel > 0 && $channel <= 10.0}] \
+                [format "channel west of u_lane%d %.3f um (at most 10)" $lane $channel]
+        }
+        set previous [$box xMax]
+    }
+    set lift [ord::dbu_to_microns [expr {[$first yMin] - [$core yMin]}]]
+    result [expr {$lift < 2.0}] [format "partition row %.3f um above the south core edge (port buffer rows)" $lift]
+}
+
+# Keep-outs: hard blockages over every channel and both end strips, and no
+# row or cell between the port buffer rows and the band
+proc top_check_keepouts {lanes} {
+    global block
+    set core [$block getCoreArea]
+    set first [[dict get $lanes u_lane0] getBBox]
+    set bottom [$first yMin]
+    set top [$first yMax]
+    set gaps {}
+    set west [$core xMin]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set box [[dict get $lanes u_lane$lane] getBBox]
+        lappend gaps [list $west [$box xMin]]
+        set west [$box xMax]
+    }
+    lappend gaps [list $west [$core xMax]]
+    foreach gap $gaps {
+        lassign $gap from to
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] && [$box xMin] <= $from && [$box xMax] >= $to \
+                && [$box yMin] <= $bottom && [$box yMax] >= $top} {
+                set covered 1
+            }
+        }
+        result $covered [format "hard blockage over %.3f to %.3f um" \
+            [ord::dbu_to_microns $from] [ord::dbu_to_microns $to]]
+    }
+    set rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > $bottom && [$box yMin] < $top} {
+            incr rows
+        }
+    }
+    result [expr {$rows == 0}] "no rows beside the lanes ($rows)"
+    set cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] > $bottom && [$box yMin] < $top} {
+            incr cells
+        }
+    }
+    result [expr {$cells == 0}] "no cell beside the lanes ($cells)"
+}
+
+# SRAMs: flush with the north core edge over their own lane, weights at the
+# west of the column and sums at the east, pins facing the channel between
+proc top_check_srams {lanes weight_srams accum_srams} {
+    global block
+    set core [$block getCoreArea]
+    foreach {srams side faces} [list $weight_srams west east $accum_srams east west] {
+        foreach inst $srams {
+            set name [$inst getName]
+            set box [$inst getBBox]
+            set column [top_column $inst]
+            result [expr {$column ne ""}] "$name has one column index ($column)"
+            if {$column eq ""} continue
+            set lane_box [[dict get $lanes u_lane$column] getBBox]
+            set lane_centre [expr {([$lane_box xMin] + [$lane_box xMax]) / 2}]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            result [expr {[$box yMax] == [$core yMax]}] "$name flush with the north core edge"
+            result [expr {($centre < $lane_centre) == ($side eq "west")}] "$name at the $side of column $column"
+            result [expr {abs($centre - $lane_centre) < [$lane_box getDX] / 2 + [ord::microns_to_dbu 5]}] \
+                "$name over u_lane$column"
+            result [expr {[top_pin_side $inst] eq $faces}] "$name pins facing $faces ([$inst getOrient])"
+            result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed"
+        }
+    }
+    set macros [concat [dict values $lanes] $weight_srams $accum_srams]
+    set die [$block getDieArea]
+    set overlaps 0
+    set outside 0
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        if {[$a xMin] < [$die xMin] || [$a xMax] > [$die xMax] || [$a yMin] < [$die yMin] || [$a yMax] > [$die yMax]} {
+            incr outside
+        }
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                incr overlaps
+            }
+        }
+    }
+    result [expr {$outside == 0 && $overlaps == 0}] "macros inside the die and apart ($outside outside, $overlaps overlaps)"
+}
+
+# Band utilization: top cells and SRAMs over the core north of the partition
+# row, within the two points of 53% that the band's row steps allow
+proc top_check_utilization {lanes} {
+    global block
+    set core [$block getCoreArea]
+    set bottom [[[dict get $lanes u_lane0] getBBox] yMax]
+    set area 0.0
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "bfe_lane"} continue
+        if {![$inst isPlaced]} {
+            incr unplaced
+            continue
+        }
+        if {[[$inst getBBox] yMin] >= $bottom} {
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    set band [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [expr {[$core yMax] - $bottom}]]}]
+    set utilization [expr {100.0 * $area / $band}]
+    result [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
+    result [expr {abs($utilization - 53.0) <= 2.0}] \
+        [format "band utilization %.1f%% of %.0f um2 (target 53%%, allowed 51%% to 55%%)" $utilization $band]
+}
+
+# Ports: each rx group under its own lane, the beam stream and core_clk at
+# the centre of the north edge
+proc top_check_port_places {lanes} {
+    global block
+    set die [$block getDieArea]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set bpins [$bterm getBPins]
+        if {![llength $bpins]} continue
+        set box [lindex [[lindex $bpins 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[regexp {^rx_(?:clk|rst_n|data)([0-7])} $name -> lane]} {
+            set lane_box [[dict get $lanes u_lane$lane] getBBox]
+            if {$x < [$lane_box xMin] || $x > [$lane_box xMax]} {
+                lappend wrong "$name not under u_lane$lane"
+            }
+        } elseif {[string match beam_* $name] || $name eq "core_clk"} {
+            if {abs($x - $centre) > [ord::microns_to_dbu 25]} {
+                lappend wrong "$name more than 25 um from the centre"
+            }
+        }
+    }
+    result [expr {![llength $wrong]}] "lane ports under their lanes, beam ports at the centre ([llength $wrong] wrong)"
+    foreach line [lrange $wrong 0 19] {
+        puts "     $line"
+    }
+}
+
+# Supplies of every instance connected
+proc top_check_supplies {} {
+    global block
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    result [expr {$open == 0}] "every supply pin connected ($open open)"
+}
+
+proc check_tourmaline_bfe {} {
+    global block
+    set lanes {}
+    set weight_srams {}
+    set accum_srams {}
+    foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+            bfe_lane {dict set lanes [$inst getName] $inst}
+            fakeregfile_128x64 {lappend weight_srams $inst}
+            fakeram_256x64 {lappend accum_srams $inst}
+        }
+    }
+    set names [lsort [dict keys $lanes]]
+    result [expr {$names eq [list u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7]}] \
+        "lanes u_lane0 to u_lane7 ([llength $names] found)"
+    result [expr {[llength $weight_srams] == 8 && [llength $accum_srams] == 8}] \
+        "8 weight and 8 accumulation SRAMs ([llength $weight_srams] and [llength $accum_srams])"
+    if {[dict size $lanes] != 8 || [llength $weight_srams] != 8 || [llength $accum_srams] != 8} {
+        return
+    }
+    top_check_lanes $lanes
+    top_check_keepouts $lanes
+    top_check_srams $lanes $weight_srams $accum_srams
+    top_check_utilization $lanes
+    check_pins {west} {rx_* south beam_* north core_clk north}
+    top_check_port_places $lanes
+    check_layers M7 M9
+    check_blockages
+    top_check_supplies
+}
+
+if {[info procs check_$level] eq ""} {
+    puts "FAIL no floorplan check for level $level"
+    exit 1
+}
+check_$level
+if {$failures} {
+    puts "check: $failures floorplan checks failed"
+    exit 1
+}
+puts "check: every floorplan check passed"
+exit 0

@@ -1,0 +1,147 @@
+# Top placement
+
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+set design_top tourmaline_bfe
+set design_input $build/3_pdn.odb
+source [file join [file dirname [info script]] .. common.tcl]
+set block [ord::get_db_block]
+
+# Read the lane views, one for each corner
+foreach corner {SS FF} {
+    read_liberty -corner $corner $::env(LANE_VIEWS)/bfe_lane_$corner.lib
+}
+
+# Read the functional constraints
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Place globally
+puts "place: global placement"
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Release the mode pins for repair
+# test_mode and scan_en are constant in each mode, so the resizer would leave
+# their ports unbuffered and their wide nets over the slew limit. Their case
+# analysis is lifted for buffering and design repair and set again after.
+set held {}
+foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+        dict set held [get_full_name $port] $value
+        unset_case_analysis $port
+    }
+}
+
+# Buffer the ports
+# Every switching port needs a buffer of its own. The south ones land in the
+# strip of rows under the lanes.
+puts "place: port buffers"
+buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+puts "place: design repair"
+repair_design
+dict for {name value} $held {
+    set_case_analysis $value [get_ports $name]
+}
+
+# Legalize
+puts "place: detailed placement"
+detailed_placement
+estimate_parasitics -placement
+
+# Report timing at both corners
+# Clocks are ideal before the tree, so these figures leave out skew.
+set summary [open $reports/4_place_summary.txt w]
+proc say {text} {
+    puts $::summary $text
+    puts $text
+}
+proc report_slack {step} {
+    foreach {corner side check} {SS max setup FF min hold} {
+        set paths [find_timing_paths -scenes $corner -path_delay $side -sort_by_slack -group_path_count 1]
+        set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        set total 0.0
+        foreach path [find_timing_paths -scenes $corner -path_delay $side -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        say [format "%s_%s_%s_worst_slack_ps %s" $step $corner $check $worst]
+        say [format "%s_%s_%s_total_negative_slack_ps %.1f" $step $corner $check $total]
+    }
+}
+report_slack placed
+
+# Repair setup
+# Hold is left to the clock tree stage, where the clocks are propagated.
+puts "place: setup repair"
+repair_timing -setup -repair_tns 100
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack repaired
+
+# Report the band's utilization
+set core [$block getCoreArea]
+set band_bottom 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bfe_lane"} {
+        set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+    }
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set band_area [expr {double([$core dx]) * ([$core yMax] - $band_bottom) / $dbu / $dbu}]
+set band_cells 0.0
+set strip_cells 0.0
+set srams 0.0
+set count 0
+set taps 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "bfe_lane"} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set srams [expr {$srams + $area}]
+        continue
+    }
+    if {[[$inst getBBox] yMin] >= $band_bottom} {
+        set band_cells [expr {$band_cells + $area}]
+    } else {
+        set strip_cells [expr {$strip_cells + $area}]
+    }
+    if {[$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} {
+        incr taps
+    } else {
+        incr count
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+}
+say [format "cells %d" $count]
+say [format "taps_and_endcaps %d" $taps]
+say [format "slvt_pct %.1f" [expr {100.0 * $slvt / $count}]]
+say [format "band_area_um2 %.0f" $band_area]
+say [format "band_cell_area_um2 %.0f" $band_cells]
+say [format "strip_cell_area_um2 %.0f" $strip_cells]
+say [format "sram_area_um2 %.0f" $srams]
+say [format "band_utilization_pct %.1f" [expr {100 * ($band_cells + $srams) / $band_area}]]
+close $summary
+
+# Report the worst paths
+report_checks -scenes SS -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $reports/4_place_paths.txt
+report_checks -scenes FF -path_delay min -group_path_count 5 -fields {slew capacitance fanout} \
+    -format full_clock_expanded >> $reports/4_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
+
+# Connect the supplies of the new cells
+global_connect
+
+write_db $build/4_place.odb
+write_sdc -no_timestamp $build/4_place.sdc
+puts "place: wrote $build/4_place.odb"
