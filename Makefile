@@ -75,6 +75,7 @@ LANE_BUILD ?= build/bfe_lane
 LANE_REPORTS := $(LANE_BUILD)/reports
 LANE_FLOW := flow/bfe_lane
 LANE_FUNC_SDC ?= constraints/bfe_lane.func.sdc
+LANE_ADDER_MAP ?=
 LANE_SETTINGS = -s DESIGN_TOP=bfe_lane -s BUILD_DIR=$(LANE_BUILD) \
 	-s REPORTS_DIR=$(LANE_REPORTS) -s 'MACRO_LEFS=' -s 'MACRO_LIBS='
 
@@ -85,7 +86,7 @@ lane-synth:
 	@$(STAGE) $(LANE_BUILD) 1_synth \
 	  $(call inputs,$(LANE_RTL) flow/synth.tcl $(SS_LIBS)) \
 	  $(call settings,$(SYNTH_SETTINGS)) $(LANE_SETTINGS) \
-	  -s 'RTL_FILES=$(LANE_RTL)' -s 'SYNTH_BLACKBOXES=' \
+	  -s 'RTL_FILES=$(LANE_RTL)' -s 'SYNTH_BLACKBOXES=' -s 'SYNTH_ADDER_MAP=$(LANE_ADDER_MAP)' \
 	  -s SYNTH_NETLIST=$(LANE_BUILD)/1_synth.v \
 	  $(call outputs,$(LANE_BUILD)/1_synth.v $(LANE_REPORTS)/1_synth_stat.txt \
 	    $(LANE_REPORTS)/1_synth_summary.txt) \
@@ -108,7 +109,7 @@ lane-pdn: lane-floorplan
 
 lane-place: lane-pdn
 	@$(STAGE) $(LANE_BUILD) 4_place \
-	  $(call inputs,$(LANE_BUILD)/3_pdn.odb flow/common.tcl $(LANE_FLOW)/place.tcl \
+	  $(call inputs,$(LANE_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/place.tcl \
 	    $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
 	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(LANE_SETTINGS) \
 	  -s SDC_FILE=$(LANE_FUNC_SDC) \
@@ -142,6 +143,14 @@ lane-clean:
 TOP_BUILD ?= build/tourmaline_bfe
 TOP_REPORTS := $(TOP_BUILD)/reports
 
+# Adder map
+# Before repair the top misses setup by 155 ps with the default carry map and
+# by 106 ps with a Kogge-Stone tree on its adder tree and combiner. The lane
+# keeps the default map, because repair closes its multipliers either way and
+# the tree's 5% more cells would take the lane over 58% utilization once the
+# scan flip-flops are in.
+TOP_ADDER_MAP ?= +/choices/kogge-stone.v
+
 .PHONY: top-synth
 
 top-synth:
@@ -151,6 +160,7 @@ top-synth:
 	  $(call settings,$(SYNTH_SETTINGS)) \
 	  -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) -s REPORTS_DIR=$(TOP_REPORTS) \
 	  -s 'MACRO_LIBS=$(SRAM_LIBS)' -s 'RTL_FILES=$(TOP_RTL)' -s 'SYNTH_BLACKBOXES=bfe_lane' \
+	  -s 'SYNTH_ADDER_MAP=$(TOP_ADDER_MAP)' \
 	  -s SYNTH_NETLIST=$(TOP_BUILD)/1_synth.v \
 	  $(call outputs,$(TOP_BUILD)/1_synth.v $(TOP_REPORTS)/1_synth_stat.txt \
 	    $(TOP_REPORTS)/1_synth_summary.txt) \
@@ -211,7 +221,7 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	@$(STAGE) $(TOP_BUILD) 4_place \
-	  $(call inputs,$(TOP_BUILD)/3_pdn.odb flow/common.tcl $(TOP_FLOW)/place.tcl \
+	  $(call inputs,$(TOP_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl $(TOP_FLOW)/place.tcl \
 	    $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(LANE_VIEWS)/bfe_lane_SS.lib $(LANE_VIEWS)/bfe_lane_FF.lib) \
 	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(TOP_SETTINGS) \
 	  -s SDC_FILE=$(TOP_FUNC_SDC) -s LANE_VIEWS=$(LANE_VIEWS) -s PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
@@ -233,3 +243,39 @@ top-image: top-place
 	  -s 'IMAGE_GROUPS=$(TOP_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen \
 	  $(call outputs,$(TOP_REPORTS)/4_place.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
+
+# ---------------------------------------------------------------------------
+# Verification and continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES := 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: bench mutants lane-early top-early ci
+
+# run the self-checking bench on the RTL
+bench:
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/bench
+
+# draw mutants of the RTL and run the bench against each
+mutants:
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/mutants
+
+# judge the lane's constraints and taps on its placed database
+lane-early: lane-place
+	$(SIGNOFF) run signoff/bfe_lane.toml --early $(LANE_BUILD)/4_place.odb -j $(SIGNOFF_CORES)
+
+# judge the top's constraints on its synthesized netlist
+top-early: top-synth
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES)
+
+# everything that runs on every landing
+ci:
+	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_lane_design
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_top_function
+	$(MAKE) lane-place lane-check lane-early top-early

@@ -25,6 +25,8 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en is low in functional operation, so every clock gate follows its own
 # enable and scan shift paths are not timed in this mode.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk low outside shift, so it clocks nothing here.
+set_case_analysis 0 [get_ports scan_clk]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,6 +49,20 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # rx_data is timed against the rx_clk pin, as the SerDes launches it.
 set_input_delay -clock rx_clk -max 2350 [get_ports rx_data*]
 set_input_delay -clock rx_clk -min 500 [get_ports rx_data*]
+
+# Scan ports
+# The chains hold still in this mode, but each port keeps the budget of its
+# chain's functional clock. Chain 0 runs on rx_clk, chains 1 to 3 on core_clk.
+set_input_delay {*}$outside -max $core_budget [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$outside -max $core_budget [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set rx_budget [expr {0.4 * $rx_period}]
+set rx_outside [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_outside -max $rx_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_outside -max $rx_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 
 # Synchronizer first stages
 # Every two-stage synchronizer has its first flip-flop named stage1_q. Its
@@ -102,8 +118,11 @@ set_max_delay 1300 -ignore_clock_latency -from $storage -to [get_clocks core_clk
 set_false_path -hold -from $storage -to [get_clocks core_clk]
 
 # Asynchronous rx reset
+# rx_rst_n has no clock of its own. It is launched on rx_clk only to give its
+# path into the rx reset synchronizer a start, which the bound below times.
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 # rx_rst_n enters the rx reset synchronizer with no clock, so it gets the
 # synchronizer bound and no hold check.
-set_max_delay 700 -from [get_ports rx_rst_n]
+set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n]
 # The reset synchronizer resolves a late edge, so there is no hold check.
 set_false_path -hold -from [get_ports rx_rst_n]

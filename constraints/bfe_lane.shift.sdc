@@ -23,6 +23,9 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_en is high through the whole shift, which selects the scan inputs and
 # keeps every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
+# rx_clk is deselected at the rx clock mux in shift and held low, so that it
+# reaches no timing check.
+set_case_analysis 0 [get_ports rx_clk]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,8 +50,11 @@ set_output_delay {*}$outside -max $scan_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Asynchronous rx reset
+# rx_rst_n has no clock of its own. It is launched on scan_clk only to give its
+# path into the rx reset synchronizer a start, which the bound below times.
+set_input_delay -clock scan_clk 0 [get_ports rx_rst_n]
 # rx_rst_n enters the rx reset synchronizer with no clock, so it gets the
 # synchronizer bound and no hold check.
-set_max_delay 700 -from [get_ports rx_rst_n]
+set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n]
 # The reset synchronizer resolves a late edge, so there is no hold check.
 set_false_path -hold -from [get_ports rx_rst_n]

@@ -98,10 +98,26 @@ set_max_delay -ignore_clock_latency 888.8 -from $resets
 # The synchronizer resolves a late or early edge, so there is no hold check.
 set_false_path -hold -from $resets
 
-# Scan ports
-set_input_delay -clock core_clk 0 [get_ports scan_in*]
-set_output_delay -clock core_clk 0 [get_ports scan_out*]
-# The chains carry data in shift only, where the shift constraints time them.
-set_false_path -from [get_ports scan_in*]
-# The chains carry data in shift only, where the shift constraints time them.
-set_false_path -to [get_ports scan_out*]
+# Scan ports, west
+# The chains hold still in this mode, but each port keeps the budget of its
+# chain's functional clock, 40% of the period outside. Chain 4L runs on lane
+# L's rx_clk, the other chains of a lane and the top's four on core_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain < 32 && $chain % 4 == 0} {
+        set lane [expr {$chain / 4}]
+        set rx_outside [at_mean_arrival rx_clk$lane]
+        set_input_delay {*}$rx_outside -max 2048 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$rx_outside -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$rx_outside -max 2048 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$rx_outside -min 0 [get_ports "scan_out\[$chain\]"]
+    } else {
+        lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+        lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+    }
+}
+set_input_delay {*}$core_outside -max 355 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 355 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out

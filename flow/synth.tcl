@@ -32,7 +32,11 @@ setattr -set keep 1 c:*g_lane_reset*
 # The kit's adder map and the generic ABC pass are left out, because ABC maps
 # the adders faster on its own.
 puts "synth: generic mapping"
-synth -top $top -noabc
+set extra_maps {}
+foreach map $::env(SYNTH_ADDER_MAP) {
+    lappend extra_maps -extra-map $map
+}
+synth -top $top -noabc {*}$extra_maps
 opt -purge
 
 # Name flip-flops after their outputs

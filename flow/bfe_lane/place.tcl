@@ -5,12 +5,16 @@ set reports $::env(REPORTS_DIR)
 set design_top bfe_lane
 set design_input $build/3_pdn.odb
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. place_checks.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # Read the constraints and keep the copy that this stage used
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE) $build/logs/4_place_sdc.log
 file copy -force $::env(SDC_FILE) $build/4_place.sdc
+
+# Check the constraints before placing
+check_constraints $reports/4_place_check_setup.txt
 
 # Remove the synthesis buffers and buffer the ports
 # ABC buffers for a guessed load, so repair buffers again from the placement.
@@ -39,6 +43,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Connect the supplies of the new cells and check every macro and supply pin
+global_connect
+check_macros
+check_supplies
 
 write_db $build/4_place.odb
 puts "place: wrote $build/4_place.odb"
@@ -165,7 +174,6 @@ report_checks -path_delay max -scenes SS -from [get_clocks core_clk] -to [get_cl
 
 # Check the constraints
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.txt
-check_setup -verbose > $reports/4_place_check_setup.txt
 
 # Estimate congestion
 # The database is already written, so these routes are only a measure.

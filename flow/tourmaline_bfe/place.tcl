@@ -5,6 +5,7 @@ set reports $::env(REPORTS_DIR)
 set design_top tourmaline_bfe
 set design_input $build/3_pdn.odb
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. place_checks.tcl]
 set block [ord::get_db_block]
 
 # Read the lane views, one for each corner
@@ -12,8 +13,11 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $::env(LANE_VIEWS)/bfe_lane_$corner.lib
 }
 
-# Read the functional constraints
-read_sdc $::env(SDC_FILE)
+# Read the functional constraints and check them before placing
+# The lanes tie their scan outputs until the chains are stitched, so those
+# ports may still have no path.
+read_constraints $::env(SDC_FILE) $build/logs/4_place_sdc.log
+check_constraints $reports/4_place_check_setup.txt {scan_out*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Place globally
@@ -139,8 +143,10 @@ report_checks -scenes FF -path_delay min -group_path_count 5 -fields {slew capac
     -format full_clock_expanded >> $reports/4_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
 
-# Connect the supplies of the new cells
+# Connect the supplies of the new cells and check every macro and supply pin
 global_connect
+check_macros
+check_supplies
 
 write_db $build/4_place.odb
 write_sdc -no_timestamp $build/4_place.sdc
