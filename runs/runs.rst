@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run that decided something, in order. Placed figures use estimated
+parasitics and ideal clocks: setup at SS (0.63 V, 100 C), hold at FF, with the
+functional SDC of each level. Cells exclude taps and end caps. No run has
+reached a clock tree, routing or DRC yet, so overflow and DRC count are not
+measured (n/m).
+
+========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
+run       level        stage     WNS (ps)      TNS (ps)    hold (ps)    overflow  DRC    area (um2)  cells
+========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
+L1        bfe_lane     place     +1.1          0           -5.2         n/m       n/m    3,028       22,883
+L2        bfe_lane     place     +5.6          0           -4.8         n/m       n/m    3,090       22,980
+L3        bfe_lane     place     +2.7          0           -5.0         0 (est.)  n/m    3,117       23,328
+T1        top          place     -155.5/+0.8   -1,926/0    -16.6        n/m       n/m    2,485       18,214
+T2        top          place     -106.4/+3.5   -761/0      -16.9        n/m       n/m    2,506       18,525
+========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
+
+For the top, WNS and TNS are given before and after the placement stage's
+timing repair, and the area is the cell area in the north band (the SRAMs add
+7,865 um2). L3 and T2 are the state of the repository at the end of the trial
+netlist. Their records are "Lane placement (L1 to L3)" and "Top placement
+(T1 and T2)" in this folder.

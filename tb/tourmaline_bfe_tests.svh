@@ -1,0 +1,704 @@
+// Tourmaline-BFE testbench runs
+
+  // Wait for every started symbol to leave the block
+  task automatic settle();
+    wait_until(last_deadline + 20.0);
+  endtask
+
+  // Wait until lane words of a symbol reach the pins of the latest lane
+  task automatic wait_for_word(bfe_segment segment, int word);
+    wait_until(latest_arrival(segment.data_index(word)));
+  endtask
+
+  // Full-band SRS occasion with a PRACH occasion of two repetitions, the second symbol's data back to back
+  task automatic test_workload();
+    bfe_segment segment[2];
+    bfe_expected_symbol expected[2];
+    print_tone_cycles = 1;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_weight_set(1, WEIGHTS_RANDOM);
+    write_entry(0, 1, 1, 1200, 139, 1, 3, 2);
+    write_entry(1, 1, 0, 0, TONES, 0, 1, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up");
+
+    segment[0] = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment[0], null, 1, expected[0]);
+    segment[1] = add_symbol(new_symbol());
+    wait_for_word(segment[0], 3000);
+    check_status_running("workload symbol 0", 8'hFF);
+    check_prach_status("PRACH repetition 1", 1, 3);
+    run_symbol(segment[1], segment[0], 0, expected[1]);
+    wait_for_word(segment[1], 3000);
+    check_prach_status("PRACH repetition 2", 1, 3);
+    settle();
+    check_errors("end of the workload", 0, 0, 0, 0);
+  endtask
+
+  // Random skews and phases with occasion boundaries and idles inside the symbol
+  task automatic test_skew();
+    bfe_segment segment;
+    bfe_expected_symbol expected;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_weight_set(1, WEIGHTS_RANDOM);
+    write_entry(0, 1, 0, 0, 800, 0, 1, 1);
+    write_entry(1, 1, 0, 1500, 500, 1, 2, 1);
+    write_entry(2, 1, 1, 2500, 139, 1, 7, 1);
+    write_entry(3, 1, 0, 1000, 100, 0, 4, 1);
+    write_entry(4, 1, 0, 3200, 76, 1, 5, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up");
+    segment = add_symbol(new_symbol(), 10, 1, random.range(40, 400));
+    run_symbol(segment, null, 1, expected);
+    wait_for_word(segment, 3000);
+    check_status_running("skew symbol 0", 8'hFF);
+    settle();
+    check_errors("end of the skew run", 0, 0, 0, 0);
+  endtask
+
+  // Random inputs while no reset has acted yet
+  task automatic random_start();
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    rx_rst_n = '1;
+    repeat (300) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      symbol_strobe = random.chance(5);
+      awvalid = random.chance(30);
+      wvalid = random.chance(30);
+      arvalid = random.chance(30);
+      bready = random.chance(50);
+      rready = random.chance(50);
+      awaddr = 14'(random.next64()) & 14'h3FFC;
+      araddr = 14'(random.next64()) & 14'h3FFC;
+      wdata = 32'(random.next64());
+      wstrb = 4'(random.next64());
+    end
+    @(negedge core_clk);
+    symbol_strobe = 0;
+  endtask
+
+  // Every reset together from a random start, then each reset alone in mid-traffic, each followed by an access.
+  // Tones 0 to 1499 are tagged, so every beam word of a symbol has left before its core reset.
+  task automatic test_resets();
+    bfe_segment segment[3];
+    bfe_expected_symbol expected[3];
+    logic [31:0] value;
+    note("random start, then every reset together at its minimum length");
+    random_start();
+    all_resets_pulse();
+    read_reg(ADDR_ID, value);
+    read_reg(ADDR_LANE_ENABLE, value);
+    wait_cycles(12);
+    checks_on = 1;
+
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_weight_set(1, WEIGHTS_RANDOM, 8'h0F);
+    write_weight_set(2, WEIGHTS_RANDOM, 8'hF0);
+    write_entry(0, 1, 0, 0, 1500, 1, 1, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after every reset together");
+
+    // AXI reset alone, which leaves the stream untouched, then lanes 0 to 3 one at a time
+    segment[0] = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment[0], null, 1, expected[0]);
+    segment[1] = add_symbol(new_symbol(), 10, 1);
+    wait_for_word(segment[0], 1000);
+    note("AXI reset alone");
+    axi_reset_pulse();
+    read_reg(map_address(0, 0), value);
+    write_entry(0, 1, 0, 0, 1500, 2, 1, 1);
+    read_reg(map_address(0, 0), value);
+    commit();
+    check_errors("after the AXI reset", 0, 0, 0, 0);
+    for (int l = 0; l < 4; l++) begin
+      wait_for_word(segment[0], 2000 + 1000 * l);
+      note($sformatf("rx reset of lane %0d alone", l));
+      rx_reset_pulse(l);
+      read_reg(ADDR_LANE_ENABLE, value);
+    end
+
+    // Lanes 0 to 3 back in the sums, lanes 4 to 7 reset one at a time, then the core reset alone
+    run_symbol(segment[1], segment[0], 1, expected[1]);
+    segment[2] = add_symbol(new_symbol(), 10, 1);
+    for (int l = 4; l < 8; l++) begin
+      wait_for_word(segment[1], 1000 * (l - 3));
+      note($sformatf("rx reset of lane %0d alone", l));
+      rx_reset_pulse(l);
+      read_reg(ADDR_LANE_ENABLE, value);
+    end
+    wait_for_word(segment[1], 5500);
+    check_errors("after the rx resets", 0, 24'hFF_0000, 0, 0);
+    note("core reset alone");
+    core_reset_pulse();
+    read_reg(ADDR_LANE_ENABLE, value);
+    write_reg(ADDR_LANE_ENABLE, 32'hFF);
+    write_entry(0, 1, 0, 0, 1500, 0, 1, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after the core reset");
+    check_errors("after the core reset", 0, 0, 0, 0);
+    run_symbol(segment[2], segment[1], 1, expected[2]);
+    settle();
+    check_errors("end of the reset run", 0, 0, 0, 0);
+  endtask
+
+  // A reset in each cycle of an AXI transfer and of the lane handshake
+  task automatic axi_trial(bit use_core_reset, bit is_write, int delay);
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    old_value = {24'h0, model.lane_enable};
+    axi_edge();
+    fork
+      begin
+        if (is_write) axi_write(ADDR_LANE_ENABLE, 32'h5A, 4'hF, response, completed);
+        else axi_read(ADDR_LANE_ENABLE, value, response, completed);
+      end
+      begin
+        wait_cycles(delay);
+        if (use_core_reset) core_reset_pulse();
+        else axi_reset_pulse();
+      end
+    join
+
+    // A transfer accepted before the core reset still gets its response.
+    if (use_core_reset && !completed)
+      bfe_log::error($sformatf("%s with a core reset after %0d cycles got no response", is_write ? "write" : "read",
+                               delay));
+    if (completed && response != RESP_OKAY)
+      bfe_log::error($sformatf("%s with a reset after %0d cycles: response %0d", is_write ? "write" : "read", delay,
+                               response));
+    if (completed && !is_write && value != old_value && value != 32'hFF)
+      bfe_log::error($sformatf("read with a reset after %0d cycles returned %h", delay, value));
+
+    // The register holds the old, the new or the reset value.
+    axi_read(ADDR_LANE_ENABLE, value, response, completed);
+    if (!completed || response != RESP_OKAY || !(value == old_value || value == 32'h5A || (use_core_reset && value == 32'hFF)))
+      bfe_log::error($sformatf("LANE_ENABLE %h after a %s with a %s reset after %0d cycles", value,
+                               is_write ? "write" : "read", use_core_reset ? "core" : "AXI", delay));
+    model.lane_enable = value[7:0];
+    write_reg(ADDR_LANE_ENABLE, is_write ? 32'hFF : 32'h7E);
+  endtask
+
+  int busy_lanes = 0;
+
+  task automatic test_reset_cycles();
+    bfe_segment segment;
+    bfe_expected_symbol expected;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    wait_lanes_up(8'hFF, "after power-up");
+
+    // AXI transfers crossing into the core registers
+    for (int r = 0; r < 2; r++) begin
+      for (int w = 0; w < 2; w++) begin
+        note($sformatf("%s reset in each cycle of a %s", r ? "core" : "AXI", w ? "write" : "read"));
+        if (!w) write_reg(ADDR_LANE_ENABLE, 32'h7E);
+        for (int k = 0; k < 16; k++) axi_trial(r, w, k);
+      end
+    end
+    write_reg(ADDR_LANE_ENABLE, 32'hFF);
+    wait_lanes_up(8'hFF, "after the AXI transfers");
+
+    // Core reset, then an rx reset at each cycle of the handshake that follows, one lane per offset
+    note("rx reset in each cycle after a core reset");
+    for (int round = 0; round < 10; round++) begin
+      core_reset_pulse();
+      busy_lanes = LANES;
+      for (int l = 0; l < LANES; l++) begin
+        automatic int lane_index = l;
+        automatic int delay = 8 * round + l;
+        fork
+          begin
+            wait_cycles(delay);
+            rx_reset_pulse(lane_index);
+            busy_lanes--;
+          end
+        join_none
+      end
+      wait (busy_lanes == 0);
+      wait_cycles(120);
+      wait_lanes_up(8'hFF, $sformatf("handshake round %0d", round));
+    end
+
+    // Core reset again at each cycle of the handshake
+    note("second core reset in each cycle after a core reset");
+    for (int k = 0; k < 80; k++) begin
+      core_reset_pulse();
+      wait_cycles(k);
+      core_reset_pulse();
+      wait_cycles(20);
+    end
+    wait_lanes_up(8'hFF, "after the double core resets");
+
+    // Second rx reset at each rx cycle after the first, all lanes in parallel
+    note("second rx reset in each rx cycle after an rx reset");
+    for (int round = 0; round < 13; round++) begin
+      busy_lanes = LANES;
+      for (int l = 0; l < LANES; l++) begin
+        automatic int lane_index = l;
+        automatic int delay = 8 * round + l;
+        fork
+          begin
+            rx_reset_pulse(lane_index);
+            repeat (delay) rx_edge(lane_index);
+            rx_reset_pulse(lane_index);
+            busy_lanes--;
+          end
+        join_none
+      end
+      wait (busy_lanes == 0);
+      wait_cycles(300);
+      wait_lanes_up(8'hFF, $sformatf("rx round %0d", round));
+    end
+    check_errors("after the handshake resets", 0, 24'hFF_0000, 0, 0);
+
+    // Recovery
+    write_entry(0, 1, 0, 0, 1000, 0, 1, 1);
+    commit();
+    segment = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment, null, 1, expected);
+    settle();
+    check_errors("end of the reset cycle run", 0, 0, 0, 0);
+  endtask
+
+  // Full-scale samples, the -128 clamp and a 12-repetition PRACH occasion
+  function automatic bfe_symbol corner_symbol(int repetition);
+    bfe_symbol symbol;
+    symbol = new_symbol(PATTERN_EXTREME);
+    symbol.add_region(0, 127, PATTERN_CONSTANT, 16'h8000, 16'h8000);
+    symbol.add_region(128, 255, PATTERN_CONSTANT, 16'h7FFF, 16'h7FFF);
+    symbol.add_region(256, 383, PATTERN_CONSTANT, 16'h8000, 16'h7FFF);
+    symbol.add_region(384, 511, PATTERN_CONSTANT, 16'h7FFF, 16'h8000);
+    if (repetition < 9) symbol.add_region(1000, 1049, PATTERN_CONSTANT, 16'h8000, 16'h8000);
+    else symbol.add_region(1000, 1049, PATTERN_CONSTANT, 16'h7FFF, 16'h7FFF);
+    symbol.add_region(1050, 1089, PATTERN_CONSTANT, 16'h8000, 16'h8000);
+    symbol.add_region(1090, 1119, PATTERN_CONSTANT, 16'h7FFF, 16'h7FFF);
+    symbol.add_region(1120, 1138, PATTERN_RANDOM);
+    return symbol;
+  endfunction
+
+  // Commits that the map must reject, one per symbol start; the PRACH field checks run with entry 0 invalid
+  task automatic write_invalid_entry(int k);
+    if (k >= 2 && k <= 4) clear_entry(0);
+    else write_entry(0, 1, 1, 1000, 139, 2, 9, 12);
+    case (k)
+      0: write_entry(4, 1, 0, 10, 0, 3, 11, 1);
+      1: write_entry(4, 1, 0, 3000, 277, 3, 11, 1);
+      2: write_entry(4, 1, 1, 1500, 257, 3, 11, 1);
+      3: write_entry(4, 1, 1, 1500, 10, 3, 11, 0);
+      4: write_entry(4, 1, 1, 1500, 10, 3, 11, 13);
+      default: write_entry(4, 1, 1, 2000, 10, 3, 12, 1);
+    endcase
+  endtask
+
+  task automatic test_corners();
+    bfe_segment segment[12];
+    bfe_expected_symbol expected[12];
+    power_up();
+    write_weight_set(2, WEIGHTS_CORNER);
+    write_weight_set(3, WEIGHTS_RANDOM);
+    write_entry(0, 1, 1, 1000, 139, 2, 9, 12);
+    write_entry(1, 1, 0, 512, 488, 3, 21, 1);
+    write_entry(2, 1, 0, 0, 1200, 2, 20, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up");
+    segment[0] = add_symbol(corner_symbol(0), 10, 1);
+    for (int r = 0; r < 12; r++) begin
+      run_symbol(segment[r], (r == 0) ? null : segment[r - 1], r == 0 || r == 6, expected[r]);
+      if (r < 11) segment[r + 1] = add_symbol(corner_symbol(r + 1), 10, r + 1 == 6);
+      wait_cycles(100);
+      if (r >= 1 && r <= 6) check_errors($sformatf("invalid commit %0d", r - 1), 0, 0, 0, 0);
+      if (r <= 5) begin
+        write_invalid_entry(r);
+        commit();
+      end else if (r == 6) begin
+        // Same occasion number, other tones: the latched occasion goes on
+        note("commit of the running occasion number with other tones");
+        clear_entry(4);
+        write_entry(0, 1, 1, 1500, 139, 2, 9, 12);
+        commit();
+      end else if (r == 7) begin
+        // Another number waits for the end of the running occasion
+        note("commit of another occasion number");
+        write_entry(0, 1, 1, 2000, 10, 2, 10, 1);
+        commit();
+      end
+      if (r == 3 || r == 9) check_prach_status($sformatf("PRACH repetition %0d", r + 1), 1, 9);
+    end
+    settle();
+    check_prach_status("end of the corner run", 0, 9, 0);
+    check_errors("end of the corner run", 0, 0, 0, 0);
+  endtask
+
+  // Launch a commit and give the strobe in the cycle of its write handshake
+  task automatic commit_at_strobe(input bfe_segment segment, input bfe_segment previous,
+                                  output longint strobe_edge);
+    wait_until(normal_strobe_time(segment, previous));
+    strobe_edge = -1;
+    fork
+      write_reg(ADDR_CONTROL, 32'h1);
+      begin
+        // READY changes only on axi_clk edges, so at the edge before one the handshake is known.
+        forever begin
+          @(posedge core_clk);
+          if (!m_phase && (awvalid || wvalid) && (!awvalid || m_awready) && (!wvalid || m_wready)) begin
+            @(negedge core_clk);
+            symbol_strobe = 1;
+            strobe_edge = cycle + 1;
+            @(posedge core_clk);
+            @(negedge core_clk);
+            symbol_strobe = 0;
+            break;
+          end
+        end
+      end
+    join
+    if (strobe_edge != w_edge || strobe_edge != aw_edge)
+      bfe_log::error($sformatf("commit handshake at edges %0d and %0d, strobe at %0d", aw_edge, w_edge, strobe_edge));
+    note($sformatf("commit handshake and strobe both at edge %0d", strobe_edge));
+  endtask
+
+  task automatic test_map();
+    bfe_segment segment[3];
+    bfe_expected_symbol expected[3];
+    logic [31:0] value;
+    longint strobe_edge;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_weight_set(1, WEIGHTS_RANDOM);
+    write_entry(0, 1, 1, 300, 139, 0, 5, 2);
+    write_entry(1, 1, 0, 0, 200, 1, 1, 1);
+    commit();
+    note("shadow writes and a second commit while the commit is pending");
+    write_entry(3, 1, 0, 3100, 50, 1, 3, 1);
+    commit();
+    read_reg(ADDR_CONTROL, value);
+    read_reg(ADDR_BLOCK_ERRORS, value);
+    wait_lanes_up(8'hFF, "after power-up");
+
+    segment[0] = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment[0], null, 1, expected[0]);
+    segment[1] = add_symbol(new_symbol());
+    wait_cycles(100);
+    check_errors("shadow write during a pending commit", 0, 0, 0, 0);
+    read_reg(ADDR_CONTROL, value);
+    check_status_running("map symbol 0", 8'hFF);
+    check_prach_status("PRACH repetition 1", 1, 5);
+
+    // Same number with other tones, a new SRS entry and half of another, committed in the strobe's cycle
+    write_entry(0, 1, 1, 600, 139, 0, 5, 2);
+    write_entry(2, 1, 0, 2000, 100, 1, 2, 1);
+    write_reg(map_address(4, 1), entry_word1(0, 4, 1));
+    commit_at_strobe(segment[1], segment[0], strobe_edge);
+    expect_symbol(segment[1], 8'hFF, strobe_edge, 0, 0, expected[1]);
+    segment[2] = add_symbol(new_symbol());
+
+    // The other half after the strobe, and a new occasion number once the first has ended
+    wait_cycles(100);
+    write_reg(map_address(4, 0), entry_word0(1, 0, 3200, 76));
+    write_entry(0, 1, 1, 800, 139, 0, 6, 1);
+    commit();
+    run_symbol(segment[2], segment[1], 0, expected[2]);
+    settle();
+    check_prach_status("end of the map run", 0, 6, 0);
+    check_errors("end of the map run", 0, 0, 0, 0);
+  endtask
+
+  // Time from the last word of a symbol at the pins to cycle 0 of its last tone
+  task automatic measure_release_delay(bfe_segment segment, bfe_expected_symbol expected);
+    real delay;
+    wait_until(latest_arrival(segment.end_index()));
+    while (expected.remaining() != 0 && $realtime < latest_arrival(segment.end_index()) + 200.0)
+      @(posedge core_clk);
+    if (expected.remaining() != 0 || expected.words[expected.words.size() - 1].user[11:0] != 12'(TONES - 1)) begin
+      bfe_log::error($sformatf("no release delay measured on %s", segment.name));
+      return;
+    end
+    delay = (real'(expected.last_edge - LATENCY_CYCLES) - 0.5) * period - latest_arrival(segment.end_index());
+    if (delay > release_delay_max) release_delay_max = delay;
+  endtask
+
+  // A missing first strobe, both ends of the window with six words of skew, then a late and an early strobe
+  task automatic test_strobe();
+    bfe_segment segment[5];
+    bfe_expected_symbol expected[5];
+    longint strobe_edge;
+    real t;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_entry(0, 1, 0, 0, 200, 0, 1, 1);
+    write_entry(1, 1, 0, 3100, 176, 0, 2, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up");
+
+    note("symbol 0 is sent without a strobe, before the first strobe");
+    segment[0] = add_symbol(new_symbol());
+    segment[1] = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment[1], segment[0], 1, expected[1]);
+    segment[2] = add_symbol(new_symbol());
+    wait_cycles(200);
+    check_errors("missing first strobe", 0, 24'h00_00FF, 4'b0100, 0, 8'hFF);
+
+    // Words reach the release unit's count this long after their rx edge at the pins.
+    measure_release_delay(segment[1], expected[1]);
+    note($sformatf("strobe at the late end of the window, release delay %.2f ns", release_delay_max));
+    t = earliest_arrival(segment[2].data_index(0)) + release_delay_max + 8.5 * RX_PERIOD;
+    fire_strobe(t, strobe_edge);
+    expect_symbol(segment[2], 8'hFF, strobe_edge, 0, 0, expected[2]);
+    segment[3] = add_symbol(new_symbol());
+    wait_cycles(200);
+    check_errors("late end of the window", 0, 0, 0, 0);
+
+    // Cycle 0 of the last tone follows its last word at the pins by the release delay.
+    wait_until(latest_arrival(segment[2].end_index()) - 100.0);
+    note($sformatf("strobe at the early end of the window, release delay %.2f ns", release_delay_max));
+    t = latest_arrival(segment[2].end_index()) + release_delay_max + 2.0 * period;
+    fire_strobe(t, strobe_edge);
+    expect_symbol(segment[3], 8'hFF, strobe_edge, 0, 0, expected[3]);
+    segment[4] = add_symbol(new_symbol());
+    wait_cycles(200);
+    check_errors("early end of the window", 0, 0, 0, 0);
+
+    note("late strobe");
+    t = earliest_arrival(segment[4].data_index(0)) + release_delay_max + 11.25 * RX_PERIOD;
+    fire_strobe(t, strobe_edge);
+    expect_symbol(segment[4], 8'hFF, strobe_edge, 0, 0, expected[4]);
+    wait_cycles(200);
+    check_errors("late strobe", 0, 0, 4'b0001, 0);
+
+    note("early strobe, during the release of the symbol");
+    t = latest_arrival(segment[4].data_index(3000));
+    fire_strobe(t, strobe_edge);
+    wait_cycles(200);
+    check_errors("early strobe", 0, 0, 4'b0001, 0);
+    settle();
+    check_errors("end of the strobe run", 0, 0, 0, 0);
+  endtask
+
+  // Block lock at offsets 1 to 65, a loss of lock and a lane reset in mid-symbol
+  task automatic sweep_offsets();
+    int steps[LANES][$];
+    int step[LANES];
+    bit seen_down[LANES];
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    bit all_done;
+    real limit;
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 1; k <= 65; k++) if (k % LANES == l && k != offset[l]) steps[l].push_back(k);
+      steps[l].push_back(offset[l]);
+      step[l] = 0;
+      seen_down[l] = 0;
+      source[l].encoder.offset = steps[l][0];
+    end
+    limit = $realtime + 80000.0;
+    forever begin
+      wait_cycles(30);
+      axi_read(ADDR_STATUS, status, response, completed);
+      all_done = 1;
+      for (int l = 0; l < LANES; l++) begin
+        if (step[l] >= steps[l].size()) continue;
+        all_done = 0;
+        if (!status[l]) seen_down[l] = 1;
+        if (seen_down[l] && status[l]) begin
+          step[l]++;
+          seen_down[l] = 0;
+          if (step[l] < steps[l].size()) source[l].encoder.offset = steps[l][step[l]];
+        end
+      end
+      if (all_done) break;
+      if ($realtime > limit) begin
+        bfe_log::error("offset sweep did not finish");
+        break;
+      end
+    end
+    note("block lock regained at every offset from 1 to 65");
+  endtask
+
+  task automatic test_lanes();
+    bfe_segment segment[3];
+    bfe_expected_symbol expected[3];
+    int lost;
+    int reset_lane;
+    lost = random.range(0, LANES - 1);
+    reset_lane = (lost + random.range(1, LANES - 1)) % LANES;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM, 8'(1 << reset_lane));
+    write_weight_set(1, WEIGHTS_RANDOM);
+    write_entry(0, 1, 0, 0, 1000, 0, 1, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up");
+    sweep_offsets();
+    wait_lanes_up(8'hFF, "after the offset sweep");
+    check_errors("offset sweep", 24'hFF_0000, 0, 0, 0);
+
+    // Lane reset in mid-symbol, back before the symbol ends; the other lanes go on
+    segment[0] = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment[0], null, 1, expected[0]);
+    segment[1] = add_symbol(new_symbol());
+    wait_cycles(100);
+    clear_entry(0);
+    commit();
+    wait_for_word(segment[0], 1500);
+    note($sformatf("rx reset of lane %0d in mid-symbol", reset_lane));
+    rx_reset_pulse(reset_lane);
+    wait_for_word(segment[0], 3500);
+    wait_lanes_up(8'hFF, "lane back in mid-symbol", 0);
+    check_errors("lane reset", 0, 24'(1 << (16 + reset_lane)), 0, 0);
+
+    // Invalid sync headers on one lane, after the last tagged tone, until it loses lock. The others overflow
+    // meanwhile and the symbol is flushed. The lane is back before the flush ends, but it can join only at a
+    // later join point, so the next symbol may run without it or be flushed as well. That symbol has every
+    // tone untagged, which must release with no underflow at any skew.
+    wait_for_word(segment[0], 4500);
+    note($sformatf("lane %0d loses lock", lost));
+    source[lost].invalid_headers = 40;
+    wait_cycles(1000);
+    check_errors("loss of lock", 24'(1 << (16 + lost)), 24'h00_00FF, 0, 4'b0100);
+    run_symbol(segment[1], segment[0], 0, expected[1], 8'hFF, 1);
+    segment[2] = add_symbol(new_symbol());
+
+    // The symbol starts, and takes the pending commit, only once the flush has ended at its first word.
+    wait_for_word(segment[1], 1000);
+    write_entry(0, 1, 0, 0, 1000, 1, 1, 1);
+    commit();
+    wait_for_word(segment[1], 6500);
+    check_errors("symbol after the loss of lock", 0, 24'h00_00FF, 0, 4'b0100);
+
+    // A flush keeps the arm of a symbol that had not started, so this symbol may start before its own
+    // strobe, which then falls in its release.
+    run_symbol(segment[2], segment[1], 0, expected[2]);
+    settle();
+    check_errors("end of the lane run", 0, 0, 0, 4'b0001);
+  endtask
+
+  // Registers, responses, simultaneous access and weight strobes
+  task automatic simultaneous(logic [13:0] address, logic [31:0] data, int read_delay);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] known;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    bit completed;
+    bit write_completed;
+    longint write_edge;
+    model.read_expect(address, old_value, known, response);
+    axi_edge();
+    fork
+      axi_write(address, data, 4'hF, write_response, write_completed);
+      begin
+        repeat (read_delay) axi_edge();
+        axi_read(address, value, response, completed);
+      end
+    join
+    void'(model.write(address, data, 4'hF));
+    model.read_expect(address, new_value, known, response);
+    write_edge = (aw_edge > w_edge) ? aw_edge : w_edge;
+
+    // Read first when both are accepted in one cycle; after the response the new value
+    if (ar_edge <= write_edge && ((value ^ old_value) & known) != 0)
+      bfe_log::error($sformatf("read of %h accepted at edge %0d, write at %0d: %h, expected the old %h", address,
+                               ar_edge, write_edge, value, old_value));
+    if (ar_edge > b_edge && ((value ^ new_value) & known) != 0)
+      bfe_log::error($sformatf("read of %h accepted at edge %0d after the write response: %h, expected %h", address,
+                               ar_edge, value, new_value));
+    note($sformatf("read and write of %h: read accepted at edge %0d, write at %0d, read %h", address, ar_edge,
+                   write_edge, value));
+  endtask
+
+  task automatic test_axi();
+    bfe_segment segment[2];
+    bfe_expected_symbol expected[2];
+    logic [31:0] value;
+    logic [13:0] unmapped[$];
+    int lane_index;
+    int word;
+    power_up();
+
+    note("reset values");
+    read_reg(ADDR_ID, value);
+    read_reg(ADDR_CONTROL, value);
+    read_reg(ADDR_LANE_ENABLE, value);
+    read_reg(ADDR_LANE_ERRORS, value);
+    read_reg(ADDR_BLOCK_ERRORS, value);
+    check_prach_status("after reset", 0, 0);
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      read_reg(map_address(e, 0), value);
+      read_reg(map_address(e, 1), value);
+    end
+
+    note("access types");
+    write_reg(ADDR_ID, 32'hFFFF_FFFF);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_reg(ADDR_PRACH_STATUS, 32'hFFFF_FFFF);
+    read_reg(ADDR_ID, value);
+    write_reg(ADDR_LANE_ENABLE, 32'hFFFF_FF5A);
+    read_reg(ADDR_LANE_ENABLE, value);
+    write_reg(ADDR_LANE_ENABLE, 32'hFF);
+    write_reg(map_address(7, 0), 32'hFFFF_FFFF);
+    write_reg(map_address(7, 1), 32'hFFFF_FFFF);
+    read_reg(map_address(7, 0), value);
+    read_reg(map_address(7, 1), value);
+    write_reg(map_address(7, 0), 32'h0);
+    write_reg(map_address(7, 1), 32'h0);
+    read_reg(map_address(7, 0), value);
+    write_reg(ADDR_CONTROL, 32'hFFFF_FFFE);
+    read_reg(ADDR_CONTROL, value);
+    write_reg(ADDR_LANE_ERRORS, 32'hFFFF_FFFF);
+    write_reg(ADDR_BLOCK_ERRORS, 32'hFFFF_FFFF);
+    read_reg(ADDR_LANE_ERRORS, value);
+    read_reg(ADDR_BLOCK_ERRORS, value);
+
+    note("unmapped addresses and the weight window");
+    unmapped = '{14'h001C, 14'h0020, 14'h00FC, 14'h0140, 14'h0200, 14'h1000, 14'h1FFC};
+    foreach (unmapped[i]) begin
+      read_reg(unmapped[i], value);
+      write_reg(unmapped[i], 32'hFFFF_FFFF);
+    end
+    read_reg(weight_address(0, 0, 0), value);
+    read_reg(weight_address(7, 127, 1), value);
+    read_reg(ADDR_LANE_ENABLE, value);
+
+    note("simultaneous reads and writes");
+    for (int d = 0; d < 3; d++) simultaneous(ADDR_LANE_ENABLE, (d % 2) ? 32'hFF : 32'h3C, d);
+    write_reg(ADDR_LANE_ENABLE, 32'hFF);
+    for (int d = 0; d < 2; d++) simultaneous(map_address(6, 1), 32'h0000_1234 + d, d);
+    write_reg(ADDR_CONTROL, 32'h0, 4'hF, 3);
+    read_reg(ADDR_CONTROL, value, 3);
+
+    note("weights with partial strobes");
+    write_weight_set(4, WEIGHTS_RANDOM);
+    for (int k = 0; k < 64; k++) begin
+      lane_index = random.range(0, LANES - 1);
+      word = 4 * SET_WORDS + random.range(0, SET_WORDS - 1);
+      value = 32'(random.next64());
+      if (random.chance(40)) value[8 * random.range(0, 3) +: 8] = 8'h80;
+      write_reg(weight_address(lane_index, word, random.range(0, 1)), value, 4'(random.range(1, 14)));
+    end
+
+    note("commit pending");
+    write_entry(0, 1, 0, 0, TONES, 4, 1, 1);
+    commit();
+    read_reg(ADDR_CONTROL, value);
+    write_reg(map_address(1, 0), 32'h0);
+    commit();
+    read_reg(ADDR_BLOCK_ERRORS, value);
+    write_reg(ADDR_BLOCK_ERRORS, 32'h0);
+    read_reg(ADDR_BLOCK_ERRORS, value);
+    wait_lanes_up(8'hFF, "after the register checks");
+
+    segment[0] = add_symbol(new_symbol(), 10, 1);
+    run_symbol(segment[0], null, 1, expected[0]);
+    wait_cycles(100);
+    read_reg(ADDR_CONTROL, value);
+    check_errors("shadow write while pending", 0, 0, 0, 0);
+    settle();
+    check_errors("end of the AXI run", 0, 0, 0, 0);
+  endtask
