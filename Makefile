@@ -94,10 +94,11 @@ lane-synth:
 
 lane-floorplan: lane-synth
 	@$(STAGE) $(LANE_BUILD) 2_floorplan \
-	  $(call inputs,$(LANE_BUILD)/1_synth.v flow/common.tcl $(LANE_FLOW)/floorplan.tcl \
-	    $(TECH_LEF) $(CELL_LEFS)) \
+	  $(call inputs,$(LANE_BUILD)/1_synth.v flow/common.tcl flow/scan_replace.tcl \
+	    $(LANE_FLOW)/floorplan.tcl $(TECH_LEF) $(CELL_LEFS)) \
 	  $(call settings,$(KIT_SETTINGS) TAP_CELL TIEHI_CELL TIELO_CELL) $(LANE_SETTINGS) \
-	  $(call outputs,$(LANE_BUILD)/2_floorplan.odb $(LANE_REPORTS)/2_floorplan.txt) \
+	  $(call outputs,$(LANE_BUILD)/2_floorplan.odb $(LANE_REPORTS)/2_floorplan.txt \
+	    $(LANE_REPORTS)/2_scan.txt) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/floorplan.tcl
 
 lane-pdn: lane-floorplan
@@ -206,10 +207,11 @@ lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
 
 top-floorplan: top-synth lane-abstract
 	@$(STAGE) $(TOP_BUILD) 2_floorplan \
-	  $(call inputs,$(TOP_BUILD)/1_synth.v flow/common.tcl $(TOP_FLOW)/floorplan.tcl \
-	    $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
+	  $(call inputs,$(TOP_BUILD)/1_synth.v flow/common.tcl flow/scan_replace.tcl \
+	    $(TOP_FLOW)/floorplan.tcl $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
 	  $(call settings,$(KIT_SETTINGS) TAP_CELL TIEHI_CELL TIELO_CELL) $(TOP_SETTINGS) \
-	  $(call outputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_REPORTS)/floorplan.rpt) \
+	  $(call outputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_REPORTS)/floorplan.rpt \
+	    $(TOP_REPORTS)/2_scan.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/floorplan.tcl
 
 top-pdn: top-floorplan

@@ -22,8 +22,8 @@ set_timing_derate -late 1.05 -net_delay
 # Mode
 # test_mode low makes the rx clock mux pass rx_clk, so scan_clk reaches no tree.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is low in functional operation, so every clock gate follows its own
-# enable and scan shift paths are not timed in this mode.
+# scan_en is low in functional operation, so every scan flip-flop takes its D
+# input and every clock gate follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
 # The tester holds scan_clk low outside shift, so it clocks nothing here.
 set_case_analysis 0 [get_ports scan_clk]
@@ -66,16 +66,17 @@ set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 
 # Synchronizer first stages
 # Every two-stage synchronizer has its first flip-flop named stage1_q. Its
-# clock decides the side of the crossing it stands on.
+# clock decides the side of the crossing it stands on. Only the D pin takes
+# the crossing, because SI and SE of the scan flip-flop carry scan paths.
 set core_first_stages {}
 foreach pin [all_registers -clock core_clk -data_pins] {
-    if {[string match *.stage1_q* [get_full_name $pin]]} {
+    if {[string match *.stage1_q*/D [get_full_name $pin]]} {
         lappend core_first_stages $pin
     }
 }
 set rx_first_stages {}
 foreach pin [all_registers -clock rx_clk -data_pins] {
-    if {[string match *.stage1_q* [get_full_name $pin]]} {
+    if {[string match *.stage1_q*/D [get_full_name $pin]]} {
         lappend rx_first_stages $pin
     }
 }

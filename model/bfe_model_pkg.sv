@@ -542,7 +542,15 @@ package bfe_model_pkg;
       // Registers
       case (address)
         ADDR_CONTROL: begin
-          if (strobe[0] && data[0]) pending = 1;
+          // Check the shadow at the request, so a rejected commit never pends
+          if (strobe[0] && data[0] && !pending) begin
+            if (shadow_acceptable()) begin
+              pending = 1;
+            end else begin
+              commit_error = 1;
+              commits_rejected++;
+            end
+          end
           return RESP_OKAY;
         end
         ADDR_LANE_ENABLE: begin
@@ -672,13 +680,8 @@ package bfe_model_pkg;
       // Commit
       if (pending) begin
         pending = 0;
-        if (shadow_acceptable()) begin
-          for (int e = 0; e < MAP_ENTRIES; e++) active[e] = decode_entry(shadow[e][0], shadow[e][1]);
-          commits_applied++;
-        end else begin
-          commit_error = 1;
-          commits_rejected++;
-        end
+        for (int e = 0; e < MAP_ENTRIES; e++) active[e] = decode_entry(shadow[e][0], shadow[e][1]);
+        commits_applied++;
       end
 
       // PRACH occasion start

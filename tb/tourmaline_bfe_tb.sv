@@ -546,7 +546,7 @@ module tourmaline_bfe_tb;
   endtask
 
   // Lane settings of the run
-  task automatic setup_lanes(bit full_skew_range, int fixed_offset = -1);
+  task automatic setup_lanes(bit full_skew_range, int fixed_offset = -1, bit staggered = 0);
     int low_lane;
     int high_lane;
     for (int l = 0; l < LANES; l++) begin
@@ -559,6 +559,11 @@ module tourmaline_bfe_tb;
       high_lane = (low_lane + random.range(1, LANES - 1)) % LANES;
       skew[low_lane] = 0;
       skew[high_lane] = 6;
+    end
+
+    // Stagger the lanes a word apart from lane 2, so each holds its own count of words at a flush
+    if (staggered) begin
+      for (int l = 0; l < LANES; l++) skew[l] = ((l + 6) % LANES < 6) ? (l + 6) % LANES : 6;
     end
     for (int l = 0; l < LANES; l++) begin
       source[l] = new(l, skew[l], offset[l], random.next64(), plan);
@@ -912,7 +917,8 @@ module tourmaline_bfe_tb;
     fixed_offset = -1;
     void'($value$plusargs("offset=%d", fixed_offset));
     case (test_name)
-      "skew", "strobe": setup_lanes(1, fixed_offset);
+      "skew": setup_lanes(1, fixed_offset);
+      "strobe": setup_lanes(1, fixed_offset, 1);
       "reset_cycles": setup_lanes(0, (fixed_offset >= 0) ? fixed_offset : 0);
       default: setup_lanes(0, fixed_offset);
     endcase

@@ -363,6 +363,20 @@
     note($sformatf("commit handshake and strobe both at edge %0d", strobe_edge));
   endtask
 
+  // Commits with one entry ending beyond tone 3,275, each rejected at once, tried in every entry
+  task automatic reject_beyond_last_tone();
+    int beyond[3] = '{3276, 3291, 3300};
+    note("commits with an entry ending beyond tone 3275");
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      foreach (beyond[k]) begin
+        write_entry(e, 1, 0, 3200, beyond[k] - 3199, 1, 30, 1);
+        commit();
+        check_errors($sformatf("entry %0d ending at tone %0d", e, beyond[k]), 0, 0, 4'b0010, 0);
+      end
+      clear_entry(e);
+    end
+  endtask
+
   task automatic test_map();
     bfe_segment segment[3];
     bfe_expected_symbol expected[3];
@@ -371,11 +385,16 @@
     power_up();
     write_weight_set(0, WEIGHTS_RANDOM);
     write_weight_set(1, WEIGHTS_RANDOM);
-    write_entry(0, 1, 1, 300, 139, 0, 5, 2);
-    write_entry(1, 1, 0, 0, 200, 1, 1, 1);
+    reject_beyond_last_tone();
+
+    // Tone 0 alone in entry 3, an entry ending at tone 3,275, and a PRACH occasion of two repetitions
+    write_entry(5, 1, 1, 300, 139, 0, 5, 2);
+    write_entry(1, 1, 0, 1, 199, 1, 1, 1);
+    write_entry(3, 1, 0, 0, 1, 1, 4, 1);
+    write_entry(4, 1, 0, 3200, 76, 1, 12, 1);
     commit();
     note("shadow writes and a second commit while the commit is pending");
-    write_entry(3, 1, 0, 3100, 50, 1, 3, 1);
+    write_entry(6, 1, 0, 3100, 50, 1, 3, 1);
     commit();
     read_reg(ADDR_CONTROL, value);
     read_reg(ADDR_BLOCK_ERRORS, value);
@@ -390,22 +409,24 @@
     check_status_running("map symbol 0", 8'hFF);
     check_prach_status("PRACH repetition 1", 1, 5);
 
-    // Same number with other tones, a new SRS entry and half of another, committed in the strobe's cycle
-    write_entry(0, 1, 1, 600, 139, 0, 5, 2);
+    // A new occasion at tone 0 in entry 7, a new SRS entry and half of another, committed in the strobe's
+    // cycle while occasion 5 runs
+    clear_entry(5);
+    write_entry(7, 1, 1, 0, 139, 1, 8, 2);
     write_entry(2, 1, 0, 2000, 100, 1, 2, 1);
-    write_reg(map_address(4, 1), entry_word1(0, 4, 1));
+    write_reg(map_address(6, 1), entry_word1(0, 6, 1));
     commit_at_strobe(segment[1], segment[0], strobe_edge);
     expect_symbol(segment[1], 8'hFF, strobe_edge, 0, 0, expected[1]);
     segment[2] = add_symbol(new_symbol());
 
-    // The other half after the strobe, and a new occasion number once the first has ended
+    // The other half after the strobe. Occasion 8 starts from the active map once occasion 5 has ended.
     wait_cycles(100);
-    write_reg(map_address(4, 0), entry_word0(1, 0, 3200, 76));
-    write_entry(0, 1, 1, 800, 139, 0, 6, 1);
-    commit();
+    check_prach_status("PRACH repetition 2", 1, 5);
+    write_reg(map_address(6, 0), entry_word0(1, 0, 3150, 20));
     run_symbol(segment[2], segment[1], 0, expected[2]);
+    wait_cycles(100);
+    check_prach_status("occasion 8 from the active map", 1, 8);
     settle();
-    check_prach_status("end of the map run", 0, 6, 0);
     check_errors("end of the map run", 0, 0, 0, 0);
   endtask
 
@@ -442,7 +463,8 @@
     run_symbol(segment[1], segment[0], 1, expected[1]);
     segment[2] = add_symbol(new_symbol());
     wait_cycles(200);
-    check_errors("missing first strobe", 0, 24'h00_00FF, 4'b0100, 0, 8'hFF);
+    // Lane 2 runs earliest, so it overflows and its next symbol starts right behind the words it held.
+    check_errors("missing first strobe", 0, 24'h00_00FF, 4'b0100, 0, 8'h04);
 
     // Words reach the release unit's count this long after their rx edge at the pins.
     measure_release_delay(segment[1], expected[1]);
@@ -613,6 +635,92 @@
                    write_edge, value));
   endtask
 
+  // A second write presented while the first holds BREADY low, accepted only after that response
+  task automatic overlapped_writes(logic [13:0] first_address, logic [31:0] first_data, logic [13:0] second_address,
+                                   logic [31:0] second_data, int hold);
+    bit aw_done[2];
+    bit w_done[2];
+    bit b_done[2];
+    logic [1:0] response[2];
+    longint accept_edge;
+    longint first_b_edge;
+    int current;
+    int held;
+    int waited;
+    while (write_busy) @(posedge core_clk);
+    write_busy = 1;
+    aw_done = '{0, 0};
+    w_done = '{0, 0};
+    b_done = '{0, 0};
+    response = '{2'b11, 2'b11};
+    accept_edge = -1;
+    first_b_edge = -1;
+    current = 0;
+    held = 0;
+    waited = 0;
+    axi_edge();
+    @(negedge core_clk);
+    awaddr = first_address;
+    wdata = first_data;
+    wstrb = 4'hF;
+    awvalid = 1;
+    wvalid = 1;
+    bready = 0;
+    while (!b_done[1] && waited < 300) begin
+      axi_edge();
+
+      // Handshakes at this edge: the response belongs to the older write
+      if (bready && m_bvalid) begin
+        if (!b_done[0]) begin
+          b_done[0] = 1;
+          response[0] = m_bresp;
+          first_b_edge = cycle;
+        end else begin
+          b_done[1] = 1;
+          response[1] = m_bresp;
+        end
+      end
+      if (awvalid && m_awready) aw_done[current] = 1;
+      if (wvalid && m_wready) w_done[current] = 1;
+      if (current == 1 && accept_edge < 0 && (aw_done[1] || w_done[1])) accept_edge = cycle;
+
+      // Drop what was taken, then present the second write once the first is in
+      @(negedge core_clk);
+      if (aw_done[current]) awvalid = 0;
+      if (w_done[current]) wvalid = 0;
+      if (current == 0 && aw_done[0] && w_done[0]) begin
+        current = 1;
+        awaddr = second_address;
+        wdata = second_data;
+        awvalid = 1;
+        wvalid = 1;
+      end
+      if (aw_done[0] && w_done[0] && !bready) begin
+        if (held >= hold) bready = 1;
+        held++;
+      end
+      waited++;
+    end
+    @(negedge core_clk);
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    write_busy = 0;
+    if (!b_done[1]) begin
+      bfe_log::error($sformatf("overlapped writes to %h and %h did not complete", first_address, second_address));
+      return;
+    end
+    if (accept_edge < first_b_edge)
+      bfe_log::error($sformatf("write to %h accepted at edge %0d, before the response of the write to %h at %0d",
+                               second_address, accept_edge, first_address, first_b_edge));
+    if (response[0] != model.write(first_address, first_data, 4'hF)
+        || response[1] != model.write(second_address, second_data, 4'hF))
+      bfe_log::error($sformatf("overlapped writes to %h and %h: responses %0d and %0d", first_address,
+                               second_address, response[0], response[1]));
+    note($sformatf("write to %h held for its response until edge %0d, write to %h accepted at edge %0d",
+                   first_address, first_b_edge, second_address, accept_edge));
+  endtask
+
   task automatic test_axi();
     bfe_segment segment[2];
     bfe_expected_symbol expected[2];
@@ -673,6 +781,12 @@
     write_reg(ADDR_CONTROL, 32'h0, 4'hF, 3);
     read_reg(ADDR_CONTROL, value, 3);
 
+    note("second write while the first response waits");
+    overlapped_writes(map_address(6, 1), 32'h0000_0ABC, ADDR_LANE_ENABLE, 32'h3C, 6);
+    overlapped_writes(ADDR_LANE_ENABLE, 32'hFF, map_address(6, 1), 32'h0000_0DEF, 3);
+    read_reg(map_address(6, 1), value);
+    read_reg(ADDR_LANE_ENABLE, value);
+
     note("weights with partial strobes");
     write_weight_set(4, WEIGHTS_RANDOM);
     for (int k = 0; k < 64; k++) begin
@@ -685,6 +799,7 @@
 
     note("commit pending");
     write_entry(0, 1, 0, 0, TONES, 4, 1, 1);
+    write_entry(7, 1, 1, 0, 139, 4, 2, 1);
     commit();
     read_reg(ADDR_CONTROL, value);
     write_reg(map_address(1, 0), 32'h0);

@@ -9,12 +9,11 @@ set block [ord::get_db_block]
 
 # Size the outline
 # The lanes stand in a row at a 50 um pitch, so the width is fixed at 45 um.
-# The height puts the placed lane at 58% of the core once its 3,140
-# flip-flops are swapped for scan flip-flops (about 3,090 um2 placed with taps,
-# and 230 um2 more for scan). That is less than the planned 27,000 cells
-# would need, so the outline is shorter than the planned 140 um.
+# The height puts the placed lane at 58% of the core with its scan
+# flip-flops, SI ties and scan_en tree: about 3,420 um2 placed with taps,
+# which is 59.8% of a 136 um outline's core and 58.0% of a 140 um one.
 set die_width 45.0
-set die_height 136.0
+set die_height 140.0
 set core_margin 1.08
 puts "floorplan: outline $die_width x $die_height um"
 initialize_floorplan -site asap7sc7p5t \
@@ -133,6 +132,11 @@ foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 0 $library/$cell/$pin
 }
+
+# Swap in the scan flip-flops
+# This comes after the tie split, which would give every scan input a tie of
+# its own.
+source [file join [file dirname [info script]] .. scan_replace.tcl]
 
 # Report the floorplan
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]

@@ -21,6 +21,26 @@ proc snap_down {value grid} {
     return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
+# Split tie cells so that each load has its own
+# There is no core yet, so repair_tie_fanout puts every new tie at the die
+# origin, off the rails. They are left unplaced for the placer instead.
+foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
+    lassign $tie cell pin
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        $inst setPlacementStatus NONE
+    }
+}
+
+# Swap in the scan flip-flops
+# Both steps come before the band is sized, so that it counts the scan cells.
+# The tie split must come first, or every scan input would get a tie of its
+# own.
+source [file join [file dirname [info script]] .. scan_replace.tcl]
+
 # Find the lanes and SRAMs by master
 proc instances_of {master_name} {
     set found {}
@@ -233,13 +253,6 @@ tapcell -distance 25 \
     -endcap_master $::env(TAP_CELL) \
     -halo_width_x $sram_halo \
     -halo_width_y $sram_halo
-
-# Split tie cells so that each load has its own
-foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
-    lassign $tie cell pin
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 0 $library/$cell/$pin
-}
 
 # Place a port on a die edge
 proc put_pin {name layer x y} {
