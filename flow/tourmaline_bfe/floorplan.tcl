@@ -124,14 +124,21 @@ set band_y0 [expr {$lane_y + $lane_rows * $row_height}]
 # The band holds the top's cells and the SRAMs at 53% of its area, measured
 # from the lanes' north edge. Only every eighth row count puts the north core
 # edge on the M4 track grid, as SRAMs flush with it need for their pins, so
-# the count nearest the target is taken.
+# the count nearest the target is taken. The cells' area grows by about 16%
+# from here to the placed design (scan_en tree, port buffers, timing repair:
+# 2,434 to 2,839 um2 in the run that first had scan), so the band is sized
+# for the placed area.
 set utilization 0.53
+set placement_growth 1.16
 set band_load 0.0
 set sram_height 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] ne "bfe_lane"} {
-        set band_load [expr {$band_load + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock] && [$master getName] ne "bfe_lane"} {
+        set band_load [expr {$band_load + $area}]
+    } elseif {![$master isBlock]} {
+        set band_load [expr {$band_load + $placement_growth * $area}]
     }
     if {[$master isBlock] && [$master getName] ne "bfe_lane"} {
         set sram_height [expr {max($sram_height, [microns [$master getHeight]])}]
