@@ -69,7 +69,8 @@ Plan review
      - At most one tone is released in 8 cycles, tagged or not, and the
        release unit counts the tones in flight against the whole tones that
        each lane reports.
-     - ``skew``, seeds 1 to 3
+     - ``lanes``, whose symbol after the loss of lock has every tone
+       untagged
    * - 5
      - medium
      - The last tagged tone of an occasion is followed by an untagged tone.
@@ -77,7 +78,8 @@ Plan review
        on edges 9 to 11, and beams 4 to 7 of that tone lose three antennas.
      - Each unit's clock gate stays enabled while a tagged tone is anywhere
        in its 11-edge pipeline.
-     - ``map``
+     - ``skew``, seeds 1 to 3, where the last tagged tone of each occasion
+       is followed by untagged tones
    * - 6
      - medium
      - Inside a symbol a lane delivers a tone every 11.52 core cycles. A
@@ -132,7 +134,7 @@ Plan review
        each write into the old word. Writing 6 and then 3 reads back 7.
      - The project writes its own models of both SRAMs from their Liberty
        views.
-     - ``map``, with PRACH occasions of several repetitions
+     - ``workload`` (two repetitions) and ``corners`` (twelve)
    * - 12
      - medium
      - A map entry takes two AXI writes, and the strobe falls between them.
@@ -149,7 +151,8 @@ Plan review
        words 0 to 138.
      - One PRACH occasion runs at a time. A commit with a second valid
        PRACH entry is rejected with ``COMMIT_ERROR``.
-     - ``map``
+     - ``corners``, which also tries five other commits that must be
+       rejected
    * - 14
      - medium
      - The 16 SRAMs put about 80 mW into the 410 x 44 um band, about
@@ -233,19 +236,20 @@ release unit, the strobe window, the resets and the occasion map.
      - The occasion is latched at its start and runs to its end. An entry
        with the running or last occasion number is that occasion, not a new
        one (Tourmaline-BFE specification, Occasion map).
-     - ``map``
+     - ``corners``, with commits of the running and of another occasion
+       number during a twelve-repetition occasion
    * - e
      - medium
      - The strobe window ended too late, so a strobe that was still allowed
        could overflow the earliest lane.
      - The window closes when a lane of the set holds more than 10 words,
-       about 55 ns after the earliest lane's first data word at six words of
-       skew (Tourmaline-BFE specification, Strobe window).
+       about 75 ns after the earliest lane's first data word reaches its
+       pins (Tourmaline-BFE specification, Strobe window).
      - ``strobe``
 
-Note that the 55 ns of case e follows from the word time. The earliest lane
+Note that the 75 ns of case e follows from the word time. The earliest lane
 writes its eleventh word 10 x 5.12 = 51.2 ns after its first, and the count
-reaches the release unit 3 to 4 ns later, through the pointer synchronizers
-and the register stage between the lane and the top. Tourmaline-BFE clocking,
-Strobe window, shows that a strobe accepted at that point leaves one free
-entry.
+reaches the release unit about four word times after the word reached the
+pins, through the port register, realigner, descrambler and pointer
+synchronizers. Tourmaline-BFE clocking, Strobe window, shows that a strobe
+accepted at that point leaves one free entry.

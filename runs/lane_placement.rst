@@ -1,4 +1,4 @@
-Lane placement (L1 to L3)
+Lane placement (L1 to L4)
 =========================
 
 L1 placed the first complete lane with the multiplier's first stage as a full

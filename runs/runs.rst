@@ -15,10 +15,13 @@ L2        bfe_lane     place     +5.6          0           -4.8         n/m     
 L3        bfe_lane     place     +2.7          0           -5.0         0 (est.)  n/m    3,117       23,328
 T1        top          place     -155.5/+0.8   -1,926/0    -16.6        n/m       n/m    2,485       18,214
 T2        top          place     -106.4/+3.5   -761/0      -16.9        n/m       n/m    2,506       18,525
+L4        bfe_lane     place     +5.3          0           +0.2         0 (est.)  n/m    3,435       23,906
+T3        top          place     -133.8/+0.7   -868/0      -15.7        n/m       n/m    2,840       18,907
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
 timing repair, and the area is the cell area in the north band (the SRAMs add
-7,865 um2). L3 and T2 are the state of the repository at the end of the trial
-netlist. Their records are "Lane placement (L1 to L3)" and "Top placement
-(T1 and T2)" in this folder.
+7,865 um2). The lane's area includes its taps. L4 and T3 are the first runs
+with scan flip-flops and the state of the repository at the end of the trial
+netlist. Their records are "Lane placement (L1 to L4)", "Top placement (T1
+to T3)" and "Scan flip-flops before placement (L4, T3)" in this folder.

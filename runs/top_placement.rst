@@ -1,5 +1,5 @@
-Top placement (T1 and T2)
-=========================
+Top placement (T1 to T3)
+========================
 
 T1 placed the top on the designed floorplan, with the lanes' abstract views
 taken from L3's placed database. Before repair the worst paths were the
