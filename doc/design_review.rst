@@ -155,7 +155,7 @@ Plan review
        rejected
    * - 14
      - medium
-     - The 16 SRAMs put about 80 mW into the 410 x 44 um band, about
+     - The 16 SRAMs put about 80 mW into the band of about 410 x 44 um planned, about
        4.4 W/mm2. Scaled from 1.3% at 1.6 W/mm2, the band would drop about
        3.6%, against the 2% then left for the top. Adding 5 mW to each
        SRAM's Liberty power would count 8 to 9.5 mW a macro.

@@ -5,8 +5,12 @@ The floorplan follows the data. Lane words enter at the south edge, each lane
 partition carries its samples north through its front end, elastic buffer and
 MAC array, and the shared logic in a band along the north edge sums the lanes
 and sends the beams out at the north pins. The eight partitions (``u_lane0``
-to ``u_lane7``, lane 0 at the west) stand in a row on the south core edge,
-and the band above them holds all sixteen SRAMs and the top's logic.
+to ``u_lane7``, lane 0 at the west) stand in a row just above the south core
+edge, and the band above them holds all sixteen SRAMs and the top's logic.
+
+Every measured figure below names the run that produced it, run L4 for the
+lane and run T3 for the top, as listed in the run table (Runs). Coordinates
+are in micrometres from the die's south-west corner.
 
 Die and core
 ------------
@@ -14,89 +18,77 @@ Die and core
 ==================  =================  ==============================================
 item                size (um)          derivation
 ==================  =================  ==============================================
-die                 410 x 186.2        410 / 186.2 = 2.2 : 1
+die                 410 x 193.32       2.12 : 1, the sum of the rows below
 core margin         1.08               four rows on every side, at both levels
-core                407.8 x 184        410 - 2 x 1.08 = 407.8 wide, 140 + 44 high
-partition           45 x 140           from the lane's cells at 58%, below
-partition core      42.84 x 137.84     the partition less its margins
-channel             5 wide, 7 of them  between neighbouring partitions
-end strip           6.4 wide, 2        (407.8 - 8 x 45 - 7 x 5) / 2, west of lane 0
-                                       and east of lane 7
-band                407.8 x 44         from the top's cells and SRAMs at 53%, below
+core                407.808 x 191.16   whole sites and rows inside the margins
+port buffer strip   1.62 high          four rows for the south port buffers and two
+                                       free rows under the lanes
+partition           45 x 140           from the lane's placed cell area at 58%
+partition core      42.822 x 137.7     793 sites by 510 rows inside the margins
+channel             5.112 wide, 7      lane pitch 50.112 less the lane width
+end strip           5.832 west,        what the centred lane row leaves of the core
+                    6.192 east
+band                407.808 x 49.54    from the top's cells and SRAMs at 53%
 ==================  =================  ==============================================
 
-The floorplan scripts snap every edge to the placement grid (rows of 0.27 um,
-sites of 0.054 um) and the lane pitch to the 0.432 um grid on which the lane
-pins meet the top's tracks. The built sizes therefore differ from these by a
-fraction of a micrometre, and the channels come out at about 5.1 um. The band
-is the row count nearest 44 um that puts the north core edge on the M4 track
-grid of the SRAM pins.
+The die height is 1.08 + 1.62 + 140 + 49.54 + 1.08 = 193.32 um. The lane
+pitch is snapped to the 0.432 um grid on which the lanes' pins meet the top's
+tracks. The lane row is centred in the core with its origin on the same
+grid, so the two end strips differ by 0.36 um.
 
-Cell area
-~~~~~~~~~
-
-The sizes rest on an average cell area of 0.126 um2, which is 0.47 um of row
-at the 0.27 um cell height, or between 8 and 9 sites. The figure is the
-average of a mix that suits a datapath with full scan, with each cell's size
-taken from the kit's LEF of the RVT library:
-
-=====================  ========  ===========  =====
-cell                   width um  area um2     share
-=====================  ========  ===========  =====
-``SDFHx1`` scan flop   1.350     0.365        11%
-``FAx1``               0.756     0.204        12%
-``XOR2xp5``            0.486     0.131        15%
-``AOI22xp5``           0.324     0.087        20%
-``NAND2xp5``           0.216     0.058        21%
-``BUFx2``              0.270     0.073        10%
-``INVx1``              0.162     0.044        11%
-weighted average                 0.126
-=====================  ========  ===========  =====
-
-The flop share is about 3,000 flip-flops a lane (the 16 x 65 elastic buffer
-alone has 1,040), and the adder share suits four complex multipliers and
-their accumulators. The top has more registers and fewer adders, and its
-average can come out higher.
+The south ports of the top each need a buffer, and without the strip their
+only rows would be in the band, 140 um away. The strip's four rows take these
+buffers, and the two rows above it are left free for the wires into the
+lanes' south pins, so the lanes stand at y = 2.7, 1.62 um above the south
+core edge.
 
 Utilization
-~~~~~~~~~~~
+-----------
 
-A partition's utilization is its cell area over its core. The top's is
-measured over the band north of the partition row only, with its cells and
-the SRAMs, because the channels and end strips carry hard placement blockages
-and hold no cells.
+A partition's utilization is its cell area, taps included, over its core.
+The top's is measured over the band from the lanes' north edge to the north
+core edge, with the top's cells and the SRAMs, because the channels and end
+strips carry hard placement blockages and hold no cells.
 
 =============  ============================================  ===================
 level          arithmetic                                    result
 =============  ============================================  ===================
-``bfe_lane``   27,000 x 0.126 = 3,402 um2 of cells. At 58%   45 x 140 um, 57.6%
-               that needs 5,866 um2 of core, which at
-               42.84 um wide is 136.9 um high, or 139.1 um
-               with the margins.
-band           13,000 x 0.126 = 1,638 um2 of cells, plus     407.8 x 44 um, 53.0%
-               8 x 280.9 + 8 x 702.2 = 7,865 um2 of SRAM,
-               is 9,503 um2. At 53% that needs 17,930 um2,
-               which at 407.8 um wide is 44.0 um high.
+``bfe_lane``   3,434.5 um2 of placed cells with taps over    45 x 140 um, 58.2%
+               a core of 42.822 x 137.7 = 5,896.6 um2.       (run L4)
+band           2,840 um2 of placed cells with taps plus      407.808 x 49.54 um,
+               8 x 280.9 + 8 x 702.2 = 7,865 um2 of SRAM     53.0% (run T3)
+               is 10,705 um2.
+               At 53% that needs 20,198 um2, which at
+               407.808 um wide is 49.53 um high.
 =============  ============================================  ===================
 
 The SRAM areas are 8.36 x 33.6 = 280.9 um2 for ``fakeregfile_128x64`` and
-16.72 x 42.0 = 702.2 um2 for ``fakeram_256x64``. The design holds
-8 x 27,000 + 13,000 = 229,000 cells.
+16.72 x 42.0 = 702.2 um2 for ``fakeram_256x64``.
 
-The first synthesis counts both levels. If the cell counts or the average
-area differ from these figures, the partition and band heights are recomputed
-with the same arithmetic, and the planned size is corrected rather than
-padded.
+The lane's width is fixed by the 50 um lane pitch, so only its height follows
+from the cell area. Every flip-flop is a scan flip-flop (SDFH) from the
+floorplan stage on, with SI tied low until the chains are stitched, so the
+lane is sized with its scan multiplexers, the SI ties and the ``scan_en``
+tree. The 140 um outline puts it at 58.2%, where a 136 um one would give
+59.8%.
+
+The floorplan script sizes the band before placement. It takes the SRAMs and
+1.16 times the top's cell area after the scan swap, because the top's cells
+grow by about 16% from there to the placed design (``scan_en`` tree, port
+buffers and timing repair). The band grows in steps of eight rows (2.16 um),
+the only steps that keep the north core edge on the M4 track grid of the
+SRAM pins, and 49.54 um is the step nearest 53%. The steps on either side,
+47.38 and 51.70 um, would place the band at 55.4% and 50.8%.
 
 Partition row
 -------------
 
-Lane L is placed unmirrored with its south edge on the core's south edge and
-its west edge 6.4 + 50 L um from the core's west edge, so the lane pitch is 50
-um (50.1 um after snapping). The seven 5 um channels and the two end strips
-carry hard placement blockages, so that the top's placer cannot spread band
-logic into them. Each lane's south pins sit directly above the top's ``rx``
-pins of that lane.
+Lane L is placed unmirrored (R0) at x = 6.912 + 50.112 L, y = 2.7. The seven
+channels and the two end strips carry hard placement blockages over the
+height of the lanes, and the rows from the top of the port buffer strip to
+1.08 um above the lanes are removed, so that the top's placer cannot spread
+band logic into the partition row. Each south port of the top stands
+directly below the lane pin that its net reaches.
 
 Inside a partition, the ``rx_clk`` logic (front end and buffer storage) sits
 at the south next to its pins, with the buffer's read side and the
@@ -106,24 +98,25 @@ the weight inputs and the partial-sum outputs.
 Band
 ----
 
-The band is a row of eight columns at the lane pitch of 50 um, each centred
-over its lane and reaching to the middle of the channels beside it. Column L
-holds lane L's weight SRAM and beam L's accumulation SRAM, both flush with the
-north core edge, so the SRAMs of neighbouring columns stand back to back over
-the channel between their lanes.
+The band is a row of eight columns at the lane pitch, each over its lane and
+reaching to the middle of the channels beside it. Column L holds lane L's
+weight SRAM at its west side and beam L's accumulation SRAM at its east side,
+both flush with the north core edge (y = 192.24).
 
-==================  ========================  ============  ===========  ======================
-use                 macro                     size (um)     side         orientation
-==================  ========================  ============  ===========  ======================
-lane L weights      ``fakeregfile_128x64``    8.36 x 33.6   west         mirrored, pins east
-beam L sums         ``fakeram_256x64``        16.72 x 42.0  east         unmirrored, pins west
-==================  ========================  ============  ===========  ======================
+==================  ========================  ============  =========================  ===========
+use                 macro                     size (um)     lower left corner          orientation
+==================  ========================  ============  =========================  ===========
+lane L weights      ``fakeregfile_128x64``    8.36 x 33.6   4.914 + 50.112 L, 158.64   MY, pins east
+beam L sums         ``fakeram_256x64``        16.72 x 42.0  37.206 + 50.112 L, 150.24  R0, pins west
+==================  ========================  ============  =========================  ===========
 
 The kit's SRAMs have all their signal pins on the west edge, on M4. Mirroring
 the weight SRAM turns both pin edges towards the logic channel between the
-two macros, which is 50 - 8.36 - 16.72 = 24.9 um wide less the halos. The
-rows under the weight SRAM (44 - 33.6 = 10.4 um) also take logic, and the
-2 um under the accumulation SRAM take little more than taps and buffers.
+two macros, which is 37.206 - 13.274 = 23.932 um wide, or 21.77 um less the
+1.08 um halos. Under the weight SRAM the band has 49.54 - 33.6 = 15.94 um of
+rows and under the accumulation SRAM 7.54 um. The accumulation SRAM of column
+L and the weight SRAM of column L + 1 stand back to back over the channel
+between their lanes, 1.1 um apart, a gap that their halos close.
 
 A column's logic holds the weight read path south to its lane, the lane's
 boundary registers, the adder-tree node of its pair of lanes and the
@@ -152,7 +145,11 @@ lane, north         144    every other port
 
 The east edge of the top and the east and west edges of each lane have no
 pins. Pins on the north and south edges are on M5 and pins on the west edge
-on M4, the kit's vertical and horizontal pin layers.
+on M4, the kit's vertical and horizontal pin layers. The top's north pins
+stand 0.192 um apart around the centre of the edge, with a wider gap where a
+band strap would block the track, and its west pins stand 0.192 um apart,
+centred on the band. The lane's pins are spread over the M5 tracks that its
+power straps leave free.
 
 Routing and power layers
 ------------------------
@@ -160,19 +157,26 @@ Routing and power layers
 ====================  ============  ================================================
 level                 signals       power
 ====================  ============  ================================================
-``bfe_lane``          M1 to M5      M1 and M2 rails, M5 and M6 straps, power pins
-                                    on M6
-``tourmaline_bfe``    M1 to M7      the kit's M1, M2, M5 and M6 grid, M7 straps
-                                    onto the lanes' M6 pins, M8 and M9 mesh from
-                                    the bumps
+``bfe_lane``          M1 to M5      M1 and M2 rails, M5 and M6 straps at a 5.4 um
+                                    pitch, power pins on M6
+``tourmaline_bfe``    M1 to M7      the kit's M1, M2, M5 and M6 grid in the band,
+                                    M7 straps at 10.8 um onto the lanes' M6 pins,
+                                    M8 straps at 21.6 um, M9 straps under the bumps
 ====================  ============  ================================================
 
 The SRAMs' supply pins are M4 stripes across each macro, which the top's M5
-straps reach by vias. Bumps at about 35 um pitch over the band feed the M9
-mesh, which gives about twelve sites in each of two rows across the band,
-alternating between VDD and VSS. The analysis takes these sites as its
-sources. The partitions draw their current through the M8 and M9 mesh
-from the same bumps.
+straps reach by vias. The M5 and M6 straps of the top stay off the partition
+row, and the M5 straps stop short of the lanes' north and south edges so that
+the lanes' M5 pins can be reached straight along their tracks.
+
+The bumps stand over the band in two rows of twelve, at y = 150.7 and
+y = 184.24, and at x = 12.5 + 35 i (i = 0 to 11), centred on the die. Each
+column of two bumps is on one supply, VDD at the west column, and the
+columns alternate, so each rail has a bump every 70 um along a row and twelve
+in all. The rows are 33.54 um apart rather than 35, because the band leaves
+no more room for 16 um pads. The power analysis takes these 24 sites as its
+sources, and the partitions draw their current from the same bumps through
+the M9, M8 and M7 straps.
 
 IR-drop budget
 --------------
@@ -190,8 +194,9 @@ level                 share        at 0.7 V   measured from
 ====================  ===========  =========  ===========================================
 
 Most of the 3% goes to the top because its band carries the SRAMs. The 16
-SRAMs at 5 mW each put 80 mW into 407.8 x 44 um = 0.0179 mm2, about 4.5 W/mm2.
-The top's analysis counts each lane with the power of the lane's own run.
+SRAMs at 5 mW each put 80 mW into 407.808 x 49.54 um = 0.0202 mm2, about
+4.0 W/mm2. The top's analysis counts each lane with the power of the lane's
+own run.
 
 SRAM power
 ~~~~~~~~~~
@@ -224,20 +229,54 @@ above 5 mW.
 Measured figures
 ----------------
 
-These figures come from the first synthesis and the first layout of each
-level.
+The placed figures use estimated parasitics and ideal clocks, with setup at
+SS and hold at FF. Cell counts exclude taps and end caps. No power analysis
+has run yet.
 
-=======================================  ============  =================
-figure                                   plan          measured
-=======================================  ============  =================
-``bfe_lane`` cells                       27,000        not yet measured
-``tourmaline_bfe`` cells                 13,000        not yet measured
-average cell area, lane                  0.126 um2     not yet measured
-average cell area, top                   0.126 um2     not yet measured
-partition utilization                    58%           not yet measured
-band utilization                         53%           not yet measured
+=======================================  ============  =========================  ======
+figure                                   plan          measured                   run
+=======================================  ============  =========================  ======
+die                                      410 x 186.2   410 x 193.32               T3
+``bfe_lane`` cells, synthesized                        20,630                     L4
+``bfe_lane`` cells, placed               27,000        23,906                     L4
+``tourmaline_bfe`` cells, synthesized                  16,556                     T3
+``tourmaline_bfe`` cells, placed         13,000        18,907                     T3
+all levels, placed                       229,000       210,155                    L4, T3
+average cell area, lane                  0.126 um2     0.142 um2                  L4
+average cell area, top                   0.126 um2     0.147 um2                  T3
+flip-flops, lane                         3,000         3,140                      L4
+cell area, lane                          3,402 um2     3,434.5 um2 with 1,276     L4
+                                                       taps, 3,397 um2 without
+partition utilization                    58%           58.2%                      L4
+band utilization                         53%           53.0%                      T3
+SLVT share, lane                         at most 28%   7.8%                       L4
+SLVT share, top                          at most 28%   3.1%                       T3
+setup WNS at SS, lane                    0 ps or more  +5.3 ps                    L4
+hold WNS at FF, lane                     0 ps or more  +0.2 ps                    L4
+setup WNS at SS, top, after repair       0 ps or more  +0.7 ps (-133.8 before)    T3
+hold WNS at FF, top                      0 ps or more  -15.7 ps                   T3
 Liberty power, ``fakeram_256x64``        3.16 mW       not yet measured
 Liberty power, ``fakeregfile_128x64``    4.67 mW       not yet measured
 IR drop, ``bfe_lane``                    0.5%          not yet measured
 IR drop, ``tourmaline_bfe``              2.5%          not yet measured
-=======================================  ============  =================
+=======================================  ============  =========================  ======
+
+The lane is built with all four MAC units, the largest ``MAC_UNITS`` that the
+64-bit weight port can feed, and still has fewer cells than the plan's 27,000.
+The planned size is therefore corrected to the lane as built, not padded. Its
+cells are larger than the plan assumed (0.142 against 0.126 um2), so its cell
+area and outline match the plan all the same.
+
+The top has 18,907 placed cells against the plan's 13,000. Of its 16,556
+synthesized cells, the occasion map and the AXI4-Lite slave take about 7,500
+and the datapath (columns, adder tree, combiner, formatter) about 9,000. The
+band is sized for the cells as built, which is why it is 49.54 um high
+rather than the planned 44 um. All levels together hold
+8 x 23,906 + 18,907 = 210,155 placed cells against the planned 229,000.
+
+The top maps its adders as Kogge-Stone prefix adders. Before the placement
+stage's repair its worst setup paths were in the occasion map and the
+adders, at -133.8 ps, and after repair the occasion map's worst path meets
+with 0.7 ps to spare. The top's hold misses (worst -15.7 ps) are at SRAM
+pins and are left to the clock-tree stage. The lane's hold figure is
+also taken with ideal clocks.

@@ -2,16 +2,18 @@ Tourmaline-BFE integration
 ==========================
 
 Tourmaline-BFE is delivered as one hard macro, ``tourmaline_bfe``, of
-410 x 186.2 um, which contains eight copies of the hardened lane partition
-``bfe_lane`` and sixteen SRAMs. It takes eight lanes from the front-end die
-at its south edge, streams beams to the fronthaul framer at its north edge,
-and has its control, strobe, reset and scan pins on its west edge
+410 x 193.32 um, which contains eight copies of the hardened lane partition
+``bfe_lane`` (45 x 140 um) and sixteen SRAMs. It takes eight lanes from the
+front-end die at its south edge, streams beams to the fronthaul framer at its
+north edge, and has its control, strobe, reset and scan pins on its west edge
 (Tourmaline-BFE floorplan, Pins). One block serves one 100 MHz carrier.
 
 Hand-off views
 --------------
 
-The views are written by the last stages of the flow and are not built yet.
+The views are written by the last stages of the flow. The flow has reached
+placement at both levels (runs L4 and T3 in the run table, Runs), so no view
+is built yet.
 
 ===============================  ============  ==================  ==============
 view                             ``bfe_lane``  ``tourmaline_bfe``  status
@@ -33,10 +35,13 @@ to these two cells by name and you must merge their layout. Every figure that
 rests on the SRAMs' typical-only Liberty is an estimate. The pin order lists
 every pin with its edge, layer and position along the edge.
 
-Power enters on the block's M8 and M9 mesh. Place bumps over the north 44 um
-of the block (the band of SRAMs and shared logic) at about 35 um pitch, as
-the IR analysis assumed (Tourmaline-BFE floorplan, IR-drop budget). The 3%
-static-drop budget counts from the bumps, so the package's drop comes on
+Power enters on the block's M9 straps. The IR analysis assumes 24 bumps over
+the band of SRAMs and shared logic, in two rows at y = 150.7 and
+y = 184.24 um and twelve columns at x = 12.5 + 35 i um (i = 0 to 11), from
+the block's south-west corner. Each column is on one supply, VDD at the west
+column, and the columns alternate (Tourmaline-BFE floorplan, Routing and
+power layers). Place the bumps there, or the analysis must be run again. The
+3% static-drop budget counts from the bumps, so the package's drop comes on
 top.
 
 Clocks
@@ -89,8 +94,13 @@ The lanes come up by themselves when they lock, and ``LANE_ENABLE`` resets to
 to their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
 Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS`` after the first symbol. Later you
 can reset one lane, the core or the AXI slave alone (Tourmaline-BFE clocking,
-Resets). A lane that returns joins the others at the next join point
-(Tourmaline-BFE specification, Release unit).
+Resets). The weight SRAMs have no reset, so the weights survive every reset,
+but the active map is empty after a core reset and must be committed again.
+A lane that returns joins the others at the next join point: the end of a
+symbol, the start or end of a flush, or a moment when the release unit is
+idle and no lane holds a word (Tourmaline-BFE specification, Release unit). A lane that has lost lock rejoins at the end of the flush that its
+loss caused, in time for the next symbol, so expect ``FLUSH_SEEN`` after a
+loss of lock as well.
 
 Interface budgets
 -----------------
@@ -126,18 +136,22 @@ The AXI4-Lite slave runs on ``axi_clk``, whose rising edges are every second
 way is to clock the fabric's AXI registers with ``core_clk`` and enable them
 with ``axi_phase``. The phase follows the block's divider, which only the AXI
 reset restarts, so it stays valid through a core reset, and a transaction
-that was accepted before a core reset still receives its response.
+that was accepted before a core reset still receives its response. While the
+AXI reset is asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is
+high in every cycle, but no READY or VALID output of the block is high.
 
 Symbol strobe
 ~~~~~~~~~~~~~
 
 Drive ``symbol_strobe`` high for one ``core_clk`` cycle for each symbol. The
 strobe must fall inside its window, which opens when the previous symbol's
-last tone has been released and closes when any lane holds more than 10 words,
-about 55 ns after the earliest lane's first data word of the new symbol at
-six words of skew. At full rate the window is about 2.2 us long
+last tone has been released and closes when the read side of any lane counts
+more than 10 words. That is about 75 ns after the earliest lane's first data
+word of the new symbol reaches its pins, because the count trails the pins by
+about four word times. At full rate the window is about 2.2 us long
 (Tourmaline-BFE clocking, Strobe window). A strobe outside the window sets
-``STROBE_ERROR`` and still arms the release unit.
+``STROBE_ERROR`` and still arms the release unit. A strobe during a flush is
+inside its window.
 
 The symbol's latency does not depend on the strobe's place in the window.
 When every lane already shows the symbol's first tone, that tone's cycle 0 is
@@ -187,12 +201,27 @@ map).
 Scan
 ----
 
-The block has 36 scan chains on ``scan_in`` and ``scan_out``. Chains 4L to
-4L + 3 are in lane L (one on ``rx_clk`` and three on ``core_clk``), and
-chains 32 to 35 are in the top. No chain mixes functional clock domains.
+The block has 36 scan chains on ``scan_in`` and ``scan_out``. Each lane has
+four, and its chain 0 holds its ``rx_clk`` flip-flops and chains 1 to 3 its
+``core_clk`` flip-flops. The top's chains are numbered as follows:
+
+=============  ==============================  =====================
+chain          flip-flops                      budget in ``func``
+=============  ==============================  =====================
+4L             lane L, ``rx_clkL``             2,048 ps, 40%
+4L + 1 to      lane L, ``core_clk``            355 ps, 40%
+4L + 3
+32 to 35       the top's own                   355 ps, 40%
+=============  ==============================  =====================
+
+No chain mixes functional clock domains. The chains hold still in function,
+but each scan port keeps the budget of its chain's clock there, counted like
+the other port budgets. Every flip-flop is already a scan flip-flop, but the
+chains are not stitched yet, so the scan ports do not reach them.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
 up to 100 MHz. ``scan_clk`` then drives every tree, because the ``core_clk``
 and ``rx_clk`` muxes select it and every clock gate, the ``axi_clk`` gate
-included, is enabled by ``scan_en``. The constraints cover shift and function,
-and in function both pins must be low.
+included, is enabled by ``scan_en``. In shift your tester has 30% of the
+``scan_clk`` period (3 ns) on each side of every port. The constraints cover
+shift and function, and in function both pins must be low.

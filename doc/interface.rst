@@ -88,6 +88,19 @@ of the weight window returns SLVERR. Software writes only weight sets that no
 active map entry uses. If a weight word is written in the cycle in which the
 core reads it, the read returns the old word.
 
+Where requests meet, the outcome is as follows; where the order is free, the
+block's users must not rely on either result.
+
+* A read accepted after a write's handshake but before its response may
+  return the old or the new value; after the response it returns the new
+  one.
+* A read of a ``core_clk`` register that meets a core reset returns the old
+  value or the reset value.
+* The weight SRAMs have no reset, so weights survive every reset. The active
+  map is empty after a core reset, and software commits the map again.
+* An overflow in any enabled lane starts a flush, whether or not the lane is
+  in the release set yet.
+
 A commit request while another is pending has no further effect. A commit
 applies at the first symbol start that comes at least one core cycle after the
 write handshake, and a symbol starts at least two core cycles after its

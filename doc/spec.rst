@@ -237,6 +237,55 @@ every other cycle, and for untagged tones. Each unit's clock gate is enabled
 while a tagged tone is anywhere in its pipeline, from the operand register
 (T + 3) to the last accumulate (T + 13).
 
+Three-unit schedule
+~~~~~~~~~~~~~~~~~~~
+
+The design is built with four units. This schedule is specified for
+``MAC_UNITS`` = 3 and is not built. The binding follows the method of
+Algorithm Search, "High-level synthesis" (binding chapter).
+
+With three units a tone takes 11 MAC cycles, c = 0 to 10. Weight word c
+arrives in cycle c (c = 0 to 7), as with four units, and lane k of a word is
+bits 16k+15:16k, the field of unit k in the four-unit layout. Every set still
+uses exactly eight four-weight words. Lanes that no unit takes in their own
+cycle are held in a two-word staging register with slots A0 to A3 and B0 to
+B3.
+
+==========  =====================  =====================  =====================  ======================
+cycle c     unit 0                 unit 1                 unit 2                 into the staging
+                                                                                 register
+==========  =====================  =====================  =====================  ======================
+0 to 3      beam 0, antenna c,     beam 1, antenna c,     beam 2, antenna c,     word c lane 3
+            word c lane 0          word c lane 1          word c lane 2          (beam 3) to A[c]
+4 to 7      beam 3, antenna        beam 4, antenna        beam 5, antenna        word c lane 2
+            c - 4, from A[c - 4]   c - 4, word c lane 0   c - 4, word c lane 1   (beam 6) to A[c - 4],
+                                                                                 lane 3 (beam 7) to
+                                                                                 B[c - 4]
+8           beam 6, antenna 0,     beam 7, antenna 0,     beam 6, antenna 3,     nothing
+            from A0                from B0                from A3
+9           beam 6, antenna 1,     beam 7, antenna 1,     beam 7, antenna 3,     nothing
+            from A1                from B1                from B3
+10          beam 6, antenna 2,     beam 7, antenna 2,     idle                   nothing
+            from A2                from B2
+==========  =====================  =====================  =====================  ======================
+
+Units 0, 1 and 2 do 11, 11 and 10 products, 32 in all. In cycles 4 to 7 unit
+0 reads slot A[c - 4] in the cycle in which lane 2 overwrites it, so it must
+take the weight held since cycle c - 4. The next tone writes A0 no earlier
+than its own cycle 0, after this tone's last read of A0 in cycle 8.
+
+Beams 6 and 7 are each split between two units. Beam 6 takes antennas 0 to 2
+on unit 0 and beam 7 on unit 1, and both take antenna 3 on unit 2. Their two
+partial sums are added in the lane output register, and because the two
+beams leave in different cycles one adder serves both. In cycles 8 and 9 the
+units take different antennas, so each unit needs its own antenna select.
+
+Beam b is in ``psum_data`` at T + 11 + b, one cycle later than with four
+units, so the last beam reaches the north port register at cycle 24, within
+the limit of 26. A unit's clock gate stays enabled to the last accumulate at
+T + 16. The release unit releases at most one tone in 11 cycles,
+which keeps ahead of the lanes' peak of one tone in 11.52 cycles.
+
 Top datapath
 ------------
 

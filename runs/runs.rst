@@ -16,7 +16,7 @@ L3        bfe_lane     place     +2.7          0           -5.0         0 (est.)
 T1        top          place     -155.5/+0.8   -1,926/0    -16.6        n/m       n/m    2,485       18,214
 T2        top          place     -106.4/+3.5   -761/0      -16.9        n/m       n/m    2,506       18,525
 L4        bfe_lane     place     +5.3          0           +0.2         0 (est.)  n/m    3,435       23,906
-T3        top          place     -133.8/+0.7   -868/0      -15.7        n/m       n/m    2,840       18,907
+T3        top          place     -133.8/+0.7   -997/0      -15.7        n/m       n/m    2,840       18,907
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
