@@ -65,6 +65,7 @@ OPENROAD_RUN := $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 .PHONY: help
 help:
 	@echo "lane partition:  make lane-synth lane-floorplan lane-pdn lane-place lane-image lane-check"
+	@echo "                 make lane-cts lane-groute lane-route lane-final"
 	@echo "top level:       make top-synth top-floorplan top-pdn top-place top-image top-check"
 
 # ---------------------------------------------------------------------------
@@ -118,6 +119,91 @@ lane-place: lane-pdn
 	    $(LANE_REPORTS)/4_place_summary.txt $(LANE_REPORTS)/4_place_paths.txt \
 	    $(LANE_REPORTS)/4_place_global_route.txt) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/place.tcl
+
+# Clock trees
+# LVT buffers as the first flavour. M5 is the clock wires' estimate layer.
+LANE_CTS_FLAVOUR ?= $(PRIMARY)
+LANE_CTS_BUFFERS ?= x4 x8 x12
+LANE_CTS_ROOT_BUFFER ?= x12
+LANE_CTS_CLUSTER_SIZE ?= 20
+LANE_CTS_CLUSTER_DIAMETER ?= 20
+LANE_HOLD_MARGIN_PS ?= 10
+LANE_SHIFT_SDC ?= constraints/bfe_lane.shift.sdc
+
+# Shift hold margin
+# Shift hold lost 12 ps from the tree to the routed lane, because the rx tree
+# comes later in shift, so shift repair keeps a wider margin.
+LANE_SHIFT_HOLD_MARGIN_PS ?= 25
+LANE_CTS_SETTINGS = -s CTS_FLAVOUR=$(LANE_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(LANE_CTS_BUFFERS)' \
+	-s CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) -s CTS_CLUSTER_SIZE=$(LANE_CTS_CLUSTER_SIZE) \
+	-s CTS_CLUSTER_DIAMETER=$(LANE_CTS_CLUSTER_DIAMETER) -s HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS)
+
+.PHONY: lane-cts lane-groute lane-route lane-final
+
+lane-cts: lane-place
+	@$(STAGE) $(LANE_BUILD) 5_cts \
+	  $(call inputs,$(LANE_BUILD)/4_place.odb flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl \
+	    $(LANE_FLOW)/cts.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) $(LANE_CTS_SETTINGS) \
+	  -s SDC_FILE=$(LANE_FUNC_SDC) \
+	  $(call outputs,$(LANE_BUILD)/5_cts.odb $(LANE_BUILD)/5_cts.sdc \
+	    $(LANE_REPORTS)/5_cts_summary.txt $(LANE_REPORTS)/5_cts_setup.txt $(LANE_REPORTS)/5_cts_hold.txt) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/cts.tcl
+	@$(STAGE) $(LANE_BUILD) 5_shift_hold \
+	  $(call inputs,$(LANE_BUILD)/5_cts.odb flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl \
+	    $(LANE_FLOW)/shift_hold.tcl $(LANE_SHIFT_SDC) /opt/signoff/sdc.tcl) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) \
+	  -s SHIFT_SDC_FILE=$(LANE_SHIFT_SDC) -s HOLD_MARGIN_PS=$(LANE_SHIFT_HOLD_MARGIN_PS) \
+	  $(call outputs,$(LANE_BUILD)/5_shift_hold.odb $(LANE_REPORTS)/5_shift_hold_summary.txt \
+	    $(LANE_REPORTS)/5_shift_hold_hold.txt) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/shift_hold.tcl
+
+# Global routing
+LANE_GROUTE_ADJUSTMENT ?= 0.25
+
+lane-groute: lane-cts
+	@$(STAGE) $(LANE_BUILD) 5_groute \
+	  $(call inputs,$(LANE_BUILD)/5_shift_hold.odb flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl \
+	    $(LANE_FLOW)/groute.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) \
+	  -s SDC_FILE=$(LANE_FUNC_SDC) -s GROUTE_ADJUSTMENT=$(LANE_GROUTE_ADJUSTMENT) \
+	  $(call outputs,$(LANE_BUILD)/5_groute.odb $(LANE_REPORTS)/5_groute_summary.txt \
+	    $(LANE_REPORTS)/5_groute_congestion.txt $(LANE_REPORTS)/5_groute_setup.txt) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/groute.tcl
+
+# Detailed routing
+LANE_ROUTE_THREADS := 8
+RCX_RULES := $(KIT)/rcx_patterns.rules
+
+lane-route: lane-groute
+	@$(STAGE) $(LANE_BUILD) 5_route \
+	  $(call inputs,$(LANE_BUILD)/5_groute.odb flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl \
+	    $(LANE_FLOW)/route.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(RCX_RULES)) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) -s THREADS=$(LANE_ROUTE_THREADS) \
+	  -s SDC_FILE=$(LANE_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
+	  $(call outputs,$(LANE_BUILD)/5_route.odb $(LANE_REPORTS)/5_route_summary.txt \
+	    $(LANE_REPORTS)/5_route_setup.txt) \
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(LANE_ROUTE_THREADS) $(LANE_FLOW)/route.tcl
+
+# Fill and GDS
+# Each flavour needs fillers of its own implant. No decap goes in after routing.
+FILL_CELLS := $(foreach vt,$(VT),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+lane-final: lane-route
+	@$(STAGE) $(LANE_BUILD) 6_final \
+	  $(call inputs,$(LANE_BUILD)/5_route.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/final.tcl) \
+	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) $(LANE_SETTINGS) \
+	  $(call outputs,$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v) \
+	  -- $(OPENROAD_RUN) $(LANE_FLOW)/final.tcl
+	@$(STAGE) $(LANE_BUILD) 6_gds \
+	  $(call inputs,$(LANE_BUILD)/6_final.def flow/stream_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS)) \
+	  $(call outputs,$(LANE_BUILD)/6_final.gds) \
+	  -- $(KLAYOUT) -zz -rd design_name=bfe_lane -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd 'lef_files=$(TECH_LEF) $(CELL_LEFS)' -rd def_file=$(LANE_BUILD)/6_final.def \
+	    -rd 'gds_files=$(CELL_GDS)' -rd out_file=$(LANE_BUILD)/6_final.gds -r flow/stream_gds.py
 
 LANE_IMAGE_GROUPS := u_frontend.u_align.* u_frontend.u_descramble.* u_frontend.u_store.* \
 	u_frontend.u_write.* u_frontend.u_read.* u_tone_register.* u_mac_array.* u_psum_output.*
@@ -245,6 +331,16 @@ top-image: top-place
 	  -s 'IMAGE_GROUPS=$(TOP_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen \
 	  $(call outputs,$(TOP_REPORTS)/4_place.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+
+.PHONY: reset-x
+
+# simulate the top from unknown flip-flops through the power-up reset
+reset-x:
+	tests/reset_x/run.sh
 
 # ---------------------------------------------------------------------------
 # Verification and continuous integration

@@ -1,0 +1,33 @@
+# Lane hold repair in scan shift
+
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+set design_top bfe_lane
+set design_input $build/5_cts.odb
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. place_checks.tcl]
+source [file join [file dirname [info script]] .. stage_reports.tcl]
+
+# Read the shift constraints on the built tree
+# In shift, scan_clk clocks both trees and the D pins keep their hold checks,
+# so crossings between the trees and inputs with no minimum delay
+# (rx_data* above all) need hold repair that the functional mode never asks.
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC_FILE) $build/logs/5_shift_hold_sdc.log
+estimate_parasitics -placement
+puts [format "shift: hold %.1f ps at FF, %.1f ps at SS before repair" [slack_ps FF min] [slack_ps SS min]]
+
+# Repair hold at both corners
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+check_supplies
+
+write_db $build/5_shift_hold.odb
+puts "shift: wrote $build/5_shift_hold.odb"
+
+report_stage 5_shift_hold $reports
