@@ -17,6 +17,7 @@ T1        top          place     -155.5/+0.8   -1,926/0    -16.6        n/m     
 T2        top          place     -106.4/+3.5   -761/0      -16.9        n/m       n/m    2,506       18,525
 L4        bfe_lane     place     +5.3          0           +0.2         0 (est.)  n/m    3,435       23,906
 T3        top          place     -133.8/+0.7   -997/0      -15.7        n/m       n/m    2,840       18,907
+L5        bfe_lane     route     +21.0         0           +7.4         0         0      n/m         25,072
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -24,4 +25,6 @@ timing repair, and the area is the cell area in the north band (the SRAMs add
 7,865 um2). The lane's area includes its taps. L4 and T3 are the first runs
 with scan flip-flops and the state of the repository at the end of the trial
 netlist. Their records are "Lane placement (L1 to L4)", "Top placement (T1
-to T3)" and "Scan flip-flops before placement (L4, T3)" in this folder.
+to T3)", "Scan flip-flops before placement (L4, T3)" and "Lane clock trees
+and routing (L5)" in this folder. L5 is extracted after detailed routing;
+its DRC count is the router's, and no sign-off run has judged it yet.

@@ -8,8 +8,8 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 
 ![Placed top level: eight lane partitions in a row on the south edge, the SRAM band across the north](runs/tourmaline_bfe_place.png)
 
-The design is **not signed off**. It is placed at both levels on its designed floorplan; clock trees, routing, GDS and
-the full sign-off run come next. What is open is listed in signoff/pending and tb/pending.
+The design is **not signed off**. Both levels are placed on their designed floorplan, and the lane partition also has
+its clock trees, routing and GDS; the top's clock tree and routing and the full sign-off run come next. What is open is listed in signoff/pending and tb/pending.
 
 ## Targets and measured results
 
@@ -28,7 +28,9 @@ ideal clocks at SS (0.63 V, 100 C), hold at FF.
 | SLVT share | at most 28% each level | lane 7.8%, top 3.1% | L4 and T3, commit b0e84a8 |
 | utilization, lane | 58% | 58.2% | L4, commit b0e84a8 |
 | utilization, top band | 53% | 53.0% | T3, commit b0e84a8 |
-| clock insertion, skew, Gray bus skew, IR drop, DRC, LVS | see the clocking document | not yet measured (no clock tree or routing yet) | none |
+| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 243 ps, 16 ps (flow report, not yet the project's own check) | L5, commit b643305 |
+| lane setup and hold, routed and extracted | met | +21.0 ps at SS, +7.4 ps at FF | L5, commit b643305 |
+| top clock insertion and skew, Gray bus skew, IR drop, DRC, LVS | see the clocking document | not yet measured | none |
 
 ## Using it
 
@@ -40,7 +42,9 @@ project's sign-off; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` 
 | `make ci` | the test command: lock, design, bench and mutant checks, lane flow to placement, floorplan check, early sign-off of both levels |
 | `make bench` | the self-checking testbench on the RTL (11 runs) |
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level |
+| `make lane-cts`, `make lane-route`, `make lane-final` | the lane's clock trees, routing, fill and GDS |
 | `make lane-check`, `make top-check` | the floorplan check on the placed databases |
+| `make reset-x` | the four-state reset simulation (Icarus) |
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
@@ -54,8 +58,8 @@ finding. The run table and the records of the runs that decided something are in
 ## Status
 
 All eleven testbench runs pass on the RTL, and the mutant check catches 29 of 30 and 19 of 20. Both levels are placed
-with scan flip-flops and meet setup at SS with estimated parasitics. Open, and listed in signoff/pending: scan chain
-stitching, clock trees, routing, GDS and the hand-off views, the full sign-off run of both levels, coverage, and the
+with scan flip-flops and meet setup at SS with estimated parasitics. The lane is routed with no router violations. Open, and listed in
+signoff/pending: scan chain stitching, the top's clock tree, routing and GDS and the hand-off views, the full sign-off run of both levels, coverage, and the
 project's own checks that need a routed design (flat timing, clock insertion and skew, Gray bus skew) or chains (scan
 shift simulation), and the four-state reset simulation.
 
