@@ -71,7 +71,9 @@ foreach flop $scan_flops {
     set module [join [lrange [split $name .] 0 end-1] .]
     if {$module ne $group || $loads == $loads_per_tie} {
         set tie [odb::dbInst_create $scan_block $tie_master scan_tie_$ties]
-        set tie_net [odb::dbNet_create $scan_block scan_tie_$ties]
+        # name the net apart from its cell: a Verilog reader rejects a net and
+        # an instance of the same name
+        set tie_net [odb::dbNet_create $scan_block scan_tie_${ties}_low]
         [$tie findITerm $tie_pin] connect $tie_net
         incr ties
         set group $module

@@ -38,3 +38,28 @@ not by a flow stage. Moving the scan_clk pin beside rx_clk is the fix that
 remains. The flow's own shift timing covers only 860 of the 3,140
 registers, because OpenSTA passes no clock edge through a clock gate held
 open by scan_en; the sign-off command times them all.
+
+First sign-off run on L5
+------------------------
+
+``signoff run signoff/bfe_lane.toml`` (sign-off 1.6d) was run once on L5.
+These checks had nothing left to fail, so their pending rows were removed:
+placement, grid, routing, DRC, LVS, slack, clocks, corners, electrical,
+sdc, constrained, exceptions, macros, antenna and coverage. The size check
+passed (19,618 of the 54,000 cells planned), and the bench passed with the
+lane tested in place as ``u_lane0`` to ``u_lane7``. The run's own words::
+
+    FAIL  slack        30 of 31 items passed, 45 s
+            fail pending/*: nothing fails under the pending row bfe_lane:slack: remove the row
+    FAIL  drc          3 of 4 items passed, 618 s
+            note: 10940 markers lie in 12 rules that stock blocks break too, and are not judged
+
+Every check that reads the routed netlist failed to start::
+
+    error run: yosys exited with 1: .../layout/final.v:35736: ERROR: Cannot add cell
+    `\scan_tie_0' because a signal with the same name was already created
+
+The scan replacement had given each SI tie cell and its net the same name.
+The net is now named ``scan_tie_N_low``; equivalence, crossings, structure,
+gate simulation, power, IR drop and parasitics are to be run again on the
+rebuilt lane. The DRC ran on 36 of the die's 70 windows.
