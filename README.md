@@ -9,7 +9,7 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 ![Placed top level: eight lane partitions in a row on the south edge, the SRAM band across the north](runs/tourmaline_bfe_place.png)
 
 The design is **not signed off**. Both levels are placed on their designed floorplan, and the lane partition also has
-its clock trees, routing and GDS; the top's clock tree and routing and the full sign-off run come next. What is open is listed in signoff/pending and tb/pending.
+its clock trees, routing and GDS; the top's clock tree and routing and the full sign-off run come next. What is open is listed in signoff/pending.
 
 ## Targets and measured results
 
@@ -57,7 +57,7 @@ finding. The run table and the records of the runs that decided something are in
 
 ## Status
 
-All eleven testbench runs pass on the RTL, and the mutant check catches 29 of 30 and 19 of 20. Both levels are placed
+All eleven testbench runs pass on the RTL, and the top's mutant draw catches 29 of 30 and 19 of 20 (the lane's own draw, run in its first sign-off run, catches 24 of 30 and is listed as open). Both levels are placed
 with scan flip-flops and meet setup at SS with estimated parasitics. The lane is routed with no router violations. Open, and listed in
 signoff/pending: scan chain stitching, the top's clock tree, routing and GDS and the hand-off views, the full sign-off run of both levels, coverage, and the
 project's own checks that need a routed design (flat timing, clock insertion and skew, Gray bus skew) or chains (scan
