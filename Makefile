@@ -109,15 +109,22 @@ lane-pdn: lane-floorplan
 	  $(call outputs,$(LANE_BUILD)/3_pdn.odb $(LANE_REPORTS)/3_pdn.txt) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/pdn.tcl
 
+# Scan chains
+# One rx_clk chain and three core_clk chains, each from scan_in[N] to
+# scan_out[N].
+LANE_SCAN_CHAINS := 0 rx_clk 1 core_clk 2 core_clk 3 core_clk
+LANE_SCAN_DOMAINS := rx_clk rx_clk core_clk core_clk
+
 lane-place: lane-pdn
 	@$(STAGE) $(LANE_BUILD) 4_place \
-	  $(call inputs,$(LANE_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/place.tcl \
-	    $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
+	  $(call inputs,$(LANE_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl flow/scan_stitch.tcl \
+	    $(LANE_FLOW)/place.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
 	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(LANE_SETTINGS) \
+	  -s 'SCAN_CHAINS=$(LANE_SCAN_CHAINS)' -s 'SCAN_DOMAINS=$(LANE_SCAN_DOMAINS)' \
 	  -s SDC_FILE=$(LANE_FUNC_SDC) \
 	  $(call outputs,$(LANE_BUILD)/4_place.odb $(LANE_BUILD)/4_place.sdc \
 	    $(LANE_REPORTS)/4_place_summary.txt $(LANE_REPORTS)/4_place_paths.txt \
-	    $(LANE_REPORTS)/4_place_global_route.txt) \
+	    $(LANE_REPORTS)/4_place_global_route.txt $(LANE_REPORTS)/4_scan_chains.txt) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/place.tcl
 
 # Clock trees
@@ -258,15 +265,41 @@ top-synth:
 # ---------------------------------------------------------------------------
 
 # Lane views for the top
-# The LEF needs the lane's supply pins, so it comes from the power grid or
-# later. The timing views should come from the placed lane or later.
-LANE_ABSTRACT_STAGE ?= 4_place
+# The views come from the routed lane with its extracted parasitics. An
+# earlier stage serves for trials (3_pdn at the least, for the supply pins).
+LANE_ABSTRACT_STAGE ?= 6_final
 LANE_ABSTRACT_DB := $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb
+LANE_ABSTRACT_SPEF := $(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),$(LANE_BUILD)/5_route.spef)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_LEF := $(LANE_VIEWS)/bfe_lane.lef
 lane_abstract_target_3_pdn := lane-pdn
 lane_abstract_target_4_place := lane-place
+lane_abstract_target_6_final := lane-final
 TT_LIBS := $(strip $(call corner_libs,TT))
+
+# Abstract views of a level, one session a corner
+# With several corners loaded, write_timing_model gives the fast view the
+# slow corner's delays, which hides hold misses at the level above.
+# $(1) build, $(2) design, $(3) database, $(4) SPEF, $(5) SDC, $(6) views,
+# $(7) macro libraries of the corner (with CORNER in their names),
+# $(8) layers blocked whole in the LEF
+define abstract_views
+	@mkdir -p $(6)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(SS_LIBS)';; TT) libs='$(TT_LIBS)';; FF) libs='$(FF_LIBS)';; esac; \
+	  macros=$$(echo '$(7)' | sed "s/CORNER/$$corner/g"); \
+	  lef=0; outputs="-o $(6)/$(2)_$$corner.lib"; \
+	  if [ $$corner = SS ]; then lef=1; outputs="$$outputs -o $(6)/$(2).lef -o $(6)/$(2).pins"; fi; \
+	  $(STAGE) $(1) abstract_$$corner \
+	    $(call inputs,$(3) $(4) flow/abstract.tcl $(5) /opt/signoff/sdc.tcl) \
+	    $$(for lib in $$macros; do echo "-i $$lib"; done) \
+	    -s THREADS=$(THREADS) -s DESIGN_TOP=$(2) -s ABSTRACT_SOURCE=$(3) -s ABSTRACT_SPEF=$(4) \
+	    -s ABSTRACT_CORNER=$$corner -s "CORNER_LIBS=$$libs" -s "MACRO_CORNER_LIBS=$$macros" \
+	    -s ABSTRACT_LEF=$$lef -s 'ABSTRACT_BLOCKED_LAYERS=$(8)' -s VIEWS_DIR=$(6) \
+	    -s ABSTRACT_SDC=$(5) $$outputs \
+	    -- $(OPENROAD_RUN) flow/abstract.tcl || exit 1; \
+	done
+endef
 
 TOP_FLOW := flow/tourmaline_bfe
 TOP_FUNC_SDC ?= constraints/tourmaline_bfe.func.sdc
@@ -278,18 +311,7 @@ TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 .PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image
 
 lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
-	@mkdir -p $(LANE_VIEWS)
-	@for corner in SS TT FF; do \
-	  case $$corner in SS) libs='$(SS_LIBS)';; TT) libs='$(TT_LIBS)';; FF) libs='$(FF_LIBS)';; esac; \
-	  lef=0; outputs="-o $(LANE_VIEWS)/bfe_lane_$$corner.lib"; \
-	  if [ $$corner = SS ]; then lef=1; outputs="$$outputs -o $(LANE_LEF)"; fi; \
-	  $(STAGE) $(LANE_BUILD) abstract_$$corner \
-	    $(call inputs,$(LANE_ABSTRACT_DB) $(LANE_FLOW)/abstract.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl) \
-	    -s THREADS=$(THREADS) -s ABSTRACT_SOURCE=$(LANE_ABSTRACT_DB) -s ABSTRACT_CORNER=$$corner \
-	    -s "CORNER_LIBS=$$libs" -s ABSTRACT_LEF=$$lef -s VIEWS_DIR=$(LANE_VIEWS) \
-	    -s LANE_SDC=$(LANE_FUNC_SDC) $$outputs \
-	    -- $(OPENROAD_RUN) $(LANE_FLOW)/abstract.tcl || exit 1; \
-	done
+	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6)
 
 top-floorplan: top-synth lane-abstract
 	@$(STAGE) $(TOP_BUILD) 2_floorplan \
@@ -307,14 +329,23 @@ top-pdn: top-floorplan
 	  $(call outputs,$(TOP_BUILD)/3_pdn.odb $(TOP_REPORTS)/bumps.rpt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/pdn.tcl
 
+# Top scan chains
+# The lanes' chains take scan_in[31:0]. The top's own chains are one for the
+# axi_clk registers and three for core_clk.
+TOP_SCAN_CHAINS := 32 axi_clk 33 core_clk 34 core_clk 35 core_clk
+TOP_SCAN_DOMAINS := core_clk core_clk axi_clk inst:*u_axi_gate*
+
 top-place: top-pdn
 	@$(STAGE) $(TOP_BUILD) 4_place \
-	  $(call inputs,$(TOP_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl $(TOP_FLOW)/place.tcl \
-	    $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl $(LANE_VIEWS)/bfe_lane_SS.lib $(LANE_VIEWS)/bfe_lane_FF.lib) \
+	  $(call inputs,$(TOP_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl flow/scan_stitch.tcl \
+	    $(TOP_FLOW)/place.tcl $(TOP_FUNC_SDC) /opt/signoff/sdc.tcl \
+	    $(LANE_VIEWS)/bfe_lane_SS.lib $(LANE_VIEWS)/bfe_lane_FF.lib) \
 	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(TOP_SETTINGS) \
+	  -s 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' -s 'SCAN_DOMAINS=$(TOP_SCAN_DOMAINS)' \
 	  -s SDC_FILE=$(TOP_FUNC_SDC) -s LANE_VIEWS=$(LANE_VIEWS) -s PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(call outputs,$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.sdc \
-	    $(TOP_REPORTS)/4_place_summary.txt $(TOP_REPORTS)/4_place_paths.txt) \
+	    $(TOP_REPORTS)/4_place_summary.txt $(TOP_REPORTS)/4_place_paths.txt \
+	    $(TOP_REPORTS)/4_scan_chains.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/place.tcl
 
 top-check: top-place
@@ -378,3 +409,11 @@ ci:
 	  --out $(SIGNOFF_OUT)/ci_top_function
 	$(MAKE) reset-x lane-place lane-check lane-early top-early
 	@echo "ci: 7 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Later stages and own measurements
+# ---------------------------------------------------------------------------
+
+-include flow/tourmaline_bfe/route.mk
+-include flow/measure/measure.mk
+-include tests/scan_shift/scan_shift.mk

@@ -171,6 +171,159 @@ proc check_band {pattern low high text} {
             $text [expr {100 * $median}] [expr {100 * $low}] [expr {100 * $high}]]
 }
 
+
+# Clock root of a flip-flop: the clock ports behind its clock pin, or the
+# axi_clk gate, with scan_clk and the mux select test_mode left out
+proc scan_clock_roots {net} {
+    global block scan_roots_seen
+    set name [$net getName]
+    if {[info exists scan_roots_seen($name)]} {
+        return $scan_roots_seen($name)
+    }
+    set roots {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {scan_clk test_mode}} {
+            lappend roots [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *u_axi_gate* [$inst getName]]} {
+            lappend roots axi_clk
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$input getMTerm] getName] ne "CLK"} continue
+            lappend roots {*}[scan_clock_roots [$input getNet]]
+        }
+    }
+    set roots [lsort -unique $roots]
+    set scan_roots_seen($name) $roots
+    return $roots
+}
+
+# Scan chains: each scan output traced back through buffers, scan flip-flops
+# and lanes to its own scan input, in one clock domain, ending on no
+# synchronizer first stage
+proc check_scan_chains {domains} {
+    global block
+    set lanes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "bfe_lane"} {
+            incr lanes
+        }
+    }
+    set flops_seen 0
+    dict for {bit domain} $domains {
+        set port [$block findBTerm "scan_out\[$bit\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            result 0 "chain $bit: scan_out\[$bit\] is missing or open"
+            continue
+        }
+        set net [$port getNet]
+        set flops {}
+        set passes {}
+        set clocks {}
+        set problem ""
+        while {$problem eq ""} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            set inputs [lsearch -all -inline -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT]
+            if {$driver eq "" && [llength $inputs]} {
+                set source ""
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} {
+                        set source [$bterm getName]
+                    }
+                }
+                if {$source ne "scan_in\[$bit\]"} {
+                    set problem "starts at port $source"
+                }
+                break
+            }
+            if {$driver eq ""} {
+                set problem "net [$net getName] has no driver"
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend flops [$inst getName]
+                lappend clocks {*}[scan_clock_roots [[$inst findITerm CLK] getNet]]
+                set net [[$inst findITerm SI] getNet]
+            } elseif {$master eq "bfe_lane"} {
+                set pin [[$driver getMTerm] getName]
+                if {![regexp {^scan_out\[([0-3])\]$} $pin -> lane_bit]} {
+                    set problem "reaches [$inst getName]/$pin"
+                    break
+                }
+                lappend passes "[$inst getName] chain $lane_bit"
+                set net [[$inst findITerm "scan_in\[$lane_bit\]"] getNet]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                set problem "reaches [$inst getName] ($master)"
+                break
+            }
+            if {$net eq "NULL"} {
+                set problem "open input at [$inst getName]"
+            }
+        }
+        set clocks [lsort -unique $clocks]
+        if {$problem eq "" && [llength $flops] && [string match *_sync.stage1_q* [lindex $flops 0]]} {
+            set problem "ends on the synchronizer first stage [lindex $flops 0]"
+        }
+        if {$problem eq "" && [llength $flops] && $clocks ne [list $domain]} {
+            set problem "clocked by {$clocks}, wanted $domain"
+        }
+        if {$problem eq "" && ![llength $flops] && ![llength $passes]} {
+            set problem "holds no flip-flop"
+        }
+        if {$problem eq "" && $domain eq "lane" && [llength $passes] != 1} {
+            set problem "passes [llength $passes] lane chains"
+        }
+        incr flops_seen [llength $flops]
+        set text [expr {[llength $passes] ? "through [join $passes {, }]" : "[llength $flops] flip-flops on $domain"}]
+        result [expr {$problem eq ""}] "chain $bit from scan_in\[$bit\] to scan_out\[$bit\] $text $problem"
+    }
+    set total 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr total
+        }
+    }
+    result [expr {$flops_seen == $total}] "every scan flip-flop on a chain ($flops_seen of $total)"
+    set gates 0
+    set wrong 0
+    set scan_en [[$block findBTerm scan_en] getNet]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        set enable [$inst findITerm SE]
+        set net [$enable getNet]
+        while {$net ne "NULL" && $net ne $scan_en} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    set driver $iterm
+                }
+            }
+            set net [expr {$driver eq "" ? "NULL" : [[[$driver getInst] findITerm A] getNet]}]
+        }
+        if {$net eq "NULL"} {
+            incr wrong
+            puts "     [$inst getName] takes its test enable from elsewhere"
+        }
+    }
+    result [expr {$wrong == 0}] "clock gates' test enable on scan_en ($gates gates, $wrong elsewhere)"
+}
+
 # Lane partition
 proc check_bfe_lane {} {
     check_utilization 58 50 60
@@ -180,6 +333,7 @@ proc check_bfe_lane {} {
     check_band u_frontend.u_align.* 0.0 0.34 "block lock logic in the south third"
     check_band u_frontend.u_store.* 0.0 0.34 "buffer storage in the south third"
     check_band u_mac_array.* 0.34 1.0 "MAC array north of the front end"
+    check_scan_chains {0 rx_clk 1 core_clk 2 core_clk 3 core_clk}
 }
 
 # ---------------------------------------------------------------------------
@@ -424,6 +578,11 @@ proc check_tourmaline_bfe {} {
     check_layers M7 M9
     check_blockages
     top_check_supplies
+    set chains {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+        dict set chains $bit lane
+    }
+    check_scan_chains [dict merge $chains {32 axi_clk 33 core_clk 34 core_clk 35 core_clk}]
 }
 
 if {[info procs check_$level] eq ""} {

@@ -22,9 +22,15 @@ puts "place: [llength [get_cells *]] cells from synthesis"
 remove_buffers
 buffer_ports -buffer_cell [lindex $::env(BUFFER_CELL) 0]
 
-# Place globally, driven by timing
+# Place globally and stitch the scan chains
 puts "place: global placement"
-global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+# The chains are stitched on a first placement without timing, because the
+# timing-driven placer's repairs leave the resizer holding pins that the
+# stitching removes (repair_design then crashed). The second placement starts
+# from the first and sees the chain nets.
+global_placement -density 0.65 -pad_left 1 -pad_right 1
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+global_placement -timing_driven -skip_initial_place -density 0.65 -pad_left 1 -pad_right 1
 
 # Repair with estimated parasitics
 # scan_en is constant in the functional SDC, which hides its net from the

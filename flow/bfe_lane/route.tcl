@@ -32,7 +32,12 @@ puts "route: wrote $build/5_route.odb"
 
 # Extract the routed wires
 # The kit's extraction rules give one process corner, shared by SS and FF.
+# The technology LEF has no via resistance, so each cut gets the kit's
+# setRC.tcl value in ohms (V9, which it leaves out, takes the V8 value).
 puts "route: extraction"
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/5_route.spef

@@ -14,7 +14,7 @@ foreach corner {SS FF} {
 }
 
 # Read the functional constraints and check them before placing
-# The lanes tie their scan outputs until the chains are stitched, so those
+# The top's own scan outputs are tied until the chains are stitched, so those
 # ports may still have no path.
 read_constraints $::env(SDC_FILE) $build/logs/4_place_sdc.log
 check_constraints $reports/4_place_check_setup.txt {scan_out*}
@@ -22,7 +22,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Place globally
 puts "place: global placement"
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The top's own chains are stitched on a first placement without timing, as
+# in the lane, and the timing-driven placement starts from it. The lanes'
+# chains run straight from the top's ports through the partitions.
+global_placement -routability_driven -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+global_placement -timing_driven -routability_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # Release the mode pins for repair
 # test_mode and scan_en are constant in each mode, so the resizer would leave

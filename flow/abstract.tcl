@@ -1,12 +1,13 @@
-# Lane abstract views
+# Abstract views
 
 set source_db $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
 set views $::env(VIEWS_DIR)
-set lane_sdc $::env(LANE_SDC)
+set design $::env(DESIGN_TOP)
+set design_sdc $::env(ABSTRACT_SDC)
 file mkdir $views
 
-# Read the lane database
+# Read the database
 puts "abstract: reading $source_db for corner $corner"
 read_db $source_db
 set block [ord::get_db_block]
@@ -15,8 +16,7 @@ set tech [[ord::get_db] getTech]
 # Read one corner only
 # With several corners loaded, write_timing_model gives the fast view the slow
 # clock-to-output, which hides hold misses at the top.
-set libraries $::env(CORNER_LIBS)
-foreach library $libraries {
+foreach library [concat $::env(CORNER_LIBS) $::env(MACRO_CORNER_LIBS)] {
     read_liberty $library
 }
 
@@ -25,8 +25,8 @@ foreach library $libraries {
 # which would count twice at the top, so those lines are dropped. Derates and
 # uncertainty are dropped too, because the top applies its own to the view's
 # arcs.
-set model_sdc $views/bfe_lane.abstract.sdc
-set input [open $lane_sdc r]
+set model_sdc $views/$design.abstract.sdc
+set input [open $design_sdc r]
 set output [open $model_sdc w]
 set dropped 0
 foreach line [split [read $input] "\n"] {
@@ -38,10 +38,10 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 close $output
-puts "abstract: $lane_sdc read with $dropped lines dropped"
+puts "abstract: $design_sdc read with $dropped lines dropped"
 read_sdc $model_sdc
 if {[llength [all_clocks]] == 0} {
-    error "abstract: $lane_sdc defines no clock"
+    error "abstract: $design_sdc defines no clock"
 }
 
 # Set wire parasitics by stage
@@ -83,20 +83,57 @@ if {$clock_tree} {
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model
-set liberty $views/bfe_lane_$corner.lib
-write_timing_model -library_name bfe_lane_$corner -cell_name bfe_lane $liberty
+set liberty $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 puts "abstract: wrote $liberty"
 
-# Write the physical abstract once
+# Write the physical abstract and the pin order once
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
-    # Block every lane layer up to the supply pins before the lane is routed,
-    # so that the top never routes through the lane on M1 to M6.
+    # Block every layer up to the supply pins whole, so that the level above
+    # never routes through the block below them.
     set die [$block getDieArea]
-    foreach name {M1 M2 M3 M4 M5 M6} {
+    foreach name $::env(ABSTRACT_BLOCKED_LAYERS) {
         set layer [$tech findLayer $name]
         odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
-    set lef $views/bfe_lane.lef
+    set lef $views/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
     puts "abstract: wrote $lef"
+
+    # List the signal pins by edge, from the south-west corner anticlockwise
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set bpins [$bterm getBPins]
+        if {![llength $bpins]} {
+            error "abstract: pin [$bterm getName] is not placed"
+        }
+        set box [lindex [[lindex $bpins 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box yMin] == [$die yMin]} {
+            set edge south
+            set key [list 0 $x]
+        } elseif {[$box xMax] == [$die xMax]} {
+            set edge east
+            set key [list 1 $y]
+        } elseif {[$box yMax] == [$die yMax]} {
+            set edge north
+            set key [list 2 [expr {-$x}]]
+        } elseif {[$box xMin] == [$die xMin]} {
+            set edge west
+            set key [list 3 [expr {-$y}]]
+        } else {
+            error "abstract: pin [$bterm getName] is not on the die edge"
+        }
+        lappend pins [list {*}$key [$bterm getName] [string tolower [$bterm getIoType]] $edge \
+            [[$box getTechLayer] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    set file [open $views/$design.pins w]
+    puts $file [format "# %-30s %-7s %-6s %-5s %10s %10s" pin direction edge layer x_um y_um]
+    foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+        puts $file [format "%-32s %-7s %-6s %-5s %10.3f %10.3f" {*}[lrange $pin 2 end]]
+    }
+    close $file
+    puts "abstract: wrote $views/$design.pins"
 }
