@@ -192,6 +192,22 @@ lane-route: lane-groute
 	    $(LANE_REPORTS)/5_route_setup.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(LANE_ROUTE_THREADS) $(LANE_FLOW)/route.tcl
 
+# Timing ECO on the routed lane
+# The last setup and hold misses that extraction shows are repaired on the
+# routed database, and only the changed nets are routed again.
+LANE_ECO_HOLD_MARGIN_PS ?= 3
+
+.PHONY: lane-eco
+
+lane-eco: lane-route
+	@$(STAGE) $(LANE_BUILD) 5_eco \
+	  $(call inputs,$(LANE_BUILD)/5_route.odb $(LANE_BUILD)/5_route.spef flow/common.tcl flow/place_checks.tcl \
+	    flow/stage_reports.tcl $(LANE_FLOW)/eco.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(RCX_RULES)) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) -s THREADS=$(LANE_ROUTE_THREADS) \
+	  -s SDC_FILE=$(LANE_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) -s ECO_HOLD_MARGIN_PS=$(LANE_ECO_HOLD_MARGIN_PS) \
+	  $(call outputs,$(LANE_BUILD)/5_eco.odb $(LANE_BUILD)/5_eco.spef $(LANE_REPORTS)/5_eco_summary.txt) \
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(LANE_ROUTE_THREADS) $(LANE_FLOW)/eco.tcl
+
 # Fill and GDS
 # Each flavour needs fillers of its own implant. No decap goes in after routing.
 FILL_CELLS := $(foreach vt,$(VT),FILLERxp5_ASAP7_75t_$(vt:VT=) FILLER_ASAP7_75t_$(vt:VT=))
@@ -199,9 +215,9 @@ KLAYOUT ?= klayout
 KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
-lane-final: lane-route
+lane-final: lane-eco
 	@$(STAGE) $(LANE_BUILD) 6_final \
-	  $(call inputs,$(LANE_BUILD)/5_route.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/final.tcl) \
+	  $(call inputs,$(LANE_BUILD)/5_eco.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/final.tcl) \
 	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) $(LANE_SETTINGS) \
 	  $(call outputs,$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/final.tcl
@@ -269,7 +285,7 @@ top-synth:
 # earlier stage serves for trials (3_pdn at the least, for the supply pins).
 LANE_ABSTRACT_STAGE ?= 6_final
 LANE_ABSTRACT_DB := $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb
-LANE_ABSTRACT_SPEF := $(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),$(LANE_BUILD)/5_route.spef)
+LANE_ABSTRACT_SPEF := $(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),$(LANE_BUILD)/5_eco.spef)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_LEF := $(LANE_VIEWS)/bfe_lane.lef
 lane_abstract_target_3_pdn := lane-pdn
@@ -364,6 +380,47 @@ top-image: top-place
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Views of each level for chip integration
+# The kit's extraction rules hold one RC corner, so the SS and FF SPEF files
+# come from the same extraction. The SDC files source the sign-off command's
+# sdc.tcl, which stays where the command installs it.
+HANDOFF := build/handoff
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_SPEF ?= $(TOP_BUILD)/5_route.spef
+TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
+
+# $(1) design, $(2) build, $(3) views, $(4) SPEF, $(5) functional SDC, $(6) shift SDC
+define handoff_views
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(3)/$(1).lef $(3)/$(1).pins $(3)/$(1)_SS.lib $(3)/$(1)_TT.lib $(3)/$(1)_FF.lib $(HANDOFF)/$(1)/
+	cp $(4) $(HANDOFF)/$(1)/$(1)_SS.spef
+	cp $(4) $(HANDOFF)/$(1)/$(1)_FF.spef
+	cp $(5) $(HANDOFF)/$(1)/$(1).func.sdc
+	cp $(6) $(HANDOFF)/$(1)/$(1).shift.sdc
+	cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
+	@echo "handoff: $(1) views in $(HANDOFF)/$(1)"
+endef
+
+.PHONY: lane-handoff top-abstract top-handoff handoff
+
+lane-handoff: lane-abstract
+	$(call handoff_views,bfe_lane,$(LANE_BUILD),$(LANE_VIEWS),$(LANE_BUILD)/5_eco.spef,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC))
+
+top-abstract: top-final
+	$(call abstract_views,$(TOP_BUILD),tourmaline_bfe,$(TOP_BUILD)/6_final.odb,$(TOP_SPEF),$(TOP_FUNC_SDC),$(TOP_VIEWS),$(SRAM_LIBS) $(LANE_VIEWS)/bfe_lane_CORNER.lib,M1 M2 M3 M4 M5 M6 M7)
+
+top-handoff: top-abstract
+	$(call handoff_views,tourmaline_bfe,$(TOP_BUILD),$(TOP_VIEWS),$(TOP_SPEF),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC))
+
+handoff: lane-handoff top-handoff
+
+# ---------------------------------------------------------------------------
 # Four-state reset check
 # ---------------------------------------------------------------------------
 
@@ -400,6 +457,31 @@ lane-early: lane-place
 # judge the top's constraints on its synthesized netlist
 top-early: top-synth
 	$(SIGNOFF) run signoff/tourmaline_bfe.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES)
+
+# Full sign-off
+# Builds both levels to GDS and their hand-off views, then runs the sign-off
+# command on each level and the project's own checks. Every check runs even
+# after one fails, and the target fails if any did.
+SIGNOFF_CHECKS := lane-signoff top-signoff measure-lane measure-top \
+	scan-shift-lane scan-shift-top reset-x
+
+.PHONY: signoff lane-signoff top-signoff
+
+lane-signoff: lane-handoff
+	$(SIGNOFF) run signoff/bfe_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lane
+
+top-signoff: top-handoff
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top
+
+signoff:
+	@$(MAKE) --no-print-directory handoff
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # everything that runs on every landing
 ci:

@@ -205,19 +205,25 @@ The block has 36 scan chains on ``scan_in`` and ``scan_out``. Each lane has
 four, and its chain 0 holds its ``rx_clk`` flip-flops and chains 1 to 3 its
 ``core_clk`` flip-flops. The top's chains are numbered as follows:
 
-=============  ==============================  =====================
-chain          flip-flops                      budget in ``func``
-=============  ==============================  =====================
-4L             lane L, ``rx_clkL``             2,048 ps, 40%
-4L + 1 to      lane L, ``core_clk``            355 ps, 40%
-4L + 3
-32 to 35       the top's own                   355 ps, 40%
-=============  ==============================  =====================
+=============  ==============================  =====================  ============
+chain          flip-flops                      budget in ``func``     length
+=============  ==============================  =====================  ============
+4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411
+4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576,
+4L + 3                                                                577
+32             the top's ``axi_clk``           355 ps, 40%            476
+               flip-flops
+33 to 35       the top's ``core_clk``          355 ps, 40%            1,149 each
+               flip-flops
+=============  ==============================  =====================  ============
 
-No chain mixes functional clock domains. The chains hold still in function,
-but each scan port keeps the budget of its chain's clock there, counted like
-the other port budgets. Every flip-flop is already a scan flip-flop, but the
-chains are not stitched yet, so the scan ports do not reach them.
+The lengths are those of the placement stage's chain report
+(``4_scan_chains.txt`` of each level) in the build that the run table names.
+No chain mixes functional clock domains, and none ends on a synchronizer's
+first stage. The scan flip-flop (SDFH) has an inverted output only, so the
+data inverts at every stage: a chain of odd length gives the shifted pattern
+back inverted. The chains hold still in function, but each scan port keeps
+the budget of its chain's clock there, counted like the other port budgets.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
 up to 100 MHz. ``scan_clk`` then drives every tree, because the ``core_clk``

@@ -11,9 +11,18 @@ proc tns_ps {scene min_max} {
 # Measure each clock's insertion and skew at its registers
 # The latency of a register is midway between its early and late arrival,
 # measured from the clock's port, as the port budgets count it.
-proc clock_tree_figures {} {
+# Clocks that match a pattern in macro_clocks drive only macros at this
+# level and are left out.
+proc clock_tree_figures {{macro_clocks {}}} {
     set figures {}
     foreach clock [all_clocks] {
+        set skip 0
+        foreach pattern $macro_clocks {
+            if {[string match $pattern [get_name $clock]]} {
+                set skip 1
+            }
+        }
+        if {$skip} continue
         lassign [::clock_arrival::measure $clock] name pins means
         if {![dict size $pins]} {
             error "reports: $name reaches no register through a propagated tree"
@@ -32,14 +41,14 @@ proc clock_tree_figures {} {
 }
 
 # Write the stage's summary and path reports
-proc report_stage {stage reports} {
+proc report_stage {stage reports {macro_clocks {}}} {
     set summary $reports/${stage}_summary.txt
     set file [open $summary w]
     foreach {label scene min_max} {setup SS max hold FF min hold_ss SS min} {
         puts $file [format "%s_wns_ps %.1f" $label [slack_ps $scene $min_max]]
         puts $file [format "%s_tns_ps %.1f" $label [tns_ps $scene $min_max]]
     }
-    dict for {name scenes} [clock_tree_figures] {
+    dict for {name scenes} [clock_tree_figures $macro_clocks] {
         dict for {scene values} $scenes {
             lassign $values sinks low high skew
             puts $file [format "clock %s %s sinks %d insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" \
