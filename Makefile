@@ -138,9 +138,9 @@ LANE_HOLD_MARGIN_PS ?= 10
 LANE_SHIFT_SDC ?= constraints/bfe_lane.shift.sdc
 
 # Shift hold margin
-# Shift hold lost 12 ps from the tree to the routed lane, because the rx tree
-# comes later in shift, so shift repair keeps a wider margin.
-LANE_SHIFT_HOLD_MARGIN_PS ?= 25
+# The ECO stage after routing repairs what extraction still shows in shift,
+# so the shift repair before routing keeps the functional margin.
+LANE_SHIFT_HOLD_MARGIN_PS ?= 10
 LANE_CTS_SETTINGS = -s CTS_FLAVOUR=$(LANE_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(LANE_CTS_BUFFERS)' \
 	-s CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) -s CTS_CLUSTER_SIZE=$(LANE_CTS_CLUSTER_SIZE) \
 	-s CTS_CLUSTER_DIAMETER=$(LANE_CTS_CLUSTER_DIAMETER) -s HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS)
@@ -194,19 +194,28 @@ lane-route: lane-groute
 
 # Timing ECO on the routed lane
 # The last setup and hold misses that extraction shows are repaired on the
-# routed database, and only the changed nets are routed again.
+# routed database, and only the changed nets are routed again: first in
+# function, then in shift.
 LANE_ECO_HOLD_MARGIN_PS ?= 3
+
+# $(1) stage, $(2) database and SPEF before it, $(3) SDC, $(4) ports released
+define lane_eco
+	@$(STAGE) $(LANE_BUILD) $(1) \
+	  $(call inputs,$(LANE_BUILD)/$(2).odb $(LANE_BUILD)/$(2).spef flow/common.tcl flow/place_checks.tcl \
+	    flow/stage_reports.tcl $(LANE_FLOW)/eco.tcl $(3) /opt/signoff/sdc.tcl $(RCX_RULES)) \
+	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) -s THREADS=$(LANE_ROUTE_THREADS) \
+	  -s ECO_STAGE=$(1) -s ECO_INPUT=$(LANE_BUILD)/$(2).odb -s ECO_SPEF=$(LANE_BUILD)/$(2).spef \
+	  -s ECO_SDC=$(3) -s 'ECO_RELEASE=$(4)' -s RCX_RULES=$(RCX_RULES) \
+	  -s ECO_HOLD_MARGIN_PS=$(LANE_ECO_HOLD_MARGIN_PS) \
+	  $(call outputs,$(LANE_BUILD)/$(1).odb $(LANE_BUILD)/$(1).spef $(LANE_REPORTS)/$(1)_summary.txt) \
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(LANE_ROUTE_THREADS) $(LANE_FLOW)/eco.tcl
+endef
 
 .PHONY: lane-eco
 
 lane-eco: lane-route
-	@$(STAGE) $(LANE_BUILD) 5_eco \
-	  $(call inputs,$(LANE_BUILD)/5_route.odb $(LANE_BUILD)/5_route.spef flow/common.tcl flow/place_checks.tcl \
-	    flow/stage_reports.tcl $(LANE_FLOW)/eco.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(RCX_RULES)) \
-	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) -s THREADS=$(LANE_ROUTE_THREADS) \
-	  -s SDC_FILE=$(LANE_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) -s ECO_HOLD_MARGIN_PS=$(LANE_ECO_HOLD_MARGIN_PS) \
-	  $(call outputs,$(LANE_BUILD)/5_eco.odb $(LANE_BUILD)/5_eco.spef $(LANE_REPORTS)/5_eco_summary.txt) \
-	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(LANE_ROUTE_THREADS) $(LANE_FLOW)/eco.tcl
+	$(call lane_eco,5_eco,5_route,$(LANE_FUNC_SDC),)
+	$(call lane_eco,5_eco_shift,5_eco,$(LANE_SHIFT_SDC),scan_en)
 
 # Fill and GDS
 # Each flavour needs fillers of its own implant. No decap goes in after routing.
@@ -217,7 +226,7 @@ CELL_GDS := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
 lane-final: lane-eco
 	@$(STAGE) $(LANE_BUILD) 6_final \
-	  $(call inputs,$(LANE_BUILD)/5_eco.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/final.tcl) \
+	  $(call inputs,$(LANE_BUILD)/5_eco_shift.odb flow/common.tcl flow/place_checks.tcl $(LANE_FLOW)/final.tcl) \
 	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) $(LANE_SETTINGS) \
 	  $(call outputs,$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/final.tcl
@@ -285,7 +294,7 @@ top-synth:
 # earlier stage serves for trials (3_pdn at the least, for the supply pins).
 LANE_ABSTRACT_STAGE ?= 6_final
 LANE_ABSTRACT_DB := $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb
-LANE_ABSTRACT_SPEF := $(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),$(LANE_BUILD)/5_eco.spef)
+LANE_ABSTRACT_SPEF := $(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),$(LANE_BUILD)/5_eco_shift.spef)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_LEF := $(LANE_VIEWS)/bfe_lane.lef
 lane_abstract_target_3_pdn := lane-pdn
@@ -410,7 +419,7 @@ endef
 .PHONY: lane-handoff top-abstract top-handoff handoff
 
 lane-handoff: lane-abstract
-	$(call handoff_views,bfe_lane,$(LANE_BUILD),$(LANE_VIEWS),$(LANE_BUILD)/5_eco.spef,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC))
+	$(call handoff_views,bfe_lane,$(LANE_BUILD),$(LANE_VIEWS),$(LANE_BUILD)/5_eco_shift.spef,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC))
 
 top-abstract: top-final
 	$(call abstract_views,$(TOP_BUILD),tourmaline_bfe,$(TOP_BUILD)/6_final.odb,$(TOP_SPEF),$(TOP_FUNC_SDC),$(TOP_VIEWS),$(SRAM_LIBS) $(LANE_VIEWS)/bfe_lane_CORNER.lib,M1 M2 M3 M4 M5 M6 M7)

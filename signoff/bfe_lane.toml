@@ -53,3 +53,21 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings of the elastic buffer, between rx_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.u_write.write_gray_q", "u_frontend.u_read.read_gray_q", "u_frontend.u_align.locked_q_reg", "u_frontend.u_write.discarding_q_reg", "u_frontend.u_write.rx_ready_q_reg", "u_frontend.u_read.up_q_reg", "u_frontend.u_read.core_reset_q_reg"]
+reason = "Gray-coded write and read pointers, and single-bit levels (block lock, discarding, ready on both sides, core reset held for the rx side), each into a two-flop bfe_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.u_store.entry_word"]
+to = ["u_frontend.u_read.read_data_q", "u_frontend.u_read.sos_q_reg"]
+reason = "buffer words written on rx_clk and read on core_clk only once the synchronized write pointer shows them written, so each word is stable for at least two core cycles before it is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_frontend.u_rx_reset_sync.stage1_q_reg"]
+reason = "the asynchronous rx reset enters only the rx reset synchronizer"

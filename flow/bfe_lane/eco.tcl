@@ -3,18 +3,25 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set design_top bfe_lane
-set design_input $build/5_route.odb
+set design_input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
 source [file join [file dirname [info script]] .. stage_reports.tcl]
 set block [ord::get_db_block]
 
 # Time the routed lane with its extracted parasitics
-read_spef -corner SS $build/5_route.spef
-read_spef -corner FF $build/5_route.spef
+# Case analysis on the ports in ECO_RELEASE is lifted. In shift, scan_en held
+# high stops every clock gate's edge in OpenSTA, which would leave the gated
+# registers untimed.
+read_spef -corner SS $::env(ECO_SPEF)
+read_spef -corner FF $::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE) $build/logs/5_eco_sdc.log
-report_stage 5_eco_before $reports
+read_constraints $::env(ECO_SDC) $build/logs/${stage}_sdc.log
+foreach port $::env(ECO_RELEASE) {
+    unset_case_analysis [get_ports $port]
+}
+report_stage ${stage}_before $reports
 set margin $::env(ECO_HOLD_MARGIN_PS)
 set misses [expr {[slack_ps SS max] < 0 || [slack_ps FF min] < $margin || [slack_ps SS min] < $margin}]
 
@@ -62,22 +69,22 @@ if {$misses} {
 
     # Route the changed nets
     set_routing_layers -signal M2-M5 -clock M4-M5
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-    if {![file exists $reports/5_eco_drc.rpt]} {
+    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+    if {![file exists $reports/${stage}_drc.rpt]} {
         error "eco: the router wrote no DRC report"
     }
-    set file [open $reports/5_eco_drc.rpt r]
+    set file [open $reports/${stage}_drc.rpt r]
     set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
     close $file
     if {$violations} {
-        error "eco: $violations DRC violations, see $reports/5_eco_drc.rpt"
+        error "eco: $violations DRC violations, see $reports/${stage}_drc.rpt"
     }
 } else {
     puts "eco: nothing to repair"
 }
 
-write_db $build/5_eco.odb
-puts "eco: wrote $build/5_eco.odb"
+write_db $build/$stage.odb
+puts "eco: wrote $build/$stage.odb"
 
 # Extract the routed wires again
 # Same cut resistances as the route stage.
@@ -86,11 +93,11 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/5_eco.spef
-read_spef -corner SS $build/5_eco.spef
-read_spef -corner FF $build/5_eco.spef
-report_stage 5_eco $reports
-set antenna_nets [check_antennas -report_file $reports/5_eco_antenna.txt]
-set file [open $reports/5_eco_summary.txt a]
+write_spef $build/$stage.spef
+read_spef -corner SS $build/$stage.spef
+read_spef -corner FF $build/$stage.spef
+report_stage $stage $reports
+set antenna_nets [check_antennas -report_file $reports/${stage}_antenna.txt]
+set file [open $reports/${stage}_summary.txt a]
 puts $file "antenna_nets $antenna_nets"
 close $file

@@ -3,7 +3,7 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set design_top bfe_lane
-set design_input $build/5_eco.odb
+set design_input $build/5_eco_shift.odb
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
 

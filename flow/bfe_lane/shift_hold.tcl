@@ -14,6 +14,13 @@ source [file join [file dirname [info script]] .. stage_reports.tcl]
 # (rx_data* above all) need hold repair that the functional mode never asks.
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC_FILE) $build/logs/5_shift_hold_sdc.log
+
+# Release scan_en for the repair
+# OpenSTA passes no edge through a clock gate whose SE is held high, which
+# left every gated register untimed here, and sign-off found a scan input
+# 52 ps short of hold at FF behind one. With scan_en free the gates pass the
+# clock, and the scan and functional inputs are both timed, as in shift.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 puts [format "shift: hold %.1f ps at FF, %.1f ps at SS before repair" [slack_ps FF min] [slack_ps SS min]]
 
