@@ -51,3 +51,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# static drop fed from the bumps over the band (Tourmaline-BFE integration,
+# Hand-off views): 12 columns at a 35 um pitch in two rows, alternating supply
+[power]
+mode = "func"
+sources.VDD = [["M9", 12.5, 150.7], ["M9", 12.5, 184.24], ["M9", 82.5, 150.7], ["M9", 82.5, 184.24], ["M9", 152.5, 150.7], ["M9", 152.5, 184.24], ["M9", 222.5, 150.7], ["M9", 222.5, 184.24], ["M9", 292.5, 150.7], ["M9", 292.5, 184.24], ["M9", 362.5, 150.7], ["M9", 362.5, 184.24]]
+sources.VSS = [["M9", 47.5, 150.7], ["M9", 47.5, 184.24], ["M9", 117.5, 150.7], ["M9", 117.5, 184.24], ["M9", 187.5, 150.7], ["M9", 187.5, 184.24], ["M9", 257.5, 150.7], ["M9", 257.5, 184.24], ["M9", 327.5, 150.7], ["M9", 327.5, 184.24], ["M9", 397.5, 150.7], ["M9", 397.5, 184.24]]

@@ -1,0 +1,151 @@
+# Own measurements on the routed databases
+
+MEASURE_BUILD ?= build/measure
+MEASURE_RUN := flow/measure/run.sh
+MEASURE_STA ?= sta
+STA_RUN = $(MEASURE_STA) -no_init -no_splash -threads $(THREADS) -exit
+TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
+
+# Lane inputs
+MEASURE_LANE_DIR ?= $(LANE_BUILD)
+MEASURE_LANE_DB ?= $(MEASURE_LANE_DIR)/6_final.odb
+MEASURE_LANE_NETLIST ?= $(MEASURE_LANE_DIR)/6_final.v
+MEASURE_LANE_SPEF ?= $(MEASURE_LANE_DIR)/5_eco_shift.spef
+
+# Top inputs
+# Until the top is routed, its netlist is written from the placed database
+# and its wires are estimated from the placement. Set MEASURE_TOP_STAGE to the
+# routed stage to measure the routed netlist and its extracted SPEF instead.
+MEASURE_TOP_STAGE ?= 4_place
+MEASURE_TOP_DB ?= $(TOP_BUILD)/$(MEASURE_TOP_STAGE).odb
+ifeq ($(MEASURE_TOP_STAGE),4_place)
+MEASURE_TOP_NETLIST ?= $(MEASURE_BUILD)/tourmaline_bfe/4_place.v
+MEASURE_TOP_SPEF ?= $(MEASURE_BUILD)/tourmaline_bfe/4_place_SS.spef
+else
+MEASURE_TOP_NETLIST ?= $(TOP_BUILD)/$(MEASURE_TOP_STAGE).v
+MEASURE_TOP_SPEF ?= $(TOP_SPEF)
+endif
+
+# Files read after the constraints, for trials and the self-test
+MEASURE_EXTRA ?=
+
+# Session environments
+MEASURE_ENV = SS_LIBS='$(SS_LIBS)' FF_LIBS='$(FF_LIBS)' MEASURE_EXTRA='$(MEASURE_EXTRA)' \
+	MEASURE_LANE_DB=$(MEASURE_LANE_DB) MEASURE_LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+	MEASURE_LANE_SPEF=$(MEASURE_LANE_SPEF) MEASURE_TOP_DB=$(MEASURE_TOP_DB) \
+	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF)
+MEASURE_LANE_ENV = $(MEASURE_ENV) MEASURE_LEVEL=bfe_lane MEASURE_MACRO_LIBS= \
+	MEASURE_OUT=$(MEASURE_BUILD)/bfe_lane \
+	MEASURE_FUNC_SDC=$(LANE_FUNC_SDC) MEASURE_SHIFT_SDC=$(LANE_SHIFT_SDC)
+MEASURE_TOP_ENV = $(MEASURE_ENV) MEASURE_LEVEL=tourmaline_bfe MEASURE_MACRO_LIBS='$(SRAM_LIBS)' \
+	MEASURE_OUT=$(MEASURE_BUILD)/tourmaline_bfe \
+	MEASURE_FUNC_SDC=$(TOP_FUNC_SDC) MEASURE_SHIFT_SDC=$(TOP_SHIFT_SDC)
+
+.PHONY: measure-lane measure-lane-clock measure-lane-gray measure-lane-utilization
+.PHONY: measure-top measure-top-inputs measure-top-clock measure-top-flat measure-top-utilization
+.PHONY: measure-selftest
+
+# Lane partition
+measure-lane:
+	@$(MAKE) --no-print-directory -k measure-lane-clock measure-lane-gray measure-lane-utilization
+
+# measure every clock in each mode and corner
+measure-lane-clock:
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  $(MEASURE_LANE_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
+	    $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/clock_tree_$${mode}_$$corner.log -- \
+	    $(OPENROAD_RUN) flow/measure/clock_tree.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+# measure the Gray pointer buses at both corners
+measure-lane-gray:
+	@status=0; \
+	for corner in SS FF; do \
+	  $(MEASURE_LANE_ENV) MEASURE_MODE=func MEASURE_CORNER=$$corner \
+	    $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/gray_skew_$$corner.log -- \
+	    $(OPENROAD_RUN) flow/measure/gray_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+measure-lane-utilization:
+	@$(MEASURE_LANE_ENV) $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization.log -- \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl
+
+# Top level, flat with its lanes
+measure-top:
+	@$(MAKE) --no-print-directory measure-top-inputs
+	@$(MAKE) --no-print-directory -k measure-top-clock measure-top-flat measure-top-utilization
+
+# write the placed top's netlist and estimated parasitics
+measure-top-inputs:
+ifeq ($(MEASURE_TOP_STAGE),4_place)
+	@$(STAGE) $(MEASURE_BUILD)/tourmaline_bfe top_inputs \
+	  $(call inputs,$(MEASURE_TOP_DB) flow/common.tcl flow/measure/top_inputs.tcl) \
+	  $(call settings,$(KIT_SETTINGS)) -s 'MACRO_LIBS=$(SRAM_LIBS)' \
+	  -s MEASURE_TOP_DB=$(MEASURE_TOP_DB) -s MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	  -s MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+	  $(call outputs,$(MEASURE_TOP_NETLIST) $(MEASURE_TOP_SPEF)) \
+	  -- $(OPENROAD_RUN) flow/measure/top_inputs.tcl
+else
+	@echo "measure: top $(MEASURE_TOP_STAGE) from $(MEASURE_TOP_NETLIST) and $(MEASURE_TOP_SPEF)"
+endif
+
+# measure every clock across the hierarchy in each mode and corner
+measure-top-clock: measure-top-inputs
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  $(MEASURE_TOP_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
+	    $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/clock_tree_$${mode}_$$corner.log -- \
+	    $(STA_RUN) flow/measure/clock_tree.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+# time the whole design flat in each mode and corner
+measure-top-flat: measure-top-inputs
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  $(MEASURE_TOP_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
+	    $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/flat_timing_$${mode}_$$corner.log -- \
+	    $(STA_RUN) flow/measure/flat_timing.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+measure-top-utilization:
+	@$(MEASURE_TOP_ENV) $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization.log -- \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl
+
+# Self-test
+# Each script runs once on a bad input and must fail with the expected line.
+MEASURE_CASES := tests/cases/measure
+MEASURE_EXPECT := $(MEASURE_CASES)/expect_failure.sh
+SELFTEST := $(MEASURE_BUILD)/selftest
+
+measure-selftest: measure-top-inputs
+	@status=0; \
+	$(MEASURE_EXPECT) missing_spef 'FAIL input .*absent\.spef' $(SELFTEST)/missing_spef.log -- \
+	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_LANE_SPEF=$(MEASURE_CASES)/absent.spef \
+	  MEASURE_MODE=func MEASURE_CORNER=SS \
+	  $(OPENROAD_RUN) flow/measure/clock_tree.tcl || status=1; \
+	$(MEASURE_EXPECT) late_rx_clock 'FAIL rx_clk insertion ([4-9][0-9]{2}|[0-9]{4,})\.' $(SELFTEST)/late_rx_clock.log -- \
+	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/late_rx_clock.sdc \
+	  MEASURE_MODE=func MEASURE_CORNER=SS \
+	  $(OPENROAD_RUN) flow/measure/clock_tree.tcl || status=1; \
+	$(MEASURE_EXPECT) clock_slew_limit 'FAIL clock-tree slew' $(SELFTEST)/clock_slew_limit.log -- \
+	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/clock_slew_limit.sdc \
+	  MEASURE_MODE=shift MEASURE_CORNER=FF \
+	  $(OPENROAD_RUN) flow/measure/clock_tree.tcl || status=1; \
+	$(MEASURE_EXPECT) slow_gray_bit 'FAIL .*write_gray_sync bit-to-bit skew' $(SELFTEST)/slow_gray_bit.log -- \
+	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/slow_gray_bit.tcl \
+	  MEASURE_MODE=func MEASURE_CORNER=SS \
+	  $(OPENROAD_RUN) flow/measure/gray_skew.tcl || status=1; \
+	$(MEASURE_EXPECT) all_slvt 'FAIL bfe_lane SLVT share (9[0-9]|100)\.' $(SELFTEST)/all_slvt.log -- \
+	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/all_slvt.tcl \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	$(MEASURE_EXPECT) scan_uncertainty 'FAIL setup WNS -[0-9]{6,}' $(SELFTEST)/scan_uncertainty.log -- \
+	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/scan_uncertainty.sdc \
+	  MEASURE_MODE=shift MEASURE_CORNER=SS \
+	  $(STA_RUN) flow/measure/flat_timing.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "measure-selftest: a bad input was not caught"; exit 1; fi; \
+	echo "measure-selftest: every bad input failed as expected"
