@@ -3,9 +3,8 @@ Runs
 
 Every run that decided something, in order. Placed figures use estimated
 parasitics and ideal clocks: setup at SS (0.63 V, 100 C), hold at FF, with the
-functional SDC of each level. Cells exclude taps and end caps. No run has
-reached a clock tree, routing or DRC yet, so overflow and DRC count are not
-measured (n/m).
+functional SDC of each level. Routed figures are extracted. Cells exclude taps
+and end caps. Figures a run did not measure are marked n/m.
 
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 run       level        stage     WNS (ps)      TNS (ps)    hold (ps)    overflow  DRC    area (um2)  cells
@@ -18,6 +17,8 @@ T2        top          place     -106.4/+3.5   -761/0      -16.9        n/m     
 L4        bfe_lane     place     +5.3          0           +0.2         0 (est.)  n/m    3,435       23,906
 T3        top          place     -133.8/+0.7   -997/0      -15.7        n/m       n/m    2,840       18,907
 L5        bfe_lane     route     +21.0         0           +7.4         0         0      n/m         25,072
+L6        bfe_lane     GDS       +20.8         0           +2.8         0         0      3,705       27,338
+L7        bfe_lane     GDS       +20.9         0           +5.4         0         0      n/m         26,532
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -27,4 +28,8 @@ with scan flip-flops and the state of the repository at the end of the trial
 netlist. Their records are "Lane placement (L1 to L4)", "Top placement (T1
 to T3)", "Scan flip-flops before placement (L4, T3)" and "Lane clock trees
 and routing (L5)" in this folder. L5 is extracted after detailed routing;
-its DRC count is the router's, and no sign-off run has judged it yet.
+its DRC count is the router's. L6 is the first lane with stitched scan
+chains and the first judged by a complete sign-off run; its area is the
+sign-off command's cell area. L7 repairs shift hold with scan_en released
+and adds the shift ECO stage. Their record is "Lane with scan chains, first
+full sign-off run (L6)".

@@ -57,13 +57,13 @@ load_ff = 4
 # clock-domain crossings of the elastic buffer, between rx_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.u_write.write_gray_q", "u_frontend.u_read.read_gray_q", "u_frontend.u_align.locked_q_reg", "u_frontend.u_write.discarding_q_reg", "u_frontend.u_write.rx_ready_q_reg", "u_frontend.u_read.up_q_reg", "u_frontend.u_read.core_reset_q_reg"]
+from = ["u_frontend.u_write.write_gray_q[*]_reg", "u_frontend.u_read.read_gray_q[*]_reg", "u_frontend.u_align.locked_q_reg", "u_frontend.u_write.discarding_q_reg", "u_frontend.u_write.rx_ready_q_reg", "u_frontend.u_read.up_q_reg", "u_frontend.u_read.core_reset_q_reg"]
 reason = "Gray-coded write and read pointers, and single-bit levels (block lock, discarding, ready on both sides, core reset held for the rx side), each into a two-flop bfe_sync2"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_frontend.u_store.entry_word"]
-to = ["u_frontend.u_read.read_data_q", "u_frontend.u_read.sos_q_reg"]
+from = ["u_frontend.u_store.entry_word[*]_reg"]
+to = ["u_frontend.u_read.read_data_q[*]_reg", "u_frontend.u_read.sos_q_reg"]
 reason = "buffer words written on rx_clk and read on core_clk only once the synchronized write pointer shows them written, so each word is stable for at least two core cycles before it is read"
 
 [[crossing]]
