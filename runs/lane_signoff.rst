@@ -62,3 +62,35 @@ shift hold on the routed lane with the shift SDC. The crossings are the
 elastic buffer's synchronizers, its 1,040 word paths and the rx reset; their
 entries are now in signoff/bfe_lane.toml. The record check wrote the first
 figures to runs/signoff.csv.
+
+Second run (L7)
+---------------
+
+L7 rebuilt the lane from the clock trees with scan_en released in the shift
+repair (margin 10 ps) and the two ECO stages after routing. Every register
+is now timed in the flow's shift stage (3,140 sinks, was 860), and the hold
+buffers fell from 2,674 to 1,867, so utilization after the trees is 61.8%
+(62.8% in L6)::
+
+    shift: hold -74.0 ps at FF, -98.7 ps at SS before repair
+    eco: setup 20.9 ps at SS, hold -3.7 ps at FF and -0.6 ps at SS, repairing
+    eco: 12 nets to route again
+    eco: setup 636.5 ps at SS, hold -2.2 ps at FF and 21.2 ps at SS, repairing
+    eco: 5 nets to route again
+
+=================================  ==========  ==========
+figure (sign-off command)          L6          L7
+=================================  ==========  ==========
+setup slack, worst mode and corner +20.8 ps    +20.9 ps
+hold slack, worst mode and corner  -69.0 ps    +3.9 ps
+power                              11.67 mW    11.59 mW
+cell area                          3,705 um2   3,646 um2
+wire length                        95,961 um   94,844 um
+=================================  ==========  ==========
+
+The second run (36 minutes at ``-j 8``) passed 24 checks. Only the
+crossings stayed open, because the entries named the pointer buses by bus
+name, which matched nothing; named by instance (``write_gray_q[*]_reg``)
+they passed in a run of that check alone. Each ECO's detailed routing took
+about ten minutes for a dozen nets, since the router makes its first passes
+over the whole lane.

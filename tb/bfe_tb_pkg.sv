@@ -68,6 +68,8 @@ package bfe_tb_pkg;
     int idles_before;
     int invalid_headers;
     bit silent;
+    int burst_at;
+    int burst_length;
 
     function new(int lane, int skew, int offset, longint unsigned seed, bfe_plan plan);
       this.lane = lane;
@@ -81,6 +83,8 @@ package bfe_tb_pkg;
       idles_before = 0;
       invalid_headers = 0;
       silent = 0;
+      burst_at = -1;
+      burst_length = 0;
     endfunction
 
     function logic [65:0] next_block(longint index);
@@ -115,6 +119,12 @@ package bfe_tb_pkg;
       end else begin
         if (s.idle_every > 0 && next_word % s.idle_every == 0) idles_before++;
         if (s.pause_at > 0 && next_word == s.pause_at) idles_before += s.pause_length;
+
+        // Idles on this lane alone leave it late by the burst, so a later segment needs a gap that long.
+        if (next_word == burst_at) begin
+          idles_before += burst_length;
+          burst_at = -1;
+        end
       end
       return block;
     endfunction

@@ -808,6 +808,19 @@ module tourmaline_bfe_tb;
     note($sformatf("lanes %h up%s (%s), STATUS %h", lanes, in_set ? " and in the release set" : "", why, status));
   endtask
 
+  // Clear LANE_ERRORS in two writes, so that a byte without its strobe is seen to keep its flags
+  task automatic clear_lane_errors(string where, logic [31:0] lane_errors);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    write_reg(ADDR_LANE_ERRORS, lane_errors, 4'b1110);
+    axi_read(ADDR_LANE_ERRORS, value, response, completed);
+    if (!completed || (value[7:0] & lane_errors[7:0]) != lane_errors[7:0])
+      bfe_log::error($sformatf("%s: LANE_ERRORS %h after a clear of bytes 1 to 3 of %h, byte 0 must keep its flags",
+                               where, value, lane_errors));
+    write_reg(ADDR_LANE_ERRORS, lane_errors, 4'b0001);
+  endtask
+
   // Sticky errors: required bits must be set, others only if allowed; both registers are then cleared.
   task automatic check_errors(string where, logic [23:0] lane_required, logic [23:0] lane_allowed,
                               logic [3:0] block_required, logic [3:0] block_allowed,
@@ -833,7 +846,7 @@ module tourmaline_bfe_tb;
     if (overflow_some != 0 && (lane_errors[7:0] & overflow_some) == 0)
       bfe_log::error($sformatf("%s: LANE_ERRORS %h, an overflow of lanes %h expected", where, lane_errors,
                                overflow_some));
-    if (lane_errors != 0) write_reg(ADDR_LANE_ERRORS, lane_errors);
+    if (lane_errors != 0) clear_lane_errors(where, lane_errors);
     if (block_errors != 0) write_reg(ADDR_BLOCK_ERRORS, block_errors);
   endtask
 

@@ -189,6 +189,7 @@
   task automatic test_reset_cycles();
     bfe_segment segment;
     bfe_expected_symbol expected;
+    int stalled;
     power_up();
     write_weight_set(0, WEIGHTS_RANDOM);
     wait_lanes_up(8'hFF, "after power-up");
@@ -235,6 +236,13 @@
     end
     wait_lanes_up(8'hFF, "after the double core resets");
 
+    // A core reset shorter than an rx_clk period, which the rx side of some lanes misses, must still take every
+    // lane down and up again.
+    note("core reset of two cycles");
+    core_reset_pulse(2);
+    wait_cycles(100);
+    wait_lanes_up(8'hFF, "after a core reset of two cycles");
+
     // Second rx reset at each rx cycle after the first, all lanes in parallel
     note("second rx reset in each rx cycle after an rx reset");
     for (int round = 0; round < 13; round++) begin
@@ -257,11 +265,19 @@
     end
     check_errors("after the handshake resets", 0, 24'hFF_0000, 0, 0);
 
-    // Recovery
+    // Recovery, then idles on one lane from tone 2,251 on. The release waits for that lane, so every other lane
+    // must overflow within the burst. The rx resets above cleared the pointers and the tone is odd, so the read
+    // pointers stand at 2 mod 4 in the stall, where the low bits of the full compare decide.
+    stalled = random.range(0, LANES - 1);
     write_entry(0, 1, 0, 0, 1000, 0, 1, 1);
     commit();
     segment = add_symbol(new_symbol(), 10, 1);
+    source[stalled].burst_at = 2 * 2251;
+    source[stalled].burst_length = 100;
     run_symbol(segment, null, 1, expected);
+    wait_until(arrival(stalled, segment.data_index(2 * 2251)) + 60.0 * RX_PERIOD);
+    note($sformatf("lane %0d idle since tone 2251", stalled));
+    check_errors("idles on one lane", 0, 24'h00_00FF & ~24'(1 << stalled), 4'b0100, 0, 8'hFF & ~8'(1 << stalled));
     settle();
     check_errors("end of the reset cycle run", 0, 0, 0, 0);
   endtask
@@ -460,11 +476,17 @@
     note("symbol 0 is sent without a strobe, before the first strobe");
     segment[0] = add_symbol(new_symbol());
     segment[1] = add_symbol(new_symbol(), 10, 1);
+
+    // Lane 2 runs earliest, so it overflows and its next symbol starts right behind the words it held. The
+    // overflow flag is a pulse, so once cleared it stays clear while the lanes discard to the next marker.
+    wait_for_word(segment[0], 400);
+    check_errors("overflow before the first strobe", 0, 24'h00_00FF, 4'b0100, 0, 8'h04);
+    wait_cycles(300);
+    check_errors("discard up to the next marker", 0, 0, 0, 0);
     run_symbol(segment[1], segment[0], 1, expected[1]);
     segment[2] = add_symbol(new_symbol());
     wait_cycles(200);
-    // Lane 2 runs earliest, so it overflows and its next symbol starts right behind the words it held.
-    check_errors("missing first strobe", 0, 24'h00_00FF, 4'b0100, 0, 8'h04);
+    check_errors("missing first strobe", 0, 0, 0, 0);
 
     // Words reach the release unit's count this long after their rx edge at the pins.
     measure_release_delay(segment[1], expected[1]);
@@ -504,9 +526,15 @@
 
   // Block lock at offsets 1 to 65, a loss of lock and a lane reset in mid-symbol
   task automatic sweep_offsets();
+    // After a slip of one bit the search restarts at the next offset, which is the new one, so the lane is down
+    // for 64 headers and the handshake. Going round all 66 offsets takes at least 64 words more.
+    localparam real SLIP_DOWN_LIMIT = 96.0 * RX_PERIOD;
     int steps[LANES][$];
     int step[LANES];
+    int slip_step[LANES];
+    int slip_from;
     bit seen_down[LANES];
+    real down_at[LANES];
     logic [31:0] status;
     logic [1:0] response;
     bit completed;
@@ -514,9 +542,16 @@
     real limit;
     for (int l = 0; l < LANES; l++) begin
       for (int k = 1; k <= 65; k++) if (k % LANES == l && k != offset[l]) steps[l].push_back(k);
-      steps[l].push_back(offset[l]);
+
+      // Step to an even offset, then slip one bit
+      slip_from = 10 + 6 * l;
+      steps[l].push_back(slip_from);
+      steps[l].push_back(slip_from + 1);
+      slip_step[l] = steps[l].size() - 1;
+      if (offset[l] != slip_from + 1) steps[l].push_back(offset[l]);
       step[l] = 0;
       seen_down[l] = 0;
+      down_at[l] = 0.0;
       source[l].encoder.offset = steps[l][0];
     end
     limit = $realtime + 80000.0;
@@ -527,8 +562,18 @@
       for (int l = 0; l < LANES; l++) begin
         if (step[l] >= steps[l].size()) continue;
         all_done = 0;
-        if (!status[l]) seen_down[l] = 1;
+        if (!status[l] && !seen_down[l]) begin
+          seen_down[l] = 1;
+          down_at[l] = $realtime;
+        end
         if (seen_down[l] && status[l]) begin
+          if (step[l] == slip_step[l]) begin
+            note($sformatf("lane %0d down for %.1f ns after a slip from offset %0d to %0d", l,
+                           $realtime - down_at[l], steps[l][step[l] - 1], steps[l][step[l]]));
+            if ($realtime - down_at[l] > SLIP_DOWN_LIMIT)
+              bfe_log::error($sformatf("lane %0d took %.1f ns to lock after a one-bit slip, at most %.1f ns allowed",
+                                       l, $realtime - down_at[l], SLIP_DOWN_LIMIT));
+          end
           step[l]++;
           seen_down[l] = 0;
           if (step[l] < steps[l].size()) source[l].encoder.offset = steps[l][step[l]];
@@ -556,6 +601,20 @@
     write_entry(0, 1, 0, 0, 1000, 0, 1, 1);
     commit();
     wait_lanes_up(8'hFF, "after power-up");
+
+    // Send 15 invalid headers in a row, one short of the 16 in a window that lose lock
+    note("15 invalid sync headers on every lane");
+    for (int l = 0; l < LANES; l++) source[l].invalid_headers = 15;
+    wait_cycles(200);
+    wait_lanes_up(8'hFF, "after 15 invalid headers");
+    check_errors("15 invalid headers", 0, 0, 0, 0);
+
+    // Send 40 in a row, so that one window holds at least 16 and every lane loses lock
+    note("40 invalid sync headers on every lane");
+    for (int l = 0; l < LANES; l++) source[l].invalid_headers = 40;
+    wait_cycles(300);
+    wait_lanes_up(8'hFF, "after 40 invalid headers");
+    check_errors("40 invalid headers", 24'hFF_0000, 0, 0, 0);
     sweep_offsets();
     wait_lanes_up(8'hFF, "after the offset sweep");
     check_errors("offset sweep", 24'hFF_0000, 0, 0, 0);
@@ -721,6 +780,37 @@
                    first_address, first_b_edge, second_address, accept_edge));
   endtask
 
+  // Test mode with scan_clk stopped stops every tree, so a lane must not see the silent words on its pins. Both
+  // edges of test_mode fall in the low phase of core_clk, so the core root mux makes no extra edge.
+  task automatic freeze_in_test_mode();
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    note("test mode with scan_clk stopped, every lane silent meanwhile");
+    @(negedge core_clk);
+    checks_on = 0;
+    test_mode = 1;
+    for (int l = 0; l < LANES; l++) source[l].silent = 1;
+    #(40.0 * RX_PERIOD);
+    for (int l = 0; l < LANES; l++) source[l].silent = 0;
+    #(12.0 * RX_PERIOD);
+    @(negedge core_clk);
+    test_mode = 0;
+    wait_cycles(12);
+    checks_on = 1;
+    note("function mode again");
+
+    // Check that every lane stayed locked and up
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(60);
+      axi_read(ADDR_STATUS, status, response, completed);
+      if (!completed || status[7:0] != 8'hFF || status[15:8] != 8'hFF)
+        bfe_log::error($sformatf("STATUS %h after test mode, every lane must stay up and in the release set",
+                                 status));
+    end
+    check_errors("after test mode", 0, 0, 0, 0);
+  endtask
+
   task automatic test_axi();
     bfe_segment segment[2];
     bfe_expected_symbol expected[2];
@@ -796,6 +886,8 @@
       if (random.chance(40)) value[8 * random.range(0, 3) +: 8] = 8'h80;
       write_reg(weight_address(lane_index, word, random.range(0, 1)), value, 4'(random.range(1, 14)));
     end
+    wait_lanes_up(8'hFF, "before test mode");
+    freeze_in_test_mode();
 
     note("commit pending");
     write_entry(0, 1, 0, 0, TONES, 4, 1, 1);
