@@ -80,7 +80,7 @@ LANE_ADDER_MAP ?=
 LANE_SETTINGS = -s DESIGN_TOP=bfe_lane -s BUILD_DIR=$(LANE_BUILD) \
 	-s REPORTS_DIR=$(LANE_REPORTS) -s 'MACRO_LEFS=' -s 'MACRO_LIBS='
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-image lane-check lane-clean
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-image lane-final-image lane-check lane-clean
 
 lane-synth:
 	@mkdir -p $(LANE_REPORTS)
@@ -244,8 +244,16 @@ lane-image: lane-place
 	@$(STAGE) $(LANE_BUILD) 4_image \
 	  $(call inputs,$(LANE_BUILD)/4_place.odb flow/save_image.tcl) \
 	  -s IMAGE_INPUT=$(LANE_BUILD)/4_place.odb -s IMAGE_OUTPUT=$(LANE_REPORTS)/4_place.png \
-	  -s 'IMAGE_GROUPS=$(LANE_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen \
+	  -s 'IMAGE_GROUPS=$(LANE_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen -s IMAGE_ROUTING=false \
 	  $(call outputs,$(LANE_REPORTS)/4_place.png) \
+	  -- $(OPENROAD_RUN) flow/save_image.tcl
+
+lane-final-image: lane-final
+	@$(STAGE) $(LANE_BUILD) 6_image \
+	  $(call inputs,$(LANE_BUILD)/6_final.odb flow/save_image.tcl) \
+	  -s IMAGE_INPUT=$(LANE_BUILD)/6_final.odb -s IMAGE_OUTPUT=$(LANE_REPORTS)/6_final.png \
+	  -s 'IMAGE_GROUPS=$(LANE_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen -s IMAGE_ROUTING=true \
+	  $(call outputs,$(LANE_REPORTS)/6_final.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 
 lane-check: lane-place
@@ -384,7 +392,7 @@ top-image: top-place
 	@$(STAGE) $(TOP_BUILD) 4_image \
 	  $(call inputs,$(TOP_BUILD)/4_place.odb flow/save_image.tcl) \
 	  -s IMAGE_INPUT=$(TOP_BUILD)/4_place.odb -s IMAGE_OUTPUT=$(TOP_REPORTS)/4_place.png \
-	  -s 'IMAGE_GROUPS=$(TOP_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen \
+	  -s 'IMAGE_GROUPS=$(TOP_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen -s IMAGE_ROUTING=false \
 	  $(call outputs,$(TOP_REPORTS)/4_place.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 read_db $::env(IMAGE_INPUT)
 
@@ -6,11 +6,11 @@ read_db $::env(IMAGE_INPUT)
 # Display controls and highlights only work inside the GUI, which gui::show
 # starts, runs these commands in and closes again.
 set picture {
-    # Show cells and pins without wires or the grid
+    # Show cells and pins, with wires when IMAGE_ROUTING is true
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible $::env(IMAGE_ROUTING)
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
