@@ -341,7 +341,7 @@ TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 	-s REPORTS_DIR=$(TOP_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' \
 	-s 'MACRO_LIBS=$(SRAM_LIBS)' -s FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image
+.PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image top-final-image
 
 lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
 	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6)
@@ -437,6 +437,14 @@ top-handoff: top-abstract
 
 handoff: lane-handoff top-handoff
 
+top-final-image: top-final
+	@$(STAGE) $(TOP_BUILD) 6_image \
+	  $(call inputs,$(TOP_BUILD)/6_final.odb flow/save_image.tcl) \
+	  -s IMAGE_INPUT=$(TOP_BUILD)/6_final.odb -s IMAGE_OUTPUT=$(TOP_REPORTS)/6_final.png \
+	  -s 'IMAGE_GROUPS=$(TOP_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen -s IMAGE_ROUTING=true \
+	  $(call outputs,$(TOP_REPORTS)/6_final.png) \
+	  -- $(OPENROAD_RUN) flow/save_image.tcl
+
 # ---------------------------------------------------------------------------
 # Four-state reset check
 # ---------------------------------------------------------------------------
@@ -501,10 +509,11 @@ signoff:
 	echo "signoff: every check passed"
 
 # everything that runs on every landing
+# Coverage joined at the RTL freeze.
 ci:
-	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design,coverage -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_lane_design
-	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_top_function
 	$(MAKE) reset-x lane-place lane-check lane-early top-early
 	@echo "ci: 7 passed, 0 failed"

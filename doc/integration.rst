@@ -11,21 +11,29 @@ north edge, and has its control, strobe, reset and scan pins on its west edge
 Hand-off views
 --------------
 
-The views are written by the last stages of the flow. The flow has reached
-placement at both levels (runs L4 and T3 in the run table, Runs), so no view
-is built yet.
+The views are written by the last stages of the flow, and ``make
+lane-handoff`` and ``make top-handoff`` gather them in build/handoff with a
+SHA-256 manifest.
 
-===============================  ============  ==================  ==============
-view                             ``bfe_lane``  ``tourmaline_bfe``  status
-===============================  ============  ==================  ==============
-GDS                              yes           yes                 not yet built
-LEF abstract                     yes           yes                 not yet built
-Liberty, SS, TT and FF           yes           yes                 not yet built
-final netlist                    yes           yes                 not yet built
-SPEF, one for each corner        yes           yes                 not yet built
-SDC, ``func`` and ``shift``      yes           yes                 not yet built
-pin order                        yes           yes                 not yet built
-===============================  ============  ==================  ==============
+===============================  ==============================  ==============================
+view                             ``bfe_lane``                    ``tourmaline_bfe``
+===============================  ==============================  ==============================
+GDS                              ``bfe_lane.gds``                ``tourmaline_bfe.gds``
+LEF abstract                     ``bfe_lane.lef``                ``tourmaline_bfe.lef``
+Liberty, SS, TT and FF           ``bfe_lane_SS.lib`` and so on   ``tourmaline_bfe_SS.lib`` and
+                                                                 so on
+final netlist                    ``bfe_lane.v``                  ``tourmaline_bfe.v``
+SPEF, SS and FF                  ``bfe_lane_SS.spef``,           ``tourmaline_bfe_SS.spef``,
+                                 ``bfe_lane_FF.spef``            ``tourmaline_bfe_FF.spef``
+SDC, ``func`` and ``shift``      ``bfe_lane.func.sdc``,          ``tourmaline_bfe.func.sdc``,
+                                 ``bfe_lane.shift.sdc``          ``tourmaline_bfe.shift.sdc``
+pin order                        ``bfe_lane.pins``               ``tourmaline_bfe.pins``
+===============================  ==============================  ==============================
+
+The kit's extraction rules hold one RC corner, so the SS and FF SPEF files
+of a level come from the same extraction and are equal. The SDC files source
+``/opt/signoff/sdc.tcl`` for their port budgets, which stays where the
+sign-off command installs it.
 
 The lane's views let you time the design flat. The Liberty views are written
 one corner at a time, from constraints without a driving cell on the clock

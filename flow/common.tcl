@@ -6,20 +6,25 @@ puts "set-up: $::env(THREADS) threads, design $design_top from $design_input"
 # Read Liberty for each corner
 # STA-1212 flags output-pin timing groups in the kit's SIMPLE views, which the
 # kit suppresses as well.
+# FLOW_CORNERS can name one corner alone. With both corners in one session,
+# a generated clock's source latency mixes the corners (axi_clk read 25 ps
+# early at SS and 30 ps late at FF), so its crossings are timed in sessions
+# of one corner.
 suppress_message STA 1212
-define_corners SS FF
-foreach lib $::env(SS_LIBS) {
-    read_liberty -corner SS $lib
-}
-foreach lib $::env(FF_LIBS) {
-    read_liberty -corner FF $lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {SS FF}}]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env(${corner}_LIBS) {
+        read_liberty -corner $corner $lib
+    }
 }
 
-# The SRAMs have a typical view only, so it stands in at both corners and the
-# SDC gives them a 10% derate.
+# The SRAMs have a typical view only, so it stands in at every corner and
+# the SDC gives them a 10% derate.
 foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner SS $lib
-    read_liberty -corner FF $lib
+    foreach corner $corners {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Read the design

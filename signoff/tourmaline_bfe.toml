@@ -58,3 +58,16 @@ load_ff = 4
 mode = "func"
 sources.VDD = [["M9", 12.5, 150.7], ["M9", 12.5, 184.24], ["M9", 82.5, 150.7], ["M9", 82.5, 184.24], ["M9", 152.5, 150.7], ["M9", 152.5, 184.24], ["M9", 222.5, 150.7], ["M9", 222.5, 184.24], ["M9", 292.5, 150.7], ["M9", 292.5, 184.24], ["M9", 362.5, 150.7], ["M9", 362.5, 184.24]]
 sources.VSS = [["M9", 47.5, 150.7], ["M9", 47.5, 184.24], ["M9", 117.5, 150.7], ["M9", 117.5, 184.24], ["M9", 187.5, 150.7], ["M9", 187.5, 184.24], ["M9", 257.5, 150.7], ["M9", 257.5, 184.24], ["M9", 327.5, 150.7], ["M9", 327.5, 184.24], ["M9", 397.5, 150.7], ["M9", 397.5, 184.24]]
+
+# asynchronous resets into their reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage1_q_reg"]
+reason = "the asynchronous core reset enters only the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_clock_reset.u_axi_reset_sync.stage1_q_reg"]
+reason = "the asynchronous AXI reset enters only its reset synchronizer on the core_clk root"

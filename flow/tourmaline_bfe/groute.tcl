@@ -1,0 +1,87 @@
+# Top global routing
+
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+set design_top tourmaline_bfe
+set design_input $build/5_hold_func_FF.odb
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. place_checks.tcl]
+source [file join [file dirname [info script]] .. stage_reports.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+
+# Read the lane views, one for each corner
+foreach corner {SS FF} {
+    read_liberty -corner $corner $::env(LANE_VIEWS)/bfe_lane_$corner.lib
+}
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE) $build/logs/5_groute_sdc.log
+
+# Route globally up to M7
+# M1 carries the cell pins and the rails, and M8 and M9 the power mesh.
+# Clocks stay on M4 to M7, above the SRAMs' blockage on M1 to M4 where they
+# cross it. Over the SRAMs only M6 runs east to west, so M6 and M7 keep more
+# of their tracks than the layers below.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+puts "groute: global routing"
+utl::teeFileBegin $reports/5_groute_congestion.txt
+global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
+utl::teeFileEnd
+
+# Repair antennas
+# The kit's technology LEF has no antenna rules, so a zero count here does
+# not prove the layout clean.
+puts "groute: antenna check"
+set antenna_nets [check_antennas -report_file $reports/5_groute_antenna.txt]
+puts "groute: $antenna_nets nets over the antenna ratio"
+if {$antenna_nets} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    set antenna_nets [check_antennas -report_file $reports/5_groute_antenna.txt]
+}
+
+# Time with global-route parasitics
+estimate_parasitics -global_routing
+report_stage 5_groute_before_repair $reports {rx_clk*}
+
+# Repair what the routes broke
+# Each change is routed again incrementally, so the guides stay whole.
+if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
+    puts "groute: repair with global-route parasitics"
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_hold_within_clocks 5
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
+
+# Record the overflow
+# global_route stops on overflow unless told otherwise, so reaching this line
+# means none is left. The count is written for the record.
+set file [open $reports/5_groute_congestion.txt r]
+set text [read $file]
+close $file
+if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> resource demand usage max_h max_v overflow]} {
+    error "groute: no congestion total in $reports/5_groute_congestion.txt"
+}
+
+global_connect
+check_supplies
+write_db $build/5_groute.odb
+puts "groute: wrote $build/5_groute.odb"
+
+report_stage 5_groute $reports {rx_clk*}
+report_hierarchy_clocks 5_groute $reports $::env(LANE_VIEWS)
+set file [open $reports/5_groute_summary.txt a]
+puts $file "routing_usage_pct $usage"
+puts $file "overflow $overflow"
+puts $file "antenna_nets $antenna_nets"
+close $file
+puts "groute: usage $usage%, overflow $overflow, $antenna_nets antenna nets"

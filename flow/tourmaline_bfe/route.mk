@@ -1,0 +1,116 @@
+# Top clock trees, routing, fill and GDS
+
+.PHONY: top-cts top-groute top-route top-final
+
+# Lane views and layout
+# The top reads the lane through its abstract views and merges the lane's
+# own GDS into its stream.
+TOP_LANE_VIEWS ?= $(LANE_VIEWS)
+TOP_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
+TOP_LANE_INPUTS = $(TOP_LANE_VIEWS)/bfe_lane_SS.lib $(TOP_LANE_VIEWS)/bfe_lane_FF.lib
+
+# Global routing
+# Layer ranges and the share of their tracks held back. With 0.25 on every
+# layer, 1,127 gcells overflowed after five rounds, most on M6 over the
+# western SRAMs; with 0.1 on M6 and M7, 39 did.
+TOP_GROUTE_ADJUSTMENTS ?= M2-M5 0.25 M6-M7 0.1
+
+# Clock trees
+# The register trees use the lane's LVT buffers. The lanes get a trunk of
+# BUFx16f of their own, and the register trees are delayed to the lanes by
+# BUFx4 stages.
+TOP_CTS_FLAVOUR ?= $(PRIMARY)
+TOP_CTS_BUFFERS ?= x4 x8 x12
+TOP_CTS_ROOT_BUFFER ?= x12
+TOP_CTS_TRUNK_BUFFER ?= x16f
+TOP_CTS_DELAY_BUFFER ?= x4
+TOP_CTS_GATE_CELL ?= ICGx4_ASAP7_75t_$(TOP_CTS_FLAVOUR)
+
+# Repeater spacing on the run from the clock gate to the axi_clk registers
+TOP_CTS_REPEATER_UM ?= 60
+TOP_CTS_CLUSTER_SIZE ?= 20
+TOP_CTS_CLUSTER_DIAMETER ?= 20
+TOP_HOLD_MARGIN_PS ?= 10
+TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
+TOP_CTS_SETTINGS = -s CTS_FLAVOUR=$(TOP_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(TOP_CTS_BUFFERS)' \
+	-s CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) -s TRUNK_BUFFER=$(TOP_CTS_TRUNK_BUFFER) \
+	-s DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) -s CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
+	-s CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) -s HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+	-s CTS_GATE_CELL=$(TOP_CTS_GATE_CELL) -s CTS_REPEATER_UM=$(TOP_CTS_REPEATER_UM)
+TOP_STAGE_SETTINGS = $(call settings,$(KIT_SETTINGS)) $(TOP_SETTINGS) -s LANE_VIEWS=$(TOP_LANE_VIEWS)
+TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl $(TOP_FLOW)/clock_figures.tcl \
+	/opt/signoff/sdc.tcl
+
+# Hold at one corner
+# axi_clk is generated on the clock gate, and with both corners in a session
+# OpenSTA mixes the corners' source latencies, 30 ps late at FF. Hold is
+# therefore repaired once more in sessions of one corner each: shift at SS
+# and at FF, then the functional mode at FF, crossings included. Shift keeps a wider margin,
+# as in the lane. $(1) stage, $(2) input, $(3) mode, $(4) SDC, $(5) corner,
+# $(6) margin in ps
+TOP_SHIFT_HOLD_MARGIN_PS ?= 20
+define top_hold
+	@$(STAGE) $(TOP_BUILD) $(1) \
+	  $(call inputs,$(2) $(TOP_STAGE_INPUTS) $(TOP_FLOW)/hold.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
+	  $(TOP_STAGE_SETTINGS) -s FLOW_CORNERS=$(5) -s HOLD_STAGE=$(1) -s HOLD_INPUT=$(2) -s HOLD_MODE=$(3) \
+	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) \
+	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_REPORTS)/$(1)_summary.txt $(TOP_REPORTS)/$(1)_hold.txt) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/hold.tcl
+endef
+
+top-cts: top-place
+	@$(STAGE) $(TOP_BUILD) 5_cts \
+	  $(call inputs,$(TOP_BUILD)/4_place.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/cts.tcl $(TOP_FUNC_SDC) \
+	    $(TOP_LANE_INPUTS)) \
+	  $(TOP_STAGE_SETTINGS) $(TOP_CTS_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) \
+	  $(call outputs,$(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.sdc \
+	    $(TOP_REPORTS)/5_cts_summary.txt $(TOP_REPORTS)/5_cts_setup.txt $(TOP_REPORTS)/5_cts_hold.txt \
+	    $(TOP_REPORTS)/5_cts_clock_tree.txt) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/cts.tcl
+	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_cts.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
+	$(call top_hold,5_hold_shift_FF,$(TOP_BUILD)/5_hold_shift_SS.odb,shift,$(TOP_SHIFT_SDC),FF,$(TOP_SHIFT_HOLD_MARGIN_PS))
+	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
+
+
+top-groute: top-cts
+	@$(STAGE) $(TOP_BUILD) 5_groute \
+	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/groute.tcl $(TOP_FUNC_SDC) \
+	    $(TOP_LANE_INPUTS)) \
+	  $(TOP_STAGE_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
+	  $(call outputs,$(TOP_BUILD)/5_groute.odb $(TOP_REPORTS)/5_groute_summary.txt \
+	    $(TOP_REPORTS)/5_groute_congestion.txt $(TOP_REPORTS)/5_groute_setup.txt \
+	    $(TOP_REPORTS)/5_groute_clock_tree.txt) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/groute.tcl
+
+# Detailed routing
+TOP_ROUTE_THREADS := 8
+
+top-route: top-groute
+	@$(STAGE) $(TOP_BUILD) 5_route \
+	  $(call inputs,$(TOP_BUILD)/5_groute.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
+	    $(TOP_LANE_INPUTS) $(RCX_RULES)) \
+	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
+	  $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(TOP_REPORTS)/5_route_summary.txt \
+	    $(TOP_REPORTS)/5_route_setup.txt $(TOP_REPORTS)/5_route_clock_tree.txt) \
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
+
+# Fill and GDS
+# The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
+# their cells stay empty in the stream. KLayout reads LEF paths from the
+# DEF's folder, so every LEF is given whole.
+TOP_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(abspath $(TOP_LANE_VIEWS)/bfe_lane.lef)
+
+top-final: top-route
+	@$(STAGE) $(TOP_BUILD) 6_final \
+	  $(call inputs,$(TOP_BUILD)/5_route.odb flow/common.tcl flow/place_checks.tcl $(TOP_FLOW)/final.tcl) \
+	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) $(TOP_SETTINGS) \
+	  $(call outputs,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/final.tcl
+	@$(STAGE) $(TOP_BUILD) 6_gds \
+	  $(call inputs,$(TOP_BUILD)/6_final.def flow/stream_gds.py $(KLAYOUT_TECH) $(TOP_GDS_LEFS) $(CELL_GDS) \
+	    $(TOP_LANE_GDS)) \
+	  $(call outputs,$(TOP_BUILD)/6_final.gds) \
+	  -- $(KLAYOUT) -zz -rd design_name=tourmaline_bfe -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd 'lef_files=$(TOP_GDS_LEFS)' -rd def_file=$(TOP_BUILD)/6_final.def \
+	    -rd 'gds_files=$(CELL_GDS)' -rd block_gds_files=$(abspath $(TOP_LANE_GDS)) -rd 'empty_cells=fake*' \
+	    -rd out_file=$(TOP_BUILD)/6_final.gds -r flow/stream_gds.py
