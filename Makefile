@@ -522,6 +522,6 @@ ci:
 # Later stages and own measurements
 # ---------------------------------------------------------------------------
 
--include flow/tourmaline_bfe/route.mk
--include flow/measure/measure.mk
--include tests/scan_shift/scan_shift.mk
+include flow/tourmaline_bfe/route.mk
+include flow/measure/measure.mk
+include tests/scan_shift/scan_shift.mk

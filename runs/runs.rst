@@ -19,6 +19,9 @@ T3        top          place     -133.8/+0.7   -997/0      -15.7        n/m     
 L5        bfe_lane     route     +21.0         0           +7.4         0         0      n/m         25,072
 L6        bfe_lane     GDS       +20.8         0           +2.8         0         0      3,705       27,338
 L7        bfe_lane     GDS       +20.9         0           +5.4         0         0      n/m         26,532
+T4        top          place     -164.7/+0.2   -1,139/0    -21.0        n/m       n/m    2,878       18,946
+T5        top          GDS       -32.0         -93         -16.7        0         0      3,207       23,887
+T6        top          GDS       -28.6         -72         -52.6        0         0      n/m         24,018
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -32,4 +35,9 @@ its DRC count is the router's. L6 is the first lane with stitched scan
 chains and the first judged by a complete sign-off run; its area is the
 sign-off command's cell area. L7 repairs shift hold with scan_en released
 and adds the shift ECO stage. Their record is "Lane with scan chains, first
-full sign-off run (L6)".
+full sign-off run (L6)". T4 places the top with stitched chains on L7's
+views, T5 is the first routed top and the first judged by a complete sign-off
+run (its setup, TNS and hold are the sign-off command's, worst mode), and T6
+is the same flow after later changes to the clock tree stage, with the
+flow's own extracted figures only. Their record is "Top clock trees, routing
+and first sign-off run (T5, T6)".

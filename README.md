@@ -6,62 +6,86 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Placed top level: eight lane partitions in a row on the south edge, the SRAM band across the north](runs/tourmaline_bfe_place.png)
+![Routed top level: eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
-The design is **not signed off**. Both levels are placed on their designed floorplan, and the lane partition also has
-its clock trees, routing and GDS; the top's clock tree and routing and the full sign-off run come next. What is open is listed in signoff/pending.
+The lane partition is signed off (`SIGNOFF PASS bfe_lane`, run L7). The top level is **not signed off**: it is routed to GDS
+with no router violation, and its first full sign-off run (T5) failed in seven checks (slack, slew, port skew, IR drop,
+crossings, structure and one SDC item). What is open is listed in signoff/pending, each item with its figure.
 
 ## Targets and measured results
 
-Figures name the run that made them; the run table in runs/ describes each run. "Placed" figures use estimated parasitics and
-ideal clocks at SS (0.63 V, 100 C), hold at FF.
+Figures name the run that made them; the run table in runs/ describes each run. Timing is at SS (0.63 V, 100 C) for
+setup and FF for hold, with extracted parasitics where a run is routed.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, lane, placed | met at 888.8 ps | +5.3 ps (hold +0.2 ps at FF) | L4, commit b0e84a8 |
-| core_clk setup, top, placed | met at 888.8 ps | +0.7 ps after repair (hold -15.7 ps at FF, SRAM pins) | T3, commit b0e84a8 |
-| cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, commit 4f6d6de |
-| MAC cycles per tone | at most 11 | 8 | bench workload, commit 4f6d6de |
-| buffer overflow or underflow with 0 to 6 words of skew | none | none in skew seeds 1 to 3 | bench, commit 4f6d6de |
-| cells per lane (plan's estimate 27,000) | 54,000 ceiling | 23,906 placed (20,630 synthesized); the estimate is corrected | L4, commit b0e84a8 |
-| cells in the top (plan's estimate 13,000) | 26,000 ceiling | 18,907 placed (16,556 synthesized), over the estimate | T3, commit b0e84a8 |
-| SLVT share | at most 28% each level | lane 7.8%, top 3.1% | L4 and T3, commit b0e84a8 |
-| utilization, lane | 58% | 58.2% | L4, commit b0e84a8 |
-| utilization, top band | 53% | 53.0% | T3, commit b0e84a8 |
-| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 243 ps, 16 ps (flow report, not yet the project's own check) | L5, commit b643305 |
-| lane setup and hold, routed and extracted | met | +21.0 ps at SS, +7.4 ps at FF | L5, commit b643305 |
-| top clock insertion and skew, Gray bus skew, IR drop, DRC, LVS | see the clocking document | not yet measured | none |
+| lane setup and hold, both modes, every corner | met | +20.9 ps setup, +3.9 ps hold (sign-off command) | L7, commit 563e1e7 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L7, commit 563e1e7 |
+| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 264 ps, 23 ps at SS; 148 ps, 14 ps at FF | L7, make measure-lane |
+| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 257 ps, 19 ps at SS (read pointer); 113 ps, 14 ps (write pointer) | L7, make measure-lane |
+| utilization, lane | 58% | 58.8% placed, 62.5% routed (miss, listed) | L7, make measure-lane |
+| SLVT share, lane | at most 28% | 7.6% | L7, make measure-lane |
+| cells per lane (plan's estimate 27,000) | 54,000 ceiling | 26,532 routed (20,630 synthesized) | L7 |
+| lane power (bench workload) | none | 11.59 mW at TT | L7, sign-off command |
+| scan chains, lane | 4, none on a first stage | 1,411 / 576 / 576 / 577 flops, all flushed | L7, make scan-shift-lane |
+| cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, commit 83324e9 |
+| MAC cycles per tone | at most 11 | 8 | bench workload, commit 83324e9 |
+| coverage of lines and branches | 90% | top 100% of 876 lines and 310 branches; lane 100% of 260 and 95 | commit 83324e9 |
+| mutants caught | signoff's draw | top 29 of 30 and 19 of 20; lane 29 of 30 and 15 of 20 | commit 83324e9 |
+| top setup and hold, both modes | met | setup -32.0 ps (8 endpoints), hold -16.7 ps in shift (101 endpoints) (miss, listed) | T5, sign-off command |
+| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 514 ps, 111 ps at SS (skew a miss, listed) | T5, make measure-top |
+| axi_clk insertion and skew | 420 ps, 80 ps | 463 ps, 25 ps at SS (insertion a miss, listed) | T5, make measure-top |
+| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 266 ps, 23 ps at SS | T5, make measure-top |
+| static IR drop at the top | 2.5% | 18.9% VDD, 16.9% VSS (miss, listed) | T5, sign-off command |
+| port skew at the top's port registers | 44.4 ps | 66.9 ps at 4 of 98 (miss, listed) | T5, sign-off command |
+| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T5, sign-off command |
+| utilization, top band | 53% | 53.2% placed, 55.1% routed (miss, listed) | T4, T6, make measure-top |
+| SLVT share, top | at most 28% | 2.9% of 23,863 cells | T6, make measure-top |
+| channels between lanes | at most 10 um | 5.112 um | T6, make measure-top |
+| cells in the top (plan's estimate 13,000) | 26,000 ceiling | 23,887 routed (16,556 synthesized) | T5 |
+| scan chains, top | 36, none on a first stage | all 36 flushed, 29,043 flops | T5, make scan-shift-top |
+| flat timing of the whole design | met | not measured: the flat run found the top's SPEF rebuilt under it | none |
+| power of the block (bench workload) | none | 169.1 mW at TT, the SRAMs' 5 mW each not yet added | T5, sign-off command |
 
 ## Using it
 
-You need the machine's tools: Yosys (with read_slang), OpenROAD, Verilator, and the `signoff` command, which is the
-project's sign-off; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (default /opt/orfs/flow).
+You need the machine's tools: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and
+the `signoff` command, which is the project's sign-off; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
+(default /opt/orfs/flow).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks, lane flow to placement, floorplan check, early sign-off of both levels |
-| `make bench` | the self-checking testbench on the RTL (11 runs) |
-| `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level |
-| `make lane-cts`, `make lane-route`, `make lane-final` | the lane's clock trees, routing, fill and GDS |
-| `make lane-check`, `make top-check` | the floorplan check on the placed databases |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, lane flow to placement, floorplan and scan chain check, early sign-off of both levels, four-state reset check |
+| `make signoff` | builds both levels to GDS and their hand-off views, then runs the sign-off command on each level and every own check |
+| `make lane-final`, `make top-final` | a level from RTL to GDS (synthesis, floorplan, power grid, placement with scan stitching, clock trees, routing, ECO, fill) |
+| `make lane-handoff`, `make top-handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for both modes and the pin order, in build/handoff |
+| `make lane-check`, `make top-check` | the floorplan and scan chain check on the placed databases |
+| `make measure-lane`, `make measure-top`, `make measure-selftest` | clock insertion and skew, Gray bus skew, flat timing, utilization and SLVT share |
+| `make scan-shift-lane`, `make scan-shift-top`, `make scan-shift-selftest` | the scan shift simulation through every chain |
 | `make reset-x` | the four-state reset simulation (Icarus) |
+| `make bench` | the self-checking testbench on the RTL |
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
+
+From RTL to GDS on this machine, the lane takes about 45 minutes (placement about 4, the clock trees and hold
+stages 2, global routing 1, detailed routing 14, each ECO stage 10) and the top about 30 minutes (detailed routing
+17), at four threads a tool and eight for detailed routing. A sign-off run takes 31 minutes for the lane and 28 for
+the top at `-j 8`. `make signoff` has not been timed end to end from a clean checkout; the stage times above add up to
+about two and a quarter hours.
+
+## RTL freeze
+
+The RTL is frozen at commit 37d9101, the last change to rtl/, and is declared frozen as of commit de4e0ad, after the
+first full pass took both levels to GDS and sign-off. None of that pass's reports called for an RTL change: the
+lane meets timing with margin, and the top's misses are in clock balance, repair and the power grid. From here an RTL
+change needs a reason from a report, a review or a failing test, and coverage runs in CI.
 
 ## Documents
 
 The Tourmaline-BFE specification and the Tourmaline-BFE interface, both in doc/, define the design and are what the
 testbench checks. Beside them in doc/ are the floorplan and the clocking documents, which derive the sizes, budgets and
-margins, the integration notes for the chip team, and the design review with the test or run that covers each
-finding. The run table and the records of the runs that decided something are in runs/.
-
-## Status
-
-All eleven testbench runs pass on the RTL, and the top's mutant draw catches 29 of 30 and 19 of 20 (the lane's own draw, run in its first sign-off run, catches 24 of 30 and is listed as open). Both levels are placed
-with scan flip-flops and meet setup at SS with estimated parasitics. The lane is routed with no router violations. Open, and listed in
-signoff/pending: scan chain stitching, the top's clock tree, routing and GDS and the hand-off views, the full sign-off run of both levels, coverage, and the
-project's own checks that need a routed design (flat timing, clock insertion and skew, Gray bus skew) or chains (scan
-shift simulation), and the four-state reset simulation.
+margins, the integration notes for the chip team with the hand-off views, and the design review with the test or run
+that covers each finding. The run table and the records of the runs that decided something are in runs/.
 
 ## Known weaknesses
 
@@ -69,15 +93,19 @@ shift simulation), and the four-state reset simulation.
   with two skewed lanes showed, in 1 of 100 seeds, a second lane overflowing just after the flush and the two lanes
   then reading symbols one apart. Reacting to every overflow report fixed that bench; the release unit is unchanged.
 - The lane's scan_clk pin is on the north edge and its rx clock mux near the south, so in scan shift the rx tree
-  arrives 70 to 100 ps after the core tree; a shift hold stage repairs it (L5).
+  arrives 60 to 110 ps after the core tree. The shift hold stage and the shift ECO stage repair it.
+- Utilization after routing is above the plan's 58% in the lane, because the scan chains' short hops need hold
+  buffers (1,867 in the lane).
 - The bench measures latency on tone 0 of its probe symbols only, because cycle 0 is not visible at the ports.
-- Two drawn mutants survive: a stuck scan_clk at a lane's clock mux (visible only with test_mode high) and a lost
-  read-pointer bit that shows only when lane 7's pointer rests at entry 14.
+- Mutants that survive: a stuck scan_clk at a lane's clock mux (visible only with test_mode high and scan_clk
+  running), a lost read-pointer bit that shows only when lane 7's pointer rests at entry 14, and the lane's psum_valid
+  reset, which no top port shows because the top does not use psum_valid.
 - The top's tone-0 tag for a commit is precomputed from the shadow map, which is correct only because the AXI slave
   spaces writes by at least three cycles.
+- Each ECO stage's detailed routing passes over the whole level, about ten minutes in the lane for a dozen nets.
 
 ## Tools
 
-Yosys 0.69 with read_slang, OpenROAD 26Q2, Verilator 5.046 and the machine's `signoff` command (sign-off 1.6d), with
-the ASAP7 platform of OpenROAD-flow-scripts. The flow runs four threads per tool; a lane or the top goes from RTL to a
-placed database in about three minutes.
+Yosys 0.69 with read_slang, OpenROAD 26Q2, Verilator 5.046, Icarus Verilog, KLayout and the machine's `signoff`
+command (sign-off 1.6d), with the ASAP7 platform of OpenROAD-flow-scripts. The flow runs four threads per tool and
+eight for detailed routing.
