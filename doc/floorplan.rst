@@ -255,10 +255,10 @@ setup WNS at SS, lane                    0 ps or more  +5.3 ps                  
 hold WNS at FF, lane                     0 ps or more  +0.2 ps                    L4
 setup WNS at SS, top, after repair       0 ps or more  +0.7 ps (-133.8 before)    T3
 hold WNS at FF, top                      0 ps or more  -15.7 ps                   T3
-Liberty power, ``fakeram_256x64``        3.16 mW       not yet measured
-Liberty power, ``fakeregfile_128x64``    4.67 mW       not yet measured
-IR drop, ``bfe_lane``                    0.5%          not yet measured
-IR drop, ``tourmaline_bfe``              2.5%          not yet measured
+Liberty power, ``fakeram_256x64``        3.16 mW       3.16 mW                    T5
+Liberty power, ``fakeregfile_128x64``    4.67 mW       4.68 to 4.70 mW            T5
+IR drop, ``bfe_lane``                    0.5%          0.45%                      L7
+IR drop, ``tourmaline_bfe``              2.5%          18.9% VDD, 16.9% VSS       T5
 =======================================  ============  =========================  ======
 
 The lane is built with all four MAC units, the largest ``MAC_UNITS`` that the
