@@ -57,27 +57,6 @@ set_load 4 [all_outputs]
 # The tester drives and samples every port on scan_clk with 30% of the period
 # on each side.
 source /opt/signoff/sdc.tcl
-
-# axi_clk source latency
-# test_mode holds the gate's enable high, and OpenSTA then disables the
-# gate's clock arc by constant, so axi_clk finds no source path and would
-# start at zero latency, 300 ps before every other register. Once the tree
-# is built, scan_clk's arrival at the gate plus the gate's own delay is given
-# as the clock's source latency, the slowest corner's where several are read.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set gate_in [get_pins -hierarchical *u_axi_gate*/CLK]
-    sta::worst_slack_cmd max
-    set gate_arrival 0.0
-    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$gate_in vertices] 0] rise] scan_clk] {
-        set gate_arrival [expr {max($gate_arrival, [sta::time_sta_ui $time])}]
-    }
-    set gate_delay 0.0
-    foreach edge [get_timing_edges -from $gate_in -to $axi_gate_out] {
-        set gate_delay [expr {max($gate_delay, [get_property $edge delay_max_rise])}]
-    }
-    set_clock_latency -source [expr {$gate_arrival + $gate_delay}] [get_clocks axi_clk]
-}
-
 set scan_outside [at_mean_arrival scan_clk]
 set resets [get_ports {core_rst_n axi_rst_n rx_rst_n*}]
 set skipped {}

@@ -41,3 +41,8 @@ so the top needs the lane's ECO stages; the formatter's port registers sit on
 a late branch of the register tree; the lanes are fed only at their M6 pins,
 so the drop inside the lanes is counted at the top's bump feed; and the
 shift SDC's source latency on axi_clk should become a traced clock.
+
+The source latency on axi_clk in the shift SDC also failed the early run
+that CI makes on the synthesized top (``fail no_help/shift``), so it was
+taken out again after T5; the flow's shift timing of the AXI registers
+reverts to a zero-latency axi_clk until the clock is traced through the gate.

@@ -10,7 +10,7 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 
 The lane partition is signed off (`SIGNOFF PASS bfe_lane`, run L7). The top level is **not signed off**: it is routed to GDS
 with no router violation, and its first full sign-off run (T5) failed in seven checks (slack, slew, port skew, IR drop,
-crossings, structure and one SDC item). What is open is listed in signoff/pending, each item with its figure.
+crossings, structure and one SDC item, since taken out of the shift SDC). What is open is listed in signoff/pending, each item with its figure.
 
 ## Targets and measured results
 
