@@ -32,8 +32,11 @@ hierarchy within 514 ps but with 111 ps of skew, axi_clk's insertion is
 23 ps. The flat timing run did not complete, because the top was rebuilt
 (T6) while it ran. T6 is the committed flow after further clock tree changes;
 its stage summary gives setup -28.6 ps at SS and a core_clk spread of 128 ps
-at the top's own registers, and it has not been judged by a full sign-off
-run in this record.
+at the top's own registers. A full sign-off run on T6 (34 minutes, without
+--record) left the same seven checks open with these figures: setup -28.6 ps
+(5 endpoints), hold -27.0 ps at FF in function (20 endpoints, the shadow map
+into the occasion map) and -12.6 ps in shift (11), slew at 104 pins at SS,
+port skew 58.0 ps at 2 of 98 registers, and the same drop.
 
 The causes, as far as read: the AXI slave's inputs and long nets were never
 repaired after routing (setup, slew and the shift hold of the s_axil inputs),
