@@ -153,9 +153,9 @@ puts "cts: root drives [llength [$root_net getITerms]] pins, axi_clk [llength [$
 
 # Take the lane pins and the SRAM clock pins off the root
 # The tree builder puts every macro on one macro tree, which clocked the
-# lanes 300 ps after the top's registers. The lanes and the SRAM write clocks
-# get trunks of their own, and the SRAM read clocks are hung on the register
-# tree after it is built.
+# lanes' pins 200 ps after the top's registers. The lanes and the SRAM write
+# clocks get trunks of their own, and the SRAM read clocks are hung on the
+# register tree after it is built.
 set lane_pins {}
 set write_pins {}
 set read_pins {}
@@ -485,7 +485,7 @@ balance "lane registers after top registers" {expr {[pins_mean_ps $lane_pins cor
 
 # Balance axi_clk against core_clk
 # The axi_clk registers are delayed to the core_clk registers, but never past
-# 335 ps in this estimate. The routed top read the axi_clk registers 60 ps
+# 335 ps in this estimate. The routed top read the axi_clk registers 50 ps
 # later than the estimate at SS alone, against the specification's 420 ps.
 # The write trunk then follows the axi_clk registers.
 set axi_latest 335.0

@@ -15,12 +15,39 @@ set corner [lindex $corners 0]
 # Read the lane view of the corner
 read_liberty -corner $corner $::env(LANE_VIEWS)/bfe_lane_$corner.lib
 
-# Read the constraints on the built tree
-# The wires are estimated first, because the shift constraints measure the
-# clock gate's input arrival on the tree as they are read.
-estimate_parasitics -placement
+# Read the constraints on the routed tree
+# The input is routed globally, and its guides give the wires. They are read
+# first, because the shift constraints measure the clock gate's input arrival
+# on the tree as they are read. The clock trees moved by up to 90 ps from
+# their placement estimate to global routes, so hold is repaired here.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $::env(HOLD_SDC) $build/logs/${stage}_sdc.log
+
+# Give axi_clk its source latency in shift
+# test_mode holds the clock gate's enable high, and OpenSTA then disables the
+# gate's clock arc by constant, so the shift SDC's axi_clk starts at zero
+# latency, 300 ps before the other registers, and hold repair would chase
+# paths that do not exist. In this session of one corner the gate's input
+# arrival plus its own delay is given as the clock's source latency. The
+# sign-off command refuses that line in an SDC, so it stays in the flow.
+if {$::env(HOLD_MODE) eq "shift"} {
+    set gate_in [get_pins -hierarchical *u_axi_gate*/CLK]
+    set gate_out [get_pins -hierarchical *u_axi_gate*/GCLK]
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$gate_in vertices] 0] rise]
+    set gate_arrival [sta::time_sta_ui [dict get $arrivals scan_clk $corner]]
+    set gate_delay 0.0
+    foreach edge [get_timing_edges -from $gate_in -to $gate_out] {
+        set gate_delay [expr {max($gate_delay, [get_property $edge delay_max_rise])}]
+    }
+    set_clock_latency -source [expr {$gate_arrival + $gate_delay}] [get_clocks axi_clk]
+    puts [format "hold: axi_clk source latency %.1f ps in shift" [expr {$gate_arrival + $gate_delay}]]
+}
 
 proc hold_figures {} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -33,14 +60,17 @@ puts [format "hold: %s at %s, hold %.1f ps (total %.1f ps), setup %.1f ps before
     $::env(HOLD_MODE) $corner $worst_before $total_before $setup_before]
 
 # Repair hold
+# Each change is routed again incrementally, so the guides stay whole.
 set before [llength [get_cells -quiet hold*]]
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set added [expr {[llength [get_cells -quiet hold*]] - $before}]
 
 # Legalize the repairs
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+estimate_parasitics -global_routing
 global_connect
 check_supplies
 

@@ -44,16 +44,16 @@ TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl
 # Hold at one corner
 # axi_clk is generated on the clock gate, and with both corners in a session
 # OpenSTA mixes the corners' source latencies, 30 ps late at FF. Hold is
-# therefore repaired once more in sessions of one corner each: shift at SS
-# and at FF, then the functional mode at FF, crossings included. Shift keeps a wider margin,
-# as in the lane. $(1) stage, $(2) input, $(3) mode, $(4) SDC, $(5) corner,
-# $(6) margin in ps
+# therefore repaired on the global routes in sessions of one corner each:
+# shift at SS and at FF, then the functional mode at FF, crossings included.
+# Shift keeps a wider margin, as in the lane. $(1) stage, $(2) input,
+# $(3) mode, $(4) SDC, $(5) corner, $(6) margin in ps
 TOP_SHIFT_HOLD_MARGIN_PS ?= 20
 define top_hold
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(2) $(TOP_STAGE_INPUTS) $(TOP_FLOW)/hold.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
 	  $(TOP_STAGE_SETTINGS) -s FLOW_CORNERS=$(5) -s HOLD_STAGE=$(1) -s HOLD_INPUT=$(2) -s HOLD_MODE=$(3) \
-	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) \
+	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_REPORTS)/$(1)_summary.txt $(TOP_REPORTS)/$(1)_hold.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/hold.tcl
 endef
@@ -67,27 +67,27 @@ top-cts: top-place
 	    $(TOP_REPORTS)/5_cts_summary.txt $(TOP_REPORTS)/5_cts_setup.txt $(TOP_REPORTS)/5_cts_hold.txt \
 	    $(TOP_REPORTS)/5_cts_clock_tree.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/cts.tcl
-	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_cts.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
-	$(call top_hold,5_hold_shift_FF,$(TOP_BUILD)/5_hold_shift_SS.odb,shift,$(TOP_SHIFT_SDC),FF,$(TOP_SHIFT_HOLD_MARGIN_PS))
-	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
 
-
+# Global routing and hold
 top-groute: top-cts
 	@$(STAGE) $(TOP_BUILD) 5_groute \
-	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/groute.tcl $(TOP_FUNC_SDC) \
+	  $(call inputs,$(TOP_BUILD)/5_cts.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/groute.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS)) \
 	  $(TOP_STAGE_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
 	  $(call outputs,$(TOP_BUILD)/5_groute.odb $(TOP_REPORTS)/5_groute_summary.txt \
 	    $(TOP_REPORTS)/5_groute_congestion.txt $(TOP_REPORTS)/5_groute_setup.txt \
 	    $(TOP_REPORTS)/5_groute_clock_tree.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/groute.tcl
+	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_groute.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
+	$(call top_hold,5_hold_shift_FF,$(TOP_BUILD)/5_hold_shift_SS.odb,shift,$(TOP_SHIFT_SDC),FF,$(TOP_SHIFT_HOLD_MARGIN_PS))
+	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
 
 # Detailed routing
 TOP_ROUTE_THREADS := 8
 
 top-route: top-groute
 	@$(STAGE) $(TOP_BUILD) 5_route \
-	  $(call inputs,$(TOP_BUILD)/5_groute.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
+	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(TOP_REPORTS)/5_route_summary.txt \
