@@ -71,3 +71,28 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_clock_reset.u_axi_reset_sync.stage1_q_reg"]
 reason = "the asynchronous AXI reset enters only its reset synchronizer on the core_clk root"
+
+# The lanes' rx resets
+# The reset scheme wants a flip-flop at the end, and here the raw reset ends at
+# a partition pin, so the entry is of scheme other.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each lane's asynchronous rx reset goes straight to its partition pin, where the partition's own rx reset synchronizer takes it (a reset crossing of the partition's sign-off)"
+
+# AXI4-Lite bits that the register map never uses
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low response bit is zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]"]
+reason = "no register defines read data bits 29 to 26, and unused bits read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is ignored"
