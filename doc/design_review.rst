@@ -160,8 +160,8 @@ Plan review
        3.6%, against the 2% then left for the top. Adding 5 mW to each
        SRAM's Liberty power would count 8 to 9.5 mW a macro.
      - The IR-drop limit is shared as 0.5% in the partition and 2.5% at the
-       top. Bumps at about 35 um pitch over the band are the analysis's
-       sources, and the top's analysis adds 5 mW less each SRAM's own
+       top. Bumps at about 35 um pitch over the band and the partition
+       row are the analysis's sources, and the top's analysis adds 5 mW less each SRAM's own
        Liberty power, so that each SRAM totals 5 mW.
      - IR analysis at sign-off, both levels
    * - 15

@@ -161,7 +161,8 @@ level                 signals       power
                                     pitch, power pins on M6
 ``tourmaline_bfe``    M1 to M7      the kit's M1, M2, M5 and M6 grid in the band,
                                     M7 straps at 10.8 um onto the lanes' M6 pins,
-                                    M8 straps at 21.6 um, M9 straps under the bumps
+                                    M8 straps of 2 um at 6.48 um, three M9 straps
+                                    under each bump column
 ====================  ============  ================================================
 
 The SRAMs' supply pins are M4 stripes across each macro, which the top's M5
@@ -169,14 +170,42 @@ straps reach by vias. The M5 and M6 straps of the top stay off the partition
 row, and the M5 straps stop short of the lanes' north and south edges so that
 the lanes' M5 pins can be reached straight along their tracks.
 
-The bumps stand over the band in two rows of twelve, at y = 150.7 and
-y = 184.24, and at x = 12.5 + 35 i (i = 0 to 11), centred on the die. Each
-column of two bumps is on one supply, VDD at the west column, and the
-columns alternate, so each rail has a bump every 70 um along a row and twelve
-in all. The rows are 33.54 um apart rather than 35, because the band leaves
-no more room for 16 um pads. The power analysis takes these 24 sites as its
-sources, and the partitions draw their current from the same bumps through
-the M9, M8 and M7 straps.
+Above the M7 straps, M8 straps of 2 um (the layer's maximum width) run east
+to west at a pitch of 6.48 um for each rail, and three M9 straps of 2 um,
+7 um apart, run north to south under each column of bumps. The M8 straps
+carry the current between the bump columns of a rail, so their width and
+pitch set most of the drop.
+
+The bumps form an array of 12 columns and 6 rows over the whole die, 72 in
+all. The columns stand 35 um apart at x = 12.5 + 35 i (i = 0 to 11), VDD on
+the even columns and VSS on the odd ones. The two band rows stand at
+y = 150.7 and 184.24, 33.54 um apart because the band leaves no more room
+for 16 um pads, and the rows over the partition row continue at the 35 um
+pitch at y = 115.7, 80.7, 45.7 and 10.7. Bumps over the partition row are
+needed because the lanes draw about 93 mW, which from the band alone had to
+travel 140 um down the M9 and M8 straps. Each 16 um pad covers its column's
+three M9 straps over their whole length, so the power analysis feeds each
+strap at eight points 2 um apart under every pad. The power grid stage
+writes the bumps and their feed points to ``reports/bumps.rpt``, and the
+sign-off configuration lists the same points as its sources.
+
+====================  ======  ==================  ====================
+grid                  rail    static drop         worst place
+====================  ======  ==================  ====================
+24 bumps over the     VDD     20.2% (141 mV)      ``u_lane6``
+band, M8 1.6 um at    VSS     17.8% (125 mV)      ``u_lane0``
+21.6 um
+72 bumps over the     VDD     1.69% (11.8 mV)     lane 5 weight SRAM
+die, M8 2 um at       VSS     1.50% (10.5 mV)     lane 0 weight SRAM
+6.48 um
+====================  ======  ==================  ====================
+
+Both rows come from the sign-off command's drop analysis, run by its own
+script on the routed database of run T6 with the new supply wires in place
+of the old ones, the workload of T6, and the SRAM power raised to 5 mW a
+macro. With the M8 straps at 10.8 um the drop was 2.13% on VDD. The lanes
+now drop at most 3.8 mV at their pins, and the worst points are the weight
+SRAMs, which the M5 straps feed through the SRAMs' M4 pins.
 
 IR-drop budget
 --------------
@@ -225,6 +254,10 @@ one figure to every instance of a macro, so the added power is 5 mW less the
 lowest Liberty power among that macro's instances, and every SRAM then
 totals at least 5 mW. Nothing is added where the Liberty power is already
 above 5 mW.
+
+In the workload of run T6 the lowest Liberty power was 3.156 mW among the
+``fakeram_256x64`` instances and 4.680 mW among the ``fakeregfile_128x64``
+instances, so the sign-off configuration adds 1.8444 mW and 0.3201 mW.
 
 Measured figures
 ----------------

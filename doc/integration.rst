@@ -43,13 +43,13 @@ to these two cells by name and you must merge their layout. Every figure that
 rests on the SRAMs' typical-only Liberty is an estimate. The pin order lists
 every pin with its edge, layer and position along the edge.
 
-Power enters on the block's M9 straps. The IR analysis assumes 24 bumps over
-the band of SRAMs and shared logic, in two rows at y = 150.7 and
-y = 184.24 um and twelve columns at x = 12.5 + 35 i um (i = 0 to 11), from
-the block's south-west corner. Each column is on one supply, VDD at the west
-column, and the columns alternate (Tourmaline-BFE floorplan, Routing and
-power layers). Place the bumps there, or the analysis must be run again. The
-3% static-drop budget counts from the bumps, so the package's drop comes on
+Power enters on the block's M9 straps. The IR analysis assumes an array of
+72 bumps over the whole die, in six rows at y = 10.7, 45.7, 80.7, 115.7,
+150.7 and 184.24 um and twelve columns at x = 12.5 + 35 i um (i = 0 to 11),
+from the block's south-west corner, with 16 um pads. VDD takes the even
+columns and VSS the odd ones (Tourmaline-BFE floorplan, Routing and power
+layers). Place the bumps there, or the analysis must be run again. The 3%
+static-drop budget counts from the bumps, so the package's drop comes on
 top.
 
 Clocks

@@ -78,30 +78,37 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Straps over the whole core for the lanes and the bump mesh
-# M7 straps cross every lane's M6 supply pins. M8 and M9 form the mesh that
-# the bumps feed; each M9 strap lies under one column of bumps.
+# M7 straps cross every lane's M6 supply pins. M8 carries the current across
+# between the bump columns of a rail, 70 um apart, so its straps are as wide
+# as the layer allows (2 um) and little more than the 1 um spacing apart.
 set m7_pitch 10.8
 set m7_width 0.544
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
     -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset 2.7
-set m8_pitch 21.6
-set m8_width 1.6
+set m8_pitch 6.48
+set m8_width 2.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch \
-    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset 5.4
+    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset 2.7
 
-# Bumps stand over the band in two rows of twelve, 35 um apart along a row
-# and as far apart across as 16 um pads allow inside the band. Each column
-# is on one supply and the columns alternate, so each rail has a bump every
-# 70 um along a row.
+# Bump array over the whole die
+# Pads of 16 um stand 35 um apart in columns that alternate between the
+# rails. The deck limits M9 to 2 um, and pdngen dropped straps set 3.5 or
+# 4 um apart, so each column has three straps 7 um apart under its pads.
 set bump_pitch 35.0
 set bump_columns 12
-set m9_width 1.6
+set pad_size 16.0
+set m9_width 2.0
+set m9_straps 3
+set m9_strap_pitch 7.0
 set die [$block getDieArea]
 set centre [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2}]
 set first_column [expr {$centre - ($bump_columns - 1) * $bump_pitch / 2}]
-set m9_offset [expr {$first_column - [microns [$core xMin]]}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
-    -spacing [expr {$bump_pitch - $m9_width}] -offset $m9_offset -starts_with POWER
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+    set shift [expr {($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch}]
+    set m9_offset [expr {$first_column + $shift - [microns [$core xMin]]}]
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+        -spacing [expr {$bump_pitch - $m9_width}] -offset $m9_offset -starts_with POWER
+}
 
 # Connect the layers
 # V6 and V7 arrays need a cut pitch of 78 nm and V8 arrays one of 114 nm to
@@ -128,33 +135,61 @@ foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
 }
 
-# Report the bump sites for the drop analysis
-# A bump sits on each M9 strap in each of two rows over the band.
+# Report the bumps and their feed points for the drop analysis
+# Two rows stand over the band, flush with its edges, and the rows below
+# continue at the bump pitch over the partition row as far as the die allows.
+# Each pad lands on its column's straps over their whole length, so every
+# strap under it gets feed points 2 um apart.
 set core_top [microns [$core yMax]]
 set band_bottom [microns $row_top]
-set band_centre [expr {($band_bottom + $core_top) / 2}]
-set row_pitch [expr {min($bump_pitch, $core_top - $band_bottom - 16.0)}]
-set sites {}
+set half_pad [expr {$pad_size / 2}]
+set rows [list [expr {$core_top - $half_pad}]]
+for {set bump_y [expr {$band_bottom + $half_pad}]} {$bump_y - $half_pad >= [microns [$die yMin]]} \
+    {set bump_y [expr {$bump_y - $bump_pitch}]} {
+    lappend rows $bump_y
+}
+set rows [lsort -real $rows]
+set bumps {}
+set points {}
 foreach net_name {VDD VSS} {
+    set columns {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            set bump_x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
-            foreach bump_y [list [expr {$band_centre - $row_pitch / 2}] [expr {$band_centre + $row_pitch / 2}]] {
-                lappend sites [list $net_name $bump_x $bump_y]
+            set strap_x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+            set column [expr {round(($strap_x - $first_column) / $bump_pitch)}]
+            dict lappend columns $column $strap_x
+        }
+    }
+    dict for {column straps} $columns {
+        set bump_x [expr {$first_column + $column * $bump_pitch}]
+        foreach bump_y $rows {
+            lappend bumps [list $net_name $bump_x $bump_y]
+            foreach strap_x $straps {
+                for {set point [expr {-$half_pad + $m9_width / 2}]} {$point < $half_pad} {set point [expr {$point + $m9_width}]} {
+                    lappend points [list $net_name $strap_x [expr {$bump_y + $point}] $bump_x $bump_y]
+                }
             }
         }
     }
 }
-if {[llength $sites] != 2 * $bump_columns} {
-    error "pdn: found [llength $sites] bump sites, expected [expr {2 * $bump_columns}]"
+set expected [expr {$bump_columns * [llength $rows]}]
+set expected_points [expr {$expected * $m9_straps * round($pad_size / $m9_width)}]
+if {[llength $bumps] != $expected || [llength $points] != $expected_points} {
+    error "pdn: found [llength $bumps] bumps and [llength $points] feed points, expected $expected and $expected_points"
 }
 set report [open $reports/bumps.rpt w]
-foreach site [lsort -real -index 1 $sites] {
-    puts $report [format "%s M9 %.3f %.3f" {*}$site]
+puts $report "# bump net x y, then its feed points: net layer x y"
+foreach bump [lsort -real -index 2 [lsort -real -index 1 $bumps]] {
+    puts $report [format "bump %s %.3f %.3f" {*}$bump]
+    foreach point $points {
+        if {[lindex $point 0] eq [lindex $bump 0] && [lindex $point 3] == [lindex $bump 1] && [lindex $point 4] == [lindex $bump 2]} {
+            puts $report [format "%s M9 %.3f %.3f" {*}[lrange $point 0 2]]
+        }
+    }
 }
 close $report
-puts "pdn: [llength $sites] bump sites in $reports/bumps.rpt"
+puts "pdn: [llength $bumps] bumps and [llength $points] feed points in $reports/bumps.rpt"
 
 # Check each supply net
 foreach net {VDD VSS} {
