@@ -406,7 +406,7 @@ top-image: top-place
 # sdc.tcl, which stays where the command installs it.
 HANDOFF := build/handoff
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_SPEF ?= $(TOP_BUILD)/5_route.spef
+TOP_SPEF ?= $(TOP_BUILD)/5_eco_setup_SS.spef
 TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
 
 # $(1) design, $(2) build, $(3) views, $(4) SPEF, $(5) functional SDC, $(6) shift SDC

@@ -3,7 +3,7 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set design_top tourmaline_bfe
-set design_input $build/5_route.odb
+set design_input $::env(FINAL_INPUT)
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
 

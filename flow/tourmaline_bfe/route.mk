@@ -1,6 +1,6 @@
 # Top clock trees, routing, fill and GDS
 
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-eco top-final
 
 # Lane views and layout
 # The top reads the lane through its abstract views and merges the lane's
@@ -94,16 +94,45 @@ top-route: top-groute
 	    $(TOP_REPORTS)/5_route_setup.txt $(TOP_REPORTS)/5_route_clock_tree.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
 
+# Timing ECO on the routed top
+# Slew and setup left after routing are repaired on the routed database
+# against its extracted parasitics at SS, and only the changed nets are
+# routed again. axi_clk is a generated clock, so the session loads one
+# corner, as in the hold stages. The script can also repair hold at FF, but
+# in that stage's trial the router stopped on a pin without access next to a
+# hold buffer and, after the retry, left 36 violations, so hold is repaired
+# before detailed routing only. $(1) stage, $(2) stage before it, $(3) mode,
+# $(4) SDC, $(5) corner, $(6) repairs, $(7) hold margin in ps
+TOP_ECO_SETUP_MARGIN_PS ?= 5
+TOP_ECO_HOLD_MARGIN_PS ?= 5
+TOP_ECO_LAST := 5_eco_setup_SS
+
+define top_eco
+	@$(STAGE) $(TOP_BUILD) $(1) \
+	  $(call inputs,$(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl $(4) \
+	    $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
+	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
+	  -s ECO_INPUT=$(TOP_BUILD)/$(2).odb -s ECO_SPEF=$(TOP_BUILD)/$(2).spef -s ECO_MODE=$(3) -s ECO_SDC=$(4) \
+	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) -s ECO_HOLD_MARGIN_PS=$(7) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s RCX_RULES=$(RCX_RULES) \
+	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
+	    $(TOP_REPORTS)/$(1)_setup.txt $(TOP_REPORTS)/$(1)_hold.txt) \
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/eco.tcl
+endef
+
+top-eco: top-route
+	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS))
+
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
 # their cells stay empty in the stream. KLayout reads LEF paths from the
 # DEF's folder, so every LEF is given whole.
 TOP_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(abspath $(TOP_LANE_VIEWS)/bfe_lane.lef)
 
-top-final: top-route
+top-final: top-eco
 	@$(STAGE) $(TOP_BUILD) 6_final \
-	  $(call inputs,$(TOP_BUILD)/5_route.odb flow/common.tcl flow/place_checks.tcl $(TOP_FLOW)/final.tcl) \
-	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) $(TOP_SETTINGS) \
+	  $(call inputs,$(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/common.tcl flow/place_checks.tcl $(TOP_FLOW)/final.tcl) \
+	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) $(TOP_SETTINGS) -s FINAL_INPUT=$(TOP_BUILD)/$(TOP_ECO_LAST).odb \
 	  $(call outputs,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/final.tcl
 	@$(STAGE) $(TOP_BUILD) 6_gds \

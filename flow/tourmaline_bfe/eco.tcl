@@ -1,0 +1,259 @@
+# Top timing ECO on the routed database, one corner a session
+
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+set design_top tourmaline_bfe
+set design_input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. place_checks.tcl]
+source [file join [file dirname [info script]] .. stage_reports.tcl]
+if {[llength $corners] != 1} {
+    error "eco: one corner expected, FLOW_CORNERS gives $corners"
+}
+set corner [lindex $corners 0]
+set block [ord::get_db_block]
+
+# Read the lane view of the corner
+read_liberty -corner $corner $::env(LANE_VIEWS)/bfe_lane_$corner.lib
+
+# Time the routed top with its extracted parasitics
+read_spef -corner $corner $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_constraints $::env(ECO_SDC) $build/logs/${stage}_sdc.log
+
+# Give axi_clk its source latency in shift
+# test_mode holds the clock gate's enable high, and OpenSTA then disables the
+# gate's clock arc, so the shift SDC's axi_clk would start 300 ps early. The
+# gate's input arrival plus its own delay at this corner stands in for it, as
+# in the hold stage before routing.
+if {$::env(ECO_MODE) eq "shift"} {
+    set gate_in [get_pins -hierarchical *u_axi_gate*/CLK]
+    set gate_out [get_pins -hierarchical *u_axi_gate*/GCLK]
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$gate_in vertices] 0] rise]
+    set gate_arrival [sta::time_sta_ui [dict get $arrivals scan_clk $corner]]
+    set gate_delay 0.0
+    foreach edge [get_timing_edges -from $gate_in -to $gate_out] {
+        set gate_delay [expr {max($gate_delay, [get_property $edge delay_max_rise])}]
+    }
+    set_clock_latency -source [expr {$gate_arrival + $gate_delay}] [get_clocks axi_clk]
+    puts [format "eco: axi_clk source latency %.1f ps in shift" [expr {$gate_arrival + $gate_delay}]]
+}
+
+proc eco_figures {corner} {
+    return [list [slack_ps $corner max] [tns_ps $corner max] [slack_ps $corner min] [tns_ps $corner min] \
+        [sta::max_slew_violation_count]]
+}
+
+proc print_figures {label corner figures} {
+    lassign $figures setup setup_total hold hold_total slews
+    puts [format "eco: %s at %s, setup %.1f ps (total %.1f), hold %.1f ps (total %.1f), %d slew violations" \
+        $label $corner $setup $setup_total $hold $hold_total $slews]
+}
+
+set before [eco_figures $corner]
+print_figures "$::env(ECO_MODE) before repair" $corner $before
+lassign $before setup_before _ hold_before _ slews_before
+
+# Decide what needs repair
+set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set repairs {}
+foreach repair $::env(ECO_REPAIRS) {
+    switch $repair {
+        design { set needed [expr {$slews_before > 0}] }
+        setup { set needed [expr {$setup_before < $setup_margin}] }
+        hold { set needed [expr {$hold_before < $hold_margin}] }
+        default { error "eco: unknown repair $repair" }
+    }
+    if {$needed} {
+        lappend repairs $repair
+    }
+}
+
+# Record each cell's master, place and status, and each net's pins
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set connections [$net getName] [net_pins $net]
+    }
+}
+set cells_before [llength [$block getInsts]]
+
+set violations 0
+set rerouted 0
+if {[llength $repairs]} {
+    puts "eco: repairing $repairs at $corner"
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -start_incremental
+
+    # Repair slew and capacitance, then setup or hold
+    # The slew limit is the Liberty's default of 320 ps at every corner.
+    foreach repair $repairs {
+        switch $repair {
+            design { repair_design }
+            setup { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+            hold { repair_timing -hold -hold_margin $hold_margin }
+        }
+        print_figures "after $repair" $corner [eco_figures $corner]
+    }
+
+    # Legalize new and resized cells only
+    # Unchanged cells are locked while the placer runs, so that their wires
+    # stay valid, and get their own status back afterwards.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name]} continue
+        lassign [dict get $places $name] master location status
+        if {$master eq [$inst getMaster] && $location eq [$inst getLocation] && $status ni {LOCKED FIRM COVER}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst $status
+        }
+    }
+    detailed_placement
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+
+    # Destroy the wires of every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name]} {
+            lassign [dict get $places $name] master location
+            if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set rerouted [dict size $touched]
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+    global_connect
+    check_supplies
+
+    # Route the changed nets
+    # The router can stop with DRT-1231 on a pin of an untouched net next to
+    # a new cell. That net's wires are destroyed as well and the routing is
+    # run again.
+    for {set round 1} {1} {incr round} {
+        utl::teeFileBegin $reports/${stage}_route_$round.log
+        set status [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {!$status} break
+        set file [open $reports/${stage}_route_$round.log r]
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$round >= 4 || ![llength $found]} {
+            error "eco: detailed routing failed: $message"
+        }
+        foreach {_ pin} $found {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: no net on $pin"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+            puts "eco: $pin has no access point, [$net getName] routed again"
+        }
+    }
+    if {![file exists $reports/${stage}_drc.rpt]} {
+        error "eco: the router wrote no DRC report"
+    }
+    set file [open $reports/${stage}_drc.rpt r]
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+    close $file
+    puts "eco: $violations DRC violations left"
+    if {$violations} {
+        error "eco: $violations DRC violations, see $reports/${stage}_drc.rpt"
+    }
+    set antenna_nets [check_antennas -report_file $reports/${stage}_antenna.txt]
+    puts "eco: $antenna_nets nets over the antenna ratio"
+} else {
+    puts "eco: nothing to repair at $corner"
+    set antenna_nets 0
+}
+
+write_db $build/$stage.odb
+puts "eco: wrote $build/$stage.odb"
+
+# Extract the routed wires again
+# Same cut resistances as the route stage. With no change the input SPEF
+# stands.
+if {[llength $repairs]} {
+    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $build/$stage.spef
+    read_spef -corner $corner $build/$stage.spef
+} else {
+    file copy -force $::env(ECO_SPEF) $build/$stage.spef
+}
+puts "eco: wrote $build/$stage.spef"
+
+# Write the summary and the worst paths
+set after [eco_figures $corner]
+print_figures "$::env(ECO_MODE) after repair" $corner $after
+set file [open $reports/${stage}_summary.txt w]
+puts $file "mode $::env(ECO_MODE)"
+puts $file "corner $corner"
+puts $file "repairs [llength $repairs] $repairs"
+foreach label {before after} {
+    lassign [set $label] setup setup_total hold hold_total slews
+    puts $file [format "setup_wns_%s_ps %.1f" $label $setup]
+    puts $file [format "setup_tns_%s_ps %.1f" $label $setup_total]
+    puts $file [format "hold_wns_%s_ps %.1f" $label $hold]
+    puts $file [format "hold_tns_%s_ps %.1f" $label $hold_total]
+    puts $file [format "slew_violations_%s %d" $label $slews]
+}
+puts $file [format "cells_added %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $file [format "nets_rerouted %d" $rerouted]
+puts $file [format "drc_violations %d" $violations]
+puts $file [format "antenna_nets %d" $antenna_nets]
+close $file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/${stage}_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/${stage}_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_drv.txt
