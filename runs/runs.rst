@@ -22,6 +22,7 @@ L7        bfe_lane     GDS       +20.9         0           +5.4         0       
 T4        top          place     -164.7/+0.2   -1,139/0    -21.0        n/m       n/m    2,878       18,946
 T5        top          GDS       -32.0         -93         -16.7        0         0      3,207       23,887
 T6        top          GDS       -28.6         -72         -52.6        0         0      n/m         24,018
+T7        top          GDS       -33.0         -43         -7.7         0         0      3,184       23,477
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -40,4 +41,7 @@ views, T5 is the first routed top and the first judged by a complete sign-off
 run (its setup, TNS and hold are the sign-off command's, worst mode), and T6
 is the same flow after later changes to the clock tree stage, with the
 flow's own extracted figures only. Their record is "Top clock trees, routing
-and first sign-off run (T5, T6)".
+and first sign-off run (T5, T6)". T7 is the top after the power grid change, with hold repaired on the
+global routes and the ECO stage after routing; its figures are the sign-off
+command's, worst mode, and its record is "Top power grid, ECO stage and
+second sign-off run (T7)".

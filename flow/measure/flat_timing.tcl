@@ -7,6 +7,51 @@ if {$measure_level ne "tourmaline_bfe"} {
 }
 load_flat_design
 read_mode_constraints
+
+# Apply each lane's own crossing exceptions
+# The top's SDC sees the lanes as blocks, so flat it would time the lanes'
+# synchronizer first stages and buffer storage as synchronous paths. The same
+# bounds as the lane's functional SDC are set on each lane's copies. Shift has
+# one clock, and the lane's shift SDC has no such exceptions.
+if {$measure_mode eq "func"} {
+    set lanes [get_cells -quiet u_lane*]
+    if {![llength $lanes]} {
+        error "flat_timing: no lane instance found"
+    }
+    foreach lane $lanes {
+        set name [get_full_name $lane]
+        set index [string range $name [string length u_lane] end]
+        set rx_clock [get_clocks rx_clk$index]
+        set core_first_stages {}
+        foreach pin [all_registers -clock core_clk -data_pins] {
+            if {[string match $name/*.stage1_q*/D [get_full_name $pin]]} {
+                lappend core_first_stages $pin
+            }
+        }
+        set rx_first_stages {}
+        foreach pin [all_registers -clock $rx_clock -data_pins] {
+            if {[string match $name/*.stage1_q*/D [get_full_name $pin]]} {
+                lappend rx_first_stages $pin
+            }
+        }
+        set storage {}
+        foreach cell [all_registers -clock $rx_clock -cells] {
+            if {[string match $name/*.u_store.* [get_full_name $cell]]} {
+                lappend storage $cell
+            }
+        }
+        if {![llength $core_first_stages] || ![llength $rx_first_stages] || ![llength $storage]} {
+            error "flat_timing: $name has no synchronizer first stage or buffer storage on one of its clocks"
+        }
+        set_max_delay 700 -ignore_clock_latency -from $rx_clock -to $core_first_stages
+        set_false_path -hold -from $rx_clock -to $core_first_stages
+        set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_first_stages
+        set_false_path -hold -from [get_clocks core_clk] -to $rx_first_stages
+        set_max_delay 1300 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+        set_false_path -hold -from $storage -to [get_clocks core_clk]
+        puts "flat_timing: $name crossings bounded ([llength $core_first_stages] core and [llength $rx_first_stages] rx first stages, [llength $storage] storage registers)"
+    }
+}
 check_annotation
 
 # Time the corner's own checks

@@ -9,8 +9,8 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 ![Routed top level: eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
 The lane partition is signed off (`SIGNOFF PASS bfe_lane`, run L7). The top level is **not signed off**: it is routed to GDS
-with no router violation, and its first full sign-off run (T5) failed in seven checks (slack, slew, port skew, IR drop,
-crossings, structure and one SDC item, since taken out of the shift SDC). What is open is listed in signoff/pending, each item with its figure.
+with no router violation, and its latest full sign-off run (T7) passed 24 checks and left three open (slack, slew and
+port skew, each by a few endpoints). What is open is listed in signoff/pending, each item with its figure.
 
 ## Targets and measured results
 
@@ -32,20 +32,21 @@ setup and FF for hold, with extracted parasitics where a run is routed.
 | MAC cycles per tone | at most 11 | 8 | bench workload, commit 83324e9 |
 | coverage of lines and branches | 90% | top 100% of 876 lines and 310 branches; lane 100% of 260 and 95 | commit 83324e9 |
 | mutants caught | signoff's draw | top 29 of 30 and 19 of 20; lane 29 of 30 and 15 of 20 | commit 83324e9 |
-| top setup and hold, both modes | met | setup -32.0 ps (8 endpoints), hold -16.7 ps in shift (101 endpoints) (miss, listed) | T5, sign-off command |
-| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 514 ps, 111 ps at SS (skew a miss, listed) | T5, make measure-top |
-| axi_clk insertion and skew | 420 ps, 80 ps | 463 ps, 25 ps at SS (insertion a miss, listed) | T5, make measure-top |
-| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 266 ps, 23 ps at SS | T5, make measure-top |
-| static IR drop at the top | 2.5% | 18.9% VDD, 16.9% VSS (miss, listed) | T5, sign-off command |
-| port skew at the top's port registers | 44.4 ps | 66.9 ps at 4 of 98 (miss, listed) | T5, sign-off command |
-| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T5, sign-off command |
-| utilization, top band | 53% | 53.2% placed, 55.1% routed (miss, listed) | T4, T6, make measure-top |
-| SLVT share, top | at most 28% | 2.9% of 23,863 cells | T6, make measure-top |
-| channels between lanes | at most 10 um | 5.112 um | T6, make measure-top |
-| cells in the top (plan's estimate 13,000) | 26,000 ceiling | 23,887 routed (16,556 synthesized) | T5 |
+| top setup and hold, both modes | met | setup -33.0 ps (2 endpoints), hold -7.7 ps at FF (2 endpoints) (miss, listed) | T7, sign-off command |
+| slew at the top | 320 ps | 18 pins over at SS, worst 509 ps (miss, listed) | T7, sign-off command |
+| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 488.7 ps, 90.1 ps at SS | T7, make measure-top |
+| axi_clk insertion and skew | 420 ps, 80 ps | 454.7 ps, 87.7 ps at SS (miss, listed) | T7, make measure-top |
+| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 266 ps, 23 ps at SS | T7, make measure-top |
+| static IR drop at the top | 2.5% | 1.69% VDD, 1.50% VSS (SRAMs at 5 mW) | T7, sign-off command |
+| port skew at the top's port registers | 44.4 ps | 51.3 ps at 1 of 98 (miss, listed) | T7, sign-off command |
+| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T7, sign-off command |
+| utilization, top band | 53% | 53.2% placed, 55.0% routed (within the check's 2 points) | T4, T7, make measure-top |
+| SLVT share, top | at most 28% | 3.0% of 23,514 cells | T7, make measure-top |
+| channels between lanes | at most 10 um | 5.112 um | T7, make measure-top |
+| cells in the top (plan's estimate 13,000) | 26,000 ceiling | 23,477 routed (16,556 synthesized) | T7 |
 | scan chains, top | 36, none on a first stage | all 36 flushed, 29,043 flops | T5, make scan-shift-top |
-| flat timing of the whole design | met | not measured: the flat run found the top's SPEF rebuilt under it | none |
-| power of the block (bench workload) | none | 169.1 mW at TT, the SRAMs' 5 mW each not yet added | T5, sign-off command |
+| flat timing of the whole design | met | func: setup -103.4 ps at SS (scan_in into lanes 6 and 7), hold -7.7 ps at FF; shift: hold -205 ps at FF inside the lanes (miss, listed) | T7, make measure-top |
+| power of the block (bench workload) | none | 186.4 mW at TT, each SRAM at 5 mW | T7, sign-off command |
 
 ## Using it
 
