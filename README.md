@@ -68,11 +68,11 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
-From RTL to GDS on this machine, the lane takes about 45 minutes (placement about 4, the clock trees and hold
-stages 2, global routing 1, detailed routing 14, each ECO stage 10) and the top about 30 minutes (detailed routing
-17), at four threads a tool and eight for detailed routing. A sign-off run takes 31 minutes for the lane and 28 for
-the top at `-j 8`. `make signoff` has not been timed end to end from a clean checkout; the stage times above add up to
-about two and a quarter hours.
+From RTL to GDS on this machine, the lane takes about 40 minutes (L7 rebuilt: placement 2, the clock trees and hold
+stages 2, global routing 1, detailed routing 13, each ECO stage 10) and the top about 51 minutes (T7: detailed routing
+22, the ECO stage 19), at four threads a tool and eight for detailed routing. A sign-off run takes 31 minutes for the
+lane at `-j 8` and 21 for the top at `-j 12`. `make signoff` has not been timed end to end from a clean checkout; the
+stage and run times above add up to about two and a half hours.
 
 ## RTL freeze
 
@@ -104,6 +104,12 @@ that covers each finding. The run table and the records of the runs that decided
 - The top's tone-0 tag for a commit is precomputed from the shadow map, which is correct only because the AXI slave
   spaces writes by at least three cycles.
 - Each ECO stage's detailed routing passes over the whole level, about ten minutes in the lane for a dozen nets.
+- The top's ECO stage repairs slew and setup only. Its hold repair after routing was tried on T6 and the router
+  stopped at a pin without an access point beside a new hold buffer, then left 36 violations after a retry.
+- In scan shift, scan_clk reaches each lane's rx tree through the lane's scan_clk pin about 230 ps before it reaches
+  the lane's core tree through the top's trunk (flat timing at FF). No chain mixes the two domains, but the lanes'
+  rx-to-core synchronizer inputs then fail hold by up to 205 ps flat, which matters in any capture cycle.
+- The top's shift hold stage adds about 2,700 buffers on the scan hops at FF, most of the top's hold buffers.
 
 ## Tools
 
