@@ -406,7 +406,7 @@ top-image: top-place
 # sdc.tcl, which stays where the command installs it.
 HANDOFF := build/handoff
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_SPEF ?= $(TOP_BUILD)/5_eco_setup_SS.spef
+TOP_SPEF ?= $(TOP_BUILD)/$(TOP_ECO_LAST).spef
 TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
 
 # $(1) design, $(2) build, $(3) views, $(4) SPEF, $(5) functional SDC, $(6) shift SDC
@@ -486,7 +486,10 @@ top-early: top-synth
 # Full sign-off
 # Builds both levels to GDS and their hand-off views, then runs the sign-off
 # command on each level and the project's own checks. Every check runs even
-# after one fails, and the target fails if any did.
+# after one fails, and the target fails if any did. The own checks measure
+# the routed top (6_final with its last SPEF): left at its default, the
+# placed top, measure-top read 17 ns of core_clk insertion on a top without
+# clock trees in the first run from a clean checkout.
 SIGNOFF_CHECKS := lane-signoff top-signoff measure-lane measure-top \
 	scan-shift-lane scan-shift-top reset-x
 
@@ -503,7 +506,7 @@ signoff:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check MEASURE_TOP_STAGE=6_final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"

@@ -8,6 +8,8 @@ set stage $::env(ECO_STAGE)
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
 source [file join [file dirname [info script]] .. stage_reports.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 if {[llength $corners] != 1} {
     error "eco: one corner expected, FLOW_CORNERS gives $corners"
 }
@@ -41,6 +43,15 @@ if {$::env(ECO_MODE) eq "shift"} {
     puts [format "eco: axi_clk source latency %.1f ps in shift" [expr {$gate_arrival + $gate_delay}]]
 }
 
+# Estimate the wires of changed nets from the placement
+# The SPEF covers the routed nets only. Without an estimate source a net
+# that repair makes or changes has no wires at all (EST-0027), and the T7
+# ECO read +6.3 ps of setup that came out -32.6 ps once routed. The
+# estimate sets the source, and the SPEF read again restores every routed
+# net; the nets that change from here get placement estimates.
+estimate_parasitics -placement
+read_spef -corner $corner $::env(ECO_SPEF)
+
 proc eco_figures {corner} {
     return [list [slack_ps $corner max] [tns_ps $corner max] [slack_ps $corner min] [tns_ps $corner min] \
         [sta::max_slew_violation_count]]
@@ -65,6 +76,7 @@ foreach repair $::env(ECO_REPAIRS) {
         design { set needed [expr {$slews_before > 0}] }
         setup { set needed [expr {$setup_before < $setup_margin}] }
         hold { set needed [expr {$hold_before < $hold_margin}] }
+        clock { set needed [expr {[llength $::env(ECO_REHANG)] + [llength $::env(ECO_CLOCK_SPLIT)] > 0}] }
         default { error "eco: unknown repair $repair" }
     }
     if {$needed} {
@@ -94,6 +106,10 @@ set cells_before [llength [$block getInsts]]
 
 set violations 0
 set rerouted 0
+set slews_left 0
+set holds_left 0
+set rehung {}
+set split {}
 if {[llength $repairs]} {
     puts "eco: repairing $repairs at $corner"
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -102,13 +118,31 @@ if {[llength $repairs]} {
     }
     global_route -start_incremental
 
-    # Repair slew and capacitance, then setup or hold
+    # Repair slew and capacitance, then setup or hold, or rehang registers
     # The slew limit is the Liberty's default of 320 ps at every corner.
+    # repair_design works to a margin, since the estimates of the nets it
+    # makes read about 15% less capacitance than their extraction did (T7).
     foreach repair $repairs {
         switch $repair {
-            design { repair_design }
+            design {
+                repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+                set slews_left [eco_repair_slews $reports $stage $::env(ECO_SPLIT_UM) $::env(ECO_SLEW_BUFFER) \
+                    $::env(ECO_PARTITION_PINS) $::env(ECO_PARTITION_SLEW_PS)]
+            }
             setup { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
-            hold { repair_timing -hold -hold_margin $hold_margin }
+            hold {
+                repair_timing -hold -hold_margin $hold_margin
+                set holds_left [eco_repair_holds $reports $stage 0 $::env(ECO_HOLD_BUFFER)]
+            }
+            clock {
+                foreach entry $::env(ECO_CLOCK_SPLIT) {
+                    lappend split $entry {*}[eco_split_run $entry $::env(ECO_RUN_BUFFER)]
+                }
+                foreach register $::env(ECO_REHANG) {
+                    lappend rehung $register {*}[eco_rehang $register $::env(ECO_CLOCK_BUFFER) \
+                        $::env(ECO_REHANG_TARGET_PS) $corner]
+                }
+            }
         }
         print_figures "after $repair" $corner [eco_figures $corner]
     }
@@ -126,6 +160,23 @@ if {[llength $repairs]} {
             lappend locked $inst $status
         }
     }
+    # New and resized cells keep a site free on each side, so that they
+    # leave their neighbours' pins an access point (DRT-1231 stopped the
+    # router next to new cells in the T8 trial, and a retry in the same
+    # session left 135 violations that no round removed).
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name]} {
+            lassign [dict get $places $name] master location
+            if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+        }
+        lappend changed $name
+    }
+    if {[llength $changed]} {
+        set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+    }
+    puts "eco: [llength $changed] new or resized cells legalized with a site free on each side"
     detailed_placement
     foreach {inst status} $locked {
         $inst setPlacementStatus $status
@@ -165,37 +216,40 @@ if {[llength $repairs]} {
     global_connect
     check_supplies
 
-    # Route the changed nets
-    # The router can stop with DRT-1231 on a pin of an untouched net next to
-    # a new cell. That net's wires are destroyed as well and the routing is
-    # run again.
-    for {set round 1} {1} {incr round} {
-        utl::teeFileBegin $reports/${stage}_route_$round.log
-        set status [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
-        utl::teeFileEnd
-        if {!$status} break
-        set file [open $reports/${stage}_route_$round.log r]
-        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-        close $file
-        if {$round >= 4 || ![llength $found]} {
-            error "eco: detailed routing failed: $message"
+    # Count detours of the routed-again nets
+    # A net whose guides reach 40 um past its pins' box has taken a detour.
+    set detours 0
+    dict for {name net} $touched {
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set x0 Inf
+        set y0 Inf
+        set x1 -Inf
+        set y1 -Inf
+        foreach guide $guides {
+            set box [$guide getBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
         }
-        foreach {_ pin} $found {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                set iterm [$block findITerm [string map {\\ {}} $pin]]
-            }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco: no net on $pin"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr rerouted
-            puts "eco: $pin has no access point, [$net getName] routed again"
+        set pins [$net getTermBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        if {(($x1 - $x0) + ($y1 - $y0) - [$pins dx] - [$pins dy]) / double($dbu) > 40.0} {
+            incr detours
         }
     }
+    puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
+
+    # A trial stops here, to be judged at global routing
+    if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+        write_db $build/${stage}_trial.odb
+        puts "eco: trial written to $build/${stage}_trial.odb"
+        exit
+    }
+
+    # Route the changed nets
+    incr rerouted [eco_route $reports $stage]
     if {![file exists $reports/${stage}_drc.rpt]} {
         error "eco: the router wrote no DRC report"
     }
@@ -251,6 +305,14 @@ puts $file [format "cells_added %d" [expr {[llength [$block getInsts]] - $cells_
 puts $file [format "nets_rerouted %d" $rerouted]
 puts $file [format "drc_violations %d" $violations]
 puts $file [format "antenna_nets %d" $antenna_nets]
+puts $file [format "slew_pins_left_by_targeted_repair %d" $slews_left]
+puts $file [format "hold_endpoints_left_by_delay_buffers %d" $holds_left]
+foreach {entry before after} $split {
+    puts $file [format "split %s %.1f %.1f" $entry $before $after]
+}
+foreach {register before after} $rehung {
+    puts $file [format "rehung %s %.1f %.1f" $register $before $after]
+}
 close $file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $reports/${stage}_setup.txt

@@ -95,33 +95,93 @@ top-route: top-groute
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
 
 # Timing ECO on the routed top
-# Slew and setup left after routing are repaired on the routed database
-# against its extracted parasitics at SS, and only the changed nets are
-# routed again. axi_clk is a generated clock, so the session loads one
-# corner, as in the hold stages. The script can also repair hold at FF, but
-# in that stage's trial the router stopped on a pin without access next to a
-# hold buffer and, after the retry, left 36 violations, so hold is repaired
-# before detailed routing only. $(1) stage, $(2) stage before it, $(3) mode,
-# $(4) SDC, $(5) corner, $(6) repairs, $(7) hold margin in ps
-TOP_ECO_SETUP_MARGIN_PS ?= 5
+# Two stages on the routed database, each against its extracted parasitics
+# in a session of one corner (axi_clk is a generated clock, as in the hold
+# stages), each routing again only the nets it changed:
+# - at SS: slew, setup, then the clock edits below (a repeater on the axi_clk
+#   run, and the port register that sign-off found late);
+# - at FF: hold, after the setup repair, so that it cannot undo it;
+# - at SS: the targeted slew repair alone, for the few pins that the first
+#   stage's routing left over the limit (2 in T8, at the inputs of its own
+#   halfway buffers, whose new wires the placement estimate read short).
+# Nets that an edit makes or changes are timed on placement estimates. These
+# read about 15% less capacitance than the extraction (T7), so repair_design
+# works to a slew margin of 10%, and the slews it leaves (long routed nets,
+# and nets under case analysis, which it skips) get a buffer halfway or a
+# larger driver. A margin of 30% made 257 buffers, which crowded the rows
+# above the lanes, and the incremental global route then sent 54 of 611
+# changed nets on detours over the lane row (T8's first attempt, -1256 ps
+# once routed); at 10% a trial at global routing showed 1 of 315. Hold
+# endpoints that repair_timing leaves (RSZ-0064) get a delay buffer at the pin.
+# $(1) stage, $(2) stage before it, $(3) mode, $(4) SDC, $(5) corner,
+# $(6) repairs, $(7) hold margin in ps
+TOP_ECO_SETUP_MARGIN_PS ?= 10
 TOP_ECO_HOLD_MARGIN_PS ?= 5
-TOP_ECO_LAST := 5_eco_setup_SS
+TOP_ECO_SLEW_MARGIN ?= 10
+TOP_ECO_CAP_MARGIN ?= 20
+TOP_ECO_SPLIT_UM ?= 40
+TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_$(PRIMARY)
+TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+
+# Slew at the lanes' input pins
+# The lane views give their inputs no slew limit, and T7 delivered up to
+# 883 ps at SS to lane scan inputs (41 pins over 100 ps), which the views hide
+# and which cost 70 ps inside lane 7 in flat timing. The lane was signed off
+# behind a BUFx2 at each input; the top holds the lanes' inputs to 100 ps.
+TOP_ECO_PARTITION_PINS ?= u_lane*/*
+TOP_ECO_PARTITION_SLEW_PS ?= 100
+
+# Port register rehung by the ECO
+# The T7 sign-off read u_formatter.beam_tlast_reg's clock at 455.9 ps at SS,
+# 51.3 ps after the mean of the 98 port registers (404.6 ps) against the
+# specification's 5% of the period (44.4 ps): it sits at the far edge of a
+# leaf whose buffer drives 22.5 fF. It is fed from the net above that leaf
+# through BUFx2 stages to about 20 ps after the mean, which keeps its output's
+# hold (57 ps at SS in T7 at 455.9 ps).
+TOP_ECO_REHANG ?= u_formatter.beam_tlast_reg
+TOP_ECO_REHANG_TARGET_PS ?= 425
+TOP_ECO_CLOCK_BUFFER ?= BUFx2_ASAP7_75t_$(TOP_CTS_FLAVOUR)
+
+# Clock run split by the ECO
+# The T7 measurement read axi_clk's insertion at 454.7 ps at SS against the
+# specification's 420 ps: the run of repeaters from the clock gate west to
+# the axi_clk registers ends in a 71 um wire from axi_run_2 (32.7 fF), and
+# axi_register_root takes 97 ps behind its 166 ps slew. A repeater halfway
+# took the latest axi_clk register from 454.7 to 405.2 ps in a trial on T7.
+TOP_ECO_CLOCK_SPLIT ?= axi_run_2:axi_clk
+TOP_ECO_RUN_BUFFER ?= BUFx16f_ASAP7_75t_$(TOP_CTS_FLAVOUR)
+TOP_ECO_LAST := 5_eco_slew_SS
+
+# Global routing of the changed nets
+# With the route stage's adjustments the incremental global route sent 102
+# of 520 changed nets on detours of 40 to 220 um (to the die's south edge
+# and back) without reporting overflow, and the routed ECO read -1304 ps.
+# Without adjustments 5 of 522 took a detour in a trial on the same input.
+TOP_ECO_GROUTE_ADJUSTMENTS ?= M2-M7 0.0
 
 define top_eco
 	@$(STAGE) $(TOP_BUILD) $(1) \
-	  $(call inputs,$(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl $(4) \
-	    $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
+	  $(call inputs,$(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl \
+	    $(TOP_FLOW)/eco_edits.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
 	  -s ECO_INPUT=$(TOP_BUILD)/$(2).odb -s ECO_SPEF=$(TOP_BUILD)/$(2).spef -s ECO_MODE=$(3) -s ECO_SDC=$(4) \
 	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) -s ECO_HOLD_MARGIN_PS=$(7) \
-	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s RCX_RULES=$(RCX_RULES) \
+	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
+	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) -s 'ECO_REHANG=$(TOP_ECO_REHANG)' \
+	  -s 'ECO_PARTITION_PINS=$(TOP_ECO_PARTITION_PINS)' -s ECO_PARTITION_SLEW_PS=$(TOP_ECO_PARTITION_SLEW_PS) \
+	  -s ECO_REHANG_TARGET_PS=$(TOP_ECO_REHANG_TARGET_PS) -s ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
+	  -s 'ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT)' -s ECO_RUN_BUFFER=$(TOP_ECO_RUN_BUFFER) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
 	    $(TOP_REPORTS)/$(1)_setup.txt $(TOP_REPORTS)/$(1)_hold.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/eco.tcl
 endef
 
 top-eco: top-route
-	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup clock,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_hold_FF,5_eco_setup_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_slew_SS,5_eco_hold_FF,func,$(TOP_FUNC_SDC),SS,design,$(TOP_ECO_HOLD_MARGIN_PS))
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so

@@ -1,0 +1,503 @@
+# Top ECO edits on the routed database
+# Sourced by eco.tcl. Each edit is made in the database, and the nets it
+# makes get placement estimates at once, so that the session times them with
+# wires; the routed nets keep their extracted parasitics.
+
+# Name a new cell and its net
+proc eco_new_name {kind} {
+    set block [ord::get_db_block]
+    while 1 {
+        incr ::eco_serial
+        set name eco_${kind}_$::eco_serial
+        if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+            return $name
+        }
+    }
+}
+
+# Estimate the wires of a net that an edit made or changed
+proc eco_estimate {net} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+
+# Put a buffer between a net and some of its loads
+# x and y in database units. The buffer's output net gets the loads and the
+# net's signal type. Returns the buffer.
+proc eco_buffer {net iterms master_name kind x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    set name [eco_new_name $kind]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType [$net getSigType]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    eco_estimate $output
+    return $buffer
+}
+
+# Return the driving instance terminal of a net, or NULL
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc eco_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Late slew at a pin, in ps (the property is in the SDC's unit)
+proc eco_pin_slew {name} {
+    return [get_property [get_pins $name] slew_max]
+}
+
+# List the partition input pins over a slew limit
+# The lane views give their inputs no slew limit, so neither repair_design
+# nor sign-off sees a slow partition pin, while the lane was signed off
+# behind a BUFx2 at every input. The inputs matching a pattern are held to
+# the limit given.
+proc eco_partition_violators {pattern limit_ps} {
+    set pins {}
+    foreach pin [get_pins -quiet $pattern] {
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set lib_pin [lindex [get_lib_pins -quiet [get_property $cell ref_name]/[get_property $pin lib_pin_name]] 0]
+        if {$lib_pin ne "" && [get_property $lib_pin is_clock]} continue
+        # scan_clk is a clock in shift only, so the Liberty does not mark it
+        if {[string match *clk* [get_property $pin lib_pin_name]]} continue
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $limit_ps} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# List the pins over their slew limit, from the timer's own report
+proc eco_slew_violators {file} {
+    report_check_types -max_slew -violators > $file
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: unread line in $file: $line"
+        }
+    }
+    return $pins
+}
+
+# Return the next larger drive of a cell's family, or an empty string
+# Families share the name up to the drive (NAMExDRIVE_ASAP7_75t_VT); the
+# barred cells are left out, and the smallest drive at least twice the
+# present one wins, else the largest.
+proc eco_larger_cell {master_name} {
+    set pattern {^(.+)x([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$}
+    if {![regexp $pattern $master_name -> base whole part fast suffix]} {
+        return ""
+    }
+    set drive [eco_drive $whole $part]
+    set best ""
+    set largest ""
+    set largest_drive $drive
+    foreach cell [get_lib_cells */${base}x*_$suffix] {
+        set name [get_property $cell name]
+        if {![regexp $pattern $name -> b w p f s] || $b ne $base || $s ne $suffix} continue
+        set barred 0
+        foreach barred_pattern $::env(DONT_USE_CELLS) {
+            if {[string match $barred_pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$barred} continue
+        set d [eco_drive $w $p]
+        if {$d <= $drive} continue
+        if {$d >= 2 * $drive && ($best eq "" || $d < $best_drive)} {
+            set best $name
+            set best_drive $d
+        }
+        if {$d > $largest_drive} {
+            set largest $name
+            set largest_drive $d
+        }
+    }
+    return [expr {$best ne "" ? $best : $largest}]
+}
+
+proc eco_drive {whole part} {
+    return [expr {$part eq "" ? double($whole) : double("$whole.[string range $part 1 end]")}]
+}
+
+# Repair the slews that repair_design leaves
+# repair_design judges a routed net by its own estimate, which can pass a net
+# whose extracted wires fail, and it leaves nets under case analysis alone
+# (test_mode and scan_en in the functional mode). A net whose failing load
+# lies far from its driver gets a buffer halfway, driving the loads near
+# that load; a short net gets a larger driver, or a buffer at the failing
+# loads where the driver is the largest of its family.
+proc eco_repair_slews {reports stage split_um buffer_cell partition_pattern partition_limit_ps} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set limit_ps 320.0
+    for {set round 1} {$round <= 4} {incr round} {
+        set pins [eco_slew_violators $reports/${stage}_slew_$round.txt]
+        set partition_pins [eco_partition_violators $partition_pattern $partition_limit_ps]
+        puts "eco: slew round $round, [llength $pins] pins over the limit, [llength $partition_pins] partition inputs over $partition_limit_ps ps"
+        lappend pins {*}$partition_pins
+        if {![llength $pins]} break
+        set done {}
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                puts "eco: $name is no instance pin, left"
+                continue
+            }
+            set sta_net [get_nets -of_objects $pin]
+            set net_name [get_full_name $sta_net]
+            if {$net_name in $done} continue
+            lappend done $net_name
+            set net [sta::sta_to_db_net $sta_net]
+            if {$net eq "NULL" || $net eq ""} {
+                error "eco: no database net for $net_name"
+            }
+            set driver [eco_driver $net]
+            if {$driver eq "NULL"} {
+                puts "eco: $net_name has no driving cell, left"
+                continue
+            }
+            lassign [eco_location $driver] dx dy
+            set failing {}
+            set far 0
+            set far_iterm NULL
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver} continue
+                set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set load_limit [expr {[string match $partition_pattern $load] ? $partition_limit_ps : $limit_ps}]
+                if {[eco_pin_slew $load] <= $load_limit} continue
+                lappend failing $iterm
+                lassign [eco_location $iterm] lx ly
+                set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+                if {$distance > $far} {
+                    set far $distance
+                    set far_iterm $iterm
+                }
+            }
+            set driver_name [[$driver getInst] getName]
+            set master_name [[[$driver getInst] getMaster] getName]
+            if {$far_iterm ne "NULL" && $far > $split_um} {
+                # Split the wire: a buffer halfway to the far load, for the
+                # loads within a third of that distance of it
+                lassign [eco_location $far_iterm] fx fy
+                set group {}
+                foreach iterm [$net getITerms] {
+                    if {$iterm eq $driver} continue
+                    lassign [eco_location $iterm] lx ly
+                    if {(abs($lx - $fx) + abs($ly - $fy)) / double($dbu) <= $far / 3.0} {
+                        lappend group $iterm
+                    }
+                }
+                set buffer [eco_buffer $net $group $buffer_cell slew \
+                    [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
+                eco_estimate $net
+                puts [format "eco: %s, %d loads %.0f um from %s, buffered halfway by %s" \
+                    $net_name [llength $group] $far $driver_name [$buffer getName]]
+                continue
+            }
+            set larger [eco_larger_cell $master_name]
+            if {$larger ne ""} {
+                replace_cell [get_cells $driver_name] [lindex [get_lib_cells */$larger] 0]
+                puts "eco: $net_name, $driver_name resized from $master_name to $larger"
+            } elseif {[llength $failing]} {
+                set sx 0
+                set sy 0
+                foreach iterm $failing {
+                    lassign [eco_location $iterm] lx ly
+                    set sx [expr {$sx + $lx}]
+                    set sy [expr {$sy + $ly}]
+                }
+                set count [llength $failing]
+                set buffer [eco_buffer $net $failing $buffer_cell slew [expr {$sx / $count}] [expr {$sy / $count}]]
+                eco_estimate $net
+                puts "eco: $net_name, $count failing loads of $driver_name ($master_name) buffered by [$buffer getName]"
+            } else {
+                puts "eco: $net_name, driver $driver_name ($master_name) over the limit and no larger cell, left"
+            }
+        }
+    }
+    set left [llength [eco_slew_violators $reports/${stage}_slew_left.txt]]
+    set partition_left [llength [eco_partition_violators $partition_pattern $partition_limit_ps]]
+    puts "eco: $left pins over the slew limit and $partition_left partition inputs over $partition_limit_ps ps after the targeted repair"
+    incr left $partition_left
+    return $left
+}
+
+# List the hold endpoints below a slack, from the timer's own report
+proc eco_hold_violators {file slack_ps} {
+    report_checks -path_delay min -slack_max $slack_ps -group_path_count 1000 -endpoint_path_count 1 \
+        -format end > $file
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    set ends {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin _ _ slack]} {
+            dict set ends $pin $slack
+        } elseif {[regexp {^(\S+) \((output|input)\)\s} $line -> port]} {
+            dict set ends $port port
+        }
+    }
+    return $ends
+}
+
+# Mend the hold endpoints that repair_timing leaves (RSZ-0064)
+# Each gets a delay buffer right at its pin, one more a round while it fails.
+proc eco_repair_holds {reports stage margin_ps hold_cell} {
+    set block [ord::get_db_block]
+    set left {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set ends [eco_hold_violators $reports/${stage}_hold_left_$round.txt $margin_ps]
+        set pins {}
+        dict for {pin slack} $ends {
+            if {$slack eq "port"} {
+                puts "eco: hold at port $pin is below the margin, left to repair_timing"
+                continue
+            }
+            lappend pins $pin
+        }
+        puts "eco: hold round $round, [llength $pins] endpoints below $margin_ps ps"
+        set left $pins
+        if {![llength $pins]} break
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "eco: no pin $name"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                error "eco: no database pin for $name"
+            }
+            lassign [eco_location $iterm] x y
+            set buffer [eco_buffer [$iterm getNet] [list $iterm] $hold_cell hold $x $y]
+            puts [format "eco: %s at %.1f ps, delayed by %s" $name [dict get $ends $name] [$buffer getName]]
+        }
+    }
+    return [llength $left]
+}
+
+# Hang a register on its leaf buffer's input net
+# A port register far out on a late leaf is given its own buffers from the
+# net above its leaf, one stage at a time until its clock arrives at the
+# target. Returns the arrivals before and after, in ps.
+proc eco_rehang {register cell target_ps corner} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+        error "eco: no register $register"
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        error "eco: $register has no connected CLK pin"
+    }
+    set pin_name $register/CLK
+    set before [dict get [rising_arrival_ps [get_pins $pin_name] core_clk] $corner]
+    set leaf [$clock_iterm getNet]
+    set leaf_driver [eco_driver $leaf]
+    if {$leaf_driver eq "NULL"} {
+        error "eco: the clock net of $register has no driving cell"
+    }
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        error "eco: [[$leaf_driver getInst] getName] has no input net"
+    }
+    lassign [eco_location $clock_iterm] x y
+    $clock_iterm disconnect
+    $clock_iterm connect $parent
+    set net $parent
+    set stages {}
+    set after 0
+    for {set count 1} {$count <= 4} {incr count} {
+        set buffer [eco_buffer $net [list $clock_iterm] $cell clock $x $y]
+        lappend stages [$buffer getName]
+        set net [$clock_iterm getNet]
+        set after [dict get [rising_arrival_ps [get_pins $pin_name] core_clk] $corner]
+        if {$after >= $target_ps - 5.0} break
+    }
+    eco_estimate $leaf
+    puts [format "eco: %s clock %.1f ps, now %.1f ps through %s from %s" $register $before $after \
+        [join $stages ", "] [$parent getName]]
+    return [list $before $after]
+}
+
+# Route the changed nets
+# The router can stop with DRT-1231 on a pin of an untouched net next to a
+# new cell: that net's wires are destroyed as well and the routing runs
+# again. Violations that the search and repair leaves are handled the same
+# way, twice at most, by destroying every net that a violation names; after
+# that every signal net is routed again on its guides.
+proc eco_route {reports stage} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    set cleanups 0
+    set whole 0
+    for {set round 1} {1} {incr round} {
+        utl::teeFileBegin $reports/${stage}_route_$round.log
+        set status [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+        utl::teeFileEnd
+        if {$status} {
+            set file [open $reports/${stage}_route_$round.log r]
+            set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+            close $file
+            if {$round >= 6 || ![llength $found]} {
+                error "eco: detailed routing failed: $message"
+            }
+            foreach {_ pin} $found {
+                set iterm [$block findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    set iterm [$block findITerm [string map {\\ {}} $pin]]
+                }
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "eco: no net on $pin"
+                }
+                set net [$iterm getNet]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                incr rerouted
+                puts "eco: $pin has no access point, [$net getName] routed again"
+            }
+            continue
+        }
+        if {![file exists $reports/${stage}_drc.rpt]} {
+            error "eco: the router wrote no DRC report"
+        }
+        set file [open $reports/${stage}_drc.rpt r]
+        set text [read $file]
+        close $file
+        set violations [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+        puts "eco: routing round $round left $violations DRC violations"
+        if {!$violations} {
+            return $rerouted
+        }
+        if {$cleanups < 2} {
+            incr cleanups
+            set names {}
+            foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+                if {$name ni $names} {
+                    lappend names $name
+                }
+            }
+            set destroyed 0
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr destroyed
+                }
+            }
+            incr rerouted $destroyed
+            puts "eco: $destroyed nets named by the violations routed again"
+            if {$destroyed} continue
+        }
+        if {$whole} {
+            error "eco: $violations DRC violations after routing every net again, see $reports/${stage}_drc.rpt"
+        }
+        set whole 1
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        set rerouted $destroyed
+        puts "eco: every signal net routed again on its guides ($destroyed nets)"
+    }
+}
+
+# Latest late arrival of a clock at its registers' clock pins, in ps
+proc eco_latest_clock_ps {clock} {
+    set latest -Inf
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+# Put a repeater halfway along a clock buffer's output run
+# The buffer's loads move to the repeater. ENTRY is DRIVER:CLOCK, the clock
+# whose latest register arrival is printed before and after.
+proc eco_split_run {entry cell} {
+    lassign [split $entry :] driver_name clock
+    set inst [[ord::get_db_block] findInst $driver_name]
+    if {$inst eq "NULL" || $clock eq ""} {
+        error "eco: no clock buffer $driver_name, or no clock named in $entry"
+    }
+    set output [eco_driver_output $inst]
+    set net [$output getNet]
+    set loads {}
+    set far 0
+    lassign [eco_location $output] dx dy
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            lassign [eco_location $iterm] lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) >= $far} {
+                set far [expr {abs($lx - $dx) + abs($ly - $dy)}]
+                set fx $lx
+                set fy $ly
+            }
+        }
+    }
+    if {![llength $loads]} {
+        error "eco: $driver_name drives no load"
+    }
+    set before [eco_latest_clock_ps $clock]
+    set repeater [eco_buffer $net $loads $cell clock [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
+    eco_estimate $net
+    set after [eco_latest_clock_ps $clock]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts [format "eco: %s's run of %.0f um split by %s, latest %s register %.1f ps, now %.1f ps" \
+        $driver_name [expr {$far / double($dbu)}] [$repeater getName] $clock $before $after]
+    return [list $before $after]
+}
+
+proc eco_driver_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: [$inst getName] has no output"
+}
