@@ -23,6 +23,7 @@ T4        top          place     -164.7/+0.2   -1,139/0    -21.0        n/m     
 T5        top          GDS       -32.0         -93         -16.7        0         0      3,207       23,887
 T6        top          GDS       -28.6         -72         -52.6        0         0      n/m         24,018
 T7        top          GDS       -33.0         -43         -7.7         0         0      3,184       23,477
+T8        top          GDS       +11.3         0           -4.6         0         0      3,227       23,838
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -44,4 +45,7 @@ flow's own extracted figures only. Their record is "Top clock trees, routing
 and first sign-off run (T5, T6)". T7 is the top after the power grid change, with hold repaired on the
 global routes and the ECO stage after routing; its figures are the sign-off
 command's, worst mode, and its record is "Top power grid, ECO stage and
-second sign-off run (T7)".
+second sign-off run (T7)". T8 is T7's routed top through the three ECO stages that
+replaced T7's one (slew, setup and clock edits at SS, hold at FF, the slews
+left at SS); its figures are the sign-off command's, worst mode, and its
+record is "Top timing ECO in three stages (T8)".

@@ -9,8 +9,9 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 ![Routed top level: eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
 The lane partition is signed off (`SIGNOFF PASS bfe_lane`, run L7). The top level is **not signed off**: it is routed to GDS
-with no router violation, and its latest full sign-off run (T7) passed 24 checks and left three open (slack, slew and
-port skew, each by a few endpoints). What is open is listed in signoff/pending, each item with its figure.
+with no router violation, and its latest full sign-off run (T8) passed 26 checks and left two open: slack (one shift hold
+endpoint, by 4.6 ps) and clocks (port skew at 4 of 98 port registers). What is open is listed in signoff/pending, each
+item with its figure.
 
 ## Targets and measured results
 
@@ -32,21 +33,21 @@ setup and FF for hold, with extracted parasitics where a run is routed.
 | MAC cycles per tone | at most 11 | 8 | bench workload, commit 83324e9 |
 | coverage of lines and branches | 90% | top 100% of 876 lines and 310 branches; lane 100% of 260 and 95 | commit 83324e9 |
 | mutants caught | signoff's draw | top 29 of 30 and 19 of 20; lane 29 of 30 and 15 of 20 | commit 83324e9 |
-| top setup and hold, both modes | met | setup -33.0 ps (2 endpoints), hold -7.7 ps at FF (2 endpoints) (miss, listed) | T7, sign-off command |
-| slew at the top | 320 ps | 18 pins over at SS, worst 509 ps (miss, listed) | T7, sign-off command |
-| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 488.7 ps, 90.1 ps at SS | T7, make measure-top |
-| axi_clk insertion and skew | 420 ps, 80 ps | 454.7 ps, 87.7 ps at SS (miss, listed) | T7, make measure-top |
-| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 266 ps, 23 ps at SS | T7, make measure-top |
-| static IR drop at the top | 2.5% | 1.69% VDD, 1.50% VSS (SRAMs at 5 mW) | T7, sign-off command |
-| port skew at the top's port registers | 44.4 ps | 51.3 ps at 1 of 98 (miss, listed) | T7, sign-off command |
-| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T7, sign-off command |
-| utilization, top band | 53% | 53.2% placed, 55.0% routed (within the check's 2 points) | T4, T7, make measure-top |
-| SLVT share, top | at most 28% | 3.0% of 23,514 cells | T7, make measure-top |
-| channels between lanes | at most 10 um | 5.112 um | T7, make measure-top |
-| cells in the top (plan's estimate 13,000) | 26,000 ceiling | 23,477 routed (16,556 synthesized) | T7 |
+| top setup and hold, both modes | met | setup +11.3 ps; hold +3.7 ps in func, -4.6 ps at FF in shift (1 endpoint) (miss, listed) | T8, sign-off command |
+| slew at the top | 320 ps | none over | T8, sign-off command |
+| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 521.2 ps, 121.1 ps at SS (skew a miss, listed; 488.7 ps, 90.1 ps in T7) | T8, make measure-top |
+| axi_clk insertion and skew | 420 ps, 80 ps | 438.2 ps, 69.8 ps at SS (insertion a miss, listed) | T8, make measure-top |
+| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 266 ps, 23 ps at SS | T8, make measure-top |
+| static IR drop at the top | 2.5% | 1.69% VDD (SRAMs at 5 mW) | T8, sign-off command |
+| port skew at the top's port registers | 44.4 ps | 78.7 ps at 4 of 98 (miss, listed; 51.3 ps at 1 in T7) | T8, sign-off command |
+| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T8, sign-off command |
+| utilization, top band | 53% | 53.2% placed, 55.2% after the ECO (over the check's 2 points, listed) | T4, T8, make measure-top |
+| SLVT share, top | at most 28% | 2.9% of 23,838 cells | T8, make measure-top |
+| channels between lanes | at most 10 um | 5.112 um | T8, make measure-top |
+| cells in the top (plan's estimate 13,000) | 26,000 ceiling | 23,838 routed (16,556 synthesized) | T8 |
 | scan chains, top | 36, none on a first stage | all 36 flushed, 29,043 flops | T5, make scan-shift-top |
-| flat timing of the whole design | met | func: setup -103.4 ps at SS (scan_in into lanes 6 and 7), hold -7.7 ps at FF; shift: hold -205 ps at FF inside the lanes (miss, listed) | T7, make measure-top |
-| power of the block (bench workload) | none | 186.4 mW at TT, each SRAM at 5 mW | T7, sign-off command |
+| flat timing of the whole design | met | func: setup -29.1 ps at SS (scan_in into lane 7), hold -1.3 ps at FF; shift: hold -14.3 ps at FF (miss, listed) | T8, make measure-top |
+| power of the block (bench workload) | none | 186.5 mW at TT, each SRAM at 5 mW | T8, sign-off command |
 
 ## Using it
 
@@ -69,10 +70,17 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
 From RTL to GDS on this machine, the lane takes about 40 minutes (L7 rebuilt: placement 2, the clock trees and hold
-stages 2, global routing 1, detailed routing 13, each ECO stage 10) and the top about 51 minutes (T7: detailed routing
-22, the ECO stage 19), at four threads a tool and eight for detailed routing. A sign-off run takes 31 minutes for the
-lane at `-j 8` and 21 for the top at `-j 12`. `make signoff` has not been timed end to end from a clean checkout; the
-stage and run times above add up to about two and a half hours.
+stages 2, global routing 1, detailed routing 13, each ECO stage 10) and the top about 75 minutes (T7's stages up to
+detailed routing, about 35 minutes with 22 of routing, then T8's three ECO stages of 15, 14 and 13 minutes), at four
+threads a tool and eight for detailed routing. A sign-off run takes 31 minutes for the lane at `-j 8` and 22 for the top
+at `-j 12`.
+
+`make signoff` ran end to end from a clean clone of commit f8f3b9f in 3 hours 5 minutes (11,086 s), while other runs
+of up to 16 threads shared the machine's 15 cores. That flow had the single ECO stage of T7, and the run reproduced T7
+(its own checks read T7's figures to the 0.1 ps). It ended with `SIGNOFF PASS bfe_lane`, `SIGNOFF OPEN tourmaline_bfe` and
+two own checks failed: the lane's utilization (listed) and measure-top, which measured the placed top instead of the
+routed one and read 17 ns of core_clk insertion on a top without clock trees. The target now measures the routed top;
+run so by hand on that build, measure-top read T7's figures. The three ECO stages add about 30 minutes to a clean run.
 
 ## RTL freeze
 
@@ -104,11 +112,19 @@ that covers each finding. The run table and the records of the runs that decided
 - The top's tone-0 tag for a commit is precomputed from the shadow map, which is correct only because the AXI slave
   spaces writes by at least three cycles.
 - Each ECO stage's detailed routing passes over the whole level, about ten minutes in the lane for a dozen nets.
-- The top's ECO stage repairs slew and setup only. Its hold repair after routing was tried on T6 and the router
-  stopped at a pin without an access point beside a new hold buffer, then left 36 violations after a retry.
+- The top's ECO edits clock nets as ordinary nets: a clock net that gains or loses a load is routed again without its
+  routing rule, and T8's rehang of one port register made the whole subtree under that net about 30 ps later (port
+  skew and core_clk skew now fail). The axi_clk repeater also came out 33 ps slower than its estimate.
+- The top's hold ECO works in the functional mode only; one shift hold path from symbol_strobe misses by 4.6 ps.
+- When the router stops on a pin without an access point (DRT-1231), the ECO's retry in the same session left 135
+  violations that later rounds did not move (T8's first attempt). New cells now keep a free site on each side and no
+  T8 stage met the error, but the retry itself is not shown to work.
+- Each ECO's incremental global route can send changed nets on long detours without reporting overflow when many new
+  cells land in a crowded row (the rows just above the lanes); the stage counts them, and T8's stages had 1, 0 and 0.
 - In scan shift, scan_clk reaches each lane's rx tree through the lane's scan_clk pin about 230 ps before it reaches
-  the lane's core tree through the top's trunk (flat timing at FF). No chain mixes the two domains, but the lanes'
-  rx-to-core synchronizer inputs then fail hold by up to 205 ps flat, which matters in any capture cycle.
+  the lane's core tree through the top's trunk (flat timing at FF). No chain mixes the two domains and in shift no
+  flop takes its D input, so flat timing bounds the lanes' crossings in shift as in the functional mode; in a capture
+  cycle with scan_clk the rx-to-core synchronizer inputs would see that skew.
 - The top's shift hold stage adds about 2,700 buffers on the scan hops at FF, most of the top's hold buffers.
 
 ## Tools
