@@ -45,7 +45,7 @@ setup and FF for hold, with extracted parasitics where a run is routed.
 | SLVT share, top | at most 28% | 2.9% of 23,838 cells | T8, make measure-top |
 | channels between lanes | at most 10 um | 5.112 um | T8, make measure-top |
 | cells in the top (plan's estimate 13,000) | 26,000 ceiling | 23,838 routed (16,556 synthesized) | T8 |
-| scan chains, top | 36, none on a first stage | all 36 flushed, 29,043 flops | T5, make scan-shift-top |
+| scan chains, top | 36, none on a first stage | all 36 flushed, 29,043 flops | T8, make scan-shift-top |
 | flat timing of the whole design | met | func: setup -29.1 ps at SS (scan_in into lane 7), hold -1.3 ps at FF; shift: hold -14.3 ps at FF (miss, listed) | T8, make measure-top |
 | power of the block (bench workload) | none | 186.5 mW at TT, each SRAM at 5 mW | T8, sign-off command |
 
