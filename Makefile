@@ -310,6 +310,13 @@ lane_abstract_target_4_place := lane-place
 lane_abstract_target_6_final := lane-final
 TT_LIBS := $(strip $(call corner_libs,TT))
 
+# Clock slew at the views' clock ports
+# A BUFx16f trunk drove the lanes' clock pins at 29 ps at SS and 17 ps at FF
+# in the routed top (T8); TT lies between.
+ABSTRACT_CLOCK_SLEW_SS ?= 30
+ABSTRACT_CLOCK_SLEW_TT ?= 23
+ABSTRACT_CLOCK_SLEW_FF ?= 17
+
 # Abstract views of a level, one session a corner
 # With several corners loaded, write_timing_model gives the fast view the
 # slow corner's delays, which hides hold misses at the level above.
@@ -319,7 +326,9 @@ TT_LIBS := $(strip $(call corner_libs,TT))
 define abstract_views
 	@mkdir -p $(6)
 	@for corner in SS TT FF; do \
-	  case $$corner in SS) libs='$(SS_LIBS)';; TT) libs='$(TT_LIBS)';; FF) libs='$(FF_LIBS)';; esac; \
+	  case $$corner in SS) libs='$(SS_LIBS)'; slew=$(ABSTRACT_CLOCK_SLEW_SS);; \
+	    TT) libs='$(TT_LIBS)'; slew=$(ABSTRACT_CLOCK_SLEW_TT);; \
+	    FF) libs='$(FF_LIBS)'; slew=$(ABSTRACT_CLOCK_SLEW_FF);; esac; \
 	  macros=$$(echo '$(7)' | sed "s/CORNER/$$corner/g"); \
 	  lef=0; outputs="-o $(6)/$(2)_$$corner.lib"; \
 	  if [ $$corner = SS ]; then lef=1; outputs="$$outputs -o $(6)/$(2).lef -o $(6)/$(2).pins"; fi; \
@@ -328,6 +337,7 @@ define abstract_views
 	    $$(for lib in $$macros; do echo "-i $$lib"; done) \
 	    -s THREADS=$(THREADS) -s DESIGN_TOP=$(2) -s ABSTRACT_SOURCE=$(3) -s ABSTRACT_SPEF=$(4) \
 	    -s ABSTRACT_CORNER=$$corner -s "CORNER_LIBS=$$libs" -s "MACRO_CORNER_LIBS=$$macros" \
+	    -s ABSTRACT_CLOCK_SLEW_PS=$$slew \
 	    -s ABSTRACT_LEF=$$lef -s 'ABSTRACT_BLOCKED_LAYERS=$(8)' -s VIEWS_DIR=$(6) \
 	    -s ABSTRACT_SDC=$(5) $$outputs \
 	    -- $(OPENROAD_RUN) flow/abstract.tcl || exit 1; \
@@ -512,14 +522,27 @@ signoff:
 	echo "signoff: every check passed"
 
 # everything that runs on every landing
-# Coverage joined at the RTL freeze.
+# Coverage joined at the RTL freeze. The three groups share no files and run
+# side by side; the mutants bound the time.
+CI_FUNCTION_CORES := 9
+CI_DESIGN_CORES := 3
+
+.PHONY: ci-lane-design ci-top-function ci-flow
+
 ci:
-	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design,coverage -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_lane_design
-	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_top_function
-	$(MAKE) reset-x lane-place lane-check lane-early top-early
+	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-lane-design ci-top-function ci-flow
 	@echo "ci: 7 passed, 0 failed"
+
+ci-lane-design:
+	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design,coverage -j $(CI_DESIGN_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_lane_design
+
+ci-top-function:
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_top_function
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 reset-x lane-place lane-check lane-early top-early SIGNOFF_CORES=$(CI_DESIGN_CORES)
 
 # ---------------------------------------------------------------------------
 # Later stages and own measurements

@@ -121,3 +121,8 @@ set_input_delay {*}$core_outside -max 355 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 355 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# Scan inputs reach only SI pins, which scan_en held low deselects in this
+# mode, so their setup paths are false here (the own flat timing check proves
+# it on the routed netlists). Shift times them, and their hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]

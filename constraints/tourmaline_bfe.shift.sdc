@@ -3,10 +3,12 @@
 # Times in ps, capacitances in fF
 
 # scan_clk
-# The lane views carry their rx-side arcs on the rx_clk pin, as the functional
-# mode has them. In shift each lane's own mux passes scan_clk to those trees,
-# so scan_clk is also defined on the rx_clk ports to time the lanes' rx
-# chains.
+# The tester holds every rx_clk port low in shift, and each lane's mux passes
+# scan_clk from the lane's scan_clk pin to its rx tree. The lane views carry
+# their rx-side arcs on the rx_clk pin only, as the functional mode has them,
+# so scan_clk is also defined on the rx_clk ports as a stand-in that times the
+# lanes' rx chains through the views. It misses the lanes' inner scan_clk
+# path, which the own flat timing of the routed netlists follows.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk*}]
 set_clock_uncertainty -setup 50 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]

@@ -37,7 +37,14 @@ sign-off command installs it.
 
 The lane's views let you time the design flat. The Liberty views are written
 one corner at a time, from constraints without a driving cell on the clock
-ports, so their arcs leave out the delay of your clock driver. The kit has no
+ports, so their arcs leave out the delay of your clock driver. Their arcs are
+taken at a clock-port slew of 30 ps at SS, 23 ps at TT and 17 ps at FF. The
+timing-model writer leaves the 5% derates out of every arc, and a level above
+derates a model's delay arcs but not its setup and hold checks, so each
+input's check values carry the difference that the derates make to the
+worst path behind that input (up to 16 ps at FF on the lane). With this, the
+routed top timed through the lane views read within 0.4 ps of flat timing at
+the lane inputs where they had differed by up to 10 ps (T8's database). The kit has no
 layout for ``fakeregfile_128x64`` and ``fakeram_256x64``, so the GDS refers
 to these two cells by name and you must merge their layout. Every figure that
 rests on the SRAMs' typical-only Liberty is an estimate. The pin order lists

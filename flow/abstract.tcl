@@ -29,7 +29,11 @@ set model_sdc $views/$design.abstract.sdc
 set input [open $design_sdc r]
 set output [open $model_sdc w]
 set dropped 0
+set derates {}
 foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*set_timing_derate\M} $line]} {
+        lappend derates $line
+    }
     if {[regexp {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $line]} {
         incr dropped
         continue
@@ -82,10 +86,85 @@ if {$clock_tree} {
 # Keep source latency out of the model
 set_clock_latency -source 0 [all_clocks]
 
+# Give the clock ports the slew that the level above delivers
+# The model's arcs are scalars taken at the ports' slews, and an ideal edge
+# at the clock port read the inner registers 3.7 ps early at FF.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports {*}[get_ports -quiet [get_full_name $source]]
+    }
+}
+set_input_transition $::env(ABSTRACT_CLOCK_SLEW_PS) $clock_ports
+puts "abstract: clock ports at $::env(ABSTRACT_CLOCK_SLEW_PS) ps slew"
+
+# Time each input's checks without derates
+proc input_slacks {kind} {
+    set slacks {}
+    foreach port [get_ports * -filter "direction == input"] {
+        set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
+        if {[llength $paths]} {
+            dict set slacks [get_name $port] [get_property [lindex $paths 0] slack]
+        }
+    }
+    return $slacks
+}
+set plain_hold [input_slacks min]
+set plain_setup [input_slacks max]
+
 # Write the timing model
+set model $views/${design}_$corner.model.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# Time the inputs again with the derates
+# write_timing_model leaves the derates out of every arc. The level above
+# derates the model's delay arcs but never its check arcs, so the inner clock
+# and data paths behind each input lost their 5% (7 to 8 ps at FF on the
+# weight inputs). Each input's setup and hold checks take the difference.
+foreach line $derates {
+    eval $line
+}
+set shifts {}
+set largest 0.0
+foreach {check plain kind} [list hold_rising $plain_hold min setup_rising $plain_setup max] {
+    set derated [input_slacks $kind]
+    dict for {port slack} $plain {
+        if {![dict exists $derated $port]} {
+            error "abstract: $port has a $kind path without derates only"
+        }
+        set shift [expr {max(0.0, $slack - [dict get $derated $port])}]
+        dict set shifts $port $check $shift
+        set largest [expr {max($largest, $shift)}]
+    }
+}
+puts [format "abstract: derates move %d inputs' checks by up to %.2f ps" [dict size $shifts] $largest]
+
+# Add each input's shift to its check values
 set liberty $views/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
-puts "abstract: wrote $liberty"
+set input [open $model r]
+set output [open $liberty w]
+set port ""
+set check ""
+set shifted 0
+foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+        set port $name
+        set check ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+        set check $type
+    } elseif {[regexp {^(\s*values\(")([-0-9.eE]+)("\);\s*)$} $line -> head value tail]
+            && [dict exists $shifts $port $check]} {
+        set line [format "%s%.5f%s" $head [expr {$value + [dict get $shifts $port $check]}] $tail]
+        incr shifted
+    } elseif {[regexp {^\s*values\(} $line] && $check in {hold_rising setup_rising}} {
+        error "abstract: check table of $port is not a scalar: $line"
+    }
+    puts -nonewline $output "$line\n"
+}
+close $input
+close $output
+file delete $model
+puts "abstract: wrote $liberty with $shifted check values shifted"
 
 # Write the physical abstract and the pin order once
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {

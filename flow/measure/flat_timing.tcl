@@ -122,6 +122,33 @@ foreach lane $lanes {
 }
 check_annotation
 
+# Prove the scan inputs' functional exception
+# The functional SDC takes the setup paths from scan_in off, because scan_en
+# is held low there and deselects the SI pins they reach. Every endpoint that
+# a scan input reaches must therefore be an SI pin whose flop has SE at 0.
+if {$measure_mode eq "func"} {
+    set scan_ports [get_ports scan_in*]
+    set ends [find_timing_paths -from $scan_ports -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set deselected 0
+    set other {}
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        set select [regsub {/SI$} $name /SE]
+        if {$select ne $name && [sta::pin_sim_logic_value [get_pins $select]] eq "0"} {
+            incr deselected
+        } else {
+            lappend other $name
+        }
+    }
+    limit [expr {$deselected >= [llength $scan_ports] && ![llength $other]}] \
+        "scan inputs reach $deselected SI pins with SE at 0 and [llength $other] other endpoints in func (at least [llength $scan_ports] and 0)"
+    foreach name [lrange $other 0 9] {
+        puts "flat_timing: scan input reaches $name"
+    }
+}
+
 # Time the corner's own checks
 # Setup is judged at SS and hold at FF. The other check of the corner is
 # printed for reference only.

@@ -147,5 +147,9 @@ measure-selftest: measure-top-inputs
 	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/scan_uncertainty.sdc \
 	  MEASURE_MODE=shift MEASURE_CORNER=SS \
 	  $(STA_RUN) flow/measure/flat_timing.tcl || status=1; \
+	$(MEASURE_EXPECT) scan_en_free 'FAIL scan inputs reach 0 SI pins with SE at 0' $(SELFTEST)/scan_en_free.log -- \
+	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/scan_en_free.sdc \
+	  MEASURE_MODE=func MEASURE_CORNER=SS \
+	  $(STA_RUN) flow/measure/flat_timing.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "measure-selftest: a bad input was not caught"; exit 1; fi; \
 	echo "measure-selftest: every bad input failed as expected"
