@@ -158,3 +158,136 @@ proc repair_hold_within_clocks {margin} {
         unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
     }
 }
+
+# Find the core_clk port registers
+# Sign-off holds every register on a port path within 5% of the period of the
+# group's mean arrival at each corner. A register that an input reaches (hold
+# paths, since the scan inputs' setup paths are false in function) or that
+# reaches an output is one. Returns a dict of instance and clock pin.
+proc core_port_registers {} {
+    set found {}
+    set paths {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[string match *clk* $name] || [string match rx_* $name] || [string match *_rst_n $name]
+                || $name in {test_mode scan_en}} continue
+        foreach path [find_timing_paths -from $port -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend paths [get_property $path endpoint]
+        }
+    }
+    foreach port [all_outputs] {
+        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+            lappend paths [get_property $path startpoint]
+        }
+    }
+    foreach pin $paths {
+        if {[get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        set clock_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {[lsort [get_property [get_property $clock_pin clocks] full_name]] ne "core_clk"} continue
+        dict set found $inst [$inst findITerm CLK]
+    }
+    return $found
+}
+
+# Bring outlying port registers to their group
+# A port register at the far edge of a wide leaf, or on a leaf that the tree
+# left early or late, can miss the group's window (u_formatter.beam_tlast_reg
+# sat 46 um from its leaf buffer, 50 ps after the mean, in T8). Each one gets
+# a leaf buffer of its own beside it. A late one's buffer is fed from the net
+# above its leaf, and from one level higher each round while it stays late;
+# an early one's from its own leaf, with one more stage each round while it
+# stays early. UPDATE is run after each round of edits and must bring the
+# parasitics up to date. Returns the number of buffers added.
+proc port_arrival_ps {inst corner} {
+    return [dict get [rising_arrival_ps [get_pins [$inst getName]/CLK] core_clk] $corner]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc port_leaf {master source iterm} {
+    set block [ord::get_db_block]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master port_leaf_[incr ::port_leaves]]
+    $buffer setLocation $x [expr {$y + 1000}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block port_leaf_${::port_leaves}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin connect $source
+        } elseif {[$pin isOutputSignal]} {
+            $pin connect $net
+        }
+    }
+    $iterm connect $net
+    return $buffer
+}
+
+proc balance_port_registers {registers window master corner update} {
+    set arrival {}
+    dict for {inst iterm} $registers {
+        dict set arrival $inst [port_arrival_ps $inst $corner]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    set pending {}
+    dict for {inst time} $arrival {
+        if {abs($time - $mean) > $window} {
+            dict set pending $inst $time
+        }
+    }
+    set added 0
+    set first {}
+    for {set round 1} {$round <= 4 && [dict size $pending]} {incr round} {
+        dict for {inst time} $pending {
+            set iterm [dict get $registers $inst]
+            if {![dict exists $first $inst]} {
+                set leaf [$iterm getNet]
+                set source [expr {$time > $mean ? [input_net [[$leaf getFirstOutput] getInst]] : $leaf}]
+                dict set first $inst [port_leaf $master $source $iterm]
+                incr added
+            } elseif {$time > $mean} {
+                set buffer [dict get $first $inst]
+                set input [input_net $buffer]
+                set upper [input_net [[$input getFirstOutput] getInst]]
+                if {$upper eq "NULL" || ![string match BUF* [[[[$input getFirstOutput] getInst] getMaster] getName]]} {
+                    dict unset pending $inst
+                    continue
+                }
+                foreach pin [$buffer getITerms] {
+                    if {[$pin isInputSignal]} {
+                        $pin disconnect
+                        $pin connect $upper
+                    }
+                }
+            } else {
+                port_leaf $master [$iterm getNet] $iterm
+                incr added
+            }
+        }
+        uplevel #0 $update
+        set next {}
+        dict for {inst time} $pending {
+            set after [port_arrival_ps $inst $corner]
+            puts [format "clocks: port register %s %.1f ps, %.1f ps after round %d, group mean %.1f ps" \
+                [$inst getName] [dict get $arrival $inst] $after $round $mean]
+            if {abs($after - $mean) > $window} {
+                dict set next $inst $after
+            }
+        }
+        set pending $next
+    }
+    return $added
+}

@@ -151,6 +151,28 @@ $axi_net setSigType CLOCK
 puts "cts: [llength $copies] copies of the root mux and $removed buffers taken off the clock nets"
 puts "cts: root drives [llength [$root_net getITerms]] pins, axi_clk [llength [$axi_net getITerms]]"
 
+# Drive the root from a buffer beside the mux
+# The mux drove the gate, the lane trunk and the register root itself, with a
+# 77 ps slew at SS on global routes. It now drives one BUFx16f beside it.
+lassign [$mux getLocation] pin_x pin_y
+set drive_master [buffer_master $::env(TRUNK_BUFFER)]
+set drive [odb::dbInst_create $block $drive_master root_drive]
+$drive setLocation [expr {$pin_x + [[$mux getMaster] getWidth]}] $pin_y
+$drive setPlacementStatus PLACED
+set driven_net [odb::dbNet_create $block root_drive_net]
+$driven_net setSigType CLOCK
+move_loads $root_net $driven_net
+foreach iterm [$drive getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm connect $root_net
+    } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $driven_net
+    }
+}
+set mux_net $root_net
+set root_net $driven_net
+puts "cts: root driven by [$drive_master getName] beside the mux"
+
 # Take the lane pins and the SRAM clock pins off the root
 # The tree builder puts every macro on one macro tree, which clocked the
 # lanes' pins 200 ps after the top's registers. The lanes and the SRAM write
@@ -193,7 +215,7 @@ puts "cts: [llength $read_pins] SRAM read and [llength $write_pins] write clock 
 # the write trunk can reach the SRAMs within the axi_clk insertion limit. The
 # gate's enable logic and the divider follow it, because the gate is clocked
 # at the root, some 300 ps before the divider's register.
-lassign [location_um [output_pin $mux]] mux_x mux_y
+lassign [location_um [output_pin $drive]] mux_x mux_y
 lassign [$mux getLocation] mux_left mux_bottom
 $gate setLocation [expr {$mux_left - [[$gate getMaster] getWidth]}] $mux_bottom
 
@@ -239,6 +261,30 @@ if {$gate_master eq "NULL"} {
     error "cts: no cell $::env(CTS_GATE_CELL)"
 }
 $gate swapMaster $gate_master
+
+# Clock routing rule for the trunks
+# The hand-built trunks below get twice the default spacing on every layer,
+# as the tree builder gives its root nets, and global routing keeps them on
+# the clock layers, since they drive buffers only.
+set tech [ord::get_db_tech]
+set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
+foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] < 1} continue
+    set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+    $rule setWidth [$layer getWidth]
+    $rule setSpacing [expr {2 * [$layer getSpacing]}]
+}
+proc trunk_rule {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]
+                && [$iterm getInst] ne $::gate} {
+            return
+        }
+    }
+    $net setNonDefaultRule $::trunk_rule
+    incr ::trunk_nets
+}
+set trunk_nets 0
 
 # Build a trunk to macro pins
 # A binary tree of buffers at the centroids of the pins that it serves, so
@@ -411,9 +457,28 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # Measure arrivals at SS
+# axi_clk is generated on the gate, and with both corners loaded OpenSTA
+# mixes their source latencies, which read the axi_clk registers 37 ps early
+# at SS in T8. Its arrivals are therefore counted from the gate's core_clk
+# input, its own delay and the tree below it.
+proc axi_offset_ps {clock} {
+    if {$clock ne "axi_clk"} {
+        return 0.0
+    }
+    set gate_in [get_pins -hierarchical *u_axi_gate*/CLK]
+    set gate_out [get_pins -hierarchical *u_axi_gate*/GCLK]
+    set delay 0.0
+    foreach edge [get_timing_edges -from $gate_in -to $gate_out] {
+        set delay [expr {max($delay, [get_property $edge delay_max_rise])}]
+    }
+    set input [dict get [rising_arrival_ps $gate_in core_clk] SS]
+    set output [dict get [rising_arrival_ps $gate_out axi_clk] SS]
+    return [expr {$input + $delay - $output}]
+}
+
 proc mean_ps {clock} {
     lassign [::clock_arrival::measure $clock] name pins means
-    return [sta::time_sta_ui [dict get $means SS]]
+    return [expr {[sta::time_sta_ui [dict get $means SS]] + [axi_offset_ps $clock]}]
 }
 
 proc latest_ps {clock} {
@@ -422,12 +487,12 @@ proc latest_ps {clock} {
     dict for {pin corners} $pins {
         set latest [expr {max($latest, [sta::time_sta_ui [dict get $corners SS]])}]
     }
-    return $latest
+    return [expr {$latest + [axi_offset_ps $clock]}]
 }
 
 proc pin_ps {iterm clock} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [dict get [rising_arrival_ps $pin $clock] SS]
+    return [expr {[dict get [rising_arrival_ps $pin $clock] SS] + [axi_offset_ps $clock]}]
 }
 
 proc pins_mean_ps {pins clock} {
@@ -485,10 +550,10 @@ balance "lane registers after top registers" {expr {[pins_mean_ps $lane_pins cor
 
 # Balance axi_clk against core_clk
 # The axi_clk registers are delayed to the core_clk registers, but never past
-# 335 ps in this estimate. The routed top read the axi_clk registers 50 ps
-# later than the estimate at SS alone, against the specification's 420 ps.
+# CTS_AXI_LATEST_PS in this estimate, which leaves room for the global routes
+# and extraction under the specification's 420 ps (see the clock budget).
 # The write trunk then follows the axi_clk registers.
-set axi_latest 335.0
+set axi_latest $::env(CTS_AXI_LATEST_PS)
 balance "axi_clk registers before core_clk registers" \
     {expr {min([mean_ps core_clk] - [mean_ps axi_clk], $axi_latest - [latest_ps axi_clk])}} $axi_root
 balance "SRAM write clocks before axi_clk registers" \
@@ -502,6 +567,24 @@ foreach entry $read_buffers {
         [list expr "\[mean_ps core_clk\] - \[pin_ps $iterm core_clk\]"] $inst
 }
 puts "cts: $delays delay buffers added"
+
+# Bring outlying port registers to their group
+# The global-route stage repeats this on its routes.
+set port_leaves 0
+set port_buffers [balance_port_registers [core_port_registers] $::env(CTS_PORT_WINDOW_PS) \
+    [buffer_master $::env(CTS_PORT_BUFFER)] SS {estimate_parasitics -placement}]
+puts "cts: $port_buffers leaf buffers for port registers"
+
+# Put the routing rule on the trunks
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [regexp {^(lane_trunk|write_trunk|axi_run_|register_root|axi_register_root)} [$net getName]]} {
+        trunk_rule $net
+    }
+}
+trunk_rule $root_net
+trunk_rule $mux_net
+trunk_rule $axi_net
+puts "cts: clock routing rule on $trunk_nets trunk nets"
 
 # Legalize the clock buffers
 detailed_placement

@@ -76,7 +76,6 @@ foreach repair $::env(ECO_REPAIRS) {
         design { set needed [expr {$slews_before > 0}] }
         setup { set needed [expr {$setup_before < $setup_margin}] }
         hold { set needed [expr {$hold_before < $hold_margin}] }
-        clock { set needed [expr {[llength $::env(ECO_REHANG)] + [llength $::env(ECO_CLOCK_SPLIT)] > 0}] }
         default { error "eco: unknown repair $repair" }
     }
     if {$needed} {
@@ -108,8 +107,6 @@ set violations 0
 set rerouted 0
 set slews_left 0
 set holds_left 0
-set rehung {}
-set split {}
 if {[llength $repairs]} {
     puts "eco: repairing $repairs at $corner"
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -118,7 +115,7 @@ if {[llength $repairs]} {
     }
     global_route -start_incremental
 
-    # Repair slew and capacitance, then setup or hold, or rehang registers
+    # Repair slew and capacitance, then setup or hold
     # The slew limit is the Liberty's default of 320 ps at every corner.
     # repair_design works to a margin, since the estimates of the nets it
     # makes read about 15% less capacitance than their extraction did (T7).
@@ -133,15 +130,6 @@ if {[llength $repairs]} {
             hold {
                 repair_timing -hold -hold_margin $hold_margin
                 set holds_left [eco_repair_holds $reports $stage 0 $::env(ECO_HOLD_BUFFER)]
-            }
-            clock {
-                foreach entry $::env(ECO_CLOCK_SPLIT) {
-                    lappend split $entry {*}[eco_split_run $entry $::env(ECO_RUN_BUFFER)]
-                }
-                foreach register $::env(ECO_REHANG) {
-                    lappend rehung $register {*}[eco_rehang $register $::env(ECO_CLOCK_BUFFER) \
-                        $::env(ECO_REHANG_TARGET_PS) $corner]
-                }
             }
         }
         print_figures "after $repair" $corner [eco_figures $corner]
@@ -307,12 +295,6 @@ puts $file [format "drc_violations %d" $violations]
 puts $file [format "antenna_nets %d" $antenna_nets]
 puts $file [format "slew_pins_left_by_targeted_repair %d" $slews_left]
 puts $file [format "hold_endpoints_left_by_delay_buffers %d" $holds_left]
-foreach {entry before after} $split {
-    puts $file [format "split %s %.1f %.1f" $entry $before $after]
-}
-foreach {register before after} $rehung {
-    puts $file [format "rehung %s %.1f %.1f" $register $before $after]
-}
 close $file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $reports/${stage}_setup.txt

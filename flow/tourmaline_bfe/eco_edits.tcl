@@ -308,50 +308,6 @@ proc eco_repair_holds {reports stage margin_ps hold_cell} {
     return [llength $left]
 }
 
-# Hang a register on its leaf buffer's input net
-# A port register far out on a late leaf is given its own buffers from the
-# net above its leaf, one stage at a time until its clock arrives at the
-# target. Returns the arrivals before and after, in ps.
-proc eco_rehang {register cell target_ps corner} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $register]
-    if {$inst eq "NULL"} {
-        error "eco: no register $register"
-    }
-    set clock_iterm [$inst findITerm CLK]
-    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-        error "eco: $register has no connected CLK pin"
-    }
-    set pin_name $register/CLK
-    set before [dict get [rising_arrival_ps [get_pins $pin_name] core_clk] $corner]
-    set leaf [$clock_iterm getNet]
-    set leaf_driver [eco_driver $leaf]
-    if {$leaf_driver eq "NULL"} {
-        error "eco: the clock net of $register has no driving cell"
-    }
-    set parent [[[$leaf_driver getInst] findITerm A] getNet]
-    if {$parent eq "NULL"} {
-        error "eco: [[$leaf_driver getInst] getName] has no input net"
-    }
-    lassign [eco_location $clock_iterm] x y
-    $clock_iterm disconnect
-    $clock_iterm connect $parent
-    set net $parent
-    set stages {}
-    set after 0
-    for {set count 1} {$count <= 4} {incr count} {
-        set buffer [eco_buffer $net [list $clock_iterm] $cell clock $x $y]
-        lappend stages [$buffer getName]
-        set net [$clock_iterm getNet]
-        set after [dict get [rising_arrival_ps [get_pins $pin_name] core_clk] $corner]
-        if {$after >= $target_ps - 5.0} break
-    }
-    eco_estimate $leaf
-    puts [format "eco: %s clock %.1f ps, now %.1f ps through %s from %s" $register $before $after \
-        [join $stages ", "] [$parent getName]]
-    return [list $before $after]
-}
-
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin of an untouched net next to a
 # new cell: that net's wires are destroyed as well and the routing runs
@@ -441,63 +397,4 @@ proc eco_route {reports stage} {
         set rerouted $destroyed
         puts "eco: every signal net routed again on its guides ($destroyed nets)"
     }
-}
-
-# Latest late arrival of a clock at its registers' clock pins, in ps
-proc eco_latest_clock_ps {clock} {
-    set latest -Inf
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
-            set latest [expr {max($latest, $arrival)}]
-        }
-    }
-    return $latest
-}
-
-# Put a repeater halfway along a clock buffer's output run
-# The buffer's loads move to the repeater. ENTRY is DRIVER:CLOCK, the clock
-# whose latest register arrival is printed before and after.
-proc eco_split_run {entry cell} {
-    lassign [split $entry :] driver_name clock
-    set inst [[ord::get_db_block] findInst $driver_name]
-    if {$inst eq "NULL" || $clock eq ""} {
-        error "eco: no clock buffer $driver_name, or no clock named in $entry"
-    }
-    set output [eco_driver_output $inst]
-    set net [$output getNet]
-    set loads {}
-    set far 0
-    lassign [eco_location $output] dx dy
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-            lassign [eco_location $iterm] lx ly
-            if {abs($lx - $dx) + abs($ly - $dy) >= $far} {
-                set far [expr {abs($lx - $dx) + abs($ly - $dy)}]
-                set fx $lx
-                set fy $ly
-            }
-        }
-    }
-    if {![llength $loads]} {
-        error "eco: $driver_name drives no load"
-    }
-    set before [eco_latest_clock_ps $clock]
-    set repeater [eco_buffer $net $loads $cell clock [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
-    eco_estimate $net
-    set after [eco_latest_clock_ps $clock]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    puts [format "eco: %s's run of %.0f um split by %s, latest %s register %.1f ps, now %.1f ps" \
-        $driver_name [expr {$far / double($dbu)}] [$repeater getName] $clock $before $after]
-    return [list $before $after]
-}
-
-proc eco_driver_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "eco: [$inst getName] has no output"
 }

@@ -45,6 +45,7 @@ if {$antenna_nets} {
 
 # Time with global-route parasitics
 estimate_parasitics -global_routing
+
 report_stage 5_groute_before_repair $reports {rx_clk*}
 
 # Repair what the routes broke
@@ -60,6 +61,30 @@ if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
     global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
     estimate_parasitics -global_routing
 }
+
+# Bring outlying port registers to their group on the routes
+# The tree stage balanced them on the placement estimate, which the global
+# routes moved by up to 25 ps in a trial on T8's placement. New leaf buffers
+# are legalized and routed incrementally after each round. This comes after
+# the repair, since the resizer stops on database edits made behind it
+# (EST-0104), and the hold stages that follow see the new leaves.
+set port_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^port_leaf_(\d+)$} [$inst getName] -> number]} {
+        set port_leaves [expr {max($port_leaves, $number)}]
+    }
+}
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+global_route -start_incremental
+set port_buffers [balance_port_registers [core_port_registers] $::env(PORT_WINDOW_PS) $port_master SS {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}]
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "groute: $port_buffers leaf buffers for port registers"
 check_placement -verbose
 
 # Record the overflow

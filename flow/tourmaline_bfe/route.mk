@@ -27,16 +27,32 @@ TOP_CTS_DELAY_BUFFER ?= x4
 TOP_CTS_GATE_CELL ?= ICGx4_ASAP7_75t_$(TOP_CTS_FLAVOUR)
 
 # Repeater spacing on the run from the clock gate to the axi_clk registers
-TOP_CTS_REPEATER_UM ?= 60
+# At 60 um the run's last segment detoured to 238 um of guides for 82 um in T8.
+TOP_CTS_REPEATER_UM ?= 45
 TOP_CTS_CLUSTER_SIZE ?= 20
 TOP_CTS_CLUSTER_DIAMETER ?= 20
+
+# Latest axi_clk register in the placement estimate
+# Global routes read the axi_clk registers about 7 ps later than the estimate
+# in a trial on T8's placement, which leaves about 35 ps under the
+# specification's 420 ps for extraction.
+TOP_CTS_AXI_LATEST_PS ?= 375
+
+# Port registers
+# Sign-off allows 44.4 ps about the group's mean at each corner; the tree
+# stage brings each port register within 20 ps of it in the estimate.
+TOP_CTS_PORT_WINDOW_PS ?= 20
+TOP_CTS_PORT_BUFFER ?= x2
+TOP_GROUTE_PORT_WINDOW_PS ?= 25
 TOP_HOLD_MARGIN_PS ?= 10
 TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
 TOP_CTS_SETTINGS = -s CTS_FLAVOUR=$(TOP_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(TOP_CTS_BUFFERS)' \
 	-s CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) -s TRUNK_BUFFER=$(TOP_CTS_TRUNK_BUFFER) \
 	-s DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) -s CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
 	-s CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) -s HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
-	-s CTS_GATE_CELL=$(TOP_CTS_GATE_CELL) -s CTS_REPEATER_UM=$(TOP_CTS_REPEATER_UM)
+	-s CTS_GATE_CELL=$(TOP_CTS_GATE_CELL) -s CTS_REPEATER_UM=$(TOP_CTS_REPEATER_UM) \
+	-s CTS_AXI_LATEST_PS=$(TOP_CTS_AXI_LATEST_PS) -s CTS_PORT_WINDOW_PS=$(TOP_CTS_PORT_WINDOW_PS) \
+	-s CTS_PORT_BUFFER=$(TOP_CTS_PORT_BUFFER)
 TOP_STAGE_SETTINGS = $(call settings,$(KIT_SETTINGS)) $(TOP_SETTINGS) -s LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl $(TOP_FLOW)/clock_figures.tcl \
 	/opt/signoff/sdc.tcl
@@ -46,9 +62,12 @@ TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl
 # OpenSTA mixes the corners' source latencies, 30 ps late at FF. Hold is
 # therefore repaired on the global routes in sessions of one corner each:
 # shift at SS and at FF, then the functional mode at FF, crossings included.
-# Shift keeps a wider margin, as in the lane. $(1) stage, $(2) input,
-# $(3) mode, $(4) SDC, $(5) corner, $(6) margin in ps
-TOP_SHIFT_HOLD_MARGIN_PS ?= 20
+# Shift had a margin of 20 ps until T8, which put 2,657 buffers on the chains'
+# hops at FF, most of them on hops that met hold without it; at 5 ps the same
+# stage added 366 on a trial of the new trees. The ECO after routing repairs
+# shift hold again on the extracted wires. $(1) stage, $(2) input, $(3) mode,
+# $(4) SDC, $(5) corner, $(6) margin in ps
+TOP_SHIFT_HOLD_MARGIN_PS ?= 5
 define top_hold
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(2) $(TOP_STAGE_INPUTS) $(TOP_FLOW)/hold.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
@@ -74,6 +93,7 @@ top-groute: top-cts
 	  $(call inputs,$(TOP_BUILD)/5_cts.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/groute.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS)) \
 	  $(TOP_STAGE_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
+	  -s PORT_WINDOW_PS=$(TOP_GROUTE_PORT_WINDOW_PS) -s PORT_BUFFER=BUF$(TOP_CTS_PORT_BUFFER)_ASAP7_75t_$(TOP_CTS_FLAVOUR) \
 	  $(call outputs,$(TOP_BUILD)/5_groute.odb $(TOP_REPORTS)/5_groute_summary.txt \
 	    $(TOP_REPORTS)/5_groute_congestion.txt $(TOP_REPORTS)/5_groute_setup.txt \
 	    $(TOP_REPORTS)/5_groute_clock_tree.txt) \
@@ -95,12 +115,13 @@ top-route: top-groute
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
 
 # Timing ECO on the routed top
-# Two stages on the routed database, each against its extracted parasitics
+# Four stages on the routed database, each against its extracted parasitics
 # in a session of one corner (axi_clk is a generated clock, as in the hold
 # stages), each routing again only the nets it changed:
-# - at SS: slew, setup, then the clock edits below (a repeater on the axi_clk
-#   run, and the port register that sign-off found late);
+# - at SS: slew, then setup;
 # - at FF: hold, after the setup repair, so that it cannot undo it;
+# - at FF in shift: hold with the shift SDC (symbol_strobe missed by 4.6 ps
+#   in T8, where only the functional mode was repaired after routing);
 # - at SS: the targeted slew repair alone, for the few pins that the first
 #   stage's routing left over the limit (2 in T8, at the inputs of its own
 #   halfway buffers, whose new wires the placement estimate read short).
@@ -131,25 +152,6 @@ TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_PARTITION_PINS ?= u_lane*/*
 TOP_ECO_PARTITION_SLEW_PS ?= 100
 
-# Port register rehung by the ECO
-# The T7 sign-off read u_formatter.beam_tlast_reg's clock at 455.9 ps at SS,
-# 51.3 ps after the mean of the 98 port registers (404.6 ps) against the
-# specification's 5% of the period (44.4 ps): it sits at the far edge of a
-# leaf whose buffer drives 22.5 fF. It is fed from the net above that leaf
-# through BUFx2 stages to about 20 ps after the mean, which keeps its output's
-# hold (57 ps at SS in T7 at 455.9 ps).
-TOP_ECO_REHANG ?= u_formatter.beam_tlast_reg
-TOP_ECO_REHANG_TARGET_PS ?= 425
-TOP_ECO_CLOCK_BUFFER ?= BUFx2_ASAP7_75t_$(TOP_CTS_FLAVOUR)
-
-# Clock run split by the ECO
-# The T7 measurement read axi_clk's insertion at 454.7 ps at SS against the
-# specification's 420 ps: the run of repeaters from the clock gate west to
-# the axi_clk registers ends in a 71 um wire from axi_run_2 (32.7 fF), and
-# axi_register_root takes 97 ps behind its 166 ps slew. A repeater halfway
-# took the latest axi_clk register from 454.7 to 405.2 ps in a trial on T7.
-TOP_ECO_CLOCK_SPLIT ?= axi_run_2:axi_clk
-TOP_ECO_RUN_BUFFER ?= BUFx16f_ASAP7_75t_$(TOP_CTS_FLAVOUR)
 TOP_ECO_LAST := 5_eco_slew_SS
 
 # Global routing of the changed nets
@@ -168,10 +170,8 @@ define top_eco
 	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) -s ECO_HOLD_MARGIN_PS=$(7) \
 	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
-	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) -s 'ECO_REHANG=$(TOP_ECO_REHANG)' \
+	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
 	  -s 'ECO_PARTITION_PINS=$(TOP_ECO_PARTITION_PINS)' -s ECO_PARTITION_SLEW_PS=$(TOP_ECO_PARTITION_SLEW_PS) \
-	  -s ECO_REHANG_TARGET_PS=$(TOP_ECO_REHANG_TARGET_PS) -s ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
-	  -s 'ECO_CLOCK_SPLIT=$(TOP_ECO_CLOCK_SPLIT)' -s ECO_RUN_BUFFER=$(TOP_ECO_RUN_BUFFER) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
 	    $(TOP_REPORTS)/$(1)_setup.txt $(TOP_REPORTS)/$(1)_hold.txt) \
@@ -179,9 +179,10 @@ define top_eco
 endef
 
 top-eco: top-route
-	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup clock,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS))
 	$(call top_eco,5_eco_hold_FF,5_eco_setup_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS))
-	$(call top_eco,5_eco_slew_SS,5_eco_hold_FF,func,$(TOP_FUNC_SDC),SS,design,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_slew_SS,5_eco_shift_FF,func,$(TOP_FUNC_SDC),SS,design,$(TOP_ECO_HOLD_MARGIN_PS))
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
