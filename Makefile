@@ -150,10 +150,11 @@ LANE_CTS_SETTINGS = -s CTS_FLAVOUR=$(LANE_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(LANE_CT
 lane-cts: lane-place
 	@$(STAGE) $(LANE_BUILD) 5_cts \
 	  $(call inputs,$(LANE_BUILD)/4_place.odb flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl \
-	    $(LANE_FLOW)/cts.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
+	    flow/scan_reorder.tcl $(LANE_FLOW)/cts.tcl $(LANE_FUNC_SDC) /opt/signoff/sdc.tcl $(SS_LIBS) $(FF_LIBS)) \
 	  $(call settings,$(KIT_SETTINGS)) $(LANE_SETTINGS) $(LANE_CTS_SETTINGS) \
+	  -s 'SCAN_CHAINS=$(LANE_SCAN_CHAINS)' -s 'SCAN_DOMAINS=$(LANE_SCAN_DOMAINS)' \
 	  -s SDC_FILE=$(LANE_FUNC_SDC) \
-	  $(call outputs,$(LANE_BUILD)/5_cts.odb $(LANE_BUILD)/5_cts.sdc \
+	  $(call outputs,$(LANE_BUILD)/5_cts.odb $(LANE_BUILD)/5_cts.sdc $(LANE_REPORTS)/5_scan_chains.txt \
 	    $(LANE_REPORTS)/5_cts_summary.txt $(LANE_REPORTS)/5_cts_setup.txt $(LANE_REPORTS)/5_cts_hold.txt) \
 	  -- $(OPENROAD_RUN) $(LANE_FLOW)/cts.tcl
 	@$(STAGE) $(LANE_BUILD) 5_shift_hold \

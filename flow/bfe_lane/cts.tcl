@@ -30,8 +30,8 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
 # scan_clk is no clock in the functional SDC, so the tree builder leaves its
 # 140 um run from the north edge to the mux bare. In shift that run made the
 # rx tree 90 ps later than the core tree at FF. A buffer beside the pin and
-# one halfway to the mux bring it near the rx_clk pin's own delay. The tree
-# builder moves the mux, so this follows the tree.
+# one halfway to the mux cut that to about 60 ps (L7). The tree builder moves
+# the mux, so this follows the tree.
 set block [ord::get_db_block]
 set scan_pin [[$block findBTerm scan_clk] getBBox]
 set mux [[[$block findBTerm rx_clk] getNet] getITerms]
@@ -51,6 +51,9 @@ insert_buffer -net $near_net -buffer_cell $scan_buffer \
     -location [list [expr {($pin_x + $mux_x) / 2}] [expr {($pin_y + $mux_y) / 2}]] \
     -buffer_name scan_clk_mid_buffer -net_name scan_clk_far
 puts [format "cts: scan_clk buffered from (%.1f, %.1f) to the mux at (%.1f, %.1f)" $pin_x $pin_y $mux_x $mux_y]
+
+# Order the scan chains by leaf buffer
+source [file join [file dirname [info script]] .. scan_reorder.tcl]
 
 # Legalize the clock buffers
 set_placement_padding -global -left 0 -right 0

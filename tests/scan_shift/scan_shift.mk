@@ -6,7 +6,7 @@
 # A netlist may also be given as a database (.odb), which the check writes out
 # first, for example SCAN_SHIFT_TOP_NETLIST=build/tourmaline_bfe/4_place.odb.
 SCAN_SHIFT_LANE_NETLIST ?= $(LANE_BUILD)/6_final.v
-SCAN_SHIFT_LANE_CHAINS ?= $(LANE_REPORTS)/4_scan_chains.txt
+SCAN_SHIFT_LANE_CHAINS ?= $(LANE_REPORTS)/5_scan_chains.txt
 SCAN_SHIFT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 SCAN_SHIFT_TOP_CHAINS ?= $(TOP_REPORTS)/4_scan_chains.txt
 SCAN_SHIFT_SELFTEST_CHAIN ?= 2
