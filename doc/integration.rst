@@ -234,6 +234,9 @@ chain          flip-flops                      budget in ``func``     length
 
 The lengths are those of the placement stage's chain report
 (``4_scan_chains.txt`` of each level) in the build that the run table names.
+The clock tree stage orders each chain again by clock leaf and writes the
+order that the layout has to ``5_scan_chains.txt``, with the same ports,
+flip-flops and lengths.
 No chain mixes functional clock domains, and none ends on a synchronizer's
 first stage. The scan flip-flop (SDFH) has an inverted output only, so the
 data inverts at every stage: a chain of odd length gives the shifted pattern

@@ -450,6 +450,11 @@ foreach iterm $read_pins {
 }
 puts "cts: [llength $read_buffers] SRAM read clocks hung on the register tree"
 
+# Order the top's scan chains by leaf buffer
+# This comes before the port registers are found, since a chain's first and
+# last flops are port registers.
+source [file join [file dirname [info script]] .. scan_reorder.tcl]
+
 # Legalize the new buffers before measuring
 set_placement_padding -global -left 0 -right 0
 detailed_placement

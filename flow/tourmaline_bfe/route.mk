@@ -79,10 +79,11 @@ endef
 
 top-cts: top-place
 	@$(STAGE) $(TOP_BUILD) 5_cts \
-	  $(call inputs,$(TOP_BUILD)/4_place.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/cts.tcl $(TOP_FUNC_SDC) \
-	    $(TOP_LANE_INPUTS)) \
+	  $(call inputs,$(TOP_BUILD)/4_place.odb $(TOP_STAGE_INPUTS) flow/scan_reorder.tcl $(TOP_FLOW)/cts.tcl \
+	    $(TOP_FUNC_SDC) $(TOP_LANE_INPUTS)) \
 	  $(TOP_STAGE_SETTINGS) $(TOP_CTS_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) \
-	  $(call outputs,$(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.sdc \
+	  -s 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' -s 'SCAN_DOMAINS=$(TOP_SCAN_DOMAINS)' \
+	  $(call outputs,$(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.sdc $(TOP_REPORTS)/5_scan_chains.txt \
 	    $(TOP_REPORTS)/5_cts_summary.txt $(TOP_REPORTS)/5_cts_setup.txt $(TOP_REPORTS)/5_cts_hold.txt \
 	    $(TOP_REPORTS)/5_cts_clock_tree.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/cts.tcl

@@ -8,7 +8,7 @@
 SCAN_SHIFT_LANE_NETLIST ?= $(LANE_BUILD)/6_final.v
 SCAN_SHIFT_LANE_CHAINS ?= $(LANE_REPORTS)/5_scan_chains.txt
 SCAN_SHIFT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
-SCAN_SHIFT_TOP_CHAINS ?= $(TOP_REPORTS)/4_scan_chains.txt
+SCAN_SHIFT_TOP_CHAINS ?= $(TOP_REPORTS)/5_scan_chains.txt
 SCAN_SHIFT_SELFTEST_CHAIN ?= 2
 SCAN_SHIFT_BUILD := build/scan_shift
 SCAN_SHIFT_RUN = tests/scan_shift/run.sh --liberty '$(SS_LIBS) $(SRAM_LIBS)' --threads $(THREADS) \
