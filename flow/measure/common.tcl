@@ -5,7 +5,7 @@ set measure_failures 0
 set measure_level $::env(MEASURE_LEVEL)
 set measure_corner [expr {[info exists ::env(MEASURE_CORNER)] ? $::env(MEASURE_CORNER) : ""}]
 set measure_mode [expr {[info exists ::env(MEASURE_MODE)] ? $::env(MEASURE_MODE) : ""}]
-if {$measure_level ni {bfe_lane tourmaline_bfe} || $measure_corner ni {SS FF ""} || $measure_mode ni {func shift ""}} {
+if {$measure_level ni {bfe_lane tourmaline_bfe} || $measure_corner ni {SS TT FF ""} || $measure_mode ni {func shift ""}} {
     error "$measure_name: unknown level '$measure_level', corner '$measure_corner' or mode '$measure_mode'"
 }
 puts "$measure_name: level $measure_level, mode '$measure_mode', corner '$measure_corner'"

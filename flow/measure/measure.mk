@@ -30,7 +30,7 @@ endif
 MEASURE_EXTRA ?=
 
 # Session environments
-MEASURE_ENV = SS_LIBS='$(SS_LIBS)' FF_LIBS='$(FF_LIBS)' MEASURE_EXTRA='$(MEASURE_EXTRA)' \
+MEASURE_ENV = SS_LIBS='$(SS_LIBS)' TT_LIBS='$(TT_LIBS)' FF_LIBS='$(FF_LIBS)' MEASURE_EXTRA='$(MEASURE_EXTRA)' \
 	MEASURE_LANE_DB=$(MEASURE_LANE_DB) MEASURE_LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
 	MEASURE_LANE_SPEF=$(MEASURE_LANE_SPEF) MEASURE_TOP_DB=$(MEASURE_TOP_DB) \
 	MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF)
@@ -49,10 +49,10 @@ MEASURE_TOP_ENV = $(MEASURE_ENV) MEASURE_LEVEL=tourmaline_bfe MEASURE_MACRO_LIBS
 measure-lane:
 	@$(MAKE) --no-print-directory -k measure-lane-clock measure-lane-gray measure-lane-utilization
 
-# measure every clock in each mode and corner
+# measure every clock in each mode at SS, TT and FF
 measure-lane-clock:
 	@status=0; \
-	for mode in func shift; do for corner in SS FF; do \
+	for mode in func shift; do for corner in SS TT FF; do \
 	  $(MEASURE_LANE_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
 	    $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/clock_tree_$${mode}_$$corner.log -- \
 	    $(OPENROAD_RUN) flow/measure/clock_tree.tcl || status=1; \
@@ -92,10 +92,10 @@ else
 	@echo "measure: top $(MEASURE_TOP_STAGE) from $(MEASURE_TOP_NETLIST) and $(MEASURE_TOP_SPEF)"
 endif
 
-# measure every clock across the hierarchy in each mode and corner
+# measure every clock across the hierarchy in each mode at SS, TT and FF
 measure-top-clock: measure-top-inputs
 	@status=0; \
-	for mode in func shift; do for corner in SS FF; do \
+	for mode in func shift; do for corner in SS TT FF; do \
 	  $(MEASURE_TOP_ENV) MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
 	    $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/clock_tree_$${mode}_$$corner.log -- \
 	    $(STA_RUN) flow/measure/clock_tree.tcl || status=1; \
