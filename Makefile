@@ -552,3 +552,4 @@ ci-flow:
 include flow/tourmaline_bfe/route.mk
 include flow/measure/measure.mk
 include tests/scan_shift/scan_shift.mk
+include tb/seeds.mk

@@ -81,7 +81,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -152,15 +152,15 @@
     "plusargs": [
       "+test=workload",
       "+test=skew +seed=1",
-      "+test=skew +seed=2",
-      "+test=skew +seed=3",
       "+test=resets +seed=4",
       "+test=reset_cycles +seed=5",
       "+test=corners",
       "+test=map",
       "+test=strobe",
       "+test=lanes",
-      "+test=axi"
+      "+test=axi",
+      "+test=flush",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

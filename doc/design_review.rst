@@ -78,8 +78,8 @@ Plan review
        on edges 9 to 11, and beams 4 to 7 of that tone lose three antennas.
      - Each unit's clock gate stays enabled while a tagged tone is anywhere
        in its 11-edge pipeline.
-     - ``skew``, seeds 1 to 3, where the last tagged tone of each occasion
-       is followed by untagged tones
+     - ``skew``, in each of whose draws the occasions ending at tones 799,
+       1099, 1999 and 2638 are followed by untagged tones
    * - 6
      - medium
      - Inside a symbol a lane delivers a tone every 11.52 core cycles. A
@@ -212,7 +212,8 @@ release unit, the strobe window, the resets and the occasion map.
      - A strobe outside the window sets ``STROBE_ERROR`` and still arms the
        unit. When any buffer overflows, every lane is flushed to its next
        marker together (Tourmaline-BFE specification, Flush).
-     - ``strobe``
+     - ``strobe``, and ``flush``, whose lanes flush to the next marker
+       together after a stall near the end of a symbol
    * - b
      - high
      - A lane comes back up in mid-symbol. Its buffer stays empty until its
@@ -253,3 +254,72 @@ reaches the release unit about four word times after the word reached the
 pins, through the port register, realigner, descrambler and pointer
 synchronizers. Tourmaline-BFE clocking, Strobe window, shows that a strobe
 accepted at that point leaves one free entry.
+
+Closure review
+--------------
+
+After the first full pass, a review of the release unit, the occasion map and
+the testbench found five more cases. The last three are gaps in the
+testbench, where a fault could pass every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 7 30 30 12
+
+   * - \#
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - f
+     - high
+     - A lane overflows again in the first 64 cycles of a flush, after the
+       flush has reached it. The release unit ignored every overflow report
+       in that window, so the lane was never flushed again. A lane a few
+       words behind the others that overflows just after writing the next
+       start of symbol then keeps one tone of it and starts the symbol after
+       one tone and one symbol off.
+     - The unit ignores a lane's overflow reports only until that lane's
+       flushing status has come back, and every later report starts a new
+       flush (Tourmaline-BFE specification, Flush).
+     - ``flush``. Its first round has one lane three words behind the
+       others, which writes the next start of symbol just after the command
+       and then overflows, and checks that the next symbol is exact on
+       every lane. Two more rounds stall one lane with 12 and 15 words of a
+       symbol still to come, and the first of them checks that no lane is
+       left a symbol behind, where it would fill and overflow.
+   * - g
+     - medium
+     - The tag of tone 0 under a new map is taken from the shadow, two core
+       cycles after a shadow write. A commit that completed within three
+       ``axi_clk`` cycles of the last shadow write would start a symbol
+       with a stale tag.
+     - None. The AXI slave completes at most one write in three ``axi_clk``
+       cycles, and the bench asserts this at the ports in every run.
+     - ``axi``, with shadow writes and a commit at the slave's highest rate
+       and the strobe in the cycle of the commit
+   * - h
+     - medium
+     - Three seeds of one skew run drew three sets of lane skews and
+       phases, too few to show constant latency and no elastic-buffer error
+       over the six-word range.
+     - One run draws 20 sets of skews and phases and re-locks every lane
+       between them. ``make bench-seeds`` runs it for seeds 1 to 100 outside
+       CI.
+     - ``skew``, and ``make bench-seeds``
+   * - i
+     - low
+     - ``scan_clk`` stuck at a lane's clock multiplexer shows only in test
+       mode with ``scan_clk`` running, which no run had.
+     - None in the design.
+     - ``scan``, in test mode with ``scan_en`` low, so that ``scan_clk``
+       clocks the core root and every lane
+   * - j
+     - low
+     - A lost bit of a lane's read pointer shows only when the pointer rests
+       at entry 14 and the next start of symbol is written there. A symbol
+       is 6,552 words, so from a reset the starts of symbol fall on entries
+       0 and 8 until an overflow moves them.
+     - None in the design.
+     - ``flush``, whose symbol with two invalid sync headers on every lane
+       moves the next starts of symbol to entries 6 and 14

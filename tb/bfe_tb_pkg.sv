@@ -22,21 +22,24 @@ package bfe_tb_pkg;
     int pause_at;
     int pause_length;
     int idle_every;
+    int idle_count;
 
-    function new(string name, longint start, bfe_symbol symbol, int pause_at, int pause_length, int idle_every);
+    function new(string name, longint start, bfe_symbol symbol, int pause_at, int pause_length, int idle_every,
+                 int idle_count = 1);
       this.name = name;
       this.start = start;
       this.symbol = symbol;
       this.pause_at = pause_at;
       this.pause_length = pause_length;
       this.idle_every = idle_every;
+      this.idle_count = idle_count;
     endfunction
 
-    // Before data word w come one idle if w is a multiple of idle_every, and the pause if w is pause_at.
+    // Before data word w come idle_count idles if w is a multiple of idle_every, and the pause if w is pause_at.
     function longint data_index(int w);
       longint index;
       index = start + 1 + w;
-      if (idle_every > 0) index += w / idle_every;
+      if (idle_every > 0) index += longint'(w / idle_every) * idle_count;
       if (pause_at > 0 && w >= pause_at) index += pause_length;
       return index;
     endfunction
@@ -70,6 +73,8 @@ package bfe_tb_pkg;
     bit silent;
     int burst_at;
     int burst_length;
+    bit late_start;
+    int late_words;
 
     function new(int lane, int skew, int offset, longint unsigned seed, bfe_plan plan);
       this.lane = lane;
@@ -85,6 +90,8 @@ package bfe_tb_pkg;
       silent = 0;
       burst_at = -1;
       burst_length = 0;
+      late_start = 0;
+      late_words = 0;
     endfunction
 
     function logic [65:0] next_block(longint index);
@@ -93,7 +100,16 @@ package bfe_tb_pkg;
       if (!in_segment) begin
         if (segment < plan.segments.size()) begin
           s = plan.segments[segment];
-          if (index > s.start) begin
+          // A lane that is late after a burst may send the marker at once, which uses up its idles between
+          // symbols.
+          if (index > s.start && late_start) begin
+            late_words = int'(index - s.start);
+            late_start = 0;
+            in_segment = 1;
+            next_word = 0;
+            idles_before = 0;
+            return encoder.marker_block();
+          end else if (index > s.start) begin
             bfe_log::error($sformatf("lane %0d reached %s at index %0d, after its start %0d", lane, s.name, index,
                                      s.start));
             segment++;
@@ -117,7 +133,7 @@ package bfe_tb_pkg;
         in_segment = 0;
         segment++;
       end else begin
-        if (s.idle_every > 0 && next_word % s.idle_every == 0) idles_before++;
+        if (s.idle_every > 0 && next_word % s.idle_every == 0) idles_before += s.idle_count;
         if (s.pause_at > 0 && next_word == s.pause_at) idles_before += s.pause_length;
 
         // Idles on this lane alone leave it late by the burst, so a later segment needs a gap that long.

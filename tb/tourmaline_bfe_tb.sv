@@ -6,7 +6,6 @@ module tourmaline_bfe_tb;
   import bfe_model_pkg::*;
   import bfe_tb_pkg::*;
 
-  localparam real RX_PERIOD = 5.12;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Ports
@@ -107,6 +106,9 @@ module tourmaline_bfe_tb;
   string      test_name = "workload";
   int         seed = 1;
   real        period = 0.8888;
+  real        rx_period = 5.12;
+  bit         scan_run = 0;
+  int         draw_count = 20;
   real        watchdog_us = 100.0;
   bit         setup_done = 0;
   real        rx_phase[LANES];
@@ -171,9 +173,17 @@ module tourmaline_bfe_tb;
       #(core_edge_time(k) - $realtime);
       cycle++;
       core_clk = 1;
+      if (scan_run) begin
+        scan_clk = 1;
+        if (!test_mode) rx_clk = '1;
+      end
       k++;
       #(core_edge_time(k) - $realtime);
       core_clk = 0;
+      if (scan_run) begin
+        scan_clk = 0;
+        rx_clk = '0;
+      end
     end
   end
 
@@ -185,8 +195,22 @@ module tourmaline_bfe_tb;
       wait (setup_done);
       rx_data[l] = '0;
       n = 0;
+
+      // In the scan run every lane word follows the one clock of the design.
+      if (scan_run) begin
+        forever begin
+          @(negedge core_clk);
+          rx_data[l] = source[l].next_line_word();
+        end
+      end
       forever begin
-        rise = rx_phase[l] + real'(n) * RX_PERIOD;
+        // Skip the rises that a new phase puts in the past, with their words, so the word count stays on n.
+        rise = rx_phase[l] + real'(n) * rx_period;
+        while (n > 0 && rise < $realtime + 0.2) begin
+          void'(source[l].next_line_word());
+          n++;
+          rise = rx_phase[l] + real'(n) * rx_period;
+        end
         #(rise - $realtime);
         rx_clk[l] = 1;
         k = longint'($ceil((rise + 1.5) / (period / 2.0)));
@@ -257,6 +281,35 @@ module tourmaline_bfe_tb;
       else if (beam_tlast) bfe_log::error($sformatf("beam_tlast without beam_tvalid at edge %0d", cycle));
     end
     axi_outputs_before = axi_outputs;
+  end
+
+  // The slave completes at most one write in three axi_clk cycles. The occasion map takes the tag of tone 0 from
+  // the shadow two core cycles after a shadow write, so a commit written any sooner would start a symbol with a
+  // stale tag. Handshakes are judged at axi_clk edges from the mid-cycle snapshots.
+  localparam int WRITE_SPACING = 3;
+  longint axi_edge_count = 0;
+  longint last_write_edge = -100;
+  bit     aw_held = 0;
+  bit     w_held = 0;
+
+  always @(posedge core_clk) begin : write_spacing
+    if (!axi_rst_n || !core_rst_n || test_mode || near_axi_reset_edge()) begin
+      aw_held = 0;
+      w_held = 0;
+      last_write_edge = -100;
+    end else if (m_phase) begin
+      axi_edge_count++;
+      if (awvalid && m_awready) aw_held = 1;
+      if (wvalid && m_wready) w_held = 1;
+      if (aw_held && w_held) begin
+        if (checks_on && axi_edge_count - last_write_edge < WRITE_SPACING)
+          bfe_log::error($sformatf("AXI write completed at edge %0d, %0d axi_clk cycles after the previous one", cycle,
+                                   axi_edge_count - last_write_edge));
+        last_write_edge = axi_edge_count;
+        aw_held = 0;
+        w_held = 0;
+      end
+    end
   end
 
   // AXI4-Lite master, launching and sampling on axi_clk rising edges
@@ -532,7 +585,7 @@ module tourmaline_bfe_tb;
     rx_rst_n = '0;
     axi_low_from = 0;
     core_low_from = 0;
-    #(12 * RX_PERIOD);
+    #(12 * rx_period);
     @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -572,9 +625,32 @@ module tourmaline_bfe_tb;
     end
   endtask
 
+  // Fixed lane settings. First every lane at no skew except lane 6 at three words, then skews 0 to 6 words from
+  // lane 0 up with lane 7 at 6 as well, phases a fifth of a word apart.
+  real        behind_phase = 1.0;
+
+  task automatic setup_stepped_lanes(bit first);
+    void'($value$plusargs("behind_phase=%f", behind_phase));
+    for (int l = 0; l < LANES; l++) begin
+      if (first) begin
+        skew[l] = (l == 6) ? 3 : 0;
+        rx_phase[l] = (l == 6) ? behind_phase : 0.5 * real'(l);
+      end else begin
+        skew[l] = (l < 6) ? l : 6;
+        rx_phase[l] = 1.024 * real'(l % 5);
+      end
+      offset[l] = 3 + 8 * l;
+      if (first) begin
+        source[l] = new(l, skew[l], offset[l], random.next64(), plan);
+        note($sformatf("lane %0d: skew %0d words, rx_clk phase %.3f ns, bit offset %0d", l, skew[l], rx_phase[l],
+                       offset[l]));
+      end
+    end
+  endtask
+
   // Word timing: common index i is lane word i + skew, which the lane captures one rx period after driving it.
   function automatic real arrival(int l, longint index);
-    return rx_phase[l] + real'(index + skew[l] + 1) * RX_PERIOD;
+    return rx_phase[l] + real'(index + skew[l] + 1) * rx_period;
   endfunction
 
   function automatic real latest_arrival(longint index);
@@ -599,7 +675,8 @@ module tourmaline_bfe_tb;
   endfunction
 
   // A probe symbol stops after four tones until its strobe, so every lane holds tone 0 at the strobe.
-  function automatic bfe_segment add_symbol(bfe_symbol symbol, int gap = 10, bit probe = 0, int idle_every = 0);
+  function automatic bfe_segment add_symbol(bfe_symbol symbol, int gap = 10, bit probe = 0, int idle_every = 0,
+                                            int idle_count = 1);
     bfe_segment segment;
     bfe_segment previous;
     longint start;
@@ -609,11 +686,11 @@ module tourmaline_bfe_tb;
     start = free_index();
     previous = plan.last();
     if (previous != null && previous.end_index() + 1 + gap > start) start = previous.end_index() + 1 + gap;
-    segment = new(name, start, symbol, probe ? 8 : 0, probe ? 20 : 0, idle_every);
+    segment = new(name, start, symbol, probe ? 8 : 0, probe ? 20 : 0, idle_every, idle_count);
     plan.segments.push_back(segment);
     note($sformatf("%s planned: marker at index %0d, first data word at the pins from %.3f to %.3f us", name, start,
-                   (earliest_arrival(segment.data_index(0)) - RX_PERIOD) / 1000.0,
-                   (latest_arrival(segment.data_index(0)) - RX_PERIOD) / 1000.0));
+                   (earliest_arrival(segment.data_index(0)) - rx_period) / 1000.0,
+                   (latest_arrival(segment.data_index(0)) - rx_period) / 1000.0));
     return segment;
   endfunction
 
@@ -674,7 +751,7 @@ module tourmaline_bfe_tb;
     else
       note($sformatf("%s started by the strobe at edge %0d, %0d beam words expected", segment.name, strobe_edge,
                      expected.words.size()));
-    deadline = latest_arrival(segment.end_index()) + 400.0;
+    deadline = latest_arrival(segment.end_index()) + (scan_run ? 800.0 : 400.0);
     if (deadline > last_deadline) last_deadline = deadline;
     fork
       begin
@@ -914,6 +991,7 @@ module tourmaline_bfe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("draws=%d", draw_count));
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++) name_hash = mix64(name_hash ^ longint'(test_name[i]));
     random = new(name_hash ^ longint'(seed));
@@ -923,22 +1001,40 @@ module tourmaline_bfe_tb;
     case (test_name)
       "workload": watchdog_us = 260.0;
       "corners": watchdog_us = 480.0;
+      "skew": watchdog_us = 100.0 + 60.0 * real'(draw_count);
+      "flush": watchdog_us = 600.0;
+      "scan": watchdog_us = 600.0;
       default: watchdog_us = 300.0;
     endcase
+
+    // One clock waveform for every input clock in the scan run, at the scan_clk period
+    if (test_name == "scan") begin
+      scan_run = 1;
+      period = 10.0;
+      rx_period = period;
+      note("scan run: core_clk, scan_clk and every rx_clk on one 10 ns waveform, +period_ns not used");
+    end
     note($sformatf("test %s, seed %0d, core_clk period %.4f ns", test_name, seed, period));
     // Every lane at one bit offset, when asked for
     fixed_offset = -1;
     void'($value$plusargs("offset=%d", fixed_offset));
     case (test_name)
       "skew": setup_lanes(1, fixed_offset);
+      "flush": setup_stepped_lanes(1);
       "strobe": setup_lanes(1, fixed_offset, 1);
       "reset_cycles": setup_lanes(0, (fixed_offset >= 0) ? fixed_offset : 0);
       default: setup_lanes(0, fixed_offset);
     endcase
+    if (scan_run) begin
+      for (int l = 0; l < LANES; l++) rx_phase[l] = period / 2.0;
+      note("scan run: every lane word is launched on the falling edge of scan_clk, phases above not used");
+    end
     setup_done = 1;
     case (test_name)
       "workload": test_workload();
       "skew": test_skew();
+      "flush": test_flush();
+      "scan": test_scan();
       "resets": test_resets();
       "reset_cycles": test_reset_cycles();
       "corners": test_corners();

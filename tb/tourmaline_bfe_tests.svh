@@ -36,26 +36,238 @@
     check_errors("end of the workload", 0, 0, 0, 0);
   endtask
 
-  // Random skews and phases with occasion boundaries and idles inside the symbol
+  int busy_lanes = 0;
+
+  // New lane skews over the whole six-word range, rx_clk phases and bit offsets, taken up through an rx reset of
+  // every lane. Pointers restart at entry 0, so every lane reads its tones from even entries.
+  task automatic redraw_lanes(int draw);
+    int low_lane;
+    int high_lane;
+    for (int l = 0; l < LANES; l++) begin
+      skew[l] = random.range(0, 6);
+      rx_phase[l] = real'(random.range(0, 5119)) / 1000.0;
+      offset[l] = random.range(1, 65);
+    end
+    low_lane = random.range(0, LANES - 1);
+    high_lane = (low_lane + random.range(1, LANES - 1)) % LANES;
+    skew[low_lane] = 0;
+    skew[high_lane] = 6;
+    relock_lanes($sformatf("draw %0d", draw));
+  endtask
+
+  // Take up the lane settings in skew, rx_phase and offset through an rx reset of every lane
+  task automatic relock_lanes(string why);
+    busy_lanes = LANES;
+    for (int l = 0; l < LANES; l++) begin
+      automatic int lane_index = l;
+      fork
+        begin
+          rx_fall(lane_index);
+          rx_rst_n[lane_index] = 0;
+          source[lane_index].skew = skew[lane_index];
+          source[lane_index].encoder.offset = offset[lane_index];
+          repeat (8) rx_fall(lane_index);
+          rx_rst_n[lane_index] = 1;
+          busy_lanes--;
+        end
+      join_none
+    end
+    wait (busy_lanes == 0);
+    for (int l = 0; l < LANES; l++)
+      note($sformatf("%s, lane %0d: skew %0d words, rx_clk phase %.3f ns, bit offset %0d", why, l, skew[l],
+                     rx_phase[l], offset[l]));
+  endtask
+
+  // Count the overflow and underflow flags that a draw left
+  int overflow_count = 0;
+  int underflow_count = 0;
+
+  task automatic count_buffer_errors(string where);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    axi_read(ADDR_LANE_ERRORS, value, response, completed);
+    if (!completed) bfe_log::error($sformatf("%s: LANE_ERRORS read did not complete", where));
+    overflow_count += $countones(value[7:0]);
+    underflow_count += $countones(value[15:8]);
+  endtask
+
+  // Many draws of lane skew and rx_clk phase, each with a probe symbol that is checked against the model
   task automatic test_skew();
     bfe_segment segment;
     bfe_expected_symbol expected;
+    int draws;
+    int latency_low;
+    int latency_high;
+    draws = draw_count;
     power_up();
     write_weight_set(0, WEIGHTS_RANDOM);
     write_weight_set(1, WEIGHTS_RANDOM);
     write_entry(0, 1, 0, 0, 800, 0, 1, 1);
     write_entry(1, 1, 0, 1500, 500, 1, 2, 1);
-    write_entry(2, 1, 1, 2500, 139, 1, 7, 1);
     write_entry(3, 1, 0, 1000, 100, 0, 4, 1);
     write_entry(4, 1, 0, 3200, 76, 1, 5, 1);
+    for (int draw = 0; draw < draws; draw++) begin
+      if (draw > 0) begin
+        settle();
+        count_buffer_errors($sformatf("draw %0d", draw - 1));
+        check_errors($sformatf("end of draw %0d", draw - 1), 0, 0, 0, 0);
+        redraw_lanes(draw);
+      end
+
+      // A new PRACH occasion in every draw, so each symbol has an occasion boundary at tone 2638
+      write_entry(2, 1, 1, 2500, 139, 1, 7 + draw, 1);
+      commit();
+      wait_lanes_up(8'hFF, $sformatf("draw %0d", draw));
+      if (draw > 0) begin
+        count_buffer_errors($sformatf("draw %0d before its symbol", draw));
+        check_errors($sformatf("draw %0d after the rx resets", draw), 0, 24'hFF_0000, 0, 0);
+      end
+      segment = add_symbol(new_symbol(), 10, 1, random.chance(50) ? random.range(40, 400) : 0);
+      run_symbol(segment, null, 1, expected);
+      if (draw == 0) begin
+        wait_for_word(segment, 3000);
+        check_status_running("skew draw 0", 8'hFF);
+      end
+    end
+    settle();
+    count_buffer_errors($sformatf("draw %0d", draws - 1));
+    check_errors("end of the skew run", 0, 0, 0, 0);
+
+    latency_low = 1000;
+    latency_high = -1;
+    foreach (latencies[i]) begin
+      if (latencies[i] < latency_low) latency_low = latencies[i];
+      if (latencies[i] > latency_high) latency_high = latencies[i];
+    end
+    if (latencies.size() != draws)
+      bfe_log::error($sformatf("%0d latencies measured in %0d draws", latencies.size(), draws));
+    $display("SKEW draws %0d latency %0d %0d overflows %0d underflows %0d", draws, latency_low, latency_high,
+             overflow_count, underflow_count);
+  endtask
+
+  // A stall of one lane near the end of a symbol, so that the other lanes overflow while some of them already hold
+  // the next start of symbol behind older words. Each stall round leaves a different number of words unread. The
+  // symbol after the stalled one has no strobe, and no beam word of it may appear. The next probe symbol must be
+  // complete and exact on every lane, with the latency of the others.
+  //
+  // In the first stall round lane 0 overflows, lanes 0 to 3 hold the next start of symbol behind older words and
+  // discard to the one after, and lanes 4 to 6 stop at it. Lanes 1 and 2 report overflows 7 and 14 cycles after the
+  // flush starts, after it has reached them, and the new flush finds lanes 4 to 6 holding that start of symbol, so
+  // every lane moves on together. A lane left a symbol behind fills and overflows, so only lanes 0 to 2 and the
+  // stalled lane may show an overflow.
+  task automatic test_flush();
+    localparam int STALL_LANE = 7;
+    localparam int STALL_WORDS = 40;
+    int unread[$] = '{12, 15};
+    logic [7:0] overflow_exact[$] = '{8'h87, 8'h00};
+    bfe_segment stalled;
+    bfe_segment dropped;
+    bfe_segment previous;
+    bfe_expected_symbol expected;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_entry(0, 1, 0, 0, TONES, 0, 1, 1);
     commit();
     wait_lanes_up(8'hFF, "after power-up");
-    segment = add_symbol(new_symbol(), 10, 1, random.range(40, 400));
-    run_symbol(segment, null, 1, expected);
-    wait_for_word(segment, 3000);
-    check_status_running("skew symbol 0", 8'hFF);
+
+    // Lane 6 runs three words behind the others. Lane 7 stalls with 14 words of the symbol to come, and lane 0
+    // then overflows on word 2 of the next symbol, so the others hold that start of symbol and discard to the one
+    // after. Lane 6 writes it just after the flush command and overflows on word 2, because its write side has not
+    // yet seen the discards. It ends its flush on a start of symbol with one tone behind it, and its write side
+    // discards to the next marker. Lane 7 loses lock meanwhile and writes again from the marker after. Unless lane
+    // 6's overflow starts a new flush, lane 6 starts the next symbol one tone and one symbol off.
+    stalled = add_symbol(new_symbol(), 10, 1);
+    source[STALL_LANE].burst_at = DATA_WORDS - 14;
+    source[STALL_LANE].burst_length = 60;
+    source[STALL_LANE].late_start = 1;
+    run_symbol(stalled, null, 1, expected, 8'hFF, 1);
+    dropped = add_symbol(new_symbol());
+    note($sformatf("lane 6 three words behind, lane %0d stalls with 14 words of %s unread, %s has no strobe",
+                   STALL_LANE, stalled.name, dropped.name));
+    wait_until(arrival(0, dropped.data_index(2)) + 20.0);
+    note($sformatf("lane %0d loses lock", STALL_LANE));
+    source[STALL_LANE].invalid_headers = 48;
+    wait_until(latest_arrival(dropped.end_index()) + 100.0 * rx_period);
+    check_errors("lane 6 three words behind", 24'h80_0001, 24'h80_00FF, 4'b0100, 0);
+    stalled = add_symbol(new_symbol(), 100, 1);
+    run_symbol(stalled, dropped, 1, expected);
     settle();
-    check_errors("end of the skew run", 0, 0, 0, 0);
+    check_errors("symbol after lane 6 was three words behind", 0, 0, 0, 0);
+
+    // Skews of 0 to 6 words for the rounds
+    setup_stepped_lanes(0);
+    relock_lanes("rounds");
+    wait_lanes_up(8'hFF, "after the rx resets");
+    check_errors("after the rx resets", 0, 24'hFF_0000, 0, 0);
+    previous = null;
+    foreach (unread[r]) begin
+      // Stall one lane with the last words of the symbol still to come
+      stalled = add_symbol(new_symbol(), (previous == null) ? 10 : 2 * STALL_WORDS, 1);
+      source[STALL_LANE].burst_at = DATA_WORDS - unread[r];
+      source[STALL_LANE].burst_length = STALL_WORDS;
+      source[STALL_LANE].late_start = 1;
+      run_symbol(stalled, previous, 1, expected, 8'hFF, 1);
+      dropped = add_symbol(new_symbol());
+      note($sformatf("round %0d: lane %0d stalls with %0d words of %s unread, %s follows without a strobe", r,
+                     STALL_LANE, unread[r], stalled.name, dropped.name));
+
+      // Every lane flushes to the symbol after the dropped one, and waits there for it.
+      wait_until(latest_arrival(dropped.end_index()) + real'(STALL_WORDS) * rx_period);
+      if (overflow_exact[r] != 0)
+        check_errors($sformatf("round %0d", r), 24'(overflow_exact[r]), 24'(overflow_exact[r]), 4'b0100, 0);
+      else
+        check_errors($sformatf("round %0d", r), 0, 24'h00_00FF, 4'b0100, 0, 8'hFF & ~8'(1 << STALL_LANE));
+      previous = dropped;
+    end
+
+    // A dropped symbol with two invalid sync headers on every lane. A lane that writes the whole symbol then takes
+    // its next start of symbol six entries on instead of eight, so of the two symbols that follow, one starts with
+    // that lane's read pointer resting at entry 14 and the other at entry 6.
+    dropped = add_symbol(new_symbol(), 2 * STALL_WORDS);
+    wait_for_word(dropped, 4000);
+    note($sformatf("two invalid sync headers on every lane in %s, which has no strobe", dropped.name));
+    for (int l = 0; l < LANES; l++) source[l].invalid_headers = 2;
+    wait_until(latest_arrival(dropped.end_index()) + 10.0 * rx_period);
+    check_errors("two invalid headers", 0, 24'h00_00FF, 4'b0100, 0, 8'h01);
+    previous = dropped;
+
+    // Every lane must start together on the next symbols.
+    for (int k = 0; k < 2; k++) begin
+      stalled = add_symbol(new_symbol(), 10, 1);
+      run_symbol(stalled, previous, 1, expected);
+      wait_for_word(stalled, 3000);
+      check_status_running($sformatf("symbol %0d after the rounds", k), 8'hFF);
+      previous = stalled;
+    end
+    settle();
+    check_errors("end of the flush run", 0, 0, 0, 0);
+  endtask
+
+  // Test mode with scan_en low, so scan_clk clocks the core root and every lane's rx tree through their clock
+  // multiplexers. The settings go in over AXI in function mode on the same clock, and the lane words follow
+  // scan_clk with four idles before each data word, so a tone takes ten cycles against the release's eight.
+  task automatic test_scan();
+    bfe_segment segment;
+    bfe_expected_symbol expected;
+    power_up();
+    write_weight_set(0, WEIGHTS_RANDOM);
+    write_entry(0, 1, 0, 0, TONES, 0, 1, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up on the scan clock waveform");
+
+    // Switch in the low phase, where every clock input is low
+    @(negedge core_clk);
+    test_mode = 1;
+    note("test mode: scan_clk clocks the core root and every lane, the rx_clk pins are stopped");
+    segment = add_symbol(new_symbol(), 10, 1, 1, 4);
+    run_symbol(segment, null, 1, expected);
+    settle();
+    @(negedge core_clk);
+    test_mode = 0;
+    note("function mode again");
+    wait_cycles(12);
+    check_errors("end of the scan clock run", 0, 0, 0, 0);
   endtask
 
   // Random inputs while no reset has acted yet
@@ -184,8 +396,6 @@
     write_reg(ADDR_LANE_ENABLE, is_write ? 32'hFF : 32'h7E);
   endtask
 
-  int busy_lanes = 0;
-
   task automatic test_reset_cycles();
     bfe_segment segment;
     bfe_expected_symbol expected;
@@ -275,7 +485,7 @@
     source[stalled].burst_at = 2 * 2251;
     source[stalled].burst_length = 100;
     run_symbol(segment, null, 1, expected);
-    wait_until(arrival(stalled, segment.data_index(2 * 2251)) + 60.0 * RX_PERIOD);
+    wait_until(arrival(stalled, segment.data_index(2 * 2251)) + 60.0 * rx_period);
     note($sformatf("lane %0d idle since tone 2251", stalled));
     check_errors("idles on one lane", 0, 24'h00_00FF & ~24'(1 << stalled), 4'b0100, 0, 8'hFF & ~8'(1 << stalled));
     settle();
@@ -491,7 +701,7 @@
     // Words reach the release unit's count this long after their rx edge at the pins.
     measure_release_delay(segment[1], expected[1]);
     note($sformatf("strobe at the late end of the window, release delay %.2f ns", release_delay_max));
-    t = earliest_arrival(segment[2].data_index(0)) + release_delay_max + 8.5 * RX_PERIOD;
+    t = earliest_arrival(segment[2].data_index(0)) + release_delay_max + 8.5 * rx_period;
     fire_strobe(t, strobe_edge);
     expect_symbol(segment[2], 8'hFF, strobe_edge, 0, 0, expected[2]);
     segment[3] = add_symbol(new_symbol());
@@ -509,7 +719,7 @@
     check_errors("early end of the window", 0, 0, 0, 0);
 
     note("late strobe");
-    t = earliest_arrival(segment[4].data_index(0)) + release_delay_max + 11.25 * RX_PERIOD;
+    t = earliest_arrival(segment[4].data_index(0)) + release_delay_max + 11.25 * rx_period;
     fire_strobe(t, strobe_edge);
     expect_symbol(segment[4], 8'hFF, strobe_edge, 0, 0, expected[4]);
     wait_cycles(200);
@@ -528,7 +738,7 @@
   task automatic sweep_offsets();
     // After a slip of one bit the search restarts at the next offset, which is the new one, so the lane is down
     // for 64 headers and the handshake. Going round all 66 offsets takes at least 64 words more.
-    localparam real SLIP_DOWN_LIMIT = 96.0 * RX_PERIOD;
+    real slip_down_limit = 96.0 * rx_period;
     int steps[LANES][$];
     int step[LANES];
     int slip_step[LANES];
@@ -570,9 +780,9 @@
           if (step[l] == slip_step[l]) begin
             note($sformatf("lane %0d down for %.1f ns after a slip from offset %0d to %0d", l,
                            $realtime - down_at[l], steps[l][step[l] - 1], steps[l][step[l]]));
-            if ($realtime - down_at[l] > SLIP_DOWN_LIMIT)
+            if ($realtime - down_at[l] > slip_down_limit)
               bfe_log::error($sformatf("lane %0d took %.1f ns to lock after a one-bit slip, at most %.1f ns allowed",
-                                       l, $realtime - down_at[l], SLIP_DOWN_LIMIT));
+                                       l, $realtime - down_at[l], slip_down_limit));
           end
           step[l]++;
           seen_down[l] = 0;
@@ -791,9 +1001,9 @@
     checks_on = 0;
     test_mode = 1;
     for (int l = 0; l < LANES; l++) source[l].silent = 1;
-    #(40.0 * RX_PERIOD);
+    #(40.0 * rx_period);
     for (int l = 0; l < LANES; l++) source[l].silent = 0;
-    #(12.0 * RX_PERIOD);
+    #(12.0 * rx_period);
     @(negedge core_clk);
     test_mode = 0;
     wait_cycles(12);
@@ -809,6 +1019,102 @@
                                  status));
     end
     check_errors("after test mode", 0, 0, 0, 0);
+  endtask
+
+  // Writes back to back at the slave's highest rate, BREADY held high. With strobe_at_last the strobe is sampled
+  // at the edge of the last write's handshake.
+  task automatic write_burst(input logic [13:0] addresses[$], input logic [31:0] values[$], input bit strobe_at_last,
+                             output longint strobe_edge);
+    logic [1:0] responses[$];
+    longint done_edges[$];
+    int last;
+    int aw_index;
+    int w_index;
+    int done_index;
+    int waited;
+    bit strobe_now;
+    while (write_busy) @(posedge core_clk);
+    write_busy = 1;
+    last = addresses.size() - 1;
+    aw_index = 0;
+    w_index = 0;
+    done_index = 0;
+    waited = 0;
+    strobe_edge = -1;
+    axi_edge();
+    @(negedge core_clk);
+    awaddr = addresses[0];
+    wdata = values[0];
+    wstrb = 4'hF;
+    awvalid = 1;
+    wvalid = 1;
+    bready = 1;
+    forever begin
+      @(posedge core_clk);
+
+      // Handshakes at an axi_clk edge
+      if (m_phase) begin
+        if (awvalid && m_awready) aw_index++;
+        if (wvalid && m_wready) w_index++;
+        if (aw_index > done_index && w_index > done_index) begin
+          done_edges.push_back(axi_edge_count);
+          done_index++;
+        end
+        if (m_bvalid) responses.push_back(m_bresp);
+      end
+      if (responses.size() == addresses.size()) break;
+
+      // READY changes only at axi_clk edges, so the last handshake is known one core edge ahead.
+      strobe_now = strobe_at_last && strobe_edge < 0 && !m_phase && aw_index == last && w_index == last
+                   && awvalid && m_awready && wvalid && m_wready;
+      @(negedge core_clk);
+      symbol_strobe = strobe_now;
+      if (strobe_now) strobe_edge = cycle + 1;
+      awvalid = aw_index <= last;
+      wvalid = w_index <= last;
+      if (awvalid) awaddr = addresses[aw_index];
+      if (wvalid) wdata = values[w_index];
+      waited++;
+      if (waited > 400) begin
+        bfe_log::error($sformatf("write burst of %0d timed out after %0d responses", addresses.size(),
+                                 responses.size()));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    symbol_strobe = 0;
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    write_busy = 0;
+
+    // Each response against the model, and the spacing that the burst reached
+    foreach (responses[i]) begin
+      if (responses[i] != model.write(addresses[i], values[i], 4'hF))
+        bfe_log::error($sformatf("burst write %0d to %h: response %0d", i, addresses[i], responses[i]));
+    end
+    for (int i = 1; i < done_edges.size(); i++) begin
+      if (done_edges[i] - done_edges[i - 1] != WRITE_SPACING)
+        bfe_log::error($sformatf("burst writes %0d and %0d completed %0d axi_clk cycles apart, not at the highest rate",
+                                 i - 1, i, done_edges[i] - done_edges[i - 1]));
+    end
+    if (strobe_at_last && strobe_edge < 0) bfe_log::error("no strobe at the last write of the burst");
+    note($sformatf("burst of %0d writes, one every %0d axi_clk cycles, strobe at edge %0d", addresses.size(),
+                   WRITE_SPACING, strobe_edge));
+  endtask
+
+  // Shadow writes at the highest rate into a commit, the last of them changing the tag of tone 0, with the strobe
+  // in the cycle of the commit's handshake
+  task automatic commit_burst(input bfe_segment segment, input bfe_segment previous,
+                              output bfe_expected_symbol expected);
+    logic [13:0] addresses[$];
+    logic [31:0] values[$];
+    longint strobe_edge;
+    addresses = '{map_address(7, 1), map_address(0, 1), map_address(7, 0), ADDR_CONTROL, ADDR_LANE_ENABLE};
+    values = '{entry_word1(4, 3, 1), entry_word1(4, 6, 1), entry_word0(1, 1, 0, 139), 32'h1, 32'hFF};
+    wait_until(normal_strobe_time(segment, previous) - 12.0 * period);
+    write_burst(addresses, values, 1, strobe_edge);
+    expect_symbol(segment, 8'hFF, strobe_edge, 0, 0, expected);
   endtask
 
   task automatic test_axi();
@@ -906,6 +1212,11 @@
     wait_cycles(100);
     read_reg(ADDR_CONTROL, value);
     check_errors("shadow write while pending", 0, 0, 0, 0);
+
+    note("shadow writes and a commit at the slave's highest rate, strobe at the commit");
+    segment[1] = add_symbol(new_symbol());
+    commit_burst(segment[1], segment[0], expected[1]);
     settle();
+    check_prach_status("occasion 3 from the burst", 0, 3, 0);
     check_errors("end of the AXI run", 0, 0, 0, 0);
   endtask
