@@ -173,12 +173,32 @@ sends a flush command to every lane of the set. Each lane then discards every
 word that it holds when the command arrives, and every following word up to
 the next SOS. The symbol in which the overflow happened is therefore dropped
 by every lane, even where its SOS was already in the buffer behind older
-words. The flush ends when no
-lane of the set is flushing. Overflow reports in the first 64 cycles of a
-flush are ignored, because the lanes that overflow within the skew report it
-after the flush has reached them. A strobe during a flush arms the unit and is
-inside its window. Lanes that run before the first strobe therefore overflow
-once, flush to the next marker, and start with the next strobe.
+words. The flush ends when no lane of the set is flushing. A strobe during a
+flush arms the unit and is inside its window. Lanes that run before the first
+strobe therefore overflow once, flush to the next marker, and start with the
+next strobe.
+
+An overflow report crosses a synchronizer that the flushing status does not,
+so a lane that overflowed before the command reached it can report it after
+the flush has started. Such a report is stale: the lane already discards to
+the SOS that the flush aims at, and a second flush would make the lanes that
+have reached that SOS discard it. With F the edge at which the unit registers
+the flush command, the command reaches the lanes at F + 2 and their flushing
+status reaches the unit at F + 4. The unit ignores the overflow reports of
+each lane of the flush until two cycles after it first sees that lane
+flushing, which covers every report up to the column register's edge F + 6.
+Every later report of the lane, during the flush or after it, starts a new
+flush. A lane that goes down is no longer waited for, since it writes again
+only from a marker.
+
+The new flush is needed by a lane that wrote the next SOS just before the
+command and then overflowed in the new symbol, because its write side had not
+yet seen the first discards. That lane would otherwise end its flush on a
+symbol that it no longer holds in full. A lane that overflows after the
+command in the symbol being flushed starts a new flush as well. The lanes that
+are still discarding then end on the same SOS as before. A lane that had
+already reached its SOS ends one symbol later, and the lanes that end earlier
+fill while it discards, overflow, and are flushed to the same SOS.
 
 Latency
 ~~~~~~~

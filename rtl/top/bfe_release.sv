@@ -60,12 +60,17 @@ module bfe_release (
     // words a lane may hold when the strobe arrives
     localparam logic [4:0] WINDOW_WORDS = 5'd10;
 
-    // Lanes that overflowed before the flush reached them still report it
-    // for some cycles, and a second flush would make a lane that has already
-    // reached the next start of symbol discard it. The first 64 cycles of a
-    // flush therefore ignore overflow reports, and the flushing flags, which
-    // arrive about five cycles after the flush edge.
-    localparam logic [5:0] FLUSH_WAIT = 6'd63;
+    // The flush command reaches the lanes at F + 2 and their flushing flags
+    // come back at F + 4, so the flags seen in the four cycles after the
+    // flush edge F are from before the command.
+    localparam logic [1:0] FLUSH_TRANSIT = 2'd3;
+
+    // An overflow that a lane had before the flush reached it is reported up
+    // to two cycles after the lane's first flushing flag, because it crosses
+    // a synchronizer that the flag does not. It must not start a second flush,
+    // which would make a lane that has already reached the next start of
+    // symbol discard it. Every later report is a new overflow.
+    localparam logic [1:0] STALE_WAIT = 2'd3;
 
     localparam logic [1:0] STATE_IDLE  = 2'd0;
     localparam logic [1:0] STATE_RUN   = 2'd1;
@@ -79,8 +84,9 @@ module bfe_release (
     logic [2:0]              gap_q;
     logic [STATUS_DELAY-2:1] history_q;
     logic                    in_flight_q;
-    logic [5:0]              flush_timer_q;
-    logic                    flush_settling_q;
+    logic [1:0]              transit_count_q;
+    logic                    transit_q;
+    logic [7:0][1:0]         stale_count_q;
     logic [11:0]             next_tone_q;
     logic [11:0]             tone_after_q;
     logic                    tone_is_last_q;
@@ -113,6 +119,8 @@ module bfe_release (
     logic                    none_hold_word;
     logic                    any_over_window;
     logic                    any_flushing;
+    logic [7:0]              lane_stale;
+    logic [7:0]              lane_overflow;
     logic                    slot_open;
     logic                    running;
     logic                    idle;
@@ -165,14 +173,23 @@ module bfe_release (
     assign idle     = (state_q == STATE_IDLE);
     assign flushing = (state_q == STATE_FLUSH);
 
+    // act on a lane's overflow once its stale reports are over
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            lane_stale[lane] = (stale_count_q[lane] != 2'd0);
+        end
+    end
+
+    assign lane_overflow = col_status_overflow & lane_enable_q & ~lane_stale;
+
     // decide this cycle's action
-    assign flush_start  = |(col_status_overflow & lane_enable_q) & ~flush_settling_q;
+    assign flush_start  = |lane_overflow;
     assign abandon      = running & set_empty & ~flush_start;
     assign release_tone = running & ~set_empty & all_have_tone & slot_open & ~flush_start;
     assign start        = idle & armed_q & ~set_empty & all_have_start & slot_open & ~flush_start;
     assign release_now  = start | release_tone;
     assign last_release = release_tone & tone_is_last_q;
-    assign flush_end    = flushing & ~flush_settling_q & ~any_flushing & ~flush_start;
+    assign flush_end    = flushing & ~transit_q & ~any_flushing & ~flush_start;
 
     // Join lanes only where no lane can be caught in mid-symbol. The end of a
     // flush is a join point too, so that a lane that went down and came back
@@ -210,8 +227,9 @@ module bfe_release (
             gap_q          <= 3'd7;
             history_q      <= '0;
             in_flight_q    <= 1'b0;
-            flush_timer_q  <= 6'd0;
-            flush_settling_q <= 1'b0;
+            transit_count_q <= 2'd0;
+            transit_q      <= 1'b0;
+            stale_count_q  <= '0;
             next_tone_q    <= 12'd0;
             strobe_error_q <= 1'b0;
             flush_seen_q   <= 1'b0;
@@ -242,12 +260,29 @@ module bfe_release (
             in_flight_q <= release_now | rel_valid_q | (|history_q);
 
             if (flush_start) begin
-                flush_timer_q <= FLUSH_WAIT;
-            end else if (flush_timer_q != 6'd0) begin
-                flush_timer_q <= flush_timer_q - 6'd1;
+                transit_count_q <= FLUSH_TRANSIT;
+            end else if (transit_count_q != 2'd0) begin
+                transit_count_q <= transit_count_q - 2'd1;
             end
 
-            flush_settling_q <= flush_start | (flush_timer_q > 6'd1);
+            transit_q <= flush_start | (transit_count_q != 2'd0);
+
+            // Wait for each flushed lane's own flushing flag, then for its
+            // stale reports. A lane that goes down leaves the wait, because
+            // it writes again only from a marker.
+            for (int lane = 0; lane < 8; lane++) begin
+                if (flush_start) begin
+                    stale_count_q[lane] <= ready_lanes[lane] ? STALE_WAIT : 2'd0;
+                end else if (stale_count_q[lane] == STALE_WAIT) begin
+                    if (~col_status_up[lane]) begin
+                        stale_count_q[lane] <= 2'd0;
+                    end else if (~transit_q & col_status_flushing[lane]) begin
+                        stale_count_q[lane] <= STALE_WAIT - 2'd1;
+                    end
+                end else if (stale_count_q[lane] != 2'd0) begin
+                    stale_count_q[lane] <= stale_count_q[lane] - 2'd1;
+                end
+            end
 
             if (last_release | abandon | flush_start) begin
                 next_tone_q <= 12'd0;
