@@ -132,8 +132,11 @@ lane-place: lane-pdn
 LANE_CTS_FLAVOUR ?= $(PRIMARY)
 LANE_CTS_BUFFERS ?= x4 x8 x12
 LANE_CTS_ROOT_BUFFER ?= x12
-LANE_CTS_CLUSTER_SIZE ?= 20
-LANE_CTS_CLUSTER_DIAMETER ?= 20
+# Clusters of 30 within 30 um: with 20, the tree on the placement without the
+# placer's kept buffers clocked the psum_output port registers 27 ps early at
+# FF and read 64.6 ps of core_clk skew at SS; with 30, 25.6 ps.
+LANE_CTS_CLUSTER_SIZE ?= 30
+LANE_CTS_CLUSTER_DIAMETER ?= 30
 LANE_HOLD_MARGIN_PS ?= 10
 LANE_SHIFT_SDC ?= constraints/bfe_lane.shift.sdc
 

@@ -167,9 +167,7 @@ foreach {bit domain} $reorder_chains {
         if {![reorder_is_buffer $inst]} {
             error "reorder: chain $bit passes [$inst getName] ([[$inst getMaster] getName])"
         }
-        if {[llength $flops]} {
-            dict lappend reorder_hop_buffers $bit [$inst getName]
-        }
+        dict lappend reorder_hop_buffers $bit [$inst getName]
         set load [$inst findITerm A]
         set net [$load getNet]
     }
@@ -333,15 +331,54 @@ foreach {bit domain} $reorder_chains {
 }
 
 # Stitch each chain in its new order
-# The first flip-flop takes the net from scan_in, and the scan output's
-# buffer moves to the new last flip-flop's QN.
+# The first flip-flop takes the net from scan_in, and scan_out gets a buffer
+# of its own from the new last flip-flop's QN. The old path to scan_out is
+# left in place: a buffer on it may also drive functional logic (in L8 one
+# fed the inverter after u_read_gray_sync.q[1], and moving it broke the
+# function), and the buffers that serve only the scan path are removed below.
+proc reorder_functional_pins {} {
+    global reorder_block reorder_hop_buffers
+    set skipped {}
+    dict for {bit names} $reorder_hop_buffers {
+        foreach name $names {
+            dict set skipped $name 1
+        }
+    }
+    set pins {}
+    foreach inst [$reorder_block getInsts] {
+        if {[dict exists $skipped [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            set net [$iterm getNet]
+            dict set pins [$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+    }
+    return $pins
+}
+set reorder_before [reorder_functional_pins]
+
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(CTS_FLAVOUR)]
+if {$port_master eq "NULL"} {
+    error "reorder: no BUFx2 of flavour $::env(CTS_FLAVOUR)"
+}
 foreach {bit domain} $reorder_chains {
     set order [dict get $reorder_orders $bit]
     foreach name $order {
         [[$reorder_block findInst $name] findITerm SI] disconnect
     }
-    set tail [dict get $reorder_tails $bit]
-    $tail disconnect
+    set scan_out [$reorder_block findBTerm "scan_out\[$bit\]"]
+    $scan_out disconnect
+    set port_buffer [odb::dbInst_create $reorder_block $port_master scan_out_buffer_$bit]
+    lassign [reorder_port_xy $scan_out] port_x port_y
+    set core [$reorder_block getCoreArea]
+    set port_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set port_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $port_buffer setLocation $port_x $port_y
+    $port_buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $reorder_block scan_out_buffer_${bit}_net]
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set tail [$port_buffer findITerm A]
     set previous [dict get $reorder_heads $bit]
     foreach name $order {
         set inst [$reorder_block findInst $name]
@@ -380,6 +417,19 @@ while {$again} {
         }
         dict set reorder_hop_buffers $bit $kept
     }
+}
+
+# Check that no pin but the scan inputs changed its net
+set reorder_after [reorder_functional_pins]
+set reorder_changed 0
+dict for {pin net} $reorder_before {
+    if {![dict exists $reorder_after $pin] || [dict get $reorder_after $pin] ne $net} {
+        puts "reorder: $pin moved from $net"
+        incr reorder_changed
+    }
+}
+if {$reorder_changed} {
+    error "reorder: $reorder_changed functional pins changed their nets"
 }
 
 # Trace the chains again and write the report

@@ -75,7 +75,12 @@ report_stage 5_cts_before_repair $reports
 puts "cts: repair"
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Let hold repair use the HB delay cells (see shift_hold.tcl)
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use $delay_cells
 puts [format "cts: hold %.1f ps at FF with scan_en free" [slack_ps FF min]]
 set_case_analysis 0 [get_ports scan_en]
 

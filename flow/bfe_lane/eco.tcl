@@ -39,7 +39,11 @@ if {$misses} {
         [slack_ps SS max] [slack_ps FF min] [slack_ps SS min]]
     global_route -start_incremental
     repair_timing -setup -setup_margin 5 -repair_tns 100
+    # Let hold repair use the HB delay cells (see shift_hold.tcl)
+    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
     detailed_placement
     check_placement -verbose
 

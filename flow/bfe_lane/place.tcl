@@ -30,16 +30,27 @@ puts "place: global placement"
 # from the first and sees the chain nets.
 global_placement -density 0.65 -pad_left 1 -pad_right 1
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
-global_placement -timing_driven -skip_initial_place -density 0.65 -pad_left 1 -pad_right 1
+# The timing-driven placer keeps its own buffering from its first iteration
+# unless told otherwise: 3,890 buffers (5.3 points of utilization) on a
+# placement that had not spread yet, in L8.
+global_placement -timing_driven -skip_initial_place -density 0.65 -pad_left 1 -pad_right 1 \
+    -keep_resize_below_overflow 0
 
 # Repair with estimated parasitics
 # scan_en is constant in the functional SDC, which hides its net from the
-# slew repair, so the case analysis is lifted while the design is repaired.
+# slew repair, so the case analysis is lifted for a second pass. That pass
+# keeps to buffers up to BUFx5: with the large ones it built the scan_en tree
+# from 190 BUFx12f and 77 BUFx6f (61 um2, 1 point) in L8, on a net that never
+# switches in function or shift.
 puts "place: repair"
 estimate_parasitics -placement
+repair_design
+set large_buffers [get_lib_cells {BUFx6f_* BUFx8_* BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}]
+set_dont_use $large_buffers
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $large_buffers
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Legalize

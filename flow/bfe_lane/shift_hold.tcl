@@ -25,7 +25,13 @@ estimate_parasitics -placement
 puts [format "shift: hold %.1f ps at FF, %.1f ps at SS before repair" [slack_ps FF min] [slack_ps SS min]]
 
 # Repair hold at both corners
+# Let hold repair use the HB delay cells, which the kit's barred set holds
+# back with the other xp67 cells: the rx_data inputs then took 171 delay
+# cells (17.5 um2) instead of 514 buffers (37.5 um2) in a trial on L8.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use $delay_cells
 
 # Legalize the repairs
 detailed_placement
