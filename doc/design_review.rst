@@ -259,8 +259,8 @@ Closure review
 --------------
 
 After the first full pass, a review of the release unit, the occasion map and
-the testbench found five more cases. The last three are gaps in the
-testbench, where a fault could pass every run.
+the testbench found five more cases, and a mutant draw two more. The last
+five are gaps in the testbench, where a fault could pass every run.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +323,24 @@ testbench, where a fault could pass every run.
      - None in the design.
      - ``flush``, whose symbol with two invalid sync headers on every lane
        moves the next starts of symbol to entries 6 and 14
+   * - k
+     - low
+     - A flush that ends one cycle early, before the lanes' flushing status
+       can come back, leaves the release unit idle while the lanes still
+       discard. Every flush in the bench had several overflow reports, and
+       the later ones kept the unit in the flush, so only a single report
+       shows it.
+     - None in the design.
+     - ``flush``, whose last part has lane 0 six words ahead of the others
+       and a symbol without a strobe, so lane 0 alone overflows. STATUS must
+       show the flush in progress in the middle of that symbol, as in the
+       stall rounds.
+   * - l
+     - low
+     - A lane's up flag that is 1 during the core reset shows at the ports
+       only in the two core cycles after the reset, in STATUS (lane up, then
+       release set). No run read STATUS that soon after a core reset.
+     - None in the design.
+     - ``reset_cycles``, with a STATUS read held through a core reset and
+       taken as soon as ARREADY rises, for reset lengths of 8 to 11 cycles,
+       so the reset ends on both ``axi_clk`` phases. It must read zero.

@@ -939,6 +939,19 @@ module tourmaline_bfe_tb;
                                where, status, lanes_set, model.pending));
   endtask
 
+  // STATUS while the lanes discard to their next start of symbol
+  task automatic check_status_flushing(string where, logic [7:0] lanes_set);
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    axi_read(ADDR_STATUS, status, response, completed);
+    note($sformatf("%s: STATUS %h", where, status));
+    if (status[7:0] != 8'hFF || status[15:8] != lanes_set || status[17] != model.pending || status[18] != 0
+        || status[19] != 1 || status[31:20] != 0)
+      bfe_log::error($sformatf("%s: STATUS %h, expected lanes up FF, release set %h, pending %b, flush in progress",
+                               where, status, lanes_set, model.pending));
+  endtask
+
   task automatic check_prach_status(string where, bit running, int occasion, bit check_running = 1);
     logic [31:0] value;
     logic [1:0] response;

@@ -212,6 +212,10 @@
       note($sformatf("round %0d: lane %0d stalls with %0d words of %s unread, %s follows without a strobe", r,
                      STALL_LANE, unread[r], stalled.name, dropped.name));
 
+      // Every lane still discards in the middle of the dropped symbol, so the flush must still be in progress.
+      wait_for_word(dropped, 3000);
+      check_status_flushing($sformatf("round %0d, word 3000 of %s", r, dropped.name), 8'hFF);
+
       // Every lane flushes to the symbol after the dropped one, and waits there for it.
       wait_until(latest_arrival(dropped.end_index()) + real'(STALL_WORDS) * rx_period);
       if (overflow_exact[r] != 0)
@@ -240,6 +244,27 @@
       check_status_running($sformatf("symbol %0d after the rounds", k), 8'hFF);
       previous = stalled;
     end
+    settle();
+    check_errors("after the rounds", 0, 0, 0, 0);
+
+    // Lane 0 six words ahead of the others and a symbol without a strobe. Lane 0 overflows alone and the others
+    // discard before they fill, so a single report starts the flush, and nothing but the lanes' own flushing
+    // status can keep it in progress until they reach the next start of symbol.
+    for (int l = 0; l < LANES; l++) begin
+      skew[l] = (l == 0) ? 0 : 6;
+      rx_phase[l] = 0.5 * real'(l);
+    end
+    relock_lanes("single overflow");
+    wait_lanes_up(8'hFF, "after the rx resets for a single overflow");
+    check_errors("after the rx resets for a single overflow", 0, 24'hFF_0000, 0, 0);
+    dropped = add_symbol(new_symbol());
+    note($sformatf("lane 0 six words ahead, %s has no strobe", dropped.name));
+    wait_for_word(dropped, 3000);
+    check_status_flushing($sformatf("word 3000 of %s, flush from one overflow", dropped.name), 8'hFF);
+    wait_until(latest_arrival(dropped.end_index()) + 10.0 * rx_period);
+    check_errors("flush from one overflow", 24'h00_0001, 24'h00_0001, 4'b0100, 0);
+    stalled = add_symbol(new_symbol(), 10, 1);
+    run_symbol(stalled, dropped, 1, expected);
     settle();
     check_errors("end of the flush run", 0, 0, 0, 0);
   endtask
@@ -396,6 +421,29 @@
     write_reg(ADDR_LANE_ENABLE, is_write ? 32'hFF : 32'h7E);
   endtask
 
+  // The read waits with ARVALID high and is taken at the first axi_clk edge at which ARREADY is high again. No
+  // lane can be up or in the release set that soon after the reset, so every field of STATUS reads zero.
+  task automatic status_after_core_reset(int length);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    fork
+      core_reset_pulse(length);
+      begin
+        wait_cycles(5);
+        axi_read(ADDR_STATUS, value, response, completed);
+      end
+    join
+    note($sformatf("STATUS %h, read taken at edge %0d, %0d core cycles after the core reset of %0d cycles ended",
+                   value, ar_edge, ar_edge - core_low_to, length));
+    if (!completed || response != RESP_OKAY || value != 32'h0)
+      bfe_log::error($sformatf("STATUS read held through a core reset of %0d cycles: %h response %0d, expected 0",
+                               length, value, response));
+    if (ar_edge <= core_low_to)
+      bfe_log::error($sformatf("STATUS read taken at edge %0d, before the core reset ended at edge %0d", ar_edge,
+                               core_low_to));
+  endtask
+
   task automatic test_reset_cycles();
     bfe_segment segment;
     bfe_expected_symbol expected;
@@ -414,6 +462,13 @@
     end
     write_reg(ADDR_LANE_ENABLE, 32'hFF);
     wait_lanes_up(8'hFF, "after the AXI transfers");
+
+    // A STATUS read held through a core reset, with the reset ending on either axi_clk phase
+    note("STATUS read held through a core reset");
+    for (int k = 0; k < 4; k++) begin
+      status_after_core_reset(8 + k);
+      wait_lanes_up(8'hFF, $sformatf("after a core reset of %0d cycles", 8 + k));
+    end
 
     // Core reset, then an rx reset at each cycle of the handshake that follows, one lane per offset
     note("rx reset in each cycle after a core reset");
