@@ -24,6 +24,9 @@ T5        top          GDS       -32.0         -93         -16.7        0       
 T6        top          GDS       -28.6         -72         -52.6        0         0      n/m         24,018
 T7        top          GDS       -33.0         -43         -7.7         0         0      3,184       23,477
 T8        top          GDS       +11.3         0           -4.6         0         0      3,227       23,838
+L8        bfe_lane     GDS       +21.3         0           +5.1         0         0      n/m         25,434
+L9        bfe_lane     GDS       +14.4         0           +9.2         0         0      n/m         22,008
+T9        top          route     -106.6        -461        -9.0         0         0      n/m         20,791
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -48,4 +51,11 @@ command's, worst mode, and its record is "Top power grid, ECO stage and
 second sign-off run (T7)". T8 is T7's routed top through the three ECO stages that
 replaced T7's one (slew, setup and clock edits at SS, hold at FF, the slews
 left at SS); its figures are the sign-off command's, worst mode, and its
-record is "Top timing ECO in three stages (T8)".
+record is "Top timing ECO in three stages (T8)". L8 is L7's placement taken again from the clock tree
+stage with the scan chains ordered by clock leaf (its sign-off run was stopped after its equivalence check failed on
+a fault of the reorder script); L9 is the lane rebuilt from placement with the script fixed and the utilization
+changes. Their figures are the flow's own (setup after routing, hold after the ECO at FF). T9 is the top rebuilt from
+synthesis on L8's views with the release unit's fix, the new clock tree stage and scan order; its figures are the own
+flat timing of the routed database before the ECO (setup at SS in func, hold at FF in shift), with L9's lane netlist,
+since its first ECO stage stopped in detailed routing. Their record is "Scan order, lane utilization, clock trees in
+the tree stage and lane views with derates (L8, L9, T9)".
