@@ -1,19 +1,19 @@
 name,figure,value
 bfe_lane,bench_latency_cycles,23
 bfe_lane,bench_tone_cycles,8
-bfe_lane,cell_area_um2,3646.47
+bfe_lane,cell_area_um2,3328.02
 bfe_lane,core_area_um2,5896.59
 bfe_lane,die_area_um2,6300
 bfe_lane,excepted_endpoints,164
 bfe_lane,exceptions,16
-bfe_lane,hold_slack_ns,0.003875
+bfe_lane,hold_slack_ns,0.00916
 bfe_lane,max_delays_ns,2
 bfe_lane,period_ns,0.8888
-bfe_lane,power_mw,11.5905
-bfe_lane,setup_slack_ns,0.02087
+bfe_lane,power_mw,10.9761
+bfe_lane,setup_slack_ns,0.014739
 bfe_lane,synth_cells,20630
 bfe_lane,timed_endpoints,12736
-bfe_lane,wire_length_um,94843.8
+bfe_lane,wire_length_um,95061.8
 tourmaline_bfe,bench_latency_cycles,23
 tourmaline_bfe,bench_tone_cycles,8
 tourmaline_bfe,cell_area_um2,3227.15
