@@ -499,31 +499,52 @@ top-early: top-synth
 
 # Full sign-off
 # Builds both levels to GDS and their hand-off views, then runs the sign-off
-# command on each level and the project's own checks. Every check runs even
-# after one fails, and the target fails if any did. The own checks measure
-# the routed top (6_final with its last SPEF): left at its default, the
-# placed top, measure-top read 17 ns of core_clk insertion on a top without
-# clock trees in the first run from a clean checkout.
-SIGNOFF_CHECKS := lane-signoff top-signoff measure-lane measure-top \
-	scan-shift-lane scan-shift-top reset-x
+# command on each level and the project's own checks, with --record, so that
+# runs/signoff.csv holds the run's figures. Every check runs even after one
+# fails, and the target fails if any did. The own checks measure the routed
+# top (6_final with its last SPEF): left at its default, the placed top,
+# measure-top read 17 ns of core_clk insertion on a top without clock trees
+# in the first run from a clean checkout. Once the lane is routed and its
+# views are written, the lane's checks (on 6 cores) run beside the top's
+# build, which takes 4 to 8 threads; the two groups share no outputs.
+SIGNOFF_LANE_CHECKS := lane-signoff measure-lane scan-shift-lane reset-x
+SIGNOFF_TOP_CHECKS := top-signoff measure-top scan-shift-top
+SIGNOFF_CHECKS := $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_CHECKS)
+SIGNOFF_RECORD ?=
+SIGNOFF_LANE_CORES := 6
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 
-.PHONY: signoff lane-signoff top-signoff
+.PHONY: signoff lane-signoff top-signoff signoff-lane-group signoff-top-group
 
 lane-signoff: lane-handoff
-	$(SIGNOFF) run signoff/bfe_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lane
+	$(SIGNOFF) run signoff/bfe_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/lane $(SIGNOFF_RECORD)
 
 top-signoff: top-handoff
-	$(SIGNOFF) run signoff/tourmaline_bfe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/top $(SIGNOFF_RECORD)
 
 signoff:
-	@$(MAKE) --no-print-directory handoff
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	@echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') UTC at $$(git rev-parse --short HEAD 2>/dev/null)"
+	@$(MAKE) --no-print-directory lane-handoff || echo lane-handoff >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 2 signoff-lane-group signoff-top-group
+	@echo "signoff: ended $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every check passed"
+
+signoff-lane-group:
+	@for check in $(SIGNOFF_LANE_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check MEASURE_TOP_STAGE=6_final || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	  $(MAKE) --no-print-directory $$check SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) SIGNOFF_RECORD=--record \
+	    || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+
+signoff-top-group:
+	@for check in $(SIGNOFF_TOP_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check MEASURE_TOP_STAGE=6_final SIGNOFF_RECORD=--record \
+	    || echo $$check >> $(SIGNOFF_FAILED); \
+	done
 
 # everything that runs on every landing
 # Coverage joined at the RTL freeze. The three groups share no files and run

@@ -263,13 +263,17 @@ if {$gate_master eq "NULL"} {
 $gate swapMaster $gate_master
 
 # Clock routing rule for the trunks
-# The hand-built trunks below get twice the default spacing on every layer,
-# as the tree builder gives its root nets, and global routing keeps them on
-# the clock layers, since they drive buffers only.
+# The hand-built trunks below get twice the default spacing on the clock
+# layers (M4 to M7), as the tree builder gives its root nets, and global
+# routing keeps them there, since they drive buffers only. The layers below
+# keep the default rule: they carry only the trunks' pin access, and with
+# double spacing on M1 and M2 as well, T9's ECO routing could not bring the
+# trunks back next to the rails (464 violations between lane_trunk,
+# write_trunk or axi_register_root and VDD or VSS on M1 and M2).
 set tech [ord::get_db_tech]
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [$tech getLayers] {
-    if {[$layer getRoutingLevel] < 1} continue
+    if {[$layer getRoutingLevel] < 4} continue
     set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
     $rule setWidth [$layer getWidth]
     $rule setSpacing [expr {2 * [$layer getSpacing]}]
@@ -561,6 +565,42 @@ balance "lane registers after top registers" {expr {[pins_mean_ps $lane_pins cor
 set axi_latest $::env(CTS_AXI_LATEST_PS)
 balance "axi_clk registers before core_clk registers" \
     {expr {min([mean_ps core_clk] - [mean_ps axi_clk], $axi_latest - [latest_ps axi_clk])}} $axi_root
+
+# Bring early axi_clk leaves to the latest one
+# The clock-tree check counts the axi_clk registers with the core_clk sinks,
+# since axi_clk is generated on the core_clk root. In T9 the tree left them
+# 36.5 ps apart, and the earliest (u_axil_slave.map_shadow, 367.1 ps routed
+# at SS) stood 105.2 ps before the latest top register, against 100 ps. Each
+# leaf whose registers' mean is more than 10 ps before the latest leaf's
+# gets delay buffers ahead of its driver, which narrows the axi_clk group
+# from below and leaves its latest register where the budget put it.
+proc leaf_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+set axi_leaves {}
+foreach leaf [tree_leaves $axi_register_net] {
+    if {[llength [leaf_registers $leaf]]} {
+        lappend axi_leaves $leaf
+    }
+}
+set axi_leaf_latest -Inf
+foreach leaf $axi_leaves {
+    set axi_leaf_latest [expr {max($axi_leaf_latest, [pins_mean_ps [leaf_registers $leaf] axi_clk])}]
+}
+puts [format "cts: %d axi_clk leaves, latest leaf mean %.1f ps" [llength $axi_leaves] $axi_leaf_latest]
+foreach leaf $axi_leaves {
+    set ::leaf_pins [leaf_registers $leaf]
+    balance "axi_clk leaf [$leaf getName] before the latest axi_clk leaf" \
+        [list expr "$axi_leaf_latest - \[pins_mean_ps \$::leaf_pins axi_clk\]"] \
+        [[$leaf getFirstOutput] getInst]
+}
+
 balance "SRAM write clocks before axi_clk registers" \
     {expr {min([mean_ps axi_clk] - [pins_mean_ps $write_pins axi_clk], $axi_latest - [pins_mean_ps $write_pins axi_clk])}} \
     $write_root

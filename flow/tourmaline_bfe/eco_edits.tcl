@@ -313,7 +313,9 @@ proc eco_repair_holds {reports stage margin_ps hold_cell} {
 # new cell: that net's wires are destroyed as well and the routing runs
 # again. Violations that the search and repair leaves are handled the same
 # way, twice at most, by destroying every net that a violation names; after
-# that every signal net is routed again on its guides.
+# that every signal net is routed again on its guides. Clock nets keep their
+# wires in both: T9's ECO destroyed the trunks that its violations named,
+# and the router then left 464 violations between them and the rails.
 proc eco_route {reports stage} {
     set block [ord::get_db_block]
     set rerouted 0
@@ -372,7 +374,7 @@ proc eco_route {reports stage} {
                 if {$net eq "NULL"} {
                     set net [$block findNet [string map {\\ {}} $name]]
                 }
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
                 if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                     incr destroyed
@@ -388,7 +390,7 @@ proc eco_route {reports stage} {
         set whole 1
         set destroyed 0
         foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr destroyed
