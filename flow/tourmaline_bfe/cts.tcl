@@ -266,17 +266,20 @@ $gate swapMaster $gate_master
 # The hand-built trunks below get twice the default spacing on the clock
 # layers (M4 to M7), as the tree builder gives its root nets, and global
 # routing keeps them there, since they drive buffers only. The layers below
-# keep the default rule: they carry only the trunks' pin access, and with
-# double spacing on M1 and M2 as well, T9's ECO routing could not bring the
-# trunks back next to the rails (464 violations between lane_trunk,
-# write_trunk or axi_register_root and VDD or VSS on M1 and M2).
+# carry only the trunks' pin access and keep the default width and spacing:
+# with double spacing on M1 and M2 as well, T9's ECO routing could not bring
+# the trunks back next to the rails (464 violations between lane_trunk,
+# write_trunk or axi_register_root and VDD or VSS on M1 and M2). Every layer
+# still gets a rule, since the parasitics estimate from global routes
+# crashed on a rule without M2 and M3 (signal 11 in layerRC).
 set tech [ord::get_db_tech]
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [$tech getLayers] {
-    if {[$layer getRoutingLevel] < 4} continue
+    if {[$layer getRoutingLevel] < 1} continue
     set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
     $rule setWidth [$layer getWidth]
-    $rule setSpacing [expr {2 * [$layer getSpacing]}]
+    set spacing_factor [expr {[$layer getRoutingLevel] >= 4 ? 2 : 1}]
+    $rule setSpacing [expr {$spacing_factor * [$layer getSpacing]}]
 }
 proc trunk_rule {net} {
     foreach iterm [$net getITerms] {
