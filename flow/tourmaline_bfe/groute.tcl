@@ -62,6 +62,107 @@ if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
     estimate_parasitics -global_routing
 }
 
+# Bring late register leaves back to the group
+# In T10 the leaves under one level-4 buffer of the register tree (the
+# occasion map and weight column 0) came out of routing about 50 ps after
+# the rest, 523.1 ps at SS against 392.6 ps for the earliest axi_clk
+# register, because that buffer's 35 fF net reached its leaves at a slew of
+# 109 ps. A leaf whose registers' mean arrival is more than LATE_LEAF_PS
+# after the median leaf has its buffer and the buffer above upsized, and one
+# still late after that is fed from the net above, one stage earlier.
+proc register_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clkbuf_leaf_\d+_register_root_net$} [$inst getName]]} continue
+        set registers {}
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$sink getMaster] isSequential]} {
+                lappend registers $sink
+            }
+        }
+        if {[llength $registers]} {
+            dict set leaves $inst $registers
+        }
+    }
+    return $leaves
+}
+
+proc leaf_mean_ps {registers} {
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [port_arrival_ps $register SS]}]
+    }
+    return [expr {$total / [llength $registers]}]
+}
+
+proc driver_of {inst} {
+    set net [input_net $inst]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [[$net getFirstOutput] getInst]
+    return [expr {[string match BUF* [[$driver getMaster] getName]] ? $driver : ""}]
+}
+
+proc late_leaves {leaves window} {
+    set means {}
+    dict for {leaf registers} $leaves {
+        dict set means $leaf [leaf_mean_ps $registers]
+    }
+    set sorted [lsort -real [dict values $means]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set late {}
+    dict for {leaf mean} $means {
+        if {$mean > $median + $window} {
+            dict set late $leaf $mean
+        }
+    }
+    return [list $median $late]
+}
+
+set leaves [register_leaves]
+lassign [late_leaves $leaves $::env(LATE_LEAF_PS)] median late
+puts [format "groute: %d register leaves, median %.1f ps, %d later than %.1f ps" \
+    [dict size $leaves] $median [dict size $late] [expr {$median + $::env(LATE_LEAF_PS)}]]
+if {[dict size $late]} {
+    set large [[ord::get_db] findMaster $::env(LATE_LEAF_BUFFER)]
+    global_route -start_incremental
+    dict for {leaf mean} $late {
+        set parent [driver_of $leaf]
+        foreach inst [list $leaf $parent] {
+            if {$inst ne "" && [$inst getMaster] ne $large} {
+                puts "groute: [$inst getName] resized from [[$inst getMaster] getName] to [$large getName]"
+                $inst swapMaster $large
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lassign [late_leaves $leaves $::env(LATE_LEAF_PS)] median still
+    global_route -start_incremental
+    dict for {leaf mean} $still {
+        set parent [driver_of $leaf]
+        if {$parent eq "" || [input_net $parent] eq "NULL"} continue
+        set upper [input_net $parent]
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $upper
+            }
+        }
+        puts "groute: [$leaf getName] fed from [$upper getName], above [$parent getName]"
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    dict for {leaf mean} $late {
+        puts [format "groute: leaf %s %.1f ps before, %.1f ps after" [$leaf getName] $mean \
+            [leaf_mean_ps [dict get $leaves $leaf]]]
+    }
+}
+
 # Bring outlying port registers to their group on the routes
 # The tree stage balanced them on the placement estimate, which the global
 # routes moved by up to 25 ps in a trial on T8's placement. New leaf buffers

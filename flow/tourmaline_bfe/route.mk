@@ -44,6 +44,12 @@ TOP_CTS_AXI_LATEST_PS ?= 375
 TOP_CTS_PORT_WINDOW_PS ?= 20
 TOP_CTS_PORT_BUFFER ?= x2
 TOP_GROUTE_PORT_WINDOW_PS ?= 25
+
+# Late register leaves after global routing
+# The bulk of the register tree's leaves spread over about 50 ps at SS, so a
+# leaf 30 ps after the median is an outlier of the routes.
+TOP_GROUTE_LATE_LEAF_PS ?= 30
+TOP_GROUTE_LATE_LEAF_BUFFER ?= x16f
 TOP_HOLD_MARGIN_PS ?= 10
 TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
 TOP_CTS_SETTINGS = -s CTS_FLAVOUR=$(TOP_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(TOP_CTS_BUFFERS)' \
@@ -95,6 +101,7 @@ top-groute: top-cts
 	    $(TOP_LANE_INPUTS)) \
 	  $(TOP_STAGE_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
 	  -s PORT_WINDOW_PS=$(TOP_GROUTE_PORT_WINDOW_PS) -s PORT_BUFFER=BUF$(TOP_CTS_PORT_BUFFER)_ASAP7_75t_$(TOP_CTS_FLAVOUR) \
+	  -s LATE_LEAF_PS=$(TOP_GROUTE_LATE_LEAF_PS) -s LATE_LEAF_BUFFER=BUF$(TOP_GROUTE_LATE_LEAF_BUFFER)_ASAP7_75t_$(TOP_CTS_FLAVOUR) \
 	  $(call outputs,$(TOP_BUILD)/5_groute.odb $(TOP_REPORTS)/5_groute_summary.txt \
 	    $(TOP_REPORTS)/5_groute_congestion.txt $(TOP_REPORTS)/5_groute_setup.txt \
 	    $(TOP_REPORTS)/5_groute_clock_tree.txt) \
