@@ -236,6 +236,22 @@ if {[llength $repairs]} {
         exit
     }
 
+    # Relax the clock rules below M4
+    # Every routed wire already keeps the double spacing, so the default on M1
+    # to M3 loses nothing there. The router rips up clock nets near new cells
+    # and must bring them back to their pins beside the rails: with double
+    # spacing there, T10's first stage left clock nets too close to VDD and
+    # VSS on M1 and M2 after each round.
+    foreach rule [$block getNonDefaultRules] {
+        foreach layer [[ord::get_db_tech] getLayers] {
+            set level [$layer getRoutingLevel]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$level >= 1 && $level < 4 && $layer_rule ne "NULL"} {
+                $layer_rule setSpacing [$layer getSpacing]
+            }
+        }
+    }
+
     # Route the changed nets
     incr rerouted [eco_route $reports $stage]
     if {![file exists $reports/${stage}_drc.rpt]} {
