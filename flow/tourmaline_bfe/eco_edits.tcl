@@ -20,6 +20,40 @@ proc eco_estimate {net} {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 
+# Move a slew buffer's point on a lane or an SRAM, or in the channel beside
+# one, past the block's nearer edge, north or south
+# Legalization would otherwise put the cell in the channel beside the block,
+# where T11's first ECO stage could not route a halfway buffer's net on M2
+# clear of lane 1's blockage in three rounds. 3 um clears the channel rows.
+proc eco_outside_blocks {x y {depth 0}} {
+    if {$depth > 3} {
+        return [list $x $y]
+    }
+    set margin [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin
+                || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves {}
+        if {[$box yMax] + $margin < [$die yMax]} {
+            lappend moves [list [expr {[$box yMax] - $y}] [expr {[$box yMax] + $margin}]]
+        }
+        if {[$box yMin] - $margin > [$die yMin]} {
+            lappend moves [list [expr {$y - [$box yMin]}] [expr {[$box yMin] - $margin}]]
+        }
+        if {![llength $moves]} continue
+        set new_y [lindex [lsort -real -index 0 $moves] 0 1]
+        puts [format "eco: (%.1f, %.1f) um is on or beside %s, moved to (%.1f, %.1f) um" \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $new_y]]
+        return [eco_outside_blocks $x $new_y [expr {$depth + 1}]]
+    }
+    return [list $x $y]
+}
+
 # Put a buffer between a net and some of its loads
 # x and y in database units. The buffer's output net gets the loads and the
 # net's signal type. Returns the buffer.
@@ -28,6 +62,9 @@ proc eco_buffer {net iterms master_name kind x y} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
+    }
+    if {$kind eq "slew"} {
+        lassign [eco_outside_blocks $x $y] x y
     }
     set name [eco_new_name $kind]
     set buffer [odb::dbInst_create $block $master $name]
