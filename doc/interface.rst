@@ -29,14 +29,14 @@ port                   width  direction  edge     clock and use
 =====================  =====  =========  =======  ===========================================
 
 The AXI4-Lite slave has 14-bit byte addresses, 32-bit data and byte strobes, and
-no protection signals. It accepts one write and one read at a time. The write
-address and data may arrive in either order. A read and a write accepted in the
-same ``axi_clk`` cycle are ordered read first, so the read returns the value
-from before the write. No READY output is high while the core reset or the AXI
-reset is asserted, and no VALID output is high while the AXI reset is
-asserted. The core reset takes effect at the first ``axi_clk`` edge after
-its synchronizer, so READY can stay high for one core cycle after that, and a
-transaction accepted then still receives its response.
+no protection signals. It accepts one write and one read at a time, and the
+write address and data may arrive in either order. No VALID output is high
+while the AXI reset is asserted. No READY output is high while the AXI reset
+is asserted or while the core reset holds the core registers. READY is
+registered on ``axi_clk``, so it falls at the first ``axi_clk`` edge after the
+synchronized core reset rises, one or two core cycles later, and a handshake
+can still complete at that edge. Every transfer that has been accepted
+receives its response unless the AXI reset is asserted first.
 
 ``axi_phase`` follows ``axi_clk`` through a core reset. While the AXI reset is
 asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is high in every
@@ -81,28 +81,204 @@ Registers are reset by the domain that holds them. CONTROL's pending flag,
 LANE_ENABLE, STATUS, both error registers and PRACH_STATUS are in the
 ``core_clk`` domain and reset by the core reset. The shadow map is in the
 ``axi_clk`` domain and reset by the AXI reset, which clears every VALID bit.
+The weight SRAMs have no reset, so the weights survive every reset, while the
+active map is empty after a core reset and must be committed again.
 
-A weight write stores each byte whose strobe is set. Each byte is one 8-bit
-two's complement weight, and a byte of 8'h80 is stored as 8'h81 (-127). A read
-of the weight window returns SLVERR. Software writes only weight sets that no
-active map entry uses. If a weight word is written in the cycle in which the
-core reads it, the read returns the old word.
+Write strobes act by byte. LANE_ENABLE, BLOCK_ERRORS and ``CONTROL.COMMIT``
+take a write only when the strobe of byte 0 is set, and LANE_ERRORS clears
+the bits of each byte whose strobe is set. A shadow word stores each byte
+whose strobe is set, so VALID and KIND (both in byte 3) change together. A
+weight write stores each byte whose strobe is set. Each byte is one 8-bit two's
+complement weight, and a byte of 8'h80 is stored as 8'h81 (-127). A read of
+the weight window returns SLVERR with read data zero.
 
-Where requests meet, the outcome is as follows; where the order is free, the
-block's users must not rely on either result.
+A commit applies at the first symbol start that comes at least one core cycle
+after the write handshake. A symbol starts at least two core cycles after its
+strobe, so a commit whose handshake completes no later than the core edge at
+which the strobe is sampled applies to that strobe's symbol.
 
-* A read accepted after a write's handshake but before its response may
-  return the old or the new value; after the response it returns the new
-  one.
-* A read of a ``core_clk`` register that meets a core reset returns the old
-  value or the reset value.
-* The weight SRAMs have no reset, so weights survive every reset. The active
-  map is empty after a core reset, and software commits the map again.
-* An overflow in any enabled lane starts a flush, whether or not the lane is
-  in the release set yet.
+Concurrent requests
+-------------------
 
-A commit request while another is pending has no further effect. A commit
-applies at the first symbol start that comes at least one core cycle after the
-write handshake, and a symbol starts at least two core cycles after its
-strobe, so a commit written by the edge at which the strobe is sampled applies
-to that strobe's symbol.
+The table gives the outcome wherever two requests can meet on one register,
+memory word or unit. Where it says that the order is free, software and the
+fabric must not rely on either result. The last column names the testbench
+run (tb/, selected by ``+test=``) that checks the outcome, or says that no run
+checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - requests
+     - outcome
+     - checked by
+   * - A read and a write of one register or shadow word, accepted at the
+       same ``axi_clk`` edge
+     - The read is ordered first and returns the value from before the write.
+     - ``axi`` (LANE_ENABLE, MAP_ENTRY_6_1)
+   * - A read accepted at the ``axi_clk`` edge after a write's handshake,
+       before the write's response is accepted
+     - A register read returns the new value. After a shadow write ARREADY is
+       low at that edge, so the read is accepted one edge later and returns
+       the new value. COMMIT_ERROR of a rejected commit is set one core cycle
+       too late for that edge and shows from the next one.
+     - Not checked. ``axi`` checks reads accepted at or before the write's
+       handshake and after its response.
+   * - A read accepted after a write's response
+     - The register holds the new value, including COMMIT_ERROR and
+       SHADOW_WRITE_ERROR of that write. STATUS and PRACH_STATUS follow the
+       block's state a few core cycles behind it, so right after a write to
+       LANE_ENABLE or CONTROL the order is free.
+     - ``axi``, ``map`` (register values). The lag of STATUS is not checked.
+   * - A second write presented while the first write's response waits
+     - AWREADY and WREADY stay low until the first response has been
+       accepted. Responses come in the order of the writes.
+     - ``axi`` (second write while the first response waits)
+   * - A second read presented while the first read's data waits
+     - ARREADY stays low until the first read's data has been accepted.
+     - Not checked. The bench issues one read at a time.
+   * - Write address and write data in different cycles
+     - Either order is accepted, and the half that arrives first is held.
+     - Not checked. The bench presents both in the same cycle.
+   * - A shadow write while a commit is pending
+     - The write is dropped with SLVERR and sets SHADOW_WRITE_ERROR. The
+       commit applies the shadow as it was.
+     - ``axi``, ``map``
+   * - A write to ID, STATUS or PRACH_STATUS
+     - OKAY, and the register is unchanged.
+     - ``axi`` checks the value, not the response.
+   * - An access to an address that is not listed, or a read of the weight
+       window
+     - SLVERR, with read data zero, and a write has no effect.
+     - ``axi``
+   * - A weight write with some strobes clear
+     - Only the bytes whose strobes are set change. The other bytes of the
+       64-bit word keep their weights.
+     - ``axi`` (weights with partial strobes), ``corners`` (the -128 code)
+   * - A register write with some strobes clear
+     - As stated above for each register.
+     - Not checked.
+   * - A W1C write and a new error of the same bit in one core cycle
+     - The bit stays set.
+     - Not checked.
+   * - A commit request while a commit is pending
+     - No effect and no error. The pending commit applies once.
+     - ``map``, ``axi``
+   * - A commit of a shadow that fails the checks
+     - COMMIT_ERROR is set, no commit is pending and the active map is
+       unchanged.
+     - ``corners`` (one case per check), ``map`` (last tone beyond 3,275 in
+       every entry)
+   * - A commit and a strobe
+     - The commit applies to the strobe's symbol when its handshake completes
+       no later than the edge at which the strobe is sampled. A later commit
+       applies to that symbol if the symbol starts at least one core cycle
+       after the handshake, otherwise to the next one.
+     - ``map`` and ``axi`` (handshake at the strobe's edge), ``lanes``
+       (commit pending through a flush). A handshake after the strobe is not
+       checked.
+   * - Shadow writes across a symbol start, without a commit
+     - The active map is unchanged. An entry written half before and half
+       after the start is used only once it is committed.
+     - ``map``
+   * - A PRACH entry committed while an occasion runs
+     - The running occasion goes on to its last repetition. An entry with its
+       number is that occasion. An entry with a new number starts at the
+       first symbol start after the running one has ended.
+     - ``corners``, ``map``
+   * - The AXI reset while a commit is pending
+     - The shadow clears, and the commit waits while the AXI reset is asserted.
+       It then applies the empty map at the next symbol start.
+     - Not checked.
+   * - The core reset while a commit is pending
+     - The commit is dropped, the active map is empty and the shadow is kept.
+       Commit again after the reset.
+     - ``resets`` commits after the core reset. A commit pending at the reset
+       is not checked.
+   * - A weight write to the word that a MAC read takes in the same core cycle
+     - The read returns the old word in the project's model of the macro.
+       The kit's view of ``fakeregfile_128x64`` states no rule, so the outcome
+       in silicon is not known. Software writes only weight sets that no
+       active map entry uses.
+     - Not checked.
+   * - Weight writes to a set that an active entry uses
+     - The tones read meanwhile take a mix of old and new words, or of the old
+       and new halves of one word. The order is free.
+     - Not checked.
+   * - A weight write and a core reset
+     - The write completes, and the weights survive the reset.
+     - ``resets`` (weights written before the resets are used after them)
+   * - A strobe while a symbol is released, or while a lane of the set holds
+       more than 10 words (12 while a released tone is in flight)
+     - STROBE_ERROR is set, and the strobe still arms the release unit.
+     - ``strobe`` (early and late strobe)
+   * - A strobe during a flush
+     - The strobe is inside its window and arms the release unit.
+     - ``flush`` (the strobes of the symbols that follow a flushed one)
+   * - A strobe in the cycle in which an overflow report starts a flush
+     - The window is judged on the state before the flush. The unit is armed,
+       and the arm is kept through the flush.
+     - Not checked.
+   * - Two strobes before a symbol starts
+     - The unit is armed once. A strobe sampled at the core edge before the
+       symbol's start edge arms the unit again for the following symbol.
+     - Not checked.
+   * - An overflow during a symbol
+     - A flush starts. Every lane drops the symbol, the arm is kept, and
+       FLUSH_SEEN and the lane's overflow bit are set.
+     - ``flush``, ``lanes``
+   * - Overflow reports during a flush
+     - A lane's reports up to two core cycles after the release unit first sees
+       it flushing are ignored. Every later report starts a new flush.
+     - ``flush``
+   * - An overflow of an enabled lane outside the release set, or of a
+       disabled lane
+     - The enabled lane starts a flush. The disabled lane only sets its
+       overflow bit.
+     - Not checked.
+   * - A LANE_ENABLE bit cleared or set during a symbol
+     - A cleared lane leaves the release set from the second core edge after
+       the write's handshake, and the symbol goes on without it. A set lane
+       joins at the next join point (Tourmaline-BFE specification, Release
+       unit).
+     - Not checked in mid-symbol.
+   * - A lane that goes down during a symbol (its rx reset, loss of lock)
+     - The lane leaves the release set at once and rejoins at a join point
+       once it is up. If the set becomes empty, the symbol is abandoned and
+       still uses up its PRACH repetition.
+     - ``lanes``, ``resets``. An abandoned symbol is not checked.
+   * - A read command that finds a lane's buffer empty
+     - The read pointer does not move, the lane's underflow bit is set, and
+       the tone's second word is skipped too. The release unit never sends
+       such a command in operation.
+     - Not provoked. ``skew`` checks that no underflow occurs.
+   * - The core reset during an AXI transfer
+     - A handshake can still complete at the first ``axi_clk`` edge after the
+       synchronized core reset rises, and every accepted transfer gets an
+       OKAY response. A written core register then holds its old, new or
+       reset value, and a read returns the old or the reset value.
+     - ``reset_cycles`` (the reset in each of 16 cycles of a read and a write)
+   * - The AXI reset during an AXI transfer
+     - The transfer completes or is dropped without a response. A written
+       register holds its old or new value.
+     - ``reset_cycles``
+   * - A read held with ARVALID high through a core reset
+     - The read is accepted once ARREADY rises after the reset and returns
+       the reset values.
+     - ``reset_cycles`` (STATUS, resets of 8 to 11 cycles)
+   * - An rx reset or a core reset in each cycle of the lane handshake
+     - The lane goes down and comes up again with both pointers at zero.
+     - ``reset_cycles``
+   * - The core reset in mid-traffic
+     - ``beam_tvalid`` falls, the symbol is lost, every lane goes down and
+       comes up again, the weights and the shadow map are kept, and the
+       active map is empty.
+     - ``resets``. That the shadow map is kept is not checked.
+   * - The AXI reset in mid-traffic
+     - The beam stream goes on. The shadow map clears.
+     - ``resets``
+   * - An rx reset of one lane in mid-symbol
+     - The lane leaves the release set and the others go on. Its loss-of-lock
+       bit is set.
+     - ``resets``, ``lanes``
