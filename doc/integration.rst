@@ -5,15 +5,47 @@ Tourmaline-BFE is delivered as one hard macro, ``tourmaline_bfe``, of
 410 x 193.32 um, which contains eight copies of the hardened lane partition
 ``bfe_lane`` (45 x 140 um) and sixteen SRAMs. It takes eight lanes from the
 front-end die at its south edge, streams beams to the fronthaul framer at its
-north edge, and has its control, strobe, reset and scan pins on its west edge
-(Tourmaline-BFE floorplan, Pins). One block serves one 100 MHz carrier.
+north edge, and has its control, strobe, reset and scan pins on its west edge.
+One block serves one 100 MHz carrier. Coordinates below are in micrometres
+from the block's south-west corner, and every measured figure names the run
+that produced it (Runs, run table).
+
+Outline and pins
+----------------
+
+The outline is a rectangle with the lane row along the south edge and the
+SRAM band along the north edge (Tourmaline-BFE floorplan, Die and core). The
+east edge has no pins. Pins on the north and south edges are on M5, and pins
+on the west edge on M4.
+
+======  ====  ========================================================================
+edge    pins  order
+======  ====  ========================================================================
+south   544   ``rx_clkN``, ``rx_rst_nN`` and ``rx_dataN`` (68 for each lane), each pin
+              directly below the lane pin that it feeds, lane 0 at the west
+north   91    ``beam_tdata[0]`` to ``[63]``, ``beam_tuser[0]`` to ``[23]``,
+              ``beam_tvalid`` and ``beam_tlast`` from west to east at a 0.192 um
+              pitch, centred on the edge, with ``core_clk`` in the middle of the row
+west    189   from north to south: ``s_axil_*`` (110) in name order, ``axi_phase``,
+              ``symbol_strobe``, ``core_rst_n``, ``axi_rst_n``, ``test_mode``,
+              ``scan_en``, ``scan_clk``, ``scan_in[0]`` to ``[35]``, ``scan_out[0]``
+              to ``[35]``, at a 0.192 um pitch centred on the band
+======  ====  ========================================================================
+
+The north row leaves out the tracks of the band's M5 straps, so its pitch
+widens there. The lane has pins on its north (144) and south (68) edges only.
+
+The pin list of each level (``NAME.pins``) has one line for every signal pin,
+with its direction, edge, layer and the x and y of its centre. It runs
+anticlockwise from the south-west corner: the south edge from west to east,
+then the east, north and west edges. A further column names the clock that
+each pin is timed against. Supply pins are in the LEF only.
 
 Hand-off views
 --------------
 
-The views are written by the last stages of the flow, and ``make
-lane-handoff`` and ``make top-handoff`` gather them in build/handoff with a
-SHA-256 manifest.
+``make lane-handoff`` and ``make top-handoff`` gather the views of each level
+in build/handoff, with a SHA-256 manifest.
 
 ===============================  ==============================  ==============================
 view                             ``bfe_lane``                    ``tourmaline_bfe``
@@ -23,41 +55,49 @@ LEF abstract                     ``bfe_lane.lef``                ``tourmaline_bf
 Liberty, SS, TT and FF           ``bfe_lane_SS.lib`` and so on   ``tourmaline_bfe_SS.lib`` and
                                                                  so on
 final netlist                    ``bfe_lane.v``                  ``tourmaline_bfe.v``
-SPEF, SS and FF                  ``bfe_lane_SS.spef``,           ``tourmaline_bfe_SS.spef``,
-                                 ``bfe_lane_FF.spef``            ``tourmaline_bfe_FF.spef``
+SPEF, SS, TT and FF              ``bfe_lane_SS.spef`` and so on  ``tourmaline_bfe_SS.spef`` and
+                                                                 so on
 SDC, ``func`` and ``shift``      ``bfe_lane.func.sdc``,          ``tourmaline_bfe.func.sdc``,
                                  ``bfe_lane.shift.sdc``          ``tourmaline_bfe.shift.sdc``
-pin order                        ``bfe_lane.pins``               ``tourmaline_bfe.pins``
+pin list                         ``bfe_lane.pins``               ``tourmaline_bfe.pins``
 ===============================  ==============================  ==============================
 
-The kit's extraction rules hold one RC corner, so the SS and FF SPEF files
-of a level come from the same extraction and are equal. The SDC files source
-``/opt/signoff/sdc.tcl`` for their port budgets, which stays where the
-sign-off command installs it.
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
 
-The lane's views let you time the design flat. The Liberty views are written
-one corner at a time, from constraints without a driving cell on the clock
-ports, so their arcs leave out the delay of your clock driver. Their arcs are
-taken at a clock-port slew of 30 ps at SS, 23 ps at TT and 17 ps at FF. The
-timing-model writer leaves the 5% derates out of every arc, and a level above
-derates a model's delay arcs but not its setup and hold checks, so each
-input's check values carry the difference that the derates make to the
-worst path behind that input (up to 16 ps at FF on the lane). With this, the
-routed top timed through the lane views read within 0.4 ps of flat timing at
-the lane inputs where they had differed by up to 10 ps (T8's database). The kit has no
-layout for ``fakeregfile_128x64`` and ``fakeram_256x64``, so the GDS refers
-to these two cells by name and you must merge their layout. Every figure that
-rests on the SRAMs' typical-only Liberty is an estimate. The pin order lists
-every pin with its edge, layer and position along the edge.
+Every view comes from the level's final database and the extraction of its
+last stage. The GDS is streamed from the final layout. The kit has no layout
+for ``fakeregfile_128x64`` and ``fakeram_256x64``, so the GDS refers to these
+two cells by name and you must merge their layout. The LEF abstract blocks
+the level's routing layers over the whole outline (M1 to M6 of the lane, M1
+to M7 of the top), and the top's M8 and M9 carry its power straps.
 
-Power enters on the block's M9 straps. The IR analysis assumes an array of
-72 bumps over the whole die, in six rows at y = 10.7, 45.7, 80.7, 115.7,
-150.7 and 184.24 um and twelve columns at x = 12.5 + 35 i um (i = 0 to 11),
-from the block's south-west corner, with 16 um pads. VDD takes the even
-columns and VSS the odd ones (Tourmaline-BFE floorplan, Routing and power
-layers). Place the bumps there, or the analysis must be run again. The 3%
-static-drop budget counts from the bumps, so the package's drop comes on
-top.
+Each Liberty view is written by a session of its own that loads that corner's
+cell views only. With several corners loaded, the timing-model writer gives
+every view the slow clock-to-output, which hides hold misses at the level
+above. The session reads the functional SDC without its ``set_driving_cell``,
+derate and uncertainty lines, because the writer would count the clock
+port's driving cell into every arc and the level above applies its own
+derates and uncertainty. It reads the level's SPEF, propagates the clocks with
+no source latency, and gives each clock port a slew of 30 ps at SS, 23 ps
+at TT and 17 ps at FF, close to the 29 ps and 17 ps that the top's BUFx16f
+trunk delivered to the lanes' clock pins in run T8. The top's views are written the same way, with the lane
+views and the SRAMs' Liberty of the same corner below them.
+
+The writer leaves the 5% derates out of every arc, and a level above derates
+a model's delay arcs but not its setup and hold checks. Each input's check
+values therefore carry the difference that the derates make to the worst path
+behind that input, up to 16.5 ps at FF and 28.7 ps at SS in the lane views of
+run L8. With this, the routed top of run T8 timed through the lane views read
+-0.99 ps at ``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the
+views written without the correction +9.99 ps.
+
+The kit's extraction rules hold one RC corner, so the SPEF files of a level
+are one extraction under three names. The SDC files stand alone. They are
+written from a session that reads the final database, its SPEF and the views
+below it, with the clock tree built, so the port budgets, which the
+project's constraints compute from the mean clock arrival at the registers,
+are resolved to numbers, and no file is sourced.
 
 Clocks
 ------
@@ -68,60 +108,46 @@ You provide every clock except ``axi_clk``, which the block makes from
 =============  ===========  ==========  ==============================================
 pin            frequency    edge        notes
 =============  ===========  ==========  ==============================================
-``core_clk``   1.125 GHz    north       insertion up to 595 ps inside the block, to be
-                                        balanced with the framer and the timing unit
+``core_clk``   1.125 GHz    north       to be balanced with the framer and the timing
+                                        unit, by the insertion below
 ``rx_clkN``    195.3125     south       from lane N's SerDes, any phase, asynchronous
                MHz                      to ``core_clk``
 ``scan_clk``   100 MHz      west        needed in shift only
 =============  ===========  ==========  ==============================================
 
-The port budgets assume that your registers on each interface see their clock
-edge at the same time as the block's registers, which is what the insertion
-limit allows you to arrange.
+The table gives the clock insertion inside the block, from the pin to the
+clock pins of the registers and SRAMs, on the routed and extracted database.
+``axi_clk`` is counted from the ``core_clk`` pin. The specification allows
+595 ps for ``core_clk``, 420 ps for ``axi_clk`` and 350 ps for each
+``rx_clkN`` at SS.
 
-Resets and power-up
--------------------
+=================  ==============================  ==================  ==================  ==================
+clock              sinks                           SS                  TT                  FF
+=================  ==============================  ==================  ==================  ==================
+``core_clk``       every register of the           up to 472.4 ps,     skew 86.3 ps        skew 75.0 ps
+                   hierarchy, lanes included       skew 105.2 ps
+``axi_clk``        every ``axi_clk`` register      up to 403.7 ps,     n/m                 n/m
+                                                   skew 36.5 ps
+``rx_clkN``        lane N's ``rx_clk`` registers   up to 266 ps,       n/m                 n/m
+                                                   skew 22 ps
+=================  ==============================  ==================  ==================  ==================
 
-Every reset pin is asynchronous and active low, and is synchronized inside
-the block.
+The figures are those of run T9 after detailed routing, before its ECO
+(``make measure-top``). Its ``core_clk`` skew is over the limit and listed as
+open. ``axi_phase`` is driven by the register of the
+``axi_clk`` divider, which sits on the ``core_clk`` tree, so it leaves the
+block within the ``core_clk`` window and its budget below.
 
-===============  ====================  =============================================
-pin              minimum length        clock that must run during the reset
-===============  ====================  =============================================
-``core_rst_n``   8 core cycles         ``core_clk``
-``axi_rst_n``    8 core cycles         ``core_clk``
-``rx_rst_nN``    8 ``rx_clkN`` cycles  ``rx_clkN``
-===============  ====================  =============================================
+The port budgets assume that your registers on each interface are clocked at
+the mean arrival of the block's own registers on that interface, which the
+insertion figures let you arrange.
 
-To power up the block:
+Port timing
+-----------
 
-1. Hold ``test_mode`` and ``scan_en`` low.
-2. Start ``core_clk`` and assert ``core_rst_n`` and ``axi_rst_n`` together.
-   Assert every ``rx_rst_nN`` as well.
-3. Keep each reset asserted for at least its minimum length with its clock
-   running.
-4. Release the resets. The order is free, because no READY output goes high
-   until both the core reset and the AXI reset have ended.
-5. Load the weights and the occasion map, and then start the symbol strobes.
-
-The lanes come up by themselves when they lock, and ``LANE_ENABLE`` resets to
-8'hFF. Lanes that run before the first strobe overflow once and are flushed
-to their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
-Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS`` after the first symbol. Later you
-can reset one lane, the core or the AXI slave alone (Tourmaline-BFE clocking,
-Resets). The weight SRAMs have no reset, so the weights survive every reset,
-but the active map is empty after a core reset and must be committed again.
-A lane that returns joins the others at the next join point: the end of a
-symbol, the start or end of a flush, or a moment when the release unit is
-idle and no lane holds a word (Tourmaline-BFE specification, Release unit). A lane that has lost lock rejoins at the end of the flush that its
-loss caused, in time for the next symbol, so expect ``FLUSH_SEEN`` after a
-loss of lock as well.
-
-Interface budgets
------------------
-
-Your side of each port has these budgets, counted from the clock edge at
-the block's registers (Tourmaline-BFE clocking, Port budgets of the top).
+Your side of each port has these budgets, counted from the mean clock
+arrival at the block's registers on that interface, except ``rx_dataN``,
+which is timed at the pin (Tourmaline-BFE clocking, Port budgets of the top).
 
 ==================  ============  ================================================
 port                clock         your side
@@ -139,8 +165,11 @@ port                clock         your side
 ==================  ============  ================================================
 
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-with a 4 fF load. The beam stream has no backpressure, so the framer must take
-a word in every cycle in which ``beam_tvalid`` is high.
+with a 4 fF load, and every minimum delay outside the block is zero except
+on ``rx_dataN``. The reset pins have no budget. Their paths into the reset
+synchronizers are bounded to one core period and have no hold check. The
+beam stream has no backpressure, so the framer must take a word in every
+cycle in which ``beam_tvalid`` is high.
 
 AXI port
 ~~~~~~~~
@@ -174,12 +203,108 @@ the sixth core edge after the strobe is sampled, and the last beam of every
 tone is in the north port register 23 cycles after its cycle 0
 (Tourmaline-BFE specification, Latency).
 
+Power
+-----
+
+The functional figures are those of the sign-off command at its power corner,
+TT (0.7 V, 25 C), with the activity of the testbench's sustained workload: a
+full-band SRS occasion and a PRACH occasion of two repetitions, the second
+symbol's lane words back to back. The top's figure counts each lane with the
+power of the lane's own run and each SRAM at 5 mW (Tourmaline-BFE floorplan,
+SRAM power).
+
+The shift figures come from ``make measure-power-shift``, which loads the
+routed level with its SPEF and the shift constraints (``scan_clk`` at 10 ns,
+``test_mode`` and ``scan_en`` high) and sets every scan flip-flop's output
+and every scan input to 0.5 toggles a ``scan_clk`` cycle, with the other
+inputs held. Random-fill test patterns give that activity, because each
+flip-flop takes a bit that differs from its own in half of the shift cycles.
+The clock trees toggle at ``scan_clk``, every clock gate is open, and the
+logic behind the flip-flops follows their activity. The SRAMs count their
+Liberty power only, and glitches are not counted.
+
+=========  ==============  ============  ==============================================
+mode       level           power         run
+=========  ==============  ============  ==============================================
+``func``   ``bfe_lane``    10.98 mW      L9, sign-off command, bench workload, TT
+``func``   whole block     186.5 mW      T8, sign-off command, bench workload, TT
+``shift``  ``bfe_lane``    n/m           C1, ``make measure-power-shift``, TT
+``shift``  whole block     n/m           not run
+=========  ==============  ============  ==============================================
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Power enters on the block's M9 straps. The block's static IR-drop budget is
+3% of the supply on each rail, counted from the bumps, and it is shared
+between the levels because their drops add: 0.5% inside each lane, from the
+lane's M6 power pins, and 2.5% at the top, from the bumps to every cell, SRAM
+pin and lane pin (Tourmaline-BFE floorplan, IR-drop budget). The package's
+drop and any drop of yours above the bumps come on top.
+
+The analysis assumes an array of 72 bumps over the whole die with 16 um pads,
+in six rows at y = 10.7, 45.7, 80.7, 115.7, 150.7 and 184.24 um and twelve
+columns at x = 12.5 + 35 i um (i = 0 to 11). VDD takes the even columns and
+VSS the odd ones. Each pad covers the three M9 straps of its column, and the
+analysis feeds each strap at eight points 2 um apart under every pad
+(Tourmaline-BFE floorplan, Routing and power layers). Place the bumps there,
+or the analysis must be run again.
+
+====================  ======  ==============  ================================
+level                 share   static drop     run
+====================  ======  ==============  ================================
+``bfe_lane``          0.5%    0.45%           L7, sign-off command
+``tourmaline_bfe``    2.5%    1.69% (VDD)     T8, sign-off command, SRAMs at
+                                              5 mW
+====================  ======  ==============  ================================
+
+Resets and power-up
+-------------------
+
+Every reset pin is asynchronous and active low. Each is synchronized by two
+flip-flops in its own domain, so its clock must run while it is asserted, and
+the lanes see the core reset two core cycles after the top's registers do.
+
+===============  ====================  =============================================
+pin              minimum length        clock that must run during the reset
+===============  ====================  =============================================
+``core_rst_n``   8 core cycles         ``core_clk``
+``axi_rst_n``    8 core cycles         ``core_clk``
+``rx_rst_nN``    8 ``rx_clkN`` cycles  ``rx_clkN``
+===============  ====================  =============================================
+
+To power up the block:
+
+1. Hold ``test_mode`` and ``scan_en`` low.
+2. Start ``core_clk`` and assert ``core_rst_n`` and ``axi_rst_n`` together.
+   Assert every ``rx_rst_nN`` as well, with its ``rx_clkN`` running.
+3. Keep each reset asserted for at least its minimum length with its clock
+   running.
+4. Release the resets. The order is free, because no READY output goes high
+   until both the core reset and the AXI reset have ended.
+5. Load the weights and the occasion map, and then start the symbol strobes.
+
+The lanes come up by themselves when they lock, and ``LANE_ENABLE`` resets to
+8'hFF. Lanes that run before the first strobe overflow once and are flushed
+to their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
+Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS`` after the first symbol. Later you
+can reset one lane, the core or the AXI slave alone (Tourmaline-BFE clocking,
+Resets). The weight SRAMs have no reset, so the weights survive every reset,
+but the active map is empty after a core reset and must be committed again.
+A lane that returns joins the others at the next join point: the end of a
+symbol, the start or end of a flush, or a moment when the release unit is
+idle and no lane holds a word (Tourmaline-BFE specification, Release unit). A
+lane that has lost lock rejoins at the end of the flush that its loss caused,
+in time for the next symbol, so expect ``FLUSH_SEEN`` after a loss of lock as
+well.
+
 Software sequence
 -----------------
 
-The register map is in Tourmaline-BFE interface, Registers. After reset, read
-``ID`` (32'h4246_4531) and clear the bits of ``LANE_ENABLE`` for any lane that
-you do not use.
+The register map is in Tourmaline-BFE interface, Registers, and the outcome
+of requests that meet in Tourmaline-BFE interface, Concurrent requests. After
+reset, read ``ID`` (32'h4246_4531) and clear the bits of ``LANE_ENABLE`` for
+any lane that you do not use.
 
 Each lane has its own sixteen weight sets of eight words, one word for each
 MAC cycle. For example, lane 2, set 5, MAC cycle 3 is word 5 x 8 + 3 = 43 of
@@ -213,39 +338,63 @@ differs from the one in ``PRACH_STATUS``, because an entry with the running or
 last number is that same occasion (Tourmaline-BFE specification, Occasion
 map).
 
-Scan
-----
+Scan and test mode
+------------------
 
 The block has 36 scan chains on ``scan_in`` and ``scan_out``. Each lane has
-four, and its chain 0 holds its ``rx_clk`` flip-flops and chains 1 to 3 its
-``core_clk`` flip-flops. The top's chains are numbered as follows:
+four. Chain 0 of a lane holds its ``rx_clk`` flip-flops and chains 1 to 3 its
+``core_clk`` flip-flops. The top's chains are numbered as follows.
 
-=============  ==============================  =====================  ============
+=============  ==============================  =====================  ==================
 chain          flip-flops                      budget in ``func``     length
-=============  ==============================  =====================  ============
-4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411
-4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576,
-4L + 3                                                                577
-32             the top's ``axi_clk``           355 ps, 40%            476
+=============  ==============================  =====================  ==================
+4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411 (C1)
+4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576, 577 (C1)
+4L + 3
+32             the top's ``axi_clk``           355 ps, 40%            476 (T8)
                flip-flops
-33 to 35       the top's ``core_clk``          355 ps, 40%            1,149 each
+33 to 35       the top's ``core_clk``          355 ps, 40%            1,149 each (T8)
                flip-flops
-=============  ==============================  =====================  ============
+=============  ==============================  =====================  ==================
 
-The lengths are those of the placement stage's chain report
-(``4_scan_chains.txt`` of each level) in the build that the run table names.
-The clock tree stage orders each chain again by clock leaf and writes the
-order that the layout has to ``5_scan_chains.txt``, with the same ports,
-flip-flops and lengths.
-No chain mixes functional clock domains, and none ends on a synchronizer's
-first stage. The scan flip-flop (SDFH) has an inverted output only, so the
-data inverts at every stage: a chain of odd length gives the shifted pattern
-back inverted. The chains hold still in function, but each scan port keeps
-the budget of its chain's clock there, counted like the other port budgets.
+The lengths are those of the placement stage's chain report of each level.
+The clock tree stage orders each chain again by clock leaf, with the same
+ports, flip-flops and lengths. No chain mixes functional clock domains, and
+none ends on a synchronizer's first stage. The scan flip-flop (SDFH) has an
+inverted output only, so the data inverts at every stage, and a chain of odd
+length gives the shifted pattern back inverted. The chains hold still in
+function. There each ``scan_out`` keeps the budget of its chain's clock,
+counted like the other port budgets, and each ``scan_in`` keeps only its hold
+check, because ``scan_en`` low deselects every scan input.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
-up to 100 MHz. ``scan_clk`` then drives every tree, because the ``core_clk``
-and ``rx_clk`` muxes select it and every clock gate, the ``axi_clk`` gate
-included, is enabled by ``scan_en``. In shift your tester has 30% of the
-``scan_clk`` period (3 ns) on each side of every port. The constraints cover
-shift and function, and in function both pins must be low.
+up to 100 MHz, with ``core_clk`` and every ``rx_clkN`` held low.
+``scan_clk`` then drives every tree, because the ``core_clk`` and ``rx_clk``
+multiplexers select it and every clock gate, the ``axi_clk`` gate included,
+is enabled by ``scan_en``. In shift your tester has 30% of the ``scan_clk``
+period (3 ns) on each side of every port. The constraints cover shift and
+function, and in function both pins must be low. Capture cycles
+(``test_mode`` high, ``scan_en`` low) are not constrained.
+
+The clock multiplexers are plain AND-OR gates, so change ``test_mode`` only
+while ``core_clk``, ``scan_clk`` and every ``rx_clkN`` are low. Shifting
+also writes the SRAMs at random, because their enables come from flip-flops
+of the chains. After a scan test, reset the block and load the weights
+again.
+
+Limits of the models
+--------------------
+
+The kit ships only a typical Liberty view of each SRAM. Its timing carries a
+derate of 10% at SS and FF, and every figure that rests on it is an estimate:
+the timing of paths to and from the SRAMs, their power, and the IR drop,
+which takes 5 mW for each SRAM. The outcome of a weight write to the word
+that a MAC read takes in the same cycle comes from the project's own model of
+the macro, because the kit's view states none.
+
+The Liberty views of both levels are timing models. They hold no power, so
+take the block's power from the table above. Their arcs are taken at the
+clock-port slews given above, so a clock edge slower than those at the lane
+pins makes the views read slightly optimistic. The SPEF files come from the
+kit's single RC corner. Power is computed from the workload's activity
+without glitches.
