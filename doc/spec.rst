@@ -391,4 +391,6 @@ Each raw reset is synchronized by two flip-flops in its own domain. The
 ``axi_clk`` divider is reset by ``axi_rst_n`` synchronized on ``core_clk``,
 never by the core reset, so the AXI domain keeps its clock and its state
 through a core reset. While the core reset is asserted the AXI slave accepts
-no address or data. Both resets must be asserted together at power-up.
+no address or data after the first ``axi_clk`` edge at which its READY
+outputs see the synchronized reset (Tourmaline-BFE interface, Top-level
+ports). Both resets must be asserted together at power-up.
