@@ -87,8 +87,8 @@ views and the SRAMs' Liberty of the same corner below them.
 The writer leaves the 5% derates out of every arc, and a level above derates
 a model's delay arcs but not its setup and hold checks. Each input's check
 values therefore carry the difference that the derates make to the worst path
-behind that input, up to 16.5 ps at FF and 28.7 ps at SS in the lane views of
-run L8. With this, the routed top of run T8 timed through the lane views read
+behind that input. In the lane views of run C1 that moves the checks of 139
+inputs by up to 29.1 ps at SS, 21.8 ps at TT and 17.9 ps at FF. With this, the routed top of run T8 timed through the lane views read
 -0.99 ps at ``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the
 views written without the correction +9.99 ps.
 
@@ -228,9 +228,16 @@ mode       level           power         run
 =========  ==============  ============  ==============================================
 ``func``   ``bfe_lane``    10.98 mW      L9, sign-off command, bench workload, TT
 ``func``   whole block     186.5 mW      T8, sign-off command, bench workload, TT
-``shift``  ``bfe_lane``    n/m           C1, ``make measure-power-shift``, TT
+``shift``  ``bfe_lane``    3.35 mW       C1, ``make measure-power-shift``, TT
 ``shift``  whole block     n/m           not run
 =========  ==============  ============  ==============================================
+
+In the lane's shift figure the logic behind the flip-flops takes 2.57 mW, the
+flip-flops 0.65 mW and the clock tree 0.13 mW. A pattern that toggles every
+flip-flop in every cycle, the worst case, doubles the lane's shift power to
+6.34 mW (run C1). The lane's leakage is 0.038 mW at TT and 0.285 mW at SS
+(0.63 V, 100 C) in the same runs, so plan the hot case with about seven
+times the leakage of the table.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
