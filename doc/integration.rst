@@ -1,8 +1,8 @@
 Tourmaline-BFE integration
 ==========================
 
-Tourmaline-BFE is delivered as one hard macro, ``tourmaline_bfe``, of
-410 x 193.32 um, which contains eight copies of the hardened lane partition
+Tourmaline-BFE is delivered as one hard macro, ``tourmaline_bfe``, of 410 x
+193.32 um, which contains eight copies of the hardened lane partition
 ``bfe_lane`` (45 x 140 um) and sixteen SRAMs. It takes eight lanes from the
 front-end die at its south edge, streams beams to the fronthaul framer at its
 north edge, and has its control, strobe, reset and scan pins on its west edge.
@@ -13,10 +13,10 @@ that produced it (Runs, run table).
 Outline and pins
 ----------------
 
-The outline is a rectangle with the lane row along the south edge and the
-SRAM band along the north edge (Tourmaline-BFE floorplan, Die and core). The
-east edge has no pins. Pins on the north and south edges are on M5, and pins
-on the west edge on M4.
+The outline is a rectangle with the lane row along the south edge and the SRAM
+band along the north edge (Tourmaline-BFE floorplan, Die and core). The east
+edge has no pins. Pins on the north and south edges are on M5, and pins on the
+west edge on M4.
 
 ======  ====  ========================================================================
 edge    pins  order
@@ -68,36 +68,37 @@ How the views are made
 Every view comes from the level's final database and the extraction of its
 last stage. The GDS is streamed from the final layout. The kit has no layout
 for ``fakeregfile_128x64`` and ``fakeram_256x64``, so the GDS refers to these
-two cells by name and you must merge their layout. The LEF abstract blocks
-the level's routing layers over the whole outline (M1 to M6 of the lane, M1
-to M7 of the top), and the top's M8 and M9 carry its power straps.
+two cells by name and you must merge their layout. The LEF abstract blocks the
+level's routing layers over the whole outline (M1 to M6 of the lane, M1 to M7
+of the top), and the top's M8 and M9 carry its power straps.
 
 Each Liberty view is written by a session of its own that loads that corner's
 cell views only. With several corners loaded, the timing-model writer gives
 every view the slow clock-to-output, which hides hold misses at the level
 above. The session reads the functional SDC without its ``set_driving_cell``,
-derate and uncertainty lines, because the writer would count the clock
-port's driving cell into every arc and the level above applies its own
-derates and uncertainty. It reads the level's SPEF, propagates the clocks with
-no source latency, and gives each clock port a slew of 30 ps at SS, 23 ps
-at TT and 17 ps at FF, close to the 29 ps and 17 ps that the top's BUFx16f
-trunk delivered to the lanes' clock pins in run T8. The top's views are written the same way, with the lane
-views and the SRAMs' Liberty of the same corner below them.
+derate and uncertainty lines, because the writer would count the clock port's
+driving cell into every arc and the level above applies its own derates and
+uncertainty. It reads the level's SPEF, propagates the clocks with no source
+latency, and gives each clock port a slew of 30 ps at SS, 23 ps at TT and 17
+ps at FF, close to the 29 ps and 17 ps that the top's BUFx16f trunk delivered
+to the lanes' clock pins in run T8. The top's views are written the same way,
+with the lane views and the SRAMs' Liberty of the same corner below them.
 
-The writer leaves the 5% derates out of every arc, and a level above derates
-a model's delay arcs but not its setup and hold checks. Each input's check
+The writer leaves the 5% derates out of every arc, and a level above derates a
+model's delay arcs but not its setup and hold checks. Each input's check
 values therefore carry the difference that the derates make to the worst path
 behind that input. In the lane views of run C1 that moves the checks of 139
-inputs by up to 29.1 ps at SS, 21.8 ps at TT and 17.9 ps at FF. With this, the routed top of run T8 timed through the lane views read
--0.99 ps at ``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the
-views written without the correction +9.99 ps.
+inputs by up to 29.1 ps at SS, 21.8 ps at TT and 17.9 ps at FF. With this, the
+routed top of run T8 timed through the lane views read a slack of -0.99 ps at
+``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the views written
+without the correction +9.99 ps.
 
 The kit's extraction rules hold one RC corner, so the SPEF files of a level
 are one extraction under three names. The SDC files stand alone. They are
 written from a session that reads the final database, its SPEF and the views
-below it, with the clock tree built, so the port budgets, which the
-project's constraints compute from the mean clock arrival at the registers,
-are resolved to numbers, and no file is sourced.
+below it, with the clock tree built, so the port budgets, which the project's
+constraints compute from the mean clock arrival at the registers, are resolved
+to numbers, and no file is sourced.
 
 Clocks
 ------
@@ -117,9 +118,9 @@ pin            frequency    edge        notes
 
 The table gives the clock insertion inside the block, from the pin to the
 clock pins of the registers and SRAMs, on the routed and extracted database.
-``axi_clk`` is counted from the ``core_clk`` pin. The specification allows
-595 ps for ``core_clk``, 420 ps for ``axi_clk`` and 350 ps for each
-``rx_clkN`` at SS.
+``axi_clk`` is counted from the ``core_clk`` pin. The specification allows 595
+ps for ``core_clk``, 420 ps for ``axi_clk`` and 350 ps for each ``rx_clkN`` at
+SS.
 
 =================  ==============================  ==================  ==================  ==================
 clock              sinks                           SS                  TT                  FF
@@ -128,15 +129,20 @@ clock              sinks                           SS                  TT       
                    hierarchy, lanes included       skew 105.2 ps
 ``axi_clk``        every ``axi_clk`` register      up to 403.7 ps,     n/m                 n/m
                                                    skew 36.5 ps
-``rx_clkN``        lane N's ``rx_clk`` registers   up to 266 ps,       n/m                 n/m
-                                                   skew 22 ps
+``rx_clkN``        lane N's ``rx_clk`` registers,  240.6 to 263.1 ps,  171.9 to 188.1 ps,  134.0 to 146.7 ps,
+                   from the lane's pin             skew 22.4 ps        skew 16.1 ps        skew 12.7 ps
 =================  ==============================  ==================  ==================  ==================
 
-The figures are those of run T9 after detailed routing, before its ECO
-(``make measure-top``). Its ``core_clk`` skew is over the limit and listed as
-open. ``axi_phase`` is driven by the register of the
-``axi_clk`` divider, which sits on the ``core_clk`` tree, so it leaves the
-block within the ``core_clk`` window and its budget below.
+The ``core_clk`` and ``axi_clk`` figures are those of run T9 after detailed
+routing, before its ECO, and its ``core_clk`` skew is over the limit and
+listed as open. The ``rx_clkN`` figures are those of the routed lane of run
+C1, the same in every lane (``make measure-lane``). Counted at the top from
+the top's driver of the lane's pin, the latest ``rx_clkN`` register was at 266
+ps in T9 at SS. The port buffer between the block's pin and that driver adds
+its own delay, which no run has measured separately. ``axi_phase`` is driven
+by the register of the ``axi_clk`` divider, which sits on the ``core_clk``
+tree, so it leaves the block within the ``core_clk`` window and its budget
+below.
 
 The port budgets assume that your registers on each interface are clocked at
 the mean arrival of the block's own registers on that interface, which the
@@ -145,9 +151,9 @@ insertion figures let you arrange.
 Port timing
 -----------
 
-Your side of each port has these budgets, counted from the mean clock
-arrival at the block's registers on that interface, except ``rx_dataN``,
-which is timed at the pin (Tourmaline-BFE clocking, Port budgets of the top).
+Your side of each port has these budgets, counted from the mean clock arrival
+at the block's registers on that interface, except ``rx_dataN``, which is
+timed at the pin (Tourmaline-BFE clocking, Port budgets of the top).
 
 ==================  ============  ================================================
 port                clock         your side
@@ -164,12 +170,12 @@ port                clock         your side
                                   included
 ==================  ============  ================================================
 
-Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-with a 4 fF load, and every minimum delay outside the block is zero except
-on ``rx_dataN``. The reset pins have no budget. Their paths into the reset
-synchronizers are bounded to one core period and have no hold check. The
-beam stream has no backpressure, so the framer must take a word in every
-cycle in which ``beam_tvalid`` is high.
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output with
+a 4 fF load, and every minimum delay outside the block is zero except on
+``rx_dataN``. The reset pins have no budget. Their paths into the reset
+synchronizers are bounded to one core period and have no hold check. The beam
+stream has no backpressure, so the framer must take a word in every cycle in
+which ``beam_tvalid`` is high.
 
 AXI port
 ~~~~~~~~
@@ -179,10 +185,10 @@ The AXI4-Lite slave runs on ``axi_clk``, whose rising edges are every second
 ``core_clk`` edges that end a cycle in which ``axi_phase`` is high. The usual
 way is to clock the fabric's AXI registers with ``core_clk`` and enable them
 with ``axi_phase``. The phase follows the block's divider, which only the AXI
-reset restarts, so it stays valid through a core reset, and a transaction
-that was accepted before a core reset still receives its response. While the
-AXI reset is asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is
-high in every cycle, but no READY or VALID output of the block is high.
+reset restarts, so it stays valid through a core reset, and a transaction that
+was accepted before a core reset still receives its response. While the AXI
+reset is asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is high
+in every cycle, but no READY or VALID output of the block is high.
 
 Symbol strobe
 ~~~~~~~~~~~~~
@@ -197,11 +203,11 @@ about four word times. At full rate the window is about 2.2 us long
 ``STROBE_ERROR`` and still arms the release unit. A strobe during a flush is
 inside its window.
 
-The symbol's latency does not depend on the strobe's place in the window.
-When every lane already shows the symbol's first tone, that tone's cycle 0 is
-the sixth core edge after the strobe is sampled, and the last beam of every
-tone is in the north port register 23 cycles after its cycle 0
-(Tourmaline-BFE specification, Latency).
+The symbol's latency does not depend on the strobe's place in the window. When
+every lane already shows the symbol's first tone, that tone's cycle 0 is the
+sixth core edge after the strobe is sampled, and the last beam of every tone
+is in the north port register 23 cycles after its cycle 0 (Tourmaline-BFE
+specification, Latency).
 
 Power
 -----
@@ -215,13 +221,13 @@ SRAM power).
 
 The shift figures come from ``make measure-power-shift``, which loads the
 routed level with its SPEF and the shift constraints (``scan_clk`` at 10 ns,
-``test_mode`` and ``scan_en`` high) and sets every scan flip-flop's output
-and every scan input to 0.5 toggles a ``scan_clk`` cycle, with the other
-inputs held. Random-fill test patterns give that activity, because each
-flip-flop takes a bit that differs from its own in half of the shift cycles.
-The clock trees toggle at ``scan_clk``, every clock gate is open, and the
-logic behind the flip-flops follows their activity. The SRAMs count their
-Liberty power only, and glitches are not counted.
+``test_mode`` and ``scan_en`` high) and sets every scan flip-flop's output and
+every scan input to 0.5 toggles a ``scan_clk`` cycle, with the other inputs
+held. Random-fill test patterns give that activity, because each flip-flop
+takes a bit that differs from its own in half of the shift cycles. The clock
+trees toggle at ``scan_clk``, every clock gate is open, and the logic behind
+the flip-flops follows their activity. The SRAMs count their Liberty power
+only, and glitches are not counted.
 
 =========  ==============  ============  ==============================================
 mode       level           power         run
@@ -236,18 +242,18 @@ In the lane's shift figure the logic behind the flip-flops takes 2.57 mW, the
 flip-flops 0.65 mW and the clock tree 0.13 mW. A pattern that toggles every
 flip-flop in every cycle, the worst case, doubles the lane's shift power to
 6.34 mW (run C1). The lane's leakage is 0.038 mW at TT and 0.285 mW at SS
-(0.63 V, 100 C) in the same runs, so plan the hot case with about seven
-times the leakage of the table.
+(0.63 V, 100 C) in the same runs, so plan the hot case with about seven times
+the leakage of the table.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Power enters on the block's M9 straps. The block's static IR-drop budget is
-3% of the supply on each rail, counted from the bumps, and it is shared
-between the levels because their drops add: 0.5% inside each lane, from the
-lane's M6 power pins, and 2.5% at the top, from the bumps to every cell, SRAM
-pin and lane pin (Tourmaline-BFE floorplan, IR-drop budget). The package's
-drop and any drop of yours above the bumps come on top.
+Power enters on the block's M9 straps. The block's static IR-drop budget is 3%
+of the supply on each rail, counted from the bumps, and it is shared between
+the levels because their drops add: 0.5% inside each lane, from the lane's M6
+power pins, and 2.5% at the top, from the bumps to every cell, SRAM pin and
+lane pin (Tourmaline-BFE floorplan, IR-drop budget). The package's drop and
+any drop of yours above the bumps come on top.
 
 The analysis assumes an array of 72 bumps over the whole die with 16 um pads,
 in six rows at y = 10.7, 45.7, 80.7, 115.7, 150.7 and 184.24 um and twelve
@@ -292,31 +298,31 @@ To power up the block:
 5. Load the weights and the occasion map, and then start the symbol strobes.
 
 The lanes come up by themselves when they lock, and ``LANE_ENABLE`` resets to
-8'hFF. Lanes that run before the first strobe overflow once and are flushed
-to their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
+8'hFF. Lanes that run before the first strobe overflow once and are flushed to
+their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
 Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS`` after the first symbol. Later you
 can reset one lane, the core or the AXI slave alone (Tourmaline-BFE clocking,
 Resets). The weight SRAMs have no reset, so the weights survive every reset,
-but the active map is empty after a core reset and must be committed again.
-A lane that returns joins the others at the next join point: the end of a
-symbol, the start or end of a flush, or a moment when the release unit is
-idle and no lane holds a word (Tourmaline-BFE specification, Release unit). A
-lane that has lost lock rejoins at the end of the flush that its loss caused,
-in time for the next symbol, so expect ``FLUSH_SEEN`` after a loss of lock as
+but the active map is empty after a core reset and must be committed again. A
+lane that returns joins the others at the next join point: the end of a
+symbol, the start or end of a flush, or a moment when the release unit is idle
+and no lane holds a word (Tourmaline-BFE specification, Release unit). A lane
+that has lost lock rejoins at the end of the flush that its loss caused, in
+time for the next symbol, so expect ``FLUSH_SEEN`` after a loss of lock as
 well.
 
 Software sequence
 -----------------
 
-The register map is in Tourmaline-BFE interface, Registers, and the outcome
-of requests that meet in Tourmaline-BFE interface, Concurrent requests. After
+The register map is in Tourmaline-BFE interface, Registers, and the outcome of
+requests that meet in Tourmaline-BFE interface, Concurrent requests. After
 reset, read ``ID`` (32'h4246_4531) and clear the bits of ``LANE_ENABLE`` for
 any lane that you do not use.
 
 Each lane has its own sixteen weight sets of eight words, one word for each
 MAC cycle. For example, lane 2, set 5, MAC cycle 3 is word 5 x 8 + 3 = 43 of
-lane 2, at byte address 0x2000 + 0x800 + 8 x 43 = 0x2958 for units 0 and 1
-and 0x295C for units 2 and 3. Write only weight sets that no active map entry
+lane 2, at byte address 0x2000 + 0x800 + 8 x 43 = 0x2958 for units 0 and 1 and
+0x295C for units 2 and 3. Write only weight sets that no active map entry
 uses.
 
 To change the occasion map:
@@ -330,10 +336,10 @@ To change the occasion map:
    and the active map is unchanged. Otherwise the new map has been in use
    since a symbol start.
 
-Do not write the shadow map while a commit is pending, because such writes
-are dropped with SLVERR and set ``SHADOW_WRITE_ERROR``. A commit applies to
-the symbol of a strobe when its write handshake completes no later than the
-core edge at which that strobe is sampled.
+Do not write the shadow map while a commit is pending, because such writes are
+dropped with SLVERR and set ``SHADOW_WRITE_ERROR``. A commit applies to the
+symbol of a strobe when its write handshake completes no later than the core
+edge at which that strobe is sampled.
 
 To replace the weights of an entry in service, load the new weights into an
 idle set, commit a map whose entry names the new set, and wait until
@@ -364,44 +370,43 @@ chain          flip-flops                      budget in ``func``     length
                flip-flops
 =============  ==============================  =====================  ==================
 
-The lengths are those of the placement stage's chain report of each level.
-The clock tree stage orders each chain again by clock leaf, with the same
-ports, flip-flops and lengths. No chain mixes functional clock domains, and
-none ends on a synchronizer's first stage. The scan flip-flop (SDFH) has an
-inverted output only, so the data inverts at every stage, and a chain of odd
-length gives the shifted pattern back inverted. The chains hold still in
-function. There each ``scan_out`` keeps the budget of its chain's clock,
-counted like the other port budgets, and each ``scan_in`` keeps only its hold
-check, because ``scan_en`` low deselects every scan input.
+The lengths are those of the placement stage's chain report of each level. The
+clock tree stage orders each chain again by clock leaf, with the same ports,
+flip-flops and lengths. No chain mixes functional clock domains, and none ends
+on a synchronizer's first stage. The scan flip-flop (SDFH) has an inverted
+output only, so the data inverts at every stage, and a chain of odd length
+gives the shifted pattern back inverted. The chains hold still in function.
+There each ``scan_out`` keeps the budget of its chain's clock, counted like
+the other port budgets, and each ``scan_in`` keeps only its hold check,
+because ``scan_en`` low deselects every scan input.
 
-To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at
-up to 100 MHz, with ``core_clk`` and every ``rx_clkN`` held low.
-``scan_clk`` then drives every tree, because the ``core_clk`` and ``rx_clk``
-multiplexers select it and every clock gate, the ``axi_clk`` gate included,
-is enabled by ``scan_en``. In shift your tester has 30% of the ``scan_clk``
-period (3 ns) on each side of every port. The constraints cover shift and
-function, and in function both pins must be low. Capture cycles
-(``test_mode`` high, ``scan_en`` low) are not constrained.
+To shift, hold ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at up
+to 100 MHz, with ``core_clk`` and every ``rx_clkN`` held low. ``scan_clk``
+then drives every tree, because the ``core_clk`` and ``rx_clk`` multiplexers
+select it and every clock gate, the ``axi_clk`` gate included, is enabled by
+``scan_en``. In shift your tester has 30% of the ``scan_clk`` period (3 ns) on
+each side of every port. The constraints cover shift and function, and in
+function both pins must be low. Capture cycles (``test_mode`` high,
+``scan_en`` low) are not constrained.
 
 The clock multiplexers are plain AND-OR gates, so change ``test_mode`` only
-while ``core_clk``, ``scan_clk`` and every ``rx_clkN`` are low. Shifting
-also writes the SRAMs at random, because their enables come from flip-flops
-of the chains. After a scan test, reset the block and load the weights
-again.
+while ``core_clk``, ``scan_clk`` and every ``rx_clkN`` are low. Shifting also
+writes the SRAMs at random, because their enables come from flip-flops of the
+chains. After a scan test, reset the block and load the weights again.
 
 Limits of the models
 --------------------
 
 The kit ships only a typical Liberty view of each SRAM. Its timing carries a
 derate of 10% at SS and FF, and every figure that rests on it is an estimate:
-the timing of paths to and from the SRAMs, their power, and the IR drop,
-which takes 5 mW for each SRAM. The outcome of a weight write to the word
-that a MAC read takes in the same cycle comes from the project's own model of
-the macro, because the kit's view states none.
+the timing of paths to and from the SRAMs, their power, and the IR drop, which
+takes 5 mW for each SRAM. The outcome of a weight write to the word that a MAC
+read takes in the same cycle comes from the project's own model of the macro,
+because the kit's view states none.
 
 The Liberty views of both levels are timing models. They hold no power, so
 take the block's power from the table above. Their arcs are taken at the
 clock-port slews given above, so a clock edge slower than those at the lane
 pins makes the views read slightly optimistic. The SPEF files come from the
-kit's single RC corner. Power is computed from the workload's activity
-without glitches.
+kit's single RC corner. Power is computed from the workload's activity without
+glitches.
