@@ -182,6 +182,11 @@ checks it.
      - The active map is unchanged. An entry written half before and half
        after the start is used only once it is committed.
      - ``map``
+   * - Two valid entries that cover one tone
+     - The running PRACH occasion takes the tone, otherwise the
+       lowest-numbered SRS entry that covers it. The other entries leave it
+       out.
+     - ``corners`` (an SRS entry over another and over the PRACH occasion)
    * - A PRACH entry committed while an occasion runs
      - The running occasion goes on to its last repetition. An entry with its
        number is that occasion. An entry with a new number starts at the
