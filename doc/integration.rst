@@ -87,7 +87,7 @@ with the lane views and the SRAMs' Liberty of the same corner below them.
 The writer leaves the 5% derates out of every arc, and a level above derates a
 model's delay arcs but not its setup and hold checks. Each input's check
 values therefore carry the difference that the derates make to the worst path
-behind that input. In the lane views of run C1 that moves the checks of 139
+behind that input. In the lane views of run C2 that moves the checks of 139
 inputs by up to 29.1 ps at SS, 21.8 ps at TT and 17.9 ps at FF. With this, the
 routed top of run T8 timed through the lane views read a slack of -0.99 ps at
 ``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the views written
@@ -136,7 +136,7 @@ clock              sinks                           SS                  TT       
 The ``core_clk`` and ``axi_clk`` figures are those of run T9 after detailed
 routing, before its ECO, and its ``core_clk`` skew is over the limit and
 listed as open. The ``rx_clkN`` figures are those of the routed lane of run
-C1, the same in every lane (``make measure-lane``). Counted at the top from
+C2, the same in every lane (``make measure-lane``). Counted at the top from
 the top's driver of the lane's pin, the latest ``rx_clkN`` register was at 266
 ps in T9 at SS. The port buffer between the block's pin and that driver adds
 its own delay, which no run has measured separately. ``axi_phase`` is driven
@@ -232,18 +232,20 @@ only, and glitches are not counted.
 =========  ==============  ============  ==============================================
 mode       level           power         run
 =========  ==============  ============  ==============================================
-``func``   ``bfe_lane``    10.98 mW      L9, sign-off command, bench workload, TT
+``func``   ``bfe_lane``    10.98 mW      C2, sign-off command, bench workload, TT
 ``func``   whole block     186.5 mW      T8, sign-off command, bench workload, TT
-``shift``  ``bfe_lane``    3.35 mW       C1, ``make measure-power-shift``, TT
+``shift``  ``bfe_lane``    3.35 mW       C2, ``make measure-power-shift``, TT
 ``shift``  whole block     n/m           not run
 =========  ==============  ============  ==============================================
 
-In the lane's shift figure the logic behind the flip-flops takes 2.57 mW, the
-flip-flops 0.65 mW and the clock tree 0.13 mW. A pattern that toggles every
-flip-flop in every cycle, the worst case, doubles the lane's shift power to
-6.34 mW (run C1). The lane's leakage is 0.038 mW at TT and 0.285 mW at SS
-(0.63 V, 100 C) in the same runs, so plan the hot case with about seven times
-the leakage of the table.
+In function the lane's flip-flops take 3.92 mW, its other logic 5.79 mW and
+its clock tree 1.27 mW. In shift the logic behind the flip-flops takes
+2.57 mW, the flip-flops 0.65 mW and the clock tree 0.13 mW. A pattern that
+toggles every flip-flop in every cycle, the worst case, nearly doubles the
+lane's shift power to 6.34 mW. Leakage is a small part of these figures at TT
+(0.041 mW of the lane's functional power), but it rises about seven times at
+SS (0.63 V, 100 C): 0.285 mW against 0.038 mW in the lane's shift runs at
+the two corners (run C2).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +268,7 @@ or the analysis must be run again.
 ====================  ======  ==============  ================================
 level                 share   static drop     run
 ====================  ======  ==============  ================================
-``bfe_lane``          0.5%    0.45%           L7, sign-off command
+``bfe_lane``          0.5%    0.47% (VDD)     C2, sign-off command
 ``tourmaline_bfe``    2.5%    1.69% (VDD)     T8, sign-off command, SRAMs at
                                               5 mW
 ====================  ======  ==============  ================================
@@ -361,8 +363,8 @@ four. Chain 0 of a lane holds its ``rx_clk`` flip-flops and chains 1 to 3 its
 =============  ==============================  =====================  ==================
 chain          flip-flops                      budget in ``func``     length
 =============  ==============================  =====================  ==================
-4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411 (C1)
-4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576, 577 (C1)
+4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411 (C2)
+4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576, 577 (C2)
 4L + 3
 32             the top's ``axi_clk``           355 ps, 40%            476 (T8)
                flip-flops
