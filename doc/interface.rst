@@ -158,7 +158,8 @@ checks it.
      - ``axi`` (weights with partial strobes), ``corners`` (the -128 code)
    * - A register write with some strobes clear
      - As stated above for each register.
-     - Not checked.
+     - LANE_ERRORS in every run that clears lane errors (bytes 1 to 3, then
+       byte 0). The other registers are not checked.
    * - A W1C write and a new error of the same bit in one core cycle
      - The bit stays set.
      - Not checked.
