@@ -366,9 +366,9 @@ chain          flip-flops                      budget in ``func``     length
 4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411 (C2)
 4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576, 577 (C2)
 4L + 3
-32             the top's ``axi_clk``           355 ps, 40%            476 (T8)
+32             the top's ``axi_clk``           355 ps, 40%            476 (C2)
                flip-flops
-33 to 35       the top's ``core_clk``          355 ps, 40%            1,149 each (T8)
+33 to 35       the top's ``core_clk``          355 ps, 40%            1,153 each (C2)
                flip-flops
 =============  ==============================  =====================  ==================
 
