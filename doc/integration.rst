@@ -139,10 +139,9 @@ listed as open. The ``rx_clkN`` figures are those of the routed lane of run
 C2, the same in every lane (``make measure-lane``). Counted at the top from
 the top's driver of the lane's pin, the latest ``rx_clkN`` register was at 266
 ps in T9 at SS. The port buffer between the block's pin and that driver adds
-its own delay, which no run has measured separately. ``axi_phase`` is driven
-by the register of the ``axi_clk`` divider, which sits on the ``core_clk``
-tree, so it leaves the block within the ``core_clk`` window and its budget
-below.
+its own delay, which no run has measured separately. ``axi_phase`` comes
+straight from the register of the ``axi_clk`` divider, a ``core_clk``
+register, and is timed against its budget below like the other outputs.
 
 The port budgets assume that your registers on each interface are clocked at
 the mean arrival of the block's own registers on that interface, which the
