@@ -234,14 +234,19 @@ mode       level           power         run
 ``func``   ``bfe_lane``    10.98 mW      C2, sign-off command, bench workload, TT
 ``func``   whole block     186.5 mW      T8, sign-off command, bench workload, TT
 ``shift``  ``bfe_lane``    3.35 mW       C2, ``make measure-power-shift``, TT
-``shift``  whole block     n/m           not run
+``shift``  whole block     32.3 mW       C2 after detailed routing, before its ECO,
+                                         ``make measure-power-shift``, TT
 =========  ==============  ============  ==============================================
 
 In function the lane's flip-flops take 3.92 mW, its other logic 5.79 mW and
 its clock tree 1.27 mW. In shift the logic behind the flip-flops takes
 2.57 mW, the flip-flops 0.65 mW and the clock tree 0.13 mW. A pattern that
 toggles every flip-flop in every cycle, the worst case, nearly doubles the
-lane's shift power to 6.34 mW. Leakage is a small part of these figures at TT
+lane's shift power to 6.34 mW. The whole block's shift figure was taken with
+the same script on the netlist and SPEF of C2's routed database before its
+ECO stages. Eight times the lane's figure is 26.8 mW of it, and the sixteen
+SRAMs take 4.42 mW, of which 2.06 mW is leakage, an estimate from their
+typical-only view. Leakage is a small part of the logic's figures at TT
 (0.041 mW of the lane's functional power), but it rises about seven times at
 SS (0.63 V, 100 C): 0.285 mW against 0.038 mW in the lane's shift runs at
 the two corners (run C2).
