@@ -234,7 +234,7 @@ mode       level           power         run
 ``func``   ``bfe_lane``    10.98 mW      C2, sign-off command, bench workload, TT
 ``func``   whole block     186.5 mW      T8, sign-off command, bench workload, TT
 ``shift``  ``bfe_lane``    3.35 mW       C2, ``make measure-power-shift``, TT
-``shift``  whole block     32.3 mW       C2 after detailed routing, before its ECO,
+``shift``  whole block     32.3 mW       T10 after detailed routing, before its ECO,
                                          ``make measure-power-shift``, TT
 =========  ==============  ============  ==============================================
 
@@ -243,8 +243,8 @@ its clock tree 1.27 mW. In shift the logic behind the flip-flops takes
 2.57 mW, the flip-flops 0.65 mW and the clock tree 0.13 mW. A pattern that
 toggles every flip-flop in every cycle, the worst case, nearly doubles the
 lane's shift power to 6.34 mW. The whole block's shift figure was taken with
-the same script on the netlist and SPEF of C2's routed database before its
-ECO stages. Eight times the lane's figure is 26.8 mW of it, and the sixteen
+the same script on the netlist and SPEF of T10's routed database before its
+ECO stages, with the lane of run C2. Eight times the lane's figure is 26.8 mW of it, and the sixteen
 SRAMs take 4.42 mW, of which 2.06 mW is leakage, an estimate from their
 typical-only view. Leakage is a small part of the logic's figures at TT
 (0.041 mW of the lane's functional power), but it rises about seven times at
