@@ -575,5 +575,6 @@ ci-flow:
 
 include flow/tourmaline_bfe/route.mk
 include flow/measure/measure.mk
+include flow/measure/power.mk
 include tests/scan_shift/scan_shift.mk
 include tb/seeds.mk
