@@ -125,20 +125,20 @@ SS.
 =================  ==============================  ==================  ==================  ==================
 clock              sinks                           SS                  TT                  FF
 =================  ==============================  ==================  ==================  ==================
-``core_clk``       every register of the           up to 472.4 ps,     skew 86.3 ps        skew 75.0 ps
-                   hierarchy, lanes included       skew 105.2 ps
-``axi_clk``        every ``axi_clk`` register      up to 403.7 ps,     n/m                 n/m
-                                                   skew 36.5 ps
+``core_clk``       every register of the           393.2 to 488.7 ps,  289.7 to 366.8 ps,  231.2 to 297.1 ps,
+                   hierarchy, lanes included       skew 95.4 ps        skew 77.2 ps        skew 65.8 ps
+``axi_clk``        every ``axi_clk`` register      377.9 to 414.5 ps,  277.9 to 304.8 ps,  221.6 to 243.3 ps,
+                   and SRAM write clock            skew 36.7 ps        skew 26.9 ps        skew 21.7 ps
 ``rx_clkN``        lane N's ``rx_clk`` registers,  240.6 to 263.1 ps,  171.9 to 188.1 ps,  134.0 to 146.7 ps,
                    from the lane's pin             skew 22.4 ps        skew 16.1 ps        skew 12.7 ps
 =================  ==============================  ==================  ==================  ==================
 
-The ``core_clk`` and ``axi_clk`` figures are those of run T9 after detailed
-routing, before its ECO, and its ``core_clk`` skew is over the limit and
-listed as open. The ``rx_clkN`` figures are those of the routed lane of run
-C2, the same in every lane (``make measure-lane``). Counted at the top from
-the top's driver of the lane's pin, the latest ``rx_clkN`` register was at 266
-ps in T9 at SS. The port buffer between the block's pin and that driver adds
+The ``core_clk`` and ``axi_clk`` figures are those of run T11 after detailed
+routing, before its ECO stages (``make measure-top-clock`` on its routed
+database, not a final one), counted from the block's ``core_clk`` pin. The
+``rx_clkN`` figures are those of the routed lane of run C2, the same in every
+lane (``make measure-lane``). Counted at the top from the top's driver of the
+lane's pin, the latest ``rx_clkN`` register was at 265.3 ps in T11 at SS. The port buffer between the block's pin and that driver adds
 its own delay, which no run has measured separately. ``axi_phase`` comes
 straight from the register of the ``axi_clk`` divider, a ``core_clk``
 register, and is timed against its budget below like the other outputs.

@@ -27,6 +27,9 @@ T8        top          GDS       +11.3         0           -4.6         0       
 L8        bfe_lane     GDS       +21.3         0           +5.1         0         0      n/m         25,434
 L9        bfe_lane     GDS       +14.4         0           +9.2         0         0      n/m         22,008
 T9        top          route     -106.6        -461        -9.0         0         0      n/m         20,791
+L10       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T10       top          route     -180.7        -7,153      -46.2        0         0      n/m         20,202
+T11       top          route     -198.0        -8,206      -38.0        0         0      n/m         20,202
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -59,3 +62,14 @@ synthesis on L8's views with the release unit's fix, the new clock tree stage an
 flat timing of the routed database before the ECO (setup at SS in func, hold at FF in shift), with L9's lane netlist,
 since its first ECO stage stopped in detailed routing. Their record is "Scan order, lane utilization, clock trees in
 the tree stage and lane views with derates (L8, L9, T9)".
+
+L10 is the lane built from an empty build folder by make signoff (runs C1
+and C2); it came out identical to L9, and its figures are the sign-off
+command's (SIGNOFF PASS). T10 is the top built in the same clean run on
+L10's views, with the axi_clk leaves delayed in the tree stage; T11 is T10
+taken again from global routing with its late register leaves upsized. The
+figures of both are the flow's own after detailed routing (both corners in
+one session), since the first ECO stage of each did not give a usable
+database: T10's could not route, and T11's routed cleanly but read -666.0 ps
+of setup once extracted. Their record is "Clean build, top clock leaves and
+ECO routing (L10, T10, T11)".

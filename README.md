@@ -8,42 +8,43 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 
 ![Routed top level: eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
-The lane partition was signed off on L7 and has been rebuilt as L9, with its scan chains ordered by clock leaf and
-its utilization brought under the target; see the run table for L9's sign-off run. The top level is **not signed
-off**. Its latest full sign-off run (T8) passed 26 checks and left two open: slack (one shift hold endpoint, by
-4.6 ps) and clocks (port skew at 4 of 98 port registers). T9 rebuilds the top with new clock trees, scan order and the
-release unit's fix; it routed with no violation and its port registers and axi_clk met their limits on the extracted
-routes, but its first ECO stage stopped in detailed routing, so T9 has no final database or sign-off run. What is
-open is listed in signoff/pending, each item with its figure.
+The lane partition is signed off: L10, built from an empty build folder by `make signoff`, gives SIGNOFF PASS and
+passes every own check. The top level is **not signed off**. Its last full sign-off run (T8) passed 26 checks and left
+two open: slack (one shift hold endpoint, by 4.6 ps) and clocks (port skew at 4 of 98 port registers). The tops built
+in the clean run (T10, and T11 from its global routing on) met every clock limit on their detailed routes, but neither
+got through its first ECO stage: T10's could not route, and T11's routed cleanly and read -666.0 ps of setup once
+extracted. So there is no final top database, and the top's sign-off, flat timing and scan shift were not run on
+them. What is open is listed in signoff/pending, each item with its figure.
 
 ## Targets and measured results
 
 Figures name the run that made them; the run table in runs/ describes each run. Timing is at SS (0.63 V, 100 C) for
-setup and FF for hold, with extracted parasitics where a run is routed. T9's figures are from its detailed routing,
-before the ECO stages, measured with the own scripts and not by the sign-off command.
+setup and FF for hold, with extracted parasitics where a run is routed. T9's and T11's figures are from their detailed
+routing, before the ECO stages, measured with the own scripts and not by the sign-off command. L10 is the lane of the
+clean run (commits 31fb941 and 32d7e90, identical to L9); T11 is the top of commit 1051ac9.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane setup and hold, both modes, every corner | met | +14.4 ps setup after routing, +9.2 ps hold after the ECO (flow) | L9, commit 9921e73 |
-| lane sign-off | SIGNOFF PASS | see the run table (L9) | L9, commit 9921e73 |
-| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps at SS; 146.7 ps, 12.7 ps at FF | L9, make measure-lane |
-| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps at SS (read pointer); 112.1 ps, 25.4 ps (write pointer) | L9, make measure-lane |
-| utilization, lane | 58% | 54.9% placed, 57.1% routed | L9, make measure-lane |
-| SLVT share, lane | at most 28% | 9.9% of 22,008 cells | L9, make measure-lane |
-| hold buffers, lane | none | 292 (1,867 in L7) | L9 |
-| scan chains, lane | 4, none on a first stage | 1,411 / 576 / 576 / 577 flops, all flushed | L9, make scan-shift-lane |
+| lane setup and hold, both modes, every corner | met | +14.7 ps setup, +9.2 ps hold | L10, sign-off command, commit 32d7e90 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L10, make signoff, commit 32d7e90 |
+| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps at SS; 146.7 ps, 12.7 ps at FF | L10, make measure-lane |
+| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps at SS (read pointer); 112.1 ps, 25.4 ps (write pointer); at FF 157.9 ps, 20.4 ps and 56.5 ps, 18.6 ps | L10, make measure-lane |
+| utilization, lane | 58% | 54.9% placed, 57.1% routed | L10, make measure-lane |
+| SLVT share, lane | at most 28% | 9.9% of 22,008 cells | L10, make measure-lane |
+| hold buffers, lane | none | 292 (1,867 in L7) | L10 |
+| scan chains, lane | 4, none on a first stage | 1,411 / 576 / 576 / 577 flops, all flushed | L10, make scan-shift-lane |
 | cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, commit 248bb9c |
 | MAC cycles per tone | at most 11 | 8 | bench workload, commit 248bb9c |
-| random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit a67a1f8 |
+| random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit 31fb941 |
 | coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | commit a67a1f8 |
-| mutants caught | signoff's draw | 30 of 30 and 18 of 20 (the 2 survivors now caught by the flush and reset_cycles runs, not redrawn) | commit a67a1f8 |
+| mutants caught | signoff's draw | top: 30 of 30 and 18 of 20 (the 2 survivors now caught by the flush and reset_cycles runs, not redrawn), commit a67a1f8; lane: 29 of 30 and 15 of 20 control mutants (6 survivors, listed under weaknesses) | L10, sign-off command, commit 32d7e90 |
 | top setup and hold, both modes | met | setup +11.3 ps; hold +3.7 ps in func, -4.6 ps at FF in shift (1 endpoint) (miss, listed) | T8, sign-off command |
 | slew at the top | 320 ps | none over | T8, sign-off command |
-| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 472.4 ps, 105.2 ps at SS (skew a miss, listed; 75.0 ps at FF; 121.1 ps in T8) | T9 routed, make measure-top |
-| axi_clk insertion and skew | 420 ps, 80 ps | 403.7 ps, 36.5 ps at SS (438.2 ps, 69.8 ps in T8) | T9 routed, make measure-top |
-| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 266 ps, 22 ps at SS | T9 routed, make measure-top |
+| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 488.7 ps, 95.4 ps at SS; 366.8 ps, 77.2 ps at TT; 297.1 ps, 65.8 ps at FF (130.6 ps at SS in T10, 105.2 ps in T9) | T11 routed, make measure-top-clock |
+| axi_clk insertion and skew | 420 ps, 80 ps | 414.5 ps, 36.7 ps at SS (438.2 ps, 69.8 ps in T8) | T11 routed, make measure-top-clock |
+| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 265.3 ps, 22.4 ps at SS at most | T11 routed, make measure-top-clock |
 | port skew at the top's port registers | 44.4 ps | 78.7 ps at 4 of 98 (sign-off, miss, listed); 11.8 ps at most in T9 (own measurement, every corner) | T8, sign-off command; T9 routed |
-| hold buffers, top, before routing | none | 1,141 (4,135 in T8) | T9 |
+| hold buffers, top, before routing | none | 960 (1,141 in T9, 4,135 in T8) | T10 and T11 |
 | static IR drop at the top | 2.5% | 1.69% VDD (SRAMs at 5 mW) | T8, sign-off command |
 | top router violations, DRC, LVS | 0, clean | 0, passed, passed | T8, sign-off command |
 | utilization, top band | 53% | 53.2% placed, 54.0% after routing (T9, before its ECO); 55.2% after T8's ECO (miss, listed) | T9, T8, make measure-top |
@@ -74,15 +75,17 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
-From RTL to GDS on this machine, the lane takes about 45 minutes (L9: placement 2, the clock trees and hold stages 2,
-global routing 2, detailed routing 14, each ECO stage 11) and the top about two hours (T9 up to detailed routing,
-about 50 minutes with 30 of routing, then four ECO stages of about 15 minutes each, T8's figure). A sign-off run takes
-about 30 minutes for the lane at `-j 6` and 22 for the top at `-j 12`. `make ci` took 10 minutes 54 seconds on a clean
-clone of commit 248bb9c.
+From RTL to GDS on this machine, the lane takes about 42 minutes (L10: placement 2.5, the clock trees and hold stages 2,
+global routing 1.5, detailed routing 13, the two ECO stages 11 and 10, views 1.5) and the top about 36 minutes up to
+detailed routing (T10: tree stage 5, global routing and hold stages 5.5, detailed routing 23, T11's 27), then four ECO
+stages of 15 to 20 minutes each (T11's first took 19). A sign-off run takes about 50 minutes for the lane at `-j 6` beside a top build, and took 22
+for the top at `-j 12` (T8). `make ci` took 10 minutes 54 seconds on a clean clone of commit 248bb9c.
 
-`make signoff` last ran end to end from a clean clone of commit f8f3b9f, in 3 hours 5 minutes; the flow has changed
-since, and the next clean run is still to be made. `make bench-seeds` (100 seeds of the 20-draw skew run, eight at a
-time) takes about 17 minutes at four jobs, most of it compiling.
+`make signoff` ran from an empty build folder on commit 31fb941 (C1), stopped in the top's global routing on a crash
+that commit 32d7e90 fixed, and ran again on that commit (C2, 1 hour 30 minutes, reusing C1's lane stages). The lane
+and every lane check passed; the top stopped in its first ECO stage, so `make signoff` failed on top-signoff,
+measure-top and scan-shift-top. No end-to-end run has passed yet. `make bench-seeds` (100 seeds of the 20-draw skew
+run) took 16 minutes at four jobs on commit 31fb941.
 
 ## RTL freeze
 
@@ -101,6 +104,18 @@ that covers each finding. The run table and the records of the runs that decided
 
 ## Known weaknesses
 
+- The top's first ECO stage splits long nets with halfway slew buffers, and its incremental global route lays the new
+  halves on M2 and M3, where a 179 um net reaches a 2 ns slew (T11: -666.0 ps of setup once extracted, +11.5 ps on the
+  placement estimate). The top has no final database until the ECO routes long nets on the upper layers.
+- When the core reset is asserted, the AXI slave can still accept one address or data handshake at the next axi_clk
+  edge, before its READY outputs see the synchronized reset. A write to a core register taken there is answered OKAY
+  and lost. The requirements ask that no port accepts a transfer while the logic behind it is in reset; the RTL is
+  frozen and no bench run shows the case yet, so this stays open and the interface document describes what the design
+  does.
+- The lane's mutant draw leaves 6 survivors without a better test yet: a constant bit and a stuck value of
+  u_psum_output.valid_q's reset branch (mutants 7 and 93), '!core_reset' stuck at 1 in the read side's binary pointer
+  and its up_next (90, 105), '!take_down' stuck at 1 in the write side's binary pointer (102), and up_q stuck at 1 in
+  the first-word logic (110).
 - The release unit now ignores a lane's overflow reports only until two cycles after it sees that lane flushing, so
   the lanes that overflow a few cycles after the command, still in the symbol being flushed, start a second flush.
   While every lane still discards that is harmless; if a lane has just reached its start of symbol, the lanes land one
@@ -119,10 +134,11 @@ that covers each finding. The run table and the records of the runs that decided
 - The bench measures latency on tone 0 of its probe symbols only, because cycle 0 is not visible at the ports.
 - Each ECO stage's detailed routing passes over the whole level, about ten minutes in the lane for a dozen nets. When
   the router stops on a pin without an access point (DRT-1231), the stage destroys that net's wires and routes again,
-  and then cleans up the violations that the interrupted pass left; in T9's first ECO stage that took several full
-  passes.
+  and then cleans up the violations that the interrupted pass left. T9's and T10's first ECO stages did not converge
+  that way (464 and 153 violations), mostly clock nets ripped up at double spacing beside the rails; with the clock
+  rules relaxed below M4 and slew buffers kept out of the channels, T11's routed in one pass.
 - Each ECO's incremental global route can send changed nets on long detours without reporting overflow when many new
-  cells land in a crowded row (the rows just above the lanes); the stage counts them.
+  cells land in a crowded row (the rows just above the lanes); the stage counts them (60 of 367 nets in T11).
 - In scan shift, scan_clk reaches each lane's rx tree through the lane's scan_clk pin about 230 ps before it reaches
   the lane's core tree through the top's trunk (flat timing at FF). No chain mixes the two domains and in shift no
   flop takes its D input, so flat timing bounds the lanes' crossings in shift as in the functional mode; in a capture
