@@ -414,42 +414,7 @@ top-image: top-place
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Views of each level for chip integration
-# The kit's extraction rules hold one RC corner, so the SS and FF SPEF files
-# come from the same extraction. The SDC files source the sign-off command's
-# sdc.tcl, which stays where the command installs it.
-HANDOFF := build/handoff
-TOP_VIEWS := $(TOP_BUILD)/views
-TOP_SPEF ?= $(TOP_BUILD)/$(TOP_ECO_LAST).spef
-TOP_SHIFT_SDC ?= constraints/tourmaline_bfe.shift.sdc
-
-# $(1) design, $(2) build, $(3) views, $(4) SPEF, $(5) functional SDC, $(6) shift SDC
-define handoff_views
-	@rm -rf $(HANDOFF)/$(1)
-	@mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(3)/$(1).lef $(3)/$(1).pins $(3)/$(1)_SS.lib $(3)/$(1)_TT.lib $(3)/$(1)_FF.lib $(HANDOFF)/$(1)/
-	cp $(4) $(HANDOFF)/$(1)/$(1)_SS.spef
-	cp $(4) $(HANDOFF)/$(1)/$(1)_FF.spef
-	cp $(5) $(HANDOFF)/$(1)/$(1).func.sdc
-	cp $(6) $(HANDOFF)/$(1)/$(1).shift.sdc
-	cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
-	@echo "handoff: $(1) views in $(HANDOFF)/$(1)"
-endef
-
-.PHONY: lane-handoff top-abstract top-handoff handoff
-
-lane-handoff: lane-abstract
-	$(call handoff_views,bfe_lane,$(LANE_BUILD),$(LANE_VIEWS),$(LANE_BUILD)/5_eco_shift.spef,$(LANE_FUNC_SDC),$(LANE_SHIFT_SDC))
-
-top-abstract: top-final
-	$(call abstract_views,$(TOP_BUILD),tourmaline_bfe,$(TOP_BUILD)/6_final.odb,$(TOP_SPEF),$(TOP_FUNC_SDC),$(TOP_VIEWS),$(SRAM_LIBS) $(LANE_VIEWS)/bfe_lane_CORNER.lib,M1 M2 M3 M4 M5 M6 M7)
-
-top-handoff: top-abstract
-	$(call handoff_views,tourmaline_bfe,$(TOP_BUILD),$(TOP_VIEWS),$(TOP_SPEF),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC))
-
-handoff: lane-handoff top-handoff
+include flow/handoff/handoff.mk
 
 top-final-image: top-final
 	@$(STAGE) $(TOP_BUILD) 6_image \

@@ -1,0 +1,1 @@
+/^set_output_delay .*\[get_ports {status_/d
