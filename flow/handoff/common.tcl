@@ -60,13 +60,18 @@ proc finite {value} {
 # An endpoint is timed for a check when its slack for that check is finite.
 # Of those that neither check times, a cell output without loads (a clock
 # tree's dummy load) is left out, and one that case analysis or a tie cell
-# holds is constant. The rest are unconstrained.
+# holds is constant. OpenSTA passes no rising edge through a clock gate whose
+# enable is held at 1, as scan_en holds every gate in shift, so the
+# registers behind such a gate, and the ports that only they reach, are
+# untimed there and counted apart. Sign-off times them itself. The rest are
+# unconstrained.
 proc timing_figures {} {
     set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set setup_endpoints 0
     set hold_endpoints 0
     set constant 0
+    set gated 0
     set unconstrained {}
     foreach pin [sta::endpoints] {
         set setup [get_property $pin slack_max]
@@ -80,6 +85,8 @@ proc timing_figures {} {
         if {[finite $setup] || [finite $hold] || [dangling $pin]} continue
         if {[sta::pin_sim_logic_value $pin] in {0 1}} {
             incr constant
+        } elseif {[behind_open_gate $pin]} {
+            incr gated
         } else {
             lappend unconstrained [get_full_name $pin]
         }
@@ -95,6 +102,7 @@ proc timing_figures {} {
         setup_endpoints $setup_endpoints \
         hold_endpoints $hold_endpoints \
         constant_endpoints $constant \
+        open_gate_endpoints $gated \
         unconstrained_endpoints [llength $unconstrained]]
 }
 
@@ -113,4 +121,27 @@ proc dangling {pin} {
         }
     }
     return [expr {![llength [get_ports -quiet -of_objects $net]]}]
+}
+
+# Whether an endpoint is untimed for want of a rising clock edge
+# Either its own register's clock pins or every start of its fan-in see a
+# falling clock edge and no rising one.
+proc behind_open_gate {pin} {
+    if {![get_property $pin is_port]} {
+        set own [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+        if {[llength $own] && [only_falling $own]} {
+            return 1
+        }
+    }
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    return [expr {[llength $starts] && [only_falling $starts]}]
+}
+
+proc only_falling {pins} {
+    foreach pin $pins {
+        if {[finite [get_property $pin arrival_max_rise]] || ![finite [get_property $pin arrival_max_fall]]} {
+            return 0
+        }
+    }
+    return 1
 }

@@ -134,28 +134,25 @@ handoff-check:
 # budgets, and a top Liberty view without symbol_strobe.
 HANDOFF_SELFTEST := build/handoff_selftest
 HANDOFF_EXPECT := tests/cases/measure/expect_failure.sh
-HANDOFF_LANE_SDC_CHECK = env THREADS=$(THREADS) HANDOFF_DB=$(LANE_BUILD)/6_final.odb HANDOFF_SPEF=$(LANE_FINAL_SPEF) \
+HANDOFF_LANE_SDC_CHECK = THREADS=$(THREADS) HANDOFF_DB=$(LANE_BUILD)/6_final.odb HANDOFF_SPEF=$(LANE_FINAL_SPEF) \
 	HANDOFF_LIBS='$(SS_LIBS)' CHECK_CORNER=SS CHECK_REFERENCE=$(LANE_BUILD)/handoff/bfe_lane_SS.func.figures
 
 handoff-selftest:
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@status=0; \
-	$(HANDOFF_EXPECT) sourced_sdc 'FAIL .*sources no file' $(HANDOFF_SELFTEST)/sourced_sdc.log -- \
-	  $(HANDOFF_LANE_SDC_CHECK) CHECK_SDC=$(HANDOFF_CASES)/sourced.sdc \
-	  CHECK_FIGURES=$(HANDOFF_SELFTEST)/sourced_sdc.checked \
+	$(HANDOFF_LANE_SDC_CHECK) CHECK_SDC=$(HANDOFF_CASES)/sourced.sdc CHECK_FIGURES=$(HANDOFF_SELFTEST)/sourced_sdc.checked \
+	  $(HANDOFF_EXPECT) sourced_sdc 'FAIL .*sources no file' $(HANDOFF_SELFTEST)/sourced_sdc.log -- \
 	  $(OPENROAD_RUN) $(HANDOFF_FLOW)/check_sdc.tcl || status=1; \
 	sed -f $(HANDOFF_CASES)/drop_budget.sed $(LANE_BUILD)/handoff/bfe_lane_SS.func.sdc \
 	  > $(HANDOFF_SELFTEST)/bfe_lane_SS.func.sdc || status=1; \
-	$(HANDOFF_EXPECT) dropped_budget 'FAIL (setup|hold)_endpoints' $(HANDOFF_SELFTEST)/dropped_budget.log -- \
-	  $(HANDOFF_LANE_SDC_CHECK) CHECK_SDC=$(HANDOFF_SELFTEST)/bfe_lane_SS.func.sdc \
+	$(HANDOFF_LANE_SDC_CHECK) CHECK_SDC=$(HANDOFF_SELFTEST)/bfe_lane_SS.func.sdc \
 	  CHECK_FIGURES=$(HANDOFF_SELFTEST)/dropped_budget.checked \
+	  $(HANDOFF_EXPECT) dropped_budget 'FAIL (setup|hold)_endpoints' $(HANDOFF_SELFTEST)/dropped_budget.log -- \
 	  $(OPENROAD_RUN) $(HANDOFF_FLOW)/check_sdc.tcl || status=1; \
 	tclsh $(HANDOFF_CASES)/remove_pin.tcl $(HANDOFF)/tourmaline_bfe/tourmaline_bfe_SS.lib symbol_strobe \
 	  $(HANDOFF_SELFTEST)/tourmaline_bfe_SS.lib || status=1; \
-	$(HANDOFF_EXPECT) missing_pin "FAIL each of the top's [0-9]+ timed pins has its arcs" \
-	  $(HANDOFF_SELFTEST)/missing_pin.log -- \
-	  env $(READBACK_ENV) READBACK_VIEW=wrapper READBACK_CORNER=SS \
-	  READBACK_TOP_LIB=$(HANDOFF_SELFTEST)/tourmaline_bfe_SS.lib \
-	  $(OPENROAD_RUN) $(HANDOFF_FLOW)/readback.tcl || status=1; \
+	$(READBACK_ENV) READBACK_VIEW=wrapper READBACK_CORNER=SS READBACK_TOP_LIB=$(HANDOFF_SELFTEST)/tourmaline_bfe_SS.lib \
+	  $(HANDOFF_EXPECT) missing_pin "FAIL each of the top's [0-9]+ timed pins has its arcs" \
+	  $(HANDOFF_SELFTEST)/missing_pin.log -- $(OPENROAD_RUN) $(HANDOFF_FLOW)/readback.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff-selftest: a bad input was not caught"; exit 1; fi; \
 	echo "handoff-selftest: every bad input failed as expected"

@@ -12,13 +12,14 @@ puts "readback: $view at $corner from $handoff"
 set_thread_count $::env(THREADS)
 
 # Read the physical views as a chip would
-# The lane's abstract comes from the hand-off folder. The top's abstract is
-# needed only around the top's own block.
-set lane_lef $handoff/bfe_lane/bfe_lane.lef
-set top_lef $handoff/tourmaline_bfe/tourmaline_bfe.lef
-set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS) $lane_lef]
+# The abstracts come from the hand-off folder, the lane's wherever a lane is
+# a block and the top's around the top's own block.
+set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)]
+if {$view ne "bfe_lane"} {
+    lappend lefs $handoff/bfe_lane/bfe_lane.lef
+}
 if {$view eq "wrapper"} {
-    lappend lefs $top_lef
+    lappend lefs $handoff/tourmaline_bfe/tourmaline_bfe.lef
 }
 require_inputs {*}$lefs
 foreach lef $lefs {
