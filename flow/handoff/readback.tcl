@@ -58,6 +58,49 @@ proc check_cells {} {
     }
 }
 
+# Check that a block's LEF and Liberty views have the same pins
+proc check_block_pins {name} {
+    set master [[ord::get_db] findMaster $name]
+    set cell [get_lib_cells -quiet */$name]
+    if {$master eq "NULL" || ![llength $cell]} {
+        limit 0 "$name has a LEF macro and a Liberty cell"
+        return
+    }
+    set lef_pins [lmap mterm [$master getMTerms] {$mterm getName}]
+    set liberty_pins {}
+    set ports [[lindex $cell 0] liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port is_bus]} {
+            set members [$port member_iterator]
+            while {[$members has_next]} {
+                lappend liberty_pins [get_name [$members next]]
+            }
+            $members finish
+        } else {
+            lappend liberty_pins [get_name $port]
+        }
+    }
+    $ports finish
+    set lef_only {}
+    foreach pin $lef_pins {
+        if {$pin ni $liberty_pins} {
+            lappend lef_only $pin
+        }
+    }
+    set liberty_only {}
+    foreach pin $liberty_pins {
+        if {$pin ni $lef_pins} {
+            lappend liberty_only $pin
+        }
+    }
+    limit [expr {![llength $lef_only] && ![llength $liberty_only]}] \
+        "$name has the same [llength $lef_pins] pins in LEF and Liberty ([llength $lef_only] only in LEF, [llength $liberty_only] only in Liberty)"
+    foreach pin [lrange [concat $lef_only $liberty_only] 0 9] {
+        puts "     $pin"
+    }
+}
+
 # Read the pin list of the top
 # Each line gives pin, direction, edge, layer, x, y and the pin's clock.
 proc read_pins {path} {
@@ -83,6 +126,8 @@ if {$view eq "wrapper"} {
     require_inputs $netlist $constraints
     read_verilog $netlist
     link_design chip_wrapper
+    check_block_pins bfe_lane
+    check_block_pins tourmaline_bfe
     check_cells
     set block [get_cells -quiet -filter "ref_name == tourmaline_bfe" *]
     limit [expr {[llength $block] == 1}] "the wrapper holds one tourmaline_bfe ([llength $block])"
@@ -140,6 +185,9 @@ if {$view eq "wrapper"} {
             }
             set path [lindex $paths 0]
             set slack [get_property $path slack]
+            if {[finite $slack]} {
+                set slack [format %.1f $slack]
+            }
             limit [finite $slack] [format "%s slack %s ps at %s from %s through %s to %s" $check $slack $corner \
                 [get_full_name [get_property $path startpoint]] $port [get_full_name [get_property $path endpoint]]]
         }
@@ -158,6 +206,7 @@ read_verilog $netlist
 link_design $view
 check_cells
 if {$view eq "tourmaline_bfe"} {
+    check_block_pins bfe_lane
     set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == bfe_lane" *] {get_full_name $cell}]]
     limit [expr {[llength $lanes] == 8}] "the top holds eight bfe_lane blocks ([llength $lanes])"
 }
