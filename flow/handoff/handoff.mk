@@ -98,8 +98,11 @@ handoff: lane-handoff top-handoff
 # chip wrapper links the top's LEF and Liberty beside the lanes' and times its
 # registers through the top's arcs, and each level's netlist is timed with its
 # SPEF and stand-alone SDC in both modes, which must give the figures that the
-# routed database gave. An endpoint that no check times and that no constant
-# holds counts as unconstrained, and the limit for it is none.
+# routed database gave. An endpoint that no check times counts as
+# unconstrained unless a constant holds it, and none may remain. In shift,
+# the registers behind clock gates held open by scan_en are counted apart,
+# because OpenSTA passes no rising edge through such a gate, and sign-off
+# times them itself.
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_CHECK_BUILD := build/handoff_check
 HANDOFF_UNCONSTRAINED ?= 0

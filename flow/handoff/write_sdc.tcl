@@ -12,9 +12,9 @@ set_thread_count $::env(THREADS)
 # Read the routed level as sign-off reads it
 # One corner a session, and the parasitics before the constraints, so that
 # each port budget finds the same reference register as sign-off at this
-# corner. The register nearest the mean arrival differs between corners (the
-# lane's SDC written at SS read 1.3 ps more setup slack at FF than its
-# project SDC), so every corner gets its own SDC.
+# corner. The register nearest the mean arrival differs between corners, and
+# a lane SDC written at SS read 1.3 ps more setup slack at FF than the
+# project SDC, so every corner gets its own SDC.
 set database $::env(HANDOFF_DB)
 set spef $::env(HANDOFF_SPEF)
 set project_sdc $::env(HANDOFF_SDC)
