@@ -59,8 +59,9 @@ proc finite {value} {
 # Setup and hold figures of the session's constraints
 # An endpoint is timed for a check when its slack for that check is finite.
 # Of those that neither check times, a cell output without loads (a clock
-# tree's dummy load) is left out, and one that case analysis or a tie cell
-# holds is constant. OpenSTA passes no rising edge through a clock gate whose
+# tree's dummy load) and a pin that a clock reaches (a clock gate's or an
+# SRAM's clock pin) are left out, and one that case analysis or a tie cell
+# holds, or whose cell's outputs they hold, is constant. OpenSTA passes no rising edge through a clock gate whose
 # enable is held at 1, as scan_en holds every gate in shift, so the
 # registers behind such a gate, and the ports that only they reach, are
 # untimed there and counted apart. Sign-off times them itself. The rest are
@@ -82,8 +83,8 @@ proc timing_figures {} {
         if {[finite $hold]} {
             incr hold_endpoints
         }
-        if {[finite $setup] || [finite $hold] || [dangling $pin]} continue
-        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        if {[finite $setup] || [finite $hold] || [dangling $pin] || [llength [get_property $pin clocks]]} continue
+        if {[held $pin]} {
             incr constant
         } elseif {[behind_open_gate $pin]} {
             incr gated
@@ -104,6 +105,26 @@ proc timing_figures {} {
         constant_endpoints $constant \
         open_gate_endpoints $gated \
         unconstrained_endpoints [llength $unconstrained]]
+}
+
+# Whether a pin, or every output of its cell, is held at a constant
+proc held {pin} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        return 1
+    }
+    if {[get_property $pin is_port]} {
+        return 0
+    }
+    set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    if {![llength $outputs]} {
+        return 0
+    }
+    foreach output $outputs {
+        if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Whether a pin is a cell output that drives nothing

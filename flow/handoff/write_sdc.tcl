@@ -48,7 +48,8 @@ puts "write_sdc: wrote $sdc"
 
 # Find the clock that each port is timed against
 # A clock source is "clock", a port whose paths are bounded by set_max_delay
-# alone is "async", and one that case analysis or a tie cell holds is "none".
+# alone is "async", and one that case analysis or a tie cell holds, or an
+# input that nothing reads (the AXI address's byte offset), is "none".
 set clock_sources {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -85,6 +86,9 @@ proc port_clock {port} {
         return async
     }
     if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+        return none
+    }
+    if {$side eq "-from" && [llength [get_fanout -from $port -flat -pin_levels 1]] <= 1} {
         return none
     }
     return untimed
