@@ -155,7 +155,7 @@ handoff-selftest:
 	tclsh $(HANDOFF_CASES)/remove_pin.tcl $(HANDOFF)/tourmaline_bfe/tourmaline_bfe_SS.lib symbol_strobe \
 	  $(HANDOFF_SELFTEST)/tourmaline_bfe_SS.lib || status=1; \
 	$(READBACK_ENV) READBACK_VIEW=wrapper READBACK_CORNER=SS READBACK_TOP_LIB=$(HANDOFF_SELFTEST)/tourmaline_bfe_SS.lib \
-	  $(HANDOFF_EXPECT) missing_pin "FAIL each of the top's [0-9]+ timed pins has its arcs" \
+	  $(HANDOFF_EXPECT) missing_pin 'FAIL tourmaline_bfe has the same [0-9]+ pins in LEF and Liberty \(1 only in LEF' \
 	  $(HANDOFF_SELFTEST)/missing_pin.log -- $(OPENROAD_RUN) $(HANDOFF_FLOW)/readback.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff-selftest: a bad input was not caught"; exit 1; fi; \
 	echo "handoff-selftest: every bad input failed as expected"
