@@ -95,10 +95,11 @@ handoff: lane-handoff top-handoff
 
 # Read-back of the hand-off views
 # Fresh sessions at SS and FF read only the hand-off folder and the kit: the
-# chip wrapper links the top's LEF and Liberty beside the lanes' and times its
-# registers through the top's arcs, and each level's netlist is timed with its
-# SPEF and stand-alone SDC in both modes, which must give the figures that the
-# routed database gave. An endpoint that no check times counts as
+# chip wrapper links the top's LEF and Liberty beside the lanes', needs every
+# timed pin of the top to have its arcs, and times its registers through them
+# to finite slacks, and each level's netlist is timed with its SPEF and
+# stand-alone SDC in both modes, which must give the figures that the routed
+# database gave. An endpoint that no check times counts as
 # unconstrained unless a constant holds it, and none may remain. In shift,
 # the registers behind clock gates held open by scan_en are counted apart,
 # because OpenSTA passes no rising edge through such a gate, and sign-off
