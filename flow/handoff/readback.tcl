@@ -134,7 +134,6 @@ if {$view eq "wrapper"} {
     if {[llength $block] != 1} {
         finish
     }
-    set block_name [get_full_name $block]
     read_sdc $constraints
 
     # Every timed pin of the top needs its arcs in the Liberty view
@@ -142,7 +141,6 @@ if {$view eq "wrapper"} {
     # a clock-to-output arc. Clock, reset and constant pins are left out.
     set pins [read_pins $handoff/tourmaline_bfe/tourmaline_bfe.pins]
     set checks {}
-    set launches {}
     foreach edge [concat {*}[get_timing_edges -of_objects $block]] {
         dict lappend checks [get_property [$edge to_pin] lib_pin_name] [$edge role]
     }
