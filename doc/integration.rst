@@ -57,8 +57,9 @@ Liberty, SS, TT and FF           ``bfe_lane_SS.lib`` and so on   ``tourmaline_bf
 final netlist                    ``bfe_lane.v``                  ``tourmaline_bfe.v``
 SPEF, SS, TT and FF              ``bfe_lane_SS.spef`` and so on  ``tourmaline_bfe_SS.spef`` and
                                                                  so on
-SDC, ``func`` and ``shift``      ``bfe_lane.func.sdc``,          ``tourmaline_bfe.func.sdc``,
-                                 ``bfe_lane.shift.sdc``          ``tourmaline_bfe.shift.sdc``
+SDC, ``func`` and ``shift``,     ``bfe_lane_SS.func.sdc``,       ``tourmaline_bfe_SS.func.sdc``,
+SS, TT and FF                    ``bfe_lane_SS.shift.sdc`` and   ``tourmaline_bfe_SS.shift.sdc``
+                                 so on                           and so on
 pin list                         ``bfe_lane.pins``               ``tourmaline_bfe.pins``
 ===============================  ==============================  ==============================
 
@@ -98,7 +99,11 @@ are one extraction under three names. The SDC files stand alone. They are
 written from a session that reads the final database, its SPEF and the views
 below it, with the clock tree built, so the port budgets, which the project's
 constraints compute from the mean clock arrival at the registers, are resolved
-to numbers, and no file is sourced.
+to numbers, and no file is sourced. There is one SDC for each mode and
+corner, because the register that the budgets count from differs between the
+corners (a lane SDC written at SS read 1.3 ps more setup slack at FF than the
+project's constraints). ``make handoff-check`` reads the views back in a fresh
+session, as a chip would, and times them.
 
 Clocks
 ------
@@ -409,6 +414,14 @@ the timing of paths to and from the SRAMs, their power, and the IR drop, which
 takes 5 mW for each SRAM. The outcome of a weight write to the word that a MAC
 read takes in the same cycle comes from the project's own model of the macro,
 because the kit's view states none.
+
+The top's Liberty views have no timing arcs on its 137 pins that are timed
+on ``axi_clk`` (every ``s_axil_*`` pin, ``scan_in[32]`` and ``scan_out[32]``):
+OpenROAD's timing-model writer leaves out paths on a clock generated on an
+internal pin (the clock gate's output). Time those ports from the
+stand-alone SDC and the netlist until the views carry them. This was seen on
+the views of T11's routed database before its ECO stages, and ``make
+handoff-check`` fails on it.
 
 The Liberty views of both levels are timing models. They hold no power, so
 take the block's power from the table above. Their arcs are taken at the

@@ -65,7 +65,8 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks, lane flow to placement, floorplan and scan chain check, early sign-off of both levels, four-state reset check |
 | `make signoff` | builds both levels to GDS and their hand-off views, then runs the sign-off command on each level and every own check |
 | `make lane-final`, `make top-final` | a level from RTL to GDS (synthesis, floorplan, power grid, placement with scan stitching, clock trees, routing, ECO, fill) |
-| `make lane-handoff`, `make top-handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC for both modes and the pin order, in build/handoff |
+| `make lane-handoff`, `make top-handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode and corner and the pin order, in build/handoff |
+| `make handoff-check`, `make handoff-selftest` | the views read back in a fresh session and timed, as a chip would read them |
 | `make lane-check`, `make top-check` | the floorplan and scan chain check on the placed databases |
 | `make measure-lane`, `make measure-top`, `make measure-selftest` | clock insertion and skew, Gray bus skew, flat timing, utilization and SLVT share |
 | `make scan-shift-lane`, `make scan-shift-top`, `make scan-shift-selftest` | the scan shift simulation through every chain |
@@ -104,6 +105,10 @@ that covers each finding. The run table and the records of the runs that decided
 
 ## Known weaknesses
 
+- The top's Liberty views have no timing arcs on the 137 pins timed on axi_clk (the AXI port and scan chain 32):
+  OpenROAD's write_timing_model leaves out paths on a clock generated on an internal pin. `make handoff-check` fails on
+  it (seen on views of T11's routed database before its ECO). The lane's views are complete, and its hand-off passes the
+  check.
 - The top's first ECO stage splits long nets with halfway slew buffers, and its incremental global route lays the new
   halves on M2 and M3, where a 179 um net reaches a 2 ns slew (T11: -666.0 ps of setup once extracted, +11.5 ps on the
   placement estimate). The top has no final database until the ECO routes long nets on the upper layers.
