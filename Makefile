@@ -473,7 +473,7 @@ top-early: top-synth
 # views are written, the lane's checks (on 6 cores) run beside the top's
 # build, which takes 4 to 8 threads; the two groups share no outputs.
 SIGNOFF_LANE_CHECKS := lane-signoff measure-lane scan-shift-lane reset-x
-SIGNOFF_TOP_CHECKS := top-signoff measure-top scan-shift-top
+SIGNOFF_TOP_CHECKS := top-signoff measure-top scan-shift-top handoff-check
 SIGNOFF_CHECKS := $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_CHECKS)
 SIGNOFF_RECORD ?=
 SIGNOFF_LANE_CORES := 6
