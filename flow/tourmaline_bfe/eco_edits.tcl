@@ -26,6 +26,8 @@ proc eco_estimate {net} {
 # where T11's first ECO stage could not route a halfway buffer's net on M2
 # clear of lane 1's blockage in three rounds. 3 um clears the channel rows.
 proc eco_outside_blocks {x y {depth 0}} {
+    set x [expr {int($x)}]
+    set y [expr {int($y)}]
     if {$depth > 3} {
         return [list $x $y]
     }
