@@ -123,8 +123,7 @@ if {[llength $repairs]} {
         switch $repair {
             design {
                 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-                set slews_left [eco_repair_slews $reports $stage $::env(ECO_SPLIT_UM) $::env(ECO_REPEAT_UM) \
-                    $::env(ECO_SLEW_BUFFER) \
+                set slews_left [eco_repair_slews $reports $stage $::env(ECO_SPLIT_UM) $::env(ECO_SLEW_BUFFER) \
                     $::env(ECO_PARTITION_PINS) $::env(ECO_PARTITION_SLEW_PS)]
             }
             setup { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }

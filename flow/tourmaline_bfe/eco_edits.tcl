@@ -198,7 +198,7 @@ proc eco_drive {whole part} {
 # lies far from its driver gets a buffer halfway, driving the loads near
 # that load; a short net gets a larger driver, or a buffer at the failing
 # loads where the driver is the largest of its family.
-proc eco_repair_slews {reports stage split_um repeat_um buffer_cell partition_pattern partition_limit_ps} {
+proc eco_repair_slews {reports stage split_um buffer_cell partition_pattern partition_limit_ps} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set limit_ps 320.0
@@ -248,10 +248,8 @@ proc eco_repair_slews {reports stage split_um repeat_um buffer_cell partition_pa
             set driver_name [[$driver getInst] getName]
             set master_name [[[$driver getInst] getMaster] getName]
             if {$far_iterm ne "NULL" && $far > $split_um} {
-                # Split the wire into pieces of at most repeat_um, for the
-                # loads within a third of the distance of the far load
-                # T11's halfway buffers left pieces of up to 179 um, which the
-                # incremental global route laid on M2 and M3 (2 ns of slew).
+                # Split the wire: a buffer halfway to the far load, for the
+                # loads within a third of that distance of it
                 lassign [eco_location $far_iterm] fx fy
                 set group {}
                 foreach iterm [$net getITerms] {
@@ -261,19 +259,11 @@ proc eco_repair_slews {reports stage split_um repeat_um buffer_cell partition_pa
                         lappend group $iterm
                     }
                 }
-                set pieces [expr {max(2, int(ceil($far / $repeat_um)))}]
-                set loads $group
-                set names {}
-                for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
-                    set buffer [eco_buffer $net $loads $buffer_cell slew \
-                        [expr {$dx + ($fx - $dx) * $piece / double($pieces)}] \
-                        [expr {$dy + ($fy - $dy) * $piece / double($pieces)}]]
-                    set loads [list [$buffer findITerm A]]
-                    lappend names [$buffer getName]
-                }
+                set buffer [eco_buffer $net $group $buffer_cell slew \
+                    [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
                 eco_estimate $net
-                puts [format "eco: %s, %d loads %.0f um from %s, split in %d by %s" \
-                    $net_name [llength $group] $far $driver_name $pieces [join $names {, }]]
+                puts [format "eco: %s, %d loads %.0f um from %s, buffered halfway by %s" \
+                    $net_name [llength $group] $far $driver_name [$buffer getName]]
                 continue
             }
             set larger [eco_larger_cell $master_name]
