@@ -1,5 +1,5 @@
 Clean build, top clock leaves and ECO routing (L10, T10, T11)
-============================================================
+=============================================================
 
 The build folder was empty at the start: every stage ran from the committed
 files. L10 is the lane built from RTL by ``make signoff`` on commit 31fb941
@@ -134,14 +134,27 @@ at the halfway buffers' inputs::
 
 The nets into those buffers are the first halves of the long nets that the
 repair split, up to 179 um, and the incremental global route laid them on
-M2 and M3 only (eco_slew_34's input net: guides on M1, M2 and M3 alone).
-The ECO's global route runs without layer adjustments, since the route
-stage's adjustments sent a fifth of the changed nets on detours in T8, and
-without them nothing pushes a long new net up to M4 and above. The stage's
-placement estimate assumes an average layer, so it read those nets fast.
-60 of the 367 changed nets were also counted as detours over 40 um. The run
-was stopped there; the remaining ECO stages, the fill, the top's hand-off
-views and the top's sign-off were not run for T10 or T11.
+M2 and M3 only (eco_slew_34's input net: guides on M1, M2 and M3 alone). The
+stage's placement estimate assumes an average layer, so it read those nets
+fast. 60 of the 367 changed nets were also counted as detours over 40 um.
+
+A second try split each long net into pieces of at most 60 um instead of
+halves (commit af90975, 36 nets split, 415 nets to route again). It routed
+with no violation but read -1028.0 ps and 77 slew violations once
+extracted, and 77 of the 415 nets had been counted as detours. The worst
+pins sat on short nets with long guides, so the cause is the incremental
+global route's detours rather than the pieces' length::
+
+    eco_slew_10/A  2359.48 ps  net _11710_, pins 19 x 31 um, guides M3 167 um, M5 188 um
+    wire5937/A     1621.65 ps  net net3609, pins 22 x 5 um, guides M3 303 um
+    wire5890/A     1460.67 ps  net net3286, pins 28 x 0 um, guides M2 95 um, M3 293 um
+
+The split was taken back (commit 785adb3). The ECO's global route runs
+without layer adjustments, since the route stage's adjustments sent a fifth
+of the changed nets on detours in T8, and it counts detours but does not
+act on them. The run was stopped there; the remaining ECO stages, the fill,
+the top's hand-off views and the top's sign-off were not run for T10 or
+T11.
 
 What is left open
 -----------------
@@ -152,10 +165,13 @@ item                                                state after T11
 core_clk skew across the hierarchy                  95.4 ps at SS on the routes (met)
 axi_clk insertion                                   414.5 ps at SS on the routes (met)
 router violations in the first ECO stage            0 (met)
-setup after the first ECO stage                     -666.0 ps at SS, 54 slew pins (open)
+setup after the first ECO stage                     -666.0 ps at SS, 54 slew pins (open);
+                                                    -1028.0 ps, 77 in the second try
 top sign-off, flat timing, scan shift of the top    not run on T10 or T11
 ==================================================  ==========================================
 
-The next step is a layer range for the ECO's long new nets (M4 and above for
-a net over about 40 um) or a split into more than two pieces on long nets,
-judged at the ECO's global route before its detailed routing.
+The next step is to find why the incremental global route detours (the
+congestion around each detoured net's pins in the stage's congestion report,
+and whether the kept guides of unchanged nets count against it), and to
+route again, or re-place, every changed net whose guides detour before the
+detailed routing starts, judged at the ECO's global route (ECO_TRIAL).

@@ -109,9 +109,10 @@ that covers each finding. The run table and the records of the runs that decided
   OpenROAD's write_timing_model leaves out paths on a clock generated on an internal pin. `make handoff-check` fails on
   it (seen on views of T11's routed database before its ECO). The lane's views are complete, and its hand-off passes the
   check.
-- The top's first ECO stage splits long nets with halfway slew buffers, and its incremental global route lays the new
-  halves on M2 and M3, where a 179 um net reaches a 2 ns slew (T11: -666.0 ps of setup once extracted, +11.5 ps on the
-  placement estimate). The top has no final database until the ECO routes long nets on the upper layers.
+- The top's first ECO stage reads +11.5 ps of setup on its placement estimate and -666.0 ps once routed and extracted
+  (T11): the incremental global route sends a sixth of the changed nets on detours (60 of 367; a net with pins 19 x
+  31 um got 355 um of guides) and lays long new nets on M2 and M3. Splitting long nets into 60 um pieces made it worse
+  (-1028.0 ps, 77 detours). The top has no final database until the ECO routes its changed nets without detours.
 - When the core reset is asserted, the AXI slave can still accept one address or data handshake at the next axi_clk
   edge, before its READY outputs see the synchronized reset. A write to a core register taken there is answered OKAY
   and lost. The requirements ask that no port accepts a transfer while the logic behind it is in reset; the RTL is
