@@ -6,7 +6,7 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Routed top level: eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
+![Routed top level (T8, the last top with a final database): eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
 The lane partition is signed off: L10, built from an empty build folder by `make signoff`, gives SIGNOFF PASS and
 passes every own check. The top level is **not signed off**. Its last full sign-off run (T8) passed 26 checks and left
@@ -21,7 +21,8 @@ them. What is open is listed in signoff/pending, each item with its figure.
 Figures name the run that made them; the run table in runs/ describes each run. Timing is at SS (0.63 V, 100 C) for
 setup and FF for hold, with extracted parasitics where a run is routed. T9's and T11's figures are from their detailed
 routing, before the ECO stages, measured with the own scripts and not by the sign-off command. L10 is the lane of the
-clean run (commits 31fb941 and 32d7e90, identical to L9); T11 is the top of commit 1051ac9.
+clean run (commits 31fb941 and 32d7e90, identical to L9); T11 is the top routed on commit c21758f, with its first ECO
+stage from commit 1051ac9.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
