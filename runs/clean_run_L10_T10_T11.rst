@@ -170,8 +170,22 @@ setup after the first ECO stage                     -666.0 ps at SS, 54 slew pin
 top sign-off, flat timing, scan shift of the top    not run on T10 or T11
 ==================================================  ==========================================
 
-The next step is to find why the incremental global route detours (the
-congestion around each detoured net's pins in the stage's congestion report,
-and whether the kept guides of unchanged nets count against it), and to
-route again, or re-place, every changed net whose guides detour before the
-detailed routing starts, judged at the ECO's global route (ECO_TRIAL).
+A trial at the ECO's global route (ECO_TRIAL, not committed) routed every
+net again from scratch with the route stage's adjustments instead of
+incrementally: 56 of the 367 changed nets still detoured, so incremental
+routing is not the cause. The detoured nets all have their pins in the rows
+just above lanes 0 to 3 (y from 142 to 172 um), and their guides run down a
+channel between two lanes to the 2.7 um strip below the lane row and back::
+
+    net5930           pins 47,148 to 121,148 um   guides 6,0 to 121,150 um
+    eco_slew_15_net   pins 81,146 to 121,151 um   guides 55,1 to 121,160 um
+    g_column[1].u_column.cmd_tagged
+                      pins 81,142 to 112,145 um   guides 55,1 to 112,153 um
+
+Those rows carry the lanes' north pins and the ECO's new cells (the slew
+buffers of the lane inputs stand there, and the move off the lanes puts
+more there), and the global router finds its spare capacity through the
+channels instead. The next step is to take the channels and the strip below
+the lanes out of the global router's reach for horizontal runs (a region
+adjustment on each), or to spread the ECO's new cells over more rows,
+judged at the ECO's global route by its detour count.
