@@ -111,8 +111,9 @@ that covers each finding. The run table and the records of the runs that decided
   it (seen on views of T11's routed database before its ECO). The lane's views are complete, and its hand-off passes the
   check.
 - The top's first ECO stage reads +11.5 ps of setup on its placement estimate and -666.0 ps once routed and extracted
-  (T11): the incremental global route sends a sixth of the changed nets on detours (60 of 367; a net with pins 19 x
-  31 um got 355 um of guides) and lays long new nets on M2 and M3. Splitting long nets into 60 um pieces made it worse
+  (T11): the global route sends a sixth of the changed nets, whose pins lie in the crowded rows just above the lanes,
+  on detours down the channels between lanes and along the strip below them (60 of 367), and lays long new nets on
+  M2 and M3. Splitting long nets into 60 um pieces made it worse
   (-1028.0 ps, 77 detours). The top has no final database until the ECO routes its changed nets without detours.
 - When the core reset is asserted, the AXI slave can still accept one address or data handshake at the next axi_clk
   edge, before its READY outputs see the synchronized reset. A write to a core register taken there is answered OKAY
