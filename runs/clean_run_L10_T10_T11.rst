@@ -185,7 +185,13 @@ channel between two lanes to the 2.7 um strip below the lane row and back::
 Those rows carry the lanes' north pins and the ECO's new cells (the slew
 buffers of the lane inputs stand there, and the move off the lanes puts
 more there), and the global router finds its spare capacity through the
-channels instead. The next step is to take the channels and the strip below
-the lanes out of the global router's reach for horizontal runs (a region
-adjustment on each), or to spread the ECO's new cells over more rows,
-judged at the ECO's global route by its detour count.
+channels instead. A second trial (also not committed) held back 95% of the
+horizontal layers' capacity in the strip below the lanes and of the vertical
+layers' in the seven channels between lanes (set_global_routing_region_adjustment
+before the incremental route): 34 of the 367 nets still detoured, the rest
+down the strip west of lane 0 (x about 6 um) and the channel east of lane 0
+(x about 51 um) and along the strip below the lanes. The next step is to
+close the strip and all nine channels to those runs entirely (adjustment
+1.0, checking that the lanes' south pins still reach their ports), or to
+spread the ECO's new cells over more rows, judged at the ECO's global route
+by its detour count.
