@@ -190,8 +190,12 @@ horizontal layers' capacity in the strip below the lanes and of the vertical
 layers' in the seven channels between lanes (set_global_routing_region_adjustment
 before the incremental route): 34 of the 367 nets still detoured, the rest
 down the strip west of lane 0 (x about 6 um) and the channel east of lane 0
-(x about 51 um) and along the strip below the lanes. The next step is to
-close the strip and all nine channels to those runs entirely (adjustment
-1.0, checking that the lanes' south pins still reach their ports), or to
-spread the ECO's new cells over more rows, judged at the ECO's global route
-by its detour count.
+(x about 51 um) and along the strip below the lanes. A third trial closed
+the strip's horizontal layers and every layer of all nine channels (the
+seven between lanes and the strips west and east of the row) with an
+adjustment of 1.0: 29 of 367 still detoured, through the same channel and
+strip, so the incremental route does not keep out of a region whose
+capacity is adjusted to nothing. The next step is to keep those runs out by
+routing blockages over the channels and the strip in the ECO session only,
+or to spread the ECO's new cells over more rows, judged at the ECO's global
+route by its detour count.
