@@ -321,12 +321,18 @@ ABSTRACT_CLOCK_SLEW_SS ?= 30
 ABSTRACT_CLOCK_SLEW_TT ?= 23
 ABSTRACT_CLOCK_SLEW_FF ?= 17
 
+# Slew limit at the lanes' inputs
+# The lane was closed behind a BUFx2 at every input; its views hold the top's
+# nets into those inputs to this limit, so that the top's repairs see them.
+LANE_INPUT_SLEW_LIMIT_PS ?= 100
+
 # Abstract views of a level, one session a corner
 # With several corners loaded, write_timing_model gives the fast view the
 # slow corner's delays, which hides hold misses at the level above.
 # $(1) build, $(2) design, $(3) database, $(4) SPEF, $(5) SDC, $(6) views,
 # $(7) macro libraries of the corner (with CORNER in their names),
-# $(8) layers blocked whole in the LEF
+# $(8) layers blocked whole in the LEF, $(9) the inputs' slew limit in ps
+# (empty: the Liberty's default)
 define abstract_views
 	@mkdir -p $(6)
 	@for corner in SS TT FF; do \
@@ -341,7 +347,7 @@ define abstract_views
 	    $$(for lib in $$macros; do echo "-i $$lib"; done) \
 	    -s THREADS=$(THREADS) -s DESIGN_TOP=$(2) -s ABSTRACT_SOURCE=$(3) -s ABSTRACT_SPEF=$(4) \
 	    -s ABSTRACT_CORNER=$$corner -s "CORNER_LIBS=$$libs" -s "MACRO_CORNER_LIBS=$$macros" \
-	    -s ABSTRACT_CLOCK_SLEW_PS=$$slew \
+	    -s ABSTRACT_CLOCK_SLEW_PS=$$slew -s ABSTRACT_INPUT_SLEW_LIMIT_PS=$(9) \
 	    -s ABSTRACT_LEF=$$lef -s 'ABSTRACT_BLOCKED_LAYERS=$(8)' -s VIEWS_DIR=$(6) \
 	    -s ABSTRACT_SDC=$(5) $$outputs \
 	    -- $(OPENROAD_RUN) flow/abstract.tcl || exit 1; \
@@ -358,7 +364,7 @@ TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 .PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image top-final-image
 
 lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
-	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6)
+	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6,$(LANE_INPUT_SLEW_LIMIT_PS))
 
 top-floorplan: top-synth lane-abstract
 	@$(STAGE) $(TOP_BUILD) 2_floorplan \
@@ -382,6 +388,13 @@ top-pdn: top-floorplan
 TOP_SCAN_CHAINS := 32 axi_clk 33 core_clk 34 core_clk 35 core_clk
 TOP_SCAN_DOMAINS := core_clk core_clk axi_clk inst:*u_axi_gate*
 
+# Design repair at placement
+# Buffered wires on M2 to M5 are about fastest at 80 to 100 um apart in this
+# kit (0.5 r c L^2 against a repeater's 30 ps at SS). Margins in percent.
+TOP_MAX_WIRE_UM ?= 100
+TOP_REPAIR_SLEW_MARGIN ?= 15
+TOP_REPAIR_CAP_MARGIN ?= 15
+
 top-place: top-pdn
 	@$(STAGE) $(TOP_BUILD) 4_place \
 	  $(call inputs,$(TOP_BUILD)/3_pdn.odb flow/common.tcl flow/place_checks.tcl flow/scan_stitch.tcl \
@@ -390,6 +403,8 @@ top-place: top-pdn
 	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(TOP_SETTINGS) \
 	  -s 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' -s 'SCAN_DOMAINS=$(TOP_SCAN_DOMAINS)' \
 	  -s SDC_FILE=$(TOP_FUNC_SDC) -s LANE_VIEWS=$(LANE_VIEWS) -s PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  -s MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) -s REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
+	  -s REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(call outputs,$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.sdc \
 	    $(TOP_REPORTS)/4_place_summary.txt $(TOP_REPORTS)/4_place_paths.txt \
 	    $(TOP_REPORTS)/4_scan_chains.txt) \

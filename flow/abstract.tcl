@@ -139,6 +139,22 @@ foreach {check plain kind} [list hold_rising $plain_hold min setup_rising $plain
 }
 puts [format "abstract: derates move %d inputs' checks by up to %.2f ps" [dict size $shifts] $largest]
 
+# Inputs that get a slew limit of their own
+# The ASAP7 Liberty's default limit of 320 ps applies to the view's inputs
+# otherwise, while the block was closed with each input driven by a BUFx2 from
+# its pin. A limit in the view lets the level above repair those nets like any
+# other (the resizer and the timer read it), instead of finding them only once
+# they are routed. Clock inputs, scan_clk among them, keep the default.
+set limited {}
+set clock_names [lmap port $clock_ports {get_name $port}]
+if {[info exists ::env(ABSTRACT_INPUT_SLEW_LIMIT_PS)] && $::env(ABSTRACT_INPUT_SLEW_LIMIT_PS) ne ""} {
+    foreach port [get_ports * -filter "direction == input"] {
+        set name [get_name $port]
+        if {$name in $clock_names || [string match *clk* $name]} continue
+        dict set limited $name 1
+    }
+}
+
 # Add each input's shift to its check values
 set liberty $views/${design}_$corner.lib
 set input [open $model r]
@@ -146,10 +162,15 @@ set output [open $liberty w]
 set port ""
 set check ""
 set shifted 0
+set slew_limits 0
 foreach line [split [read $input] "\n"] {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+    if {[regexp {^(\s*)pin\("?([^")]+)"?\)} $line -> indent name]} {
         set port $name
         set check ""
+        if {[dict exists $limited $name]} {
+            append line "\n$indent  max_transition : [format %.1f $::env(ABSTRACT_INPUT_SLEW_LIMIT_PS)];"
+            incr slew_limits
+        }
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
         set check $type
     } elseif {[regexp {^(\s*values\(")([-0-9.eE]+)("\);\s*)$} $line -> head value tail]
@@ -164,7 +185,10 @@ foreach line [split [read $input] "\n"] {
 close $input
 close $output
 file delete $model
-puts "abstract: wrote $liberty with $shifted check values shifted"
+puts "abstract: wrote $liberty with $shifted check values shifted and $slew_limits input slew limits"
+if {$slew_limits != [dict size $limited]} {
+    error "abstract: [dict size $limited] inputs to limit, $slew_limits pins found in $liberty"
+}
 
 # Write the physical abstract and the pin order once
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {

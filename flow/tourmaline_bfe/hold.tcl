@@ -1,4 +1,5 @@
-# Top hold repair in one mode at one corner
+# Top repair on the global routes in one mode at one corner: hold, or slew
+# and setup (HOLD_REPAIR)
 
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
@@ -59,11 +60,22 @@ lassign [hold_figures] worst_before total_before setup_before
 puts [format "hold: %s at %s, hold %.1f ps (total %.1f ps), setup %.1f ps before repair" \
     $::env(HOLD_MODE) $corner $worst_before $total_before $setup_before]
 
-# Repair hold
-# Each change is routed again incrementally, so the guides stay whole.
+# Repair hold, or slew and setup
+# Each change is routed again incrementally, so the guides stay whole. The
+# setup repair comes last of the global-route stage's edits: in T11 that stage
+# repaired setup to +5.2 ps and then ended at -257.3 ps after its clock leaf
+# edits, since the resizer cannot run again in the session that edited the
+# database behind it (EST-0104).
 set before [llength [get_cells -quiet hold*]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+switch $::env(HOLD_REPAIR) {
+    hold { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) }
+    setup {
+        repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+        repair_timing -setup -setup_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+    }
+    default { error "hold: unknown repair $::env(HOLD_REPAIR)" }
+}
 set added [expr {[llength [get_cells -quiet hold*]] - $before}]
 
 # Legalize the repairs
@@ -81,6 +93,7 @@ puts "hold: wrote $build/$stage.odb"
 lassign [hold_figures] worst total setup
 set file [open $reports/${stage}_summary.txt w]
 puts $file [format "mode %s" $::env(HOLD_MODE)]
+puts $file [format "repair %s" $::env(HOLD_REPAIR)]
 puts $file [format "corner %s" $corner]
 puts $file [format "hold_wns_before_ps %.1f" $worst_before]
 puts $file [format "hold_tns_before_ps %.1f" $total_before]
@@ -90,7 +103,10 @@ puts $file [format "setup_wns_ps %.1f" $setup]
 puts $file [format "hold_buffers_added %d" $added]
 puts $file [format "cells %d" [llength [get_cells *]]]
 close $file
-puts [format "hold: %s at %s, hold %.1f ps (total %.1f ps), setup %.1f ps, %d hold buffers added" \
-    $::env(HOLD_MODE) $corner $worst $total $setup $added]
+puts [format "hold: %s at %s after the %s repair, hold %.1f ps (total %.1f ps), setup %.1f ps, %d hold buffers added" \
+    $::env(HOLD_MODE) $corner $::env(HOLD_REPAIR) $worst $total $setup $added]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $reports/${stage}_hold.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/${stage}_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_drv.txt

@@ -48,10 +48,17 @@ foreach port [all_inputs] {
 puts "place: port buffers"
 buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance, fanout and wire length
+# With no limit on wire length, nets of 200 to 370 um kept one driver (T11):
+# the net from the axi_phase register to the AXI logic at the west end read
+# 350 ps of wire after routing, the worst setup path at -198 ps, and 173 pins
+# were over the slew limit once extracted, which the ECO then buffered among
+# the rows above the lanes. The margins cover the placement estimate's short
+# reading of long nets (about 15% less capacitance than extraction, T7).
 estimate_parasitics -placement
-puts "place: design repair"
-repair_design
+puts "place: design repair, wires up to $::env(MAX_WIRE_UM) um"
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(REPAIR_SLEW_MARGIN) \
+    -cap_margin $::env(REPAIR_CAP_MARGIN)
 dict for {name value} $held {
     set_case_analysis $value [get_ports $name]
 }

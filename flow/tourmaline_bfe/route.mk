@@ -72,13 +72,17 @@ TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl
 # hops at FF, most of them on hops that met hold without it; at 5 ps the same
 # stage added 366 on a trial of the new trees. The ECO after routing repairs
 # shift hold again on the extracted wires. $(1) stage, $(2) input, $(3) mode,
-# $(4) SDC, $(5) corner, $(6) margin in ps
+# $(4) SDC, $(5) corner, $(6) margin in ps, $(7) repair (hold, or setup: slew
+# and setup, at the global-route stage's end)
 TOP_SHIFT_HOLD_MARGIN_PS ?= 5
+TOP_GROUTE_SETUP_MARGIN_PS ?= 10
 define top_hold
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(2) $(TOP_STAGE_INPUTS) $(TOP_FLOW)/hold.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
 	  $(TOP_STAGE_SETTINGS) -s FLOW_CORNERS=$(5) -s HOLD_STAGE=$(1) -s HOLD_INPUT=$(2) -s HOLD_MODE=$(3) \
-	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
+	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) -s HOLD_REPAIR=$(or $(7),hold) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
+	  -s REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) -s REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_REPORTS)/$(1)_summary.txt $(TOP_REPORTS)/$(1)_hold.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/hold.tcl
 endef
@@ -106,7 +110,8 @@ top-groute: top-cts
 	    $(TOP_REPORTS)/5_groute_congestion.txt $(TOP_REPORTS)/5_groute_setup.txt \
 	    $(TOP_REPORTS)/5_groute_clock_tree.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/groute.tcl
-	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_groute.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
+	$(call top_hold,5_setup_SS,$(TOP_BUILD)/5_groute.odb,func,$(TOP_FUNC_SDC),SS,$(TOP_GROUTE_SETUP_MARGIN_PS),setup)
+	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_setup_SS.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
 	$(call top_hold,5_hold_shift_FF,$(TOP_BUILD)/5_hold_shift_SS.odb,shift,$(TOP_SHIFT_SDC),FF,$(TOP_SHIFT_HOLD_MARGIN_PS))
 	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
 
@@ -158,7 +163,7 @@ TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # and which cost 70 ps inside lane 7 in flat timing. The lane was signed off
 # behind a BUFx2 at each input; the top holds the lanes' inputs to 100 ps.
 TOP_ECO_PARTITION_PINS ?= u_lane*/*
-TOP_ECO_PARTITION_SLEW_PS ?= 100
+TOP_ECO_PARTITION_SLEW_PS ?= $(LANE_INPUT_SLEW_LIMIT_PS)
 
 TOP_ECO_LAST := 5_eco_slew_SS
 
