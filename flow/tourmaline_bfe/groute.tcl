@@ -48,19 +48,10 @@ estimate_parasitics -global_routing
 
 report_stage 5_groute_before_repair $reports {rx_clk*}
 
-# Repair what the routes broke
-# Each change is routed again incrementally, so the guides stay whole.
-if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
-    puts "groute: repair with global-route parasitics"
-    global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-    repair_hold_within_clocks 5
-    set_case_analysis 0 [get_ports scan_en]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
-    estimate_parasitics -global_routing
-}
+# Freeze the clock cells
+# Timing is repaired in the stages after this one, in sessions of their own,
+# since the resizer stops on the database edits made here (EST-0104).
+freeze_clock_cells
 
 # Bring late register leaves back to the group
 # In T10 the leaves under one level-4 buffer of the register tree (the
@@ -137,7 +128,7 @@ if {[dict size $late]} {
             }
         }
     }
-    detailed_placement
+    place_around_clocks
     global_route -end_incremental
     estimate_parasitics -global_routing
     lassign [late_leaves $leaves $::env(LATE_LEAF_PS)] median still
@@ -154,7 +145,7 @@ if {[dict size $late]} {
         }
         puts "groute: [$leaf getName] fed from [$upper getName], above [$parent getName]"
     }
-    detailed_placement
+    place_around_clocks
     global_route -end_incremental
     estimate_parasitics -global_routing
     dict for {leaf mean} $late {
@@ -167,8 +158,7 @@ if {[dict size $late]} {
 # The tree stage balanced them on the placement estimate, which the global
 # routes moved by up to 25 ps in a trial on T8's placement. New leaf buffers
 # are legalized and routed incrementally after each round. This comes after
-# the repair, since the resizer stops on database edits made behind it
-# (EST-0104), and the hold stages that follow see the new leaves.
+# the leaf edits, and the repair stages that follow see the new leaves.
 set port_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^port_leaf_(\d+)$} [$inst getName] -> number]} {
@@ -178,7 +168,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 global_route -start_incremental
 set port_buffers [balance_port_registers [core_port_registers] $::env(PORT_WINDOW_PS) $port_master SS {
-    detailed_placement
+    place_around_clocks
     global_route -end_incremental
     estimate_parasitics -global_routing
     global_route -start_incremental

@@ -67,19 +67,22 @@ puts [format "hold: %s at %s, hold %.1f ps (total %.1f ps), setup %.1f ps before
 # edits, since the resizer cannot run again in the session that edited the
 # database behind it (EST-0104).
 set before [llength [get_cells -quiet hold*]]
+freeze_clock_cells
 global_route -start_incremental
 switch $::env(HOLD_REPAIR) {
     hold { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) }
     setup {
         repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+        unset_case_analysis [get_ports scan_en]
         repair_timing -setup -setup_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+        set_case_analysis 0 [get_ports scan_en]
     }
     default { error "hold: unknown repair $::env(HOLD_REPAIR)" }
 }
 set added [expr {[llength [get_cells -quiet hold*]] - $before}]
 
 # Legalize the repairs
-detailed_placement
+place_around_clocks
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 estimate_parasitics -global_routing
