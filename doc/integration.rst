@@ -85,6 +85,13 @@ ps at FF, close to the 29 ps and 17 ps that the top's BUFx16f trunk delivered
 to the lanes' clock pins in run T8. The top's views are written the same way,
 with the lane views and the SRAMs' Liberty of the same corner below them.
 
+The lane views give each data input a ``max_transition`` of 100 ps, in place
+of the kit's default of 320 ps. The lane was closed with a BUFx2 driving each
+input from its pin, and its input checks assume an edge no slower than that.
+Your repair and sign-off tools then hold the nets into the lanes to that slew
+like any other limit. The clock inputs (``core_clk``, ``rx_clk``,
+``scan_clk``) keep the default.
+
 The writer leaves the 5% derates out of every arc, and a level above derates a
 model's delay arcs but not its setup and hold checks. Each input's check
 values therefore carry the difference that the derates make to the worst path
