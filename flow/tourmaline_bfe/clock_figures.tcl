@@ -291,3 +291,48 @@ proc balance_port_registers {registers window master corner update} {
     }
     return $added
 }
+
+# Keep the clock trees where they are
+# Once the trees are routed globally, a register or clock buffer that the
+# legalizer moves has its clock net routed again incrementally, and such
+# routes came out far slower than the first ones (T12's repair at global
+# routing moved cells by up to 15.8 um and its register leaves went from
+# 450 ps to as late as 1,082 ps at SS). Every cell on a clock net keeps its
+# place and its master through the repairs, except those that a stage edits
+# on purpose.
+proc freeze_clock_cells {} {
+    set ::frozen_clock_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                dict set ::frozen_clock_cells [$inst getName] [$inst getMaster]
+                break
+            }
+        }
+    }
+    set cells [get_cells -quiet [dict keys $::frozen_clock_cells]]
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+    puts "freeze: [dict size $::frozen_clock_cells] cells on clock nets kept in place"
+}
+
+# Legalize with the frozen clock cells locked
+proc place_around_clocks {} {
+    set block [ord::get_db_block]
+    set locked {}
+    dict for {name master} $::frozen_clock_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getMaster] ne $master} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED LEGAL_PLACED}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst $status
+        }
+    }
+    detailed_placement
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+}

@@ -8,6 +8,7 @@ set design_top tourmaline_bfe
 set design_input $::env(HOLD_INPUT)
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
 if {[llength $corners] != 1} {
     error "hold: one corner expected, FLOW_CORNERS gives $corners"
 }
