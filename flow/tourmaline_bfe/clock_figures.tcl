@@ -299,8 +299,10 @@ proc balance_port_registers {registers window master corner update} {
 # routing moved cells by up to 15.8 um and its register leaves went from
 # 450 ps to as late as 1,082 ps at SS). Every cell on a clock net keeps its
 # place and its master through the repairs, except those that a stage edits
-# on purpose.
-proc freeze_clock_cells {} {
+# on purpose. The resizer is kept off them by dont_touch where it runs
+# (the database refuses a new master on such a cell, so a stage that edits
+# the trees by hand freezes them without it).
+proc freeze_clock_cells {{dont_touch 1}} {
     set ::frozen_clock_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -312,7 +314,7 @@ proc freeze_clock_cells {} {
         }
     }
     set cells [get_cells -quiet [dict keys $::frozen_clock_cells]]
-    if {[llength $cells]} {
+    if {$dont_touch && [llength $cells]} {
         set_dont_touch $cells
     }
     puts "freeze: [dict size $::frozen_clock_cells] cells on clock nets kept in place"

@@ -51,7 +51,7 @@ report_stage 5_groute_before_repair $reports {rx_clk*}
 # Freeze the clock cells
 # Timing is repaired in the stages after this one, in sessions of their own,
 # since the resizer stops on the database edits made here (EST-0104).
-freeze_clock_cells
+freeze_clock_cells 0
 
 # Bring late register leaves back to the group
 # In T10 the leaves under one level-4 buffer of the register tree (the
