@@ -32,6 +32,18 @@ utl::teeFileBegin $reports/5_groute_congestion.txt
 global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
 utl::teeFileEnd
 
+# Route every net again after a round of edits
+# The incremental global route sends nets with pins in the rows above lanes
+# 0 to 3 down the channels between lanes and along the strip below them: 90
+# detours of over 40 um in T12 after its leaf edits, against 5 after the
+# first full route, and setup went from -156 ps to -1150 ps.
+proc route_again {reports} {
+    utl::teeFileBegin $reports/5_groute_congestion.txt
+    global_route -congestion_report_file $reports/5_groute_congestion.rpt
+    utl::teeFileEnd
+    estimate_parasitics -global_routing
+}
+
 # Repair antennas
 # The kit's technology LEF has no antenna rules, so a zero count here does
 # not prove the layout clean.
@@ -118,7 +130,6 @@ puts [format "groute: %d register leaves, median %.1f ps, %d later than %.1f ps"
     [dict size $leaves] $median [dict size $late] [expr {$median + $::env(LATE_LEAF_PS)}]]
 if {[dict size $late]} {
     set large [[ord::get_db] findMaster $::env(LATE_LEAF_BUFFER)]
-    global_route -start_incremental
     dict for {leaf mean} $late {
         set parent [driver_of $leaf]
         foreach inst [list $leaf $parent] {
@@ -129,10 +140,8 @@ if {[dict size $late]} {
         }
     }
     place_around_clocks
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    route_again $reports
     lassign [late_leaves $leaves $::env(LATE_LEAF_PS)] median still
-    global_route -start_incremental
     dict for {leaf mean} $still {
         set parent [driver_of $leaf]
         if {$parent eq "" || [input_net $parent] eq "NULL"} continue
@@ -146,8 +155,7 @@ if {[dict size $late]} {
         puts "groute: [$leaf getName] fed from [$upper getName], above [$parent getName]"
     }
     place_around_clocks
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    route_again $reports
     dict for {leaf mean} $late {
         puts [format "groute: leaf %s %.1f ps before, %.1f ps after" [$leaf getName] $mean \
             [leaf_mean_ps [dict get $leaves $leaf]]]
@@ -157,7 +165,7 @@ if {[dict size $late]} {
 # Bring outlying port registers to their group on the routes
 # The tree stage balanced them on the placement estimate, which the global
 # routes moved by up to 25 ps in a trial on T8's placement. New leaf buffers
-# are legalized and routed incrementally after each round. This comes after
+# are legalized and routed again after each round. This comes after
 # the leaf edits, and the repair stages that follow see the new leaves.
 set port_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -166,15 +174,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-global_route -start_incremental
 set port_buffers [balance_port_registers [core_port_registers] $::env(PORT_WINDOW_PS) $port_master SS {
     place_around_clocks
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
+    route_again $::reports
 }]
-global_route -end_incremental
-estimate_parasitics -global_routing
 puts "groute: $port_buffers leaf buffers for port registers"
 check_placement -verbose
 
