@@ -88,6 +88,27 @@ package bfe_model_pkg;
     return {16'b0, 4'(repetitions), 8'(occasion), 4'(set)};
   endfunction
 
+  // Core reset at the AXI port
+  // Edges are counted in core_clk edges. The core reset synchronizer takes two edges, the AXI slave and the
+  // core reset register then take the synchronized reset at the next axi_clk edge, and the core logic is in
+  // reset from two core edges after the edge that takes it to one core edge after the edge that releases it.
+  localparam int CORE_RESET_SYNC_EDGES = 2;
+
+  // First axi_clk edge at or after a core edge, given any axi_clk edge of the same run
+  function automatic longint axi_edge_from(longint core_edge, longint axi_edge);
+    return core_edge + ((core_edge - axi_edge) & 1);
+  endfunction
+
+  // The slave accepts no transfer at the axi_clk edges after the one that takes the reset, up to and including
+  // the one that releases it.
+  function automatic longint core_reset_taken_edge(longint first_low_edge, longint axi_edge);
+    return axi_edge_from(first_low_edge + CORE_RESET_SYNC_EDGES, axi_edge);
+  endfunction
+
+  function automatic longint core_reset_released_edge(longint last_low_edge, longint axi_edge);
+    return axi_edge_from(last_low_edge + CORE_RESET_SYNC_EDGES + 1, axi_edge);
+  endfunction
+
   // Arithmetic helpers
   function automatic longint unsigned mix64(longint unsigned x);
     longint unsigned z;

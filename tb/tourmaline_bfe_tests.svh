@@ -444,6 +444,106 @@
                                core_low_to));
   endtask
 
+  // A write, a read, or a write followed one axi_clk cycle later by a read of the same register, presented around
+  // the start of a core reset. A transfer must be accepted at or before the axi_clk edge that takes the reset, and
+  // then lands before the core logic is reset, or after the edge that releases it. A read taken before the reset
+  // that follows an accepted write must see it, which shows a write lost to the reset.
+  localparam int HELD_WRITE = 0;
+  localparam int HELD_READ = 1;
+  localparam int HELD_WRITE_READ = 2;
+
+  function automatic bit inside_core_reset(longint handshake, longint taken, longint released);
+    return handshake > taken && handshake <= released;
+  endfunction
+
+  task automatic held_across_core_reset(int kind, int delay);
+    logic [31:0] read_value;
+    logic [31:0] want;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_completed;
+    bit read_completed;
+    longint axi_reference;
+    longint taken;
+    longint released;
+    longint aw_at;
+    longint w_at;
+    longint ar_at;
+    string what;
+    string trial;
+    what = (kind == HELD_WRITE) ? "write" : (kind == HELD_READ) ? "read" : "write and read";
+    write_reg(ADDR_LANE_ENABLE, 32'h7E);
+    write_completed = 0;
+    read_completed = 0;
+    aw_at = -1;
+    w_at = -1;
+    ar_at = -1;
+
+    // Present the transfer four core cycles after an axi_clk edge, the reset after the delay
+    axi_edge();
+    axi_reference = cycle;
+    fork
+      begin
+        if (kind != HELD_READ) begin
+          wait_cycles(4);
+          axi_write(ADDR_LANE_ENABLE, 32'h5A, 4'hF, write_response, write_completed);
+          aw_at = aw_edge;
+          w_at = w_edge;
+        end
+      end
+      begin
+        if (kind != HELD_WRITE) begin
+          wait_cycles(4);
+          if (kind == HELD_WRITE_READ) axi_edge();
+          axi_read(ADDR_LANE_ENABLE, read_value, read_response, read_completed);
+          ar_at = ar_edge;
+        end
+      end
+      begin
+        wait_cycles(delay);
+        core_reset_pulse();
+      end
+    join
+    taken = core_reset_taken_edge(core_low_from, axi_reference);
+    released = core_reset_released_edge(core_low_to, axi_reference);
+    trial = $sformatf("%s around a core reset after %0d cycles", what, delay);
+    note($sformatf("%s: core_rst_n low from edge %0d, reset taken at %0d and released at %0d, accepted at %0d %0d %0d",
+                   trial, core_low_from, taken, released, aw_at, w_at, ar_at));
+
+    // Handshakes and responses at the ports
+    if (kind != HELD_READ) begin
+      if (!write_completed || write_response != RESP_OKAY)
+        bfe_log::error($sformatf("%s: write completed %b, response %0d", trial, write_completed, write_response));
+      if (inside_core_reset(aw_at, taken, released) || inside_core_reset(w_at, taken, released))
+        bfe_log::error($sformatf("%s: write accepted at edges %0d and %0d, inside the core reset from %0d to %0d",
+                                 trial, aw_at, w_at, taken, released));
+    end
+    if (kind != HELD_WRITE) begin
+      if (!read_completed || read_response != RESP_OKAY)
+        bfe_log::error($sformatf("%s: read completed %b, response %0d", trial, read_completed, read_response));
+      if (inside_core_reset(ar_at, taken, released))
+        bfe_log::error($sformatf("%s: read accepted at edge %0d, inside the core reset from %0d to %0d", trial,
+                                 ar_at, taken, released));
+
+      // Read data: the value before the reset, with a write accepted before the read and before the reset, or the
+      // reset value, with a write accepted before the read after the reset
+      want = 32'h7E;
+      if (kind == HELD_WRITE_READ && w_at < ar_at && w_at <= taken) want = 32'h5A;
+      if (ar_at > released) want = 32'hFF;
+      if (kind == HELD_WRITE_READ && w_at < ar_at && w_at > released) want = 32'h5A;
+      if (read_completed && read_value != want)
+        bfe_log::error($sformatf("%s: read at edge %0d returned %h, expected %h (reset taken at edge %0d)", trial,
+                                 ar_at, read_value, want, taken));
+    end
+
+    // A write accepted before the reset is cleared by it, a later one holds
+    want = (kind != HELD_READ && w_at > released) ? 32'h5A : 32'hFF;
+    axi_read(ADDR_LANE_ENABLE, read_value, read_response, read_completed);
+    if (!read_completed || read_value != want)
+      bfe_log::error($sformatf("%s: LANE_ENABLE %h afterwards, expected %h", trial, read_value, want));
+    model.lane_enable = read_value[7:0];
+  endtask
+
   task automatic test_reset_cycles();
     bfe_segment segment;
     bfe_expected_symbol expected;
@@ -459,6 +559,13 @@
         if (!w) write_reg(ADDR_LANE_ENABLE, 32'h7E);
         for (int k = 0; k < 16; k++) axi_trial(r, w, k);
       end
+    end
+
+    // Transfers held across the start of a core reset, which starts on either axi_clk phase
+    for (int kind = HELD_WRITE; kind <= HELD_WRITE_READ; kind++) begin
+      note($sformatf("%s presented around the start of a core reset", (kind == HELD_WRITE) ? "write" :
+                     (kind == HELD_READ) ? "read" : "write then read"));
+      for (int delay = 0; delay < 12; delay++) held_across_core_reset(kind, delay);
     end
     write_reg(ADDR_LANE_ENABLE, 32'hFF);
     wait_lanes_up(8'hFF, "after the AXI transfers");
