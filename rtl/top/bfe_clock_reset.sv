@@ -17,6 +17,9 @@ module bfe_clock_reset (
 );
 
     logic       axi_reset_core;
+    logic       core_reset_sync;
+    logic       core_reset_axi_q;
+    logic       core_reset_q;
     logic       divider_q;
     logic       gate_enable;
     logic       axi_reset_q;
@@ -33,7 +36,7 @@ module bfe_clock_reset (
     bfe_reset_sync u_core_reset_sync (
         .clk   (core_clk_root),
         .rst_n (core_rst_n),
-        .reset (core_reset)
+        .reset (core_reset_sync)
     );
 
     bfe_reset_sync u_axi_reset_sync (
@@ -73,6 +76,20 @@ module bfe_clock_reset (
 
     assign axi_reset = axi_reset_q;
 
+    // Reset the core logic two core cycles after the AXI slave stops. The
+    // slave's READY registers and core_reset_axi_q sample the synchronized
+    // reset at the same axi_clk edge, so every transfer that the slave has
+    // accepted lands in the core registers before they are reset.
+    always_ff @(posedge axi_clk) begin
+        core_reset_axi_q <= core_reset_sync;
+    end
+
+    always_ff @(posedge core_clk_root) begin
+        core_reset_q <= core_reset_axi_q;
+    end
+
+    assign core_reset = core_reset_q;
+
     // Delay the core reset by two stages for each lane. The chain of a lane
     // is placed in its column, so synthesis must keep the eight identical
     // chains apart (keep attribute on the cells of g_lane_reset).
@@ -88,6 +105,6 @@ module bfe_clock_reset (
         assign lane_core_reset[lane] = stage2_q;
     end
 
-    assign core_reset_for_axi = core_reset;
+    assign core_reset_for_axi = core_reset_sync;
 
 endmodule
