@@ -32,11 +32,28 @@ The AXI4-Lite slave has 14-bit byte addresses, 32-bit data and byte strobes, and
 no protection signals. It accepts one write and one read at a time, and the
 write address and data may arrive in either order. No VALID output is high
 while the AXI reset is asserted. No READY output is high while the AXI reset
-is asserted or while the core reset holds the core registers. READY is
-registered on ``axi_clk``, so it falls at the first ``axi_clk`` edge after the
-synchronized core reset rises, one or two core cycles later, and a handshake
-can still complete at that edge. Every transfer that has been accepted
-receives its response unless the AXI reset is asserted first.
+is asserted, nor at an ``axi_clk`` edge at which the core registers are in
+reset. A transfer that the slave accepts before a core reset lands in the core
+registers before they are reset, so a write takes effect and is then cleared,
+and a read returns the value from before the reset. Every transfer that has
+been accepted receives its response unless the AXI reset is asserted first.
+
+The edges of a core reset follow from F and L, the first and the last
+``core_clk`` edges that sample ``core_rst_n`` low.
+
+===================================  ==========================================
+edge                                 event
+===================================  ==========================================
+A, the first ``axi_clk`` edge at or  The slave takes the synchronized reset.
+after F + 2                          Every READY output is low after A.
+A + 2 to B + 1                       The core registers are reset.
+B, the first ``axi_clk`` edge at or  The slave sees the reset end. READY can
+after L + 3                          rise after B.
+===================================  ==========================================
+
+No transfer is therefore accepted at the ``axi_clk`` edges after A up to and
+including B. A write accepted at A reaches the core registers at A + 1, and
+the first transfer after the reset can be accepted at B + 2.
 
 ``axi_phase`` follows ``axi_clk`` through a core reset. While the AXI reset is
 asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is high in every
@@ -123,8 +140,9 @@ checks it.
        low at that edge, so the read is accepted one edge later and returns
        the new value. COMMIT_ERROR of a rejected commit is set one core cycle
        too late for that edge and shows from the next one.
-     - Not checked. ``axi`` checks reads accepted at or before the write's
-       handshake and after its response.
+     - ``reset_cycles`` for a register read (LANE_ENABLE). The shadow write
+       and COMMIT_ERROR are not checked. ``axi`` checks reads accepted at or
+       before the write's handshake and after its response.
    * - A read accepted after a write's response
      - The register holds the new value, including COMMIT_ERROR and
        SHADOW_WRITE_ERROR of that write. STATUS and PRACH_STATUS follow the
@@ -260,11 +278,17 @@ checks it.
        such a command in operation.
      - Not provoked. ``skew`` checks that no underflow occurs.
    * - The core reset during an AXI transfer
-     - A handshake can still complete at the first ``axi_clk`` edge after the
-       synchronized core reset rises, and every accepted transfer gets an
-       OKAY response. A written core register then holds its old, new or
-       reset value, and a read returns the old or the reset value.
-     - ``reset_cycles`` (the reset in each of 16 cycles of a read and a write)
+     - A transfer accepted at or before edge A (Top-level ports) lands before
+       the core registers are reset. One that is still waiting after A is
+       accepted at B + 2 or later. Every accepted transfer gets an OKAY
+       response. A written core register then holds the reset value if the
+       write was accepted at or before A, and the new value if after B. A read
+       returns the value from before the reset if it was accepted at or before
+       A, and the reset value if after B.
+     - ``reset_cycles`` (the reset in each of 16 cycles of a read and a
+       write, and a write, a read, and a write followed one ``axi_clk`` cycle
+       later by a read, each presented at 12 offsets around the start of the
+       reset, which then starts on both ``axi_clk`` phases)
    * - The AXI reset during an AXI transfer
      - The transfer completes or is dropped without a response. A written
        register holds its old or new value.

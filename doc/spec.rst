@@ -390,7 +390,11 @@ reset              minimum length      scope
 Each raw reset is synchronized by two flip-flops in its own domain. The
 ``axi_clk`` divider is reset by ``axi_rst_n`` synchronized on ``core_clk``,
 never by the core reset, so the AXI domain keeps its clock and its state
-through a core reset. While the core reset is asserted the AXI slave accepts
-no address or data after the first ``axi_clk`` edge at which its READY
-outputs see the synchronized reset (Tourmaline-BFE interface, Top-level
-ports). Both resets must be asserted together at power-up.
+through a core reset. The AXI slave's READY registers and one register on
+``axi_clk`` take the synchronized core reset at the same ``axi_clk`` edge, and
+that register resets the core logic through one more register on
+``core_clk``. The slave therefore stops accepting addresses and data two core
+cycles before the core logic enters reset, and every transfer that it has
+accepted lands in the core registers before they are reset. The interface
+description gives the edges (Tourmaline-BFE interface, Top-level ports). Both
+resets must be asserted together at power-up.
