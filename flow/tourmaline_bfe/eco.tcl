@@ -200,7 +200,15 @@ if {[llength $repairs]} {
     }
     set rerouted [dict size $touched]
     puts "eco: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+    global_route -end_incremental
+
+    # Route every net again globally
+    # The incremental route detours changed nets with pins in the rows above
+    # lanes 0 to 3 down the channels and along the strip below the lanes (60
+    # of 367 in T11's first stage), while a full route of T11's routed top
+    # detoured 5 of its 22,073 nets. The router then takes only the nets
+    # without wires, on their new guides.
+    global_route -congestion_report_file $reports/${stage}_congestion.rpt
     global_connect
     check_supplies
 

@@ -168,11 +168,11 @@ TOP_ECO_PARTITION_SLEW_PS ?= $(LANE_INPUT_SLEW_LIMIT_PS)
 TOP_ECO_LAST := 5_eco_slew_SS
 
 # Global routing of the changed nets
-# With the route stage's adjustments the incremental global route sent 102
-# of 520 changed nets on detours of 40 to 220 um (to the die's south edge
-# and back) without reporting overflow, and the routed ECO read -1304 ps.
-# Without adjustments 5 of 522 took a detour in a trial on the same input.
-TOP_ECO_GROUTE_ADJUSTMENTS ?= M2-M7 0.0
+# The stage ends with a full global route with the route stage's adjustments.
+# With those the incremental route had sent 102 of 520 changed nets on
+# detours of 40 to 220 um in T8 (to the die's south edge and back), and even
+# without adjustments it detoured 60 of 367 in T11.
+TOP_ECO_GROUTE_ADJUSTMENTS ?= $(TOP_GROUTE_ADJUSTMENTS)
 
 define top_eco
 	@$(STAGE) $(TOP_BUILD) $(1) \
