@@ -39,7 +39,7 @@ utl::teeFileEnd
 # first full route, and setup went from -156 ps to -1150 ps.
 proc route_again {reports} {
     utl::teeFileBegin $reports/5_groute_congestion.txt
-    global_route -congestion_report_file $reports/5_groute_congestion.rpt
+    global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
     utl::teeFileEnd
     estimate_parasitics -global_routing
 }
@@ -165,7 +165,8 @@ if {[dict size $late]} {
 # Bring outlying port registers to their group on the routes
 # The tree stage balanced them on the placement estimate, which the global
 # routes moved by up to 25 ps in a trial on T8's placement. New leaf buffers
-# are legalized and routed again after each round. This comes after
+# are legalized and routed incrementally after each round (a few short nets),
+# and the stage's last full route follows. This comes after
 # the leaf edits, and the repair stages that follow see the new leaves.
 set port_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -174,10 +175,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+global_route -start_incremental
 set port_buffers [balance_port_registers [core_port_registers] $::env(PORT_WINDOW_PS) $port_master SS {
     place_around_clocks
-    route_again $::reports
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
 }]
+global_route -end_incremental
+route_again $reports
 puts "groute: $port_buffers leaf buffers for port registers"
 check_placement -verbose
 
