@@ -20,15 +20,95 @@ foreach library [concat $::env(CORNER_LIBS) $::env(MACRO_CORNER_LIBS)] {
     read_liberty $library
 }
 
+# Stand-in for a clock generated on an inner pin
+# write_timing_model makes arcs only against clocks defined on ports, so it
+# leaves out every path of a clock generated inside the block (axi_clk at its
+# clock gate). The view session therefore defines such a clock on its master's
+# port, with the generated period and edges, and its registers are timed from
+# that port through the real gate and tree. The master is stopped at the gate's
+# output and the stand-in on every other branch on the way there, so that each
+# register keeps one clock. A clock generated on a port stays as written.
+set stand_ins {}
+proc generated_clock_stand_in {args} {
+    set target [lindex $args end]
+    if {[llength [get_ports -quiet [get_full_name $target]]]} {
+        create_generated_clock {*}$args
+        return
+    }
+    foreach {key value} [lrange $args 0 end-1] {
+        if {$key ni {-name -source -edges}} {
+            error "abstract: no stand-in for create_generated_clock $key"
+        }
+        set option($key) $value
+    }
+    set name $option(-name)
+    set port [get_ports -quiet [get_full_name $option(-source)]]
+    if {![llength $port]} {
+        error "abstract: $name is generated from [get_full_name $option(-source)], which is not a port"
+    }
+    set master {}
+    foreach clock [all_clocks] {
+        if {[get_full_name $port] in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+            lappend master $clock
+        }
+    }
+    if {[llength $master] != 1} {
+        error "abstract: $name needs one clock on [get_full_name $port], found [llength $master]"
+    }
+
+    # Place the edges on the master's waveform
+    set master_period [get_property $master period]
+    set master_edges [lmap time [$master waveform] {sta::time_sta_ui $time}]
+    set times {}
+    foreach edge $option(-edges) {
+        set cycle [expr {($edge - 1) / 2}]
+        lappend times [expr {[lindex $master_edges [expr {($edge - 1) % 2}]] + $cycle * $master_period}]
+    }
+    lassign $times rise fall next_rise
+    set period [expr {$next_rise - $rise}]
+    create_clock -name $name -period $period -waveform [list $rise $fall] -add $port
+    dict set ::stand_ins $name $args
+
+    # Find the pins between the port and the gate output
+    set from_port {}
+    foreach pin [get_fanout -from $port -flat] {
+        dict set from_port [get_full_name $pin] 1
+    }
+    set path {}
+    foreach pin [concat [get_fanin -to $target -flat] $target] {
+        if {[dict exists $from_port [get_full_name $pin]]} {
+            dict set path [get_full_name $pin] $pin
+        }
+    }
+
+    # Stop each clock where the other one runs
+    set_sense -type clock -stop_propagation -clocks $master $target
+    set branches {}
+    dict for {pin_name pin} $path {
+        if {$pin_name eq [get_full_name $target]} continue
+        foreach load [get_fanout -from $pin -pin_levels 1 -flat] {
+            if {![dict exists $path [get_full_name $load]]} {
+                lappend branches $load
+            }
+        }
+    }
+    if {[llength $branches]} {
+        set_sense -type clock -stop_propagation -clocks [get_clocks $name] $branches
+    }
+    puts [format "abstract: %s stands in on %s with period %.1f, through %d pins to %s, stopped on %d other branches" \
+        $name [get_full_name $port] $period [dict size $path] [get_full_name $target] [llength $branches]]
+}
+
 # Read the functional constraints without driving cells
 # write_timing_model adds the driving cell of the clock port into every arc,
 # which would count twice at the top, so those lines are dropped. Derates and
 # uncertainty are dropped too, because the top applies its own to the view's
-# arcs.
+# arcs. Each generated clock goes through the stand-in above.
 set model_sdc $views/$design.abstract.sdc
 set input [open $design_sdc r]
 set output [open $model_sdc w]
 set dropped 0
+set generated 0
 set derates {}
 foreach line [split [read $input] "\n"] {
     if {[regexp {^\s*set_timing_derate\M} $line]} {
@@ -38,11 +118,14 @@ foreach line [split [read $input] "\n"] {
         incr dropped
         continue
     }
+    if {[regsub {^(\s*)create_generated_clock\M} $line {\1generated_clock_stand_in} line]} {
+        incr generated
+    }
     puts $output $line
 }
 close $input
 close $output
-puts "abstract: $design_sdc read with $dropped lines dropped"
+puts "abstract: $design_sdc read with $dropped lines dropped and $generated generated clocks replaced"
 read_sdc $model_sdc
 if {[llength [all_clocks]] == 0} {
     error "abstract: $design_sdc defines no clock"
@@ -138,6 +221,51 @@ foreach {check plain kind} [list hold_rising $plain_hold min setup_rising $plain
     }
 }
 puts [format "abstract: derates move %d inputs' checks by up to %.2f ps" [dict size $shifts] $largest]
+
+# Give the stand-ins' ports back their clock tree paths
+# write_timing_model writes a clock port's insertion delay only while one clock
+# is defined on the port, so the port that a stand-in shares lost it. A second
+# model, with each generated clock defined again as written, has those paths,
+# and its pin groups replace the first model's.
+proc pin_group {text name} {
+    set start [string first "pin(\"$name\")" $text]
+    if {$start < 0} {
+        error "abstract: no pin $name in the timing model"
+    }
+    set depth 0
+    for {set end [string first "\{" $text $start]} {$end < [string length $text]} {incr end} {
+        switch -- [string index $text $end] {
+            "\{" {incr depth}
+            "\}" {if {[incr depth -1] == 0} break}
+        }
+    }
+    return [list $start $end]
+}
+if {[dict size $stand_ins]} {
+    set shared {}
+    dict for {name arguments} $stand_ins {
+        lappend shared {*}[lmap source [get_property [get_clocks $name] sources] {get_full_name $source}]
+        delete_clock [get_clocks $name]
+        create_generated_clock {*}$arguments
+    }
+    set clock_tree_model $views/${design}_$corner.clock_tree.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $clock_tree_model
+    set input [open $clock_tree_model r]
+    set clock_tree_text [read $input]
+    close $input
+    set input [open $model r]
+    set model_text [read $input]
+    close $input
+    foreach port [lsort -unique $shared] {
+        set group [string range $clock_tree_text {*}[pin_group $clock_tree_text $port]]
+        set model_text [string replace $model_text {*}[pin_group $model_text $port] $group]
+    }
+    set output [open $model w]
+    puts -nonewline $output $model_text
+    close $output
+    file delete $clock_tree_model
+    puts "abstract: clock tree paths of [lsort -unique $shared] taken from a model with [join [dict keys $stand_ins] {, }] generated as written"
+}
 
 # Inputs that get a slew limit of their own
 # The ASAP7 Liberty's default limit of 320 ps applies to the view's inputs
