@@ -85,6 +85,17 @@ ps at FF, close to the 29 ps and 17 ps that the top's BUFx16f trunk delivered
 to the lanes' clock pins in run T8. The top's views are written the same way,
 with the lane views and the SRAMs' Liberty of the same corner below them.
 
+``axi_clk`` is generated inside the top, at the clock gate, and the
+timing-model writer makes arcs only against clocks defined on ports. The top's
+view sessions therefore define ``axi_clk`` on the ``core_clk`` pin, with its
+period of 1,777.6 ps and its edges, keep it off every branch of the clock root
+except the gate, and keep ``core_clk`` off the gate's output. The arcs of the
+``s_axil_*`` pins and of ``scan_out[32]`` are then timed from the ``core_clk``
+pin through the real gate and tree, like every other arc of the view. The
+writer gives a pin with two clocks no clock tree paths, so those of the
+``core_clk`` pin come from a second model with ``axi_clk`` generated as in the
+constraints.
+
 The writer leaves the 5% derates out of every arc, and a level above derates a
 model's delay arcs but not its setup and hold checks. Each input's check
 values therefore carry the difference that the derates make to the worst path
@@ -415,17 +426,42 @@ takes 5 mW for each SRAM. The outcome of a weight write to the word that a MAC
 read takes in the same cycle comes from the project's own model of the macro,
 because the kit's view states none.
 
-The top's Liberty views have no timing arcs on its 137 pins that are timed
-on ``axi_clk`` (every ``s_axil_*`` pin, ``scan_in[32]`` and ``scan_out[32]``):
-OpenROAD's timing-model writer leaves out paths on a clock generated on an
-internal pin (the clock gate's output). Time those ports from the
-stand-alone SDC and the netlist until the views carry them. This was seen on
-the views of T11's routed database before its ECO stages, and ``make
-handoff-check`` fails on it.
-
 The Liberty views of both levels are timing models. They hold no power, so
-take the block's power from the table above. Their arcs are taken at the
-clock-port slews given above, so a clock edge slower than those at the lane
-pins makes the views read slightly optimistic. The SPEF files come from the
+take the block's power from the table above. The SPEF files come from the
 kit's single RC corner. Power is computed from the workload's activity without
 glitches.
+
+The views time every input at an ideal edge and every clock pin at the slews
+given above, while the constraints drive each pin through a
+``BUFx2_ASAP7_75t_R``. The table compares the top's views of run C3 (its
+routed database before the ECO stages) with OpenSTA on the same database and
+the full functional constraints, on 11 AXI inputs, ``scan_in[32]``,
+``symbol_strobe``, 8 AXI outputs, ``scan_out[32]``, ``beam_tvalid`` and
+``axi_phase``. Times count from the block's pins with the drivers' edges but
+not their delays. A negative check difference and a positive difference on
+the earliest clock-to-output make the view optimistic.
+
+=================================  ==================  ==================
+view less flat timing              SS                  FF
+=================================  ==================  ==================
+setup checks                       -1.9 to +2.6 ps     -2.0 to +0.2 ps
+hold checks                        -4.8 to +0.5 ps     -0.6 to +1.4 ps
+latest clock-to-output, x 1.05     +1.1 to +10.4 ps    +2.4 to +6.6 ps
+earliest clock-to-output, x 0.95   +21 to +318 ps      +12 to +170 ps
+=================================  ==================  ==================
+
+With the views' own edges at the pins the checks agree within 2.2 ps at SS and
+1.1 ps at FF, so the rest comes from the drivers' slower edges (57 ps at the
+``core_clk`` pin at SS, against the view's 30 ps). The 2.2 ps come from the
+derate correction, which is one value for an input's rising and falling
+checks. Each output has one clock-to-output arc, taken from its latest path,
+and the level above takes 95% of it for hold. That is 21 to 33 ps later than
+the earliest path on registered outputs at SS, and about 300 ps later on the
+AXI READY and VALID outputs, whose latest path starts at the AXI reset
+register. Time hold on the block's outputs from the netlist, the SPEF and the
+stand-alone SDC.
+
+Every ``scan_in`` pin carries a hold check only, because the functional
+constraints declare its setup paths false while the chains hold still. ``make
+handoff-check`` wants both checks on every timed input and fails on those 36
+pins.

@@ -106,10 +106,13 @@ that covers each finding. The run table and the records of the runs that decided
 
 ## Known weaknesses
 
-- The top's Liberty views have no timing arcs on the 137 pins timed on axi_clk (the AXI port and scan chain 32):
-  OpenROAD's write_timing_model leaves out paths on a clock generated on an internal pin. `make handoff-check` fails on
-  it (seen on views of T11's routed database before its ECO). The lane's views are complete, and its hand-off passes the
-  check.
+- `make handoff-check` fails on the top's views: every scan_in pin carries a hold check only, since the functional
+  constraints declare its setup paths false, and the check wants both on each of the 36. The AXI pins, which
+  write_timing_model leaves out for a clock generated inside the block, have their arcs from a stand-in for axi_clk on
+  the core_clk pin (seen on C3's routed top before its ECO, where 137 pins had lacked arcs). Against flat timing with
+  the constraints' drivers, the views' hold checks read up to 4.8 ps optimistic at SS, and each output's one
+  clock-to-output arc reads the earliest path late (Tourmaline-BFE integration, Limits of the models). The lane's views
+  pass the check.
 - The top's first ECO stage reads +11.5 ps of setup on its placement estimate and -666.0 ps once routed and extracted
   (T11): the global route sends a sixth of the changed nets, whose pins lie in the crowded rows just above the lanes,
   on detours down the channels between lanes and along the strip below them (60 of 367), and lays long new nets on
