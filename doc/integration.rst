@@ -85,6 +85,15 @@ ps at FF, close to the 29 ps and 17 ps that the top's BUFx16f trunk delivered
 to the lanes' clock pins in run T8. The top's views are written the same way,
 with the lane views and the SRAMs' Liberty of the same corner below them.
 
+The writer leaves the 5% derates out of every arc, and a level above derates a
+model's delay arcs but not its setup and hold checks. Each input's check
+values therefore carry the difference that the derates make to the worst path
+behind that input. In the lane views of run C2 that moves the checks of 139
+inputs by up to 29.1 ps at SS, 21.8 ps at TT and 17.9 ps at FF. With this, the
+routed top of run T8 timed through the lane views read a slack of -0.99 ps at
+``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the views written
+without the correction +9.99 ps.
+
 ``axi_clk`` is generated inside the top, at the clock gate, and the
 timing-model writer makes arcs only against clocks defined on ports. The top's
 view sessions therefore define ``axi_clk`` on the ``core_clk`` pin, with its
@@ -95,15 +104,6 @@ pin through the real gate and tree, like every other arc of the view. The
 writer gives a pin with two clocks no clock tree paths, so those of the
 ``core_clk`` pin come from a second model with ``axi_clk`` generated as in the
 constraints.
-
-The writer leaves the 5% derates out of every arc, and a level above derates a
-model's delay arcs but not its setup and hold checks. Each input's check
-values therefore carry the difference that the derates make to the worst path
-behind that input. In the lane views of run C2 that moves the checks of 139
-inputs by up to 29.1 ps at SS, 21.8 ps at TT and 17.9 ps at FF. With this, the
-routed top of run T8 timed through the lane views read a slack of -0.99 ps at
-``cmd_tagged`` of lane 4, where flat timing read -1.3 ps and the views written
-without the correction +9.99 ps.
 
 The kit's extraction rules hold one RC corner, so the SPEF files of a level
 are one extraction under three names. The SDC files stand alone. They are
