@@ -138,8 +138,24 @@ if {$view eq "wrapper"} {
 
     # Every timed pin of the top needs its arcs in the Liberty view
     # An input needs a setup and a hold check against a clock pin, an output
-    # a clock-to-output arc. Clock, reset and constant pins are left out.
+    # a clock-to-output arc. Clock, reset and constant pins are left out. An
+    # input whose setup paths the top's functional SDC declares false (the
+    # scan inputs) has no setup arc in the view, so a hold check serves.
     set pins [read_pins $handoff/tourmaline_bfe/tourmaline_bfe.pins]
+    set top_sdc $handoff/tourmaline_bfe/tourmaline_bfe_$corner.func.sdc
+    require_inputs $top_sdc
+    set file [open $top_sdc r]
+    set text [read $file]
+    close $file
+    regsub -all {\\\n} $text " " text
+    set setup_false {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*set_false_path\M} $line] || ![regexp -- {-setup\M} $line]
+                || [regexp -- {-hold\M|-to\M|-through\M} $line]} continue
+        foreach {whole braced bare} [regexp -all -inline {get_ports (?:\{([^\}]+)\}|([^\]\s]+))} $line] {
+            lappend setup_false {*}$braced {*}$bare
+        }
+    }
     set checks {}
     foreach edge [concat {*}[get_timing_edges -of_objects $block]] {
         dict lappend checks [get_property [$edge to_pin] lib_pin_name] [$edge role]
@@ -151,7 +167,15 @@ if {$view eq "wrapper"} {
         if {$clock in {clock async none}} continue
         incr timed
         set types [expr {[dict exists $checks $pin] ? [dict get $checks $pin] : {}}]
-        if {$direction eq "input"} {
+        set hold_only 0
+        foreach name $setup_false {
+            if {$name eq $pin || ([string first * $name] >= 0 && [string match $name $pin])} {
+                set hold_only 1
+            }
+        }
+        if {$direction eq "input" && $hold_only} {
+            set complete [expr {"hold" in $types}]
+        } elseif {$direction eq "input"} {
             set complete [expr {"setup" in $types && "hold" in $types}]
         } else {
             set complete [expr {"Reg Clk to Q" in $types}]
