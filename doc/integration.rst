@@ -440,7 +440,7 @@ glitches.
 
 The views time every input at an ideal edge and every clock pin at the slews
 given above, while the constraints drive each pin through a
-``BUFx2_ASAP7_75t_R``. The table compares the top's views of run C3 (its
+``BUFx2_ASAP7_75t_R``. The table compares the top's views of run T11 (its
 routed database before the ECO stages) with OpenSTA on the same database and
 the full functional constraints, on 11 AXI inputs, ``scan_in[32]``,
 ``symbol_strobe``, 8 AXI outputs, ``scan_out[32]``, ``beam_tvalid`` and

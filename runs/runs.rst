@@ -74,7 +74,7 @@ database: T10's could not route, and T11's routed cleanly but read -666.0 ps
 of setup once extracted. Their record is "Clean build, top clock leaves and
 ECO routing (L10, T10, T11)".
 
-The hand-off views of run C3's routed top (its 5_route database, before the
+The hand-off views of run T11's routed top (its 5_route database, before the
 ECO stages), written with a stand-in for axi_clk in the view session, have
-their record "Top Liberty views with the axi_clk arcs (C3)". C3 has no row
-here, because that record holds no flow figures of its own.
+their record "Top Liberty views with the axi_clk arcs (T11)". That record adds no row
+here, because it holds no flow figures of its own.

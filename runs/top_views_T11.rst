@@ -1,8 +1,8 @@
-Top Liberty views with the axi_clk arcs (C3)
+Top Liberty views with the axi_clk arcs (T11)
 ============================================
 
-The hand-off was built on run C3's routed top (its 5_route database and SPEF,
-before the ECO stages) with C3's final lane and lane views. The top's netlist
+The hand-off was built on run T11's routed top (its 5_route database and SPEF,
+before the ECO stages) with L10, the final lane and lane views. The top's netlist
 and GDS were written from that database without fill, so that ``make
 top-handoff`` and ``make handoff-check`` could run on it. Every session used
 two threads.

@@ -109,7 +109,7 @@ that covers each finding. The run table and the records of the runs that decided
 - `make handoff-check` fails on the top's views: every scan_in pin carries a hold check only, since the functional
   constraints declare its setup paths false, and the check wants both on each of the 36. The AXI pins, which
   write_timing_model leaves out for a clock generated inside the block, have their arcs from a stand-in for axi_clk on
-  the core_clk pin (seen on C3's routed top before its ECO, where 137 pins had lacked arcs). Against flat timing with
+  the core_clk pin (seen on T11's routed top before its ECO, where 137 pins had lacked arcs). Against flat timing with
   the constraints' drivers, the views' hold checks read up to 4.8 ps optimistic at SS, and each output's one
   clock-to-output arc reads the earliest path late (Tourmaline-BFE integration, Limits of the models). The lane's views
   pass the check.
