@@ -91,11 +91,19 @@ run) took 16 minutes at four jobs on commit 31fb941.
 
 ## RTL freeze
 
-The RTL was frozen at commit 37d9101 and declared frozen as of commit de4e0ad. One change has been made since, with a
-failing test as its reason: the release unit's flush window (commit a67a1f8). The bench's flush run fails on the
-frozen release unit (a lane that takes the next start of symbol just after the flush command stays a symbol off,
-BENCH FAIL with 26,209 errors, commit 58a8d72) and passes on the fixed one. The lane is unchanged by it. Any further RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 37d9101 and declared frozen as of commit de4e0ad. Two changes have been made since, each
+with a failing test as its reason, and the lane is unchanged by both:
+
+- The release unit's flush window (commit a67a1f8). The bench's flush run fails on the frozen release unit (a lane
+  that takes the next start of symbol just after the flush command stays a symbol off, BENCH FAIL with 26,209 errors,
+  commit 58a8d72) and passes on the fixed one.
+- The core reset's timing at the AXI port (commit dcd0382). The AXI slave accepted a write at the first axi_clk edge
+  after the core reset asserted and answered it OKAY, and the core logic then lost it. The reset_cycles run holds
+  transfers across the start of a core reset at twelve offsets and failed on the frozen RTL (a read returned 000000ff
+  where the write before it had stored 0000005a, commit 192cc60). The core logic now takes its reset two core cycles
+  after the slave stops accepting, so every accepted transfer lands first.
+
+Any further RTL change needs a reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -118,11 +126,6 @@ that covers each finding. The run table and the records of the runs that decided
   on detours down the channels between lanes and along the strip below them (60 of 367), and lays long new nets on
   M2 and M3. Splitting long nets into 60 um pieces made it worse
   (-1028.0 ps, 77 detours). The top has no final database until the ECO routes its changed nets without detours.
-- When the core reset is asserted, the AXI slave can still accept one address or data handshake at the next axi_clk
-  edge, before its READY outputs see the synchronized reset. A write to a core register taken there is answered OKAY
-  and lost. The requirements ask that no port accepts a transfer while the logic behind it is in reset; the RTL is
-  frozen and no bench run shows the case yet, so this stays open and the interface document describes what the design
-  does.
 - The lane's mutant draw leaves 6 survivors without a better test yet: a constant bit and a stuck value of
   u_psum_output.valid_q's reset branch (mutants 7 and 93), '!core_reset' stuck at 1 in the read side's binary pointer
   and its up_next (90, 105), '!take_down' stuck at 1 in the write side's binary pointer (102), and up_q stuck at 1 in
