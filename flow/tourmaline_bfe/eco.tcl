@@ -95,6 +95,32 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+# Count the nets whose guides reach 40 um past their pins' box
+proc count_detours {nets} {
+    set detours 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    dict for {name net} $nets {
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set x0 Inf
+        set y0 Inf
+        set x1 -Inf
+        set y1 -Inf
+        foreach guide $guides {
+            set box [$guide getBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set pins [$net getTermBBox]
+        if {(($x1 - $x0) + ($y1 - $y0) - [$pins dx] - [$pins dy]) / double($dbu) > 40.0} {
+            incr detours
+        }
+    }
+    return $detours
+}
+
 set connections {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -200,42 +226,23 @@ if {[llength $repairs]} {
     }
     set rerouted [dict size $touched]
     puts "eco: $rerouted nets to route again"
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+    set detours [count_detours $touched]
+    puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
 
-    # Route every net again globally
+    # Route every net again globally after a detour
     # The incremental route detours changed nets with pins in the rows above
     # lanes 0 to 3 down the channels and along the strip below the lanes (60
     # of 367 in T11's first stage), while a full route of T11's routed top
     # detoured 5 of its 22,073 nets. The router then takes only the nets
     # without wires, on their new guides.
-    global_route -congestion_report_file $reports/${stage}_congestion.rpt
+    if {$detours} {
+        global_route -congestion_report_file $reports/${stage}_congestion.rpt
+        set detours [count_detours $touched]
+        puts "eco: $detours of $rerouted nets with a detour of over 40 um after a full global route"
+    }
     global_connect
     check_supplies
-
-    # Count detours of the routed-again nets
-    # A net whose guides reach 40 um past its pins' box has taken a detour.
-    set detours 0
-    dict for {name net} $touched {
-        set guides [$net getGuides]
-        if {![llength $guides]} continue
-        set x0 Inf
-        set y0 Inf
-        set x1 -Inf
-        set y1 -Inf
-        foreach guide $guides {
-            set box [$guide getBox]
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
-        }
-        set pins [$net getTermBBox]
-        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        if {(($x1 - $x0) + ($y1 - $y0) - [$pins dx] - [$pins dy]) / double($dbu) > 40.0} {
-            incr detours
-        }
-    }
-    puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
 
     # A trial stops here, to be judged at global routing
     if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {

@@ -32,11 +32,15 @@ utl::teeFileBegin $reports/5_groute_congestion.txt
 global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
 utl::teeFileEnd
 
-# Route every net again after a round of edits
+# Route every net again after the edits
 # The incremental global route sends nets with pins in the rows above lanes
 # 0 to 3 down the channels between lanes and along the strip below them: 90
 # detours of over 40 um in T12 after its leaf edits, against 5 after the
-# first full route, and setup went from -156 ps to -1150 ps.
+# first full route, and setup went from -156 ps to -1150 ps. Those rows lie
+# in the 5 um between the lanes' north edge and the SRAMs above lanes 0 to 3,
+# which the first route fills. The edits are measured on incremental routes
+# of their own nets, and the stage ends with one full route (5 to 11 minutes
+# each, so not one a round).
 proc route_again {reports} {
     utl::teeFileBegin $reports/5_groute_congestion.txt
     global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
@@ -130,6 +134,7 @@ puts [format "groute: %d register leaves, median %.1f ps, %d later than %.1f ps"
     [dict size $leaves] $median [dict size $late] [expr {$median + $::env(LATE_LEAF_PS)}]]
 if {[dict size $late]} {
     set large [[ord::get_db] findMaster $::env(LATE_LEAF_BUFFER)]
+    global_route -start_incremental
     dict for {leaf mean} $late {
         set parent [driver_of $leaf]
         foreach inst [list $leaf $parent] {
@@ -140,8 +145,10 @@ if {[dict size $late]} {
         }
     }
     place_around_clocks
-    route_again $reports
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     lassign [late_leaves $leaves $::env(LATE_LEAF_PS)] median still
+    global_route -start_incremental
     dict for {leaf mean} $still {
         set parent [driver_of $leaf]
         if {$parent eq "" || [input_net $parent] eq "NULL"} continue
@@ -155,7 +162,8 @@ if {[dict size $late]} {
         puts "groute: [$leaf getName] fed from [$upper getName], above [$parent getName]"
     }
     place_around_clocks
-    route_again $reports
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     dict for {leaf mean} $late {
         puts [format "groute: leaf %s %.1f ps before, %.1f ps after" [$leaf getName] $mean \
             [leaf_mean_ps [dict get $leaves $leaf]]]

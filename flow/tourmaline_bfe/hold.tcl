@@ -85,14 +85,16 @@ set added [expr {[llength [get_cells -quiet hold*]] - $before}]
 # Legalize the repairs
 place_around_clocks
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-# Route every net again
+# Route every net again before detailed routing
 # The incremental route above serves the resizer's estimates while it works.
 # Its reroutes detour nets with pins in the rows above lanes 0 to 3 down the
 # channels and along the strip below the lanes (see the global-route stage),
-# so the stage ends with a full global route.
-global_route -congestion_report_file $reports/${stage}_congestion.rpt
+# so the last repair stage ends with a full global route.
+if {$::env(HOLD_FULL_ROUTE)} {
+    global_route -congestion_report_file $reports/${stage}_congestion.rpt
+}
 estimate_parasitics -global_routing
 global_connect
 check_supplies

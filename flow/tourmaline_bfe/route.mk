@@ -73,14 +73,15 @@ TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl
 # stage added 366 on a trial of the new trees. The ECO after routing repairs
 # shift hold again on the extracted wires. $(1) stage, $(2) input, $(3) mode,
 # $(4) SDC, $(5) corner, $(6) margin in ps, $(7) repair (hold, or setup: slew
-# and setup, at the global-route stage's end)
+# and setup, at the global-route stage's end), $(8) 1 for a full global route
+# at the end (the last stage before detailed routing)
 TOP_SHIFT_HOLD_MARGIN_PS ?= 5
 TOP_GROUTE_SETUP_MARGIN_PS ?= 10
 define top_hold
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(2) $(TOP_STAGE_INPUTS) $(TOP_FLOW)/hold.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
 	  $(TOP_STAGE_SETTINGS) -s FLOW_CORNERS=$(5) -s HOLD_STAGE=$(1) -s HOLD_INPUT=$(2) -s HOLD_MODE=$(3) \
-	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) -s HOLD_REPAIR=$(or $(7),hold) \
+	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) -s HOLD_REPAIR=$(or $(7),hold) -s HOLD_FULL_ROUTE=$(or $(8),0) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
 	  -s REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) -s REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_REPORTS)/$(1)_summary.txt $(TOP_REPORTS)/$(1)_hold.txt) \
@@ -113,7 +114,7 @@ top-groute: top-cts
 	$(call top_hold,5_setup_SS,$(TOP_BUILD)/5_groute.odb,func,$(TOP_FUNC_SDC),SS,$(TOP_GROUTE_SETUP_MARGIN_PS),setup)
 	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_setup_SS.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
 	$(call top_hold,5_hold_shift_FF,$(TOP_BUILD)/5_hold_shift_SS.odb,shift,$(TOP_SHIFT_SDC),FF,$(TOP_SHIFT_HOLD_MARGIN_PS))
-	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
+	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS),hold,1)
 
 # Detailed routing
 TOP_ROUTE_THREADS := 8
