@@ -112,7 +112,8 @@ rx, ACTIVE  writes from the next marker on.
 core, DOWN  entered on the core reset or ``rx_ready`` low; ``core_ready`` low,
             no reads. When it sees ``rx_ready`` low it resets the read pointer
             and enters WAIT.
-core, WAIT  when it sees ``rx_ready`` high it enters UP.
+core, WAIT  ``core_ready`` low, no reads. When it sees ``rx_ready`` high it
+            enters UP.
 core, UP    ``core_ready`` high; the lane reports ``status_up``.
 ==========  ====================================================================
 
