@@ -23,6 +23,12 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# the lane alone, for port behaviour that the top's bench cannot see
+[[extra_bench]]
+top = "bfe_lane_tb"
+files = ["model/bfe_model_pkg.sv", "tb/bfe_tb_pkg.sv", "tb/bfe_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
