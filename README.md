@@ -38,7 +38,7 @@ stage from commit 1051ac9.
 | MAC cycles per tone | at most 11 | 8 | bench workload, commit 248bb9c |
 | random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit 31fb941 |
 | coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | commit a67a1f8 |
-| mutants caught | signoff's draw | top: 30 of 30 and 18 of 20 (the 2 survivors now caught by the flush and reset_cycles runs, not redrawn), commit a67a1f8; lane: 29 of 30 and 15 of 20 control mutants (6 survivors, listed under weaknesses) | L10, sign-off command, commit 32d7e90 |
+| mutants caught | signoff's draw | top: 30 of 30 and 18 of 20 (the 2 survivors now caught by the flush and reset_cycles runs, not redrawn), commit a67a1f8; lane: 30 of 30 and 18 of 20 control mutants with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses), commit ba66ba3 | sign-off command |
 | top setup and hold, both modes | met | setup +11.3 ps; hold +3.7 ps in func, -4.6 ps at FF in shift (1 endpoint) (miss, listed) | T8, sign-off command |
 | slew at the top | 320 ps | none over | T8, sign-off command |
 | core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 488.7 ps, 95.4 ps at SS; 366.8 ps, 77.2 ps at TT; 297.1 ps, 65.8 ps at FF (130.6 ps at SS in T10, 105.2 ps in T9) | T11 routed, make measure-top-clock |
@@ -120,10 +120,14 @@ that covers each finding. The run table and the records of the runs that decided
   and lost. The requirements ask that no port accepts a transfer while the logic behind it is in reset; the RTL is
   frozen and no bench run shows the case yet, so this stays open and the interface document describes what the design
   does.
-- The lane's mutant draw leaves 6 survivors without a better test yet: a constant bit and a stuck value of
-  u_psum_output.valid_q's reset branch (mutants 7 and 93), '!core_reset' stuck at 1 in the read side's binary pointer
-  and its up_next (90, 105), '!take_down' stuck at 1 in the write side's binary pointer (102), and up_q stuck at 1 in
-  the first-word logic (110).
+- The lane's mutant draw leaves 2 survivors: '!core_reset' stuck at 1 in the read side's binary pointer (90) and
+  '!take_down' stuck at 1 in the write side's (102). Each clears a pointer a few cycles before the next entry to WAIT
+  clears it anyway, which no port of the lane or of the top shows. Mutants 7, 93, 105 and 110 show only in what the
+  top leaves unread or never sends (psum_valid, status_sos in the first cycle of a core reset, a read command to a
+  lane that is not up), and are caught by the lane's own bench (tb/bfe_lane_tb.sv). That bench counts in the lane's
+  mutant and coverage checks but not at a release. Its check that a read command starts no tone while the lane is not
+  up includes the last edge before the lane comes up, when the handshake is in WAIT, where the specification states no
+  reads only for DOWN.
 - The release unit now ignores a lane's overflow reports only until two cycles after it sees that lane flushing, so
   the lanes that overflow a few cycles after the command, still in the symbol being flushed, start a second flush.
   While every lane still discards that is harmless; if a lane has just reached its start of symbol, the lanes land one
