@@ -313,9 +313,16 @@ proc freeze_clock_cells {{dont_touch 1}} {
             }
         }
     }
-    set cells [get_cells -quiet [dict keys $::frozen_clock_cells]]
-    if {$dont_touch && [llength $cells]} {
-        set_dont_touch $cells
+    # Registers and blocks stay open to the resizer, which buffers the nets at
+    # their data pins (RSZ-3006 on a dont_touch register's D pin).
+    set buffers {}
+    dict for {name master} $::frozen_clock_cells {
+        if {![$master isSequential] && ![$master isBlock]} {
+            lappend buffers $name
+        }
+    }
+    if {$dont_touch && [llength $buffers]} {
+        set_dont_touch [get_cells $buffers]
     }
     puts "freeze: [dict size $::frozen_clock_cells] cells on clock nets kept in place"
 }

@@ -32,24 +32,14 @@ utl::teeFileBegin $reports/5_groute_congestion.txt
 global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
 utl::teeFileEnd
 
-# Route every net again after the edits
-# The incremental global route sends nets with pins in the rows above lanes
-# 0 to 3 down the channels between lanes and along the strip below them: 90
-# detours of over 40 um in T12 after its leaf edits, against 5 after the
-# first full route, and setup went from -156 ps to -1150 ps. Those rows lie
-# in the 5 um between the lanes' north edge and the SRAMs above lanes 0 to 3,
-# which the first route fills. The edits are measured on incremental routes
-# of their own nets, and the stage ends with one full route (5 to 11 minutes
-# each, so not one a round).
-# The last route of T12 left 6 gcells over capacity (M4 and M6) after the
-# leaf edits, where the first had none. Detailed routing clears a few, so
-# this route keeps them and records the count.
-proc route_again {reports} {
-    utl::teeFileBegin $reports/5_groute_congestion.txt
-    global_route -verbose -allow_congestion -congestion_report_file $reports/5_groute_congestion.rpt
-    utl::teeFileEnd
-    estimate_parasitics -global_routing
-}
+# Edits are routed incrementally
+# A full route after the edits took 4 to 11 minutes and, with T12's edited
+# trees, left register leaves up to 745 ps late at SS (skew 367 ps) and six
+# gcells over capacity, while the incremental routes of the same edits had read
+# the leaves within 480 ps. The incremental route can detour changed nets with
+# pins in the 5 um between the lanes' north edge and the SRAMs above lanes 0
+# to 3, so the edits here are kept few: leaf buffers are resized, and no leaf
+# is moved to another net.
 
 # Repair antennas
 # The kit's technology LEF has no antenna rules, so a zero count here does
@@ -150,23 +140,6 @@ if {[dict size $late]} {
     place_around_clocks
     global_route -end_incremental
     estimate_parasitics -global_routing
-    lassign [late_leaves $leaves $::env(LATE_LEAF_PS)] median still
-    global_route -start_incremental
-    dict for {leaf mean} $still {
-        set parent [driver_of $leaf]
-        if {$parent eq "" || [input_net $parent] eq "NULL"} continue
-        set upper [input_net $parent]
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $upper
-            }
-        }
-        puts "groute: [$leaf getName] fed from [$upper getName], above [$parent getName]"
-    }
-    place_around_clocks
-    global_route -end_incremental
-    estimate_parasitics -global_routing
     dict for {leaf mean} $late {
         puts [format "groute: leaf %s %.1f ps before, %.1f ps after" [$leaf getName] $mean \
             [leaf_mean_ps [dict get $leaves $leaf]]]
@@ -194,7 +167,7 @@ set port_buffers [balance_port_registers [core_port_registers] $::env(PORT_WINDO
     global_route -start_incremental
 }]
 global_route -end_incremental
-route_again $reports
+estimate_parasitics -global_routing
 puts "groute: $port_buffers leaf buffers for port registers"
 check_placement -verbose
 

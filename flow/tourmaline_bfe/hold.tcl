@@ -87,11 +87,10 @@ place_around_clocks
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-# Route every net again before detailed routing
-# The incremental route above serves the resizer's estimates while it works.
-# Its reroutes detour nets with pins in the rows above lanes 0 to 3 down the
-# channels and along the strip below the lanes (see the global-route stage),
-# so the last repair stage ends with a full global route.
+# Route every net again, on request
+# A full route would clear the incremental route's detours (see the
+# global-route stage), but in T12 it also slowed the edited clock trees, so
+# the flow leaves it off.
 if {$::env(HOLD_FULL_ROUTE)} {
     global_route -congestion_report_file $reports/${stage}_congestion.rpt
 }

@@ -114,7 +114,7 @@ top-groute: top-cts
 	$(call top_hold,5_setup_SS,$(TOP_BUILD)/5_groute.odb,func,$(TOP_FUNC_SDC),SS,$(TOP_GROUTE_SETUP_MARGIN_PS),setup)
 	$(call top_hold,5_hold_shift_SS,$(TOP_BUILD)/5_setup_SS.odb,shift,$(TOP_SHIFT_SDC),SS,$(TOP_SHIFT_HOLD_MARGIN_PS))
 	$(call top_hold,5_hold_shift_FF,$(TOP_BUILD)/5_hold_shift_SS.odb,shift,$(TOP_SHIFT_SDC),FF,$(TOP_SHIFT_HOLD_MARGIN_PS))
-	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS),hold,1)
+	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
 
 # Detailed routing
 TOP_ROUTE_THREADS := 8
