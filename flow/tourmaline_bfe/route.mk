@@ -150,7 +150,11 @@ top-route: top-groute
 # endpoints that repair_timing leaves (RSZ-0064) get a delay buffer at the pin.
 # $(1) stage, $(2) stage before it, $(3) mode, $(4) SDC, $(5) corner,
 # $(6) repairs, $(7) hold margin in ps
-TOP_ECO_SETUP_MARGIN_PS ?= 10
+# The setup repair aims 90 ps high: with 10 ps, T12's first stage read +11.5
+# ps on its estimates and -60.7 ps once routed and extracted. With 90 ps the
+# resizer stopped at +34.1 ps on T12's routes and the extraction read +35.1
+# ps (T13).
+TOP_ECO_SETUP_MARGIN_PS ?= 90
 TOP_ECO_HOLD_MARGIN_PS ?= 5
 TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_CAP_MARGIN ?= 20
