@@ -162,6 +162,17 @@ from = ["rx_rst_n*"]
 to = ["u_lane*.rx_rst_n"]
 reason = "each lane's asynchronous rx reset goes straight to its partition pin, where the partition's own rx reset synchronizer takes it (a reset crossing of the partition's sign-off)"
 
+# The lanes' scan inputs in the functional mode
+# The functional SDC declares the scan inputs' setup paths false, which makes
+# them asynchronous inputs here. They reach only the SI pins of the lanes'
+# first chain flip-flops, which scan_en held at 0 deselects.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held at 0 in the functional mode, every chain flip-flop takes its D input, so a scan input reaching a lane's scan_in pin is never captured (the exception's proof covers all 36 SI pins)"
+
 # AXI4-Lite bits that the register map never uses
 [[allow]]
 what = "constant_output"
