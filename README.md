@@ -6,54 +6,53 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Routed top level (T8, the last top with a final database): eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
+![Routed top level (T13): eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
-The lane partition is signed off: L10, built from an empty build folder by `make signoff`, gives SIGNOFF PASS and
-passes every own check. The top level is **not signed off**. Its last full sign-off run (T8) passed 26 checks and left
-two open: slack (one shift hold endpoint, by 4.6 ps) and clocks (port skew at 4 of 98 port registers). The tops built
-in the clean run (T10, and T11 from its global routing on) met every clock limit on their detailed routes, but neither
-got through its first ECO stage: T10's could not route, and T11's routed cleanly and read -666.0 ps of setup once
-extracted. So there is no final top database, and the top's sign-off, flat timing and scan shift were not run on
-them. What is open is listed in signoff/pending, each item with its figure.
+The design is **not signed off**. The lane partition is: L11, built from an empty build folder by `make signoff` (run
+C3), gives SIGNOFF PASS with 27 checks under `signoff run --release`, and passes every own check. The top level of the
+same run (T12) failed sign-off on setup (-60.8 ps at SS) and on 32 unlisted crossings, which the configuration now
+lists. T13, which is T12's detailed routes taken through the ECO stages again with the setup repair aiming higher, meets
+setup and hold at every corner in both modes; its results and what stays open are in the Release 1.0 section below and
+in signoff/pending.
 
 ## Targets and measured results
 
 Figures name the run that made them; the run table in runs/ describes each run. Timing is at SS (0.63 V, 100 C) for
-setup and FF for hold, with extracted parasitics where a run is routed. T9's and T11's figures are from their detailed
-routing, before the ECO stages, measured with the own scripts and not by the sign-off command. L10 is the lane of the
-clean run (commits 31fb941 and 32d7e90, identical to L9); T11 is the top routed on commit c21758f, with its first ECO
-stage from commit 1051ac9.
+setup and FF for hold, with extracted parasitics. C3 is the clean run of `make signoff` (commit 017b3ed, see its record
+for how its clone moved before the stages that read the changes ran); L11 is its lane and T12 its top. T13 is T12's
+detailed routes taken through the ECO stages again on commit 0ecf48f, with the setup repair aiming 90 ps high.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane setup and hold, both modes, every corner | met | +14.7 ps setup, +9.2 ps hold | L10, sign-off command, commit 32d7e90 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | L10, make signoff, commit 32d7e90 |
-| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps at SS; 146.7 ps, 12.7 ps at FF | L10, make measure-lane |
-| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps at SS (read pointer); 112.1 ps, 25.4 ps (write pointer); at FF 157.9 ps, 20.4 ps and 56.5 ps, 18.6 ps | L10, make measure-lane |
-| utilization, lane | 58% | 54.9% placed, 57.1% routed | L10, make measure-lane |
-| SLVT share, lane | at most 28% | 9.9% of 22,008 cells | L10, make measure-lane |
-| hold buffers, lane | none | 292 (1,867 in L7) | L10 |
-| scan chains, lane | 4, none on a first stage | 1,411 / 576 / 576 / 577 flops, all flushed | L10, make scan-shift-lane |
-| cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, commit 248bb9c |
-| MAC cycles per tone | at most 11 | 8 | bench workload, commit 248bb9c |
+| lane setup and hold, both modes, every corner | met | +14.7 ps setup, +9.2 ps hold | L11, sign-off command, C3 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with --release, SIGNOFF PASS, 27 checks | L11, C3 |
+| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps at SS; 146.7 ps, 12.7 ps at FF | L11, make measure-lane, C3 |
+| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps at SS (read pointer); 112.1 ps, 25.4 ps (write pointer); at FF 157.9 ps, 20.4 ps and 56.5 ps, 18.6 ps | L11, make measure-lane, C3 |
+| utilization, lane | 58% | 54.9% placed, 57.1% routed | L11, make measure-lane, C3 |
+| SLVT share, lane | at most 28% | 9.9% of 22,008 cells | L11, make measure-lane, C3 |
+| hold buffers, lane | none | 292 | L11 |
+| scan chains, lane | 4, none on a first stage | 1,411 / 576 / 576 / 577 flops, all flushed | L11, make scan-shift-lane, C3 |
+| cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, sign-off command, C3 |
+| MAC cycles per tone | at most 11 | 8 | bench workload, sign-off command, C3 |
 | random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit 31fb941 |
-| coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | commit a67a1f8 |
-| mutants caught | signoff's draw | top: 30 of 30 and 18 of 20 (the 2 survivors now caught by the flush and reset_cycles runs, not redrawn), commit a67a1f8; lane: 30 of 30 and 18 of 20 control mutants with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses), commit ba66ba3 | sign-off command |
-| top setup and hold, both modes | met | setup +11.3 ps; hold +3.7 ps in func, -4.6 ps at FF in shift (1 endpoint) (miss, listed) | T8, sign-off command |
-| slew at the top | 320 ps | none over | T8, sign-off command |
-| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 488.7 ps, 95.4 ps at SS; 366.8 ps, 77.2 ps at TT; 297.1 ps, 65.8 ps at FF (130.6 ps at SS in T10, 105.2 ps in T9) | T11 routed, make measure-top-clock |
-| axi_clk insertion and skew | 420 ps, 80 ps | 414.5 ps, 36.7 ps at SS (438.2 ps, 69.8 ps in T8) | T11 routed, make measure-top-clock |
-| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 265.3 ps, 22.4 ps at SS at most | T11 routed, make measure-top-clock |
-| port skew at the top's port registers | 44.4 ps | 78.7 ps at 4 of 98 (sign-off, miss, listed); 11.8 ps at most in T9 (own measurement, every corner) | T8, sign-off command; T9 routed |
-| hold buffers, top, before routing | none | 960 (1,141 in T9, 4,135 in T8) | T10 and T11 |
-| static IR drop at the top | 2.5% | 1.69% VDD (SRAMs at 5 mW) | T8, sign-off command |
-| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T8, sign-off command |
-| utilization, top band | 53% | 53.2% placed, 54.0% after routing (T9, before its ECO); 55.2% after T8's ECO (miss, listed) | T9, T8, make measure-top |
-| SLVT share, top | at most 28% | 3.3% of 20,791 cells | T9 routed, make measure-top |
-| channels between lanes | at most 10 um | 5.112 um | T9, make measure-top |
-| scan chains, top | 36, none on a first stage | all 36 flushed, 29,043 flops | T8, make scan-shift-top |
-| flat timing of the whole design | met | T9 before its ECO: func setup -106.6 ps at SS, func hold -0.7 ps at FF, shift hold -9.0 ps at FF (miss, listed) | T9 routed, make measure-top |
-| power of the block (bench workload) | none | 186.5 mW at TT, each SRAM at 5 mW | T8, sign-off command |
+| coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | T12, sign-off command, C3 |
+| mutants caught | signoff's draw | top: 100% and 95% of control mutants; lane: 30 of 30 and 18 of 20 with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses) | T12 and L11, sign-off command, C3 |
+| top setup and hold, both modes, every corner | met | T13: setup +35.4 ps at SS, hold +4.6 ps at FF; T12: setup -60.8 ps at SS (miss) | T13 and T12, sign-off command |
+| slew at the top | 320 ps | none over | T12 and T13, sign-off command |
+| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 506.1 ps, 108.0 ps at SS (miss, listed); 387.7 ps, 92.8 ps at TT; 320.9 ps, 84.0 ps at FF | T13, make measure-top |
+| axi_clk insertion and skew | 420 ps, 80 ps | 417.7 ps, 45.0 ps at SS; 252.0 ps, 31.2 ps at FF | T13, make measure-top |
+| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 264.2 ps, 22.4 ps at SS at most | T13, make measure-top |
+| port skew at the top's port registers | 44.4 ps | met at every corner (sign-off's clock items all pass) | T12, sign-off command, C3 |
+| hold buffers, top | none | 1,208 after detailed routing (19, 406 and 104 added by the hold stages) | T12 |
+| static IR drop at the top | 2.5% | 1.69% VDD (SRAMs at 5 mW) | T12, sign-off command, C3 |
+| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T12, sign-off command, C3 |
+| utilization, top band | 53% | 54.7% (within the check's 2 points) | T12, make measure-top, C3 |
+| SLVT share, top | at most 28% | 3.6% of 21,626 cells | T12, make measure-top, C3 |
+| channels between lanes | at most 10 um | 5.112 um | T12, make measure-top, C3 |
+| scan chains, top | 36, none on a first stage | all 36 flushed, 29,057 flops | T12, make scan-shift-top, C3 |
+| flat timing of the whole design | met | T13: func setup +14.7 ps at SS, func hold -5.0 ps at FF (miss, listed); T12: shift setup +298.8 ps, shift hold -4.9 ps at FF | T13 and T12, make measure-top |
+| hand-off views read back and timed | every view | passed (both levels, SS and FF) | T12, make handoff-check, C3 |
+| power of the block (bench workload) | none | 181.7 mW at TT, each SRAM at 5 mW | T12, sign-off command, C3 |
 
 ## Using it
 
@@ -77,17 +76,14 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
-From RTL to GDS on this machine, the lane takes about 42 minutes (L10: placement 2.5, the clock trees and hold stages 2,
-global routing 1.5, detailed routing 13, the two ECO stages 11 and 10, views 1.5) and the top about 36 minutes up to
-detailed routing (T10: tree stage 5, global routing and hold stages 5.5, detailed routing 23, T11's 27), then four ECO
-stages of 15 to 20 minutes each (T11's first took 19). A sign-off run takes about 50 minutes for the lane at `-j 6` beside a top build, and took 22
-for the top at `-j 12` (T8). `make ci` took 10 minutes 54 seconds on a clean clone of commit 248bb9c.
-
-`make signoff` ran from an empty build folder on commit 31fb941 (C1), stopped in the top's global routing on a crash
-that commit 32d7e90 fixed, and ran again on that commit (C2, 1 hour 30 minutes, reusing C1's lane stages). The lane
-and every lane check passed; the top stopped in its first ECO stage, so `make signoff` failed on top-signoff,
-measure-top and scan-shift-top. No end-to-end run has passed yet. `make bench-seeds` (100 seeds of the 20-draw skew
-run) took 16 minutes at four jobs on commit 31fb941.
+From RTL to GDS on this machine, the lane takes about 40 minutes (L11: placement 2, the clock trees and hold stages 2,
+global routing 1.5, detailed routing 11, the two ECO stages 10 each, views 1.7) and the top about 1 hour 53 minutes
+(T12: tree stage 5, global routing 6.5, setup and hold stages 2.5, detailed routing 31, ECO stages 27, 19, 18 and 0.5).
+`make signoff` from an empty build folder (C3) took 3 hours 54 minutes, from 10:30:42 to 14:24:39 UTC, with the top's
+final database written after 2 hours 36 minutes; the lane's sign-off run took 67 minutes at `-j 6` and the top's 45 at `-j 8`, beside other runs. It
+ended with top-signoff and measure-top failed (see the Release 1.0 section). `make ci` took 35 minutes on a clean clone
+of commit 0ecf48f under `nice` beside two layout runs (10 minutes 54 seconds alone, commit 248bb9c). `make bench-seeds`
+(100 seeds of the 20-draw skew run) took 16 minutes at four jobs on commit 31fb941.
 
 ## RTL freeze
 
@@ -114,18 +110,19 @@ that covers each finding. The run table and the records of the runs that decided
 
 ## Known weaknesses
 
-- `make handoff-check` fails on the top's views: every scan_in pin carries a hold check only, since the functional
-  constraints declare its setup paths false, and the check wants both on each of the 36. The AXI pins, which
-  write_timing_model leaves out for a clock generated inside the block, have their arcs from a stand-in for axi_clk on
-  the core_clk pin (seen on T11's routed top before its ECO, where 137 pins had lacked arcs). Against flat timing with
-  the constraints' drivers, the views' hold checks read up to 4.8 ps optimistic at SS, and each output's one
-  clock-to-output arc reads the earliest path late (Tourmaline-BFE integration, Limits of the models). The lane's views
-  pass the check.
-- The top's first ECO stage reads +11.5 ps of setup on its placement estimate and -666.0 ps once routed and extracted
-  (T11): the global route sends a sixth of the changed nets, whose pins lie in the crowded rows just above the lanes,
-  on detours down the channels between lanes and along the strip below them (60 of 367), and lays long new nets on
-  M2 and M3. Splitting long nets into 60 um pieces made it worse
-  (-1028.0 ps, 77 detours). The top has no final database until the ECO routes its changed nets without detours.
+- The top's Liberty views time the AXI pins from a stand-in for axi_clk on the core_clk pin, since
+  write_timing_model leaves out a clock generated inside the block, and the scan inputs carry a hold check only (their
+  setup paths are false in the functional constraints). Against flat timing with the constraints' drivers, the views'
+  hold checks read up to 4.8 ps optimistic at SS, and each output's one clock-to-output arc reads the earliest path
+  late (Tourmaline-BFE integration, Limits of the models). `make handoff-check` passes on both levels (C3).
+- The top's SRAMs over lanes 0 to 3 leave 5 um of rows between their south edge and the lanes' north pins. The first
+  global route fills those rows, and every incremental global route afterwards sends changed nets with pins there down
+  the channels between lanes and along the strip below them (90 detours in a T12 trial). The flow keeps the edits after
+  global routing few and measures each ECO's detours (none in C3); a full route follows an ECO stage only when one
+  detours. Moving those SRAMs north would cure it but changes the floorplan.
+- The top's ECO estimates the nets it changes from placement, which read about 70 ps optimistic on T12's worst path
+  (+11.5 ps estimated, -60.7 ps extracted), so its setup repair aims 90 ps high (T13 read +35.1 ps). A larger change
+  could still come out short.
 - The lane's mutant draw leaves 2 survivors: '!core_reset' stuck at 1 in the read side's binary pointer (90) and
   '!take_down' stuck at 1 in the write side's (102). Each clears a pointer a few cycles before the next entry to WAIT
   clears it anyway, which no port of the lane or of the top shows. Mutants 7, 93, 105 and 110 show only in what the
@@ -152,15 +149,15 @@ that covers each finding. The run table and the records of the runs that decided
   the router stops on a pin without an access point (DRT-1231), the stage destroys that net's wires and routes again,
   and then cleans up the violations that the interrupted pass left. T9's and T10's first ECO stages did not converge
   that way (464 and 153 violations), mostly clock nets ripped up at double spacing beside the rails; with the clock
-  rules relaxed below M4 and slew buffers kept out of the channels, T11's routed in one pass.
-- Each ECO's incremental global route can send changed nets on long detours without reporting overflow when many new
-  cells land in a crowded row (the rows just above the lanes); the stage counts them (60 of 367 nets in T11).
+  rules relaxed below M4 and slew buffers kept out of the channels, T11's, T12's and T13's routed in one pass.
 - In scan shift, scan_clk reaches each lane's rx tree through the lane's scan_clk pin about 230 ps before it reaches
   the lane's core tree through the top's trunk (flat timing at FF). No chain mixes the two domains and in shift no
   flop takes its D input, so flat timing bounds the lanes' crossings in shift as in the functional mode; in a capture
   cycle with scan_clk the rx-to-core synchronizer inputs would see that skew.
 - The lane views' checks carry the derates' share of each input's worst path, taken at a fixed clock-port slew
   (30 ps at SS, 17 ps at FF); a top that delivers a slower clock edge to the lanes reads them slightly optimistic.
+  Flat timing of T13 reads hold -5.0 ps at FF from the lanes' psum_data registers into the columns, where the views
+  read +4.6 ps (listed in signoff/pending).
 
 ## Tools
 
