@@ -148,20 +148,21 @@ SS.
 =================  ==============================  ==================  ==================  ==================
 clock              sinks                           SS                  TT                  FF
 =================  ==============================  ==================  ==================  ==================
-``core_clk``       every register of the           393.2 to 488.7 ps,  289.7 to 366.8 ps,  231.2 to 297.1 ps,
-                   hierarchy, lanes included       skew 95.4 ps        skew 77.2 ps        skew 65.8 ps
-``axi_clk``        every ``axi_clk`` register      377.9 to 414.5 ps,  277.9 to 304.8 ps,  221.6 to 243.3 ps,
-                   and SRAM write clock            skew 36.7 ps        skew 26.9 ps        skew 21.7 ps
+``core_clk``       every register of the           398.1 to 506.1 ps,  295.0 to 387.7 ps,  236.9 to 320.9 ps,
+                   hierarchy, lanes included       skew 108.0 ps       skew 92.8 ps        skew 84.0 ps
+``axi_clk``        every ``axi_clk`` register      372.7 to 417.7 ps,  275.4 to 310.1 ps,  220.9 to 252.0 ps,
+                   and SRAM write clock            skew 45.0 ps        skew 34.6 ps        skew 31.2 ps
 ``rx_clkN``        lane N's ``rx_clk`` registers,  240.6 to 263.1 ps,  171.9 to 188.1 ps,  134.0 to 146.7 ps,
                    from the lane's pin             skew 22.4 ps        skew 16.1 ps        skew 12.7 ps
 =================  ==============================  ==================  ==================  ==================
 
-The ``core_clk`` and ``axi_clk`` figures are those of run T11 after detailed
-routing, before its ECO stages (``make measure-top-clock`` on its routed
-database, not a final one), counted from the block's ``core_clk`` pin. The
-``rx_clkN`` figures are those of the routed lane of run C2, the same in every
-lane (``make measure-lane``). Counted at the top from the top's driver of the
-lane's pin, the latest ``rx_clkN`` register was at 265.3 ps in T11 at SS. The port buffer between the block's pin and that driver adds
+The ``core_clk`` and ``axi_clk`` figures are those of run T13's final
+database (``make measure-top``), counted from the block's ``core_clk`` pin.
+The ``core_clk`` skew at SS is 8 ps over the specification's 100 ps (listed
+as open). The ``rx_clkN`` figures are those of the routed lane of run C3, the
+same in every lane (``make measure-lane``). Counted from the block's
+``rx_clkN`` pin, the latest ``rx_clkN`` register was at 264.1 ps in T13 at SS
+(241.6 ps the earliest), 188.8 ps at TT and 147.3 ps at FF. The port buffer between the block's pin and that driver adds
 its own delay, which no run has measured separately. ``axi_phase`` comes
 straight from the register of the ``axi_clk`` divider, a ``core_clk``
 register, and is timed against its budget below like the other outputs.
@@ -255,7 +256,7 @@ only, and glitches are not counted.
 mode       level           power         run
 =========  ==============  ============  ==============================================
 ``func``   ``bfe_lane``    10.98 mW      C2, sign-off command, bench workload, TT
-``func``   whole block     186.5 mW      T8, sign-off command, bench workload, TT
+``func``   whole block     181.7 mW      T12, sign-off command, bench workload, TT
 ``shift``  ``bfe_lane``    3.35 mW       C2, ``make measure-power-shift``, TT
 ``shift``  whole block     32.3 mW       T10 after detailed routing, before its ECO,
                                          ``make measure-power-shift``, TT
@@ -296,7 +297,7 @@ or the analysis must be run again.
 level                 share   static drop     run
 ====================  ======  ==============  ================================
 ``bfe_lane``          0.5%    0.47% (VDD)     C2, sign-off command
-``tourmaline_bfe``    2.5%    1.69% (VDD)     T8, sign-off command, SRAMs at
+``tourmaline_bfe``    2.5%    1.69% (VDD)     T12, sign-off command, SRAMs at
                                               5 mW
 ====================  ======  ==============  ================================
 

@@ -30,6 +30,9 @@ T9        top          route     -106.6        -461        -9.0         0       
 L10       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
 T10       top          route     -180.7        -7,153      -46.2        0         0      n/m         20,202
 T11       top          route     -198.0        -8,206      -38.0        0         0      n/m         20,202
+L11       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T12       top          GDS       -60.8         -373        +4.6         0         0      3,130       21,626
+T13       top          GDS       +35.4         0           +4.6         0         0      T13_AREA    T13_CELLS
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -78,3 +81,12 @@ The hand-off views of run T11's routed top (its 5_route database, before the
 ECO stages), written with a stand-in for axi_clk in the view session, have
 their record "Top Liberty views with the axi_clk arcs (T11)". That record adds no row
 here, because it holds no flow figures of its own.
+
+L11 and T12 are the lane and the top of the clean run C3 of ``make signoff``
+(commit 017b3ed), and T13 is T12's detailed routes taken through the ECO
+stages again with the setup repair aiming 90 ps high (commit 0ecf48f). Their
+figures are the sign-off command's, worst mode and corner; the overflow is
+that of the global-route stage's first route.
+Their record is "Clean build C3 and the top's ECO margin (L11, T12, T13)", and
+the four stopped tries of T12's global-route stage are in "Top repairs before
+detailed routing (T12)".

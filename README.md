@@ -54,6 +54,22 @@ detailed routes taken through the ECO stages again on commit 0ecf48f, with the s
 | hand-off views read back and timed | every view | passed (both levels, SS and FF) | T12, make handoff-check, C3 |
 | power of the block (bench workload) | none | 181.7 mW at TT, each SRAM at 5 mW | T12, sign-off command, C3 |
 
+## Release 1.0
+
+Release 1.0 is not made: the design is **not signed off**, because the top level has no sign-off pass from a clean
+run. The clean run C3 of `make signoff` (started on commit 054def6 and moved to 017b3ed before any stage that reads the
+changes ran) gave:
+
+| level | sign-off command | own checks |
+|---|---|---|
+| `bfe_lane` (L11) | SIGNOFF PASS, 26 checks; `signoff run --release`: SIGNOFF PASS, 27 checks | all pass |
+| `tourmaline_bfe` (T12) | SIGNOFF FAIL: slack open (setup -60.8 ps at SS), crossings failed (32 unlisted scan-input crossings, listed since), clocks failed only on a stale pending row (every clock item met) | core_clk skew 108.1 ps at SS, flat hold -4.9 ps at FF; scan shift, utilization, hand-off views pass |
+
+T13 (T12's routes through the ECO again, commit 0ecf48f, not a clean run) gave T13_VERDICT. Its own checks leave two
+misses, listed in signoff/pending: core_clk skew 108.0 ps at SS against 100 ps, and flat hold -5.0 ps at FF in both
+modes on the lanes' psum_data outputs. The lane's mutant survivors 90 and 102 are listed there too. A clean `make signoff`
+on the current commit has not been run.
+
 ## Using it
 
 You need the machine's tools: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and
