@@ -86,6 +86,42 @@ ECO, setup at SS                       +35.1 (+34.1 est.)   +28.8 at SS
 ECO, slews at SS (last stage)          +35.4                +29.5 at SS
 =====================================  ===================  ==================
 
+T13's sign-off run passed 27 of 28 checks: setup +35.4 ps at SS, hold +4.6
+ps at FF, port skew 25.2 ps, IR drop 1.69%, DRC, LVS and the crossings with the
+scan inputs listed. It failed levels, whose one item reads::
+
+    bfe_lane  no run of its own has judged this GDS
+
+The trial folder's lane is L10's (its database is byte-identical to L11's,
+its GDS a second stream of it), and no lane sign-off ran in that folder, so
+T13 is not signed off. Its power figure (93.9 mW) leaves out the lanes for
+the same reason. The own checks on T13:
+
+==========================================  ======================================
+check                                       T13
+==========================================  ======================================
+core_clk insertion and skew at SS           506.1 ps, 108.0 ps (skew over 100 ps)
+core_clk at TT, FF                          387.7 ps, 92.8 ps; 320.9 ps, 84.0 ps
+axi_clk at SS                               417.7 ps, 45.0 ps
+rx_clkN at SS                               264.1 ps, 22.4 ps
+flat timing, func                           setup +14.7 ps at SS; hold -5.0 ps at FF
+flat timing, shift                          hold -5.0 ps at FF
+utilization, SLVT share                     54.7%, 4.3% of 21,650 cells
+scan shift                                  36 chains passed
+hand-off views                              read back and timed (both levels)
+==========================================  ======================================
+
+The flat hold misses are on the lanes' psum_data registers into the columns'
+col_psum registers, which the lane views time at +4.6 ps::
+
+    Startpoint: u_lane1/u_psum_output.psum_data[45]_reg
+    Endpoint: g_column[1].u_column.col_psum[45]_reg
+    -4.9   slack (VIOLATED)   (T12, func, FF)
+
+C3's own checks on T12 read the same skew (108.1 ps), flat hold -4.9 ps at FF
+in both modes and flat setup -60.8 ps; utilization (54.7%), scan shift (36
+chains, 29,057 flip-flops) and the hand-off check passed.
+
 Stage times
 -----------
 

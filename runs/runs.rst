@@ -32,7 +32,7 @@ T10       top          route     -180.7        -7,153      -46.2        0       
 T11       top          route     -198.0        -8,206      -38.0        0         0      n/m         20,202
 L11       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
 T12       top          GDS       -60.8         -373        +4.6         0         0      3,130       21,626
-T13       top          GDS       +35.4         0           +4.6         0         0      T13_AREA    T13_CELLS
+T13       top          GDS       +35.4         0           +4.6         0         0      3,133       21,650
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's

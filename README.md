@@ -38,11 +38,12 @@ detailed routes taken through the ECO stages again on commit 0ecf48f, with the s
 | coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | T12, sign-off command, C3 |
 | mutants caught | signoff's draw | top: 100% and 95% of control mutants; lane: 30 of 30 and 18 of 20 with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses) | T12 and L11, sign-off command, C3 |
 | top setup and hold, both modes, every corner | met | T13: setup +35.4 ps at SS, hold +4.6 ps at FF; T12: setup -60.8 ps at SS (miss) | T13 and T12, sign-off command |
+| top sign-off | SIGNOFF PASS | T13: 27 of 28 checks pass, levels fails (no lane run in its build folder); T12: SIGNOFF FAIL (slack, crossings, a stale pending row) | T13 trial; T12, C3 |
 | slew at the top | 320 ps | none over | T12 and T13, sign-off command |
 | core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 506.1 ps, 108.0 ps at SS (miss, listed); 387.7 ps, 92.8 ps at TT; 320.9 ps, 84.0 ps at FF | T13, make measure-top |
 | axi_clk insertion and skew | 420 ps, 80 ps | 417.7 ps, 45.0 ps at SS; 252.0 ps, 31.2 ps at FF | T13, make measure-top |
 | rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 264.2 ps, 22.4 ps at SS at most | T13, make measure-top |
-| port skew at the top's port registers | 44.4 ps | met at every corner (sign-off's clock items all pass) | T12, sign-off command, C3 |
+| port skew at the top's port registers | 44.4 ps | 25.2 ps (T13); every clock item met in T12 | T13 and T12, sign-off command |
 | hold buffers, top | none | 1,208 after detailed routing (19, 406 and 104 added by the hold stages) | T12 |
 | static IR drop at the top | 2.5% | 1.69% VDD (SRAMs at 5 mW) | T12, sign-off command, C3 |
 | top router violations, DRC, LVS | 0, clean | 0, passed, passed | T12, sign-off command, C3 |
@@ -65,8 +66,11 @@ changes ran) gave:
 | `bfe_lane` (L11) | SIGNOFF PASS, 26 checks; `signoff run --release`: SIGNOFF PASS, 27 checks | all pass |
 | `tourmaline_bfe` (T12) | SIGNOFF FAIL: slack open (setup -60.8 ps at SS), crossings failed (32 unlisted scan-input crossings, listed since), clocks failed only on a stale pending row (every clock item met) | core_clk skew 108.1 ps at SS, flat hold -4.9 ps at FF; scan shift, utilization, hand-off views pass |
 
-T13 (T12's routes through the ECO again, commit 0ecf48f, not a clean run) gave T13_VERDICT. Its own checks leave two
-misses, listed in signoff/pending: core_clk skew 108.0 ps at SS against 100 ps, and flat hold -5.0 ps at FF in both
+T13 (T12's routes through the ECO again, commit 0ecf48f, in a trial build folder, not a clean run) passed 27 of the
+top's 28 sign-off checks (setup +35.4 ps, hold +4.6 ps, port skew 25.2 ps, IR drop 1.69%, DRC and LVS clean, crossings
+with the new entry) and failed only levels: that build folder holds no sign-off run of the lane's own on its lane GDS,
+a second stream of L11's layout (the lane databases are identical). Its own checks leave two misses, listed in
+signoff/pending: core_clk skew 108.0 ps at SS against 100 ps, and flat hold -5.0 ps at FF in both
 modes on the lanes' psum_data outputs. The lane's mutant survivors 90 and 102 are listed there too. A clean `make signoff`
 on the current commit has not been run.
 
