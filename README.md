@@ -101,8 +101,8 @@ global routing 1.5, detailed routing 11, the two ECO stages 10 each, views 1.7) 
 (T12: tree stage 5, global routing 6.5, setup and hold stages 2.5, detailed routing 31, ECO stages 27, 19, 18 and 0.5).
 `make signoff` from an empty build folder (C3) took 3 hours 54 minutes, from 10:30:42 to 14:24:39 UTC, with the top's
 final database written after 2 hours 36 minutes; the lane's sign-off run took 67 minutes at `-j 6` and the top's 45 at `-j 8`, beside other runs. It
-ended with top-signoff and measure-top failed (see the Release 1.0 section). `make ci` took 35 minutes on a clean clone
-of commit 0ecf48f under `nice` beside two layout runs (10 minutes 54 seconds alone, commit 248bb9c). `make bench-seeds`
+ended with top-signoff and measure-top failed (see the Release 1.0 section). `make ci` took 11 minutes 44 seconds on a clean
+clone of commit 983bacb with an empty HOME, beside a sign-off run. `make bench-seeds`
 (100 seeds of the 20-draw skew run) took 16 minutes at four jobs on commit 31fb941.
 
 ## RTL freeze
