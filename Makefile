@@ -317,6 +317,11 @@ TT_LIBS := $(strip $(call corner_libs,TT))
 # Clock slew at the views' clock ports
 # A BUFx16f trunk drove the lanes' clock pins at 29 ps at SS and 17 ps at FF
 # in the routed top (T8); TT lies between.
+# The lane's views at TT and FF carry each output's shortest clock-to-output
+# path, since the top reads hold there (flat timing read the lanes' psum_data
+# hold 10 ps worse than the views with the longest); the SS view keeps the
+# longest, for setup.
+LANE_SHORTEST_OUTPUT_CORNERS ?= TT FF
 ABSTRACT_CLOCK_SLEW_SS ?= 30
 ABSTRACT_CLOCK_SLEW_TT ?= 23
 ABSTRACT_CLOCK_SLEW_FF ?= 17
@@ -332,7 +337,9 @@ LANE_INPUT_SLEW_LIMIT_PS ?= 100
 # $(1) build, $(2) design, $(3) database, $(4) SPEF, $(5) SDC, $(6) views,
 # $(7) macro libraries of the corner (with CORNER in their names),
 # $(8) layers blocked whole in the LEF, $(9) the inputs' slew limit in ps
-# (empty: the Liberty's default)
+# (empty: the Liberty's default), $(10) the corners whose views take each
+# output's shortest clock-to-output path instead of the longest (the corners
+# at which the level above reads hold)
 define abstract_views
 	@mkdir -p $(6)
 	@for corner in SS TT FF; do \
@@ -340,6 +347,7 @@ define abstract_views
 	    TT) libs='$(TT_LIBS)'; slew=$(ABSTRACT_CLOCK_SLEW_TT);; \
 	    FF) libs='$(FF_LIBS)'; slew=$(ABSTRACT_CLOCK_SLEW_FF);; esac; \
 	  macros=$$(echo '$(7)' | sed "s/CORNER/$$corner/g"); \
+	  shortest=0; case " $(10) " in *" $$corner "*) shortest=1;; esac; \
 	  lef=0; outputs="-o $(6)/$(2)_$$corner.lib"; \
 	  if [ $$corner = SS ]; then lef=1; outputs="$$outputs -o $(6)/$(2).lef -o $(6)/$(2).pins"; fi; \
 	  $(STAGE) $(1) abstract_$$corner \
@@ -349,6 +357,7 @@ define abstract_views
 	    -s ABSTRACT_CORNER=$$corner -s "CORNER_LIBS=$$libs" -s "MACRO_CORNER_LIBS=$$macros" \
 	    -s ABSTRACT_CLOCK_SLEW_PS=$$slew -s ABSTRACT_INPUT_SLEW_LIMIT_PS=$(9) \
 	    -s ABSTRACT_LEF=$$lef -s 'ABSTRACT_BLOCKED_LAYERS=$(8)' -s VIEWS_DIR=$(6) \
+	    -s ABSTRACT_SHORTEST_OUTPUTS=$$shortest \
 	    -s ABSTRACT_SDC=$(5) $$outputs \
 	    -- $(OPENROAD_RUN) flow/abstract.tcl || exit 1; \
 	done
@@ -364,7 +373,7 @@ TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 .PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image top-final-image
 
 lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
-	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6,$(LANE_INPUT_SLEW_LIMIT_PS))
+	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6,$(LANE_INPUT_SLEW_LIMIT_PS),$(LANE_SHORTEST_OUTPUT_CORNERS))
 
 top-floorplan: top-synth lane-abstract
 	@$(STAGE) $(TOP_BUILD) 2_floorplan \

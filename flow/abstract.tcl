@@ -283,24 +283,150 @@ if {[info exists ::env(ABSTRACT_INPUT_SLEW_LIMIT_PS)] && $::env(ABSTRACT_INPUT_S
     }
 }
 
+# Give the outputs their shortest clock-to-output delays
+# write_timing_model writes each output's arc from the longest path, and its
+# tables came out a further 5 ps above that (lane psum_data at FF: 180.3 ps
+# in the table, 174.8 ps longest and 169.0 ps shortest path alone). At a
+# corner whose view serves hold at the level above (ABSTRACT_SHORTEST_OUTPUTS
+# = 1), the top then read the lanes' psum_data hold at +5.0 ps where flat
+# timing of both netlists read -5.0 ps. Each clock-to-output table is moved
+# down by the difference between its value and the shortest path's arrival
+# at one of its loads, measured here without derates (the level above applies
+# its own). A table that already lies below that arrival is left as written.
+# Only edge arcs from clocks defined on ports are handled; any other arc to an
+# output stops the view.
+proc output_tables {text} {
+    set tables {}
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    set index {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+            set pin $name
+            set related ""
+            set type ""
+            set table ""
+        } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+            set related $name
+        } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s*(\w+)\(\w*\)\s*\{\s*$} $line -> name]} {
+            set table $name
+            set index {}
+            if {$name eq "timing"} {
+                set related ""
+                set type ""
+            }
+        } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> list]} {
+            set index [lmap value [split $list ","] {string trim $value}]
+        } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> list] && $table in {cell_rise cell_fall}} {
+            # A clock port's insertion delay has no related pin
+            if {$type in {min_clock_tree_path max_clock_tree_path}} continue
+            if {$pin eq "" || $related eq "" || $type eq ""} {
+                error "abstract: a $table table outside a pin's timing group"
+            }
+            set values [lmap value [split $list ","] {string trim $value}]
+            if {[llength $values] != [llength $index]} {
+                error "abstract: $pin $table from $related is not a table over load alone"
+            }
+            dict set tables [list $pin $related $table] [list $type $index $values]
+        }
+    }
+    return $tables
+}
+set output_shifts {}
+set output_tables_measured 0
+if {[info exists ::env(ABSTRACT_SHORTEST_OUTPUTS)] && $::env(ABSTRACT_SHORTEST_OUTPUTS)} {
+    set input [open $model r]
+    set tables [output_tables [read $input]]
+    close $input
+    unset_timing_derate
+    set reference_load 5.76
+    set moved 0
+    set largest 0.0
+    dict for {key table} $tables {
+        lassign $key pin related kind
+        lassign $table type index values
+        set port [get_ports -quiet $pin]
+        if {![llength $port] || [get_property $port direction] ne "output"} continue
+        if {$type ni {rising_edge falling_edge}} {
+            error "abstract: $pin has a $type arc from $related, which the shortest-output step does not handle"
+        }
+        set clocks {}
+        foreach clock [all_clocks] {
+            if {$related in [lmap source [get_property $clock sources] {get_full_name $source}]} {
+                lappend clocks $clock
+            }
+        }
+        if {![llength $clocks]} {
+            error "abstract: no clock is defined on $related, the related pin of $pin"
+        }
+        # The table's load nearest the reference
+        set point 0
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            if {abs([lindex $index $i] - $reference_load) < abs([lindex $index $point] - $reference_load)} {
+                set point $i
+            }
+        }
+        set_load [lindex $index $point] $port
+        set edge [expr {$kind eq "cell_rise" ? "-rise_to" : "-fall_to"}]
+        set paths [find_timing_paths -from $clocks $edge $port -path_delay min -unconstrained -group_path_count 1]
+        if {[llength $paths] != 1} {
+            error "abstract: no shortest path from [lmap c $clocks {get_name $c}] to $pin ($kind)"
+        }
+        set arrival [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        set shift [expr {min(0.0, $arrival - [lindex $values $point])}]
+        dict set output_shifts $pin $related $kind $shift
+        incr output_tables_measured
+        if {$shift < 0.0} {
+            incr moved
+        }
+        set largest [expr {min($largest, $shift)}]
+    }
+    if {![dict size $output_shifts]} {
+        error "abstract: no clock-to-output table found in the model"
+    }
+    puts [format "abstract: %d of %d clock-to-output tables moved to the shortest path, by up to %.2f ps" \
+        $moved [llength [dict keys $tables]] $largest]
+}
+
 # Add each input's shift to its check values
 set liberty $views/${design}_$corner.lib
 set input [open $model r]
 set output [open $liberty w]
 set port ""
 set check ""
+set related ""
+set table ""
 set shifted 0
 set slew_limits 0
+set output_tables_moved 0
 foreach line [split [read $input] "\n"] {
     if {[regexp {^(\s*)pin\("?([^")]+)"?\)} $line -> indent name]} {
         set port $name
         set check ""
+        set related ""
+        set table ""
         if {[dict exists $limited $name]} {
             append line "\n$indent  max_transition : [format %.1f $::env(ABSTRACT_INPUT_SLEW_LIMIT_PS)];"
             incr slew_limits
         }
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+        set related $name
+    } elseif {[regexp {^\s*(\w+)\(\w*\)\s*\{\s*$} $line -> name]} {
+        set table $name
+        if {$name eq "timing"} {
+            set related ""
+        }
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
         set check $type
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head list tail]
+            && $table in {cell_rise cell_fall} && [dict exists $output_shifts $port $related $table]} {
+        set shift [dict get $output_shifts $port $related $table]
+        set line "$head[join [lmap value [split $list ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail"
+        incr output_tables_moved
     } elseif {[regexp {^(\s*values\(")([-0-9.eE]+)("\);\s*)$} $line -> head value tail]
             && [dict exists $shifts $port $check]} {
         set line [format "%s%.5f%s" $head [expr {$value + [dict get $shifts $port $check]}] $tail]
@@ -313,7 +439,10 @@ foreach line [split [read $input] "\n"] {
 close $input
 close $output
 file delete $model
-puts "abstract: wrote $liberty with $shifted check values shifted and $slew_limits input slew limits"
+puts "abstract: wrote $liberty with $shifted check values shifted, $slew_limits input slew limits and $output_tables_moved clock-to-output tables checked against the shortest paths"
+if {$output_tables_moved != $output_tables_measured} {
+    error "abstract: $output_tables_measured clock-to-output tables measured, $output_tables_moved rewritten in $liberty"
+}
 if {$slew_limits != [dict size $limited]} {
     error "abstract: [dict size $limited] inputs to limit, $slew_limits pins found in $liberty"
 }
