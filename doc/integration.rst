@@ -92,6 +92,19 @@ Your repair and sign-off tools then hold the nets into the lanes to that slew
 like any other limit. The clock inputs (``core_clk``, ``rx_clk``,
 ``scan_clk``) keep the default.
 
+The writer takes each output's clock-to-output arc from its latest path, and
+its tables came out about 5 ps above even that. The lane's TT and FF views
+therefore move each such table down to the earliest path's arrival at the
+table's load nearest 5.76 fF, measured in the same session without derates,
+since the level above reads hold at those corners and takes 95% of the arc
+for it. The SS view keeps the writer's tables, for setup. On T13's databases
+the lanes' ``psum_data[45]`` at FF went from 180.3 ps to 169.0 ps (136
+tables moved by up to 15.0 ps), and the top's hold from lane 1's
+``psum_data[45]`` into column 1 read -5.5 ps through the views where flat
+timing of both netlists read -5.0 ps (+5.0 ps through the views before).
+The top's own views keep the latest path on every corner (see Limits of the
+models).
+
 The writer leaves the 5% derates out of every arc, and a level above derates a
 model's delay arcs but not its setup and hold checks. Each input's check
 values therefore carry the difference that the derates make to the worst path
@@ -462,8 +475,9 @@ With the views' own edges at the pins the checks agree within 2.2 ps at SS and
 1.1 ps at FF, so the rest comes from the drivers' slower edges (57 ps at the
 ``core_clk`` pin at SS, against the view's 30 ps). The 2.2 ps come from the
 derate correction, which is one value for an input's rising and falling
-checks. Each output has one clock-to-output arc, taken from its latest path,
-and the level above takes 95% of it for hold. That is 21 to 33 ps later than
+checks. Each output of the top's views has one clock-to-output arc, taken
+from its latest path, and the level above takes 95% of it for hold (the
+lane's TT and FF views take the earliest, see above). That is 21 to 33 ps later than
 the earliest path on registered outputs at SS, and about 300 ps later on the
 AXI READY and VALID outputs, whose latest path starts at the AXI reset
 register. Time hold on the block's outputs from the netlist, the SPEF and the
