@@ -1,5 +1,5 @@
-Cluster drivers moved to their loads (T15, T16, stopped at global routing)
-==========================================================================
+Cluster drivers moved to their loads (T15 to T17, stopped at global routing)
+============================================================================
 
 Why
 ---
@@ -24,7 +24,7 @@ same tree, at 398 ps, so the two SRAM pins alone took the skew over 100 ps.
 What was tried
 --------------
 
-Both trials ran in a scratch build folder from T12's placement (the lane
+The trials ran in a scratch build folder from T12's placement (the lane
 views of C3), with a step in the tree stage, after the register trees are
 built and before the SRAM read clocks are hung on them: every buffer that
 drives three or more loads, all of them clock buffers or inverters, moves to
@@ -64,6 +64,13 @@ under clkbuf_4_4_0 and clkbuf_4_6_0, 536 to 548 ps), and upsizing the five
 leaves under clkbuf_4_0_0 made them later (484 to 517 ps), where the same
 edit had made them earlier on T13's tree. T16 was stopped at global routing.
 
+A third trial, T17, kept 8 um from the trunk buffers instead of 15 um and
+moved 11 buffers (T16's eight and clkbuf_4_0_0, clkbuf_4_3_0 and
+clkbuf_4_12_0; clkbuf_4_4_0 and clkbuf_4_6_0 still stayed). Its global
+route again took 384,040 um of wire, as T15's did, and it was stopped there:
+a cluster driver within about 10 um of a trunk buffer is enough to send the
+trunk's routes round it.
+
 What stands
 -----------
 
@@ -71,7 +78,7 @@ The core_clk skew stays listed in signoff/pending with T13's figure and the
 clean run's. Three approaches have now missed it: upsizing the late leaves
 and their parents at global routing (T12, 132.2 to 68.1 ps on global routes,
 108 ps extracted), a full global route after moving leaves (T12 trials, leaves
-up to 745 ps), and moving the cluster drivers to their loads (T15, T16). The
+up to 745 ps), and moving the cluster drivers to their loads (T15 to T17). The
 cause seen in T13, the SRAM read clocks and leaves on one slow net, points to
 building the SRAM read clocks and the leaves of that region as a balanced
 group in the tree stage, with the routes' slews in view, rather than moving
