@@ -67,9 +67,10 @@ edit had made them earlier on T13's tree. T16 was stopped at global routing.
 A third trial, T17, kept 8 um from the trunk buffers instead of 15 um and
 moved 11 buffers (T16's eight and clkbuf_4_0_0, clkbuf_4_3_0 and
 clkbuf_4_12_0; clkbuf_4_4_0 and clkbuf_4_6_0 still stayed). Its global
-route again took 384,040 um of wire, as T15's did, and it was stopped there:
-a cluster driver within about 10 um of a trunk buffer is enough to send the
-trunk's routes round it.
+route again took 384,040 um of wire, as T15's did, and it was stopped there
+before its timing was read. clkbuf_4_3_0 had moved to within 10 um of
+lane_trunk_0, which suggests that a cluster driver that close to a trunk
+buffer is enough to send the routes round it; that was not traced further.
 
 What stands
 -----------
