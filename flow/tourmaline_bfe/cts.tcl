@@ -634,6 +634,34 @@ trunk_rule $mux_net
 trunk_rule $axi_net
 puts "cts: clock routing rule on $trunk_nets trunk nets"
 
+# Route the scan clock's trunk as a clock
+# scan_clk reaches the lanes' scan_clk pins and the core clock mux through
+# the input buffer and the wire repeaters that placement put along the row
+# between the lanes and the SRAMs. Those nets were ordinary signals at the
+# first global route, on M2 to M7, and in C4 (T14) the route of the one from
+# x = 36 to 135 um took the channel between two lanes down to the die's
+# south edge and back (guides from y = 0.6 to 144.8 um), which made scan_clk
+# reach the core mux about 870 ps late at SS in shift, where C3 read 95 ps
+# through the same buffer. Each net from the port through its buffers is
+# marked a clock here, so that global routing keeps it on the clock layers
+# (M4 to M7) with the trunks' rule. Marked as clocks without the rule, the
+# same net still went south in a trial on C4's placement.
+set scan_clock_nets 0
+set queue [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    $net setSigType CLOCK
+    $net setNonDefaultRule $::trunk_rule
+    incr scan_clock_nets
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend queue [[output_pin $inst] getNet]
+    }
+}
+puts "cts: $scan_clock_nets scan_clk nets routed as clock trunks"
+
 # Legalize the clock buffers
 detailed_placement
 estimate_parasitics -placement
