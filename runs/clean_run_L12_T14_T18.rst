@@ -80,4 +80,4 @@ skipped by the content of its inputs (the lane to its views and hand-off,
 the top to its placement), and the top was built again from its tree stage.
 The lane's checks ran again.
 
-RESULTS
+The build was running when this part of the record was written.
