@@ -34,7 +34,7 @@ detailed routes taken through the ECO stages again on commit 0ecf48f, with the s
 | scan chains, lane | 4, none on a first stage | 1,411 / 576 / 576 / 577 flops, all flushed | L11, make scan-shift-lane, C3 |
 | cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, sign-off command, C3 |
 | MAC cycles per tone | at most 11 | 8 | bench workload, sign-off command, C3 |
-| random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit 31fb941 |
+| random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit e2ae61e (RTL as of the AXI core-reset fix, dcd0382) |
 | coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | T12, sign-off command, C3 |
 | mutants caught | signoff's draw | top: 100% and 95% of control mutants; lane: 30 of 30 and 18 of 20 with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses) | T12 and L11, sign-off command, C3 |
 | top setup and hold, both modes, every corner | met | T13: setup +35.4 ps at SS, hold +4.6 ps at FF; T12: setup -60.8 ps at SS (miss) | T13 and T12, sign-off command |
@@ -103,7 +103,7 @@ global routing 1.5, detailed routing 11, the two ECO stages 10 each, views 1.7) 
 final database written after 2 hours 36 minutes; the lane's sign-off run took 67 minutes at `-j 6` and the top's 45 at `-j 8`, beside other runs. It
 ended with top-signoff and measure-top failed (see the Release 1.0 section). `make ci` took 11 minutes 44 seconds on a clean
 clone of commit 983bacb with an empty HOME, beside a sign-off run. `make bench-seeds`
-(100 seeds of the 20-draw skew run) took 16 minutes at four jobs on commit 31fb941.
+(100 seeds of the 20-draw skew run) took 13 minutes 43 seconds at four jobs on commit e2ae61e.
 
 ## RTL freeze
 
