@@ -136,6 +136,41 @@ corners (a lane SDC written at SS read 1.3 ps more setup slack at FF than the
 project's constraints). ``make handoff-check`` reads the views back in a fresh
 session, as a chip would, and times them.
 
+Exit criteria
+-------------
+
+The specification's three exit criteria, with the runs that measured them
+(the run table in the repository's runs folder describes each run):
+
+=========================================  ==================================
+criterion                                  measured
+=========================================  ==================================
+1. Gray pointer buses: each bit at most    read pointer 323.0 ps and 33.0 ps
+   700 ps, bit to bit at most 150 ps, on   at SS, 157.9 ps and 20.4 ps at
+   the final routed lane                   FF; write pointer 112.1 ps and
+                                           25.4 ps at SS, 56.5 ps and
+                                           18.6 ps at FF (L12, ``make
+                                           measure-lane``)
+2. random lane skews over the six-word     100 of 100 seeds of the 20-draw
+   range and random ``rx_clk`` phases:     skew run, 2,000 draws, latency 23
+   constant latency, no elastic-buffer     cycles in every draw, 0 overflows,
+   overflow or underflow                   0 underflows (``make
+                                           bench-seeds``, commit e2ae61e);
+                                           the sign-off command's gate-level
+                                           runs of the skew run (seed 1) on
+                                           the synthesized and the final
+                                           netlists pass from four initial
+                                           states (T12, C3)
+3. hand-off views built by make from the   ``make handoff``, read back and
+   final databases, read back and timed    timed by ``make handoff-check``
+                                           (both levels, C3)
+=========================================  ==================================
+
+The Gray buses are bounded inside the lane with ``set_max_delay`` that
+ignores clock latency, so their figures do not depend on the lane's place in
+the top; the skew with clock arrivals counts the lane's own trees from its
+pins.
+
 Clocks
 ------
 
