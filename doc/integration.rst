@@ -160,7 +160,7 @@ criterion                                  measured
                                            runs of the skew run (seed 1) on
                                            the synthesized and the final
                                            netlists pass from four initial
-                                           states (T12, C3)
+                                           states (T18, C4)
 3. hand-off views built by make from the   ``make handoff``, read back and
    final databases, read back and timed    timed by ``make handoff-check``
                                            (both levels, C3)

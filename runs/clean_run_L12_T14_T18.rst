@@ -80,4 +80,63 @@ skipped by the content of its inputs (the lane to its views and hand-off,
 the top to its placement), and the top was built again from its tree stage.
 The lane's checks ran again.
 
-The build was running when this part of the record was written.
+=====================================  ===================  ==================
+stage (T18)                            setup at SS (ps)     hold (ps)
+=====================================  ===================  ==================
+tree stage (estimate)                  +12.2                -68.0 at FF
+global-route stage, after leaf edits   -349.6               -77.2 at FF
+setup stage (global routes)            +10.1                -61.5 at SS
+hold stages (shift SS, shift FF,       +172.1 at FF         +7.7 at FF (func)
+func FF; 18, 352 and 108 buffers)
+detailed routing (extracted)           -41.9                -39.6 at FF
+ECO, setup at SS                       -111.4 (+7.5 est.)   +27.8 at SS
+ECO, hold at FF                        +173.2 at FF         +2.6 at FF
+ECO, shift hold at FF                  +851.6 at FF         +3.7 at FF
+ECO, slews at SS                       -40.8                +27.6 at SS
+=====================================  ===================  ==================
+
+The first ECO stage's estimates met setup (+7.5 ps), but one of the 743 nets
+it routed again detoured by more than 40 um, and the stage then ran a full
+global route, as it does after any detour. Extracted, it read -111.4 ps, on a
+path from ``s_axil_araddr[4]`` through the AXI slave's read multiplexer
+(an AO21x1 driving 22.2 fF at a slew of 257 ps). The last ECO stage's design
+repair brought the top to -40.8 ps. The same first stage with the full route
+left out, in a scratch build from T18's detailed routes, read -22.1 ps on the
+same path, so the full route cost about 90 ps there.
+
+Sign-off of T18: SIGNOFF FAIL, 26 checks passed, two failed::
+
+    FAIL  electrical   slew/func/SS: 1 pins over; worst wire6606/A 0.3448 ns (at most 0.32)
+                       (the same pin in shift and at TT and FF)
+    FAIL  slack        setup/func/SS: -0.040796 ns (at least 0),
+                       u_tag_delay.beam_read[5]_reg/QN to u_combiner.old_q[41]_reg/D;
+                       5 of 10695 endpoints miss, by 0.09135 ns in all
+
+Hold (+4.6 ps at FF), clocks (port skew 21.5 ps at SS), IR drop (1.69% VDD,
+1.50% VSS), power (181.5 mW), DRC, LVS, routing, crossings, equivalence,
+the benches, coverage (99.78% of lines, 99.37% of branches), mutants (30 of
+30, 19 of 20 control) and gate-level simulation passed. The own checks on
+T18:
+
+==========================================  ======================================
+check                                       T18
+==========================================  ======================================
+core_clk insertion and skew at SS           485.6 ps, 120.7 ps (skew over 100 ps)
+core_clk at TT, FF                          371.0 ps, 105.4 ps (over); 307.5 ps,
+                                            97.3 ps
+axi_clk at SS                               387.6 ps, 22.8 ps
+rx_clkN at SS                               264.1 ps, 22.4 ps
+flat timing, func                           setup -40.8 ps at SS (TNS -91.4 ps);
+                                            hold +4.6 ps at FF
+flat timing, shift                          hold +3.3 ps at FF
+utilization, SLVT share                     54.7%, 4.5% of 21,605 cells
+==========================================  ======================================
+
+Flat hold, which T12 and T13 missed by 4.9 and 5.0 ps on the lanes'
+psum_data outputs, passes in both modes: with the shortest clock-to-output
+arcs in the FF view, the tree stage's hold repair found 515 endpoints under
+its margin instead of 407, and the hold stages repaired the lanes' outputs
+into the columns with the rest. The top's core_clk spread is 364.8 to
+485.6 ps at SS against the lanes' 416.5 to 456.4 ps. The scan shift of all
+36 chains (29,057 flip-flops) and the hand-off read-back passed. The run
+ended at 20:36:12 UTC with top-signoff and measure-top failed.

@@ -33,6 +33,12 @@ T11       top          route     -198.0        -8,206      -38.0        0       
 L11       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
 T12       top          GDS       -60.8         -373        +4.6         0         0      3,130       21,626
 T13       top          GDS       +35.4         0           +4.6         0         0      3,133       21,650
+L12       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T14       top          groute    -441.2        n/m         -73.2        0         n/m    n/m         n/m
+T15       top          groute    -803.3        -120,978    -157.8       0         n/m    n/m         n/m
+T16       top          groute    -135.3        n/m         n/m          0         n/m    n/m         n/m
+T17       top          groute    n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T18       top          GDS       -40.8         -91         +4.6         0         0      3,137       21,605
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -90,3 +96,15 @@ that of the global-route stage's first route.
 Their record is "Clean build C3 and the top's ECO margin (L11, T12, T13)", and
 the four stopped tries of T12's global-route stage are in "Top repairs before
 detailed routing (T12)".
+
+L12 is the lane of the clean run C4 (byte-identical to L11, with the TT and
+FF views moved to the shortest clock-to-output paths), and T18 its top,
+built again from the tree stage on commit e5dee1c after T14, C4's first
+top, was stopped in detailed routing; T14's figures are the flow's after the
+global-route stage's leaf edits. L12's and T18's figures are the sign-off
+command's. T15 to T17 are trials of the tree stage on T12's placement,
+judged at global routing with the flow's figures (T15 before the stage's
+edits; T17 was stopped before its timing was read). Their records are
+"Clean build C4 with the lanes' earliest clock-to-output views (L12, T14,
+T18)" and "Cluster drivers moved to their loads (T15 to T17, stopped at
+global routing)".

@@ -6,28 +6,29 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Routed top level (T13): eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
+![Routed top level (T18, clean run C4): eight lane partitions in a row on the south edge, the SRAM band with the shared logic across the north](runs/tourmaline_bfe_final.png)
 
-The design is **not signed off**. The lane partition is: L11, built from an empty build folder by `make signoff` (run
-C3), gives SIGNOFF PASS with 27 checks under `signoff run --release`, and passes every own check. The top level of the
-same run (T12) failed sign-off on setup (-60.8 ps at SS) and on 32 unlisted crossings, which the configuration now
-lists. T13, which is T12's detailed routes taken through the ECO stages again with the setup repair aiming higher, meets
-setup and hold at every corner in both modes; its results and what stays open are in the Release 1.0 section below and
-in signoff/pending.
+The design is **not signed off**. The clean run C4 of `make signoff` (see the Release 1.0 section) gives SIGNOFF PASS
+for the lane partition (L12) with every own check passing. Its top level (T18) fails sign-off on setup (-40.8 ps at SS,
+5 endpoints) and on one pin's slew (344.8 ps against 320 ps), and the own checks on core_clk skew (120.7 ps at SS
+against 100 ps); every other sign-off check of the top passes, hold and flat timing's hold among them. What stays open
+is in signoff/pending.
 
 ## Targets and measured results
 
 Figures name the run that made them; the run table in runs/ describes each run. Timing is at SS (0.63 V, 100 C) for
-setup and FF for hold, with extracted parasitics. C3 is the clean run of `make signoff` (commit 017b3ed, see its record
-for how its clone moved before the stages that read the changes ran); L11 is its lane and T12 its top. T13 is T12's
-detailed routes taken through the ECO stages again on commit 0ecf48f, with the setup repair aiming 90 ps high.
+setup and FF for hold, with extracted parasitics. C4 is the clean run of `make signoff` of this session (started on
+commit 7430559 from an empty build folder; its top was built again from the tree stage on commit e5dee1c in the same
+folder, see its record); L12 is its lane, identical to L11 and L10, and T18 its top. C3 (commit 017b3ed) is the
+previous clean run, with L11 and T12; T13 is T12's detailed routes taken through the ECO stages again on commit
+0ecf48f.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| lane setup and hold, both modes, every corner | met | +14.7 ps setup, +9.2 ps hold | L11, sign-off command, C3 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; with --release, SIGNOFF PASS, 27 checks | L11, C3 |
-| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps at SS; 146.7 ps, 12.7 ps at FF | L11, make measure-lane, C3 |
-| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps at SS (read pointer); 112.1 ps, 25.4 ps (write pointer); at FF 157.9 ps, 20.4 ps and 56.5 ps, 18.6 ps | L11, make measure-lane, C3 |
+| lane setup and hold, both modes, every corner | met | +14.7 ps setup, +9.2 ps hold | L12, sign-off command, C4 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (L12, C4); with --release, SIGNOFF PASS, 27 checks (L11, C3, the same layout) | L12, C4; L11, C3 |
+| rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps at SS; 146.7 ps, 12.7 ps at FF | L12, make measure-lane, C4 |
+| Gray pointer buses, each bit and bit-to-bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps at SS (read pointer); 112.1 ps, 25.4 ps (write pointer); at FF 157.9 ps, 20.4 ps and 56.5 ps, 18.6 ps | L12, make measure-lane, C4 |
 | utilization, lane | 58% | 54.9% placed, 57.1% routed | L11, make measure-lane, C3 |
 | SLVT share, lane | at most 28% | 9.9% of 22,008 cells | L11, make measure-lane, C3 |
 | hold buffers, lane | none | 292 | L11 |
@@ -35,44 +36,43 @@ detailed routes taken through the ECO stages again on commit 0ecf48f, with the s
 | cycle 0 to last beam at the north port | at most 26 cycles, constant | 23 in every run | bench, sign-off command, C3 |
 | MAC cycles per tone | at most 11 | 8 | bench workload, sign-off command, C3 |
 | random lane skews and rx_clk phases (exit criterion 2) | constant latency, no overflow or underflow | 100 of 100 seeds, 2,000 draws, latency 23 in every draw, 0 overflows, 0 underflows | make bench-seeds, commit e2ae61e (RTL as of the AXI core-reset fix, dcd0382) |
-| coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | T12, sign-off command, C3 |
-| mutants caught | signoff's draw | top: 100% and 95% of control mutants; lane: 30 of 30 and 18 of 20 with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses) | T12 and L11, sign-off command, C3 |
-| top setup and hold, both modes, every corner | met | T13: setup +35.4 ps at SS, hold +4.6 ps at FF; T12: setup -60.8 ps at SS (miss) | T13 and T12, sign-off command |
-| top sign-off | SIGNOFF PASS | T13: 27 of 28 checks pass, levels fails (no lane run in its build folder); T12: SIGNOFF FAIL (slack, crossings, a stale pending row) | T13 trial; T12, C3 |
-| slew at the top | 320 ps | none over | T12 and T13, sign-off command |
-| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | 506.1 ps, 108.0 ps at SS (miss, listed); 387.7 ps, 92.8 ps at TT; 320.9 ps, 84.0 ps at FF | T13, make measure-top |
-| axi_clk insertion and skew | 420 ps, 80 ps | 417.7 ps, 45.0 ps at SS; 252.0 ps, 31.2 ps at FF | T13, make measure-top |
-| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 264.2 ps, 22.4 ps at SS at most | T13, make measure-top |
-| port skew at the top's port registers | 44.4 ps | 25.2 ps (T13); every clock item met in T12 | T13 and T12, sign-off command |
-| hold buffers, top | none | 1,208 after detailed routing (19, 406 and 104 added by the hold stages) | T12 |
-| static IR drop at the top | 2.5% | 1.69% VDD (SRAMs at 5 mW) | T12, sign-off command, C3 |
-| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T12, sign-off command, C3 |
-| utilization, top band | 53% | 54.7% (within the check's 2 points) | T12, make measure-top, C3 |
-| SLVT share, top | at most 28% | 3.6% of 21,626 cells | T12, make measure-top, C3 |
-| channels between lanes | at most 10 um | 5.112 um | T12, make measure-top, C3 |
-| scan chains, top | 36, none on a first stage | all 36 flushed, 29,057 flops | T12, make scan-shift-top, C3 |
-| flat timing of the whole design | met | T13: func setup +14.7 ps at SS, func hold -5.0 ps at FF (miss, listed); T12: shift setup +298.8 ps, shift hold -4.9 ps at FF | T13 and T12, make measure-top |
-| hand-off views read back and timed | every view | passed (both levels, SS and FF) | T12, make handoff-check, C3 |
-| power of the block (bench workload) | none | 181.7 mW at TT, each SRAM at 5 mW | T12, sign-off command, C3 |
+| coverage of lines and branches | 90% | top 99.78% of lines, 99.37% of branches | T18, sign-off command, C4 |
+| mutants caught | signoff's draw | top: 100% and 95% of control mutants (T18, C4); lane: 30 of 30 and 18 of 20 with the lane's own bench (29 and 15 by the top's bench alone, which is what counts at a release; 2 survivors, listed under weaknesses) | T12 and L11, sign-off command, C3 |
+| top setup and hold, both modes, every corner | met | T18: setup -40.8 ps at SS (miss, listed), hold +4.6 ps at FF; T13: setup +35.4 ps, hold +4.6 ps | T18, sign-off command, C4; T13 trial |
+| top sign-off | SIGNOFF PASS | T18: SIGNOFF FAIL, 26 checks pass, slack and electrical fail (both listed); T13: 27 of 28 (levels, no lane run in its folder) | T18, C4; T13 trial |
+| slew at the top | 320 ps | T18: one pin at 344.8 ps at SS (wire6606/A, miss, listed); T12, T13: none over | T18, sign-off command, C4 |
+| core_clk insertion and skew across the hierarchy | 595 ps, 100 ps | T18: 485.6 ps, 120.7 ps at SS and 371.0 ps, 105.4 ps at TT (misses, listed); 307.5 ps, 97.3 ps at FF. T13: 108.0 ps at SS | T18, make measure-top, C4 |
+| axi_clk insertion and skew | 420 ps, 80 ps | 387.6 ps, 22.8 ps at SS; 234.4 ps, 24.2 ps at FF | T18, make measure-top, C4 |
+| rx_clkN insertion and skew, each lane in the top | 350 ps, 80 ps | 264.1 ps, 22.4 ps at SS at most | T18, make measure-top, C4 |
+| port skew at the top's port registers | 44.4 ps | 21.5 ps at SS (0 of 95 core_clk port registers over) | T18, sign-off command, C4 |
+| hold buffers, top | none | 1,265 after detailed routing (18, 352 and 108 added by the hold stages) | T18, C4 |
+| static IR drop at the top | 2.5% | 1.69% VDD, 1.50% VSS (SRAMs at 5 mW) | T18, sign-off command, C4 |
+| top router violations, DRC, LVS | 0, clean | 0, passed, passed | T18, sign-off command, C4 |
+| utilization, top band | 53% | 54.7% (within the check's 2 points) | T18, make measure-top, C4 |
+| SLVT share, top | at most 28% | 4.5% of 21,605 cells | T18, make measure-top, C4 |
+| channels between lanes | at most 10 um | 5.112 um | T18, make measure-top, C4 |
+| scan chains, top | 36, none on a first stage | all 36 flushed, 29,057 flops | T18, make scan-shift-top, C4 |
+| flat timing of the whole design | met | T18: func hold +4.6 ps and shift hold +3.3 ps at FF (met; T13 read -5.0 ps before the lane views' change), func setup -40.8 ps at SS (miss, listed) | T18, make measure-top, C4 |
+| hand-off views read back and timed | every view | passed (both levels, SS and FF) | T18 and L12, make handoff-check, C4 |
+| power of the block (bench workload) | none | 181.5 mW at TT, each SRAM at 5 mW | T18, sign-off command, C4 |
 
 ## Release 1.0
 
 Release 1.0 is not made: the design is **not signed off**, because the top level has no sign-off pass from a clean
-run. The clean run C3 of `make signoff` (started on commit 054def6 and moved to 017b3ed before any stage that reads the
-changes ran) gave:
+run. The clean run C4 of `make signoff` started at 16:07 UTC on commit 7430559 from an empty build folder. Its first
+top (T14) was stopped in detailed routing, after a scan_clk net had been routed down a channel and back; the clone was
+moved to commit e5dee1c, which routes the scan clock's trunk as a clock, and `make signoff` ran again in the same
+folder at 17:58, skipping every stage whose inputs were unchanged and building the top again from its tree stage (T18).
+It ended at 20:36:12 UTC (see runs/clean_run_L12_T14_T18.rst):
 
 | level | sign-off command | own checks |
 |---|---|---|
-| `bfe_lane` (L11) | SIGNOFF PASS, 26 checks; `signoff run --release`: SIGNOFF PASS, 27 checks | all pass |
-| `tourmaline_bfe` (T12) | SIGNOFF FAIL: slack open (setup -60.8 ps at SS), crossings failed (32 unlisted scan-input crossings, listed since), clocks failed only on a stale pending row (every clock item met) | core_clk skew 108.1 ps at SS, flat hold -4.9 ps at FF; scan shift, utilization, hand-off views pass |
+| `bfe_lane` (L12) | SIGNOFF PASS, 26 checks | all pass |
+| `tourmaline_bfe` (T18) | SIGNOFF FAIL: 26 checks pass; slack fails (setup -40.8 ps at SS, 5 endpoints), electrical fails (one pin at 344.8 ps against 320 ps) | core_clk skew 120.7 ps at SS and 105.4 ps at TT, flat setup -40.8 ps; flat hold (+4.6 ps func, +3.3 ps shift), utilization, the other clocks, scan shift (36 chains, 29,057 flops) and the hand-off read-back pass |
 
-T13 (T12's routes through the ECO again, commit 0ecf48f, in a trial build folder, not a clean run) passed 27 of the
-top's 28 sign-off checks (setup +35.4 ps, hold +4.6 ps, port skew 25.2 ps, IR drop 1.69%, DRC and LVS clean, crossings
-with the new entry) and failed only levels: that build folder holds no sign-off run of the lane's own on its lane GDS,
-a second stream of L11's layout (the lane databases are identical). Its own checks leave two misses, listed in
-signoff/pending: core_clk skew 108.0 ps at SS against 100 ps, and flat hold -5.0 ps at FF in both
-modes on the lanes' psum_data outputs. The lane's mutant survivors 90 and 102 are listed there too. A clean `make signoff`
-on the current commit has not been run.
+Open in signoff/pending: the top's setup and its one slew, the core_clk skew, flat setup, and the lane's mutant
+survivors 90 and 102. `signoff run --release` was not run on C4's levels, since the top is not signed off; L11, whose
+layout L12 repeats, passed it with 27 checks in C3.
 
 ## Using it
 
@@ -96,13 +96,13 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
-From RTL to GDS on this machine, the lane takes about 40 minutes (L11: placement 2, the clock trees and hold stages 2,
-global routing 1.5, detailed routing 11, the two ECO stages 10 each, views 1.7) and the top about 1 hour 53 minutes
-(T12: tree stage 5, global routing 6.5, setup and hold stages 2.5, detailed routing 31, ECO stages 27, 19, 18 and 0.5).
-`make signoff` from an empty build folder (C3) took 3 hours 54 minutes, from 10:30:42 to 14:24:39 UTC, with the top's
-final database written after 2 hours 36 minutes; the lane's sign-off run took 67 minutes at `-j 6` and the top's 45 at `-j 8`, beside other runs. It
-ended with top-signoff and measure-top failed (see the Release 1.0 section). `make ci` took 11 minutes 44 seconds on a clean
-clone of commit 983bacb with an empty HOME, beside a sign-off run. `make bench-seeds`
+From RTL to GDS on this machine, the lane takes about 40 minutes (L12: placement 2, the clock trees and hold stages 2,
+global routing 1.5, detailed routing 12, the two ECO stages 9 and 10, views 1.7) and the top, from its tree stage,
+1 hour 39 minutes (T18: tree stage 3.5, global routing 10.5, setup and hold stages 1.5, detailed routing 21, ECO stages
+21, 13, 14 and 15). The clean run C4 started at 16:07:14 UTC; after its restart from the top's tree stage at 17:57:56
+the top's final database was written at 19:37, the lane's sign-off run took 40 minutes at `-j 6` and the top's 28 at
+`-j 8`, and the run ended at 20:36:12 with top-signoff and measure-top failed. C3, with no restart, took 3 hours 54 minutes. `make ci` took 10
+minutes 29 seconds on a clean clone of commit 4347373 with an empty HOME, beside the sign-off run. `make bench-seeds`
 (100 seeds of the 20-draw skew run) took 13 minutes 43 seconds at four jobs on commit e2ae61e.
 
 ## RTL freeze
@@ -139,7 +139,9 @@ that covers each finding. The run table and the records of the runs that decided
   global route fills those rows, and every incremental global route afterwards sends changed nets with pins there down
   the channels between lanes and along the strip below them (90 detours in a T12 trial). The flow keeps the edits after
   global routing few and measures each ECO's detours (none in C3); a full route follows an ECO stage only when one
-  detours. Moving those SRAMs north would cure it but changes the floorplan.
+  detours. In C4's first top (T14) the first global route itself sent a scan_clk net down a channel and back, and the
+  scan clock's trunk now carries the clock routing rule (commit e5dee1c). Moving those SRAMs north would cure it but
+  changes the floorplan.
 - The top's ECO estimates the nets it changes from placement, which read about 70 ps optimistic on T12's worst path
   (+11.5 ps estimated, -60.7 ps extracted), so its setup repair aims 90 ps high (T13 read +35.1 ps). A larger change
   could still come out short.
@@ -176,8 +178,15 @@ that covers each finding. The run table and the records of the runs that decided
   cycle with scan_clk the rx-to-core synchronizer inputs would see that skew.
 - The lane views' checks carry the derates' share of each input's worst path, taken at a fixed clock-port slew
   (30 ps at SS, 17 ps at FF); a top that delivers a slower clock edge to the lanes reads them slightly optimistic.
-  Flat timing of T13 reads hold -5.0 ps at FF from the lanes' psum_data registers into the columns, where the views
-  read +4.6 ps (listed in signoff/pending).
+  The timing-model writer takes each output's arc from its longest path, so the lane's TT and FF views are moved to
+  the shortest (Tourmaline-BFE integration, How the views are made); with that, flat timing and the views agree on the
+  lanes' outputs at FF within 0.5 ps on T13's databases, and T18's flat hold passes.
+- The top's first ECO stage runs a full global route when one rerouted net detours. In T18 one of 743 did, and the
+  stage's setup went from +7.5 ps estimated to -111.4 ps extracted (-40.8 ps after the last stage); without the full
+  route the same stage read -22.1 ps in a trial. The ECO's setup margin of 90 ps did not cover either.
+- The register tree's cluster drivers sit at the H-tree's taps, up to 63 um from their leaves, and the late leaves and
+  SRAM read clocks behind them set the core_clk skew (listed). Moving them to their leaves in the tree stage (T15 to
+  T17) disturbed the hand-built trunks' routes and was not adopted.
 
 ## Tools
 
