@@ -68,13 +68,17 @@ print_figures "$::env(ECO_MODE) before repair" $corner $before
 lassign $before setup_before _ hold_before _ slews_before
 
 # Decide what needs repair
+# Setup is repaired to its margin once the slack falls below the trigger:
+# the first stage repairs below the margin itself, the touch-up stages at the
+# end only where the extraction shows a miss, so that they change few nets.
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+set setup_trigger $::env(ECO_SETUP_TRIGGER_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set repairs {}
 foreach repair $::env(ECO_REPAIRS) {
     switch $repair {
         design { set needed [expr {$slews_before > 0}] }
-        setup { set needed [expr {$setup_before < $setup_margin}] }
+        setup { set needed [expr {$setup_before < $setup_trigger}] }
         hold { set needed [expr {$hold_before < $hold_margin}] }
         default { error "eco: unknown repair $repair" }
     }
@@ -230,16 +234,22 @@ if {[llength $repairs]} {
     set detours [count_detours $touched]
     puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
 
-    # Route every net again globally after a detour
-    # The incremental route detours changed nets with pins in the rows above
-    # lanes 0 to 3 down the channels and along the strip below the lanes (60
-    # of 367 in T11's first stage), while a full route of T11's routed top
-    # detoured 5 of its 22,073 nets. The router then takes only the nets
-    # without wires, on their new guides.
-    if {$detours} {
+    # Route every net again globally after many detours
+    # The incremental route detoured changed nets with pins in the rows above
+    # lanes 0 to 3 down the channels and along the strip below the lanes (102
+    # of 520 in T8, 60 of 367 in T11's first stage), while a full route of
+    # T11's routed top detoured 5 of its 22,073 nets. The router then takes
+    # only the nets without wires, on their new guides. A full route moves the
+    # guides of every changed net, though: after one detour in 743 nets, T18's
+    # first stage met +7.5 ps on its estimates and read -111.4 ps extracted
+    # with the full route, -22.1 ps without it. Hence the full route only
+    # above a share of detours.
+    if {$detours * 100.0 > $::env(ECO_DETOUR_PERCENT) * $rerouted} {
         global_route -congestion_report_file $reports/${stage}_congestion.rpt
         set detours [count_detours $touched]
         puts "eco: $detours of $rerouted nets with a detour of over 40 um after a full global route"
+    } elseif {$detours} {
+        puts "eco: at most $::env(ECO_DETOUR_PERCENT)% of the nets detour, no full global route"
     }
     global_connect
     check_supplies

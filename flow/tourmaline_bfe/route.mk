@@ -149,7 +149,8 @@ top-route: top-groute
 # once routed); at 10% a trial at global routing showed 1 of 315. Hold
 # endpoints that repair_timing leaves (RSZ-0064) get a delay buffer at the pin.
 # $(1) stage, $(2) stage before it, $(3) mode, $(4) SDC, $(5) corner,
-# $(6) repairs, $(7) hold margin in ps
+# $(6) repairs, $(7) hold margin in ps, $(8) setup margin in ps, $(9) the
+# setup slack in ps below which setup is repaired
 # The setup repair aims 90 ps high: with 10 ps, T12's first stage read +11.5
 # ps on its estimates and -60.7 ps once routed and extracted. With 90 ps the
 # resizer stopped at +34.1 ps on T12's routes and the extraction read +35.1
@@ -170,13 +171,31 @@ TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_PARTITION_PINS ?= u_lane*/*
 TOP_ECO_PARTITION_SLEW_PS ?= $(LANE_INPUT_SLEW_LIMIT_PS)
 
-TOP_ECO_LAST := 5_eco_slew_SS
+# Touch-up stages at SS, before the hold stages
+# The ECO times the nets it changes on placement estimates, and its routes
+# change the coupling of their neighbours: in T18 the first stage read -1.4 ps
+# before repair, +7.5 ps on its estimates and -22.1 ps extracted (in a trial
+# without the full global route), and a net that the first stage made read
+# 232 ps of slew at its load until a later stage routed a net beside it
+# (344.8 ps). Two stages at SS therefore repair slew and setup once more on
+# the extraction of the stage before, each only where that extraction shows
+# a miss, and to a smaller margin than the first stage's so that they change
+# few nets. The second does nothing when the first leaves no miss. Hold comes
+# last: in T18 the two hold stages moved setup at SS by 0.6 ps and left the
+# slews as they were, while a setup repair can speed up a hold path.
+TOP_ECO_TOUCH_MARGIN_PS ?= 40
+TOP_ECO_LAST := 5_eco_shift_FF
+
+# Full global route after detours
+# Above this share of changed nets routed with a detour of over 40 um
+# (eco.tcl), the stage routes every net again globally.
+TOP_ECO_DETOUR_PERCENT ?= 5
 
 # Global routing of the changed nets
-# The stage ends with a full global route with the route stage's adjustments.
-# With those the incremental route had sent 102 of 520 changed nets on
-# detours of 40 to 220 um in T8 (to the die's south edge and back), and even
-# without adjustments it detoured 60 of 367 in T11.
+# The incremental route runs with the route stage's adjustments. With those
+# it had sent 102 of 520 changed nets on detours of 40 to 220 um in T8 (to the
+# die's south edge and back), and even without adjustments it detoured 60 of
+# 367 in T11; in T18 it detoured 1 of 743.
 TOP_ECO_GROUTE_ADJUSTMENTS ?= $(TOP_GROUTE_ADJUSTMENTS)
 
 define top_eco
@@ -185,7 +204,8 @@ define top_eco
 	    $(TOP_FLOW)/eco_edits.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
 	  -s ECO_INPUT=$(TOP_BUILD)/$(2).odb -s ECO_SPEF=$(TOP_BUILD)/$(2).spef -s ECO_MODE=$(3) -s ECO_SDC=$(4) \
-	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) -s ECO_HOLD_MARGIN_PS=$(7) \
+	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(8) -s ECO_SETUP_TRIGGER_PS=$(9) -s ECO_HOLD_MARGIN_PS=$(7) \
+	  -s ECO_DETOUR_PERCENT=$(TOP_ECO_DETOUR_PERCENT) \
 	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
@@ -197,10 +217,11 @@ define top_eco
 endef
 
 top-eco: top-route
-	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS))
-	$(call top_eco,5_eco_hold_FF,5_eco_setup_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS))
-	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS))
-	$(call top_eco,5_eco_slew_SS,5_eco_shift_FF,func,$(TOP_FUNC_SDC),SS,design,$(TOP_ECO_HOLD_MARGIN_PS))
+	$(call top_eco,5_eco_setup_SS,5_route,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS),$(TOP_ECO_SETUP_MARGIN_PS))
+	$(call top_eco,5_eco_touch1_SS,5_eco_setup_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
+	$(call top_eco,5_eco_touch2_SS,5_eco_touch1_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
+	$(call top_eco,5_eco_hold_FF,5_eco_touch2_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
+	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
