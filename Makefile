@@ -545,7 +545,7 @@ CI_DESIGN_CORES := 3
 
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-lane-design ci-top-function ci-flow
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: every check passed"
 
 ci-lane-design:
 	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design,coverage -j $(CI_DESIGN_CORES) \
@@ -556,7 +556,8 @@ ci-top-function:
 	  --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-flow:
-	$(MAKE) --no-print-directory -j 1 reset-x lane-place lane-check lane-early top-early SIGNOFF_CORES=$(CI_DESIGN_CORES)
+	$(MAKE) --no-print-directory -j 1 model-check model-check-selftest reset-x lane-place lane-check lane-early top-early \
+	  SIGNOFF_CORES=$(CI_DESIGN_CORES)
 
 # ---------------------------------------------------------------------------
 # Later stages and own measurements
@@ -567,3 +568,4 @@ include flow/measure/measure.mk
 include flow/measure/power.mk
 include tests/scan_shift/scan_shift.mk
 include tb/seeds.mk
+include tb/model.mk
