@@ -68,9 +68,9 @@ the clock trees (1.25 points), hold buffers (0.9 point) and taps (0.6
 point). L9 places with -keep_resize_below_overflow 0, repairs the scan_en
 tree with buffers up to BUFx5, lets hold repair use the HB delay cells, and
 builds the lane's trees in clusters of 30 within 30 um (with 20 the tree on
-the new placement read 64.6 ps of core_clk skew at the tree stage). A
-development run tried area recovery by power (repair_timing -recover_power)
-as well: it saved 0.03 points and cost 5.7 ps of setup, and was left out.
+the new placement read 64.6 ps of core_clk skew at the tree stage). A trial
+of area recovery by power as well (repair_timing -recover_power) saved 0.03
+points and cost 5.7 ps of setup, and was left out.
 
 =========================================  ==========  ==========
 lane (make lane-final, make measure-lane)  L8          L9
@@ -154,7 +154,7 @@ routed again; the interrupted passes left 6,219 violations, and the rounds
 that followed settled at 464 (136 metal spacing, 114 shorts, 90 end-of-line
 keep-outs), most of them between the trunk nets with the double-spacing rule
 (lane_trunk, write_trunk, axi_register_root) and the rails on M1 and M2.
-Two cleanup rounds did not move the count, and the run was stopped there
-for lack of time, so T9 has no ECO database, no GDS and no sign-off run.
+Two cleanup rounds did not move the count, and the run was stopped there,
+so T9 has no ECO database, no GDS and no sign-off run.
 Detailed routing of the whole top had given 0 violations with the same
 rule, so the failure lies in the ECO's rerouting after an interrupted pass.

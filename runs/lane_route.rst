@@ -46,8 +46,9 @@ First sign-off run on L5
 These checks had nothing left to fail, so their pending rows were removed:
 placement, grid, routing, DRC, LVS, slack, clocks, corners, electrical,
 sdc, constrained, exceptions, macros, antenna and coverage. The size check
-passed (19,618 of the 54,000 cells planned), and the bench passed with the
-lane tested in place as ``u_lane0`` to ``u_lane7``. The run's own words::
+passed (19,618 cells against the specification's ceiling of 54,000), and the
+bench passed with the lane tested in place as ``u_lane0`` to ``u_lane7``. The
+run's own words::
 
     FAIL  slack        30 of 31 items passed, 45 s
             fail pending/*: nothing fails under the pending row bfe_lane:slack: remove the row

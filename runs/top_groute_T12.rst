@@ -62,7 +62,7 @@ none reached detailed routing.
    incremental route and not from the wires or the placement.
 3. (c00d205, 0cf3f80) A full route after every round of edits. The second
    full route took 11 min 25 s (the first 5 min 30 s), and the stage stopped
-   on a report that only a verbose route prints. Stopped for time.
+   on a report that only a verbose route prints. This try went no further.
 4. (054def6, 2c57d61) Edits routed incrementally and one full route at the
    stage's end. That route left six gcells over capacity (M4 and M6) and the
    register leaves that the stage had moved onto the nets above them read up

@@ -25,8 +25,9 @@ M8 straps are 2 um wide at 6.48 um a rail, and each bump column has three
 M9 straps. Each 16 um pad is given to the analysis as eight feed points
 along each strap under it. The SRAM adder (``macro_mw``) raises each SRAM
 to 5 mW. The trial figures came from the sign-off command's own drop script,
-run by hand on T6's routed database with the new supply wires transplanted;
-T7's sign-off run then read the same figures on the rebuilt layout.
+run outside the flow on T6's routed database with the new supply wires in
+place of the old ones. T7's sign-off run then read the same figures on the
+rebuilt layout.
 
 ==============================  ==================  ==================
 run                             VDD                 VSS
