@@ -259,6 +259,35 @@ In the workload of run T6 the lowest Liberty power was 3.156 mW among the
 ``fakeram_256x64`` instances and 4.680 mW among the ``fakeregfile_128x64``
 instances, so the sign-off configuration adds 1.8444 mW and 0.3201 mW.
 
+Cell estimate
+-------------
+
+Before the first synthesis the outline was sized from the estimate below,
+with an average cell area of 0.126 um2 and about 3,000 flip-flops a lane.
+
+=======================================================  ===============
+unit                                                     cells, estimate
+=======================================================  ===============
+front end (block lock, descrambler, marker)              1,500
+elastic buffer, 16 x 65 flip-flops and read multiplexer  4,500
+MAC array, four units                                    17,000
+sample, weight and output registers, control             3,000
+scan, clock gates, synchronizers                         1,000
+lane                                                     27,000
+top                                                      13,000
+all levels, 8 x 27,000 + 13,000                          229,000
+=======================================================  ===============
+
+A lane of 27,000 cells takes 3,402 um2, which at 58% needs 5,866 um2 of
+core and fits the 45 x 140 um outline. The top's 13,000 cells take
+1,638 um2, and with the 7,865 um2 of SRAM the band needs 17,930 um2 at 53%,
+which is 44 um across the 407.808 um core. With the margins that first
+outline was 410 x 186.2 um.
+
+The first synthesis sets ``MAC_UNITS`` (3 or 4) to the value whose lane
+comes nearest 27,000 cells. If four units still fall short, the estimate is
+corrected to the lane as built, and no logic is added to reach it.
+
 Measured figures
 ----------------
 
@@ -267,7 +296,7 @@ SS and hold at FF. Cell counts exclude taps and end caps. No power analysis
 has run yet.
 
 =======================================  ============  =========================  ======
-figure                                   plan          measured                   run
+figure                                   estimate      measured                   run
 =======================================  ============  =========================  ======
 die                                      410 x 186.2   410 x 193.32               T3
 ``bfe_lane`` cells, synthesized                        20,630                     L4
@@ -295,17 +324,18 @@ IR drop, ``tourmaline_bfe``              2.5%          18.9% VDD, 16.9% VSS     
 =======================================  ============  =========================  ======
 
 The lane is built with all four MAC units, the largest ``MAC_UNITS`` that the
-64-bit weight port can feed, and still has fewer cells than the plan's 27,000.
-The planned size is therefore corrected to the lane as built, not padded. Its
-cells are larger than the plan assumed (0.142 against 0.126 um2), so its cell
-area and outline match the plan all the same.
+64-bit weight port can feed, and still has fewer cells than the estimated
+27,000 (Cell estimate). The estimate is therefore corrected to the lane as
+built, not padded. Its cells are larger than the estimate assumed (0.142
+against 0.126 um2), so its cell area and outline match the estimate all the
+same.
 
-The top has 18,907 placed cells against the plan's 13,000. Of its 16,556
+The top has 18,907 placed cells against the estimated 13,000. Of its 16,556
 synthesized cells, the occasion map and the AXI4-Lite slave take about 7,500
 and the datapath (columns, adder tree, combiner, formatter) about 9,000. The
 band is sized for the cells as built, which is why it is 49.54 um high
-rather than the planned 44 um. All levels together hold
-8 x 23,906 + 18,907 = 210,155 placed cells against the planned 229,000.
+rather than the estimated 44 um. All levels together hold
+8 x 23,906 + 18,907 = 210,155 placed cells against the estimated 229,000.
 
 The top maps its adders as Kogge-Stone prefix adders. Before the placement
 stage's repair its worst setup paths were in the occasion map and the

@@ -32,9 +32,9 @@ L3 also added the placement gates. The gate found 6,866 of 48,586 supply pins
 open in L2's database, on buffers that repair had added after the last
 global_connect. L3 connects them and checks every supply pin.
 
-The lane is smaller than the plan's estimate: 20,630 cells after synthesis and
-23,328 after placement against 27,000, with all four MAC units (the largest
-value that the 64-bit weight port can feed). The outline is therefore 45 x
-136 um, sized for 58% once the flip-flops become scan flip-flops; it is at
-54.5% before that swap. The hold misses (-5 ps) are input ports straight into
+The lane has 20,630 cells after synthesis and 23,328 after placement, fewer
+than the estimated 27,000 (Tourmaline-BFE floorplan, Cell estimate), with
+all four MAC units (the largest value that the 64-bit weight port can
+feed). The outline is therefore 45 x 136 um, sized for 58% once the
+flip-flops become scan flip-flops; it is at 54.5% before that swap. The hold misses (-5 ps) are input ports straight into
 registers with ideal clocks, left to the clock-tree stage.

@@ -19,10 +19,11 @@ SLVT share             7.8%         7.8%         3.2%         3.1%
 
 Scan added 307 um2 to the lane: 229 for the scan cells, 9 for the SI ties,
 about 22 for the ``scan_en`` buffer tree and the rest in repair. On the
-136 um outline that was 59.8%, so the lane went back to the plan's 140 um
-(58.2%). The top's band was first sized from its synthesized cells and
-placed at 55.4%; the floorplan script now allows for the 16% that the
-``scan_en`` tree, port buffers and repair add, and the band places at 53.0%.
+136 um outline that was 59.8%, so the lane went back to the 140 um of the
+first outline (Tourmaline-BFE floorplan, Cell estimate), at 58.2%. The top's
+band was first sized from its synthesized cells and placed at 55.4%; the
+floorplan script now allows for the 16% that the ``scan_en`` tree, port
+buffers and repair add, and the band places at 53.0%.
 The floorplan check failed on the 55.4% (allowed 51% to 55%) and passes now::
 
     FAIL band utilization 55.4% of 19322 um2 (target 53%, allowed 51% to 55%)
