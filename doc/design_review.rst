@@ -155,15 +155,18 @@ Plan review
        rejected
    * - 14
      - medium
-     - The 16 SRAMs put about 80 mW into the band of about 410 x 44 um planned, about
-       4.4 W/mm2. Scaled from 1.3% at 1.6 W/mm2, the band would drop about
+     - The 16 SRAMs put about 80 mW into the band of about 410 x 44 um of
+       the first outline (Tourmaline-BFE floorplan, Cell estimate), about
+       4.4 W/mm2. An estimate scaled from a drop of 1.3% at 1.6 W/mm2, a
+       figure with no run in this repository, put the band's drop at about
        3.6%, against the 2% then left for the top. Adding 5 mW to each
        SRAM's Liberty power would count 8 to 9.5 mW a macro.
      - The IR-drop limit is shared as 0.5% in the partition and 2.5% at the
-       top. Bumps at about 35 um pitch over the band and the partition
-       row are the analysis's sources, and the top's analysis adds 5 mW less each SRAM's own
-       Liberty power, so that each SRAM totals 5 mW.
-     - IR analysis at sign-off, both levels
+       top. Bumps at about 35 um pitch over the band and the partition row
+       are the analysis's sources, and the top's analysis adds 5 mW less
+       each SRAM's own Liberty power, so that each SRAM totals 5 mW.
+     - IR analysis at sign-off, both levels. The top read 1.69% on VDD and
+       1.50% on VSS in T18 (clean run C4).
    * - 15
      - medium
      - Measured over the whole top core outside the partitions, the top's
