@@ -1,14 +1,16 @@
 Clean build C3 and the top's ECO margin (L11, T12, T13)
 =======================================================
 
-``make signoff`` ran from an empty build folder in a fresh clone (run C3),
-started at 10:30:42 UTC on commit 054def6. While the lane was being built the
-clone was moved on three times, each time before any stage or check that
-reads the changed files had run (stages are skipped or rerun by the content
-of their inputs, so the result is that of a clean run on the last commit):
-to 2c57d61 at 10:52 (the top's global-route stage), f65a42c at 11:03 (the
-lane's own bench, the specification and the README) and 017b3ed at 11:12 (the
-top's global-route and repair stages). L11 is its lane and T12 its top.
+``make signoff`` ran from an empty build folder in a clean checkout (run C3),
+started at 10:30:42 UTC on commit 054def6. While the lane was being built,
+the checkout was updated three times in the same build folder: to 2c57d61 at
+10:52 (the top's global-route stage), to f65a42c at 11:03 (the lane's own
+bench and two documents, the Tourmaline-BFE specification and
+Tourmaline-BFE) and to 017b3ed at 11:12 (the top's global-route and repair
+stages). Each update came before any stage or check that reads the changed
+files had run. Stages are skipped or rerun by the content of their inputs,
+so the result is that of a clean run on 017b3ed. L11 is its lane and T12 its
+top.
 
 T13 is T12's detailed routes (copied from C3, identical inputs) taken through
 the four ECO stages again with the setup repair aiming 90 ps high instead of

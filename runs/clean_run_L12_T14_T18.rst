@@ -19,13 +19,13 @@ path, against -5.0 ps flat.
 Starts
 ------
 
-A first start at 15:17 UTC on commit 2d0e1f2 had its clone moved to 6d5326c
-at 15:23, but make had read the Makefile at its start, so the lane's view
-sessions ran the new script without the new setting and wrote the views as
-before. It was stopped at 16:06, during the top's placement.
+A first start at 15:17 UTC on commit 2d0e1f2 had its checkout updated to
+6d5326c at 15:23, but make had read the Makefile at its start, so the lane's
+view sessions ran the new script without the new setting and wrote the views
+as before. It was stopped at 16:06, during the top's placement.
 
 C4 started at 16:07:14 UTC on commit 7430559 from an empty build folder in a
-fresh clone.
+clean checkout.
 
 Lane (L12)
 ----------
@@ -74,11 +74,11 @@ south (-599.5 ps at SS in shift).
 Top, second build (T18)
 -----------------------
 
-At 17:57:56 the clone was moved to e5dee1c and ``make signoff`` started
-again in the same build folder. Every stage whose inputs were unchanged was
+The lane was built on commit 7430559, and the top was rebuilt from its tree
+stage on commit e5dee1c in the same build folder. ``make signoff`` started
+again on e5dee1c at 17:57:56, and every stage whose inputs were unchanged was
 skipped by the content of its inputs (the lane to its views and hand-off,
-the top to its placement), and the top was built again from its tree stage.
-The lane's checks ran again.
+the top to its placement). The lane's checks ran again.
 
 =====================================  ===================  ==================
 stage (T18)                            setup at SS (ps)     hold (ps)
