@@ -58,8 +58,8 @@ shift hold buffers at SS, at FF        19, 406             465, 1,201
 =====================================  ==================  ==================
 
 The net runs along the 5 um of rows between the lanes' north edge and the
-SRAMs over lanes 0 to 3, which the first global route fills (see the README's
-known weaknesses). With its slew at wire5626 the shift mode's clock slew
+SRAMs over lanes 0 to 3, which the first global route fills (Tourmaline-BFE,
+Known weaknesses). With its slew at wire5626 the shift mode's clock slew
 limit would not have held, and no ECO stage repairs slews in shift, so T14
 was stopped in detailed routing at 17:57.
 
