@@ -8,9 +8,9 @@ and sends the beams out at the north pins. The eight partitions (``u_lane0``
 to ``u_lane7``, lane 0 at the west) stand in a row just above the south core
 edge, and the band above them holds all sixteen SRAMs and the top's logic.
 
-Every measured figure below names the run that produced it, run L4 for the
-lane and run T3 for the top, as listed in the run table (Runs). Coordinates
-are in micrometres from the die's south-west corner.
+Every measured figure below names the run that produced it, as listed in the
+run table (Runs). Coordinates are in micrometres from the die's south-west
+corner.
 
 Die and core
 ------------
@@ -182,30 +182,34 @@ the even columns and VSS on the odd ones. The two band rows stand at
 y = 150.7 and 184.24, 33.54 um apart because the band leaves no more room
 for 16 um pads, and the rows over the partition row continue at the 35 um
 pitch at y = 115.7, 80.7, 45.7 and 10.7. Bumps over the partition row are
-needed because the lanes draw about 93 mW, which from the band alone had to
-travel 140 um down the M9 and M8 straps. Each 16 um pad covers its column's
-three M9 straps over their whole length, so the power analysis feeds each
-strap at eight points 2 um apart under every pad. The power grid stage
+needed because the lanes draw about 93 mW (eight times L7's 11.59 mW, in the
+drop analysis of run T6), which from the band alone had to travel 140 um
+down the M9 and M8 straps. Each 16 um pad covers its column's three M9
+straps over their whole length, so the power analysis feeds each strap at
+eight points 2 um apart under every pad. The power grid stage
 writes the bumps and their feed points to ``reports/bumps.rpt``, and the
 sign-off configuration lists the same points as its sources.
 
-====================  ======  ==================  ====================
-grid                  rail    static drop         worst place
-====================  ======  ==================  ====================
-24 bumps over the     VDD     20.2% (141 mV)      ``u_lane6``
-band, M8 1.6 um at    VSS     17.8% (125 mV)      ``u_lane0``
+====================  ======  ==================  ====================  ====
+grid                  rail    static drop         worst place           run
+====================  ======  ==================  ====================  ====
+24 bumps over the     VDD     18.9% (132 mV)      ``u_lane6``           T6
+band, M8 1.6 um at    VSS     16.9% (118 mV)      ``u_lane0``           T6
 21.6 um
-72 bumps over the     VDD     1.69% (11.8 mV)     lane 5 weight SRAM
-die, M8 2 um at       VSS     1.50% (10.5 mV)     lane 0 weight SRAM
+72 bumps over the     VDD     1.69% (11.8 mV)     lane 5 weight SRAM    T7
+die, M8 2 um at       VSS     1.50% (10.5 mV)     lane 0 weight SRAM    T7
 6.48 um
-====================  ======  ==================  ====================
+====================  ======  ==================  ====================  ====
 
-Both rows come from the sign-off command's drop analysis, run by its own
-script on the routed database of run T6 with the new supply wires in place
-of the old ones, the workload of T6, and the SRAM power raised to 5 mW a
-macro. With the M8 straps at 10.8 um the drop was 2.13% on VDD. The lanes
-now drop at most 3.8 mV at their pins, and the worst points are the weight
-SRAMs, which the M5 straps feed through the SRAMs' M4 pins.
+Both rows come from the sign-off runs named. T6 counted each SRAM at its
+Liberty power only. With the SRAM power raised to 5 mW a macro, the sign-off
+command's drop script read 20.2% on VDD and 17.8% on VSS on T6's database
+(Top power grid, ECO stage and second sign-off run (T7), Drop at the
+lanes). T7 counts 5 mW a macro, and T18 read the same drop. The worst
+points of the new grid are the weight SRAMs, which the M5 straps feed
+through the SRAMs' M4 pins. Two figures come from unrecorded trials on T6's
+database and are estimates: 2.13% on VDD with the M8 straps at 10.8 um, and
+at most 3.8 mV of drop inside the lanes, at their pins.
 
 IR-drop budget
 --------------
@@ -288,15 +292,18 @@ The first synthesis sets ``MAC_UNITS`` (3 or 4) to the value whose lane
 comes nearest 27,000 cells. If four units still fall short, the estimate is
 corrected to the lane as built, and no logic is added to reach it.
 
-Measured figures
-----------------
+First placement (L4, T3)
+------------------------
 
-The placed figures use estimated parasitics and ideal clocks, with setup at
-SS and hold at FF. Cell counts exclude taps and end caps. No power analysis
-has run yet.
+The outline was settled on runs L4 and T3, the first placements with scan
+flip-flops. Their figures use estimated parasitics and ideal clocks, with
+setup at SS and hold at FF. Cell counts exclude taps and end caps. The
+figures of the later runs, routed and signed off, are in the run table
+(Runs).
 
 =======================================  ============  =========================  ======
-figure                                   estimate      measured                   run
+figure                                   estimate or   measured                   run
+                                         limit
 =======================================  ============  =========================  ======
 die                                      410 x 186.2   410 x 193.32               T3
 ``bfe_lane`` cells, synthesized                        20,630                     L4
@@ -317,10 +324,6 @@ setup WNS at SS, lane                    0 ps or more  +5.3 ps                  
 hold WNS at FF, lane                     0 ps or more  +0.2 ps                    L4
 setup WNS at SS, top, after repair       0 ps or more  +0.7 ps (-133.8 before)    T3
 hold WNS at FF, top                      0 ps or more  -15.7 ps                   T3
-Liberty power, ``fakeram_256x64``        3.16 mW       3.16 mW                    T5
-Liberty power, ``fakeregfile_128x64``    4.67 mW       4.68 to 4.70 mW            T5
-IR drop, ``bfe_lane``                    0.5%          0.45%                      L7
-IR drop, ``tourmaline_bfe``              2.5%          18.9% VDD, 16.9% VSS       T5
 =======================================  ============  =========================  ======
 
 The lane is built with all four MAC units, the largest ``MAC_UNITS`` that the
