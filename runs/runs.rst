@@ -18,7 +18,7 @@ L4        bfe_lane     place     +5.3          0           +0.2         0 (est.)
 T3        top          place     -133.8/+0.7   -997/0      -15.7        n/m       n/m    2,840       18,907
 L5        bfe_lane     route     +21.0         0           +7.4         0         0      n/m         25,072
 L6        bfe_lane     GDS       +20.8         0           +2.8         0         0      3,705       27,338
-L7        bfe_lane     GDS       +20.9         0           +5.4         0         0      n/m         26,532
+L7        bfe_lane     GDS       +20.9         0           +5.4         0         0      3,646       26,532
 T4        top          place     -164.7/+0.2   -1,139/0    -21.0        n/m       n/m    2,878       18,946
 T5        top          GDS       -32.0         -93         -16.7        0         0      3,207       23,887
 T6        top          GDS       -28.6         -72         -52.6        0         0      n/m         24,018
@@ -42,69 +42,88 @@ T18       top          GDS       -40.8         -91         +4.6         0       
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
-timing repair, and the area is the cell area in the north band (the SRAMs add
-7,865 um2). The lane's area includes its taps. L4 and T3 are the first runs
-with scan flip-flops and the state of the repository at the end of the trial
-netlist. Their records are "Lane placement (L1 to L4)", "Top placement (T1
-to T3)", "Scan flip-flops before placement (L4, T3)" and "Lane clock trees
-and routing (L5)" in this folder. L5 is extracted after detailed routing;
-its DRC count is the router's. L6 is the first lane with stitched scan
-chains and the first judged by a complete sign-off run; its area is the
-sign-off command's cell area. L7 repairs shift hold with scan_en released
-and adds the shift ECO stage. Their record is "Lane with scan chains, first
-full sign-off run (L6)". T4 places the top with stitched chains on L7's
-views, T5 is the first routed top and the first judged by a complete sign-off
-run (its setup, TNS and hold are the sign-off command's, worst mode), and T6
-is the same flow after later changes to the clock tree stage, with the
-flow's own extracted figures only. Their record is "Top clock trees, routing
-and first sign-off run (T5, T6)". T7 is the top after the power grid change, with hold repaired on the
-global routes and the ECO stage after routing; its figures are the sign-off
+timing repair, and the area is the cell area in the north band (the SRAMs
+add 7,865 um2). The lane's area includes its taps.
+
+L4 and T3 are the first runs with scan flip-flops, and the outline was
+settled on their figures (Tourmaline-BFE floorplan, First placement (L4,
+T3)). The records of the first runs are "Lane placement (L1 to L4)", "Top
+placement (T1 to T3)", "Scan flip-flops before placement (L4, T3)" and
+"Lane clock trees and routing (L5)" in this folder. L5 is extracted after
+detailed routing, and its DRC count is the router's.
+
+L6 is the first lane with stitched scan chains and the first judged by a
+complete sign-off run. L7 repairs shift hold with scan_en released and adds
+the shift ECO stage. The area of both is the sign-off command's cell area.
+Their record is "Lane with scan chains, first full sign-off run (L6)".
+
+T4 places the top with stitched chains on L7's views. T5 is the first routed
+top and the first judged by a complete sign-off run, and its setup, TNS and
+hold are the sign-off command's, worst mode. T6 is the same flow after later
+changes to the clock tree stage, with the flow's own extracted figures only.
+Their record is "Top clock trees, routing and first sign-off run (T5, T6)".
+
+T7 is the top after the power grid change, with hold repaired on the global
+routes and the ECO stage after routing. Its figures are the sign-off
 command's, worst mode, and its record is "Top power grid, ECO stage and
-second sign-off run (T7)". T8 is T7's routed top through the three ECO stages that
-replaced T7's one (slew, setup and clock edits at SS, hold at FF, the slews
-left at SS); its figures are the sign-off command's, worst mode, and its
-record is "Top timing ECO in three stages (T8)". L8 is L7's placement taken again from the clock tree
-stage with the scan chains ordered by clock leaf (its sign-off run was stopped after its equivalence check failed on
-a fault of the reorder script); L9 is the lane rebuilt from placement with the script fixed and the utilization
-changes. Their figures are the flow's own (setup after routing, hold after the ECO at FF). T9 is the top rebuilt from
-synthesis on L8's views with the release unit's fix, the new clock tree stage and scan order; its figures are the own
-flat timing of the routed database before the ECO (setup at SS in func, hold at FF in shift), with L9's lane netlist,
-since its first ECO stage stopped in detailed routing. Their record is "Scan order, lane utilization, clock trees in
-the tree stage and lane views with derates (L8, L9, T9)".
+second sign-off run (T7)".
+
+T8 is T7's routed top through the three ECO stages that replaced T7's one
+(slew, setup and clock edits at SS, hold at FF, the slews left at SS). Its
+figures are the sign-off command's, worst mode, and its record is "Top
+timing ECO in three stages (T8)".
+
+L8 is L7's placement taken again from the clock tree stage with the scan
+chains ordered by clock leaf. Its sign-off run was stopped after its
+equivalence check failed on a fault of the reorder script. L9 is the lane
+rebuilt from placement with the script fixed and the utilization changes.
+The figures of both are the flow's own (setup after routing, hold after the
+ECO at FF).
+
+T9 is the top rebuilt from synthesis on L8's views with the release unit's
+fix, the new clock tree stage and scan order. Its first ECO stage stopped in
+detailed routing, so its figures are the own flat timing of the routed
+database before the ECO (setup at SS in func, hold at FF in shift), with
+L9's lane netlist. The record of L8, L9 and T9 is "Scan order, lane
+utilization, clock trees in the tree stage and lane views with derates (L8,
+L9, T9)".
 
 L10 is the lane built from an empty build folder by make signoff (runs C1
-and C2); it came out identical to L9, and its figures are the sign-off
+and C2). It came out identical to L9, and its figures are the sign-off
 command's (SIGNOFF PASS). T10 is the top built in the same clean run on
-L10's views, with the axi_clk leaves delayed in the tree stage; T11 is T10
-taken again from global routing with its late register leaves upsized. The
-figures of both are the flow's own after detailed routing (both corners in
-one session), since the first ECO stage of each did not give a usable
-database: T10's could not route, and T11's routed cleanly but read -666.0 ps
-of setup once extracted. Their record is "Clean build, top clock leaves and
-ECO routing (L10, T10, T11)".
+L10's views, with the axi_clk leaves delayed in the tree stage, and T11 is
+T10 taken again from global routing with its late register leaves upsized.
 
-The hand-off views of run T11's routed top (its 5_route database, before the
-ECO stages), written with a stand-in for axi_clk in the view session, have
-their record "Top Liberty views with the axi_clk arcs (T11)". That record adds no row
-here, because it holds no flow figures of its own.
+The figures of T10 and T11 are the flow's own after detailed routing (both
+corners in one session), since the first ECO stage of each did not give a
+usable database. T10's could not route, and T11's routed cleanly but read
+-666.0 ps of setup once extracted. Their record is "Clean build, top clock
+leaves and ECO routing (L10, T10, T11)".
 
-L11 and T12 are the lane and the top of the clean run C3 of ``make signoff``
-(commit 017b3ed), and T13 is T12's detailed routes taken through the ECO
-stages again with the setup repair aiming 90 ps high (commit 0ecf48f). Their
-figures are the sign-off command's, worst mode and corner; the overflow is
-that of the global-route stage's first route.
-Their record is "Clean build C3 and the top's ECO margin (L11, T12, T13)", and
-the four stopped tries of T12's global-route stage are in "Top repairs before
+The hand-off views of run T11's routed top (its 5_route database, before
+the ECO stages), written with a stand-in for axi_clk in the view session,
+have their record "Top Liberty views with the axi_clk arcs (T11)". That
+record adds no row here, because it holds no flow figures of its own.
+
+L11 and T12 are the lane and the top of the clean run C3 of ``make
+signoff`` (commit 017b3ed), and T13 is T12's detailed routes taken through
+the ECO stages again with the setup repair aiming 90 ps high (commit
+0ecf48f). Their figures are the sign-off command's, worst mode and corner,
+and the overflow is that of the global-route stage's first route. Their
+record is "Clean build C3 and the top's ECO margin (L11, T12, T13)", and the
+four stopped tries of T12's global-route stage are in "Top repairs before
 detailed routing (T12)".
 
 L12 is the lane of the clean run C4 (byte-identical to L11, with the TT and
-FF views moved to the shortest clock-to-output paths), and T18 its top,
-built again from the tree stage on commit e5dee1c after T14, C4's first
-top, was stopped in detailed routing; T14's figures are the flow's after the
-global-route stage's leaf edits. L12's and T18's figures are the sign-off
-command's. T15 to T17 are trials of the tree stage on T12's placement,
-judged at global routing with the flow's figures (T15 before the stage's
-edits; T17 was stopped before its timing was read). Their records are
-"Clean build C4 with the lanes' earliest clock-to-output views (L12, T14,
-T18)" and "Cluster drivers moved to their loads (T15 to T17, stopped at
-global routing)".
+FF views moved to the shortest clock-to-output paths). T18 is its top, built
+again from the tree stage on commit e5dee1c after T14, C4's first top, was
+stopped in detailed routing. T14's figures are the flow's after the
+global-route stage's leaf edits, and L12's and T18's are the sign-off
+command's. Their record is "Clean build C4 with the lanes' earliest
+clock-to-output views (L12, T14, T18)".
+
+T15 to T17 are trials of the tree stage on T12's placement, judged at
+global routing with the flow's figures. T15's are from before the stage's
+edits, and T17 was stopped before its timing was read. Their record is
+"Cluster drivers moved to their loads (T15 to T17, stopped at global
+routing)".
