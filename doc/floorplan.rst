@@ -69,8 +69,8 @@ The lane's width is fixed by the 50 um lane pitch, so only its height follows
 from the cell area. Every flip-flop is a scan flip-flop (SDFH) from the
 floorplan stage on, with SI tied low until the chains are stitched after a
 first global placement, so the lane is sized with its scan multiplexers, the
-SI ties and the ``scan_en`` tree. The 140 um outline puts it at 58.2%, where a 136 um one would give
-59.8%.
+SI ties and the ``scan_en`` tree. The 140 um outline puts it at 58.2%, where a
+136 um one would give 59.8%.
 
 The floorplan script sizes the band before placement. It takes the SRAMs and
 1.16 times the top's cell area after the scan swap, because the top's cells

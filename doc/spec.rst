@@ -169,15 +169,15 @@ Flush
 ~~~~~
 
 When an enabled lane reports an overflow, the unit clears the current symbol
-and the arm is kept, sets ``FLUSH_SEEN``, joins every enabled lane that is up, and
-sends a flush command to every lane of the set. Each lane then discards every
-word that it holds when the command arrives, and every following word up to
-the next SOS. The symbol in which the overflow happened is therefore dropped
-by every lane, even where its SOS was already in the buffer behind older
-words. The flush ends when no lane of the set is flushing. A strobe during a
-flush arms the unit and is inside its window. Lanes that run before the first
-strobe therefore overflow once, flush to the next marker, and start with the
-next strobe.
+and the arm is kept, sets ``FLUSH_SEEN``, joins every enabled lane that is up,
+and sends a flush command to every lane of the set. Each lane then discards
+every word that it holds when the command arrives, and every following word up
+to the next SOS. The symbol in which the overflow happened is therefore
+dropped by every lane, even where its SOS was already in the buffer behind
+older words. The flush ends when no lane of the set is flushing. A strobe
+during a flush arms the unit and is inside its window. Lanes that run before
+the first strobe therefore overflow once, flush to the next marker, and start
+with the next strobe.
 
 An overflow report crosses a synchronizer that the flushing status does not,
 so a lane that overflowed before the command reached it can report it after
@@ -323,13 +323,13 @@ Occasion map
 
 The map holds eight entries. Software writes the shadow copy and commits it
 with ``CONTROL.COMMIT``. The commit takes effect at the next symbol start. A
-commit is checked when it is requested. It is rejected, with
-``COMMIT_ERROR`` set, no commit pending and the active map unchanged, if the
-shadow holds more than one valid PRACH entry, or a valid entry with a tone
-count of zero, a last tone beyond 3,275, a PRACH tone count above 256 or a
-repetition count outside 1 to 12 (checked on every valid entry). An AXI
-reset while a commit is pending clears the shadow, and the pending commit
-then applies the empty map. The active map is empty after a core reset. Writes to the shadow while a commit is
+commit is checked when it is requested. It is rejected, with ``COMMIT_ERROR``
+set, no commit pending and the active map unchanged, if the shadow holds more
+than one valid PRACH entry, or a valid entry with a tone count of zero, a last
+tone beyond 3,275, a PRACH tone count above 256 or a repetition count outside
+1 to 12 (checked on every valid entry). An AXI reset while a commit is pending
+clears the shadow, and the pending commit then applies the empty map. The
+active map is empty after a core reset. Writes to the shadow while a commit is
 pending are dropped with SLVERR.
 
 At each symbol start the map tags every tone. A tone belongs to the running
@@ -340,8 +340,9 @@ A PRACH occasion starts at a symbol start when none is running and the active
 map holds a valid PRACH entry whose occasion number differs from the last one
 completed since reset. The entry is latched and runs for its repetition count,
 one repetition a started symbol, whatever is committed meanwhile. A symbol
-that is abandoned or cleared by a flush still uses up its repetition. An entry with
-the number of the running or last occasion is that occasion, not a new one.
+that is abandoned or cleared by a flush still uses up its repetition. An entry
+with the number of the running or last occasion is that occasion, not a new
+one.
 
 Beam stream
 -----------
