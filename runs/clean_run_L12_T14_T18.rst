@@ -1,5 +1,5 @@
 Clean build C4 with the lanes' earliest clock-to-output views (L12, T14, T18)
-============================================================================
+=============================================================================
 
 What changed before it
 ----------------------

@@ -10,16 +10,16 @@ stitched after the timing-driven placement stopped in ``repair_design``
 (signal 11 in ``sta::dbNetwork::net``), because the placer's own repairs
 leave the resizer holding pins that the stitching removes.
 
-==========================  ========  =========  =========  ==========
-stage                       setup SS  hold FF    hold SS    cells
-==========================  ========  =========  =========  ==========
-placement                   +3.8      +0.1       n/m        24,199
-clock trees, repaired       +10.1     +8.9       +17.7      25,932
-shift hold stage            n/m       +24.7      +48.1      27,305
-global route, repaired      +4.6      +6.7       +11.5      27,333
-detailed route, extracted   +20.8     -4.2       -0.6       27,333
-timing ECO (5 hold buffers) +20.8     +2.8       +11.5      27,338
-==========================  ========  =========  =========  ==========
+============================  ========  =========  =========  ==========
+stage                         setup SS  hold FF    hold SS    cells
+============================  ========  =========  =========  ==========
+placement                     +3.8      +0.1       n/m        24,199
+clock trees, repaired         +10.1     +8.9       +17.7      25,932
+shift hold stage              n/m       +24.7      +48.1      27,305
+global route, repaired        +4.6      +6.7       +11.5      27,333
+detailed route, extracted     +20.8     -4.2       -0.6       27,333
+timing ECO (5 hold buffers)   +20.8     +2.8       +11.5      27,338
+============================  ========  =========  =========  ==========
 
 Figures are in ps, from the flow's own stage summaries with the functional
 SDC, except the shift hold row, which uses the shift SDC. The chains hold
@@ -78,15 +78,15 @@ buffers fell from 2,674 to 1,867, so utilization after the trees is 61.8%
     eco: setup 636.5 ps at SS, hold -2.2 ps at FF and 21.2 ps at SS, repairing
     eco: 5 nets to route again
 
-=================================  ==========  ==========
-figure (sign-off command)          L6          L7
-=================================  ==========  ==========
-setup slack, worst mode and corner +20.8 ps    +20.9 ps
-hold slack, worst mode and corner  -69.0 ps    +3.9 ps
-power                              11.67 mW    11.59 mW
-cell area                          3,705 um2   3,646 um2
-wire length                        95,961 um   94,844 um
-=================================  ==========  ==========
+===================================  ==========  ==========
+figure (sign-off command)            L6          L7
+===================================  ==========  ==========
+setup slack, worst mode and corner   +20.8 ps    +20.9 ps
+hold slack, worst mode and corner    -69.0 ps    +3.9 ps
+power                                11.67 mW    11.59 mW
+cell area                            3,705 um2   3,646 um2
+wire length                          95,961 um   94,844 um
+===================================  ==========  ==========
 
 The second run (36 minutes at ``-j 8``) passed 24 checks. Only the
 crossings stayed open, because the entries named the pointer buses by bus

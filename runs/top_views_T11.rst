@@ -1,5 +1,5 @@
 Top Liberty views with the axi_clk arcs (T11)
-============================================
+=============================================
 
 The hand-off was built on run T11's routed top (its 5_route database and SPEF,
 before the ECO stages) with L10, the final lane and lane views. The top's netlist
