@@ -175,7 +175,10 @@ Plan review
      - The top's utilization is measured over the band north of the
        partition row. The channels and end strips carry hard placement
        blockages.
-     - floorplan check in CI
+     - ``make top-check`` (the floorplan check on the placed top): nine
+       hard blockages over the channels and end strips, no rows or cells
+       beside the lanes, passed on the placement of clean run C5 (identical
+       to T18's). It is not part of CI or of ``make signoff``.
    * - 16
      - medium
      - The planned sizes (``cells``) of 54,000 for the lane and 26,000 for
