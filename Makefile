@@ -448,6 +448,11 @@ top-final-image: top-final
 	  $(call outputs,$(TOP_REPORTS)/6_final.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 
+# scale the routed top's picture for the README
+.PHONY: runs-image
+runs-image: top-final-image
+	convert $(TOP_REPORTS)/6_final.png -resize 1200x runs/tourmaline_bfe_final.png
+
 # ---------------------------------------------------------------------------
 # Four-state reset check
 # ---------------------------------------------------------------------------

@@ -76,8 +76,8 @@ layout L12 repeats, passed it with 27 checks in C3.
 
 ## Using it
 
-You need the machine's tools: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and
-the `signoff` command, which is the project's sign-off; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
+You need the machine's tools: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+ImageMagick for the layout pictures, GNU make, Tcl, Python 3 and the `signoff` command, which is the project's sign-off; the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 (default /opt/orfs/flow).
 
 | command | what it does |
@@ -89,10 +89,13 @@ the `signoff` command, which is the project's sign-off; the ASAP7 platform of Op
 | `make handoff-check`, `make handoff-selftest` | the views read back in a fresh session and timed, as a chip would read them |
 | `make lane-check`, `make top-check` | the floorplan and scan chain check on the placed databases |
 | `make measure-lane`, `make measure-top`, `make measure-selftest` | clock insertion and skew, Gray bus skew, flat timing, utilization and SLVT share |
+| `make measure-top-flat`, `make measure-power-shift` | flat timing of the whole design alone, and power in scan shift |
 | `make scan-shift-lane`, `make scan-shift-top`, `make scan-shift-selftest` | the scan shift simulation through every chain |
 | `make reset-x` | the four-state reset simulation (Icarus) |
 | `make bench` | the self-checking testbench on the RTL |
 | `make bench-seeds` | the 20-draw skew run over seeds 1 to 100, outside CI |
+| `make runs-image` | the routed top's picture, scaled for this page (ImageMagick) |
+| `make model-check`, `make model-check-selftest` | the reference model's own check, and its failure on a model with a broken scrambler tap |
 
 Build output goes to build/. Stages rerun only when the content of their inputs changes.
 
