@@ -39,6 +39,7 @@ T15       top          groute    -803.3        -120,978    -157.8       0       
 T16       top          groute    -135.3        n/m         n/m          0         n/m    n/m         n/m
 T17       top          groute    n/m           n/m         n/m          n/m       n/m    n/m         n/m
 T18       top          GDS       -40.8         -91         +4.6         0         0      3,137       21,605
+T19       top          GDS       +33.4         0           +4.6         0         0      n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -127,3 +128,9 @@ global routing with the flow's figures. T15's are from before the stage's
 edits, and T17 was stopped before its timing was read. Their record is
 "Cluster drivers moved to their loads (T15 to T17, stopped at global
 routing)".
+
+T19 is the ECO of commit 3c94248 (a full global route only above 5% of
+detours, two touch-up stages at SS before the hold stages), run in a scratch
+build folder from T18's detailed routes. Its figures are the sign-off
+command's slack group, the only one run on it besides electrical. Its record
+is "Top ECO with touch-up stages on T18's routes (T19)".
