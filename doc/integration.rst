@@ -520,5 +520,6 @@ stand-alone SDC.
 
 Every ``scan_in`` pin carries a hold check only, because the functional
 constraints declare its setup paths false while the chains hold still. ``make
-handoff-check`` wants both checks on every timed input and fails on those 36
-pins.
+handoff-check`` accepts a hold check alone on an input whose setup paths the
+functional constraints declare false, and wants both checks on every other
+timed input.
