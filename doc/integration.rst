@@ -439,18 +439,18 @@ four. Chain 0 of a lane holds its ``rx_clk`` flip-flops and chains 1 to 3 its
 =============  ==============================  =====================  ==================
 chain          flip-flops                      budget in ``func``     length
 =============  ==============================  =====================  ==================
-4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411 (C2)
-4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576, 577 (C2)
+4L             lane L, ``rx_clkL``             2,048 ps, 40%          1,411
+4L + 1 to      lane L, ``core_clk``            355 ps, 40%            576, 576, 577
 4L + 3
-32             the top's ``axi_clk``           355 ps, 40%            476 (C2)
+32             the top's ``axi_clk``           355 ps, 40%            477
                flip-flops
-33 to 35       the top's ``core_clk``          355 ps, 40%            1,153 each (C2)
-               flip-flops
+33 to 35       the top's ``core_clk``          355 ps, 40%            1,153, 1,153,
+               flip-flops                                             1,154
 =============  ==============================  =====================  ==================
 
-The lengths are those of the placement stage's chain report of each level. The
-clock tree stage orders each chain again by clock leaf, with the same ports,
-flip-flops and lengths. No chain mixes functional clock domains, and none ends
+The lengths are those of the placement stage's chain report of each level in
+clean run C5 (29,057 flip-flops in all). The clock tree stage orders each
+chain again by clock leaf, with the same ports, flip-flops and lengths. No chain mixes functional clock domains, and none ends
 on a synchronizer's first stage. The scan flip-flop (SDFH) has an inverted
 output only, so the data inverts at every stage, and a chain of odd length
 gives the shifted pattern back inverted. The chains hold still in function.
