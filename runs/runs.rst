@@ -40,6 +40,7 @@ T16       top          groute    -135.3        n/m         n/m          0       
 T17       top          groute    n/m           n/m         n/m          n/m       n/m    n/m         n/m
 T18       top          GDS       -40.8         -91         +4.6         0         0      3,137       21,605
 T19       top          GDS       +33.4         0           +4.6         0         0      n/m         n/m
+T21       top          groute    -183.2        -3,212      -151.6       0         n/m    n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -134,3 +135,8 @@ detours, two touch-up stages at SS before the hold stages), run in a scratch
 build folder from T18's detailed routes. Its figures are the sign-off
 command's slack group, the only one run on it besides electrical. Its record
 is "Top ECO with touch-up stages on T18's routes (T19)".
+
+T21 is a trial of the tree stage with the axi_clk registers allowed up to
+414 ps, from C5's placement, judged at global routing with the flow's
+figures. Its record is "axi_clk registers brought up to the core_clk
+registers (T21, stopped at global routing)".
