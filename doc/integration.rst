@@ -149,7 +149,7 @@ criterion                                  measured
    700 ps, bit to bit at most 150 ps, on   at SS, 157.9 ps and 20.4 ps at
    the final routed lane                   FF; write pointer 112.1 ps and
                                            25.4 ps at SS, 56.5 ps and
-                                           18.6 ps at FF (L12, ``make
+                                           18.6 ps at FF (L13, C5, ``make
                                            measure-lane``)
 2. random lane skews over the six-word     100 of 100 seeds of the 20-draw
    range and random ``rx_clk`` phases:     skew run, 2,000 draws, latency 23
@@ -160,16 +160,27 @@ criterion                                  measured
                                            runs of the skew run (seed 1) on
                                            the synthesized and the final
                                            netlists pass from four initial
-                                           states (T18, C4)
+                                           states (T20, C5)
 3. hand-off views built by make from the   ``make handoff``, read back and
    final databases, read back and timed    timed by ``make handoff-check``
-                                           (both levels, C3)
+                                           (both levels, C5)
 =========================================  ==================================
 
 The Gray buses are bounded inside the lane with ``set_max_delay`` that
 ignores clock latency, so their figures do not depend on the lane's place in
 the top; the skew with clock arrivals counts the lane's own trees from its
 pins.
+
+Open items
+----------
+
+Clean run C5 signs off both levels with the sign-off command, with
+``--release`` as well. One of the project's own checks misses its limit:
+the ``core_clk`` skew across the hierarchy is 120.4 ps at SS and 105.1 ps at
+TT against the specification's 100 ps (T20, ``make measure-top``). The
+insertion ranges in the clock table below are the ones to balance against.
+Each open item stands with its figure and cause in the project's pending
+list (signoff/pending).
 
 Clocks
 ------
@@ -196,21 +207,23 @@ SS.
 =================  ==============================  ==================  ==================  ==================
 clock              sinks                           SS                  TT                  FF
 =================  ==============================  ==================  ==================  ==================
-``core_clk``       every register of the           398.1 to 506.1 ps,  295.0 to 387.7 ps,  236.9 to 320.9 ps,
-                   hierarchy, lanes included       skew 108.0 ps       skew 92.8 ps        skew 84.0 ps
-``axi_clk``        every ``axi_clk`` register      372.7 to 417.7 ps,  275.4 to 310.1 ps,  220.9 to 252.0 ps,
-                   and SRAM write clock            skew 45.0 ps        skew 34.6 ps        skew 31.2 ps
+``core_clk``       every register of the           365.8 to 486.2 ps,  266.3 to 371.5 ps,  210.8 to 308.0 ps,
+                   hierarchy, lanes included       skew 120.4 ps       skew 105.1 ps       skew 97.2 ps
+``axi_clk``        every ``axi_clk`` register      365.8 to 387.5 ps,  266.3 to 289.5 ps,  210.8 to 234.2 ps,
+                   and SRAM write clock            skew 21.7 ps        skew 23.1 ps        skew 23.5 ps
 ``rx_clkN``        lane N's ``rx_clk`` registers,  240.6 to 263.1 ps,  171.9 to 188.1 ps,  134.0 to 146.7 ps,
                    from the lane's pin             skew 22.4 ps        skew 16.1 ps        skew 12.7 ps
 =================  ==============================  ==================  ==================  ==================
 
-The ``core_clk`` and ``axi_clk`` figures are those of run T13's final
-database (``make measure-top``), counted from the block's ``core_clk`` pin.
-The ``core_clk`` skew at SS is 8 ps over the specification's 100 ps (listed
-as open). The ``rx_clkN`` figures are those of the routed lane of run C3, the
-same in every lane (``make measure-lane``). Counted from the block's
-``rx_clkN`` pin, the latest ``rx_clkN`` register was at 264.1 ps in T13 at SS
-(241.6 ps the earliest), 188.8 ps at TT and 147.3 ps at FF. The port buffer between the block's pin and that driver adds
+The ``core_clk`` and ``axi_clk`` figures are those of run T20's final
+database (clean run C5, ``make measure-top``), counted from the block's
+``core_clk`` pin. The ``core_clk`` skew is 20.4 ps over the specification's
+100 ps at SS and 5.1 ps over at TT (listed as open), with the ``axi_clk``
+registers the earliest sinks. The ``rx_clkN`` figures are those of the
+routed lane L13 of the same run, the same in every lane (``make
+measure-lane``). Counted from the block's ``rx_clkN`` pin, the latest
+``rx_clkN`` register was at 264.1 ps in T20 at SS (241.6 ps the earliest),
+188.8 ps at TT and 147.3 ps at FF. The port buffer between the block's pin and that driver adds
 its own delay, which no run has measured separately. ``axi_phase`` comes
 straight from the register of the ``axi_clk`` divider, a ``core_clk``
 register, and is timed against its budget below like the other outputs.
@@ -303,8 +316,8 @@ only, and glitches are not counted.
 =========  ==============  ============  ==============================================
 mode       level           power         run
 =========  ==============  ============  ==============================================
-``func``   ``bfe_lane``    10.98 mW      C2, sign-off command, bench workload, TT
-``func``   whole block     181.7 mW      T12, sign-off command, bench workload, TT
+``func``   ``bfe_lane``    10.98 mW      L13 (C5), sign-off command, bench workload, TT
+``func``   whole block     181.5 mW      T20 (C5), sign-off command, bench workload, TT
 ``shift``  ``bfe_lane``    3.35 mW       C2, ``make measure-power-shift``, TT
 ``shift``  whole block     32.3 mW       T10 after detailed routing, before its ECO,
                                          ``make measure-power-shift``, TT
@@ -316,8 +329,8 @@ its clock tree 1.27 mW. In shift the logic behind the flip-flops takes
 toggles every flip-flop in every cycle, the worst case, nearly doubles the
 lane's shift power to 6.34 mW. The whole block's shift figure was taken with
 the same script on the netlist and SPEF of T10's routed database before its
-ECO stages, with the lane of run C2. Eight times the lane's figure is 26.8 mW of it, and the sixteen
-SRAMs take 4.42 mW, of which 2.06 mW is leakage, an estimate from their
+ECO stages, with the lane of run C2. Eight times the lane's figure is 26.8 mW
+of it, and the sixteen SRAMs take 4.42 mW, of which 2.06 mW is leakage, an estimate from their
 typical-only view. Leakage is a small part of the logic's figures at TT
 (0.041 mW of the lane's functional power), but it rises about seven times at
 SS (0.63 V, 100 C): 0.285 mW against 0.038 mW in the lane's shift runs at
@@ -344,9 +357,9 @@ or the analysis must be run again.
 ====================  ======  ==============  ================================
 level                 share   static drop     run
 ====================  ======  ==============  ================================
-``bfe_lane``          0.5%    0.47% (VDD)     C2, sign-off command
-``tourmaline_bfe``    2.5%    1.69% (VDD)     T12, sign-off command, SRAMs at
-                                              5 mW
+``bfe_lane``          0.5%    0.47% (VDD)     L13 (C5), sign-off command
+``tourmaline_bfe``    2.5%    1.69% (VDD)     T20 (C5), sign-off command,
+                                              SRAMs at 5 mW
 ====================  ======  ==============  ================================
 
 Resets and power-up

@@ -40,6 +40,8 @@ T16       top          groute    -135.3        n/m         n/m          0       
 T17       top          groute    n/m           n/m         n/m          n/m       n/m    n/m         n/m
 T18       top          GDS       -40.8         -91         +4.6         0         0      3,137       21,605
 T19       top          GDS       +33.4         0           +4.6         0         0      n/m         n/m
+L13       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T20       top          GDS       +33.4         0           +4.6         0         0      3,135       21,596
 T21       top          groute    -183.2        -3,212      -151.6       0         n/m    n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
@@ -140,3 +142,14 @@ T21 is a trial of the tree stage with the axi_clk registers allowed up to
 414 ps, from C5's placement, judged at global routing with the flow's
 figures. Its record is "axi_clk registers brought up to the core_clk
 registers (T21, stopped at global routing)".
+
+L13 and T20 are the lane and the top of the clean run C5 of ``make signoff``
+on commit 3c94248, both signed off by the sign-off command, and with
+``--release``. L13's layout is identical to L12's, and T20's routes to
+T18's; its ECO repeats T19's. Their figures are the sign-off command's, and
+their record is "Clean build C5 (L13, T20)".
+
+runs/signoff.csv holds the main figures of C5's sign-off runs (L13 and T20),
+written by the sign-off command's ``--record``. The layout picture
+runs/tourmaline_bfe_final.png is made by ``make runs-image`` from T20's final
+database.
