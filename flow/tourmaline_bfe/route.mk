@@ -129,16 +129,14 @@ top-route: top-groute
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
 
 # Timing ECO on the routed top
-# Four stages on the routed database, each against its extracted parasitics
+# Five stages on the routed database, each against its extracted parasitics
 # in a session of one corner (axi_clk is a generated clock, as in the hold
 # stages), each routing again only the nets it changed:
 # - at SS: slew, then setup;
-# - at FF: hold, after the setup repair, so that it cannot undo it;
+# - twice at SS: slew and setup again where the extraction shows a miss;
+# - at FF: hold, after the setup repairs, so that they cannot undo it;
 # - at FF in shift: hold with the shift SDC (symbol_strobe missed by 4.6 ps
-#   in T8, where only the functional mode was repaired after routing);
-# - at SS: the targeted slew repair alone, for the few pins that the first
-#   stage's routing left over the limit (2 in T8, at the inputs of its own
-#   halfway buffers, whose new wires the placement estimate read short).
+#   in T8, where only the functional mode was repaired after routing).
 # Nets that an edit makes or changes are timed on placement estimates. These
 # read about 15% less capacitance than the extraction (T7), so repair_design
 # works to a slew margin of 10%, and the slews it leaves (long routed nets,
