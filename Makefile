@@ -68,7 +68,7 @@ help:
 	@echo "                 make lane-cts lane-groute lane-route lane-final"
 	@echo "top level:       make top-synth top-floorplan top-pdn top-place top-image top-check"
 	@echo "                 make top-cts top-groute top-route top-eco top-final runs-image"
-	@echo "test and CI:     make ci bench bench-seeds mutants model-check reset-x"
+	@echo "test and CI:     make ci bench bench-seeds mutants model-check reset-x check-selftest measure-selftest"
 	@echo "sign-off:        make signoff lane-handoff top-handoff handoff-check"
 	@echo "                 make measure-lane measure-top scan-shift-lane scan-shift-top"
 
@@ -256,11 +256,15 @@ lane-image: lane-place
 	  $(call outputs,$(LANE_REPORTS)/4_place.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 
+# MAC array, synchronizer flops, then the rx_clk tree
+LANE_FINAL_IMAGE_GROUPS := u_mac_array.* *_sync.*_reg
+
 lane-final-image: lane-final
 	@$(STAGE) $(LANE_BUILD) 6_image \
 	  $(call inputs,$(LANE_BUILD)/6_final.odb flow/save_image.tcl) \
 	  -s IMAGE_INPUT=$(LANE_BUILD)/6_final.odb -s IMAGE_OUTPUT=$(LANE_REPORTS)/6_final.png \
-	  -s 'IMAGE_GROUPS=$(LANE_IMAGE_GROUPS)' -s QT_QPA_PLATFORM=offscreen -s IMAGE_ROUTING=true \
+	  -s 'IMAGE_GROUPS=$(LANE_FINAL_IMAGE_GROUPS)' -s IMAGE_CLOCKS=rx_clk -s IMAGE_PINS=true \
+	  -s IMAGE_FILL=false -s IMAGE_RESOLUTION=0.1 -s QT_QPA_PLATFORM=offscreen -s IMAGE_ROUTING=false \
 	  $(call outputs,$(LANE_REPORTS)/6_final.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 
@@ -313,6 +317,8 @@ LANE_ABSTRACT_DB := $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb
 LANE_ABSTRACT_SPEF := $(if $(filter 6_final,$(LANE_ABSTRACT_STAGE)),$(LANE_BUILD)/5_eco_shift.spef)
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_LEF := $(LANE_VIEWS)/bfe_lane.lef
+# A second set of views (CI's) needs its own folder for the stamps and logs.
+LANE_ABSTRACT_BUILD ?= $(LANE_BUILD)
 lane_abstract_target_3_pdn := lane-pdn
 lane_abstract_target_4_place := lane-place
 lane_abstract_target_6_final := lane-final
@@ -377,7 +383,7 @@ TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 .PHONY: lane-abstract top-floorplan top-pdn top-place top-check top-image top-final-image
 
 lane-abstract: $(lane_abstract_target_$(LANE_ABSTRACT_STAGE))
-	$(call abstract_views,$(LANE_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6,$(LANE_INPUT_SLEW_LIMIT_PS),$(LANE_SHORTEST_OUTPUT_CORNERS))
+	$(call abstract_views,$(LANE_ABSTRACT_BUILD),bfe_lane,$(LANE_ABSTRACT_DB),$(LANE_ABSTRACT_SPEF),$(LANE_FUNC_SDC),$(LANE_VIEWS),,M1 M2 M3 M4 M5 M6,$(LANE_INPUT_SLEW_LIMIT_PS),$(LANE_SHORTEST_OUTPUT_CORNERS))
 
 top-floorplan: top-synth lane-abstract
 	@$(STAGE) $(TOP_BUILD) 2_floorplan \
@@ -452,10 +458,13 @@ top-final-image: top-final
 	  $(call outputs,$(TOP_REPORTS)/6_final.png) \
 	  -- $(OPENROAD_RUN) flow/save_image.tcl
 
-# scale the routed top's picture for the README
+# scale the routed pictures for the README and the floorplan
+# The lane's highlight fills come out at 40% brightness, so they are lifted
+# before the palette is cut to keep the file small.
 .PHONY: runs-image
-runs-image: top-final-image
+runs-image: top-final-image lane-final-image
 	convert $(TOP_REPORTS)/6_final.png -resize 1200x runs/tourmaline_bfe_final.png
+	convert $(LANE_REPORTS)/6_final.png -level 0%,70% +dither -posterize 4 -strip PNG8:runs/bfe_lane_final.png
 
 # ---------------------------------------------------------------------------
 # Four-state reset check
@@ -491,9 +500,17 @@ mutants:
 lane-early: lane-place
 	$(SIGNOFF) run signoff/bfe_lane.toml --early $(LANE_BUILD)/4_place.odb -j $(SIGNOFF_CORES)
 
-# judge the top's constraints on its synthesized netlist
-top-early: top-synth
-	$(SIGNOFF) run signoff/tourmaline_bfe.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_CORES)
+# judge the top's constraints on its netlist, or on its placed database
+# CI places the top and sets TOP_EARLY_STAGE=4_place, which also judges the taps.
+TOP_EARLY_STAGE ?= 1_synth
+top_early_target_1_synth := top-synth
+top_early_target_4_place := top-place
+top_early_input_1_synth := 1_synth.v
+top_early_input_4_place := 4_place.odb
+
+top-early: $(top_early_target_$(TOP_EARLY_STAGE))
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --early $(TOP_BUILD)/$(top_early_input_$(TOP_EARLY_STAGE)) \
+	  -j $(SIGNOFF_CORES)
 
 # Full sign-off
 # Builds both levels to GDS and their hand-off views, then runs the sign-off
@@ -564,9 +581,50 @@ ci-top-function:
 	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_top_function
 
+# Top placement in CI
+# CI places the top on views of the placed lane, with their stamps, logs and
+# the top in folders of its own, so that a full build's views of the routed
+# lane and its top are left as they are.
+CI_BUILD := build/ci
+CI_TOP_SETTINGS := TOP_BUILD=$(CI_BUILD)/tourmaline_bfe LANE_ABSTRACT_STAGE=4_place \
+	LANE_ABSTRACT_BUILD=$(CI_BUILD)/bfe_lane LANE_VIEWS=$(CI_BUILD)/bfe_lane/views \
+	CHECK_SELFTEST=$(CI_BUILD)/check_selftest
+
+# Lane views for the top's early run
+# The top's sign-off configuration reads the lane's views from the full build's
+# folder. A checkout without them gets CI's views of the placed lane, which have
+# the same ports; views of the routed lane are left as they are.
 ci-flow:
-	$(MAKE) --no-print-directory -j 1 model-check model-check-selftest reset-x lane-place lane-check lane-early top-early \
+	$(MAKE) --no-print-directory -j 1 model-check model-check-selftest reset-x lane-place lane-check lane-early \
 	  SIGNOFF_CORES=$(CI_DESIGN_CORES)
+	$(MAKE) --no-print-directory -j 1 top-check check-selftest $(CI_TOP_SETTINGS)
+	@for view in bfe_lane.lef bfe_lane_SS.lib bfe_lane_TT.lib bfe_lane_FF.lib; do \
+	  [ -f $(LANE_VIEWS)/$$view ] || { mkdir -p $(LANE_VIEWS); cp -v $(CI_BUILD)/bfe_lane/views/$$view $(LANE_VIEWS)/; }; \
+	done
+	$(MAKE) --no-print-directory -j 1 top-early $(CI_TOP_SETTINGS) TOP_EARLY_STAGE=4_place \
+	  SIGNOFF_CORES=$(CI_DESIGN_CORES)
+
+# Floorplan check self-test
+# Each level's placed database, overfilled with buffers, must fail the check
+# on its utilization ceiling.
+CHECK_OVERFILL := tests/cases/floorplan/overfill.tcl
+CHECK_EXPECT := tests/cases/measure/expect_failure.sh
+CHECK_SELFTEST ?= build/check_selftest
+
+.PHONY: check-selftest
+
+check-selftest: lane-place top-place
+	@status=0; \
+	$(CHECK_EXPECT) lane_overfill 'FAIL utilization [0-9.]+% of [0-9]+ um2 \(target 58%' \
+	  $(CHECK_SELFTEST)/lane_overfill.log -- \
+	  env CHECK_LEVEL=bfe_lane CHECK_DATABASE=$(LANE_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_OVERFILL) \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
+	$(CHECK_EXPECT) band_overfill 'FAIL band utilization [0-9.]+% of [0-9]+ um2 \(target 53%' \
+	  $(CHECK_SELFTEST)/band_overfill.log -- \
+	  env CHECK_LEVEL=tourmaline_bfe CHECK_DATABASE=$(TOP_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_OVERFILL) \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-selftest: a bad input was not caught"; exit 1; fi; \
+	echo "check-selftest: every bad input failed as expected"
 
 # ---------------------------------------------------------------------------
 # Later stages and own measurements

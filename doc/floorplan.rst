@@ -75,10 +75,48 @@ SI ties and the ``scan_en`` tree. The 140 um outline puts it at 58.2%, where a
 The floorplan script sizes the band before placement. It takes the SRAMs and
 1.16 times the top's cell area after the scan swap, because the top's cells
 grow by about 16% from there to the placed design (``scan_en`` tree, port
-buffers and timing repair). The band grows in steps of eight rows (2.16 um),
-the only steps that keep the north core edge on the M4 track grid of the
-SRAM pins, and 49.54 um is the step nearest 53%. The steps on either side,
-47.38 and 51.70 um, would place the band at 55.4% and 50.8%.
+buffers and timing repair). The north core edge lies at 1.08 + 0.27 n um,
+and the SRAM pins, flush with that edge, land on the M4 tracks only when the
+edge is a multiple of the 0.048 um track pitch. That holds for every eighth
+row count, so the band's height can only change in steps of eight rows
+(2.16 um), and 49.54 um is the step nearest 53%. The steps on either side,
+47.38 and 51.70 um, would place the band at 55.4% and 50.8%, and the larger
+one would take the die over the specification's die area limit.
+
+Both targets are ceilings. Because an outline can only be chosen in whole
+steps, the nearest legal outline can lie up to half a step over the target,
+so a level passes when its utilization is at most the target times
+(1 + s / 2h), where s is the outline's height step and h is the height of
+the partition's core or of the band. No lower bound is set, because the
+specification's die area limit holds the outline's size.
+
+=============  ========  ============  ============  =========
+level          target    height h      step s        ceiling
+=============  ========  ============  ============  =========
+``bfe_lane``   58%       137.7 um      1 row,        58.06%
+                                       0.27 um
+band           53%       49.54 um      8 rows,       54.16%
+                                       2.16 um
+=============  ========  ============  ============  =========
+
+The floorplan check judges the placed design (``make lane-check`` and
+``make top-check``, both in CI), and the own measurement judges the routed
+design (``make measure-lane`` and ``make measure-top``). Both read the row
+height and the heights from the database, and print the figure, the target,
+the ceiling and the step. The figures of clean run C5 are listed below.
+
+=============  ==================  ==================  =========
+level          placed              routed              ceiling
+=============  ==================  ==================  =========
+``bfe_lane``   54.88% (L13)        57.07% (L13)        58.06%
+band           53.79% (T20)        54.71% (T20),       54.16%
+                                   over the ceiling
+=============  ==================  ==================  =========
+
+The routed band of T20 is 0.55 points over its ceiling, because the band
+grew by 0.92 points from placement to the final database. Note that the
+outline cannot take this up, since the next legal band height (51.70 um)
+would take the die over the specification's die area limit.
 
 Partition row
 -------------
@@ -94,6 +132,22 @@ Inside a partition, the ``rx_clk`` logic (front end and buffer storage) sits
 at the south next to its pins, with the buffer's read side and the
 synchronizers beside the storage. The MAC array sits at the north, next to
 the weight inputs and the partial-sum outputs.
+
+.. figure:: ../runs/bfe_lane_final.png
+   :width: 265px
+   :alt: Routed lane partition of run L13
+
+   Routed ``bfe_lane`` of run L13, north at the top
+
+The picture (runs/bfe_lane_final.png) shows the routed lane of run L13 and
+is drawn by ``make runs-image`` from its final database. The MAC array's
+cells are green, the ``rx_clk`` tree's cells and nets from the ``rx_clk`` pin
+to the register clock pins are cyan, the 32 synchronizer flip-flops are
+yellow, and the red markers on the north and south edges are the signal
+pins. The MAC array fills the north and reaches down the east side to about
+15 um above the south edge, the tree covers the buffer storage in the
+south-west, and most synchronizers stand between the two, 36 to 52 um above
+the south edge.
 
 Band
 ----

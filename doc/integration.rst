@@ -171,17 +171,6 @@ ignores clock latency, so their figures do not depend on the lane's place in
 the top; the skew with clock arrivals counts the lane's own trees from its
 pins.
 
-Open items
-----------
-
-Clean run C5 signs off both levels with the sign-off command, with
-``--release`` as well. One of the project's own checks misses its limit:
-the ``core_clk`` skew across the hierarchy is 120.4 ps at SS and 105.1 ps at
-TT against the specification's 100 ps (T20, ``make measure-top``). The
-insertion ranges in the clock table below are the ones to balance against.
-Each open item stands with its figure and cause in the project's pending
-list (signoff/pending).
-
 Clocks
 ------
 
@@ -531,8 +520,92 @@ AXI READY and VALID outputs, whose latest path starts at the AXI reset
 register. Time hold on the block's outputs from the netlist, the SPEF and the
 stand-alone SDC.
 
+The lane views carry the derates' share of each input's worst path in their
+checks at the fixed clock-port slews given above (30 ps at SS, 17 ps at FF).
+A top that delivers slower clock edges to the lanes therefore reads those
+checks slightly optimistic.
+
 Every ``scan_in`` pin carries a hold check only, because the functional
 constraints declare its setup paths false while the chains hold still. ``make
 handoff-check`` accepts a hold check alone on an input whose setup paths the
 functional constraints declare false, and wants both checks on every other
 timed input.
+
+Open items
+----------
+
+Clean run C5 signs off both levels with the sign-off command, with
+``--release`` as well. One of the project's own checks misses its limit:
+the ``core_clk`` skew across the hierarchy is 120.4 ps at SS and 105.1 ps at
+TT against the specification's 100 ps (T20, ``make measure-top``). The
+insertion ranges in the clock table (Clocks) are the ones to balance
+against. This skew and the lane's two mutant survivors stand with their
+figures and causes in the project's pending list (signoff/pending). The
+other weaknesses below are known and not listed there, and the views' own
+limits are described under Limits of the models.
+
+Clock skew
+~~~~~~~~~~
+
+The top's register tree places its cluster buffers at the taps of the
+H-tree, up to 63 um from their leaves. The late leaves and SRAM read clocks
+behind those buffers set the latest ``core_clk`` arrival, and the
+``axi_clk`` registers are the earliest sinks. Moving the buffers to their
+leaves in the tree stage (T15 to T17) disturbed the routes of the hand-built
+trunks.
+
+Verification
+~~~~~~~~~~~~
+
+The lane's mutant draw leaves two survivors (90 and 102). Each clears a
+pointer a few cycles before the next entry to WAIT clears it anyway, which
+no port of the lane or of the top shows. Mutants 7, 93, 105 and 110 show
+only in what the top leaves unread or never sends. The lane's own bench
+catches them, but it does not count at a release.
+
+The release unit ignores a lane's overflow reports only until two cycles
+after it sees that lane flushing. Lanes that overflow a few cycles after the
+flush command start a second flush. If a lane has just reached its start of
+symbol at that moment, the lanes land one symbol apart until a third flush
+realigns them. The bench never reaches two branches of that logic, and the
+flush run's failing case on the frozen release unit depends on fixed skews
+and phases.
+
+The scan run drives ``core_clk`` with the same waveform as ``scan_clk``, so
+a fault that picks ``core_clk`` at the root multiplexer in test mode would
+not be seen. AXI writes in test mode are not tested. The bench measures
+latency on tone 0 of its probe symbols only, because cycle 0 is not visible
+at the ports.
+
+Scan capture
+~~~~~~~~~~~~
+
+The lane's ``scan_clk`` pin is on its north edge and its ``rx_clk``
+multiplexer near the south, so in shift the lane's ``rx_clk`` tree arrives
+about 60 ps after its ``core_clk`` tree at FF (171 hold delay cells on the
+``rx_data`` inputs). At the top, ``scan_clk`` reaches each lane's ``rx_clk``
+tree about 230 ps before its ``core_clk`` tree. No chain mixes the two, so
+shift is safe, but a capture cycle on ``scan_clk`` would see that skew at the
+synchronizers from ``rx_clk`` into ``core_clk``. The constraints do not
+cover capture cycles (Scan and test mode), so allow for it if your test
+program uses them.
+
+Top ECO and routing
+~~~~~~~~~~~~~~~~~~~
+
+The top's SRAMs over lanes 0 to 3 leave 5 um of rows between their south
+edge and the lanes' north pins. Incremental global routes send changed nets
+with pins there down the channels between lanes (90 detours in a T12
+trial). The ECO counts each stage's detours and routes every net again
+globally only when over 5% of its changed nets detour, because a full route
+after one detour in 743 cost T18 89 ps of setup. Moving those SRAMs north
+would cure it but changes the floorplan.
+
+The top's ECO times the nets that it changes on placement estimates, which
+read up to 70 ps optimistic (T12), and its routes add coupling to their
+neighbours. The first stage therefore aims 90 ps high, and two touch-up
+stages at SS repair again on the extraction where it shows a miss. A larger
+change could still come out short.
+
+Each ECO stage's detailed routing passes over the whole level, which takes
+about ten minutes for a dozen nets.

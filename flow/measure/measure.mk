@@ -143,6 +143,9 @@ measure-selftest: measure-top-inputs
 	$(MEASURE_EXPECT) all_slvt 'FAIL bfe_lane SLVT share (9[0-9]|100)\.' $(SELFTEST)/all_slvt.log -- \
 	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/all_slvt.tcl \
 	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	$(MEASURE_EXPECT) band_overfill 'FAIL tourmaline_bfe utilization [0-9.]+% \(target 53%' $(SELFTEST)/band_overfill.log -- \
+	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=tests/cases/floorplan/overfill.tcl \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
 	$(MEASURE_EXPECT) scan_uncertainty 'FAIL setup WNS -[0-9]{6,}' $(SELFTEST)/scan_uncertainty.log -- \
 	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/scan_uncertainty.sdc \
 	  MEASURE_MODE=shift MEASURE_CORNER=SS \

@@ -42,16 +42,18 @@ foreach inst [$block getInsts] {
 }
 limit [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 
-# Measure the utilization by the plan's definition
+# Measure the utilization
 # In the partition it is every cell, taps included, over the core. At the top
 # it is the top's cells and the SRAMs over the band north of the partition
 # row, because the channels and end strips are blocked and hold no cells.
 if {$measure_level eq "bfe_lane"} {
     set target 58
+    set step_rows 1
     set bottom [$core yMin]
     set region "core"
 } else {
     set target 53
+    set step_rows 8
     if {![llength $lanes]} {
         limit 0 "partition row found"
         finish
@@ -67,14 +69,30 @@ foreach inst [$block getInsts] {
         set area [expr {$area + [area_um2 $master]}]
     }
 }
-set region_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [expr {[$core yMax] - $bottom}]]}]
+set height [ord::dbu_to_microns [expr {[$core yMax] - $bottom}]]
+set region_area [expr {[ord::dbu_to_microns [$core dx]] * $height}]
 set utilization [expr {100.0 * $area / $region_area}]
 puts [format "utilization: %.1f um2 of cells in a %s of %.1f um2" $area $region $region_area]
 
-# The plan sizes each outline for its target, and the row steps move the
-# figure by about two points, so the target is judged with that tolerance.
-limit [expr {abs($utilization - $target) <= 2.0}] \
-    [format "%s utilization %.1f%% (target %d%%, within 2 points)" $measure_level $utilization $target]
+# Judge the target as a ceiling
+# The outline's height can only change in whole steps (one row for the
+# partition, eight rows for the band to keep the north core edge on the M4
+# tracks of the SRAM pins), so the nearest legal outline can lie up to half a
+# step over the target. No lower bound is set, because the specification's
+# die area limit holds the outline's size.
+set rows [$block getRows]
+if {![llength $rows]} {
+    limit 0 "rows found for the outline's height step"
+    finish
+}
+set row_height [ord::dbu_to_microns [[[lindex $rows 0] getSite] getHeight]]
+set step [expr {$step_rows * $row_height}]
+set ceiling [expr {$target * (1.0 + $step / 2.0 / $height)}]
+puts [format "utilization: %s height %.2f um, step %d rows of %.2f um, half a step is %.2f points" \
+    $region $height $step_rows $row_height [expr {$ceiling - $target}]]
+limit [expr {$utilization <= $ceiling}] \
+    [format "%s utilization %.2f%% (target %d%%, ceiling %.2f%% at half of the %.2f um height step)" \
+        $measure_level $utilization $target $ceiling $step]
 
 # Measure the channels between neighbouring partitions
 if {$measure_level eq "tourmaline_bfe"} {
