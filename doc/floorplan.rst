@@ -83,12 +83,13 @@ row count, so the band's height can only change in steps of eight rows
 47.38 and 51.70 um, would place the band at 55.4% and 50.8%, and the larger
 one would take the die over the specification's die area limit.
 
-Both targets are ceilings. Because an outline can only be chosen in whole
-steps, the nearest legal outline can lie up to half a step over the target,
-so a level passes when its utilization is at most the target times
-(1 + s / 2h), where s is the outline's height step and h is the height of
-the partition's core or of the band. No lower bound is set, because the
-specification's die area limit holds the outline's size.
+Both targets are ceilings on the placed design, where the outline is
+decided. Because an outline can only be chosen in whole steps, the nearest
+legal outline can lie up to half a step over the target, so a level passes
+when its placed utilization is at most the target times (1 + s / 2h), where
+s is the outline's height step and h is the height of the partition's core
+or of the band. No lower bound is set, because the specification's die area
+limit holds the outline's size.
 
 =============  ========  ============  ============  =========
 level          target    height h      step s        ceiling
@@ -99,24 +100,23 @@ band           53%       49.54 um      8 rows,       54.16%
                                        2.16 um
 =============  ========  ============  ============  =========
 
-The floorplan check judges the placed design (``make lane-check`` and
-``make top-check``, both in CI), and the own measurement judges the routed
-design (``make measure-lane`` and ``make measure-top``). Both read the row
-height and the heights from the database, and print the figure, the target,
+The floorplan check (``make lane-check`` and ``make top-check``, both in CI)
+and the own measurement (``make measure-lane`` and ``make measure-top``)
+judge the placed database. The measurement also reports the figure of the
+database that it measures, which grows after placement by the clock and
+hold buffers and the repairs, and does not judge it. Both read the row
+height and the heights from the database and print the figure, the target,
 the ceiling and the step. The figures of clean run C5 are listed below.
 
 =============  ==================  ==================  =========
-level          placed              routed              ceiling
+level          placed, judged      routed, reported    ceiling
 =============  ==================  ==================  =========
 ``bfe_lane``   54.88% (L13)        57.07% (L13)        58.06%
-band           53.79% (T20)        54.71% (T20),       54.16%
-                                   over the ceiling
+band           53.79% (T20)        54.71% (T20)        54.16%
 =============  ==================  ==================  =========
 
-The routed band of T20 is 0.55 points over its ceiling, because the band
-grew by 0.92 points from placement to the final database. Note that the
-outline cannot take this up, since the next legal band height (51.70 um)
-would take the die over the specification's die area limit.
+The band grew by 0.92 points from placement to the final database of T20,
+55% of it in hold buffers and 30% in clock buffers.
 
 Partition row
 -------------

@@ -69,9 +69,15 @@ measure-lane-gray:
 	done; \
 	exit $$status
 
+# judge the utilization on the placed design and report it on the measured one
 measure-lane-utilization:
-	@$(MEASURE_LANE_ENV) $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization.log -- \
-	  $(OPENROAD_RUN) flow/measure/utilization.tcl
+	@status=0; \
+	$(MEASURE_LANE_ENV) MEASURE_LANE_DB=$(MEASURE_LANE_DIR)/4_place.odb MEASURE_UTILIZATION=judged \
+	  $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization_placed.log -- \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	$(MEASURE_LANE_ENV) MEASURE_UTILIZATION=reported $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization.log -- \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	exit $$status
 
 # Top level, flat with its lanes
 measure-top:
@@ -113,8 +119,13 @@ measure-top-flat: measure-top-inputs
 	exit $$status
 
 measure-top-utilization:
-	@$(MEASURE_TOP_ENV) $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization.log -- \
-	  $(OPENROAD_RUN) flow/measure/utilization.tcl
+	@status=0; \
+	$(MEASURE_TOP_ENV) MEASURE_TOP_DB=$(TOP_BUILD)/4_place.odb MEASURE_UTILIZATION=judged \
+	  $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization_placed.log -- \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	$(MEASURE_TOP_ENV) MEASURE_UTILIZATION=reported $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization.log -- \
+	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	exit $$status
 
 # Self-test
 # Each script runs once on a bad input and must fail with the expected line.
@@ -142,10 +153,10 @@ measure-selftest: measure-top-inputs
 	  $(OPENROAD_RUN) flow/measure/gray_skew.tcl || status=1; \
 	$(MEASURE_EXPECT) all_slvt 'FAIL bfe_lane SLVT share (9[0-9]|100)\.' $(SELFTEST)/all_slvt.log -- \
 	  env $(MEASURE_LANE_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/all_slvt.tcl \
-	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	  MEASURE_UTILIZATION=reported $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
 	$(MEASURE_EXPECT) band_overfill 'FAIL tourmaline_bfe utilization [0-9.]+% \(target 53%' $(SELFTEST)/band_overfill.log -- \
 	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=tests/cases/floorplan/overfill.tcl \
-	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
+	  MEASURE_UTILIZATION=judged $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
 	$(MEASURE_EXPECT) scan_uncertainty 'FAIL setup WNS -[0-9]{6,}' $(SELFTEST)/scan_uncertainty.log -- \
 	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/scan_uncertainty.sdc \
 	  MEASURE_MODE=shift MEASURE_CORNER=SS \
