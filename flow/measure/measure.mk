@@ -13,14 +13,19 @@ MEASURE_LANE_NETLIST ?= $(MEASURE_LANE_DIR)/6_final.v
 MEASURE_LANE_SPEF ?= $(MEASURE_LANE_DIR)/5_eco_shift.spef
 
 # Top inputs
-# Until the top is routed, its netlist is written from the placed database
-# and its wires are estimated from the placement. Set MEASURE_TOP_STAGE to the
-# routed stage to measure the routed netlist and its extracted SPEF instead.
+# Until the top is routed, its netlist is written from the stage's database
+# and its wires are estimated, from the placement up to the clock tree stage
+# and from the global routes after it. Set MEASURE_TOP_STAGE to a routed
+# stage to measure the routed netlist and its extracted SPEF instead.
 MEASURE_TOP_STAGE ?= 4_place
 MEASURE_TOP_DB ?= $(TOP_BUILD)/$(MEASURE_TOP_STAGE).odb
-ifeq ($(MEASURE_TOP_STAGE),4_place)
-MEASURE_TOP_NETLIST ?= $(MEASURE_BUILD)/tourmaline_bfe/4_place.v
-MEASURE_TOP_SPEF ?= $(MEASURE_BUILD)/tourmaline_bfe/4_place_SS.spef
+MEASURE_TOP_PLACED := 4_place 5_cts
+MEASURE_TOP_ROUTED_GLOBALLY := 5_groute 5_setup_SS 5_hold_shift_SS 5_hold_shift_FF 5_hold_func_FF
+MEASURE_TOP_WIRES := $(if $(filter $(MEASURE_TOP_STAGE),$(MEASURE_TOP_PLACED)),placement,$(if \
+	$(filter $(MEASURE_TOP_STAGE),$(MEASURE_TOP_ROUTED_GLOBALLY)),global_routing,extracted))
+ifneq ($(MEASURE_TOP_WIRES),extracted)
+MEASURE_TOP_NETLIST ?= $(MEASURE_BUILD)/tourmaline_bfe/$(MEASURE_TOP_STAGE).v
+MEASURE_TOP_SPEF ?= $(MEASURE_BUILD)/tourmaline_bfe/$(MEASURE_TOP_STAGE)_SS.spef
 else
 MEASURE_TOP_NETLIST ?= $(TOP_BUILD)/$(MEASURE_TOP_STAGE).v
 MEASURE_TOP_SPEF ?= $(TOP_SPEF)
@@ -84,14 +89,15 @@ measure-top:
 	@$(MAKE) --no-print-directory measure-top-inputs
 	@$(MAKE) --no-print-directory -k measure-top-clock measure-top-flat measure-top-utilization
 
-# write the placed top's netlist and estimated parasitics
+# write the top's netlist and estimated parasitics before detailed routing
 measure-top-inputs:
-ifeq ($(MEASURE_TOP_STAGE),4_place)
+ifneq ($(MEASURE_TOP_WIRES),extracted)
 	@$(STAGE) $(MEASURE_BUILD)/tourmaline_bfe top_inputs \
 	  $(call inputs,$(MEASURE_TOP_DB) flow/common.tcl flow/measure/top_inputs.tcl) \
 	  $(call settings,$(KIT_SETTINGS)) -s 'MACRO_LIBS=$(SRAM_LIBS)' \
 	  -s MEASURE_TOP_DB=$(MEASURE_TOP_DB) -s MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
-	  -s MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+	  -s MEASURE_TOP_SPEF=$(MEASURE_TOP_SPEF) -s MEASURE_TOP_WIRES=$(MEASURE_TOP_WIRES) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
 	  $(call outputs,$(MEASURE_TOP_NETLIST) $(MEASURE_TOP_SPEF)) \
 	  -- $(OPENROAD_RUN) flow/measure/top_inputs.tcl
 else

@@ -69,23 +69,46 @@ puts [format "hold: %s at %s, hold %.1f ps (total %.1f ps), setup %.1f ps before
 # database behind it (EST-0104).
 set before [llength [get_cells -quiet hold*]]
 freeze_clock_cells
-global_route -start_incremental
-switch $::env(HOLD_REPAIR) {
-    hold { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) }
-    setup {
-        repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-        unset_case_analysis [get_ports scan_en]
-        repair_timing -setup -setup_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
-        set_case_analysis 0 [get_ports scan_en]
+proc repair {} {
+    switch $::env(HOLD_REPAIR) {
+        hold { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) }
+        setup {
+            repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+            unset_case_analysis [get_ports scan_en]
+            repair_timing -setup -setup_margin $::env(HOLD_MARGIN_PS) -repair_tns 100
+            set_case_analysis 0 [get_ports scan_en]
+        }
+        default { error "hold: unknown repair $::env(HOLD_REPAIR)" }
     }
-    default { error "hold: unknown repair $::env(HOLD_REPAIR)" }
+}
+
+# Repair once more after a router fault
+# In two trials of the band's register tree the incremental router stopped
+# the setup repair with GRT-0228 (an edge's usage of 65534 at the die's
+# north-west corner, an underflow). The stage then routes every net again,
+# so that the router starts from a clean state, and repairs once more.
+global_route -start_incremental
+if {[catch repair message]} {
+    puts "hold: repair stopped ($message), routing every net again and repairing once more"
+    global_route -congestion_report_file $reports/${stage}_congestion.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair
 }
 set added [expr {[llength [get_cells -quiet hold*]] - $before}]
 
 # Legalize the repairs
 place_around_clocks
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+# Route the changes, or every net after a router fault
+# In a trial of the band's register tree the incremental route stopped with
+# GRT-0228 (an edge's usage read 65535, an underflow) after the setup repair.
+# A full route then stands in, and the log says so.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt} message]} {
+    puts "hold: incremental global route failed ($message), routing every net again"
+    global_route -congestion_report_file $reports/${stage}_congestion.rpt
+}
 
 # Route every net again, on request
 # A full route would clear the incremental route's detours (see the

@@ -32,11 +32,29 @@ TOP_CTS_REPEATER_UM ?= 45
 TOP_CTS_CLUSTER_SIZE ?= 20
 TOP_CTS_CLUSTER_DIAMETER ?= 20
 
-# Latest axi_clk register in the placement estimate
-# Global routes read the axi_clk registers about 7 ps later than the estimate
-# in a trial on T8's placement, which leaves about 35 ps under the
-# specification's 420 ps for extraction.
-TOP_CTS_AXI_LATEST_PS ?= 375
+# Register tree of the band
+# A leaf buffer drives up to 20 registers, a branch about 120 registers
+# through its leaves, and a tap one column. The trunk's buffers stand in the
+# channels from 17 um above the lane row, about the taps' height, each level
+# 4 um above the one before. The register
+# tree leads the lanes' registers by 12 ps in the tree stage's estimate (see
+# the clock budget).
+TOP_CTS_LEAF_SINKS ?= 20
+TOP_CTS_BRANCH_SINKS ?= 120
+TOP_CTS_LEAF_BUFFER ?= x8
+TOP_CTS_BRANCH_BUFFER ?= x12
+TOP_CTS_TAP_BUFFER ?= x16f
+TOP_CTS_TRUNK_OFFSET_UM ?= 17
+TOP_CTS_TRUNK_LEVEL_UM ?= 4
+TOP_CTS_LANE_TRUNK_RISE_UM ?= 11.5
+TOP_CTS_REGISTER_LEAD_PS ?= 12
+
+# Cells ahead of the axi_clk register tree
+# None by default. A BUFx4 there raised the axi_clk group by 31 ps at global
+# routing in a trial (T27), and two INVx4 by 30 ps (T28), which would leave
+# the latest axi_clk register within about 2 ps of the specification's 420 ps
+# once routed (see the clock budget).
+TOP_CTS_AXI_STAGE_CELLS ?=
 
 # Port registers
 # Sign-off allows 44.4 ps about the group's mean at each corner; the tree
@@ -57,8 +75,11 @@ TOP_CTS_SETTINGS = -s CTS_FLAVOUR=$(TOP_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(TOP_CTS_B
 	-s DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) -s CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
 	-s CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) -s HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
 	-s CTS_GATE_CELL=$(TOP_CTS_GATE_CELL) -s CTS_REPEATER_UM=$(TOP_CTS_REPEATER_UM) \
-	-s CTS_AXI_LATEST_PS=$(TOP_CTS_AXI_LATEST_PS) -s CTS_PORT_WINDOW_PS=$(TOP_CTS_PORT_WINDOW_PS) \
-	-s CTS_PORT_BUFFER=$(TOP_CTS_PORT_BUFFER)
+	-s 'CTS_AXI_STAGE_CELLS=$(TOP_CTS_AXI_STAGE_CELLS)' -s CTS_PORT_WINDOW_PS=$(TOP_CTS_PORT_WINDOW_PS) \
+	-s CTS_PORT_BUFFER=$(TOP_CTS_PORT_BUFFER) -s CTS_LEAF_SINKS=$(TOP_CTS_LEAF_SINKS) \
+	-s CTS_BRANCH_SINKS=$(TOP_CTS_BRANCH_SINKS) -s CTS_LEAF_BUFFER=$(TOP_CTS_LEAF_BUFFER) \
+	-s CTS_BRANCH_BUFFER=$(TOP_CTS_BRANCH_BUFFER) -s CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) \
+	-s CTS_TRUNK_OFFSET_UM=$(TOP_CTS_TRUNK_OFFSET_UM) -s CTS_TRUNK_LEVEL_UM=$(TOP_CTS_TRUNK_LEVEL_UM) -s CTS_LANE_TRUNK_RISE_UM=$(TOP_CTS_LANE_TRUNK_RISE_UM) -s CTS_REGISTER_LEAD_PS=$(TOP_CTS_REGISTER_LEAD_PS)
 TOP_STAGE_SETTINGS = $(call settings,$(KIT_SETTINGS)) $(TOP_SETTINGS) -s LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl $(TOP_FLOW)/clock_figures.tcl \
 	/opt/signoff/sdc.tcl
@@ -124,6 +145,7 @@ top-route: top-groute
 	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
+	  \
 	  $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(TOP_REPORTS)/5_route_summary.txt \
 	    $(TOP_REPORTS)/5_route_setup.txt $(TOP_REPORTS)/5_route_clock_tree.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
