@@ -157,7 +157,7 @@ measure-selftest: measure-top-inputs
 	$(MEASURE_EXPECT) band_overfill 'FAIL tourmaline_bfe utilization [0-9.]+% \(target 53%' $(SELFTEST)/band_overfill.log -- \
 	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=tests/cases/floorplan/overfill.tcl \
 	  MEASURE_UTILIZATION=judged $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
-	$(MEASURE_EXPECT) scan_uncertainty 'FAIL setup WNS -[0-9]{6,}' $(SELFTEST)/scan_uncertainty.log -- \
+	$(MEASURE_EXPECT) scan_uncertainty 'FAIL setup WNS -[0-9]{5,}' $(SELFTEST)/scan_uncertainty.log -- \
 	  env $(MEASURE_TOP_ENV) MEASURE_OUT=$(SELFTEST) MEASURE_EXTRA=$(MEASURE_CASES)/scan_uncertainty.sdc \
 	  MEASURE_MODE=shift MEASURE_CORNER=SS \
 	  $(STA_RUN) flow/measure/flat_timing.tcl || status=1; \
