@@ -43,6 +43,15 @@ T19       top          GDS       +33.4         0           +4.6         0       
 L13       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
 T20       top          GDS       +33.4         0           +4.6         0         0      3,135       21,596
 T21       top          groute    -183.2        -3,212      -151.6       0         n/m    n/m         n/m
+T22       top          groute    -20.3         n/m         +10.1        0         n/m    n/m         n/m
+T23       top          groute    n/m           n/m         n/m          0         n/m    n/m         n/m
+T24       top          groute    -28.4         n/m         +10.5        0         n/m    n/m         n/m
+T25       top          groute    n/m           n/m         n/m          21        n/m    n/m         n/m
+T26       top          groute    n/m           n/m         n/m          3         n/m    n/m         n/m
+T27       top          groute    -25.5         n/m         +10.1        0         n/m    n/m         n/m
+T28       top          groute    -26.8         n/m         +10.2        0         n/m    n/m         n/m
+T30       top          cts       n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T29       top          route     -88.7         -609        -50.8        0         0      n/m         20,861
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -143,6 +152,16 @@ T21 is a trial of the tree stage with the axi_clk registers allowed up to
 figures. Its record is "axi_clk registers brought up to the core_clk
 registers (T21, stopped at global routing)".
 
+T22 to T30 are trials of the band's register tree in the tree stage, from
+C5's placement in scratch build folders, judged at global routing with
+``make measure-top-clock`` on the global routes and the flow's figures. Their
+WNS is the setup after the global-route stage's setup repair, and their
+hold the functional hold at FF after the last hold stage. T23's setup stage
+stopped on a router fault, T25 and T26 failed global routing, and T30 was
+stopped after the tree stage. T29 went on to detailed routing and the timing
+ECO; its row gives the routed figures before the ECO. Their record is
+"Register tree for the band (T22 to T29, judged at global routing)".
+
 L13 and T20 are the lane and the top of the clean run C5 of ``make signoff``
 on commit 3c94248, both signed off by the sign-off command, and with
 ``--release``. L13's layout is identical to L12's, and T20's routes to
@@ -151,5 +170,5 @@ their record is "Clean build C5 (L13, T20)".
 
 runs/signoff.csv holds the main figures of C5's sign-off runs (L13 and T20),
 written by the sign-off command's ``--record``. The layout picture
-runs/tourmaline_bfe_final.png is made by ``make runs-image`` from T20's final
-database.
+runs/tourmaline_bfe_final.png and runs/bfe_lane_final.png are made by ``make
+runs-image`` from T20's and L13's final databases.

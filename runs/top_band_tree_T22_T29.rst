@@ -72,3 +72,62 @@ latest top sink             515.5 ps            492.0 ps   460.5 ps   460.8 ps  
 latest lane register        489.6 ps (lane 0)   479.3 ps   498.9 ps   507.1 ps   487.4 ps
                                                            (lane 0)   (lane 0)
 =========================  ==================  =========  =========  =========  =========
+
+Notes on the trials:
+
+- T22's trunk in the strip under the SRAMs ran beside the lane trunk. From
+  T23 on, the lane trunk's net to lanes 0 to 3 came out of global routing
+  with more delay (22.5 ps on its 50 um run west against 9.4 ps east in
+  T27), and lanes 0 and 1 were clocked 12 to 23 ps after the others. C5
+  shows the same on a smaller scale (lane 0 13.4 ps after lane 5).
+- T23's and T29's setup stages stopped once on GRT-0228 in the incremental
+  router (an edge usage of 65534 at the north-west corner, an underflow).
+  The stage now routes every net again after such a fault and repairs once
+  more (flow/tourmaline_bfe/hold.tcl); T29 ran that way.
+- T25 put every clock net that drives buffers on M6 and M7 only, to keep
+  the trunks out of the crowded M4. Global routing dropped the rule of two
+  nets and still ended with 21 gcells over capacity, so the clock layers
+  stay M4 to M7.
+- T27 and T28 raised the axi_clk group by 31 and 30 ps on the global
+  routes, with a BUFx4 or two INVx4 ahead of its tree's root, where the tree
+  stage's estimate had read 24.5 and 12.2 ps: the first cell there sees the
+  slow edge at the end of the 45 um run from the clock gate. On C5's
+  figures that would put the latest axi_clk register at about 418 ps once
+  routed, 2 ps under its limit, so no cell goes there.
+- A trial of the tree stage with the axi_clk leaves balanced from 5 ps
+  instead of 10 ps (T30) put a BUFx4 on four leaves 5 to 8 ps early, which
+  then stood 17 to 20 ps late. It was stopped after the tree stage.
+
+T29 routed
+----------
+
+T29 went on to detailed routing and the timing ECO in its scratch folder.
+``make measure-top-clock`` on its routed, extracted database before the ECO
+(5_route, netlist written from it) read:
+
+==========================  ===================  ===================  ===================
+figure                      SS                   TT                   FF
+==========================  ===================  ===================  ===================
+core_clk skew across the    93.8 ps              82.5 ps              76.0 ps
+hierarchy (C5: 120.4,       (C5: 120.4 ps)       (C5: 105.1 ps)       (C5: 97.2 ps)
+105.1, 97.2 ps)
+core_clk insertion          462.3 ps             352.1 ps             290.4 ps
+top's sinks                 368.5 to 412.9 ps    269.6 to 308.4 ps    214.3 to 251.3 ps
+axi_clk registers and       363.6 to 390.1 ps    268.8 to 286.5 ps    214.3 to 228.3 ps
+write clocks
+==========================  ===================  ===================  ===================
+
+At SS the lanes' registers arrive from 417.9 (lane 4) to 462.3 ps (lane 3),
+and lanes 0 to 3 about 20 ps after lanes 4 to 7. The lane trunk's delays at
+SS on the extracted wires show it at every level of the west half::
+
+    lane_trunk/Y      109.1 ps   -> lane_trunk_0/A 134.1 ps, lane_trunk_1/A 129.2 ps
+    lane_trunk_0/Y    172.3 ps   -> lane_trunk_0_0/A 181.9 ps
+    lane_trunk_1/Y    164.3 ps   -> lane_trunk_1_1/A 170.9 ps
+    u_lane0/core_clk  225.0 ps      u_lane7/core_clk  209.8 ps
+
+The net from lane_trunk_0 to lanes 0 to 3 carries 18.8 fF of wire, the net
+from lane_trunk_1 to lanes 4 to 7 11.4 fF. The top's registers came out of
+detailed routing 46 ps earlier than on the global routes, the lanes 25 ps
+earlier, so the 12 ps lead of the tree stage is now about 20 ps more than
+needed; the top's sinks still lie inside the span of the other groups.
