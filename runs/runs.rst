@@ -51,6 +51,7 @@ T26       top          groute    n/m           n/m         n/m          3       
 T27       top          groute    -25.5         n/m         +10.1        0         n/m    n/m         n/m
 T28       top          groute    -26.8         n/m         +10.2        0         n/m    n/m         n/m
 T30       top          cts       n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T31       top          groute    n/m           n/m         n/m          0         n/m    n/m         n/m
 T29       top          route     -88.7         -609        -50.8        0         0      n/m         20,861
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
@@ -152,13 +153,13 @@ T21 is a trial of the tree stage with the axi_clk registers allowed up to
 figures. Its record is "axi_clk registers brought up to the core_clk
 registers (T21, stopped at global routing)".
 
-T22 to T30 are trials of the band's register tree in the tree stage, from
+T22 to T31 are trials of the band's register tree in the tree stage, from
 C5's placement in scratch build folders, judged at global routing with
 ``make measure-top-clock`` on the global routes and the flow's figures. Their
 WNS is the setup after the global-route stage's setup repair, and their
 hold the functional hold at FF after the last hold stage. T23's setup stage
-stopped on a router fault, T25 and T26 failed global routing, and T30 was
-stopped after the tree stage. T29 went on to detailed routing and the timing
+stopped on a router fault, T25 and T26 failed global routing, T30 was
+stopped after the tree stage and T31 after global routing. T29 went on to detailed routing and the timing
 ECO; its row gives the routed figures before the ECO. Their record is
 "Register tree for the band (T22 to T29, judged at global routing)".
 

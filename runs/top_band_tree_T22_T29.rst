@@ -97,6 +97,10 @@ Notes on the trials:
 - A trial of the tree stage with the axi_clk leaves balanced from 5 ps
   instead of 10 ps (T30) put a BUFx4 on four leaves 5 to 8 ps early, which
   then stood 17 to 20 ps late. It was stopped after the tree stage.
+- T31 let each lane trunk buffer of the second level drive its four lane
+  pins directly, to save one stage. On the global routes the pins spread
+  from 225.2 to 256.1 ps (T29: 243.9 to 249.4 ps), lanes 0 and 1 latest
+  again, so it was stopped there.
 
 T29 routed
 ----------
@@ -131,3 +135,24 @@ from lane_trunk_1 to lanes 4 to 7 11.4 fF. The top's registers came out of
 detailed routing 46 ps earlier than on the global routes, the lanes 25 ps
 earlier, so the 12 ps lead of the tree stage is now about 20 ps more than
 needed; the top's sinks still lie inside the span of the other groups.
+
+Conclusion
+----------
+
+The band's register tree removes the cause found in C5: the top's own
+registers and SRAM read clocks no longer set the late end. Across the
+trials with the tree in the channels (T24, T27, T28, T29) the latest top
+register on the global routes moved only between 425.6 and 433.6 ps while
+the stages upstream changed, where the tree builder's tree had moved 65 ps
+in T21. On T29's extracted routes the skew across the hierarchy passes at
+every corner before the ECO (93.8, 82.5 and 76.0 ps). It is now set by the
+lanes' latest register against the earliest axi_clk register, with 6.2 ps
+to spare at SS, and the lane trunk's west half costs about 20 ps of it.
+
+Not done in these trials: the leaf nets are not routed under the clock rule
+or ahead of the signal nets (they are short and stay in their columns), and
+no trim by ECO was made. The check that the register tree's leaves still
+hold every core_clk register after the axi_clk tree is built was added after
+the first T22 attempt, where ``clock_tree_synthesis -repair_clock_nets``
+rebuffered the register tree's root net and left 92 of 3,460 registers on
+it; it has not been run on a bad input since.

@@ -36,9 +36,9 @@ TOP_CTS_CLUSTER_DIAMETER ?= 20
 # A leaf buffer drives up to 20 registers, a branch about 120 registers
 # through its leaves, and a tap one column. The trunk's buffers stand in the
 # channels from 17 um above the lane row, about the taps' height, each level
-# 4 um above the one before. The register
-# tree leads the lanes' registers by 12 ps in the tree stage's estimate (see
-# the clock budget).
+# 4 um above the one before, and the lane trunk's 11.5 um above the lane
+# pins. The register tree leads the lanes' registers by 12 ps in the tree
+# stage's estimate (see the clock budget).
 TOP_CTS_LEAF_SINKS ?= 20
 TOP_CTS_BRANCH_SINKS ?= 120
 TOP_CTS_LEAF_BUFFER ?= x8
@@ -79,7 +79,8 @@ TOP_CTS_SETTINGS = -s CTS_FLAVOUR=$(TOP_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(TOP_CTS_B
 	-s CTS_PORT_BUFFER=$(TOP_CTS_PORT_BUFFER) -s CTS_LEAF_SINKS=$(TOP_CTS_LEAF_SINKS) \
 	-s CTS_BRANCH_SINKS=$(TOP_CTS_BRANCH_SINKS) -s CTS_LEAF_BUFFER=$(TOP_CTS_LEAF_BUFFER) \
 	-s CTS_BRANCH_BUFFER=$(TOP_CTS_BRANCH_BUFFER) -s CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) \
-	-s CTS_TRUNK_OFFSET_UM=$(TOP_CTS_TRUNK_OFFSET_UM) -s CTS_TRUNK_LEVEL_UM=$(TOP_CTS_TRUNK_LEVEL_UM) -s CTS_LANE_TRUNK_RISE_UM=$(TOP_CTS_LANE_TRUNK_RISE_UM) -s CTS_REGISTER_LEAD_PS=$(TOP_CTS_REGISTER_LEAD_PS)
+	-s CTS_TRUNK_OFFSET_UM=$(TOP_CTS_TRUNK_OFFSET_UM) -s CTS_TRUNK_LEVEL_UM=$(TOP_CTS_TRUNK_LEVEL_UM) \
+	-s CTS_LANE_TRUNK_RISE_UM=$(TOP_CTS_LANE_TRUNK_RISE_UM) -s CTS_REGISTER_LEAD_PS=$(TOP_CTS_REGISTER_LEAD_PS)
 TOP_STAGE_SETTINGS = $(call settings,$(KIT_SETTINGS)) $(TOP_SETTINGS) -s LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl $(TOP_FLOW)/clock_figures.tcl \
 	/opt/signoff/sdc.tcl
@@ -145,7 +146,6 @@ top-route: top-groute
 	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
-	  \
 	  $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(TOP_REPORTS)/5_route_summary.txt \
 	    $(TOP_REPORTS)/5_route_setup.txt $(TOP_REPORTS)/5_route_clock_tree.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
