@@ -547,17 +547,20 @@ limits are described under Limits of the models.
 Clock skew
 ~~~~~~~~~~
 
-In release 1.0 the top's register tree placed its cluster buffers at the
-taps of the H-tree, up to 63 um from their leaves, and the late leaves and
-SRAM read clocks behind those buffers set the latest ``core_clk`` arrival.
-The flow now builds that tree for the band, and on trial T29's routes the
-top's sinks lie inside the span of the other groups. The skew is then the
-lanes' latest register less the earliest ``axi_clk`` register (93.8 ps at SS
-before T29's timing ECO). Lanes 0 to 3 arrive about 20 ps after lanes 4 to 7,
+The top's default register tree, the tree builder's as in release 1.0,
+places its cluster buffers at the taps of the H-tree, up to 63 um from their
+leaves, and the late leaves and SRAM read clocks behind those buffers set the
+latest ``core_clk`` arrival. The band's register tree
+(``TOP_CTS_REGISTER_TREE=band``) brings the top's sinks inside the span of
+the other groups on trial T29's routes, and the skew is then the lanes'
+latest register less the earliest ``axi_clk`` register (93.8 ps at SS before
+T29's timing ECO). Lanes 0 to 3 arrive about 20 ps after lanes 4 to 7,
 because the lane trunk's west nets came out of detailed routing with more
 wire capacitance, and the ``axi_clk`` group cannot be raised by a whole
-buffer stage without coming within about 2 ps of its own 420 ps. No clean run
-of the new flow has been made yet.
+buffer stage without coming within about 2 ps of its own 420 ps. In T29 the
+first timing ECO stage's detailed routing left 2,094 violations (1,179
+shorts) that further rounds did not clear, so the band's tree is not the
+default yet.
 
 Verification
 ~~~~~~~~~~~~

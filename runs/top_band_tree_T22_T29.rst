@@ -149,6 +149,24 @@ every corner before the ECO (93.8, 82.5 and 76.0 ps). It is now set by the
 lanes' latest register against the earliest axi_clk register, with 6.2 ps
 to spare at SS, and the lane trunk's west half costs about 20 ps of it.
 
+T29's timing ECO did not get through its first stage. The stage repaired
+slew and setup at SS (-75.2 ps before, -11.1 ps after on its estimates,
+338 new or resized cells, 851 nets to route again, 1 detour), and detailed
+routing then left the same 2,094 violations after each round::
+
+    eco: routing round 3 left 2094 DRC violations
+    eco: 1054 nets named by the violations routed again
+    eco: routing round 4 left 2094 DRC violations
+
+Of these, 1,179 are shorts (for example between the repeater nets net5317
+and net5459 on one M4 track at y = 153.46 um across column 0) and 568 end
+of line keep-outs. In C5 the same stage left none after its first round.
+The cause was not found in this session. The band's tree therefore stays
+selectable (``TOP_CTS_REGISTER_TREE=band``) and is not the default; the
+default flow builds the tree builder's tree of release 1.0, and a tree
+stage of each kind on C5's placement reproduced the tree stage logs of C5
+and of T29 line for line.
+
 Not done in these trials: the leaf nets are not routed under the clock rule
 or ahead of the signal nets (they are short and stay in their columns), and
 no trim by ECO was made. The check that the register tree's leaves still

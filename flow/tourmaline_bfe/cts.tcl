@@ -431,257 +431,305 @@ proc leaf_registers {net} {
     return $pins
 }
 
-# Build the core_clk register tree for the band
-# The band is a row of eight columns, each a channel of logic between two
-# SRAMs over a strip of rows under them. A generic tree over the whole band
-# left its cluster drivers up to 63 um from their leaves, with leaf nets
-# across the SRAM rows, and its late end moved by tens of ps with any change
-# upstream. The tree is therefore built like the lane trunk: a binary trunk
-# of BUFx16f at the centroids of one tap per column, laid along the strip
-# under the SRAMs, and under each tap a tree of branch and leaf buffers over
-# that column's registers alone, split by halves along the wider side so
-# that every leaf is compact. Each SRAM read clock gets a buffer beside its
-# pin on its column's tap net.
-set register_sinks {}
-foreach iterm [$register_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend register_sinks $iterm
-    }
+# Choose the core_clk register tree
+# CTS_REGISTER_TREE is generic for the tree builder's tree over the whole
+# band, or band for the tree built here column by column.
+switch $::env(CTS_REGISTER_TREE) {
+    generic { set band_tree 0 }
+    band { set band_tree 1 }
+    default { error "cts: CTS_REGISTER_TREE must be generic or band" }
 }
 
-proc sink_box {sinks} {
-    set x_low 1e9
-    set x_high -1e9
-    set y_low 1e9
-    set y_high -1e9
-    foreach iterm $sinks {
-        lassign [location_um $iterm] x y
-        set x_low [expr {min($x_low, $x)}]
-        set x_high [expr {max($x_high, $x)}]
-        set y_low [expr {min($y_low, $y)}]
-        set y_high [expr {max($y_high, $y)}]
-    }
-    return [list $x_low $y_low $x_high $y_high]
-}
-
-# Split sinks into groups by halves
-# The count of groups is split in two, the sinks sorted along the wider side
-# of their box and cut in the same proportion, and so on down to one group.
-proc split_sinks {sinks count} {
-    if {$count <= 1 || [llength $sinks] < 2} {
-        return [list $sinks]
-    }
-    lassign [sink_box $sinks] x_low y_low x_high y_high
-    set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 0 : 1}]
-    set ranked {}
-    foreach iterm $sinks {
-        lappend ranked [list [lindex [location_um $iterm] $axis] $iterm]
-    }
-    set sorted [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
-    set first_count [expr {$count / 2}]
-    set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-        [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
-}
-
-# Place a buffer on the sink nearest the centroid
-# A centroid can fall on an SRAM beside the channel, and the legalizer would
-# then move the buffer far from its loads. A sink's own spot is legal ground.
-proc sink_spot {sinks x y} {
-    set spot {}
-    set distance 1e9
-    foreach iterm $sinks {
-        lassign [location_um $iterm] sink_x sink_y
-        set here [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$here < $distance} {
-            set distance $here
-            set spot [list $sink_x $sink_y]
+if {$band_tree} {
+    # Build the core_clk register tree for the band
+    # The band is a row of eight columns, each a channel of logic between two
+    # SRAMs over a strip of rows under them. A generic tree over the whole band
+    # left its cluster drivers up to 63 um from their leaves, with leaf nets
+    # across the SRAM rows, and its late end moved by tens of ps with any change
+    # upstream. The tree is therefore built like the lane trunk: a binary trunk
+    # of BUFx16f at the centroids of one tap per column, laid along the strip
+    # under the SRAMs, and under each tap a tree of branch and leaf buffers over
+    # that column's registers alone, split by halves along the wider side so
+    # that every leaf is compact. Each SRAM read clock gets a buffer beside its
+    # pin on its column's tap net.
+    set register_sinks {}
+    foreach iterm [$register_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend register_sinks $iterm
         }
     }
-    return $spot
-}
 
-proc centroid_points {points} {
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0] / [llength $points]}]
-        set y [expr {$y + [lindex $point 1] / [llength $points]}]
-    }
-    return [list $x $y]
-}
-
-# Columns from the lane row
-# A column reaches to the middle of the channels beside its lane, and the end
-# columns to the core's edges.
-set lanes_by_x [lsort -real -index 0 [lmap iterm $lane_pins {
-    set box [[$iterm getInst] getBBox]
-    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
-}]]
-set column_edges {}
-for {set index 1} {$index < 8} {incr index} {
-    lappend column_edges [expr {([lindex $lanes_by_x [expr {$index - 1}] 1] + [lindex $lanes_by_x $index 0]) / 2}]
-}
-set lane_row_top [lindex $lanes_by_x 0 2]
-proc column_of {x} {
-    set column 0
-    foreach edge $::column_edges {
-        if {$x > $edge} {
-            incr column
+    proc sink_box {sinks} {
+        set x_low 1e9
+        set x_high -1e9
+        set y_low 1e9
+        set y_high -1e9
+        foreach iterm $sinks {
+            lassign [location_um $iterm] x y
+            set x_low [expr {min($x_low, $x)}]
+            set x_high [expr {max($x_high, $x)}]
+            set y_low [expr {min($y_low, $y)}]
+            set y_high [expr {max($y_high, $y)}]
         }
+        return [list $x_low $y_low $x_high $y_high]
     }
-    return $column
-}
-for {set column 0} {$column < 8} {incr column} {
-    set column_sinks($column) {}
-}
-foreach iterm $register_sinks {
-    lappend column_sinks([column_of [lindex [location_um $iterm] 0]]) $iterm
-}
 
-# Place a tree buffer that drives the given pins on a new clock net
-proc tree_buffer {master name x y loads} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [output_pin $inst] connect $net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    return $inst
-}
-
-# Branches and leaves of each column
-set leaf_master [buffer_master $::env(CTS_LEAF_BUFFER)]
-set branch_master [buffer_master $::env(CTS_BRANCH_BUFFER)]
-set tap_master [buffer_master $::env(CTS_TAP_BUFFER)]
-set taps {}
-set branch_nets {}
-set register_leaves 0
-for {set column 0} {$column < 8} {incr column} {
-    set sinks $column_sinks($column)
-    if {![llength $sinks]} {
-        error "cts: no core_clk register in column $column"
-    }
-    set branch_count [expr {max(1, int(round(double([llength $sinks]) / $::env(CTS_BRANCH_SINKS))))}]
-    set branch_spots {}
-    set branch_inputs {}
-    set branch 0
-    foreach group [split_sinks $sinks $branch_count] {
-        set leaf_count [expr {int(ceil(double([llength $group]) / $::env(CTS_LEAF_SINKS)))}]
-        set leaf_spots {}
-        set leaf_inputs {}
-        set leaf 0
-        foreach cluster [split_sinks $group $leaf_count] {
-            lassign [sink_spot $cluster {*}[centroid_points [lmap iterm $cluster {location_um $iterm}]]] x y
-            set inst [tree_buffer $leaf_master core_leaf_${column}_${branch}_$leaf $x $y $cluster]
-            lappend leaf_spots [list $x $y]
-            lappend leaf_inputs [input_pin $inst]
-            incr leaf
-            incr register_leaves
+    # Split sinks into groups by halves
+    # The count of groups is split in two, the sinks sorted along the wider side
+    # of their box and cut in the same proportion, and so on down to one group.
+    proc split_sinks {sinks count} {
+        if {$count <= 1 || [llength $sinks] < 2} {
+            return [list $sinks]
         }
-        lassign [sink_spot $group {*}[centroid_points $leaf_spots]] x y
-        set inst [tree_buffer $branch_master core_branch_${column}_$branch $x $y $leaf_inputs]
-        lappend branch_spots [list $x $y]
-        lappend branch_inputs [input_pin $inst]
-        lappend branch_nets [[output_pin $inst] getNet]
-        incr branch
+        lassign [sink_box $sinks] x_low y_low x_high y_high
+        set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 0 : 1}]
+        set ranked {}
+        foreach iterm $sinks {
+            lappend ranked [list [lindex [location_um $iterm] $axis] $iterm]
+        }
+        set sorted [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+        set first_count [expr {$count / 2}]
+        set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
+        return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+            [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
     }
-    lassign [sink_spot $sinks {*}[centroid_points $branch_spots]] x y
-    set inst [tree_buffer $tap_master core_tap_$column $x $y $branch_inputs]
-    set tap_net($column) [[output_pin $inst] getNet]
-    lappend taps $inst
-    puts [format "cts: column %d, %d registers, %d branches, tap at %.1f %.1f" \
-        $column [llength $sinks] $branch_count $x $y]
-}
-puts "cts: $register_leaves register leaves under [llength $branch_nets] branches and 8 taps"
 
-# Trunk to the taps
-# The trunk's buffers stand in the logic channels, at CTS_TRUNK_OFFSET_UM
-# above the lane row, each in the channel at or west of the centroid of the
-# taps that it serves, so that its runs cross the SRAMs on M6. Laid along the
-# strip under the SRAMs instead, beside the lane trunk, it crowded that
-# strip, and the lane trunk's net to lanes 0 to 3 went round by the band
-# (lanes 0 and 1 clocked 21 ps after the others in a trial on C5's placement).
-# Each level stands CTS_TRUNK_LEVEL_UM above the one before, so that the
-# levels' runs over the SRAMs take different rows of M6: at one height they
-# overflowed M6 over the SRAM of beam 1 in a trial (3 gcells). A channel's
-# centre lies midway between its two SRAM clock pins.
-set channel_centres {}
-for {set column 0} {$column < 8} {incr column} {
-    set pins_x {}
+    # Place a buffer on the sink nearest the centroid
+    # A centroid can fall on an SRAM beside the channel, and the legalizer would
+    # then move the buffer far from its loads. A sink's own spot is legal ground.
+    proc sink_spot {sinks x y} {
+        set spot {}
+        set distance 1e9
+        foreach iterm $sinks {
+            lassign [location_um $iterm] sink_x sink_y
+            set here [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$here < $distance} {
+                set distance $here
+                set spot [list $sink_x $sink_y]
+            }
+        }
+        return $spot
+    }
+
+    proc centroid_points {points} {
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0] / [llength $points]}]
+            set y [expr {$y + [lindex $point 1] / [llength $points]}]
+        }
+        return [list $x $y]
+    }
+
+    # Columns from the lane row
+    # A column reaches to the middle of the channels beside its lane, and the end
+    # columns to the core's edges.
+    set lanes_by_x [lsort -real -index 0 [lmap iterm $lane_pins {
+        set box [[$iterm getInst] getBBox]
+        list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+    }]]
+    set column_edges {}
+    for {set index 1} {$index < 8} {incr index} {
+        lappend column_edges [expr {([lindex $lanes_by_x [expr {$index - 1}] 1] + [lindex $lanes_by_x $index 0]) / 2}]
+    }
+    set lane_row_top [lindex $lanes_by_x 0 2]
+    proc column_of {x} {
+        set column 0
+        foreach edge $::column_edges {
+            if {$x > $edge} {
+                incr column
+            }
+        }
+        return $column
+    }
+    for {set column 0} {$column < 8} {incr column} {
+        set column_sinks($column) {}
+    }
+    foreach iterm $register_sinks {
+        lappend column_sinks([column_of [lindex [location_um $iterm] 0]]) $iterm
+    }
+
+    # Place a tree buffer that drives the given pins on a new clock net
+    proc tree_buffer {master name x y loads} {
+        set block [ord::get_db_block]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [output_pin $inst] connect $net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        return $inst
+    }
+
+    # Branches and leaves of each column
+    set leaf_master [buffer_master $::env(CTS_LEAF_BUFFER)]
+    set branch_master [buffer_master $::env(CTS_BRANCH_BUFFER)]
+    set tap_master [buffer_master $::env(CTS_TAP_BUFFER)]
+    set taps {}
+    set branch_nets {}
+    set register_leaves 0
+    for {set column 0} {$column < 8} {incr column} {
+        set sinks $column_sinks($column)
+        if {![llength $sinks]} {
+            error "cts: no core_clk register in column $column"
+        }
+        set branch_count [expr {max(1, int(round(double([llength $sinks]) / $::env(CTS_BRANCH_SINKS))))}]
+        set branch_spots {}
+        set branch_inputs {}
+        set branch 0
+        foreach group [split_sinks $sinks $branch_count] {
+            set leaf_count [expr {int(ceil(double([llength $group]) / $::env(CTS_LEAF_SINKS)))}]
+            set leaf_spots {}
+            set leaf_inputs {}
+            set leaf 0
+            foreach cluster [split_sinks $group $leaf_count] {
+                lassign [sink_spot $cluster {*}[centroid_points [lmap iterm $cluster {location_um $iterm}]]] x y
+                set inst [tree_buffer $leaf_master core_leaf_${column}_${branch}_$leaf $x $y $cluster]
+                lappend leaf_spots [list $x $y]
+                lappend leaf_inputs [input_pin $inst]
+                incr leaf
+                incr register_leaves
+            }
+            lassign [sink_spot $group {*}[centroid_points $leaf_spots]] x y
+            set inst [tree_buffer $branch_master core_branch_${column}_$branch $x $y $leaf_inputs]
+            lappend branch_spots [list $x $y]
+            lappend branch_inputs [input_pin $inst]
+            lappend branch_nets [[output_pin $inst] getNet]
+            incr branch
+        }
+        lassign [sink_spot $sinks {*}[centroid_points $branch_spots]] x y
+        set inst [tree_buffer $tap_master core_tap_$column $x $y $branch_inputs]
+        set tap_net($column) [[output_pin $inst] getNet]
+        lappend taps $inst
+        puts [format "cts: column %d, %d registers, %d branches, tap at %.1f %.1f" \
+            $column [llength $sinks] $branch_count $x $y]
+    }
+    puts "cts: $register_leaves register leaves under [llength $branch_nets] branches and 8 taps"
+
+    # Trunk to the taps
+    # The trunk's buffers stand in the logic channels, at CTS_TRUNK_OFFSET_UM
+    # above the lane row, each in the channel at or west of the centroid of the
+    # taps that it serves, so that its runs cross the SRAMs on M6. Laid along the
+    # strip under the SRAMs instead, beside the lane trunk, it crowded that
+    # strip, and the lane trunk's net to lanes 0 to 3 went round by the band
+    # (lanes 0 and 1 clocked 21 ps after the others in a trial on C5's placement).
+    # Each level stands CTS_TRUNK_LEVEL_UM above the one before, so that the
+    # levels' runs over the SRAMs take different rows of M6: at one height they
+    # overflowed M6 over the SRAM of beam 1 in a trial (3 gcells). A channel's
+    # centre lies midway between its two SRAM clock pins.
+    set channel_centres {}
+    for {set column 0} {$column < 8} {incr column} {
+        set pins_x {}
+        foreach iterm $read_pins {
+            lassign [location_um $iterm] pin_x pin_y
+            if {[column_of $pin_x] == $column} {
+                lappend pins_x $pin_x
+            }
+        }
+        if {[llength $pins_x] != 2} {
+            error "cts: [llength $pins_x] SRAM read clock pins in column $column, 2 expected"
+        }
+        lappend channel_centres [expr {([lindex $pins_x 0] + [lindex $pins_x 1]) / 2}]
+    }
+    set trunk_y [expr {$lane_row_top + $::env(CTS_TRUNK_OFFSET_UM)}]
+    proc register_trunk_node {pins input name level} {
+        set x [lindex [centroid_um $pins] 0]
+        set channel [lindex $::channel_centres 0]
+        foreach centre $::channel_centres {
+            if {$centre <= $x + 1.0} {
+                set channel $centre
+            }
+        }
+        set y [expr {$::trunk_y + $level * $::env(CTS_TRUNK_LEVEL_UM)}]
+        set output [clock_buffer $::trunk_master $name $channel $y $input]
+        if {[llength $pins] <= 2} {
+            foreach iterm $pins {
+                $iterm connect $output
+            }
+            return
+        }
+        set half [expr {[llength $pins] / 2}]
+        register_trunk_node [lrange $pins 0 [expr {$half - 1}]] $output ${name}_0 [expr {$level + 1}]
+        register_trunk_node [lrange $pins $half end] $output ${name}_1 [expr {$level + 1}]
+    }
+    register_trunk_node [west_to_east [lmap inst $taps {input_pin $inst}]] $register_net core_trunk 0
+
+    # SRAM read clocks
+    # A buffer beside each read clock pin, on the tap net of the pin's column.
+    set read_buffers {}
     foreach iterm $read_pins {
         lassign [location_um $iterm] pin_x pin_y
-        if {[column_of $pin_x] == $column} {
-            lappend pins_x $pin_x
-        }
+        set name sram_clock_[expr {[llength $read_buffers] + 1}]
+        set output [clock_buffer $leaf_master $name $pin_x $pin_y $tap_net([column_of $pin_x])]
+        $iterm connect $output
+        lappend read_buffers [list [only_instance $name] $iterm]
     }
-    if {[llength $pins_x] != 2} {
-        error "cts: [llength $pins_x] SRAM read clock pins in column $column, 2 expected"
-    }
-    lappend channel_centres [expr {([lindex $pins_x 0] + [lindex $pins_x 1]) / 2}]
+    puts "cts: [llength $read_buffers] SRAM read clocks on their columns' taps"
 }
-set trunk_y [expr {$lane_row_top + $::env(CTS_TRUNK_OFFSET_UM)}]
-proc register_trunk_node {pins input name level} {
-    set x [lindex [centroid_um $pins] 0]
-    set channel [lindex $::channel_centres 0]
-    foreach centre $::channel_centres {
-        if {$centre <= $x + 1.0} {
-            set channel $centre
-        }
-    }
-    set y [expr {$::trunk_y + $level * $::env(CTS_TRUNK_LEVEL_UM)}]
-    set output [clock_buffer $::trunk_master $name $channel $y $input]
-    if {[llength $pins] <= 2} {
-        foreach iterm $pins {
-            $iterm connect $output
-        }
-        return
-    }
-    set half [expr {[llength $pins] / 2}]
-    register_trunk_node [lrange $pins 0 [expr {$half - 1}]] $output ${name}_0 [expr {$level + 1}]
-    register_trunk_node [lrange $pins $half end] $output ${name}_1 [expr {$level + 1}]
-}
-register_trunk_node [west_to_east [lmap inst $taps {input_pin $inst}]] $register_net core_trunk 0
 
-# SRAM read clocks
-# A buffer beside each read clock pin, on the tap net of the pin's column.
-set read_buffers {}
-foreach iterm $read_pins {
-    lassign [location_um $iterm] pin_x pin_y
-    set name sram_clock_[expr {[llength $read_buffers] + 1}]
-    set output [clock_buffer $leaf_master $name $pin_x $pin_y $tap_net([column_of $pin_x])]
-    $iterm connect $output
-    lappend read_buffers [list [only_instance $name] $iterm]
-}
-puts "cts: [llength $read_buffers] SRAM read clocks on their columns' taps"
-
-# Build the axi_clk register tree
-# Only the listed net gets a tree, so the trunks keep their shape.
-puts "cts: building the axi_clk register tree"
+# Build the register trees
+# Only the listed nets get a tree, so the trunks keep their shape. With the
+# band's tree built above, only the axi_clk registers are left to the tree
+# builder.
 set clock_buffers {}
 foreach size $::env(CTS_BUFFERS) {
     lappend clock_buffers BUF${size}_ASAP7_75t_$::env(CTS_FLAVOUR)
 }
-clock_tree_synthesis -clk_nets [list [$axi_register_net getName]] \
+set tree_nets [list [$axi_register_net getName]]
+if {!$band_tree} {
+    set tree_nets [linsert $tree_nets 0 [$register_net getName]]
+}
+puts "cts: building the register trees of $tree_nets"
+clock_tree_synthesis -clk_nets $tree_nets \
     -root_buf [$root_master getName] -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -repair_clock_nets
 
-# Check that the tree's repairs left the register tree whole
-set leaf_sinks 0
-foreach inst [$block getInsts] {
-    if {[string match core_leaf_* [$inst getName]]} {
-        incr leaf_sinks [llength [leaf_registers [[output_pin $inst] getNet]]]
+if {$band_tree} {
+    # Check that the tree's repairs left the register tree whole
+    set leaf_sinks 0
+    foreach inst [$block getInsts] {
+        if {[string match core_leaf_* [$inst getName]]} {
+            incr leaf_sinks [llength [leaf_registers [[output_pin $inst] getNet]]]
+        }
     }
-}
-if {$leaf_sinks != [llength $register_sinks]} {
-    error "cts: $leaf_sinks of [llength $register_sinks] core_clk registers on the register tree's leaves"
+    if {$leaf_sinks != [llength $register_sinks]} {
+        error "cts: $leaf_sinks of [llength $register_sinks] core_clk registers on the register tree's leaves"
+    }
+} else {
+    # Hang each SRAM read clock on the register tree
+    # Each pin gets a buffer of its own beside the nearest leaf buffer's, on
+    # the same parent net, so the SRAM is clocked with that leaf's registers
+    # without loading them with its 25 fF pin.
+    set leaves [tree_leaves $register_net]
+    set read_buffers {}
+    foreach iterm $read_pins {
+        lassign [location_um $iterm] pin_x pin_y
+        set nearest {}
+        set distance 1e9
+        foreach leaf $leaves {
+            set driver [[$leaf getFirstOutput] getInst]
+            lassign [location_um [output_pin $driver]] x y
+            set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$here < $distance} {
+                set distance $here
+                set nearest $driver
+            }
+        }
+        if {$nearest eq ""} {
+            error "cts: no register tree leaf for [[$iterm getInst] getName]"
+        }
+        set name sram_clock_[expr {[llength $read_buffers] + 1}]
+        set output [clock_buffer [$nearest getMaster] $name $pin_x $pin_y [[input_pin $nearest] getNet]]
+        $iterm connect $output
+        lappend read_buffers [list [only_instance $name] $iterm]
+    }
+    puts "cts: [llength $read_buffers] SRAM read clocks hung on the register tree"
 }
 
 # Order the top's scan chains by leaf buffer
@@ -801,16 +849,18 @@ proc balance_group {label nets} {
             [list expr "$latest - \[pins_mean_ps \$::group_pins core_clk\]"] [[$net getFirstOutput] getInst] {} 15.0
     }
 }
-for {set column 0} {$column < 8} {incr column} {
-    set nets {}
-    foreach net $branch_nets {
-        if {[string match core_branch_${column}_* [$net getName]]} {
-            lappend nets $net
+if {$band_tree} {
+    for {set column 0} {$column < 8} {incr column} {
+        set nets {}
+        foreach net $branch_nets {
+            if {[string match core_branch_${column}_* [$net getName]]} {
+                lappend nets $net
+            }
         }
+        balance_group branch $nets
     }
-    balance_group branch $nets
+    balance_group column [lmap column {0 1 2 3 4 5 6 7} {set tap_net($column)}]
 }
-balance_group column [lmap column {0 1 2 3 4 5 6 7} {set tap_net($column)}]
 
 # Balance the core_clk registers against the lanes
 # The lanes' own registers sit the view's insertion after their pins, so the
@@ -844,8 +894,8 @@ foreach size $::env(CTS_AXI_STAGE_CELLS) {
     $input connect [clock_buffer $master axi_stage_[incr axi_stages] $x $y $net]
 }
 estimate_parasitics -placement
-puts [format "cts: %s ahead of the axi_clk tree, latest axi_clk register %.1f ps before, %.1f ps after" \
-    $::env(CTS_AXI_STAGE_CELLS) $axi_before [latest_ps axi_clk]]
+puts [format "cts: %d cells ahead of the axi_clk tree, latest axi_clk register %.1f ps before, %.1f ps after" \
+    [llength $::env(CTS_AXI_STAGE_CELLS)] $axi_before [latest_ps axi_clk]]
 
 # Bring early axi_clk leaves to the latest one
 # The clock-tree check counts the axi_clk registers with the core_clk sinks,
@@ -873,8 +923,14 @@ foreach leaf $axi_leaves {
         [[$leaf getFirstOutput] getInst]
 }
 
-balance "SRAM write clocks before axi_clk registers" \
-    {expr {[mean_ps axi_clk] - [pins_mean_ps $write_pins axi_clk]}} $write_root
+# Bring the SRAM write clocks to the axi_clk registers
+# With the tree builder's tree they stay under CTS_WRITE_LATEST_PS in this
+# estimate, as in release 1.0.
+set write_gap {expr {[mean_ps axi_clk] - [pins_mean_ps $write_pins axi_clk]}}
+if {$::env(CTS_WRITE_LATEST_PS) ne ""} {
+    set write_gap {expr {min([mean_ps axi_clk], $::env(CTS_WRITE_LATEST_PS)) - [pins_mean_ps $write_pins axi_clk]}}
+}
+balance "SRAM write clocks before axi_clk registers" $write_gap $write_root
 puts [format "cts: latest axi_clk register %.1f ps" [latest_ps axi_clk]]
 
 # Bring early SRAM read clocks to the registers

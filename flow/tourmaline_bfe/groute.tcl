@@ -73,7 +73,7 @@ freeze_clock_cells 0
 proc register_leaves {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^core_leaf_\d+_\d+_\d+$} [$inst getName]]} continue
+        if {![regexp {^(core_leaf_\d+_\d+_\d+|clkbuf_leaf_\d+_register_root_net)$} [$inst getName]]} continue
         set registers {}
         foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
             set sink [$iterm getInst]

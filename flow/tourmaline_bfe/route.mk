@@ -32,13 +32,18 @@ TOP_CTS_REPEATER_UM ?= 45
 TOP_CTS_CLUSTER_SIZE ?= 20
 TOP_CTS_CLUSTER_DIAMETER ?= 20
 
-# Register tree of the band
-# A leaf buffer drives up to 20 registers, a branch about 120 registers
-# through its leaves, and a tap one column. The trunk's buffers stand in the
-# channels from 17 um above the lane row, about the taps' height, each level
-# 4 um above the one before, and the lane trunk's 11.5 um above the lane
-# pins. The register tree leads the lanes' registers by 12 ps in the tree
-# stage's estimate (see the clock budget).
+# Register tree
+# generic: the tree builder's tree over the whole band, as in release 1.0.
+# band: a trunk to one tap in each column, and under each tap branch and leaf
+# buffers over that column's registers alone. A leaf drives up to 20
+# registers and a branch about 120 through its leaves. The trunk's buffers
+# stand in the channels from 17 um above the lane row, each level 4 um above
+# the one before, and the lane trunk's 11.5 um above the lane pins. The
+# register tree leads the lanes' registers by 12 ps in the tree stage's
+# estimate (see the clock budget). The band's tree is not the default yet:
+# in T29 the first ECO stage's detailed routing did not converge.
+TOP_CTS_REGISTER_TREE ?= generic
+band_tree = $(filter band,$(TOP_CTS_REGISTER_TREE))
 TOP_CTS_LEAF_SINKS ?= 20
 TOP_CTS_BRANCH_SINKS ?= 120
 TOP_CTS_LEAF_BUFFER ?= x8
@@ -46,8 +51,8 @@ TOP_CTS_BRANCH_BUFFER ?= x12
 TOP_CTS_TAP_BUFFER ?= x16f
 TOP_CTS_TRUNK_OFFSET_UM ?= 17
 TOP_CTS_TRUNK_LEVEL_UM ?= 4
-TOP_CTS_LANE_TRUNK_RISE_UM ?= 11.5
-TOP_CTS_REGISTER_LEAD_PS ?= 12
+TOP_CTS_LANE_TRUNK_RISE_UM ?= $(if $(band_tree),11.5,3)
+TOP_CTS_REGISTER_LEAD_PS ?= $(if $(band_tree),12,0)
 
 # Cells ahead of the axi_clk register tree
 # None by default. A BUFx4 there raised the axi_clk group by 31 ps at global
@@ -55,6 +60,12 @@ TOP_CTS_REGISTER_LEAD_PS ?= 12
 # the latest axi_clk register within about 2 ps of the specification's 420 ps
 # once routed (see the clock budget).
 TOP_CTS_AXI_STAGE_CELLS ?=
+
+# Latest SRAM write clock in the tree stage's estimate
+# Release 1.0 held its axi_clk group under 375 ps there, for the global
+# routes and extraction under the specification's 420 ps, and its write
+# clocks with it; the default tree keeps that.
+TOP_CTS_WRITE_LATEST_PS ?= $(if $(band_tree),,375)
 
 # Port registers
 # Sign-off allows 44.4 ps about the group's mean at each corner; the tree
@@ -75,7 +86,7 @@ TOP_CTS_SETTINGS = -s CTS_FLAVOUR=$(TOP_CTS_FLAVOUR) -s 'CTS_BUFFERS=$(TOP_CTS_B
 	-s DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) -s CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) \
 	-s CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) -s HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
 	-s CTS_GATE_CELL=$(TOP_CTS_GATE_CELL) -s CTS_REPEATER_UM=$(TOP_CTS_REPEATER_UM) \
-	-s 'CTS_AXI_STAGE_CELLS=$(TOP_CTS_AXI_STAGE_CELLS)' -s CTS_PORT_WINDOW_PS=$(TOP_CTS_PORT_WINDOW_PS) \
+	-s CTS_REGISTER_TREE=$(TOP_CTS_REGISTER_TREE) -s 'CTS_AXI_STAGE_CELLS=$(TOP_CTS_AXI_STAGE_CELLS)' -s 'CTS_WRITE_LATEST_PS=$(TOP_CTS_WRITE_LATEST_PS)' -s CTS_PORT_WINDOW_PS=$(TOP_CTS_PORT_WINDOW_PS) \
 	-s CTS_PORT_BUFFER=$(TOP_CTS_PORT_BUFFER) -s CTS_LEAF_SINKS=$(TOP_CTS_LEAF_SINKS) \
 	-s CTS_BRANCH_SINKS=$(TOP_CTS_BRANCH_SINKS) -s CTS_LEAF_BUFFER=$(TOP_CTS_LEAF_BUFFER) \
 	-s CTS_BRANCH_BUFFER=$(TOP_CTS_BRANCH_BUFFER) -s CTS_TAP_BUFFER=$(TOP_CTS_TAP_BUFFER) \

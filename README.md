@@ -12,11 +12,12 @@ The design is **not signed off**. Clean run C5 of `make signoff` gives SIGNOFF P
 well, but the core_clk skew across the hierarchy is 120.4 ps at SS and 105.1 ps at TT against the specification's
 100 ps. Every miss is listed in signoff/pending with its figure and cause.
 
-Since release 1.0 the flow builds the top's core_clk register tree for the band: a trunk to one tap in each column of
-logic between the SRAMs, and short branch and leaf nets inside each column (Tourmaline-BFE clocking, Tree structure at
-the top). In trial T29, from C5's placement, the routed and extracted top read a core_clk skew of 93.8 ps at SS, 82.5 ps
-at TT and 76.0 ps at FF before its timing ECO (record "Register tree for the band (T22 to T29, judged at global
-routing)"). No clean run of this flow has been made yet, so these figures are not a release.
+Since release 1.0 the flow can build the top's core_clk register tree for the band (`TOP_CTS_REGISTER_TREE=band`): a
+trunk to one tap in each column of logic between the SRAMs, and short branch and leaf nets inside each column
+(Tourmaline-BFE clocking, Tree structure at the top). In trial T29, from C5's placement, the routed and extracted top
+read a core_clk skew of 93.8 ps at SS, 82.5 ps at TT and 76.0 ps at FF before its timing ECO, but the first ECO stage's
+detailed routing did not converge (record "Register tree for the band (T22 to T29, judged at global routing)"). The
+default stays the tree builder's tree of release 1.0 until that is solved.
 
 ## Targets and measured results
 
@@ -90,7 +91,9 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - The top's Liberty views read hold up to 4.8 ps optimistic at SS.
 - The SRAMs over lanes 0 to 3 leave 5 um of rows above the lanes, where ECO routes detour.
 - The top's ECO times its changed nets on placement estimates.
-- Once routed, the lane trunk's west half clocks lanes 0 to 3 about 20 ps after lanes 4 to 7, which sets the core_clk skew.
+- The tree builder's register tree leaves cluster buffers up to 63 um from their leaves and sets the core_clk skew.
+- With the band's register tree, the first ECO stage's routing does not converge, and the lane trunk's west half clocks
+  lanes 0 to 3 about 20 ps after lanes 4 to 7 once routed.
 - The lane's mutants 7, 90, 93 and 102 survive at the release, and 90 and 102 show at no port.
 - Lanes that overflow just after a flush command can land a symbol apart until a third flush.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
