@@ -71,7 +71,7 @@ reset's timing at the AXI port (dcd0382), neither of which touches the lane.
 |---|---|
 | `make lane-final`, `make top-final` | a level from RTL to GDS, in build/ |
 | `make lane-handoff`, `make top-handoff` | the hand-off views, in build/handoff |
-| `make ci` | the test command, which CI runs (10 minutes 48 seconds on commit 08915a4, before the top's placement joined it) |
+| `make ci` | the test command, which CI runs (about 14 minutes on commit ea3d074, with the top's placement) |
 | `make signoff` | both levels to GDS, the sign-off command and every own check (about 3 hours 20 minutes) |
 | `make measure-top`, `make handoff-check` and the others in `make help` | one own check alone |
 | `make bench`, `make bench-seeds` | the testbench on the RTL, and the skew run over 100 seeds |
