@@ -161,7 +161,13 @@ routing then left the same 2,094 violations after each round::
 Of these, 1,179 are shorts (for example between the repeater nets net5317
 and net5459 on one M4 track at y = 153.46 um across column 0) and 568 end
 of line keep-outs. In C5 the same stage left none after its first round.
-The cause was not found in this session. The band's tree therefore stays
+The violations lie in the west of the band: 1,603 of the 2,094 between
+x = 25 and 125 um, and most between y = 142 and 162 um, in the rows right
+above lanes 0 to 3 and under the SRAMs, where ECO routes already detoured
+in earlier runs. The band's trunks add double-spaced clock nets there
+(``core_trunk_net`` is named in 26 violations), and the ECO's buffered nets
+run through it (net4803, buffered halfway by eco_slew_1, in 26). The cause
+was not settled in this session. The band's tree therefore stays
 selectable (``TOP_CTS_REGISTER_TREE=band``) and is not the default; the
 default flow builds the tree builder's tree of release 1.0, and a tree
 stage of each kind on C5's placement reproduced the tree stage logs of C5
