@@ -166,8 +166,10 @@ x = 25 and 125 um, and most between y = 142 and 162 um, in the rows right
 above lanes 0 to 3 and under the SRAMs, where ECO routes already detoured
 in earlier runs. The band's trunks add double-spaced clock nets there
 (``core_trunk_net`` is named in 26 violations), and the ECO's buffered nets
-run through it (net4803, buffered halfway by eco_slew_1, in 26). The cause
-was not settled in this session. The band's tree therefore stays
+run through it (net4803, buffered halfway by eco_slew_1, in 26). After the fifth round the stage routed every signal net again on its
+guides, and the sixth round still left exactly 2,094 violations, so they
+do not come from the order in which the changed nets were routed. The run
+was stopped there; the cause was not settled in this session. The band's tree therefore stays
 selectable (``TOP_CTS_REGISTER_TREE=band``) and is not the default; the
 default flow builds the tree builder's tree of release 1.0, and a tree
 stage of each kind on C5's placement reproduced the tree stage logs of C5
