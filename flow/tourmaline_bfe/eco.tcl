@@ -143,7 +143,7 @@ if {[llength $repairs]} {
     foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layers $adjustment
     }
-    global_route -start_incremental
+    global_route -start_incremental {*}$::env(GROUTE_ARGS)
 
     # Repair slew and capacitance, then setup or hold
     # The slew limit is the Liberty's default of 320 ps at every corner.
@@ -230,7 +230,7 @@ if {[llength $repairs]} {
     }
     set rerouted [dict size $touched]
     puts "eco: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+    global_route -end_incremental {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
     set detours [count_detours $touched]
     puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
 
@@ -245,7 +245,7 @@ if {[llength $repairs]} {
     # with the full route, -22.1 ps without it. Hence the full route only
     # above a share of detours.
     if {$detours * 100.0 > $::env(ECO_DETOUR_PERCENT) * $rerouted} {
-        global_route -congestion_report_file $reports/${stage}_congestion.rpt
+        global_route {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
         set detours [count_detours $touched]
         puts "eco: $detours of $rerouted nets with a detour of over 40 um after a full global route"
     } elseif {$detours} {

@@ -29,7 +29,7 @@ foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
 }
 puts "groute: global routing"
 utl::teeFileBegin $reports/5_groute_congestion.txt
-global_route -verbose -congestion_report_file $reports/5_groute_congestion.rpt
+global_route {*}$::env(GROUTE_FULL_ARGS) -verbose -congestion_report_file $reports/5_groute_congestion.rpt
 utl::teeFileEnd
 
 # Edits are routed incrementally
@@ -127,7 +127,7 @@ puts [format "groute: %d register leaves, median %.1f ps, %d later than %.1f ps"
     [dict size $leaves] $median [dict size $late] [expr {$median + $::env(LATE_LEAF_PS)}]]
 if {[dict size $late]} {
     set large [[ord::get_db] findMaster $::env(LATE_LEAF_BUFFER)]
-    global_route -start_incremental
+    global_route -start_incremental {*}$::env(GROUTE_ARGS)
     dict for {leaf mean} $late {
         set parent [driver_of $leaf]
         foreach inst [list $leaf $parent] {
@@ -138,7 +138,7 @@ if {[dict size $late]} {
         }
     }
     place_around_clocks
-    global_route -end_incremental
+    global_route -end_incremental {*}$::env(GROUTE_ARGS)
     estimate_parasitics -global_routing
     dict for {leaf mean} $late {
         puts [format "groute: leaf %s %.1f ps before, %.1f ps after" [$leaf getName] $mean \
@@ -159,14 +159,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-global_route -start_incremental
+global_route -start_incremental {*}$::env(GROUTE_ARGS)
 set port_buffers [balance_port_registers [core_port_registers] $::env(PORT_WINDOW_PS) $port_master SS {
     place_around_clocks
-    global_route -end_incremental
+    global_route -end_incremental {*}$::env(GROUTE_ARGS)
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    global_route -start_incremental {*}$::env(GROUTE_ARGS)
 }]
-global_route -end_incremental
+global_route -end_incremental {*}$::env(GROUTE_ARGS)
 estimate_parasitics -global_routing
 puts "groute: $port_buffers leaf buffers for port registers"
 check_placement -verbose

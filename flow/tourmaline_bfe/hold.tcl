@@ -82,40 +82,53 @@ proc repair {} {
     }
 }
 
-# Repair once more after a router fault
-# In two trials of the band's register tree the incremental router stopped
-# the setup repair with GRT-0228 (an edge's usage of 65534 at the die's
-# north-west corner, an underflow). The stage then routes every net again,
-# so that the router starts from a clean state, and repairs once more.
-global_route -start_incremental
-if {[catch repair message]} {
-    puts "hold: repair stopped ($message), routing every net again and repairing once more"
-    global_route -congestion_report_file $reports/${stage}_congestion.rpt
+# Repair in rounds
+# Each round repairs, legalizes and routes its changes incrementally. The
+# incremental route can move long nets that no repair touched onto the lower
+# layers (a 94 um net from M6 to M2 in a trial on T27's global routes, after
+# which the setup repair's +10.4 ps read -25.5 ps), so a setup repair that
+# ends short of zero on the new routes runs again, up to HOLD_ROUNDS rounds.
+set rounds [expr {$::env(HOLD_REPAIR) eq "setup" ? $::env(HOLD_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    # Repair once more after a router fault
+    # In two trials of the band's register tree the incremental router stopped
+    # the setup repair with GRT-0228 (an edge's usage of 65534 at the die's
+    # north-west corner, an underflow). The stage then routes every net again,
+    # so that the router starts from a clean state, and repairs once more.
+    global_route -start_incremental {*}$::env(GROUTE_ARGS)
+    if {[catch repair message]} {
+        puts "hold: repair stopped ($message), routing every net again and repairing once more"
+        global_route {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
+        estimate_parasitics -global_routing
+        global_route -start_incremental {*}$::env(GROUTE_ARGS)
+        repair
+    }
+    set added [expr {[llength [get_cells -quiet hold*]] - $before}]
+
+    # Legalize the repairs
+    place_around_clocks
+    check_placement -verbose
+
+    # Route the changes, or every net after a router fault
+    # In a trial of the band's register tree the incremental route stopped with
+    # GRT-0228 (an edge's usage read 65535, an underflow) after the setup repair.
+    # A full route then stands in, and the log says so.
+    if {[catch {global_route -end_incremental {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt} message]} {
+        puts "hold: incremental global route failed ($message), routing every net again"
+        global_route {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
+    }
+
+    # Route every net again, on request
+    # A full route would clear the incremental route's detours (see the
+    # global-route stage), but in T12 it also slowed the edited clock trees, so
+    # the flow leaves it off.
+    if {$::env(HOLD_FULL_ROUTE)} {
+        global_route {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
+    }
     estimate_parasitics -global_routing
-    global_route -start_incremental
-    repair
-}
-set added [expr {[llength [get_cells -quiet hold*]] - $before}]
-
-# Legalize the repairs
-place_around_clocks
-check_placement -verbose
-
-# Route the changes, or every net after a router fault
-# In a trial of the band's register tree the incremental route stopped with
-# GRT-0228 (an edge's usage read 65535, an underflow) after the setup repair.
-# A full route then stands in, and the log says so.
-if {[catch {global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt} message]} {
-    puts "hold: incremental global route failed ($message), routing every net again"
-    global_route -congestion_report_file $reports/${stage}_congestion.rpt
-}
-
-# Route every net again, on request
-# A full route would clear the incremental route's detours (see the
-# global-route stage), but in T12 it also slowed the edited clock trees, so
-# the flow leaves it off.
-if {$::env(HOLD_FULL_ROUTE)} {
-    global_route -congestion_report_file $reports/${stage}_congestion.rpt
+    set round_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "hold: round %d, setup %.1f ps on the new routes" $round $round_setup]
+    if {$round_setup >= 0} break
 }
 estimate_parasitics -global_routing
 global_connect

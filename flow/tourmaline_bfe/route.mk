@@ -15,6 +15,20 @@ TOP_LANE_INPUTS = $(TOP_LANE_VIEWS)/bfe_lane_SS.lib $(TOP_LANE_VIEWS)/bfe_lane_F
 # western SRAMs; with 0.1 on M6 and M7, 39 did.
 TOP_GROUTE_ADJUSTMENTS ?= M2-M5 0.25 M6-M7 0.1
 
+# Arguments of the global routes
+# TOP_GROUTE_ARGS go to every incremental route of the top (the global-route
+# stage's leaf and port edits, the four repair stages, the ECO stages) and to
+# the full routes after a router fault or after detours, TOP_GROUTE_FULL_ARGS
+# to the global-route stage's first full route. Both are empty: with
+# -resistance_aware the repairs held their setup on the new routes (T36: +9.9
+# ps at SS after the setup stage, clock skew across the hierarchy 63.3 ps on
+# the global routes), but detailed routing then stalled at 71 to 77
+# violations, most of them shorts on M6 (T36 with it on every route, T38 on
+# the incremental routes only), where the same stages without it routed
+# clean. Record "Global routes by wire resistance (T36 to T43)".
+TOP_GROUTE_ARGS ?=
+TOP_GROUTE_FULL_ARGS ?=
+
 # Clock trees
 # The register trees use the lane's LVT buffers. The lanes get a trunk of
 # BUFx16f of their own, and the register trees are delayed to the lanes by
@@ -110,12 +124,16 @@ TOP_STAGE_INPUTS := flow/common.tcl flow/place_checks.tcl flow/stage_reports.tcl
 # at the end (the last stage before detailed routing)
 TOP_SHIFT_HOLD_MARGIN_PS ?= 5
 TOP_GROUTE_SETUP_MARGIN_PS ?= 10
+# The setup repair runs again while it ends short of zero on the routes that
+# its own incremental route left, up to this many rounds (hold.tcl).
+TOP_GROUTE_SETUP_ROUNDS ?= 3
 define top_hold
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(2) $(TOP_STAGE_INPUTS) $(TOP_FLOW)/hold.tcl $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
 	  $(TOP_STAGE_SETTINGS) -s FLOW_CORNERS=$(5) -s HOLD_STAGE=$(1) -s HOLD_INPUT=$(2) -s HOLD_MODE=$(3) \
 	  -s HOLD_SDC=$(4) -s HOLD_MARGIN_PS=$(6) -s HOLD_REPAIR=$(or $(7),hold) -s HOLD_FULL_ROUTE=$(or $(8),0) \
-	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
+	  -s HOLD_ROUNDS=$(TOP_GROUTE_SETUP_ROUNDS) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' \
 	  -s REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) -s REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_REPORTS)/$(1)_summary.txt $(TOP_REPORTS)/$(1)_hold.txt) \
 	  -- $(OPENROAD_RUN) $(TOP_FLOW)/hold.tcl
@@ -138,6 +156,7 @@ top-groute: top-cts
 	  $(call inputs,$(TOP_BUILD)/5_cts.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/groute.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS)) \
 	  $(TOP_STAGE_SETTINGS) -s SDC_FILE=$(TOP_FUNC_SDC) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
+	  -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' -s 'GROUTE_FULL_ARGS=$(TOP_GROUTE_FULL_ARGS)' \
 	  -s PORT_WINDOW_PS=$(TOP_GROUTE_PORT_WINDOW_PS) -s PORT_BUFFER=BUF$(TOP_CTS_PORT_BUFFER)_ASAP7_75t_$(TOP_CTS_FLAVOUR) \
 	  -s LATE_LEAF_PS=$(TOP_GROUTE_LATE_LEAF_PS) -s LATE_LEAF_BUFFER=BUF$(TOP_GROUTE_LATE_LEAF_BUFFER)_ASAP7_75t_$(TOP_CTS_FLAVOUR) \
 	  $(call outputs,$(TOP_BUILD)/5_groute.odb $(TOP_REPORTS)/5_groute_summary.txt \
@@ -241,7 +260,7 @@ define top_eco
 	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
 	  -s 'ECO_PARTITION_PINS=$(TOP_ECO_PARTITION_PINS)' -s ECO_PARTITION_SLEW_PS=$(TOP_ECO_PARTITION_SLEW_PS) \
-	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s RCX_RULES=$(RCX_RULES) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
 	    $(TOP_REPORTS)/$(1)_setup.txt $(TOP_REPORTS)/$(1)_hold.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/eco.tcl
