@@ -547,20 +547,19 @@ limits are described under Limits of the models.
 Clock skew
 ~~~~~~~~~~
 
-The top's default register tree, the tree builder's as in release 1.0,
-places its cluster buffers at the taps of the H-tree, up to 63 um from their
-leaves, and the late leaves and SRAM read clocks behind those buffers set the
-latest ``core_clk`` arrival. The band's register tree
-(``TOP_CTS_REGISTER_TREE=band``) brings the top's sinks inside the span of
-the other groups on trial T29's routes, and the skew is then the lanes'
-latest register less the earliest ``axi_clk`` register (93.8 ps at SS before
-T29's timing ECO). Lanes 0 to 3 arrive about 20 ps after lanes 4 to 7,
-because the lane trunk's west nets came out of detailed routing with more
-wire capacitance, and the ``axi_clk`` group cannot be raised by a whole
-buffer stage without coming within about 2 ps of its own 420 ps. In T29 the
-first timing ECO stage's detailed routing left 2,094 violations (1,179
-shorts) that further rounds did not clear, so the band's tree is not the
-default yet.
+Release 1.0's register tree, the tree builder's
+(``TOP_CTS_REGISTER_TREE=generic``), places its cluster buffers at the taps
+of the H-tree, up to 63 um from their leaves, and the late leaves and SRAM
+read clocks behind those buffers set the latest ``core_clk`` arrival (120.4
+ps of skew at SS in C5). The band's register tree, now the default, brings
+the top's sinks inside the span of the other groups, and the skew is then
+the lanes' latest register less the earliest top or ``axi_clk`` sink: 91.4
+ps at SS, 80.6 ps at TT and 74.6 ps at FF on trial T42's extracted routes
+before its timing ECO. Lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7,
+because the lane trunk's 200 um run lies on M4 in the strip between the
+lanes and the accumulation SRAMs, and the ``axi_clk`` group cannot be raised
+by a whole buffer stage without coming within about 2 ps of its own 420 ps.
+No clean run of ``make signoff`` has been made with the band's tree yet.
 
 Verification
 ~~~~~~~~~~~~
@@ -608,6 +607,19 @@ trial). The ECO counts each stage's detours and routes every net again
 globally only when over 5% of its changed nets detour, because a full route
 after one detour in 743 cost T18 89 ps of setup. Moving those SRAMs north
 would cure it but changes the floorplan.
+
+The router's layer assignment ignores the wires' resistance, and its
+incremental routes can move long nets that no repair touched onto M2 and M3:
+on T27's global routes the setup repair met +10.4 ps at SS and the
+incremental route of its changes left -25.5 ps (a 94 um net moved from M6 to
+M2). The global-route stage's setup repair therefore runs in up to three
+rounds, each judged on the routes that the one before left (T42: -29.9,
+then -8.7 ps). The router's ``-resistance_aware`` option kept the repair's
+figure (+6.0 ps) and brought the clock skew across the hierarchy down by 21
+ps on the global routes, but detailed routing then stalled on shorts on M6,
+so the flow does not use it (``TOP_GROUTE_ARGS`` and
+``TOP_GROUTE_FULL_ARGS`` are empty). Record "Global routes by wire
+resistance (T36 to T43)".
 
 The top's ECO times the nets that it changes on placement estimates, which
 read up to 70 ps optimistic (T12), and its routes add coupling to their

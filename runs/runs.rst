@@ -53,6 +53,14 @@ T28       top          groute    -26.8         n/m         +10.2        0       
 T30       top          cts       n/m           n/m         n/m          n/m       n/m    n/m         n/m
 T31       top          groute    n/m           n/m         n/m          0         n/m    n/m         n/m
 T29       top          route     -88.7         -609        -50.8        0         0      n/m         20,861
+T36       top          route     +9.9          n/m         +10.2        0         77     n/m         n/m
+T37       top          groute    +8.5          n/m         +9.0         0         n/m    n/m         n/m
+T38       top          route     +4.9          n/m         +10.0        0         71     n/m         n/m
+T39       top          groute    n/m           n/m         n/m          0         n/m    n/m         n/m
+T40       top          groute    n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T42       top          GDS       +2.8          0           +0.2         0         n/m    3,088       20,971
+T43       top          groute    -122.1        n/m         n/m          n/m       n/m    n/m         n/m
+T44       top          groute    +10.6         n/m         +10.0        0         n/m    n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -162,6 +170,18 @@ stopped on a router fault, T25 and T26 failed global routing, T30 was
 stopped after the tree stage and T31 after global routing. T29 went on to detailed routing and the timing
 ECO; its row gives the routed figures before the ECO. Their record is
 "Register tree for the band (T22 to T29, judged at global routing)".
+
+T36 to T43 are trials of the global routes' arguments and of the setup
+repair's rounds, from C5's placement in scratch build folders; T36 and T38
+were stopped in detailed routing (the DRC column gives the violations left
+when stopped), T40 and T43 in the repair stages. For T36 to T39 and T43 the
+WNS is the setup at SS after the global-route stage's setup repair and the
+hold the functional hold at FF after the last hold stage. T42 went through
+the ECO stages to GDS with the band's register tree; its figures are the
+sign-off command's, from a run of the layout and timing groups only (its DRC
+deck, power, IR drop and the function groups were not run), and its router
+left no violation. T44 is T42 with the lane trunk 3 um above the lane pins.
+Their record is "Global routes by wire resistance (T36 to T43)".
 
 L13 and T20 are the lane and the top of the clean run C5 of ``make signoff``
 on commit 3c94248, both signed off by the sign-off command, and with

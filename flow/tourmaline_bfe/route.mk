@@ -54,9 +54,10 @@ TOP_CTS_CLUSTER_DIAMETER ?= 20
 # stand in the channels from 17 um above the lane row, each level 4 um above
 # the one before, and the lane trunk's 11.5 um above the lane pins. The
 # register tree leads the lanes' registers by 12 ps in the tree stage's
-# estimate (see the clock budget). The band's tree is not the default yet:
-# in T29 the first ECO stage's detailed routing did not converge.
-TOP_CTS_REGISTER_TREE ?= generic
+# estimate (see the clock budget). In T29 the first ECO stage's detailed
+# routing did not converge, after a setup repair on the global routes that
+# had ended at -66.8 ps; with that repair in rounds, T42's routed clean.
+TOP_CTS_REGISTER_TREE ?= band
 band_tree = $(filter band,$(TOP_CTS_REGISTER_TREE))
 TOP_CTS_LEAF_SINKS ?= 20
 TOP_CTS_BRANCH_SINKS ?= 120

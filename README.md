@@ -12,12 +12,13 @@ The design is **not signed off**. Clean run C5 of `make signoff` gives SIGNOFF P
 well, but the core_clk skew across the hierarchy is 120.4 ps at SS and 105.1 ps at TT against the specification's
 100 ps. Every miss is listed in signoff/pending with its figure and cause.
 
-Since release 1.0 the flow can build the top's core_clk register tree for the band (`TOP_CTS_REGISTER_TREE=band`): a
-trunk to one tap in each column of logic between the SRAMs, and short branch and leaf nets inside each column
-(Tourmaline-BFE clocking, Tree structure at the top). In trial T29, from C5's placement, the routed and extracted top
-read a core_clk skew of 93.8 ps at SS, 82.5 ps at TT and 76.0 ps at FF before its timing ECO, but the first ECO stage's
-detailed routing did not converge (record "Register tree for the band (T22 to T29, judged at global routing)"). The
-default stays the tree builder's tree of release 1.0 until that is solved.
+Since release 1.0 the flow builds the top's core_clk register tree for the band by default
+(`TOP_CTS_REGISTER_TREE=band`; `generic` gives release 1.0's tree): a trunk to one tap in each column of logic between
+the SRAMs, and short branch and leaf nets inside each column (Tourmaline-BFE clocking, Tree structure at the top). In
+trial T42, from C5's placement, the routed and extracted top read a core_clk skew of 91.4 ps at SS, 80.6 ps at TT and
+74.6 ps at FF before its timing ECO and 92.7, 81.6 and 75.4 ps after it; every ECO stage routed clean, and the sign-off
+command's layout and timing groups passed (setup +2.8 ps, hold +0.2 ps; record "Global routes by wire resistance (T36 to
+T43)"). No clean run of `make signoff` has been made with it yet, so the table below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -91,9 +92,10 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - The top's Liberty views read hold up to 4.8 ps optimistic at SS.
 - The SRAMs over lanes 0 to 3 leave 5 um of rows above the lanes, where ECO routes detour.
 - The top's ECO times its changed nets on placement estimates.
-- The tree builder's register tree leaves cluster buffers up to 63 um from their leaves and sets the core_clk skew.
-- With the band's register tree, the first ECO stage's routing does not converge, and the lane trunk's west half clocks
-  lanes 0 to 3 about 20 ps after lanes 4 to 7 once routed.
+- Release 1.0's register tree (the tree builder's) leaves cluster buffers up to 63 um from their leaves and sets the
+  core_clk skew at 120.4 ps.
+- The band's register tree leaves 7.3 ps of the core_clk skew limit at SS (T42): the lane trunk runs on M4 above the
+  lanes, and lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7. T42's setup and hold margins are +2.8 and +0.2 ps.
 - The lane's mutants 7, 90, 93 and 102 survive at the release, and 90 and 102 show at no port.
 - Lanes that overflow just after a flush command can land a symbol apart until a third flush.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
