@@ -162,6 +162,13 @@ before the ECO (5_route)    91.4 ps              80.6 ps              74.6 ps
 C5 (release 1.0)            120.4 ps             105.1 ps             97.2 ps
 ==========================  ===================  ===================  ===================
 
+``make measure-top`` on the same database went on to flat timing: func
+setup +14.7 ps at SS and hold +3.7 ps at FF, shift setup +298.8 ps at SS
+and hold +3.7 ps at FF, all passing. Its utilization step then failed
+because the scratch folder holds no placed database (T42 took its
+global-route stage from T39's folder), so utilization and power were not
+measured on T42.
+
 T42 passes the specification's skew at every corner with 7.3 ps to spare
 at SS. Its setup (+2.8 ps) and hold (+0.2 ps) margins are smaller than
 C5's (+33.4 and +4.6 ps). The band's register tree became the flow's
@@ -170,5 +177,8 @@ default on this result.
 T44 is T42 with the lane trunk 3 um above the lane pins instead of 11.5 um.
 On the global routes its setup stage met +10.6 ps in two rounds and ``make
 measure-top-clock`` read a skew of 72.7 ps at SS (T42: 83.3 ps), lanes 0
-and 1 about 9 ps after the others. Its detailed routing was still running
-when this record was written.
+and 1 about 9 ps after the others. Detailed routing left no violation after
+eight rounds (setup -34.3 ps in the stage's report), and on the extracted
+routes before the ECO the skew read 85.7 ps at SS and 74.0 ps at TT (T42:
+91.4 and 80.6 ps). Its ECO stages were still running when this record was
+written.
