@@ -629,3 +629,11 @@ change could still come out short.
 
 Each ECO stage's detailed routing passes over the whole level, which takes
 about ten minutes for a dozen nets.
+
+When the router stops part-way through an ECO stage's first round on
+DRT-1231 (a pin without an access point next to new cells), the stage
+routes that pin's net again in the same session. In T29 and T44 the rounds
+after such stops stalled at about 2,000 violations, while T42 and C5, with
+no such stop, routed clean (record "Global routes by wire resistance (T36
+to T43)"). Restarting the stage's routing from its database after such a
+stop has not been tried.

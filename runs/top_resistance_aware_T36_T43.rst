@@ -180,5 +180,19 @@ measure-top-clock`` read a skew of 72.7 ps at SS (T42: 83.3 ps), lanes 0
 and 1 about 9 ps after the others. Detailed routing left no violation after
 eight rounds (setup -34.3 ps in the stage's report), and on the extracted
 routes before the ECO the skew read 85.7 ps at SS and 74.0 ps at TT (T42:
-91.4 and 80.6 ps). Its ECO stages were still running when this record was
-written.
+91.4 and 80.6 ps). Its first ECO stage repaired setup from -30.8 to +17.4 ps
+on its estimates with 304 new or resized cells, and its detailed routing
+then went the way of T29's: the first two rounds stopped part-way through
+their first pass on DRT-1231 (no access point on
+``u_occasion_map.commit_pending_reg/SE``, the pin named in T29's first round
+too, then on ``u_occasion_map.active_last_q[64]_reg/SE``), and the third
+round stood at 1,972 violations from its fourth pass to its 64th. It was
+stopped there.
+
+Of the four first ECO stages on the band's tree, the two that stopped on
+DRT-1231 in their first rounds (T29, T44) stalled at about 2,000 violations,
+and the two without it (T42, and C5 with the default tree of the time)
+routed clean. The stage's retry keeps the session and the wires that the
+stopped round had written, and routes again only the net of the pin that
+had no access point; that a stopped round leaves wires the later rounds
+cannot mend is the likely cause, not yet shown.
