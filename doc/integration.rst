@@ -630,10 +630,14 @@ change could still come out short.
 Each ECO stage's detailed routing passes over the whole level, which takes
 about ten minutes for a dozen nets.
 
-When the router stops part-way through an ECO stage's first round on
-DRT-1231 (a pin without an access point next to new cells), the stage
-routes that pin's net again in the same session. In T29 and T44 the rounds
-after such stops stalled at about 2,000 violations, while T42 and C5, with
-no such stop, routed clean (record "Global routes by wire resistance (T36
-to T43)"). Restarting the stage's routing from its database after such a
-stop has not been tried.
+When the router stops part-way through an ECO stage's round on DRT-1231 (a
+pin without an access point next to new cells), the stage destroys that
+pin's net's wires and routes again; leftover violations are handled the
+same way. Each such round runs in a new OpenROAD session from the stage's
+written database (flow/tourmaline_bfe/eco_run.sh): in one session the
+router did not see the destroyed wires, and T29's and T44's rounds after
+such stops stalled at about 2,000 violations. T45 ran T44's first stage so,
+and its third round left no violation after two stops on DRT-1231 (record
+"Global routes by wire resistance (T36 to T43)", section T45). Each stop
+costs one detailed routing of the level, and the stops themselves, on
+scan-enable pins of the occasion map next to new cells, are not avoided.

@@ -61,6 +61,7 @@ T40       top          groute    n/m           n/m         n/m          n/m     
 T42       top          GDS       +2.8          0           +0.2         0         n/m    3,088       20,971
 T43       top          groute    -122.1        n/m         n/m          n/m       n/m    n/m         n/m
 T44       top          groute    +10.6         n/m         +10.0        0         n/m    n/m         n/m
+T45       top          eco       -7.4          -7          n/m          n/m       0      n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -181,6 +182,9 @@ the ECO stages to GDS with the band's register tree; its figures are the
 sign-off command's, from a run of the layout and timing groups only (its DRC
 deck, power, IR drop and the function groups were not run), and its router
 left no violation. T44 is T42 with the lane trunk 3 um above the lane pins.
+T45 is T44's detailed routes through the first ECO stage with each routing
+round in a new session; its figures are the stage's own, at SS on the
+extraction after the stage (the touch-up stages were not run).
 Their record is "Global routes by wire resistance (T36 to T43)".
 
 L13 and T20 are the lane and the top of the clean run C5 of ``make signoff``

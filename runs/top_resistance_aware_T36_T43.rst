@@ -196,3 +196,32 @@ routed clean. The stage's retry keeps the session and the wires that the
 stopped round had written, and routes again only the net of the pin that
 had no access point; that a stopped round leaves wires the later rounds
 cannot mend is the likely cause, not yet shown.
+
+T45: each routing round in a new session
+----------------------------------------
+
+T44's second round, in the same session, began its first pass at the 1,814
+violations where the first round had stopped, and its third at 1,972. The
+router evidently keeps its own copy of the design between runs in one
+session and does not see the wires destroyed in between (OpenROAD's source
+was not read). The ECO stage now writes its database and the state that
+its summary needs, and each further routing round runs in a new OpenROAD
+session from there (flow/tourmaline_bfe/eco_run.sh, which runs eco.tcl
+again while it exits with status 3).
+
+T45 ran T44's first ECO stage (``5_eco_setup_SS``, 8 threads) that way from
+T44's detailed routes, in a scratch build folder. The repair was T44's
+(setup -30.8 to +17.4 ps on estimates; 304 new or resized cells in the
+legalizer's count, 49 cells more than before the stage, 798 nets to route
+again). Its rounds::
+
+    round 1 (session 1)  stopped on DRT-1231, u_occasion_map.commit_pending_reg/SE
+    round 2 (session 2)  began at 0 violations; stopped on DRT-1231 in its second pass,
+                         u_occasion_map.active_last_q[64]_reg/SE
+    round 3 (session 3)  began at 0 violations; 0 violations left
+
+The stage took 3,045 s, and read -7.4 ps of setup at SS on its extraction
+(T42's first stage: +2.1 ps), one slew violation and no antenna violation.
+The touch-up stages, which repair such leftovers, were not run on it. Each
+DRT-1231 stop costs one detailed routing of the level, 10 to 20 minutes
+here.

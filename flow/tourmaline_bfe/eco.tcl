@@ -3,8 +3,15 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set design_top tourmaline_bfe
-set design_input $::env(ECO_INPUT)
 set stage $::env(ECO_STAGE)
+
+# A stage resumes from its own database when a routing round asks for a
+# new session (eco_route in eco_edits.tcl, eco_run.sh); the state that the
+# summary needs comes with it.
+set resume_db $build/${stage}_resume.odb
+set resume_state $build/${stage}_resume.tcl
+set resuming [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+set design_input [expr {$resuming ? $resume_db : $::env(ECO_INPUT)}]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
 source [file join [file dirname [info script]] .. stage_reports.tcl]
@@ -63,222 +70,245 @@ proc print_figures {label corner figures} {
         $label $corner $setup $setup_total $hold $hold_total $slews]
 }
 
-set before [eco_figures $corner]
-print_figures "$::env(ECO_MODE) before repair" $corner $before
-lassign $before setup_before _ hold_before _ slews_before
-
-# Decide what needs repair
-# Setup is repaired to its margin once the slack falls below the trigger:
-# the first stage repairs below the margin itself, the touch-up stages at the
-# end only where the extraction shows a miss, so that they change few nets.
-set setup_margin $::env(ECO_SETUP_MARGIN_PS)
-set setup_trigger $::env(ECO_SETUP_TRIGGER_PS)
-set hold_margin $::env(ECO_HOLD_MARGIN_PS)
-set repairs {}
-foreach repair $::env(ECO_REPAIRS) {
-    switch $repair {
-        design { set needed [expr {$slews_before > 0}] }
-        setup { set needed [expr {$setup_before < $setup_trigger}] }
-        hold { set needed [expr {$hold_before < $hold_margin}] }
-        default { error "eco: unknown repair $repair" }
+proc eco_resume {reason} {
+    write_db $::resume_db
+    set file [open $::resume_state w]
+    foreach name {before repairs cells_before rerouted slews_left holds_left route_round cleanups whole} {
+        puts $file [list set ::$name [set ::$name]]
     }
-    if {$needed} {
-        lappend repairs $repair
-    }
+    close $file
+    puts "eco: $reason, routing again in a new session from $::resume_db"
+    exit 3
 }
-
-# Record each cell's master, place and status, and each net's pins
-set places {}
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-# Count the nets whose guides reach 40 um past their pins' box
-proc count_detours {nets} {
-    set detours 0
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    dict for {name net} $nets {
-        set guides [$net getGuides]
-        if {![llength $guides]} continue
-        set x0 Inf
-        set y0 Inf
-        set x1 -Inf
-        set y1 -Inf
-        foreach guide $guides {
-            set box [$guide getBox]
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
-        }
-        set pins [$net getTermBBox]
-        if {(($x1 - $x0) + ($y1 - $y0) - [$pins dx] - [$pins dy]) / double($dbu) > 40.0} {
-            incr detours
-        }
-    }
-    return $detours
-}
-
-set connections {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set connections [$net getName] [net_pins $net]
-    }
-}
-set cells_before [llength [$block getInsts]]
 
 set violations 0
-set rerouted 0
-set slews_left 0
-set holds_left 0
-if {[llength $repairs]} {
-    puts "eco: repairing $repairs at $corner"
+if {$resuming} {
+    source $resume_state
+    puts "eco: resumed from $resume_db at routing round $route_round, repairs $repairs"
     set_routing_layers -signal M2-M7 -clock M4-M7
-    foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layers $adjustment
-    }
-    global_route -start_incremental {*}$::env(GROUTE_ARGS)
+    print_figures "$::env(ECO_MODE) before repair" $corner $before
+} else {
+    set before [eco_figures $corner]
+    print_figures "$::env(ECO_MODE) before repair" $corner $before
+    lassign $before setup_before _ hold_before _ slews_before
 
-    # Repair slew and capacitance, then setup or hold
-    # The slew limit is the Liberty's default of 320 ps at every corner.
-    # repair_design works to a margin, since the estimates of the nets it
-    # makes read about 15% less capacitance than their extraction did (T7).
-    foreach repair $repairs {
+    # Decide what needs repair
+    # Setup is repaired to its margin once the slack falls below the trigger:
+    # the first stage repairs below the margin itself, the touch-up stages at the
+    # end only where the extraction shows a miss, so that they change few nets.
+    set setup_margin $::env(ECO_SETUP_MARGIN_PS)
+    set setup_trigger $::env(ECO_SETUP_TRIGGER_PS)
+    set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+    set repairs {}
+    foreach repair $::env(ECO_REPAIRS) {
         switch $repair {
-            design {
-                repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-                set slews_left [eco_repair_slews $reports $stage $::env(ECO_SPLIT_UM) $::env(ECO_SLEW_BUFFER) \
-                    $::env(ECO_PARTITION_PINS) $::env(ECO_PARTITION_SLEW_PS)]
-            }
-            setup { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
-            hold {
-                repair_timing -hold -hold_margin $hold_margin
-                set holds_left [eco_repair_holds $reports $stage 0 $::env(ECO_HOLD_BUFFER)]
-            }
+            design { set needed [expr {$slews_before > 0}] }
+            setup { set needed [expr {$setup_before < $setup_trigger}] }
+            hold { set needed [expr {$hold_before < $hold_margin}] }
+            default { error "eco: unknown repair $repair" }
         }
-        print_figures "after $repair" $corner [eco_figures $corner]
+        if {$needed} {
+            lappend repairs $repair
+        }
     }
 
-    # Legalize new and resized cells only
-    # Unchanged cells are locked while the placer runs, so that their wires
-    # stay valid, and get their own status back afterwards.
-    set locked {}
+    # Record each cell's master, place and status, and each net's pins
+    set places {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $places $name]} continue
-        lassign [dict get $places $name] master location status
-        if {$master eq [$inst getMaster] && $location eq [$inst getLocation] && $status ni {LOCKED FIRM COVER}} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst $status
+        dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    proc net_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
+        return [lsort $pins]
     }
-    # New and resized cells keep a site free on each side, so that they
-    # leave their neighbours' pins an access point (DRT-1231 stopped the
-    # router next to new cells in the T8 trial, and a retry in the same
-    # session left 135 violations that no round removed).
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name]} {
-            lassign [dict get $places $name] master location
-            if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
-        }
-        lappend changed $name
-    }
-    if {[llength $changed]} {
-        set_placement_padding -instances [get_cells $changed] -left 1 -right 1
-    }
-    puts "eco: [llength $changed] new or resized cells legalized with a site free on each side"
-    detailed_placement
-    foreach {inst status} $locked {
-        $inst setPlacementStatus $status
-    }
-    check_placement -verbose
-
-    # Destroy the wires of every net whose pins changed or moved
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name]} {
-            lassign [dict get $places $name] master location
-            if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
+    # Count the nets whose guides reach 40 um past their pins' box
+    proc count_detours {nets} {
+        set detours 0
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        dict for {name net} $nets {
+            set guides [$net getGuides]
+            if {![llength $guides]} continue
+            set x0 Inf
+            set y0 Inf
+            set x1 -Inf
+            set y1 -Inf
+            foreach guide $guides {
+                set box [$guide getBox]
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+            set pins [$net getTermBBox]
+            if {(($x1 - $x0) + ($y1 - $y0) - [$pins dx] - [$pins dy]) / double($dbu) > 40.0} {
+                incr detours
             }
         }
+        return $detours
     }
+
+    set connections {}
     foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
-        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-            dict set touched $name $net
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set connections [$net getName] [net_pins $net]
         }
     }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set rerouted [dict size $touched]
-    puts "eco: $rerouted nets to route again"
-    global_route -end_incremental {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
-    set detours [count_detours $touched]
-    puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
+    set cells_before [llength [$block getInsts]]
 
-    # Route every net again globally after many detours
-    # The incremental route detoured changed nets with pins in the rows above
-    # lanes 0 to 3 down the channels and along the strip below the lanes (102
-    # of 520 in T8, 60 of 367 in T11's first stage), while a full route of
-    # T11's routed top detoured 5 of its 22,073 nets. The router then takes
-    # only the nets without wires, on their new guides. A full route moves the
-    # guides of every changed net, though: after one detour in 743 nets, T18's
-    # first stage met +7.5 ps on its estimates and read -111.4 ps extracted
-    # with the full route, -22.1 ps without it. Hence the full route only
-    # above a share of detours.
-    if {$detours * 100.0 > $::env(ECO_DETOUR_PERCENT) * $rerouted} {
-        global_route {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
+    set rerouted 0
+    set slews_left 0
+    set holds_left 0
+    set route_round 1
+    set cleanups 0
+    set whole 0
+    if {[llength $repairs]} {
+        puts "eco: repairing $repairs at $corner"
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+            set_global_routing_layer_adjustment $layers $adjustment
+        }
+        global_route -start_incremental {*}$::env(GROUTE_ARGS)
+
+        # Repair slew and capacitance, then setup or hold
+        # The slew limit is the Liberty's default of 320 ps at every corner.
+        # repair_design works to a margin, since the estimates of the nets it
+        # makes read about 15% less capacitance than their extraction did (T7).
+        foreach repair $repairs {
+            switch $repair {
+                design {
+                    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+                    set slews_left [eco_repair_slews $reports $stage $::env(ECO_SPLIT_UM) $::env(ECO_SLEW_BUFFER) \
+                        $::env(ECO_PARTITION_PINS) $::env(ECO_PARTITION_SLEW_PS)]
+                }
+                setup { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+                hold {
+                    repair_timing -hold -hold_margin $hold_margin
+                    set holds_left [eco_repair_holds $reports $stage 0 $::env(ECO_HOLD_BUFFER)]
+                }
+            }
+            print_figures "after $repair" $corner [eco_figures $corner]
+        }
+
+        # Legalize new and resized cells only
+        # Unchanged cells are locked while the placer runs, so that their wires
+        # stay valid, and get their own status back afterwards.
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $places $name]} continue
+            lassign [dict get $places $name] master location status
+            if {$master eq [$inst getMaster] && $location eq [$inst getLocation] && $status ni {LOCKED FIRM COVER}} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst $status
+            }
+        }
+        # New and resized cells keep a site free on each side, so that they
+        # leave their neighbours' pins an access point (DRT-1231 stopped the
+        # router next to new cells in the T8 trial, and a retry in the same
+        # session left 135 violations that no round removed).
+        set changed {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $places $name]} {
+                lassign [dict get $places $name] master location
+                if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+            }
+            lappend changed $name
+        }
+        if {[llength $changed]} {
+            set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+        }
+        puts "eco: [llength $changed] new or resized cells legalized with a site free on each side"
+        detailed_placement
+        foreach {inst status} $locked {
+            $inst setPlacementStatus $status
+        }
+        check_placement -verbose
+
+        # Destroy the wires of every net whose pins changed or moved
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $places $name]} {
+                lassign [dict get $places $name] master location
+                if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
+            if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+                dict set touched $name $net
+            }
+        }
+        dict for {name net} $touched {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set rerouted [dict size $touched]
+        puts "eco: $rerouted nets to route again"
+        global_route -end_incremental {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
         set detours [count_detours $touched]
-        puts "eco: $detours of $rerouted nets with a detour of over 40 um after a full global route"
-    } elseif {$detours} {
-        puts "eco: at most $::env(ECO_DETOUR_PERCENT)% of the nets detour, no full global route"
-    }
-    global_connect
-    check_supplies
+        puts "eco: $detours of $rerouted nets routed globally with a detour of over 40 um"
 
-    # A trial stops here, to be judged at global routing
-    if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
-        write_db $build/${stage}_trial.odb
-        puts "eco: trial written to $build/${stage}_trial.odb"
-        exit
-    }
+        # Route every net again globally after many detours
+        # The incremental route detoured changed nets with pins in the rows above
+        # lanes 0 to 3 down the channels and along the strip below the lanes (102
+        # of 520 in T8, 60 of 367 in T11's first stage), while a full route of
+        # T11's routed top detoured 5 of its 22,073 nets. The router then takes
+        # only the nets without wires, on their new guides. A full route moves the
+        # guides of every changed net, though: after one detour in 743 nets, T18's
+        # first stage met +7.5 ps on its estimates and read -111.4 ps extracted
+        # with the full route, -22.1 ps without it. Hence the full route only
+        # above a share of detours.
+        if {$detours * 100.0 > $::env(ECO_DETOUR_PERCENT) * $rerouted} {
+            global_route {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/${stage}_congestion.rpt
+            set detours [count_detours $touched]
+            puts "eco: $detours of $rerouted nets with a detour of over 40 um after a full global route"
+        } elseif {$detours} {
+            puts "eco: at most $::env(ECO_DETOUR_PERCENT)% of the nets detour, no full global route"
+        }
+        global_connect
+        check_supplies
 
-    # Relax the clock rules below M4
-    # Every routed wire already keeps the double spacing, so the default on M1
-    # to M3 loses nothing there. The router rips up clock nets near new cells
-    # and must bring them back to their pins beside the rails: with double
-    # spacing there, T10's first stage left clock nets too close to VDD and
-    # VSS on M1 and M2 after each round.
-    foreach rule [$block getNonDefaultRules] {
-        foreach layer [[ord::get_db_tech] getLayers] {
-            set level [$layer getRoutingLevel]
-            set layer_rule [$rule getLayerRule $layer]
-            if {$level >= 1 && $level < 4 && $layer_rule ne "NULL"} {
-                $layer_rule setSpacing [$layer getSpacing]
+        # A trial stops here, to be judged at global routing
+        if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+            write_db $build/${stage}_trial.odb
+            puts "eco: trial written to $build/${stage}_trial.odb"
+            exit
+        }
+
+        # Relax the clock rules below M4
+        # Every routed wire already keeps the double spacing, so the default on M1
+        # to M3 loses nothing there. The router rips up clock nets near new cells
+        # and must bring them back to their pins beside the rails: with double
+        # spacing there, T10's first stage left clock nets too close to VDD and
+        # VSS on M1 and M2 after each round.
+        foreach rule [$block getNonDefaultRules] {
+            foreach layer [[ord::get_db_tech] getLayers] {
+                set level [$layer getRoutingLevel]
+                set layer_rule [$rule getLayerRule $layer]
+                if {$level >= 1 && $level < 4 && $layer_rule ne "NULL"} {
+                    $layer_rule setSpacing [$layer getSpacing]
+                }
             }
         }
     }
+}
 
+if {[llength $repairs]} {
     # Route the changed nets
-    incr rerouted [eco_route $reports $stage]
+    eco_route $reports $stage
     if {![file exists $reports/${stage}_drc.rpt]} {
         error "eco: the router wrote no DRC report"
     }

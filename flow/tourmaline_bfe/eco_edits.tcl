@@ -355,87 +355,94 @@ proc eco_repair_holds {reports stage margin_ps hold_cell} {
 # that every signal net is routed again on its guides. Clock nets keep their
 # wires in both: T9's ECO destroyed the trunks that its violations named,
 # and the router then left 464 violations between them and the rails.
+# Each new routing runs in a new session (eco_resume). The router reads the
+# database at its first run in a session only and keeps its own copy after
+# that, so a second run in the same session missed the destroyed wires:
+# T44's first stage began its second run with the 1,814 violations that the
+# first had reached when it stopped, and stalled at 1,972 (T29's at 2,094).
+# The round, the clean-ups and the full reroute count across the sessions
+# (::route_round, ::cleanups, ::whole).
 proc eco_route {reports stage} {
     set block [ord::get_db_block]
-    set rerouted 0
-    set cleanups 0
-    set whole 0
-    for {set round 1} {1} {incr round} {
-        utl::teeFileBegin $reports/${stage}_route_$round.log
-        set status [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
-        utl::teeFileEnd
-        if {$status} {
-            set file [open $reports/${stage}_route_$round.log r]
-            set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-            close $file
-            if {$round >= 6 || ![llength $found]} {
-                error "eco: detailed routing failed: $message"
-            }
-            foreach {_ pin} $found {
-                set iterm [$block findITerm $pin]
-                if {$iterm eq "NULL"} {
-                    set iterm [$block findITerm [string map {\\ {}} $pin]]
-                }
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                    error "eco: no net on $pin"
-                }
-                set net [$iterm getNet]
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                incr rerouted
-                puts "eco: $pin has no access point, [$net getName] routed again"
-            }
-            continue
-        }
-        if {![file exists $reports/${stage}_drc.rpt]} {
-            error "eco: the router wrote no DRC report"
-        }
-        set file [open $reports/${stage}_drc.rpt r]
-        set text [read $file]
+    set round $::route_round
+    utl::teeFileBegin $reports/${stage}_route_$round.log
+    set status [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    incr ::route_round
+    if {$status} {
+        set file [open $reports/${stage}_route_$round.log r]
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
         close $file
-        set violations [llength [regexp -all -inline -line {^\s*violation type:} $text]]
-        puts "eco: routing round $round left $violations DRC violations"
-        if {!$violations} {
-            return $rerouted
+        if {$round >= 6 || ![llength $found]} {
+            error "eco: detailed routing failed: $message"
         }
-        if {$cleanups < 2} {
-            incr cleanups
-            set names {}
-            foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
-                if {$name ni $names} {
-                    lappend names $name
-                }
+        foreach {_ pin} $found {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
             }
-            set destroyed 0
-            foreach name $names {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ {}} $name]]
-                }
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr destroyed
-                }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: no net on $pin"
             }
-            incr rerouted $destroyed
-            puts "eco: $destroyed nets named by the violations routed again"
-            if {$destroyed} continue
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr ::rerouted
+            puts "eco: $pin has no access point, [$net getName] routed again"
         }
-        if {$whole} {
-            error "eco: $violations DRC violations after routing every net again, see $reports/${stage}_drc.rpt"
+        eco_resume "routing round $round stopped on [expr {[llength $found] / 2}] pins without access point"
+    }
+    if {![file exists $reports/${stage}_drc.rpt]} {
+        error "eco: the router wrote no DRC report"
+    }
+    set file [open $reports/${stage}_drc.rpt r]
+    set text [read $file]
+    close $file
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+    puts "eco: routing round $round left $violations DRC violations"
+    if {!$violations} {
+        return
+    }
+    if {$::cleanups < 2} {
+        incr ::cleanups
+        set names {}
+        foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+            if {$name ni $names} {
+                lappend names $name
+            }
         }
-        set whole 1
         set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr destroyed
             }
         }
-        set rerouted $destroyed
-        puts "eco: every signal net routed again on its guides ($destroyed nets)"
+        incr ::rerouted $destroyed
+        puts "eco: $destroyed nets named by the violations routed again"
+        if {$destroyed} {
+            eco_resume "routing round $round left $violations violations"
+        }
     }
+    if {$::whole} {
+        error "eco: $violations DRC violations after routing every net again, see $reports/${stage}_drc.rpt"
+    }
+    set ::whole 1
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    set ::rerouted $destroyed
+    puts "eco: every signal net routed again on its guides ($destroyed nets)"
+    eco_resume "routing round $round left $violations violations after two clean-ups"
 }

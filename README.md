@@ -96,8 +96,8 @@ Tourmaline-BFE integration, Open items, describes each of them.
   core_clk skew at 120.4 ps.
 - The band's register tree leaves 7.3 ps of the core_clk skew limit at SS (T42): the lane trunk runs on M4 above the
   lanes, and lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7. T42's setup and hold margins are +2.8 and +0.2 ps.
-- An ECO stage whose routing stops on DRT-1231 (no pin access next to new cells) stalled at about 2,000 violations in
-  T29 and T44.
+- ECO routing can stop on DRT-1231 (no pin access next to new cells); each stop costs a new session and one more
+  detailed routing of the top (T45).
 - The lane's mutants 7, 90, 93 and 102 survive at the release, and 90 and 102 show at no port.
 - Lanes that overflow just after a flush command can land a symbol apart until a third flush.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
