@@ -627,6 +627,20 @@ neighbours. The first stage therefore aims 90 ps high, and two touch-up
 stages at SS repair again on the extraction where it shows a miss. A larger
 change could still come out short.
 
+``repair_timing`` resizes cells and buffers fanouts, but leaves a long wire
+between two repeaters as it is. The port ``scan_out[29]`` on the west edge
+takes lane 7's chain from the east end of the die, 360 um away, with a
+budget counted from the mean ``core_clk`` arrival; the band's tree brought
+that arrival about 80 ps earlier than release 1.0's tree, so this path is
+the top's worst (T42: +2.8 ps). In clean run C6 the first ECO stage left it
+at -4.5 ps, its last repeater driving 157 um of wire to the port buffer
+(108.6 ps), and both touch-up stages left it at -4.7 ps. Each setup repair
+therefore ends, when it leaves a path below zero, by buffering halfway
+every net on the 20 worst such paths whose load lies over 120 um from its
+driver (``TOP_ECO_SETUP_SPLIT_UM``, ``TOP_ECO_SETUP_BUFFER``). On C6's routes
+the first stage then split that one net and read +1.9 ps once extracted
+(T47).
+
 Each ECO stage's detailed routing passes over the whole level, which takes
 about ten minutes for a dozen nets.
 

@@ -183,7 +183,14 @@ if {$resuming} {
                     set slews_left [eco_repair_slews $reports $stage $::env(ECO_SPLIT_UM) $::env(ECO_SLEW_BUFFER) \
                         $::env(ECO_PARTITION_PINS) $::env(ECO_PARTITION_SLEW_PS)]
                 }
-                setup { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+                setup {
+                    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+                    if {[slack_ps $corner max] < 0} {
+                        set splits [eco_split_setup_wires $corner $::env(ECO_SETUP_SPLIT_UM) \
+                            $::env(ECO_SETUP_BUFFER) 20]
+                        puts "eco: $splits long wires on setup paths below zero buffered halfway"
+                    }
+                }
                 hold {
                     repair_timing -hold -hold_margin $hold_margin
                     set holds_left [eco_repair_holds $reports $stage 0 $::env(ECO_HOLD_BUFFER)]

@@ -65,7 +65,7 @@ proc eco_buffer {net iterms master_name kind x y} {
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
     }
-    if {$kind eq "slew"} {
+    if {$kind in {slew setup}} {
         lassign [eco_outside_blocks $x $y] x y
     }
     set name [eco_new_name $kind]
@@ -292,6 +292,66 @@ proc eco_repair_slews {reports stage split_um buffer_cell partition_pattern part
     puts "eco: $left pins over the slew limit and $partition_left partition inputs over $partition_limit_ps ps after the targeted repair"
     incr left $partition_left
     return $left
+}
+
+# Split the long wires of the setup paths left below zero slack
+# repair_timing resizes cells and buffers fanouts, but it left a long wire
+# between two repeaters alone: in T46's first touch-up stage the path from
+# lane 7's scan_out[1] to the west port scan_out[29] stayed at -4.7 ps once
+# extracted, its last repeater (x 158 um) driving 157 um of wire to the port
+# buffer at the west edge, 108.6 ps for that stage. On each of the worst
+# paths still below zero, every net whose driver lies more than split_um
+# from the path's load gets a buffer halfway, for that load alone. Returns
+# the number of buffers.
+proc eco_split_setup_wires {corner split_um buffer_cell count} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set done {}
+    set added 0
+    set path_ends [find_timing_paths -path_delay max -scenes $corner -group_path_count $count \
+        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    foreach path_end $path_ends {
+        # The points begin with the launching clock's network, which stays
+        # as it is: the data path begins at the startpoint.
+        set start [get_full_name [get_property $path_end startpoint]]
+        set started 0
+        set driver ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {!$started} {
+                set started [expr {[get_full_name $pin] eq $start}]
+                if {!$started || [sta::Pin_is_top_level_port $pin]} continue
+            }
+            if {[sta::Pin_is_top_level_port $pin]} {
+                set driver ""
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+                continue
+            }
+            if {$driver eq ""} continue
+            set driver_name [get_full_name $driver]
+            set driver_iterm [sta::sta_to_db_pin $driver]
+            set load_iterm [sta::sta_to_db_pin $pin]
+            set driver ""
+            if {$driver_iterm in {NULL ""} || $load_iterm in {NULL ""}} continue
+            set net [$load_iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $done} continue
+            lassign [eco_location $driver_iterm] dx dy
+            lassign [eco_location $load_iterm] lx ly
+            set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+            if {$distance <= $split_um} continue
+            lappend done [$net getName]
+            set buffer [eco_buffer $net [list $load_iterm] $buffer_cell setup \
+                [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+            eco_estimate $net
+            incr added
+            puts [format "eco: %s, %.0f um from %s to %s on a path at %.1f ps, buffered halfway by %s" \
+                [$net getName] $distance $driver_name [get_full_name $pin] [get_property $path_end slack] \
+                [$buffer getName]]
+        }
+    }
+    return $added
 }
 
 # List the hold endpoints below a slack, from the timer's own report

@@ -213,6 +213,12 @@ TOP_ECO_CAP_MARGIN ?= 20
 TOP_ECO_SPLIT_UM ?= 40
 TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_$(PRIMARY)
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+# Wires on setup paths that the repair leaves below zero: a buffer halfway
+# on each net of such a path whose load lies over 120 um from its driver
+# (eco_split_setup_wires in eco_edits.tcl). The SLVT buffer matches the
+# repeaters that the placement's repair puts on the top's long nets.
+TOP_ECO_SETUP_SPLIT_UM ?= 120
+TOP_ECO_SETUP_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
 # Slew at the lanes' input pins
 # The lane views give their inputs no slew limit, and T7 delivered up to
@@ -260,6 +266,7 @@ define top_eco
 	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
+	  -s ECO_SETUP_SPLIT_UM=$(TOP_ECO_SETUP_SPLIT_UM) -s ECO_SETUP_BUFFER=$(TOP_ECO_SETUP_BUFFER) \
 	  -s 'ECO_PARTITION_PINS=$(TOP_ECO_PARTITION_PINS)' -s ECO_PARTITION_SLEW_PS=$(TOP_ECO_PARTITION_SLEW_PS) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
