@@ -630,9 +630,9 @@ change could still come out short.
 ``repair_timing`` resizes cells and buffers fanouts, but leaves a long wire
 between two repeaters as it is. The port ``scan_out[29]`` on the west edge
 takes lane 7's chain from the east end of the die, 360 um away, with a
-budget counted from the mean ``core_clk`` arrival; the band's tree brought
-that arrival about 80 ps earlier than release 1.0's tree, so this path is
-the top's worst (T42: +2.8 ps). In clean run C6 the first ECO stage left it
+budget counted from the mean ``core_clk`` arrival. With release 1.0's tree
+it was not among the five worst paths at SS after the ECO (C5); with the
+band's tree it is the top's worst (T42: +2.8 ps). In clean run C6 the first ECO stage left it
 at -4.5 ps, its last repeater driving 157 um of wire to the port buffer
 (108.6 ps), and both touch-up stages left it at -4.7 ps. Each setup repair
 therefore ends, when it leaves a path below zero, by buffering halfway
