@@ -208,6 +208,16 @@ top-route: top-groute
 # ps (T13).
 TOP_ECO_SETUP_MARGIN_PS ?= 90
 TOP_ECO_HOLD_MARGIN_PS ?= 5
+# The shift stages give axi_clk one source latency, the midpoint of the
+# clock gate's early and late input arrivals plus the gate's late delay
+# (eco.tcl), while sign-off times the gate's path itself: at FF in C7 the
+# flow set 161.5 ps where sign-off's late arrival at the gate's output was
+# 172.8 ps, so hold into the axi_clk registers read up to 11.3 ps better in
+# the flow. C7's shift stage met +3.7 ps and sign-off read -0.4 ps at
+# scan_in[32] to u_axil_slave.map_shadow[18]_reg/SI. The shift stage
+# repairs to 15 ps: 11.3 ps, and the 1.5 ps that its routes took from the
+# estimate in C7, with some to spare.
+TOP_ECO_SHIFT_HOLD_MARGIN_PS ?= 15
 TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_CAP_MARGIN ?= 20
 TOP_ECO_SPLIT_UM ?= 40
@@ -279,7 +289,7 @@ top-eco: top-route
 	$(call top_eco,5_eco_touch1_SS,5_eco_setup_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
 	$(call top_eco,5_eco_touch2_SS,5_eco_touch1_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
 	$(call top_eco,5_eco_hold_FF,5_eco_touch2_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
-	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
+	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_SHIFT_HOLD_MARGIN_PS),0,0)
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
