@@ -522,6 +522,11 @@ top-early: $(top_early_target_$(TOP_EARLY_STAGE))
 # in the first run from a clean checkout. Once the lane is routed and its
 # views are written, the lane's checks (on 6 cores) run beside the top's
 # build, which takes 4 to 8 threads; the two groups share no outputs.
+# The top's sign-off run waits for the lane's to end: its check 'levels'
+# looks for the lane's own report on the same GDS when it starts, and in C8,
+# whose top was built before the lane's run had ended, it found none. After
+# four hours it goes ahead, and that check then fails.
+SIGNOFF_LANE_DONE := $(SIGNOFF_OUT)/lane_signoff.done
 SIGNOFF_LANE_CHECKS := lane-signoff measure-lane scan-shift-lane reset-x
 SIGNOFF_TOP_CHECKS := top-signoff measure-top scan-shift-top handoff-check
 SIGNOFF_CHECKS := $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_CHECKS)
@@ -539,7 +544,7 @@ top-signoff: top-handoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_FAILED)
+	@rm -f $(SIGNOFF_FAILED) $(SIGNOFF_LANE_DONE)
 	@echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') UTC at $$(git rev-parse --short HEAD 2>/dev/null)"
 	@$(MAKE) --no-print-directory lane-handoff || echo lane-handoff >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 2 signoff-lane-group signoff-top-group
@@ -552,10 +557,16 @@ signoff-lane-group:
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check SIGNOFF_CORES=$(SIGNOFF_LANE_CORES) SIGNOFF_RECORD=--record \
 	    || echo $$check >> $(SIGNOFF_FAILED); \
+	  if [ $$check = lane-signoff ]; then touch $(SIGNOFF_LANE_DONE); fi; \
 	done
 
 signoff-top-group:
 	@for check in $(SIGNOFF_TOP_CHECKS); do \
+	  if [ $$check = top-signoff ]; then \
+	    $(MAKE) --no-print-directory top-handoff; \
+	    waited=0; while [ ! -f $(SIGNOFF_LANE_DONE) ] && [ $$waited -lt 14400 ]; do \
+	      sleep 20; waited=$$((waited + 20)); done; \
+	  fi; \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check MEASURE_TOP_STAGE=6_final SIGNOFF_RECORD=--record \
 	    || echo $$check >> $(SIGNOFF_FAILED); \
