@@ -534,15 +534,17 @@ timed input.
 Open items
 ----------
 
-Clean run C5 signs off both levels with the sign-off command, with
-``--release`` as well. One of the project's own checks misses its limit:
-the ``core_clk`` skew across the hierarchy is 120.4 ps at SS and 105.1 ps at
-TT against the specification's 100 ps (T20, ``make measure-top``). The
-insertion ranges in the clock table (Clocks) are the ones to balance
-against. This skew and the lane's two mutant survivors stand with their
-figures and causes in the project's pending list (signoff/pending). The
-other weaknesses below are known and not listed there, and the views' own
-limits are described under Limits of the models.
+Run C8 of release 1.1 signs off both levels with the sign-off command,
+with ``--release`` as well, and every own check passes: the ``core_clk``
+skew across the hierarchy is 91.3 ps at SS, 80.2 ps at TT and 74.0 ps at FF
+(T48, ``make measure-top``; release 1.0's clean run C5 read 120.4 ps at
+SS). C8 reused the lane and the top up to its last ECO stage from clean run
+C6 and trial T47 by their content hashes; no clean run of release 1.1 from
+an empty build folder has been made. The insertion ranges in the clock
+table (Clocks) are the ones to balance against. The lane's two mutant
+survivors stand with their cause in the project's pending list
+(signoff/pending). The other weaknesses below are known and not listed
+there, and the views' own limits are described under Limits of the models.
 
 Clock skew
 ~~~~~~~~~~
@@ -553,13 +555,17 @@ of the H-tree, up to 63 um from their leaves, and the late leaves and SRAM
 read clocks behind those buffers set the latest ``core_clk`` arrival (120.4
 ps of skew at SS in C5). The band's register tree, now the default, brings
 the top's sinks inside the span of the other groups, and the skew is then
-the lanes' latest register less the earliest top or ``axi_clk`` sink: 91.4
-ps at SS, 80.6 ps at TT and 74.6 ps at FF on trial T42's extracted routes
-before its timing ECO. Lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7,
+the lanes' latest register less the earliest top or ``axi_clk`` sink: 91.3
+ps at SS, 80.2 ps at TT and 74.0 ps at FF on T48's final routes (C8).
+Lanes 0 to 3 arrived 14 to 20 ps after lanes 4 to 7 in T42,
 because the lane trunk's 200 um run lies on M4 in the strip between the
 lanes and the accumulation SRAMs, and the ``axi_clk`` group cannot be raised
 by a whole buffer stage without coming within about 2 ps of its own 420 ps.
-No clean run of ``make signoff`` has been made with the band's tree yet.
+That leaves 8.7 ps of the limit at SS.
+
+The path from lane 7's ``scan_out[1]`` across the die to the west port
+``scan_out[29]`` sets the top's setup margin, +2.0 ps at SS in T48 (Top ECO
+and routing).
 
 Verification
 ~~~~~~~~~~~~
@@ -640,6 +646,20 @@ every net on the 20 worst such paths whose load lies over 120 um from its
 driver (``TOP_ECO_SETUP_SPLIT_UM``, ``TOP_ECO_SETUP_BUFFER``). On C6's routes
 the first stage then split that one net and read +1.9 ps once extracted
 (T47).
+
+The shift sessions of the flow give ``axi_clk`` one source latency, the
+midpoint of its clock gate's early and late input arrivals plus the gate's
+late delay, because the gate's enable is held and OpenSTA then passes no
+edge through it. Sign-off times the gate's path itself, and its late
+arrival at the gate's output at FF was 11.3 ps later than the flow's
+latency in C7 (172.8 against 161.5 ps), so the flow read hold into the
+``axi_clk`` registers in shift up to 11.3 ps better: C7's shift stage met
++3.7 ps where sign-off read -0.4 ps (``scan_in[32]`` to
+``u_axil_slave.map_shadow[18]_reg/SI``). The shift hold stage therefore
+repairs to 15 ps (``TOP_ECO_SHIFT_HOLD_MARGIN_PS``), which in T48 added 469
+cells and routed 926 nets again (1,285 s), against the functional stages'
+5 ps. Separate early and late latencies in the shift sessions would be the
+cure at the cause; they have not been tried.
 
 Each ECO stage's detailed routing passes over the whole level, which takes
 about ten minutes for a dozen nets.

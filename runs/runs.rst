@@ -62,6 +62,10 @@ T42       top          GDS       +2.8          0           +0.2         0       
 T43       top          groute    -122.1        n/m         n/m          n/m       n/m    n/m         n/m
 T44       top          groute    +10.6         n/m         +10.0        0         n/m    n/m         n/m
 T45       top          eco       -7.4          -7          n/m          n/m       0      n/m         n/m
+L14       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T46       top          eco       -4.7          -5          +3.7         0         0      n/m         n/m
+T47       top          GDS       +2.4          0           -0.4         0         0      n/m         n/m
+T48       top          GDS       +2.0          0           +3.6         0         0      3,117       21,370
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -185,6 +189,18 @@ left no violation. T44 is T42 with the lane trunk 3 um above the lane pins.
 T45 is T44's detailed routes through the first ECO stage with each routing
 round in a new session; its figures are the stage's own, at SS on the
 extraction after the stage (the touch-up stages were not run).
+
+L14 and T46 are the lane and the top of clean run C6 of ``make signoff`` on
+commit 2e7f57a; L14 is identical to L13. C6 was stopped in the top's last
+ECO stage, and T46's figures are the flow's own after the stage before it
+(setup at SS after the touch-up stages, hold at FF after the functional
+hold stage). T47 is T46's routes through the ECO of commit 26fef18 (long
+wires on failing setup paths split), and C7 the sign-off run on it, stopped
+after the top's sign-off command had failed on shift hold at FF; T47's setup
+is that of the hand-off check on its views, its hold the sign-off
+command's. T48 is T47 with the shift hold stage repaired to 15 ps (commit
+f350359), signed off in run C8; its figures are the sign-off command's.
+Their record is "Release 1.1 runs C6 to C8 (L14, T46 to T48)".
 Their record is "Global routes by wire resistance (T36 to T43)".
 
 L13 and T20 are the lane and the top of the clean run C5 of ``make signoff``
@@ -193,7 +209,8 @@ on commit 3c94248, both signed off by the sign-off command, and with
 T18's; its ECO repeats T19's. Their figures are the sign-off command's, and
 their record is "Clean build C5 (L13, T20)".
 
-runs/signoff.csv holds the main figures of C5's sign-off runs (L13 and T20),
-written by the sign-off command's ``--record``. The layout picture
-runs/tourmaline_bfe_final.png and runs/bfe_lane_final.png are made by ``make
-runs-image`` from T20's and L13's final databases.
+runs/signoff.csv holds the main figures of C8's sign-off runs (L14, and
+T48 from the repeated top run), written by the sign-off command's
+``--record``. The layout pictures runs/tourmaline_bfe_final.png and
+runs/bfe_lane_final.png are made by ``make runs-image``, from T48's final
+database and from L13's, whose final DEF L14's equals.

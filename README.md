@@ -6,39 +6,34 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Routed top level of T20 (clean run C5), the lanes in a row along the south edge and the SRAM band across the north](runs/tourmaline_bfe_final.png)
+![Routed top level of T48 (run C8), the lanes in a row along the south edge and the SRAM band across the north](runs/tourmaline_bfe_final.png)
 
-The design is **not signed off**. Clean run C5 of `make signoff` gives SIGNOFF PASS at both levels, with `--release` as
-well, but the core_clk skew across the hierarchy is 120.4 ps at SS and 105.1 ps at TT against the specification's
-100 ps. Every miss is listed in signoff/pending with its figure and cause.
-
-Since release 1.0 the flow builds the top's core_clk register tree for the band by default
-(`TOP_CTS_REGISTER_TREE=band`; `generic` gives release 1.0's tree): a trunk to one tap in each column of logic between
-the SRAMs, and short branch and leaf nets inside each column (Tourmaline-BFE clocking, Tree structure at the top). In
-trial T42, from C5's placement, the routed and extracted top read a core_clk skew of 91.4 ps at SS, 80.6 ps at TT and
-74.6 ps at FF before its timing ECO and 92.7, 81.6 and 75.4 ps after it; every ECO stage routed clean, and the sign-off
-command's layout and timing groups passed (setup +2.8 ps, hold +0.2 ps; record "Global routes by wire resistance (T36 to
-T43)"). No clean run of `make signoff` has been made with it yet, so the table below gives release 1.0's figures.
+Release 1.1 (commit f350359) is signed off by the sign-off command at both levels: run C8 of `make signoff` gives
+SIGNOFF PASS for the lane and, in its repeated top run, for the top, `--release` passes at both levels, and every own
+check passes, with the core_clk skew across the hierarchy at 91.3 ps at SS and 80.2 ps at TT against the
+specification's 100 ps. C8 is not a clean run: it took the lane and the top up to its last ECO stage from clean run C6
+and trial T47, by their content hashes. A clean `make signoff` of commit f350359 from an empty build folder has not
+been run yet, and the lane's mutant survivors 90 and 102 remain open in signoff/pending.
 
 ## Targets and measured results
 
-The figures come from C5 (lane L13, top T20) unless a row names another run, with setup at SS (0.63 V, 100 C), hold at
-FF and extracted parasitics. The run table in runs/ describes each run.
+The figures come from run C8 (lane L14, top T48) unless a row names another run, with setup at SS (0.63 V, 100 C),
+hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 | target | limit | measured |
 |---|---|---|
-| setup and hold, every mode and corner | met | lane +14.7 ps and +9.2 ps, top +33.4 ps and +4.6 ps |
-| flat timing of the whole design | met | func +14.7 ps and +4.6 ps, shift +298.8 ps and +3.8 ps (setup and hold) |
-| core_clk insertion and skew | 595 ps, 100 ps | 486.2 ps and **120.4 ps** at SS, **105.1 ps** skew at TT |
-| axi_clk insertion and skew | 420 ps, 80 ps | 387.5 ps, 21.7 ps |
+| setup and hold, every mode and corner | met | lane +14.7 ps and +9.2 ps, top +2.0 ps and +3.6 ps |
+| flat timing of the whole design | met | func +14.7 ps and +9.2 ps, shift +298.8 ps and +9.2 ps (setup and hold) |
+| core_clk insertion and skew | 595 ps, 100 ps | 462.4 ps and 91.3 ps at SS, 80.2 ps at TT, 74.0 ps at FF |
+| axi_clk insertion and skew | 420 ps, 80 ps | 392.3 ps, 24.8 ps |
 | rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps |
 | Gray pointer buses, each bit and bit to bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps (read pointer) |
-| slew and capacitance at the top | 320 ps | 0 pins over, worst 310.4 ps |
-| skew at the top's port registers | 44.4 ps | 23.0 ps |
+| slew and capacitance at the top | 320 ps | 0 pins over |
+| skew at the top's port registers | 44.4 ps | 9.3 ps |
 | utilization, lane and top band, placed | 58%, 53% | 54.9%, 53.8% (ceilings 58.06% and 54.16%, half an outline step over the target); 57.1% and 54.7% routed |
-| SLVT share, lane and top | 28% | 9.9%, 4.5% |
+| SLVT share, lane and top | 28% | 9.9%, 4.3% |
 | channels between lanes | 10 um | 5.112 um |
-| static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, 1.69% (SRAMs at 5 mW) |
+| static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, 1.68% (SRAMs at 5 mW) |
 | cycle 0 to last beam at the north port | 26 cycles, constant | 23, spread 0 |
 | MAC cycles per tone | 11 | 8 |
 | random lane skews and rx_clk phases | constant latency, no overflow or underflow | 100 of 100 seeds, latency 23, 0 overflows and underflows (commit e2ae61e) |
@@ -46,25 +41,39 @@ FF and extracted parasitics. The run table in runs/ describes each run.
 | coverage of lines and branches | 90% | top 99.78% and 99.37%, lane 100% |
 | mutants caught at the release | the sign-off command's draw | top 30 of 30 and 19 of 20 control, lane 29 of 30 and 15 of 20 |
 | DRC, LVS, hand-off views read back and timed | clean, every view | passed at both levels |
-| power with the bench workload, TT | none | 181.5 mW, lane 11.0 mW |
+| power with the bench workload, TT | none | 181.3 mW, lane 11.0 mW |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e32fae8, and `make signoff` rebuilds it from a checkout of that commit. It was built by clean run
-C5, started at 21:03:05 UTC on commit 3c94248 from an empty build folder in a clean checkout. The top's sign-off ran on
-commit ef71a87, which changes no flow script or stage setting and removes the top's pending rows for setup and slew,
-since nothing failed under them in the trial of the same ECO (T19). The later commits add records, documents and the
-model check in CI and change nothing that `make signoff` builds or checks. C5 ended at 00:19:38 UTC, after 3 hours 16
-minutes, with measure-top failed on the core_clk skew alone (record "Clean build C5 (L13, T20)").
+Release 1.1 is commit f350359. It builds the top's core_clk register tree for the band (a trunk to one tap in each
+column of logic between the SRAMs, with short branch and leaf nets; Tourmaline-BFE clocking, Tree structure at the
+top), routes each ECO round that the router stops in a new session, splits long wires on setup paths that the ECO's
+repair leaves below zero, and repairs shift hold to 15 ps. Its design was signed off in run C8, recorded in "Release
+1.1 runs C6 to C8 (L14, T46 to T48)":
+
+- Clean run C6 of commit 2e7f57a (17:05 UTC, empty build folder) built the lane (L14, identical to release 1.0's L13)
+  and the top (T46) through its ECO. The lane passed every check. The top's ECO left setup at -4.7 ps at SS on the path
+  from lane 7 to the west port scan_out[29], and C6 was stopped in its last ECO stage.
+- T47 ran the ECO of commit 26fef18 on T46's routes and met +2.4 ps. Its sign-off run (C7, commit f188718) failed on
+  shift hold at FF (-0.4 ps at two endpoints), which the flow had read as +3.7 ps.
+- C8 (commit f350359, 20:55 UTC) repaired shift hold to 15 ps, built the top's final database, GDS and hand-off views,
+  and ran every check. Its top sign-off run started before the lane's own run had ended and failed the check levels,
+  which needs that run's report; run again alone after it, it passed. Commit 91014eb makes `make signoff` wait for it.
+
+The commits after f350359 change that order and the records and documents, and nothing that `make signoff` builds.
 
 | level | sign-off command | with `--release` | own checks |
 |---|---|---|---|
-| `bfe_lane` (L13) | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 27 checks | all pass |
-| `tourmaline_bfe` (T20) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | core_clk skew fails, the rest pass |
+| `bfe_lane` (L14) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (on L14, from a checkout of 2e7f57a) | all pass |
+| `tourmaline_bfe` (T48) | SIGNOFF PASS, 29 checks (the repeated run) | SIGNOFF PASS, 30 checks | all pass |
 
-The core_clk skew and the lane's mutant survivors 90 and 102 remain open in signoff/pending. The RTL was frozen at
-commit 37d9101 and has changed twice since for a failing test, in the release unit's flush window (a67a1f8) and the core
-reset's timing at the AXI port (dcd0382), neither of which touches the lane.
+| core_clk across the hierarchy | SS | TT | FF |
+|---|---|---|---|
+| release 1.0 (C5): skew, latest insertion | 120.4 ps, 486.2 ps | 105.1 ps, 371.5 ps | 97.2 ps, 308.0 ps |
+| release 1.1 (C8): skew, latest insertion | 91.3 ps, 462.4 ps | 80.2 ps, 351.4 ps | 74.0 ps, 289.4 ps |
+
+Release 1.0 is commit e32fae8, built by clean run C5 (record "Clean build C5 (L13, T20)"). It passed the sign-off
+command at both levels, with `--release`, but not the core_clk skew (120.4 ps at SS), and is not signed off.
 
 ## Using it
 
@@ -72,7 +81,7 @@ reset's timing at the AXI port (dcd0382), neither of which touches the lane.
 |---|---|
 | `make lane-final`, `make top-final` | a level from RTL to GDS, in build/ |
 | `make lane-handoff`, `make top-handoff` | the hand-off views, in build/handoff |
-| `make ci` | the test command, which CI runs (about 14 minutes on commit ea3d074, with the top's placement) |
+| `make ci` | the test command, which CI runs (about 17 minutes on commit f350359, with the top's placement) |
 | `make signoff` | both levels to GDS, the sign-off command and every own check (about 3 hours 20 minutes) |
 | `make measure-top`, `make handoff-check` and the others in `make help` | one own check alone |
 | `make bench`, `make bench-seeds` | the testbench on the RTL, and the skew run over 100 seeds |
@@ -92,10 +101,11 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - The top's Liberty views read hold up to 4.8 ps optimistic at SS.
 - The SRAMs over lanes 0 to 3 leave 5 um of rows above the lanes, where ECO routes detour.
 - The top's ECO times its changed nets on placement estimates.
-- Release 1.0's register tree (the tree builder's) leaves cluster buffers up to 63 um from their leaves and sets the
-  core_clk skew at 120.4 ps.
-- The band's register tree leaves 7.3 ps of the core_clk skew limit at SS (T42): the lane trunk runs on M4 above the
-  lanes, and lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7. T42's setup and hold margins are +2.8 and +0.2 ps.
+- The band's register tree leaves 8.7 ps of the core_clk skew limit at SS (T48): the lane trunk runs on M4 above the
+  lanes, and lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7 (T42).
+- The top's setup margin is +2.0 ps, on the path from lane 7 across the die to the west port scan_out[29].
+- The flow's shift sessions read hold into the axi_clk registers up to 11.3 ps better than sign-off, so the shift hold
+  stage repairs to 15 ps.
 - ECO routing can stop on DRT-1231 (no pin access next to new cells); each stop costs a new session and one more
   detailed routing of the top (T45).
 - The lane's mutants 7, 90, 93 and 102 survive at the release, and 90 and 102 show at no port.
