@@ -534,13 +534,12 @@ timed input.
 Open items
 ----------
 
-Run C8 of release 1.1 signs off both levels with the sign-off command,
-with ``--release`` as well, and every own check passes: the ``core_clk``
-skew across the hierarchy is 91.3 ps at SS, 80.2 ps at TT and 74.0 ps at FF
-(T48, ``make measure-top``; release 1.0's clean run C5 read 120.4 ps at
-SS). C8 reused the lane and the top up to its last ECO stage from clean run
-C6 and trial T47 by their content hashes; no clean run of release 1.1 from
-an empty build folder has been made. The insertion ranges in the clock
+Clean run C9 of release 1.1 (``make signoff`` on commit ecc91d3 from an
+empty build folder) signs off both levels with the sign-off command, with
+``--release`` as well, and every own check passes: the ``core_clk`` skew
+across the hierarchy is 91.3 ps at SS, 80.2 ps at TT and 74.0 ps at FF
+(T49, ``make measure-top``; release 1.0's clean run C5 read 120.4 ps at
+SS). T49's final DEF equals that of T48 (run C8). The insertion ranges in the clock
 table (Clocks) are the ones to balance against. The lane's two mutant
 survivors stand with their cause in the project's pending list
 (signoff/pending). The other weaknesses below are known and not listed
@@ -556,7 +555,8 @@ read clocks behind those buffers set the latest ``core_clk`` arrival (120.4
 ps of skew at SS in C5). The band's register tree, now the default, brings
 the top's sinks inside the span of the other groups, and the skew is then
 the lanes' latest register less the earliest top or ``axi_clk`` sink: 91.3
-ps at SS, 80.2 ps at TT and 74.0 ps at FF on T48's final routes (C8).
+ps at SS, 80.2 ps at TT and 74.0 ps at FF on the final routes of T48 (C8)
+and T49 (C9).
 Lanes 0 to 3 arrived 14 to 20 ps after lanes 4 to 7 in T42,
 because the lane trunk's 200 um run lies on M4 in the strip between the
 lanes and the accumulation SRAMs, and the ``axi_clk`` group cannot be raised

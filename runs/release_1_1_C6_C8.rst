@@ -88,8 +88,8 @@ ECO stage              figures (flow's own)                             time (s)
 =====================  ===============================================  ========
 setup at SS            -29.3 ps and 62 slews before; one net split      1,743
                        (net6365, 159 um from wire6367 to output4952 on
-                       the path to scan_out[29]); +0.4 ps on estimates,
-                       +1.9 ps extracted
+                       the path to scan_out[29]); +0.4 ps on
+                       estimates, +1.9 ps extracted
 touch-up 1 and 2       +2.4 ps at SS, nothing to repair                 25 each
 hold, func FF          -3.0 ps before; +3.7 ps after                    1,162
 hold, shift FF         +3.7 ps before and after (to the 5 ps margin)    547
@@ -243,3 +243,7 @@ on T47's ECO stages, which the content hashes of every skipped stage tie to
 f350359's inputs. C6 was stopped before its top's sign-off, and C7 before
 its own checks. ``make bench-seeds`` was not repeated (RTL and bench
 unchanged since commit e2ae61e).
+
+Clean run C9 (record "Release 1.1 clean run C9 (L15, T49)") later ran
+``make signoff`` on commit ecc91d3, whose flow is f350359's, from an empty
+build folder: every check passed, and its final DEFs equal C8's.

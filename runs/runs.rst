@@ -66,6 +66,8 @@ L14       bfe_lane     GDS       +14.7         0           +9.2         0       
 T46       top          eco       -4.7          -5          +3.7         0         0      n/m         n/m
 T47       top          GDS       +2.4          0           -0.4         0         0      n/m         n/m
 T48       top          GDS       +2.0          0           +3.6         0         0      3,117       21,370
+L15       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T49       top          GDS       +2.0          0           +3.6         0         0      3,117       21,370
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -189,6 +191,7 @@ left no violation. T44 is T42 with the lane trunk 3 um above the lane pins.
 T45 is T44's detailed routes through the first ECO stage with each routing
 round in a new session; its figures are the stage's own, at SS on the
 extraction after the stage (the touch-up stages were not run).
+Their record is "Global routes by wire resistance (T36 to T43)".
 
 L14 and T46 are the lane and the top of clean run C6 of ``make signoff`` on
 commit 2e7f57a; L14 is identical to L13. C6 was stopped in the top's last
@@ -201,7 +204,6 @@ is that of the hand-off check on its views, its hold the sign-off
 command's. T48 is T47 with the shift hold stage repaired to 15 ps (commit
 f350359), signed off in run C8; its figures are the sign-off command's.
 Their record is "Release 1.1 runs C6 to C8 (L14, T46 to T48)".
-Their record is "Global routes by wire resistance (T36 to T43)".
 
 L13 and T20 are the lane and the top of the clean run C5 of ``make signoff``
 on commit 3c94248, both signed off by the sign-off command, and with
@@ -209,8 +211,15 @@ on commit 3c94248, both signed off by the sign-off command, and with
 T18's; its ECO repeats T19's. Their figures are the sign-off command's, and
 their record is "Clean build C5 (L13, T20)".
 
-runs/signoff.csv holds the main figures of C8's sign-off runs (L14, and
-T48 from the repeated top run), written by the sign-off command's
-``--record``. The layout pictures runs/tourmaline_bfe_final.png and
+L15 and T49 are the lane and the top of clean run C9 of ``make signoff`` on
+commit ecc91d3, the release commit of release 1.1, from an empty build
+folder. Every check passed, the sign-off command gave SIGNOFF PASS at both
+levels, and with ``--release`` as well. L15's final DEF equals L14's, and
+T49's equals T48's; their figures are the sign-off command's. Their record
+is "Release 1.1 clean run C9 (L15, T49)".
+
+runs/signoff.csv holds the main figures of C9's sign-off runs (L15 and
+T49), written by the sign-off command's ``--record``; it is byte-identical
+to C8's. The layout pictures runs/tourmaline_bfe_final.png and
 runs/bfe_lane_final.png are made by ``make runs-image``, from T48's final
-database and from L13's, whose final DEF L14's equals.
+database and from L13's, whose final DEFs T49's and L15's equal.

@@ -51,9 +51,11 @@ T22         band tree, trunk in the strip under the     433.0 to 463.2 ps    241
 T23         12 ps lead on the lanes                     408.2 to 440.1 ps    241.4 to 263.1 ps    up to 435.8 ps       stopped
                                                                                                                        (GRT-0228)
 T24         trunk in the channels, at one height        398.4 to 425.6 ps    241.4 to 259.0 ps    407.0 to 426.1 ps    -28.4 ps
-T25         T24 with clocks on M6 and M7 only           global routing failed, 21 gcells over capacity (1,658 s)
-T26         T24 with a BUFx4 ahead of the axi_clk tree  global routing failed, 3 gcells over capacity on M6
-                                                        over beam 1's SRAM
+T25         T24 with clocks on M6 and M7 only           n/m                  n/m                  n/m                  global routing failed, 21
+                                                                                                                       gcells over capacity (1,658 s)
+T26         T24 with a BUFx4 ahead of the axi_clk tree  n/m                  n/m                  n/m                  global routing failed, 3
+                                                                                                                       gcells over capacity on M6 over
+                                                                                                                       beam 1's SRAM
 T27         T26 with the trunk's levels 4 um apart      408.1 to 433.3 ps    241.1 to 263.0 ps    417.7 to 431.0 ps    -25.5 ps
 T28         T27 with two INVx4 for the BUFx4            405.6 to 433.6 ps    241.6 to 265.4 ps    n/m                  -26.8 ps
 T29         T28 without the cells ahead of the          405.8 to 431.9 ps    243.9 to 249.4 ps    414.6 to 429.5 ps    see below
@@ -61,17 +63,17 @@ T29         T28 without the cells ahead of the          405.8 to 431.9 ps    243
             the pins
 ==========  ==========================================  ===================  ===================  ===================  ==============
 
-=========================  ==================  =========  =========  =========  =========
-``make measure-top-clock``  C5 (T20)            T22        T27        T28        T29
+===========================  ==================  =========  =========  =========  =========
+``make measure-top-clock``   C5 (T20)            T22        T27        T28        T29
 on the global routes, SS
-=========================  ==================  =========  =========  =========  =========
-core_clk skew               112.7 ps            87.5 ps    65.2 ps    76.0 ps    80.2 ps
-axi_clk registers           402.8 to 423.4 ps   404.5 to   434.4 to   433.1 to   407.2 to
-                                                425.3 ps   454.7 ps   453.6 ps   426.3 ps
-latest top sink             515.5 ps            492.0 ps   460.5 ps   460.8 ps   459.0 ps
-latest lane register        489.6 ps (lane 0)   479.3 ps   498.9 ps   507.1 ps   487.4 ps
-                                                           (lane 0)   (lane 0)
-=========================  ==================  =========  =========  =========  =========
+===========================  ==================  =========  =========  =========  =========
+core_clk skew                112.7 ps            87.5 ps    65.2 ps    76.0 ps    80.2 ps
+axi_clk registers            402.8 to 423.4 ps   404.5 to   434.4 to   433.1 to   407.2 to
+                                                 425.3 ps   454.7 ps   453.6 ps   426.3 ps
+latest top sink              515.5 ps            492.0 ps   460.5 ps   460.8 ps   459.0 ps
+latest lane register         489.6 ps (lane 0)   479.3 ps   498.9 ps   507.1 ps   487.4 ps
+                                                            (lane 0)   (lane 0)
+===========================  ==================  =========  =========  =========  =========
 
 Notes on the trials:
 

@@ -6,18 +6,16 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Routed top level of T48 (run C8), the lanes in a row along the south edge and the SRAM band across the north](runs/tourmaline_bfe_final.png)
+![Routed top level of T48 (run C8; the layout of T49 in run C9 is the same), the lanes in a row along the south edge and the SRAM band across the north](runs/tourmaline_bfe_final.png)
 
-Release 1.1 (commit f350359) is signed off by the sign-off command at both levels: run C8 of `make signoff` gives
-SIGNOFF PASS for the lane and, in its repeated top run, for the top, `--release` passes at both levels, and every own
-check passes, with the core_clk skew across the hierarchy at 91.3 ps at SS and 80.2 ps at TT against the
-specification's 100 ps. C8 is not a clean run: it took the lane and the top up to its last ECO stage from clean run C6
-and trial T47, by their content hashes. A clean `make signoff` of commit f350359 from an empty build folder has not
-been run yet, and the lane's mutant survivors 90 and 102 remain open in signoff/pending.
+Release 1.1 (commit ecc91d3) is signed off: clean run C9 of `make signoff` on that commit, from an empty build
+folder, gives SIGNOFF PASS at both levels and passes every own check, `--release` passes at both levels, and the
+core_clk skew across the hierarchy is 91.3 ps at SS and 80.2 ps at TT against the specification's 100 ps. The lane's
+mutant survivors 90 and 102 remain listed in signoff/pending.
 
 ## Targets and measured results
 
-The figures come from run C8 (lane L14, top T48) unless a row names another run, with setup at SS (0.63 V, 100 C),
+The figures come from run C9 (lane L15, top T49) unless a row names another run, with setup at SS (0.63 V, 100 C),
 hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 | target | limit | measured |
@@ -45,32 +43,25 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 ## Release 1.1
 
-Release 1.1 is commit f350359. It builds the top's core_clk register tree for the band (a trunk to one tap in each
+Release 1.1 is commit ecc91d3. It builds the top's core_clk register tree for the band (a trunk to one tap in each
 column of logic between the SRAMs, with short branch and leaf nets; Tourmaline-BFE clocking, Tree structure at the
 top), routes each ECO round that the router stops in a new session, splits long wires on setup paths that the ECO's
-repair leaves below zero, and repairs shift hold to 15 ps. Its design was signed off in run C8, recorded in "Release
-1.1 runs C6 to C8 (L14, T46 to T48)":
-
-- Clean run C6 of commit 2e7f57a (17:05 UTC, empty build folder) built the lane (L14, identical to release 1.0's L13)
-  and the top (T46) through its ECO. The lane passed every check. The top's ECO left setup at -4.7 ps at SS on the path
-  from lane 7 to the west port scan_out[29], and C6 was stopped in its last ECO stage.
-- T47 ran the ECO of commit 26fef18 on T46's routes and met +2.4 ps. Its sign-off run (C7, commit f188718) failed on
-  shift hold at FF (-0.4 ps at two endpoints), which the flow had read as +3.7 ps.
-- C8 (commit f350359, 20:55 UTC) repaired shift hold to 15 ps, built the top's final database, GDS and hand-off views,
-  and ran every check. Its top sign-off run started before the lane's own run had ended and failed the check levels,
-  which needs that run's report; run again alone after it, it passed. Commit 91014eb makes `make signoff` wait for it.
-
-The commits after f350359 change that order and the records and documents, and nothing that `make signoff` builds.
+repair leaves below zero, and repairs shift hold to 15 ps. It is signed off by clean run C9, recorded in "Release 1.1
+clean run C9 (L15, T49)": `make signoff` in a new clone of ecc91d3 with an empty build folder, from 23:25 UTC on
+2026-12-26 to 03:04 UTC (3 h 39 min), ended with "signoff: every check passed". The two `--release` runs ran beside
+it on the same build. The earlier runs of release 1.1 (C6 to C8, recorded in "Release 1.1 runs C6 to C8 (L14, T46 to
+T48)") built the same layout: C9's final DEFs equal C8's. The commits after ecc91d3 change the run records and documents
+only.
 
 | level | sign-off command | with `--release` | own checks |
 |---|---|---|---|
-| `bfe_lane` (L14) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks (on L14, from a checkout of 2e7f57a) | all pass |
-| `tourmaline_bfe` (T48) | SIGNOFF PASS, 29 checks (the repeated run) | SIGNOFF PASS, 30 checks | all pass |
+| `bfe_lane` (L15) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | all pass |
+| `tourmaline_bfe` (T49) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | all pass |
 
 | core_clk across the hierarchy | SS | TT | FF |
 |---|---|---|---|
 | release 1.0 (C5): skew, latest insertion | 120.4 ps, 486.2 ps | 105.1 ps, 371.5 ps | 97.2 ps, 308.0 ps |
-| release 1.1 (C8): skew, latest insertion | 91.3 ps, 462.4 ps | 80.2 ps, 351.4 ps | 74.0 ps, 289.4 ps |
+| release 1.1 (C9): skew, latest insertion | 91.3 ps, 462.4 ps | 80.2 ps, 351.4 ps | 74.0 ps, 289.4 ps |
 
 Release 1.0 is commit e32fae8, built by clean run C5 (record "Clean build C5 (L13, T20)"). It passed the sign-off
 command at both levels, with `--release`, but not the core_clk skew (120.4 ps at SS), and is not signed off.
@@ -82,7 +73,7 @@ command at both levels, with `--release`, but not the core_clk skew (120.4 ps at
 | `make lane-final`, `make top-final` | a level from RTL to GDS, in build/ |
 | `make lane-handoff`, `make top-handoff` | the hand-off views, in build/handoff |
 | `make ci` | the test command, which CI runs (about 17 minutes on commit f350359, with the top's placement) |
-| `make signoff` | both levels to GDS, the sign-off command and every own check (about 3 hours 20 minutes) |
+| `make signoff` | both levels to GDS, the sign-off command and every own check (3 hours 39 minutes in C9) |
 | `make measure-top`, `make handoff-check` and the others in `make help` | one own check alone |
 | `make bench`, `make bench-seeds` | the testbench on the RTL, and the skew run over 100 seeds |
 | `make runs-image` | the pictures of the routed top and lane in runs/ |
