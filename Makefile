@@ -647,3 +647,4 @@ include flow/measure/power.mk
 include tests/scan_shift/scan_shift.mk
 include tb/seeds.mk
 include tb/model.mk
+include eco/eco.mk

@@ -81,9 +81,13 @@ address    name            access  fields
 0x0010     LANE_ERRORS     W1C     7:0 overflow, 15:8 underflow, 23:16 loss of
                                    lock, one bit per lane, sticky
 0x0014     BLOCK_ERRORS    W1C     0 STROBE_ERROR, 1 COMMIT_ERROR,
-                                   2 FLUSH_SEEN, 3 SHADOW_WRITE_ERROR, sticky
+                                   2 FLUSH_SEEN, 3 SHADOW_WRITE_ERROR,
+                                   4 PRACH_LOST, sticky
 0x0018     PRACH_STATUS    RO      7:0 running or last occasion number,
                                    11:8 repetitions done, 12 running
+0x001C     PRACH_LAST      RO      last completed occasion: 7:0 occasion
+                                   number, 11:8 REACHED (repetitions that
+                                   reached every tone), 12 LOST
 0x0100+8e  MAP_ENTRY_e_0   RW      shadow entry e (0..7): 11:0 FIRST_TONE,
                                    23:12 TONE_COUNT, 24 KIND (1 PRACH),
                                    31 VALID
@@ -95,8 +99,8 @@ address    name            access  fields
 =========  ==============  ======  ===============================================
 
 Registers are reset by the domain that holds them. CONTROL's pending flag,
-LANE_ENABLE, STATUS, both error registers and PRACH_STATUS are in the
-``core_clk`` domain and reset by the core reset. The shadow map is in the
+LANE_ENABLE, STATUS, both error registers, PRACH_STATUS and PRACH_LAST are in
+the ``core_clk`` domain and reset by the core reset. The shadow map is in the
 ``axi_clk`` domain and reset by the AXI reset, which clears every VALID bit.
 The weight SRAMs have no reset, so the weights survive every reset, while the
 active map is empty after a core reset and must be committed again.
@@ -108,6 +112,18 @@ whose strobe is set, so VALID and KIND (both in byte 3) change together. A
 weight write stores each byte whose strobe is set. Each byte is one 8-bit two's
 complement weight, and a byte of 8'h80 is stored as 8'h81 (-127). A read of
 the weight window returns SLVERR with read data zero.
+
+PRACH_STATUS follows the running occasion, and when the next occasion starts
+in the symbol after one ends it shows the new number about 2 us later.
+PRACH_LAST is loaded at the second core edge after the edge that ends an
+occasion's last symbol and holds until the next occasion ends, so software can
+read it at any time before then. REACHED counts the repetitions whose symbol released the
+occasion's last tone. LOST is set when REACHED is below the occasion's
+repetition count, and the same load then sets PRACH_LOST. Some tones of such
+an occasion carry fewer repetitions in their totals, or send none
+(Tourmaline-BFE specification, Lost repetitions). Both fields read zero after a
+core reset until an occasion ends. Release 1.1 returns SLVERR at 0x001C and
+reads BLOCK_ERRORS bit 4 as zero.
 
 A commit applies at the first symbol start that comes at least one core cycle
 after the write handshake. A symbol starts at least two core cycles after its
@@ -163,7 +179,7 @@ checks it.
      - The write is dropped with SLVERR and sets SHADOW_WRITE_ERROR. The
        commit applies the shadow as it was.
      - ``axi``, ``map``
-   * - A write to ID, STATUS or PRACH_STATUS
+   * - A write to ID, STATUS, PRACH_STATUS or PRACH_LAST
      - OKAY, and the register is unchanged.
      - ``axi`` checks the value, not the response.
    * - An access to an address that is not listed, or a read of the weight
@@ -271,7 +287,8 @@ checks it.
      - The lane leaves the release set at once and rejoins at a join point
        once it is up. If the set becomes empty, the symbol is abandoned and
        still uses up its PRACH repetition.
-     - ``lanes``, ``resets``. An abandoned symbol is not checked.
+     - ``lanes``, ``resets``. ``prach_loss`` abandons symbols of a PRACH
+       occasion (rows below).
    * - A read command that finds a lane's buffer empty
      - The read pointer does not move, the lane's underflow bit is set, and
        the tone's second word is skipped too. The release unit never sends
@@ -312,3 +329,39 @@ checks it.
      - The lane leaves the release set and the others go on. Its loss-of-lock
        bit is set.
      - ``resets``, ``lanes``
+   * - The first repetition of a PRACH occasion lost by a flush or an abandon
+       before the occasion's first tone, after an earlier occasion left its
+       words on the same tones
+     - Every tone's total holds repetitions 2 to N only. PRACH_LAST gives
+       REACHED = N - 1 and LOST, and PRACH_LOST is set.
+     - ``prach_loss`` (by a flush and by an abandon)
+   * - The first repetition lost inside the occasion's tones, before tone c
+     - Tones below c hold repetitions 1 to N, tones from c on hold 2 to N.
+       REACHED = N - 1, LOST and PRACH_LOST.
+     - ``prach_loss`` (by a flush and by an abandon)
+   * - The first repetition lost after the occasion's last tone
+     - Every total is whole. REACHED = N, LOST clear.
+     - ``prach_loss``
+   * - A middle repetition r lost before or inside the occasion's tones
+     - The tones that r missed hold every repetition but r, the others every
+       repetition. REACHED = N - 1, LOST and PRACH_LOST.
+     - ``prach_loss``
+   * - The last repetition lost before or inside the occasion's tones
+     - Tones below the loss send their totals of every repetition. The tones
+       that the last repetition missed send nothing for the occasion.
+       REACHED = N - 1, LOST and PRACH_LOST.
+     - ``prach_loss``
+   * - The only repetition of an occasion of one repetition lost
+     - Tones below the loss send their sums, the others nothing. REACHED = 0,
+       LOST and PRACH_LOST.
+     - ``prach_loss``
+   * - A flush while the release unit is idle and armed, with a PRACH
+       occasion running
+     - No symbol is lost. The occasion's remaining repetitions move one
+       symbol later, so its total takes in the symbol after its last
+       scheduled one. REACHED = N, LOST clear, FLUSH_SEEN set.
+     - ``prach_loss``
+   * - A PRACH_LAST read in the cycles in which an occasion ends
+     - The read returns the previous occasion's fields or the new ones. The
+       order is free until two core cycles after the end of the symbol.
+     - Not checked.

@@ -313,10 +313,11 @@ Top datapath
 The top adds the eight lanes in a registered three-level tree to 29 bits I and
 Q. The PRACH combiner adds each beam sum of a PRACH tone into its word of that
 beam's accumulation SRAM (address = tone - first tone), saturating I and Q to
-32 bits at every read-add-write. The first repetition writes the sum, the last
-one sends the saturated total to the formatter, and an occasion of one
-repetition sends the sum at once. SRS tones pass the combiner with the same
-latency and no SRAM access, sign-extended to 32 bits.
+32 bits at every read-add-write. The first repetition that reaches a tone
+writes the sum, the last repetition sends the saturated total to the
+formatter, and an occasion of one repetition sends the sum at once. SRS tones
+pass the combiner with the same latency and no SRAM access, sign-extended to
+32 bits.
 
 Occasion map
 ------------
@@ -343,6 +344,82 @@ one repetition a started symbol, whatever is committed meanwhile. A symbol
 that is abandoned or cleared by a flush still uses up its repetition. An entry
 with the number of the running or last occasion is that occasion, not a new
 one.
+
+Lost repetitions
+~~~~~~~~~~~~~~~~
+
+A repetition reaches a tone when its symbol releases that tone. Tones are
+released in order, so a symbol that is abandoned, or cleared by a flush, before
+tone c reaches the tones below c and none from c on. A loss after the
+occasion's last tone costs nothing.
+
+The accumulation SRAMs have no reset and keep the words of earlier occasions,
+so the map keeps a count W of the occasion's tones, from its first, that a
+repetition has reached since the occasion started. W is cleared at the edge
+that starts the occasion's first symbol, which also releases its tone 0, and
+grows by one at the edge after each release of the tone at offset W. A PRACH
+tone at offset k < W reads its word and adds to it. A tone at k >= W takes
+zero in place of its word, as a first repetition does. Every repetition but
+the last writes the words of the tones that it reaches, so the total of a
+tone is the saturating sum of the repetitions that reached it and nothing
+else:
+
+* Every repetition but the last writes the tone's word if it reaches the
+  tone. The last repetition sends the total if it reaches the tone, and the
+  tone has no output for the occasion if it does not.
+* A tone that the first repetition missed starts from the first repetition
+  that reaches it.
+* A repetition that misses a tone in the middle of the occasion leaves the
+  tone's word as it was, and the next one adds to it.
+
+With N repetitions and a loss before tone c of the occasion (c at or below the
+first tone for a loss before the occasion's tones, c beyond its last tone for
+a loss after them):
+
+=================  ==========================  ===================================
+repetition lost    tones below c               tones from c on
+=================  ==========================  ===================================
+first              repetitions 1 to N          repetitions 2 to N
+middle, r          repetitions 1 to N          every repetition but r
+last               repetitions 1 to N          no output for the occasion
+only (N = 1)       repetition 1                no output for the occasion
+=================  ==========================  ===================================
+
+A loss after the last tone leaves every total whole. Several losses combine by
+the same rule. A lane that goes down in mid-symbol while the release set stays
+non-empty loses no repetition: the tones released without it reach the
+combiner, their totals lack that lane's share, and only LANE_ERRORS reports
+it.
+
+R counts the occasion's repetitions that released its last tone, and with it
+every tone. R is cleared with W and grows at the edge after each release of
+the last tone. Let E be the edge at which the release unit ends the
+occasion's last symbol (its last release, an abandon or a flush). At E + 2,
+R, the occasion number and a LOST flag (R below the repetition count) are
+loaded into PRACH_LAST, where they stay until the next occasion ends, and a
+LOST occasion sets PRACH_LOST in BLOCK_ERRORS (Tourmaline-BFE interface,
+Registers). E + 2 is the earliest edge at which the next occasion can start,
+after an abandon whose lanes join again at once, and the load takes the values
+from before that edge.
+
+A testbench cannot see c or E at the ports. It judges a lost repetition by its
+outcome: the totals that the tones send must match the table above with one
+loss point c for each lost repetition, and REACHED must agree with the losses.
+PRACH_LAST is read once the occasion's last beam has left, or, when the last
+repetition sends nothing, a few microseconds after the lost symbol.
+
+A flush while the release unit is idle and armed, with an occasion running,
+clears no started symbol. The lanes discard the strobed symbol and the arm
+starts the next one, so the occasion's remaining repetitions each move one
+symbol later and its total takes in the symbol after its last scheduled one.
+No repetition is lost, so R equals the repetition count and only FLUSH_SEEN
+reports the flush.
+
+Release 1.1 lacks W: it decides once per occasion that only the occasion's
+first symbol writes without reading. A tone that the first repetition missed
+then reads a word written by an earlier occasion (every repetition of it but
+its last) or the SRAM's power-up contents, and sends that word's sum in its
+total, with no error reported. Release 1.1 has no PRACH_LAST or PRACH_LOST.
 
 Beam stream
 -----------

@@ -1,0 +1,108 @@
+Tourmaline-BFE functional ECO for release 1.2
+=============================================
+
+Release 1.2 is release 1.1 with one functional change in the top level: a
+PRACH tone whose earlier repetitions were lost no longer adds an accumulation
+word that an earlier occasion left in the SRAM. The behaviour is given in the
+specification (Tourmaline-BFE specification, Lost repetitions) and the new
+registers in the interface description (Tourmaline-BFE interface, Registers).
+The lane partition, the ports, pin order, outline, clocks, modes, latency and
+the beam stream's format are those of release 1.1.
+
+Release 1.1's RTL, scripts and constraints stay as they are, so that make
+still rebuilds its databases. The change is a set of patches in ``eco/`` that
+make applies to a copy of the sources, and a scripted ECO on release 1.1's
+final top database with its own sign-off configuration.
+
+Logic change
+------------
+
+===========================  ==================================================
+module                       change
+===========================  ==================================================
+``bfe_occasion_map``         new count W of the running occasion's written
+                             tones (9 bits), cleared at the occasion's start
+                             and advanced by each release of the PRACH tone at
+                             offset W; a tone after tone 0 reads its word only
+                             at an offset below W; count R of repetitions that
+                             released the occasion's last tone (4 bits); the
+                             end of the occasion delayed two edges, which
+                             loads the last occasion's number, R and LOST
+``bfe_ctrl_start_tag``       tone 0 of a running occasion reads its word only
+                             when W is not zero; the symbol plan's first
+                             repetition flag goes, since W now decides
+``bfe_registers``            BLOCK_ERRORS bit 4 PRACH_LOST; PRACH_LAST (13
+                             bits)
+``bfe_axil_slave``           PRACH_LAST at 0x001C in the read multiplexer, and
+                             a write there answered OKAY like PRACH_STATUS
+``tourmaline_bfe``           the release registers' PRACH flags, offset and
+                             last-tone flag to the occasion map
+===========================  ==================================================
+
+The release unit, the tag delay line and the combiner are unchanged: the tag's
+first repetition flag, which made the combiner take zero in place of the old
+word, now comes from W for each tone.
+
+Patches and make targets
+------------------------
+
+``eco/`` holds the patches of the RTL, the reference model and the testbench,
+the ECO's scripts and its sign-off configuration's inputs. ``make eco-src``
+copies the sources to ``build/eco/src`` and applies the patches there.
+``make eco-synth`` synthesizes the copy with release 1.1's synthesis script and
+settings. ``make eco-final`` runs the ECO on release 1.1's final top database
+as make rebuilds it, and writes the GDS and the top's hand-off views from the
+ECO database. The lane's views are release 1.1's.
+
+Layout change
+-------------
+
+No tool computes the patch. The ECO script compares the two synthesized
+netlists and copies into the database the fan-in cone of every register whose
+next-state logic changed, and of every new register, from the new synthesis
+back to registers, ports, macro and lane pins, which keep their names. Gates
+that then drive nothing are removed, together with the registers that the new
+synthesis no longer has. The design has no spare cells, so the change adds
+and removes cells on the base layers, and the GDS changes on every layer.
+
+* New cells are placed beside the cells that they join, and every other cell
+  is locked while the new ones are legalized.
+* New flip-flops are swapped to the scan flip-flop before they are placed, and
+  stitched into the nearest top chain of their own clock domain. The
+  flip-flops at the west end, beside the registers and the occasion map,
+  belong to the ``axi_clk`` chain, so the new ``core_clk`` flip-flops go into
+  the nearest ``core_clk`` chain. A removed flip-flop's chain neighbours are
+  joined. No chain mixes clock domains, and scan-shift-top checks the new
+  chain lengths (Tourmaline-BFE integration notes, Scan).
+* Each new flip-flop's clock pin joins the nearest leaf net of its clock whose
+  driver stays within its load and slew limits.
+* Only the changed nets are routed, globally and in detail. The router rips up
+  clock nets beside new cells and ignores FIXED wires and dont_touch, and
+  routing alone has moved the ``core_clk`` tree's skew by 10 to 20 ps, against
+  8.7 ps of margin at SS in release 1.1. The ECO therefore routes in a scratch
+  session read from the DEF, in which every other net, clock nets included,
+  is a special net whose wires stand as special wires, and splices the
+  changed nets' new wiring into the database.
+* Release 1.1's timing ECO stages are not run again: at their margins (setup
+  trigger 90 ps, hold 5 and 15 ps) each would repair the whole die once more,
+  and their legalization moves resized cells. Only what misses on the ECO
+  database is repaired, before fill, with the cells outside the patch locked.
+
+The new inputs of the AXI read multiplexer land on paths from
+``s_axil_araddr``, whose input delay is 980 ps of the 1,777.6 ps ``axi_clk``
+period, so they are timed on the first trial database.
+
+Sign-off
+--------
+
+The ECO has a sign-off configuration of its own, with the top's locked
+limits. It takes the design from the patched copy and ``files.synth`` from its
+synthesis, and its ``[frozen]`` table starts from release 1.1's final top
+database and keeps ports, pins, pin order, outline, placement and clock tree,
+with the removed and added cells listed under ``except``. Its goals bound the
+change: cells added and removed, cells moved, and nets routed again. Their
+figures come from the first trial run of the ECO. Equivalence is checked
+against the resynthesized RTL, and the lane's sign-off run serves the check
+'levels'. ``make signoff`` rebuilds release 1.1's levels, then the ECO, and
+runs the lane's and the ECO's sign-off and every own check on the ECO
+database.
