@@ -526,9 +526,12 @@ top-early: $(top_early_target_$(TOP_EARLY_STAGE))
 # looks for the lane's own report on the same GDS when it starts, and in C8,
 # whose top was built before the lane's run had ended, it found none. After
 # four hours it goes ahead, and that check then fails.
+# Release 1.2 ships the functional ECO on release 1.1's top, so the top's
+# checks run on the ECO's database, views and patched RTL, and release 1.1's
+# own top sign-off is left out (make top-signoff runs it).
 SIGNOFF_LANE_DONE := $(SIGNOFF_OUT)/lane_signoff.done
 SIGNOFF_LANE_CHECKS := lane-signoff measure-lane scan-shift-lane reset-x
-SIGNOFF_TOP_CHECKS := top-signoff measure-top scan-shift-top handoff-check
+SIGNOFF_TOP_CHECKS := eco-signoff eco-measure-top eco-scan-shift-top handoff-check eco-reset-x
 SIGNOFF_CHECKS := $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_CHECKS)
 SIGNOFF_RECORD ?=
 SIGNOFF_LANE_CORES := 6
@@ -562,8 +565,8 @@ signoff-lane-group:
 
 signoff-top-group:
 	@for check in $(SIGNOFF_TOP_CHECKS); do \
-	  if [ $$check = top-signoff ]; then \
-	    $(MAKE) --no-print-directory top-handoff; \
+	  if [ $$check = eco-signoff ]; then \
+	    $(MAKE) --no-print-directory eco-handoff; \
 	    waited=0; while [ ! -f $(SIGNOFF_LANE_DONE) ] && [ $$waited -lt 14400 ]; do \
 	      sleep 20; waited=$$((waited + 20)); done; \
 	  fi; \
@@ -588,9 +591,14 @@ ci-lane-design:
 	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design,coverage -j $(CI_DESIGN_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_lane_design
 
+# The patched RTL of release 1.2 is what ships, so mutants and coverage run on
+# the ECO's copy, and release 1.1 keeps its lock, design and bench.
 ci-top-function:
-	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench -j $(CI_FUNCTION_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_release_function
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF) run signoff/tourmaline_bfe_eco.toml --only lock,design,bench,mutants,coverage \
+	  -j $(CI_FUNCTION_CORES) --out $(SIGNOFF_OUT)/ci_top_function
 
 # Top placement in CI
 # CI places the top on views of the placed lane, with their stamps, logs and

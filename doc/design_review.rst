@@ -350,3 +350,85 @@ five are gaps in the testbench, where a fault could pass every run.
      - ``reset_cycles``, with a STATUS read held through a core reset and
        taken as soon as ARREADY rises, for reset lengths of 8 to 11 cycles,
        so the reset ends on both ``axi_clk`` phases. It must read zero.
+
+Release 1.2 review
+------------------
+
+Before the RTL patch of release 1.2 was written, a review by reading worked
+the cases of a lost PRACH repetition through the specification (Lost
+repetitions), the interface rows and the ECO plan, cycle by cycle where it
+mattered. It found no fault in the count W itself: the first, a middle and
+the last repetition lost before, inside and after the occasion's tones, by a
+flush and by an abandon, an occasion of one repetition, several losses, an
+idle flush, a first tone of 0, a last tone of 3,275, an SRS entry over the
+occasion, commits in mid-occasion, a core reset, a lane that goes down while
+the set stays non-empty, and the accumulation SRAM's read and write slots
+all came out as the table gives. The findings are about edges and wording
+that the plan left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 7 30 30 12
+
+   * - \#
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - m
+     - medium
+     - The edge that loads PRACH_LAST was given as two and as three cycles
+       after the end. With E the edge that ends the occasion's last symbol,
+       an occasion whose last tone is 3,275 counts its last REACHED step at
+       E + 1, so a load at E + 1 reads LOST on every such occasion. After an
+       abandon whose lanes join again at once, the next occasion can start
+       at E + 2 and replace the number, so a load at E + 3 reads the new
+       occasion.
+     - PRACH_LAST loads at E + 2 from the values before that edge, which
+       are still the ended occasion's (Tourmaline-BFE specification, Lost
+       repetitions). The interface's row of a read in those cycles gives
+       the same edge.
+     - ``prach_loss``; equivalence of the ECO database against the patched
+       RTL
+   * - n
+     - medium
+     - W cleared one or two edges after the occasion's start, with the
+       map's existing latch strobes, loses the advance of tone 0 when the
+       occasion's first tone is 0. W then stays 0, and every later
+       repetition takes zero for every tone, with no error.
+     - W and R clear at the edge that starts the occasion's first symbol,
+       which also releases tone 0, and tone 0's advance lands one edge
+       later.
+     - ``prach_loss`` with an occasion from tone 0
+   * - o
+     - medium
+     - The routed database has fill on every free site, so new cells cannot
+       be legalized with every other cell locked, and fill removed and
+       placed again counts as moved and removed cells in [frozen].
+     - The ECO removes the fillers, legalizes the new cells with every other
+       cell locked, and fills again. The fillers are named under [frozen]
+       except, with their reason, and kept out of the cells_removed goal.
+     - the ECO configuration's frozen check
+   * - p
+     - low
+     - New and removed flip-flops change their clock leaf nets, and a leaf
+       routed again whole moves the latency of every sink on it, against
+       8.7 ps of skew margin at SS.
+     - The ECO measures the core_clk skew across the hierarchy on its
+       database, against release 1.1's 91.3 ps at SS.
+     - measure-top on the ECO database
+   * - q
+     - low
+     - A testbench cannot see the loss point or the end edge at the ports.
+     - The specification states how a testbench judges a loss: one loss
+       point for each lost repetition explains every total, and REACHED
+       agrees. It also states that a lane that goes down while the set
+       stays non-empty loses no repetition.
+     - ``prach_loss``
+   * - r
+     - low
+     - W was described as the tones whose words the occasion has written,
+       but the last repetition advances it too and writes nothing.
+     - W is described as the tones that a repetition has reached since the
+       occasion started.
+     - None needed.

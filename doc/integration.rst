@@ -431,6 +431,16 @@ differs from the one in ``PRACH_STATUS``, because an entry with the running or
 last number is that same occasion (Tourmaline-BFE specification, Occasion
 map).
 
+In release 1.2, check each PRACH occasion once it has ended. ``PRACH_LAST``
+holds the number of the last occasion that ended, how many repetitions reached
+every tone (REACHED) and a LOST flag, until the next occasion ends. When LOST
+is set, or ``PRACH_LOST`` in ``BLOCK_ERRORS``, a symbol of the occasion was
+abandoned or flushed before its last tone, and some tones of the occasion
+carry fewer repetitions in their totals, or send none (Tourmaline-BFE
+specification, Lost repetitions). Clear ``PRACH_LOST`` by writing 1 to it.
+Release 1.1 reports no such loss, and a tone that its first repetition missed
+there adds a word left by an earlier occasion.
+
 Scan and test mode
 ------------------
 

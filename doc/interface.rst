@@ -181,7 +181,8 @@ checks it.
      - ``axi``, ``map``
    * - A write to ID, STATUS, PRACH_STATUS or PRACH_LAST
      - OKAY, and the register is unchanged.
-     - ``axi`` checks the value, not the response.
+     - ``axi`` checks the value, not the response. ``prach_loss`` checks both
+       for PRACH_LAST.
    * - An access to an address that is not listed, or a read of the weight
        window
      - SLVERR, with read data zero, and a write has no effect.

@@ -67,23 +67,86 @@ eco-patch: eco-plan
 	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) -s BUILD_DIR=$(ECO_BUILD) -s REPORTS_DIR=$(ECO_REPORTS) \
 	  -s ECO_INPUT=$(TOP_BUILD)/6_final.odb -s ECO_PLAN=$(ECO_BUILD)/eco_plan.tcl \
 	  -s ECO_OUTPUT=$(ECO_BUILD)/eco_patch.odb -s ECO_SCAN_MASTER=$(ECO_SCAN_MASTER) \
-	  -s ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) -s ECO_DOMAIN=$(ECO_DOMAIN) -s 'ECO_TOP_CHAINS=$(TOP_SCAN_CHAINS)' \
+	  -s ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) -s ECO_DOMAIN=$(ECO_DOMAIN) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s 'ECO_TOP_CHAINS=$(TOP_SCAN_CHAINS)' \
 	  $(call outputs,$(ECO_BUILD)/eco_patch.odb $(ECO_REPORTS)/eco_scan_chains.txt $(ECO_REPORTS)/eco_cells.txt \
 	    $(ECO_REPORTS)/eco_touched_nets.txt) \
 	  -- $(OPENROAD_RUN) eco/eco_patch.tcl
 
 # Routing of the changed nets, with the top's routing layers and adjustments
 .PHONY: eco-route
+ECO_ROUTE_SCRIPT ?= eco/eco_route.tcl
+ECO_ROUTE_ITERATIONS ?= 10
+ECO_ROUTE_ROUNDS ?= 4
 
 eco-route: eco-patch
 	@$(STAGE) $(ECO_BUILD) eco_route \
-	  $(call inputs,$(ECO_BUILD)/eco_patch.odb $(ECO_REPORTS)/eco_touched_nets.txt eco/eco_route.tcl \
+	  $(call inputs,$(ECO_BUILD)/eco_patch.odb $(ECO_ROUTE_SCRIPT) $(TOP_FLOW)/eco_run.sh \
 	    $(TOP_STAGE_INPUTS) $(TOP_FUNC_SDC) $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(call settings,$(KIT_SETTINGS)) -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(ECO_BUILD) \
 	  -s REPORTS_DIR=$(ECO_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' -s 'MACRO_LIBS=$(SRAM_LIBS)' \
 	  -s FLOW_HOME=$(FLOW_HOME) -s LANE_VIEWS=$(TOP_LANE_VIEWS) -s THREADS=$(TOP_ROUTE_THREADS) \
 	  -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
-	  -s ECO_INPUT=$(ECO_BUILD)/eco_patch.odb -s ECO_TOUCHED=$(ECO_REPORTS)/eco_touched_nets.txt \
-	  -s ECO_OUTPUT=$(ECO_BUILD)/eco_route.odb -s ECO_SPEF=$(ECO_BUILD)/eco_route.spef \
+	  -s ECO_INPUT=$(ECO_BUILD)/eco_patch.odb \
+	  -s ECO_OUTPUT=$(ECO_BUILD)/eco_route.odb -s ECO_SPEF=$(ECO_BUILD)/eco_route.spef -s ECO_STAGE=eco_route \
+	  -s ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) -s ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  $(call outputs,$(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.spef $(ECO_REPORTS)/eco_route_summary.txt) \
-	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) eco/eco_route.tcl
+	  -- $(TOP_FLOW)/eco_run.sh $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(ECO_ROUTE_SCRIPT)
+
+# Fill, final database and GDS, with release 1.1's final script and stream
+ECO_LAST ?= eco_route
+ECO_GDS_LEFS = $(TOP_GDS_LEFS)
+
+.PHONY: eco-final
+
+eco-final: eco-route
+	@$(STAGE) $(ECO_BUILD) 6_final \
+	  $(call inputs,$(ECO_BUILD)/$(ECO_LAST).odb flow/common.tcl flow/place_checks.tcl $(TOP_FLOW)/final.tcl) \
+	  $(call settings,$(KIT_SETTINGS) FILL_CELLS) -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(ECO_BUILD) \
+	  -s REPORTS_DIR=$(ECO_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' -s 'MACRO_LIBS=$(SRAM_LIBS)' \
+	  -s FLOW_HOME=$(FLOW_HOME) -s FINAL_INPUT=$(ECO_BUILD)/$(ECO_LAST).odb \
+	  $(call outputs,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v) \
+	  -- $(OPENROAD_RUN) $(TOP_FLOW)/final.tcl
+	@$(STAGE) $(ECO_BUILD) 6_gds \
+	  $(call inputs,$(ECO_BUILD)/6_final.def flow/stream_gds.py $(KLAYOUT_TECH) $(ECO_GDS_LEFS) $(CELL_GDS) \
+	    $(TOP_LANE_GDS)) \
+	  $(call outputs,$(ECO_BUILD)/6_final.gds) \
+	  -- $(KLAYOUT) -zz -rd design_name=tourmaline_bfe -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd 'lef_files=$(ECO_GDS_LEFS)' -rd def_file=$(ECO_BUILD)/6_final.def \
+	    -rd 'gds_files=$(CELL_GDS)' -rd block_gds_files=$(abspath $(TOP_LANE_GDS)) -rd 'empty_cells=fake*' \
+	    -rd out_file=$(ECO_BUILD)/6_final.gds -r flow/stream_gds.py
+
+# Hand-off views of the ECO's top, with release 1.1's scripts
+# They take the place of release 1.1's top views in the hand-off folder.
+ECO_SPEF ?= $(ECO_BUILD)/$(ECO_LAST).spef
+ECO_VIEWS := $(ECO_BUILD)/views
+
+.PHONY: eco-abstract eco-handoff eco-signoff eco-measure-top eco-scan-shift-top eco-reset-x
+
+eco-abstract: eco-final
+	$(call abstract_views,$(ECO_BUILD),tourmaline_bfe,$(ECO_BUILD)/6_final.odb,$(ECO_SPEF),$(TOP_FUNC_SDC),$(ECO_VIEWS),$(SRAM_LIBS) $(LANE_VIEWS)/bfe_lane_CORNER.lib,M1 M2 M3 M4 M5 M6 M7)
+
+eco-handoff: eco-abstract
+	$(call handoff_constraints,$(ECO_BUILD),tourmaline_bfe,$(ECO_BUILD)/6_final.odb,$(ECO_SPEF),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC),$(SRAM_LIBS) $(TOP_LANE_VIEWS)/bfe_lane_CORNER.lib)
+	$(call handoff_views,tourmaline_bfe,$(ECO_BUILD),$(ECO_VIEWS),$(ECO_SPEF))
+
+eco-signoff: eco-handoff
+	$(SIGNOFF) run signoff/tourmaline_bfe_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco $(SIGNOFF_RECORD)
+
+# Own checks on the ECO database
+# The judged utilization stays release 1.1's placed figure; the reported one
+# is the ECO's.
+ECO_MEASURE_SETTINGS = MEASURE_TOP_STAGE=6_final MEASURE_TOP_DB=$(ECO_BUILD)/6_final.odb \
+	MEASURE_TOP_NETLIST=$(ECO_BUILD)/6_final.v MEASURE_TOP_SPEF=$(ECO_SPEF)
+
+eco-measure-top:
+	@$(MAKE) --no-print-directory measure-top $(ECO_MEASURE_SETTINGS)
+
+eco-scan-shift-top:
+	@$(MAKE) --no-print-directory scan-shift-top SCAN_SHIFT_TOP_NETLIST=$(ECO_BUILD)/6_final.v \
+	  SCAN_SHIFT_TOP_CHAINS=$(ECO_REPORTS)/eco_scan_chains.txt
+
+# four-state reset check with the patched files in place of release 1.1's
+ECO_CHANGED_RTL = $(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' eco/rtl.patch)
+
+eco-reset-x: eco-src
+	tests/reset_x/run.sh $(foreach file,$(ECO_CHANGED_RTL),--swap $(ECO_SRC)/$(file))

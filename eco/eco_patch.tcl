@@ -71,6 +71,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco_patch: $fillers fillers removed"
 
+# Route globally only what the patch changes
+# The incremental router follows the edits of this session, so it starts
+# before them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
 # Record each top chain in order
 # A hop runs from a flip-flop's QN through buffers, inverters and lockup
 # latches to the next SI pin or scan output.
@@ -102,25 +111,32 @@ proc hop_sinks {net} {
     return $sinks
 }
 
-set chain_of [dict create]
-set chain_domain [dict create]
-foreach {chain domain} $::env(ECO_TOP_CHAINS) {
-    dict set chain_domain $chain $domain
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
+proc walk_chain {chain} {
+    set bterm [$::block findBTerm "scan_in\[$chain\]"]
     set sinks [hop_sinks [$bterm getNet]]
-    set length 0
+    set members {}
     while {[llength $sinks] == 1 && [lindex $sinks 0 0] eq "iterm"} {
         set inst [[lindex $sinks 0 1] getInst]
-        dict set chain_of [$inst getName] $chain
-        incr length
+        lappend members $inst
         set qn [$inst findITerm QN]
         set sinks [hop_sinks [$qn getNet]]
     }
     if {[llength $sinks] != 1 || [[lindex $sinks 0 1] getName] ne "scan_out\[$chain\]"} {
-        error "eco_patch: chain $chain does not end on scan_out\[$chain\] after $length flip-flops"
+        error "eco_patch: chain $chain does not end on scan_out\[$chain\] after [llength $members] flip-flops"
     }
-    dict set chain_length $chain $length
-    puts "eco_patch: chain $chain ($domain) holds $length flip-flops"
+    return $members
+}
+
+set chain_of [dict create]
+set chain_domain [dict create]
+foreach {chain domain} $::env(ECO_TOP_CHAINS) {
+    dict set chain_domain $chain $domain
+    set members [walk_chain $chain]
+    foreach inst $members {
+        dict set chain_of [$inst getName] $chain
+    }
+    dict set chain_length $chain [llength $members]
+    puts "eco_patch: chain $chain ($domain) holds [llength $members] flip-flops"
 }
 
 # Create the new registers as scan flip-flops
@@ -498,13 +514,38 @@ set touched [lsort -unique $touched]
 set file [open $reports/eco_touched_nets.txt w]
 puts $file [join $touched \n]
 close $file
-puts "eco_patch: [llength $touched] nets to route again"
+set clocks 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clocks
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_patch: [llength $touched] nets to route again, $clocks of them clock leaves"
+global_route -end_incremental -verbose -congestion_report_file $reports/eco_patch_congestion.rpt
+global_connect
 
 # Reports
+# Walk every chain again, which also checks that each still ends on its
+# scan output, and write the report in the chain stage's form
 set file [open $reports/eco_scan_chains.txt w]
-puts $file [format "%-6s %-8s %7s" chain domain length]
+puts $file [format "%-6s %-11s %6s  %-50s %s" chain domain length first last]
 foreach {chain domain} $::env(ECO_TOP_CHAINS) {
-    puts $file [format "%-6s %-8s %7d" $chain $domain [dict get $chain_length $chain]]
+    set members [walk_chain $chain]
+    if {[llength $members] != [dict get $chain_length $chain]} {
+        error "eco_patch: chain $chain holds [llength $members] flip-flops, [dict get $chain_length $chain] expected"
+    }
+    foreach inst $members {
+        if {[[[$inst findITerm CLK] getNet] getSigType] ne "CLOCK"} {
+            error "eco_patch: [$inst getName] on chain $chain has no clock net"
+        }
+    }
+    puts $file [format "%-6s %-11s %6d  %-50s %s" $chain $domain [llength $members] \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts "eco_patch: chain $chain ($domain) now holds [llength $members] flip-flops"
 }
 close $file
 set file [open $reports/eco_cells.txt w]

@@ -3,8 +3,12 @@
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
 set design_top tourmaline_bfe
-set design_input $::env(ECO_INPUT)
-set flow [file join [file dirname [info script]] .. flow]
+set stage eco_route
+set resume_db $build/${stage}_resume.odb
+set resume_state $build/${stage}_resume.tcl
+set resuming [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+set design_input [expr {$resuming ? $resume_db : $::env(ECO_INPUT)}]
+set flow flow
 source $flow/common.tcl
 source $flow/place_checks.tcl
 source $flow/stage_reports.tcl
@@ -15,35 +19,13 @@ foreach corner $corners {
     read_liberty -corner $corner $::env(LANE_VIEWS)/bfe_lane_$corner.lib
 }
 
-# Read the nets that the patch changed
-set file [open $::env(ECO_TOUCHED) r]
-set touched [split [string trim [read $file]] \n]
-close $file
-puts "eco_route: [llength $touched] nets to route again"
-
-# Route the changed nets globally
+# Resume from this stage's own database when a clean-up round asks for a new
+# session (the router keeps its own copy of the database within a session)
+set round 1
+if {$resuming} {
+    source $resume_state
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
-set clocks 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco_route: no net $name"
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-        incr clocks
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco_route: $clocks of them clock leaves"
-global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
-global_connect
-check_supplies
 
 # Relax the clock rules below M4
 # As in release 1.1's timing ECO: the router brings ripped-up clock nets back
@@ -58,15 +40,44 @@ foreach rule [$block getNonDefaultRules] {
     }
 }
 
-# Route in detail
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-if {![file exists $reports/eco_route_drc.rpt]} {
+# Route in detail along the guides in the database
+# The router's own rounds stalled at 26 violations after the seventh in the
+# first trial, so it stops after ECO_ROUTE_ITERATIONS. The signal nets named
+# by the violations left then lose their wires and are routed again on their
+# guides in a new session, up to ECO_ROUTE_ROUNDS times.
+detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+if {![file exists $reports/eco_route_drc_$round.rpt]} {
     error "eco_route: the router wrote no DRC report"
 }
-set file [open $reports/eco_route_drc.rpt r]
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+set file [open $reports/eco_route_drc_$round.rpt r]
+set text [read $file]
 close $file
-puts "eco_route: $violations DRC violations left"
+set violations [llength [regexp -all -inline -line {^\s*violation type:} $text]]
+puts "eco_route: round $round left $violations DRC violations"
+if {$violations && $round < $::env(ECO_ROUTE_ROUNDS)} {
+    set destroyed 0
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    if {$destroyed} {
+        puts "eco_route: $destroyed nets named by the violations routed again in a new session"
+        write_db $resume_db
+        set file [open $resume_state w]
+        puts $file [list set round [expr {$round + 1}]]
+        close $file
+        exit 3
+    }
+}
+file copy -force $reports/eco_route_drc_$round.rpt $reports/eco_route_drc.rpt
 set antenna_nets [check_antennas -report_file $reports/eco_route_antenna.txt]
 puts "eco_route: $antenna_nets nets over the antenna ratio"
 write_db $::env(ECO_OUTPUT)
