@@ -72,21 +72,61 @@ eco-patch: eco-plan
 	    $(ECO_REPORTS)/eco_touched_nets.txt) \
 	  -- $(OPENROAD_RUN) eco/eco_patch.tcl
 
+# Timing repair of the patch before routing
+# Three sessions of one corner each, as in release 1.1's timing ECO: slew and
+# setup at SS, then hold at FF in function and in shift. Release 1.1's cells
+# are held as they are, so only the patch's cells are resized and buffers go
+# in; its nets keep their extraction and the patch's nets are estimated from
+# the placement. The setup margin covers the estimates of the new nets; the
+# shift margin is release 1.1's (its shift sessions read axi_clk hold up to
+# 11.3 ps better than sign-off).
+ECO_SETUP_MARGIN_PS ?= 200
+ECO_HOLD_MARGIN_PS ?= 0
+ECO_SHIFT_HOLD_MARGIN_PS ?= 15
+ECO_RELEASE_SPEF := $(ECO_BUILD)/eco_release.spef
+
+# $(1) stage, $(2) stage before it, $(3) mode, $(4) SDC, $(5) corner, $(6) repair, $(7) margin in ps
+define eco_repair
+	@$(STAGE) $(ECO_BUILD) $(1) \
+	  $(call inputs,$(ECO_BUILD)/$(2).odb eco/eco_repair.tcl $(TOP_STAGE_INPUTS) $(4) $(ECO_RELEASE_SPEF) \
+	    $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib) \
+	  $(call settings,$(KIT_SETTINGS)) -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(ECO_BUILD) \
+	  -s REPORTS_DIR=$(ECO_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' -s 'MACRO_LIBS=$(SRAM_LIBS)' \
+	  -s FLOW_HOME=$(FLOW_HOME) -s LANE_VIEWS=$(TOP_LANE_VIEWS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
+	  -s ECO_INPUT=$(ECO_BUILD)/$(2).odb -s ECO_OUTPUT=$(ECO_BUILD)/$(1).odb -s ECO_MODE=$(3) -s ECO_SDC=$(4) \
+	  -s ECO_RELEASE_SPEF=$(ECO_RELEASE_SPEF) -s ECO_REPAIR=$(6) -s ECO_MARGIN_PS=$(7) \
+	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+	  $(call outputs,$(ECO_BUILD)/$(1).odb $(ECO_REPORTS)/$(1)_setup.txt $(ECO_REPORTS)/$(1)_hold.txt) \
+	  -- $(OPENROAD_RUN) eco/eco_repair.tcl
+endef
+
+.PHONY: eco-repair
+
+eco-repair: eco-patch
+	@$(STAGE) $(ECO_BUILD) eco_spef \
+	  $(call inputs,$(TOP_BUILD)/$(TOP_ECO_LAST).spef $(ECO_REPORTS)/eco_touched_nets.txt eco/spef_without.py) \
+	  $(call outputs,$(ECO_RELEASE_SPEF)) \
+	  -- python3 eco/spef_without.py $(TOP_BUILD)/$(TOP_ECO_LAST).spef $(ECO_REPORTS)/eco_touched_nets.txt \
+	    $(ECO_RELEASE_SPEF)
+	$(call eco_repair,eco_setup_SS,eco_patch,func,$(TOP_FUNC_SDC),SS,setup,$(ECO_SETUP_MARGIN_PS))
+	$(call eco_repair,eco_hold_FF,eco_setup_SS,func,$(TOP_FUNC_SDC),FF,hold,$(ECO_HOLD_MARGIN_PS))
+	$(call eco_repair,eco_shift_FF,eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(ECO_SHIFT_HOLD_MARGIN_PS))
+
 # Routing of the changed nets, with the top's routing layers and adjustments
 .PHONY: eco-route
 ECO_ROUTE_SCRIPT ?= eco/eco_route.tcl
 ECO_ROUTE_ITERATIONS ?= 10
 ECO_ROUTE_ROUNDS ?= 4
 
-eco-route: eco-patch
+eco-route: eco-repair
 	@$(STAGE) $(ECO_BUILD) eco_route \
-	  $(call inputs,$(ECO_BUILD)/eco_patch.odb $(ECO_ROUTE_SCRIPT) $(TOP_FLOW)/eco_run.sh \
+	  $(call inputs,$(ECO_BUILD)/eco_shift_FF.odb $(ECO_REPORTS)/eco_touched_nets.txt $(ECO_ROUTE_SCRIPT) $(TOP_FLOW)/eco_run.sh \
 	    $(TOP_STAGE_INPUTS) $(TOP_FUNC_SDC) $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(call settings,$(KIT_SETTINGS)) -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(ECO_BUILD) \
 	  -s REPORTS_DIR=$(ECO_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' -s 'MACRO_LIBS=$(SRAM_LIBS)' \
 	  -s FLOW_HOME=$(FLOW_HOME) -s LANE_VIEWS=$(TOP_LANE_VIEWS) -s THREADS=$(TOP_ROUTE_THREADS) \
 	  -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
-	  -s ECO_INPUT=$(ECO_BUILD)/eco_patch.odb \
+	  -s ECO_INPUT=$(ECO_BUILD)/eco_shift_FF.odb -s ECO_TOUCHED=$(ECO_REPORTS)/eco_touched_nets.txt \
 	  -s ECO_OUTPUT=$(ECO_BUILD)/eco_route.odb -s ECO_SPEF=$(ECO_BUILD)/eco_route.spef -s ECO_STAGE=eco_route \
 	  -s ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) -s ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  $(call outputs,$(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.spef $(ECO_REPORTS)/eco_route_summary.txt) \
@@ -150,3 +190,22 @@ ECO_CHANGED_RTL = $(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' eco/rtl.patch)
 
 eco-reset-x: eco-src
 	tests/reset_x/run.sh $(foreach file,$(ECO_CHANGED_RTL),--swap $(ECO_SRC)/$(file))
+
+# The new bench run on release 1.1's RTL
+# The ECO's bench, model and design patches without the RTL patch: prach_loss
+# must fail there, on the words that an earlier occasion left in the SRAMs.
+ECO_RELEASE_SRC := $(ECO_BUILD)/release_src
+
+.PHONY: eco-bench-release
+
+eco-bench-release:
+	@rm -rf $(ECO_RELEASE_SRC)
+	@mkdir -p $(ECO_RELEASE_SRC)
+	@cp -r rtl model tb tests design.json $(ECO_RELEASE_SRC)/
+	@for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_RELEASE_SRC) < $$patch || exit 1; \
+	done
+	@python3 eco/design_copy.py $(ECO_RELEASE_SRC)/design.json $(ECO_RELEASE_SRC) $(ECO_BUILD)/release_design.json
+	@$(CHECK_EXPECT) eco_bench_release 'fail run/test=prach_loss: BENCH FAIL' $(ECO_BUILD)/bench_release.log -- \
+	  $(SIGNOFF) run signoff/tourmaline_bfe_eco.toml -D eco_design=$(ECO_BUILD)/release_design.json \
+	  --only bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco_bench_release

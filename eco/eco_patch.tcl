@@ -71,15 +71,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco_patch: $fillers fillers removed"
 
-# Route globally only what the patch changes
-# The incremental router follows the edits of this session, so it starts
-# before them.
-set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
-
 # Record each top chain in order
 # A hop runs from a flip-flop's QN through buffers, inverters and lockup
 # latches to the next SI pin or scan output.
@@ -514,19 +505,12 @@ set touched [lsort -unique $touched]
 set file [open $reports/eco_touched_nets.txt w]
 puts $file [join $touched \n]
 close $file
-set clocks 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getSigType] eq "CLOCK"} {
-        incr clocks
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+puts "eco_patch: [llength $touched] nets changed"
+
+# Mark the new cells, for the repair and routing stages
+foreach inst $new_cells {
+    odb::dbBoolProperty_create $inst eco_new 1
 }
-puts "eco_patch: [llength $touched] nets to route again, $clocks of them clock leaves"
-global_route -end_incremental -verbose -congestion_report_file $reports/eco_patch_congestion.rpt
-global_connect
 
 # Reports
 # Walk every chain again, which also checks that each still ends on its

@@ -22,10 +22,59 @@ foreach corner $corners {
 # Resume from this stage's own database when a clean-up round asks for a new
 # session (the router keeps its own copy of the database within a session)
 set round 1
+set_routing_layers -signal M2-M7 -clock M4-M7
 if {$resuming} {
     source $resume_state
+} else {
+    # Route globally the nets of the patch's cells and the nets that lost pins
+    # The incremental router follows only the edits of its own session, so
+    # each of the patch's cells stands one row off its place when it starts,
+    # and goes back to it before it ends.
+    foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    set file [open $::env(ECO_TOUCHED) r]
+    set touched [split [string trim [read $file]] \n]
+    close $file
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {[odb::dbBoolProperty_find $inst eco_new] ne "NULL"} {
+            lappend new_cells $inst [$inst getLocation] [$inst getOrient]
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach {inst location orient} $new_cells {
+        lassign $location x y
+        $inst setLocation $x [expr {$y + $row_height}]
+    }
+    global_route -start_incremental
+    foreach {inst location orient} $new_cells {
+        $inst setLocation {*}$location
+        $inst setOrient $orient
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched [$net getName]
+            }
+        }
+    }
+    set touched [lsort -unique $touched]
+    set clocks 0
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clocks
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco_route: [expr {[llength $new_cells] / 3}] cells of the patch, [llength $touched] nets to route again, $clocks of them clock leaves"
+    global_route -end_incremental -verbose -congestion_report_file $reports/eco_route_congestion.rpt
+    global_connect
+    check_placement -verbose
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Relax the clock rules below M4
 # As in release 1.1's timing ECO: the router brings ripped-up clock nets back

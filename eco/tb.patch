@@ -1,6 +1,37 @@
 --- a/tb/bfe_tb_pkg.sv
 +++ b/tb/bfe_tb_pkg.sv
-@@ -169,6 +169,9 @@
+@@ -49,6 +49,30 @@
+     endfunction
+   endclass
+ 
++  // Word timing at the pins: common index i is lane word i + skew, which the lane captures one rx period after
++  // driving it
++  class bfe_lane_timing;
++    static function real arrival(real phase, int skew, real rx_period, longint index);
++      return phase + real'(index + skew + 1) * rx_period;
++    endfunction
++
++    static function real latest(real phase[LANES], int skew[LANES], real rx_period, longint index);
++      real t;
++      t = arrival(phase[0], skew[0], rx_period, index);
++      for (int l = 1; l < LANES; l++)
++        if (arrival(phase[l], skew[l], rx_period, index) > t) t = arrival(phase[l], skew[l], rx_period, index);
++      return t;
++    endfunction
++
++    static function real earliest(real phase[LANES], int skew[LANES], real rx_period, longint index);
++      real t;
++      t = arrival(phase[0], skew[0], rx_period, index);
++      for (int l = 1; l < LANES; l++)
++        if (arrival(phase[l], skew[l], rx_period, index) < t) t = arrival(phase[l], skew[l], rx_period, index);
++      return t;
++    endfunction
++  endclass
++
+   class bfe_plan;
+     bfe_segment segments[$];
+ 
+@@ -169,6 +193,9 @@
      int last_beam0_tone;
      bfe_expected_symbol last_beam0_symbol;
      int min_tone_spacing;
@@ -10,7 +41,7 @@
  
      function new();
        words_seen = 0;
-@@ -178,6 +181,7 @@
+@@ -178,6 +205,7 @@
        last_beam0_tone = -10;
        last_beam0_symbol = null;
        min_tone_spacing = 1000000;
@@ -18,7 +49,7 @@
      endfunction
  
      function void push(bfe_expected_symbol s);
-@@ -201,6 +205,13 @@
+@@ -201,6 +229,13 @@
        int tone;
        int beam;
        words_seen++;
@@ -32,7 +63,7 @@
        tone = int'(word.user[11:0]);
        beam = int'(word.user[14:12]);
        forever begin
-@@ -252,6 +263,12 @@
+@@ -252,6 +287,12 @@
        return s.remaining();
      endfunction
  
@@ -47,8 +78,306 @@
      endfunction
 --- a/tb/tourmaline_bfe_tb.sv
 +++ b/tb/tourmaline_bfe_tb.sv
-@@ -463,7 +463,8 @@
+@@ -326,144 +326,194 @@
+     do @(posedge core_clk); while (!m_phase);
    endtask
+ 
++  // Transfers run in one process for each channel, so the handshake code is built once and not inlined at every
++  // call. The caller takes the axi_clk edge itself, so the transfer starts on the edge at which it was asked for.
++  bit          write_request = 0;
++  logic [13:0] write_address;
++  logic [31:0] write_data;
++  logic [3:0]  write_strobe;
++  int          write_bready_delay;
++  logic [1:0]  write_response;
++  bit          write_completed;
++  bit          read_request = 0;
++  logic [13:0] read_address;
++  int          read_rready_delay;
++  logic [31:0] read_data;
++  logic [1:0]  read_response;
++  bit          read_completed;
++  longint      writes_done = 0;
++  longint      reads_done = 0;
++
+   task automatic axi_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, output bit completed, input int bready_delay = 0);
++    while (write_busy) @(posedge core_clk);
++    write_busy = 1;
++    write_address = address;
++    write_data = data;
++    write_strobe = strobe;
++    write_bready_delay = bready_delay;
++    axi_edge();
++    write_request = 1;
++    @(writes_done);
++    response = write_response;
++    completed = write_completed;
++  endtask
++
++  task automatic axi_read(input logic [13:0] address, output logic [31:0] data, output logic [1:0] response,
++                          output bit completed, input int rready_delay = 0);
++    while (read_busy) @(posedge core_clk);
++    read_busy = 1;
++    read_address = address;
++    read_rready_delay = rready_delay;
++    axi_edge();
++    read_request = 1;
++    @(reads_done);
++    data = read_data;
++    response = read_response;
++    completed = read_completed;
++  endtask
++
++  initial begin : write_channel
+     bit aw_done;
+     bit w_done;
+     bit saw_bvalid;
+     logic [1:0] held_bresp;
+     int delay;
+     int waited;
+-    saw_bvalid = 0;
+-    held_bresp = '0;
+-    while (write_busy) @(posedge core_clk);
+-    write_busy = 1;
+-    completed = 0;
+-    response = 2'b11;
+-    aw_done = 0;
+-    w_done = 0;
+-    delay = bready_delay;
+-    waited = 0;
+-    axi_edge();
+-    @(negedge core_clk);
+-    awaddr = address;
+-    wdata = data;
+-    wstrb = strobe;
+-    awvalid = 1;
+-    wvalid = 1;
+-    bready = 0;
+     forever begin
+-      axi_edge();
+-      if (axi_abort) break;
+-      if (aw_done && w_done && bready && m_bvalid) begin
+-        response = m_bresp;
+-        b_edge = cycle;
+-        completed = 1;
+-        break;
+-      end
+-      if (saw_bvalid && (!m_bvalid || m_bresp != held_bresp))
+-        bfe_log::error($sformatf("BVALID or BRESP changed at edge %0d before BREADY", cycle));
+-      if (m_bvalid) begin
+-        saw_bvalid = 1;
+-        held_bresp = m_bresp;
+-      end
+-      if (m_bvalid && !(aw_done && w_done))
+-        bfe_log::error($sformatf("BVALID at edge %0d before the write to %h was accepted", cycle, address));
+-      if (awvalid && m_awready) begin
+-        aw_done = 1;
+-        aw_edge = cycle;
+-      end
+-      if (wvalid && m_wready) begin
+-        w_done = 1;
+-        w_edge = cycle;
+-      end
++      wait (write_request);
++      write_request = 0;
++      saw_bvalid = 0;
++      held_bresp = '0;
++      write_completed = 0;
++      write_response = 2'b11;
++      aw_done = 0;
++      w_done = 0;
++      delay = write_bready_delay;
++      waited = 0;
+       @(negedge core_clk);
+-      if (aw_done) awvalid = 0;
+-      if (w_done) wvalid = 0;
+-      if (aw_done && w_done) begin
+-        if (delay == 0) bready = 1;
+-        else delay--;
+-      end
+-      waited++;
+-      if (waited > 300) begin
+-        bfe_log::error($sformatf("AXI write to %h timed out (aw %b, w %b)", address, aw_done, w_done));
+-        break;
++      awaddr = write_address;
++      wdata = write_data;
++      wstrb = write_strobe;
++      awvalid = 1;
++      wvalid = 1;
++      bready = 0;
++      forever begin
++        axi_edge();
++        if (axi_abort) break;
++        if (aw_done && w_done && bready && m_bvalid) begin
++          write_response = m_bresp;
++          b_edge = cycle;
++          write_completed = 1;
++          break;
++        end
++        if (saw_bvalid && (!m_bvalid || m_bresp != held_bresp))
++          bfe_log::error($sformatf("BVALID or BRESP changed at edge %0d before BREADY", cycle));
++        if (m_bvalid) begin
++          saw_bvalid = 1;
++          held_bresp = m_bresp;
++        end
++        if (m_bvalid && !(aw_done && w_done))
++          bfe_log::error($sformatf("BVALID at edge %0d before the write to %h was accepted", cycle, write_address));
++        if (awvalid && m_awready) begin
++          aw_done = 1;
++          aw_edge = cycle;
++        end
++        if (wvalid && m_wready) begin
++          w_done = 1;
++          w_edge = cycle;
++        end
++        @(negedge core_clk);
++        if (aw_done) awvalid = 0;
++        if (w_done) wvalid = 0;
++        if (aw_done && w_done) begin
++          if (delay == 0) bready = 1;
++          else delay--;
++        end
++        waited++;
++        if (waited > 300) begin
++          bfe_log::error($sformatf("AXI write to %h timed out (aw %b, w %b)", write_address, aw_done, w_done));
++          break;
++        end
+       end
++      @(negedge core_clk);
++      awvalid = 0;
++      wvalid = 0;
++      bready = 0;
++      write_busy = 0;
++      writes_done++;
+     end
+-    @(negedge core_clk);
+-    awvalid = 0;
+-    wvalid = 0;
+-    bready = 0;
+-    write_busy = 0;
+-  endtask
++  end
+ 
+-  task automatic axi_read(input logic [13:0] address, output logic [31:0] data, output logic [1:0] response,
+-                          output bit completed, input int rready_delay = 0);
++  initial begin : read_channel
+     bit ar_done;
+     bit saw_rvalid;
+     logic [1:0] held_rresp;
+     logic [31:0] held_rdata;
+     int delay;
+     int waited;
+-    saw_rvalid = 0;
+-    held_rresp = '0;
+-    held_rdata = '0;
+-    while (read_busy) @(posedge core_clk);
+-    read_busy = 1;
+-    completed = 0;
+-    response = 2'b11;
+-    data = '0;
+-    ar_done = 0;
+-    delay = rready_delay;
+-    waited = 0;
+-    axi_edge();
+-    @(negedge core_clk);
+-    araddr = address;
+-    arvalid = 1;
+-    rready = 0;
+     forever begin
+-      axi_edge();
+-      if (axi_abort) break;
+-      if (ar_done && rready && m_rvalid) begin
+-        response = m_rresp;
+-        data = m_rdata;
+-        r_edge = cycle;
+-        completed = 1;
+-        break;
+-      end
+-      if (saw_rvalid && (!m_rvalid || m_rresp != held_rresp || m_rdata != held_rdata))
+-        bfe_log::error($sformatf("RVALID, RRESP or RDATA changed at edge %0d before RREADY", cycle));
+-      if (m_rvalid) begin
+-        saw_rvalid = 1;
+-        held_rresp = m_rresp;
+-        held_rdata = m_rdata;
+-      end
+-      if (m_rvalid && !ar_done)
+-        bfe_log::error($sformatf("RVALID at edge %0d before the read of %h was accepted", cycle, address));
+-      if (arvalid && m_arready) begin
+-        ar_done = 1;
+-        ar_edge = cycle;
+-      end
++      wait (read_request);
++      read_request = 0;
++      saw_rvalid = 0;
++      held_rresp = '0;
++      held_rdata = '0;
++      read_completed = 0;
++      read_response = 2'b11;
++      read_data = '0;
++      ar_done = 0;
++      delay = read_rready_delay;
++      waited = 0;
+       @(negedge core_clk);
+-      if (ar_done) begin
+-        arvalid = 0;
+-        if (delay == 0) rready = 1;
+-        else delay--;
+-      end
+-      waited++;
+-      if (waited > 300) begin
+-        bfe_log::error($sformatf("AXI read of %h timed out (ar %b)", address, ar_done));
+-        break;
++      araddr = read_address;
++      arvalid = 1;
++      rready = 0;
++      forever begin
++        axi_edge();
++        if (axi_abort) break;
++        if (ar_done && rready && m_rvalid) begin
++          read_response = m_rresp;
++          read_data = m_rdata;
++          r_edge = cycle;
++          read_completed = 1;
++          break;
++        end
++        if (saw_rvalid && (!m_rvalid || m_rresp != held_rresp || m_rdata != held_rdata))
++          bfe_log::error($sformatf("RVALID, RRESP or RDATA changed at edge %0d before RREADY", cycle));
++        if (m_rvalid) begin
++          saw_rvalid = 1;
++          held_rresp = m_rresp;
++          held_rdata = m_rdata;
++        end
++        if (m_rvalid && !ar_done)
++          bfe_log::error($sformatf("RVALID at edge %0d before the read of %h was accepted", cycle, read_address));
++        if (arvalid && m_arready) begin
++          ar_done = 1;
++          ar_edge = cycle;
++        end
++        @(negedge core_clk);
++        if (ar_done) begin
++          arvalid = 0;
++          if (delay == 0) rready = 1;
++          else delay--;
++        end
++        waited++;
++        if (waited > 300) begin
++          bfe_log::error($sformatf("AXI read of %h timed out (ar %b)", read_address, ar_done));
++          break;
++        end
+       end
++      @(negedge core_clk);
++      arvalid = 0;
++      rready = 0;
++      read_busy = 0;
++      reads_done++;
+     end
+-    @(negedge core_clk);
+-    arvalid = 0;
+-    rready = 0;
+-    read_busy = 0;
+-  endtask
++  end
  
    function automatic bit read_only(logic [13:0] address);
 -    return address == ADDR_ID || address == ADDR_STATUS || address == ADDR_PRACH_STATUS;
@@ -57,7 +386,35 @@
    endfunction
  
    // Register access checked against the model
-@@ -900,24 +901,24 @@
+@@ -648,23 +698,17 @@
+     end
+   endtask
+ 
+-  // Word timing: common index i is lane word i + skew, which the lane captures one rx period after driving it.
++  // Word timing, worked out in a class so that the lane loops are built once and not at every caller
+   function automatic real arrival(int l, longint index);
+-    return rx_phase[l] + real'(index + skew[l] + 1) * rx_period;
++    return bfe_lane_timing::arrival(rx_phase[l], skew[l], rx_period, index);
+   endfunction
+ 
+   function automatic real latest_arrival(longint index);
+-    real t;
+-    t = arrival(0, index);
+-    for (int l = 1; l < LANES; l++) if (arrival(l, index) > t) t = arrival(l, index);
+-    return t;
++    return bfe_lane_timing::latest(rx_phase, skew, rx_period, index);
+   endfunction
+ 
+   function automatic real earliest_arrival(longint index);
+-    real t;
+-    t = arrival(0, index);
+-    for (int l = 1; l < LANES; l++) if (arrival(l, index) < t) t = arrival(l, index);
+-    return t;
++    return bfe_lane_timing::earliest(rx_phase, skew, rx_period, index);
+   endfunction
+ 
+   function automatic longint free_index();
+@@ -900,24 +944,24 @@
  
    // Sticky errors: required bits must be set, others only if allowed; both registers are then cleared.
    task automatic check_errors(string where, logic [23:0] lane_required, logic [23:0] lane_allowed,
@@ -88,7 +445,7 @@
        bfe_log::error($sformatf("%s: BLOCK_ERRORS %h, required %h, allowed %h", where, block_errors, block_required,
                                 block_allowed));
      if (overflow_some != 0 && (lane_errors[7:0] & overflow_some) == 0)
-@@ -1017,6 +1018,7 @@
+@@ -1017,6 +1061,7 @@
        "skew": watchdog_us = 100.0 + 60.0 * real'(draw_count);
        "flush": watchdog_us = 600.0;
        "scan": watchdog_us = 600.0;
@@ -96,7 +453,7 @@
        default: watchdog_us = 300.0;
      endcase
  
-@@ -1036,6 +1038,7 @@
+@@ -1036,6 +1081,7 @@
        "flush": setup_stepped_lanes(1);
        "strobe": setup_lanes(1, fixed_offset, 1);
        "reset_cycles": setup_lanes(0, (fixed_offset >= 0) ? fixed_offset : 0);
@@ -104,14 +461,92 @@
        default: setup_lanes(0, fixed_offset);
      endcase
      if (scan_run) begin
-@@ -1055,6 +1058,7 @@
-       "strobe": test_strobe();
-       "lanes": test_lanes();
-       "axi": test_axi();
-+      "prach_loss": test_prach_loss();
-       default: bfe_log::error($sformatf("unknown test %s", test_name));
+@@ -1043,20 +1089,73 @@
+       note("scan run: every lane word is launched on the falling edge of scan_clk, phases above not used");
+     end
+     setup_done = 1;
++  end
++
++  // Start each run in a branch of its own, which the simulator builds as a separate routine. The branches are not
++  // joined, because the simulator splits this block and a join across its parts does not compile.
++  bit run_done = 0;
++
++  initial begin : run
++    wait (setup_done);
+     case (test_name)
+-      "workload": test_workload();
+-      "skew": test_skew();
+-      "flush": test_flush();
+-      "scan": test_scan();
+-      "resets": test_resets();
+-      "reset_cycles": test_reset_cycles();
+-      "corners": test_corners();
+-      "map": test_map();
+-      "strobe": test_strobe();
+-      "lanes": test_lanes();
+-      "axi": test_axi();
+-      default: bfe_log::error($sformatf("unknown test %s", test_name));
++      "workload", "skew", "flush", "scan", "resets", "reset_cycles", "corners", "map", "strobe", "lanes", "axi",
++      "prach_loss": ;
++      default: begin
++        bfe_log::error($sformatf("unknown test %s", test_name));
++        run_done = 1;
++      end
      endcase
++    fork
++      if (test_name == "workload") begin
++        test_workload();
++        run_done = 1;
++      end
++      if (test_name == "skew") begin
++        test_skew();
++        run_done = 1;
++      end
++      if (test_name == "flush") begin
++        test_flush();
++        run_done = 1;
++      end
++      if (test_name == "scan") begin
++        test_scan();
++        run_done = 1;
++      end
++      if (test_name == "resets") begin
++        test_resets();
++        run_done = 1;
++      end
++      if (test_name == "reset_cycles") begin
++        test_reset_cycles();
++        run_done = 1;
++      end
++      if (test_name == "corners") begin
++        test_corners();
++        run_done = 1;
++      end
++      if (test_name == "map") begin
++        test_map();
++        run_done = 1;
++      end
++      if (test_name == "strobe") begin
++        test_strobe();
++        run_done = 1;
++      end
++      if (test_name == "lanes") begin
++        test_lanes();
++        run_done = 1;
++      end
++      if (test_name == "axi") begin
++        test_axi();
++        run_done = 1;
++      end
++      if (test_name == "prach_loss") begin
++        test_prach_loss();
++        run_done = 1;
++      end
++    join_none
++    wait (run_done);
      finish_run();
+   end
+ 
 --- a/tb/tourmaline_bfe_tests.svh
 +++ b/tb/tourmaline_bfe_tests.svh
 @@ -1304,7 +1304,9 @@
@@ -133,7 +568,7 @@
      foreach (unmapped[i]) begin
        read_reg(unmapped[i], value);
        write_reg(unmapped[i], 32'hFFFF_FFFF);
-@@ -1382,3 +1384,531 @@
+@@ -1382,3 +1384,533 @@
      check_prach_status("occasion 3 from the burst", 0, 3, 0);
      check_errors("end of the AXI run", 0, 0, 0, 0);
    endtask
@@ -424,10 +859,12 @@
 +    bit completed;
 +    want = {19'b0, lost, 4'(reached), 8'(occasion)};
 +    axi_read(ADDR_PRACH_LAST, value, response, completed);
++
++    // Format the error in two parts, because the simulator does not take a concatenation as a format string
 +    if (!completed || response != RESP_OKAY || value != want || value != model.prach_last())
-+      bfe_log::error($sformatf({"%s: PRACH_LAST %h response %0d, expected %h (occasion %0d, REACHED %0d, LOST %b), ",
-+                                "model %h"}, where, value, response, want, occasion, reached, lost,
-+                               model.prach_last()));
++      bfe_log::error({$sformatf("%s: PRACH_LAST %h response %0d, expected %h", where, value, response, want),
++                      $sformatf(" (occasion %0d, REACHED %0d, LOST %b), model %h", occasion, reached, lost,
++                                model.prach_last())});
 +    else
 +      note($sformatf("%s: PRACH_LAST %h (occasion %0d, REACHED %0d, LOST %b)", where, value, occasion, reached,
 +                     lost));

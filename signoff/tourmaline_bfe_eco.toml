@@ -1,7 +1,12 @@
 # Release 1.2: the functional ECO on release 1.1's routed top
 include = "signoff/tourmaline_bfe.shared.toml"
-design = "build/eco/design.json"
+# make eco-bench-release points the design at release 1.1's RTL with the
+# ECO's bench, on which prach_loss must fail
+design = "$eco_design"
 patience = 4
+
+[vars]
+eco_design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/1_synth.v"
