@@ -349,7 +349,13 @@ five are gaps in the testbench, where a fault could pass every run.
      - None in the design.
      - ``reset_cycles``, with a STATUS read held through a core reset and
        taken as soon as ARREADY rises, for reset lengths of 8 to 11 cycles,
-       so the reset ends on both ``axi_clk`` phases. It must read zero.
+       so the reset ends on both ``axi_clk`` phases. It must read zero. The
+       held read is taken two ``axi_clk`` edges after the reset ends, before
+       the flag can show, so mutant 99 of the top's draw (column 2's lane-up
+       flag reset to 1) survived it. In release 1.2's bench ``reset_cycles``
+       also presents a STATUS read once ARREADY has risen, taken four edges
+       after the reset ends, where that flag shows in the release set; it
+       fails on the mutant.
 
 Release 1.2 review
 ------------------

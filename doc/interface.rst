@@ -314,7 +314,8 @@ checks it.
    * - A read held with ARVALID high through a core reset
      - The read is accepted once ARREADY rises after the reset and returns
        the reset values.
-     - ``reset_cycles`` (STATUS, resets of 8 to 11 cycles)
+     - ``reset_cycles`` (STATUS, resets of 8 to 11 cycles, and in release
+       1.2's bench a STATUS read presented once ARREADY has risen)
    * - An rx reset or a core reset in each cycle of the lane handshake
      - The lane goes down and comes up again with both pointers at zero.
      - ``reset_cycles``

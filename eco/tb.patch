@@ -549,7 +549,58 @@
  
 --- a/tb/tourmaline_bfe_tests.svh
 +++ b/tb/tourmaline_bfe_tests.svh
-@@ -1304,7 +1304,9 @@
+@@ -444,6 +444,38 @@
+                                core_low_to));
+   endtask
+ 
++  // The read is presented only once ARREADY has risen after the reset, so it is taken one axi_clk cycle after the
++  // held read, at the second axi_clk edge after the one that releases the reset. STATUS then shows the release set
++  // from the first core cycle after the reset, which a lane reported up during the reset would enter.
++  task automatic status_as_arready_rises(int length);
++    logic [31:0] value;
++    logic [1:0] response;
++    bit completed;
++    longint axi_reference;
++    longint released;
++    int waited;
++    axi_edge();
++    axi_reference = cycle;
++    core_reset_pulse(length);
++    released = core_reset_released_edge(core_low_to, axi_reference);
++
++    // wait for ARREADY, then present the read
++    waited = 0;
++    do begin
++      @(negedge core_clk);
++      waited++;
++    end while (!arready && waited < 20);
++    axi_read(ADDR_STATUS, value, response, completed);
++    note($sformatf("STATUS %h, read presented after ARREADY rose and taken at edge %0d, reset released at %0d",
++                   value, ar_edge, released));
++    if (!completed || response != RESP_OKAY || value != 32'h0)
++      bfe_log::error($sformatf("STATUS read just after a core reset of %0d cycles: %h response %0d, expected 0",
++                               length, value, response));
++    if (ar_edge != released + 4)
++      bfe_log::error($sformatf("STATUS read taken at edge %0d, expected %0d (two axi_clk edges after the release)",
++                               ar_edge, released + 4));
++  endtask
++
+   // A write, a read, or a write followed one axi_clk cycle later by a read of the same register, presented around
+   // the start of a core reset. A transfer must be accepted at or before the axi_clk edge that takes the reset, and
+   // then lands before the core logic is reset, or after the edge that releases it. A read taken before the reset
+@@ -576,6 +608,11 @@
+       status_after_core_reset(8 + k);
+       wait_lanes_up(8'hFF, $sformatf("after a core reset of %0d cycles", 8 + k));
+     end
++    note("STATUS read presented as ARREADY rises after a core reset");
++    for (int k = 0; k < 4; k++) begin
++      status_as_arready_rises(8 + k);
++      wait_lanes_up(8'hFF, $sformatf("after a core reset of %0d cycles", 8 + k));
++    end
+ 
+     // Core reset, then an rx reset at each cycle of the handshake that follows, one lane per offset
+     note("rx reset in each cycle after a core reset");
+@@ -1304,7 +1341,9 @@
      write_reg(ADDR_ID, 32'hFFFF_FFFF);
      write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
      write_reg(ADDR_PRACH_STATUS, 32'hFFFF_FFFF);
@@ -559,7 +610,7 @@
      write_reg(ADDR_LANE_ENABLE, 32'hFFFF_FF5A);
      read_reg(ADDR_LANE_ENABLE, value);
      write_reg(ADDR_LANE_ENABLE, 32'hFF);
-@@ -1323,7 +1325,7 @@
+@@ -1323,7 +1362,7 @@
      read_reg(ADDR_BLOCK_ERRORS, value);
  
      note("unmapped addresses and the weight window");
@@ -568,7 +619,7 @@
      foreach (unmapped[i]) begin
        read_reg(unmapped[i], value);
        write_reg(unmapped[i], 32'hFFFF_FFFF);
-@@ -1382,3 +1384,533 @@
+@@ -1382,3 +1421,533 @@
      check_prach_status("occasion 3 from the burst", 0, 3, 0);
      check_errors("end of the AXI run", 0, 0, 0, 0);
    endtask

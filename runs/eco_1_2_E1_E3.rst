@@ -1,0 +1,99 @@
+Release 1.2 ECO trials (E1 to E3)
+=================================
+
+The functional ECO of release 1.2 was tried three times on release 1.1's final
+top database, the one that clean run C9 built (T49). Each trial starts from
+the same patch and changes how it is routed and repaired.
+
+The patch
+---------
+
+``make eco-plan`` compares release 1.1's synthesized netlist with the patched
+copy's, register by register. The cones of 961 registers differ in structure,
+because ABC maps a changed module anew, and z3 finds 18 of them different in
+function. With the new and removed registers that gives::
+
+    eco_cones: 961 cones differ in structure, 18 in function
+    eco_cones: 29 registers added, 3 removed, 18 changed
+    eco_cones: 8180 nets of the patched netlist match a gate output that the database keeps
+    eco_cones: 472 gates in the cones, 386 cone inputs
+
+The 18 changed registers are the three tag first-repetition flags (tone 0 under
+both maps, and the other tones), the AXI read data bits 12 to 0 and the read
+and write responses. The removed ones are the symbol's first-repetition flag
+and the two plan flags behind it. Of the 472 gates, 320 are the AXI read
+multiplexer, which the patched synthesis maps anew.
+
+``make eco-patch`` copies them into the database::
+
+    eco_patch: 262151 fillers removed
+    eco_patch: 501 cells created, 858 nets joined or created
+    eco_patch: 249 cells removed (3 registers)
+    eco_patch: 501 of 501 new cells keep a site free on each side
+    eco_patch: 1 more cells removed after stitching
+    eco_patch: chain 33 (core_clk) now holds 1172 flip-flops
+    eco_patch: chain 34 (core_clk) now holds 1160 flip-flops
+    eco_patch: chain 35 (core_clk) now holds 1154 flip-flops
+    eco_patch: 501 cells added, 250 removed, 0 start cells moved
+
+Every new register went after a flip-flop of a ``core_clk`` chain 0.3 to
+2.6 um away, and onto a register-tree leaf that then drives 18 to 23 sinks.
+
+E1: routing without global routes
+---------------------------------
+
+The first trial destroyed the changed nets' wires and ran the incremental
+global route in the routing session. That route learns only of the edits of
+its own session, and it routed nothing: a check with ``-verbose`` printed
+``Routed nets: 0`` and ``Total wirelength: 0 um``. Detailed routing then took
+the 903 changed nets without guides and stalled::
+
+    Number of violations = 10407   (iteration 0)
+    Number of violations = 1065    (iteration 7)
+
+E1 was stopped. The fix was to route the patch globally in the session that
+makes it (E2), and later to move the patch's cells one row away before the
+incremental route starts and back after, so that a later session can route
+them (E3).
+
+E2: routed clean, setup missed on the new read multiplexer
+----------------------------------------------------------
+
+With the global route in the patch session (1,274 nets, no overflow), the
+router went from 6,036 violations to 26 in seven iterations and stayed there.
+One clean-up round, which destroys the wires of the nets that the violations
+name and routes them again on their guides in a new session, left none::
+
+    drc_violations 0
+    antenna_nets 0
+    setup_wns_ps -327.7
+    hold_wns_ps -40.0
+    eco_route: hierarchy core_clk SS insertion_min_ps 367.6 insertion_max_ps 433.0 skew_ps 65.4
+
+These are the routing stage's own figures, with both corners in one session.
+The setup miss is on the new read multiplexer, from ``s_axil_araddr[2]`` to
+``s_axil_rdata[7]``: the copied gates keep the synthesized sizes, an INVx1
+drives five loads at 158 ps of slew, and two one-load nets of the
+multiplexer carry 25.9 and 14.5 fF, because their gates stand 38 um and 40 um
+apart between the map registers and the AXI slave. Placement estimates of the
+same database read +1.8 ps, the release's own worst path, so the patch needs
+a repair with margin before routing.
+
+E3: repair before routing
+-------------------------
+
+The repair stages run before routing, one corner a session: slew and setup at
+SS to 200 ps of margin with release 1.1's cells and nets held (only the
+patch's cells are resized and its nets buffered), then hold at FF in function
+and in shift. They read release 1.1's extraction without the 402 nets that
+the patch changed::
+
+    eco_repair: func at SS after repair, setup 1.8 ps (total 0.0), hold 32.3 ps (total 0.0), 0 slew violations
+    eco_repair: 78 cells added                       (setup: 175 resized, 78 buffers, 17 pin swaps)
+    eco_repair: func at FF after repair, setup 181.1 ps (total 0.0), hold 1.7 ps (total 0.0), 0 slew violations
+    eco_repair: shift at FF after repair, setup 851.5 ps (total 0.0), hold 1.6 ps (total 0.0), 0 slew violations
+    eco_repair: 44 cells added                       (shift hold)
+
+The resizer stopped with RSZ-3006 or RSZ-3009 when it tried to buffer a net
+one of whose loads was a held cell, so the setup repair runs with sizing,
+pin swaps and buffering only, and the hold repairs hold nothing.

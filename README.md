@@ -66,6 +66,31 @@ only.
 Release 1.0 is commit e32fae8, built by clean run C5 (record "Clean build C5 (L13, T20)"). It passed the sign-off
 command at both levels, with `--release`, but not the core_clk skew (120.4 ps at SS), and is not signed off.
 
+## Release 1.2, in progress
+
+Release 1.2 is release 1.1 with one functional ECO in the top level. In release 1.1 only the symbol that starts a
+PRACH occasion takes zero in place of the accumulation word, so a tone that the occasion's first repetition never
+reached (its symbol abandoned or flushed before the tone) adds a word that an earlier occasion left in the SRAM, and
+nothing reports it. Release 1.2 counts the tones that the running occasion has reached, reads a word only below that
+count, and reports a lost repetition in the new register PRACH_LAST and the sticky bit PRACH_LOST
+(Tourmaline-BFE specification, Lost repetitions; Tourmaline-BFE interface, Registers). The ports, pin order,
+outline, clocks, modes, latency, the beam stream and the lane are those of release 1.1.
+
+Release 1.1's RTL, scripts and constraints are unchanged, so `make top-final` still rebuilds its top. The RTL, model
+and bench changes are patches in eco/, which `make eco-src` applies to a copy in build/eco/src, and the ECO is a
+scripted change of release 1.1's routed top (Tourmaline-BFE functional ECO for release 1.2):
+
+| command | what it does |
+|---|---|
+| `make eco-synth` | the patched copy synthesized with release 1.1's script |
+| `make eco-patch` | the changed registers' cones copied into release 1.1's final top database |
+| `make eco-route`, `make eco-final` | the patch repaired, routed, filled and streamed to GDS |
+| `make eco-signoff` | the ECO's hand-off views and `signoff run signoff/tourmaline_bfe_eco.toml` |
+| `make eco-bench-release` | the new bench run on release 1.1's RTL, where it must fail |
+
+Release 1.2 is not signed off and has no release commit yet. The state of its trials is in "Release 1.2 ECO trials
+(E1 to E3)". Release 1.1 (below) stays the signed-off release.
+
 ## Using it
 
 | command | what it does |
