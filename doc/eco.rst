@@ -76,17 +76,25 @@ and removes cells on the base layers, and the GDS changes on every layer.
   chain lengths (Tourmaline-BFE integration notes, Scan).
 * Each new flip-flop's clock pin joins the nearest leaf net of its clock whose
   driver stays within its load and slew limits.
-* Only the changed nets are routed, globally and in detail. The router rips up
-  clock nets beside new cells and ignores FIXED wires and dont_touch, and
-  routing alone has moved the ``core_clk`` tree's skew by 10 to 20 ps, against
-  8.7 ps of margin at SS in release 1.1. The ECO therefore routes in a scratch
-  session read from the DEF, in which every other net, clock nets included,
-  is a special net whose wires stand as special wires, and splices the
-  changed nets' new wiring into the database.
+* The patch's cells are repaired before routing, one corner a session, with
+  release 1.1's cells and nets held in the setup repair. The sessions time
+  release 1.1's nets on its extraction, less the nets that the patch changed,
+  and the patch's nets on placement estimates. These read +1.8 ps where the
+  routed patch read -327.7 ps without repair (trial E2), so setup is repaired
+  to 200 ps of margin on the patch's own paths.
+* Only the changed nets are routed, globally and in detail. The incremental
+  global router follows only the edits of its own session, so the routing
+  session moves the patch's cells away before it starts the router and back
+  before it ends it. The router then rips up and routes again the other nets
+  where the violations call for it, clock nets beside new cells included, and
+  routing alone has moved this tree's skew by 10 to 20 ps, against 8.7 ps of
+  margin at SS in release 1.1. Holding every other net as a special net in a
+  scratch session read from the DEF, and splicing the changed nets' wiring
+  back, is not done yet; the core_clk skew is measured across the hierarchy
+  on the ECO database instead.
 * Release 1.1's timing ECO stages are not run again: at their margins (setup
   trigger 90 ps, hold 5 and 15 ps) each would repair the whole die once more,
-  and their legalization moves resized cells. Only what misses on the ECO
-  database is repaired, before fill, with the cells outside the patch locked.
+  and their legalization moves resized cells.
 
 The new inputs of the AXI read multiplexer land on paths from
 ``s_axil_araddr``, whose input delay is 980 ps of the 1,777.6 ps ``axi_clk``

@@ -464,7 +464,7 @@ The lengths are those of the placement stage's chain report of each level in
 clean run C5 (29,057 flip-flops in all). Release 1.2's ECO stitches its 29 new
 ``core_clk`` flip-flops into the nearest ``core_clk`` chain and takes its 3
 removed ones out, which makes chains 33 to 35 1,172, 1,160 and 1,154 long
-(29,083 flip-flops in all, ECO trials E2 and E3). scan-shift-top reads the
+(29,083 flip-flops in all, ECO trials E2 to E4). scan-shift-top reads the
 ECO's own chain report. The clock tree stage orders each
 chain again by clock leaf, with the same ports, flip-flops and lengths. No chain mixes functional clock domains, and none ends
 on a synchronizer's first stage. The scan flip-flop (SDFH) has an inverted

@@ -28,8 +28,9 @@ if {$resuming} {
 } else {
     # Route globally the nets of the patch's cells and the nets that lost pins
     # The incremental router follows only the edits of its own session, so
-    # each of the patch's cells stands one row off its place when it starts,
-    # and goes back to it before it ends.
+    # each of the patch's cells stands at the core's corner when it starts,
+    # and goes back to its place before it ends. A move within a routing cell
+    # is not enough: moved one row (E3), 716 of the 1,050 nets were routed.
     foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layers $adjustment
     }
@@ -42,10 +43,9 @@ if {$resuming} {
             lappend new_cells $inst [$inst getLocation] [$inst getOrient]
         }
     }
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
     foreach {inst location orient} $new_cells {
-        lassign $location x y
-        $inst setLocation $x [expr {$y + $row_height}]
+        $inst setLocation [$core xMin] [$core yMin]
     }
     global_route -start_incremental
     foreach {inst location orient} $new_cells {

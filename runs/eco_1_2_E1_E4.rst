@@ -1,7 +1,7 @@
-Release 1.2 ECO trials (E1 to E3)
+Release 1.2 ECO trials (E1 to E4)
 =================================
 
-The functional ECO of release 1.2 was tried three times on release 1.1's final
+The functional ECO of release 1.2 was tried four times on release 1.1's final
 top database, the one that clean run C9 built (T49). Each trial starts from
 the same patch and changes how it is routed and repaired.
 
@@ -97,3 +97,19 @@ the patch changed::
 The resizer stopped with RSZ-3006 or RSZ-3009 when it tried to buffer a net
 one of whose loads was a held cell, so the setup repair runs with sizing,
 pin swaps and buffering only, and the hold repairs hold nothing.
+
+E3's routing session moved each of the patch's 623 cells one row off its place
+before the incremental global route started, and back before it ended. The
+router then routed 716 of the 1,050 changed nets, since a move inside one
+routing cell changes no route, and detailed routing stalled::
+
+    Number of violations = 9085   (iteration 0)
+    Number of violations = 646    (iteration 8)
+
+E3 was stopped there.
+
+E4: every changed net routed globally
+-------------------------------------
+
+E4 moves the patch's cells to the core's corner instead, and the incremental
+route took 1,043 nets (the other 7 only lost pins and keep their guides).
