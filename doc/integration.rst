@@ -559,6 +559,15 @@ survivors stand with their cause in the project's pending list
 (signoff/pending). The other weaknesses below are known and not listed
 there, and the views' own limits are described under Limits of the models.
 
+Release 1.2's functional ECO is not finished. Its patch (29 registers added,
+3 removed, 18 changed, 501 cells added and 250 removed, no start cell moved)
+routes clean (trial E2), but the copied AXI read multiplexer missed setup by
+327.7 ps until its cells were repaired before routing, and the routed,
+repaired patch (E4) has not yet been timed by the sign-off command or
+measured for the ``core_clk`` skew. Its hand-off views, sign-off run and
+``--release`` run, and a clean ``make signoff`` of a release commit, are still
+to come (Release 1.2 ECO trials, E1 to E4).
+
 Clock skew
 ~~~~~~~~~~
 

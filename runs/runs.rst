@@ -68,6 +68,9 @@ T47       top          GDS       +2.4          0           -0.4         0       
 T48       top          GDS       +2.0          0           +3.6         0         0      3,117       21,370
 L15       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
 T49       top          GDS       +2.0          0           +3.6         0         0      3,117       21,370
+E1        top ECO      route     n/m           n/m         n/m          n/m       1,065  n/m         n/m
+E2        top ECO      route     -327.7        -2,464      -40.0        0         0      n/m         21,645
+E3        top ECO      route     n/m           n/m         n/m          n/m       646    n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -223,3 +226,9 @@ T49), written by the sign-off command's ``--record``; it is byte-identical
 to C8's. The layout pictures runs/tourmaline_bfe_final.png and
 runs/bfe_lane_final.png are made by ``make runs-image``, from T48's final
 database and from L13's, whose final DEFs T49's and L15's equal.
+
+E1 to E4 are trials of release 1.2's functional ECO on T49's final database.
+E1 and E3 were stopped in detailed routing with the violations shown. E2's
+figures are the routing stage's own, with both corners in one session; its
+setup miss is on the new AXI read multiplexer, which the later trials repair
+before routing. Their record is "Release 1.2 ECO trials (E1 to E4)".

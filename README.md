@@ -11,7 +11,8 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 Release 1.1 (commit ecc91d3) is signed off: clean run C9 of `make signoff` on that commit, from an empty build
 folder, gives SIGNOFF PASS at both levels and passes every own check, `--release` passes at both levels, and the
 core_clk skew across the hierarchy is 91.3 ps at SS and 80.2 ps at TT against the specification's 100 ps. The lane's
-mutant survivors 90 and 102 remain listed in signoff/pending.
+mutant survivors 90 and 102 remain listed in signoff/pending. Release 1.2, a functional ECO on release 1.1's top that
+stops a lost first PRACH repetition from adding a stale accumulation word, is in progress and not signed off.
 
 ## Targets and measured results
 
@@ -129,5 +130,12 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
 - The scan run cannot see a root clock mux that picks core_clk in test mode, and AXI writes in test mode are untested.
 - Each ECO stage's detailed routing takes about ten minutes for a dozen nets.
+- Release 1.2's ECO is not finished: its routed patch has not yet met setup (E2, before the repair stages), the
+  other nets are not held as special nets while it routes, and its sign-off configuration has not run beyond the
+  function checks.
+- The bench's runs take 59 to 69 s together with release 1.2's prach_loss (50 s without it), over the sign-off
+  command's guidance of 40 s, which slows gate simulation and mutants.
+- The prach_loss run infers where a loss cuts a symbol from the beam words, within a window that assumes a tone is
+  released within 120 ns of its words reaching the pins.
 
 The documents are in doc/ and the run records in runs/.
