@@ -113,3 +113,26 @@ E4: every changed net routed globally
 
 E4 moves the patch's cells to the core's corner instead, and the incremental
 route took 1,043 nets (the other 7 only lost pins and keep their guides).
+Detailed routing then went as in E3, not as in E2::
+
+    Number of violations = 9861   (iteration 0)
+    Number of violations = 2866   (iteration 1)
+
+E2 routed the patch alone, with no repair, and reached 854 after its first
+iteration. E3 and E4 route the repaired patch: 122 more cells (78 setup
+buffers and 44 shift hold buffers, which may stand ahead of release 1.1's
+registers, where the rows and the tracks above them are full) and 175
+upsized ones. Which of these
+holds the router back is not known yet; the violations' report was not read,
+because E4 was still routing when this session ended.
+
+Not done
+--------
+
+No trial has reached a routed patch that meets setup. None has been
+extracted and timed by the sign-off command, measured for the ``core_clk``
+skew across the hierarchy, checked for equivalence against the patched
+synthesis, or compared with its start by [frozen], and the ECO configuration's
+goals on cells added, removed and moved and nets routed again have no figures
+yet. The special-net hold of the untouched nets while routing is not written.
+
