@@ -122,9 +122,15 @@ E2 routed the patch alone, with no repair, and reached 854 after its first
 iteration. E3 and E4 route the repaired patch: 122 more cells (78 setup
 buffers and 44 shift hold buffers, which may stand ahead of release 1.1's
 registers, where the rows and the tracks above them are full) and 175
-upsized ones. Which of these
-holds the router back is not known yet; the violations' report was not read,
-because E4 was still routing when this session ended.
+upsized ones. The shift hold stage, at release 1.1's margin of 15 ps,
+did what the ECO must not do: it repaired release 1.1's own scan hops again.
+Of the 122 cells, 33 drive pins of release 1.1's cells, most of them SI pins
+of scan hops that the patch never touched (``hold8666`` ahead of
+``u_combiner.wide_q_q[29]_reg/SI``, for example), in rows across the die.
+That is the likely difference from E2. The hold stages need a margin of 0
+outside the patch, or release 1.1's cells held as in the setup stage with the
+hold buffers placed on the patch's nets. The violations' report was not
+read, because E4 was still routing when this session ended.
 
 Not done
 --------
