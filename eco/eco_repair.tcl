@@ -78,6 +78,26 @@ foreach net [$block getNets] {
 }
 puts "eco_repair: [llength $held] cells and [llength $held_nets] nets of the release held"
 
+# Repair hold only into the patch
+# Hold goes to its margin only at register pins on a net of the patch, so
+# that release 1.1's own paths are not repaired again (in E4 the shift stage
+# buffered 33 of its scan hops across the die).
+if {$::env(ECO_REPAIR) eq "hold"} {
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        foreach pin {D SI} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            if {![dict exists $patch_nets [[$iterm getNet] getName]]} {
+                lappend outside [string map {\\ {}} [$inst getName]]/$pin
+            }
+        }
+    }
+    set_false_path -hold -to [get_pins $outside]
+    puts "eco_repair: hold left as it is at [llength $outside] register pins off the patch"
+}
+
 # Repair
 switch $::env(ECO_REPAIR) {
     setup {
