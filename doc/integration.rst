@@ -464,7 +464,7 @@ The lengths are those of the placement stage's chain report of each level in
 clean run C5 (29,057 flip-flops in all). Release 1.2's ECO stitches its 29 new
 ``core_clk`` flip-flops into the nearest ``core_clk`` chain and takes its 3
 removed ones out, which makes chains 33 to 35 1,172, 1,160 and 1,154 long
-(29,083 flip-flops in all, ECO trials E2 to E4). scan-shift-top reads the
+(29,083 flip-flops in all, ECO trials E2 to E5). scan-shift-top reads the
 ECO's own chain report. The clock tree stage orders each
 chain again by clock leaf, with the same ports, flip-flops and lengths. No chain mixes functional clock domains, and none ends
 on a synchronizer's first stage. The scan flip-flop (SDFH) has an inverted
@@ -563,10 +563,10 @@ Release 1.2's functional ECO is not finished. Its patch (29 registers added,
 3 removed, 18 changed, 501 cells added and 250 removed, no start cell moved)
 routes clean (trial E2), but the copied AXI read multiplexer missed setup by
 327.7 ps until its cells were repaired before routing, and the routed,
-repaired patch (E4) has not yet been timed by the sign-off command or
+repaired patch (E5) has not yet been timed by the sign-off command or
 measured for the ``core_clk`` skew. Its hand-off views, sign-off run and
 ``--release`` run, and a clean ``make signoff`` of a release commit, are still
-to come (Release 1.2 ECO trials, E1 to E4).
+to come (Release 1.2 ECO trials, E1 to E5).
 
 Clock skew
 ~~~~~~~~~~

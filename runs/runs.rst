@@ -71,7 +71,8 @@ T49       top          GDS       +2.0          0           +3.6         0       
 E1        top ECO      route     n/m           n/m         n/m          n/m       1,065  n/m         n/m
 E2        top ECO      route     -327.7        -2,464      -40.0        0         0      n/m         21,645
 E3        top ECO      route     n/m           n/m         n/m          n/m       646    n/m         n/m
-E4        top ECO      route     n/m           n/m         n/m          n/m       n/m    n/m         n/m
+E4        top ECO      route     n/m           n/m         n/m          n/m       2,866  n/m         n/m
+E5        top ECO      route     n/m           n/m         n/m          n/m       n/m    n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -228,9 +229,9 @@ to C8's. The layout pictures runs/tourmaline_bfe_final.png and
 runs/bfe_lane_final.png are made by ``make runs-image``, from T48's final
 database and from L13's, whose final DEFs T49's and L15's equal.
 
-E1 to E4 are trials of release 1.2's functional ECO on T49's final database.
-E1 and E3 were stopped in detailed routing with the violations shown, and E4
-was still routing when the session ended. E2's
+E1 to E5 are trials of release 1.2's functional ECO on T49's final database.
+E1, E3 and E4 were stopped in detailed routing with the violations shown,
+and E5 was still routing when the session ended. E2's
 figures are the routing stage's own, with both corners in one session; its
 setup miss is on the new AXI read multiplexer, which the later trials repair
-before routing. Their record is "Release 1.2 ECO trials (E1 to E4)".
+before routing. Their record is "Release 1.2 ECO trials (E1 to E5)".

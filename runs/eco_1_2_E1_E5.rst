@@ -1,7 +1,7 @@
-Release 1.2 ECO trials (E1 to E4)
+Release 1.2 ECO trials (E1 to E5)
 =================================
 
-The functional ECO of release 1.2 was tried four times on release 1.1's final
+The functional ECO of release 1.2 was tried five times on release 1.1's final
 top database, the one that clean run C9 built (T49). Each trial starts from
 the same patch and changes how it is routed and repaired.
 
@@ -127,10 +127,28 @@ did what the ECO must not do: it repaired release 1.1's own scan hops again.
 Of the 122 cells, 33 drive pins of release 1.1's cells, most of them SI pins
 of scan hops that the patch never touched (``hold8666`` ahead of
 ``u_combiner.wide_q_q[29]_reg/SI``, for example), in rows across the die.
-That is the likely difference from E2. The hold stages need a margin of 0
-outside the patch, or release 1.1's cells held as in the setup stage with the
-hold buffers placed on the patch's nets. The violations' report was not
-read, because E4 was still routing when this session ended.
+That is the likely difference from E2. E4 was stopped after its second
+iteration.
+
+E5: hold repaired only into the patch
+-------------------------------------
+
+E5's hold stages leave hold as it is at the 7,607 register pins whose nets the
+patch did not change (a false hold path to each in the repair session only),
+so they repair only the patch's own endpoints::
+
+    eco_repair: hold left as it is at 7607 register pins off the patch
+    eco_repair: func at FF after repair, setup 181.1 ps (total 0.0), hold 2.9 ps (total 0.0), 0 slew violations
+    eco_repair: 22 cells added
+    eco_repair: shift at FF after repair, setup 851.5 ps (total 0.0), hold 10.7 ps (total 0.0), 0 slew violations
+
+Before that repair, shift hold read -0.8 ps at FF into
+``u_occasion_map.active_occasion_q[31]_reg``, whose path from
+``u_axil_slave.map_shadow[235]_reg`` the patch left alone apart from a new
+load on its first net. That net is timed on its placement estimate in these
+sessions, without the wires that release 1.1 gave it, so the figure is the
+estimate's; the sign-off command has to judge it once E5 is routed. E5 was
+still routing when this session ended.
 
 Not done
 --------

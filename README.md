@@ -90,7 +90,7 @@ scripted change of release 1.1's routed top (Tourmaline-BFE functional ECO for r
 | `make eco-bench-release` | the new bench run on release 1.1's RTL, where it must fail |
 
 Release 1.2 is not signed off and has no release commit yet. The state of its trials is in "Release 1.2 ECO trials
-(E1 to E4)". Release 1.1 (below) stays the signed-off release.
+(E1 to E5)". Release 1.1 (below) stays the signed-off release.
 
 ## Using it
 
