@@ -68,6 +68,8 @@ help:
 	@echo "                 make lane-cts lane-groute lane-route lane-final"
 	@echo "top level:       make top-synth top-floorplan top-pdn top-place top-image top-check"
 	@echo "                 make top-cts top-groute top-route top-eco top-final runs-image"
+	@echo "release 1.2 ECO: make eco-src eco-synth eco-patch eco-repair eco-route eco-final eco-handoff"
+	@echo "                 make eco-signoff eco-measure-top eco-scan-shift-top eco-reset-x eco-bench-release"
 	@echo "test and CI:     make ci bench bench-seeds mutants model-check reset-x check-selftest measure-selftest"
 	@echo "sign-off:        make signoff lane-handoff top-handoff handoff-check"
 	@echo "                 make measure-lane measure-top scan-shift-lane scan-shift-top"
