@@ -147,8 +147,20 @@ Before that repair, shift hold read -0.8 ps at FF into
 ``u_axil_slave.map_shadow[235]_reg`` the patch left alone apart from a new
 load on its first net. That net is timed on its placement estimate in these
 sessions, without the wires that release 1.1 gave it, so the figure is the
-estimate's; the sign-off command has to judge it once E5 is routed. E5 was
-still routing when this session ended.
+estimate's; the sign-off command has to judge it once E5 is routed.
+
+E5 routed no better than E4::
+
+    Number of violations = 12112  (iteration 0: 917 of them M1 minimum area)
+    Number of violations = 4750   (iteration 1)
+
+E1, which routed without guides, showed the same M1 minimum-area errors (959
+in its first iteration), and E2 almost none, so some of the patch's nets
+probably still lack fresh guides when the cells are moved away and back
+around the incremental route. The next trial should route the patch globally
+in the session that edits it, as E2 did, with the repairs made in that
+session or with a full global route in the routing session. E5 was still
+routing when this session ended.
 
 Not done
 --------

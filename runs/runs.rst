@@ -72,7 +72,7 @@ E1        top ECO      route     n/m           n/m         n/m          n/m     
 E2        top ECO      route     -327.7        -2,464      -40.0        0         0      n/m         21,645
 E3        top ECO      route     n/m           n/m         n/m          n/m       646    n/m         n/m
 E4        top ECO      route     n/m           n/m         n/m          n/m       2,866  n/m         n/m
-E5        top ECO      route     n/m           n/m         n/m          n/m       n/m    n/m         n/m
+E5        top ECO      route     n/m           n/m         n/m          n/m       4,750  n/m         n/m
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -231,7 +231,7 @@ database and from L13's, whose final DEFs T49's and L15's equal.
 
 E1 to E5 are trials of release 1.2's functional ECO on T49's final database.
 E1, E3 and E4 were stopped in detailed routing with the violations shown,
-and E5 was still routing when the session ended. E2's
+and E5 was still routing, at the violations shown, when the session ended. E2's
 figures are the routing stage's own, with both corners in one session; its
 setup miss is on the new AXI read multiplexer, which the later trials repair
 before routing. Their record is "Release 1.2 ECO trials (E1 to E5)".
