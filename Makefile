@@ -68,8 +68,6 @@ help:
 	@echo "                 make lane-cts lane-groute lane-route lane-final"
 	@echo "top level:       make top-synth top-floorplan top-pdn top-place top-image top-check"
 	@echo "                 make top-cts top-groute top-route top-eco top-final runs-image"
-	@echo "release 1.2 ECO: make eco-src eco-synth eco-patch eco-repair eco-route eco-final eco-handoff"
-	@echo "                 make eco-signoff eco-measure-top eco-scan-shift-top eco-reset-x eco-bench-release"
 	@echo "test and CI:     make ci bench bench-seeds mutants model-check reset-x check-selftest measure-selftest"
 	@echo "sign-off:        make signoff lane-handoff top-handoff handoff-check"
 	@echo "                 make measure-lane measure-top scan-shift-lane scan-shift-top"
@@ -528,12 +526,9 @@ top-early: $(top_early_target_$(TOP_EARLY_STAGE))
 # looks for the lane's own report on the same GDS when it starts, and in C8,
 # whose top was built before the lane's run had ended, it found none. After
 # four hours it goes ahead, and that check then fails.
-# Release 1.2 ships the functional ECO on release 1.1's top, so the top's
-# checks run on the ECO's database, views and patched RTL, and release 1.1's
-# own top sign-off is left out (make top-signoff runs it).
 SIGNOFF_LANE_DONE := $(SIGNOFF_OUT)/lane_signoff.done
 SIGNOFF_LANE_CHECKS := lane-signoff measure-lane scan-shift-lane reset-x
-SIGNOFF_TOP_CHECKS := eco-signoff eco-measure-top eco-scan-shift-top handoff-check eco-reset-x
+SIGNOFF_TOP_CHECKS := top-signoff measure-top scan-shift-top handoff-check
 SIGNOFF_CHECKS := $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_TOP_CHECKS)
 SIGNOFF_RECORD ?=
 SIGNOFF_LANE_CORES := 6
@@ -567,8 +562,8 @@ signoff-lane-group:
 
 signoff-top-group:
 	@for check in $(SIGNOFF_TOP_CHECKS); do \
-	  if [ $$check = eco-signoff ]; then \
-	    $(MAKE) --no-print-directory eco-handoff; \
+	  if [ $$check = top-signoff ]; then \
+	    $(MAKE) --no-print-directory top-handoff; \
 	    waited=0; while [ ! -f $(SIGNOFF_LANE_DONE) ] && [ $$waited -lt 14400 ]; do \
 	      sleep 20; waited=$$((waited + 20)); done; \
 	  fi; \
@@ -593,14 +588,9 @@ ci-lane-design:
 	$(SIGNOFF) run signoff/bfe_lane.toml --only lock,design,coverage -j $(CI_DESIGN_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_lane_design
 
-# The patched RTL of release 1.2 is what ships, so mutants and coverage run on
-# the ECO's copy, and release 1.1 keeps its lock, design and bench.
 ci-top-function:
-	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench -j $(CI_FUNCTION_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_release_function
-	$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run signoff/tourmaline_bfe_eco.toml --only lock,design,bench,mutants,coverage \
-	  -j $(CI_FUNCTION_CORES) --out $(SIGNOFF_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/tourmaline_bfe.toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_top_function
 
 # Top placement in CI
 # CI places the top on views of the placed lane, with their stamps, logs and
@@ -657,4 +647,3 @@ include flow/measure/power.mk
 include tests/scan_shift/scan_shift.mk
 include tb/seeds.mk
 include tb/model.mk
-include eco/eco.mk

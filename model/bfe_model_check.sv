@@ -246,12 +246,77 @@ module bfe_model_check;
     $display("model check: full-scale sums, saturation over 12 repetitions and commit rules done");
   endtask
 
+  // Lost repetitions: a tone that earlier repetitions missed never reads a word of an earlier occasion
+  task automatic check_lost_repetitions();
+    bfe_model model;
+    bfe_symbol positive;
+    bfe_expected_symbol expected;
+    logic [63:0] corner[SET_WORDS];
+    logic [31:0] data;
+    logic [31:0] known;
+    logic [1:0] response;
+    longint sum;
+
+    // Beam 0 of a full-scale tone sums to 266338304, as in the arithmetic check
+    for (int c = 0; c < SET_WORDS; c++) corner[c] = '0;
+    for (int a = 0; a < 4; a++) corner[a] = {32'h0, 8'h81, 8'h81, 8'h7F, 8'h80};
+    sum = 266338304;
+    model = new();
+    write_set(model, 2, corner);
+    positive = new(1, 0, PATTERN_CONSTANT);
+    positive.add_region(0, TONES - 1, PATTERN_CONSTANT, 16'h8000, 16'h8000);
+
+    // Occasion 1 of two repetitions leaves its first repetition in the words
+    write_entry(model, 0, 1, 1, 100, 139, 2, 1, 2);
+    response = model.write(ADDR_CONTROL, 32'h1, 4'hF);
+    expected = model.symbol_start(positive, 8'hFF, "occasion 1");
+    expected = model.symbol_start(positive, 8'hFF, "occasion 1");
+    expect_equal("whole occasion total", word_i(expected.words[0]), 2 * sum);
+    expect_equal("whole occasion PRACH_LAST", model.prach_last(), 32'h0000_0201);
+
+    // Occasion 2 loses its first repetition before tone 150
+    write_entry(model, 0, 1, 1, 100, 139, 2, 2, 2);
+    response = model.write(ADDR_CONTROL, 32'h1, 4'hF);
+    expected = model.symbol_start(positive, 8'hFF, "occasion 2", 150);
+    expect_equal("lost first repetition words", expected.words.size(), 0);
+    model.read_expect(ADDR_BLOCK_ERRORS, data, known, response);
+    expect_equal("PRACH_LOST before the end", data[PRACH_LOST], 0);
+    expected = model.symbol_start(positive, 8'hFF, "occasion 2");
+    expect_equal("occasion 2 words", expected.words.size(), 139 * 8);
+    expect_equal("tone 149 total", word_i(expected.words[49 * 8]), 2 * sum);
+    expect_equal("tone 150 total", word_i(expected.words[50 * 8]), sum);
+    expect_equal("tone 238 total", word_i(expected.words[138 * 8]), sum);
+    model.read_expect(ADDR_PRACH_LAST, data, known, response);
+    expect_equal("lost occasion PRACH_LAST", data, 32'h0000_1102);
+    model.read_expect(ADDR_BLOCK_ERRORS, data, known, response);
+    expect_equal("PRACH_LOST", data[PRACH_LOST], 1);
+    response = model.write(ADDR_BLOCK_ERRORS, 32'h0, 4'hF);
+    model.read_expect(ADDR_BLOCK_ERRORS, data, known, response);
+    expect_equal("PRACH_LOST after a write of zero", data[PRACH_LOST], 1);
+    response = model.write(ADDR_BLOCK_ERRORS, 32'h10, 4'hF);
+    model.read_expect(ADDR_BLOCK_ERRORS, data, known, response);
+    expect_equal("PRACH_LOST after W1C", data[PRACH_LOST], 0);
+    response = model.write(ADDR_PRACH_LAST, 32'hFFFF_FFFF, 4'hF);
+    expect_equal("PRACH_LAST write response", response, RESP_OKAY);
+    expect_equal("PRACH_LAST after a write", model.prach_last(), 32'h0000_1102);
+
+    // Occasion 3 of one repetition, lost before tone 120, sends tones 100 to 119
+    write_entry(model, 0, 1, 1, 100, 139, 2, 3, 1);
+    response = model.write(ADDR_CONTROL, 32'h1, 4'hF);
+    expected = model.symbol_start(positive, 8'hFF, "occasion 3", 120);
+    expect_equal("only repetition words", expected.words.size(), 20 * 8);
+    expect_equal("only repetition sum", word_i(expected.words[19 * 8]), sum);
+    expect_equal("only repetition PRACH_LAST", model.prach_last(), 32'h0000_1003);
+    $display("model check: lost repetitions, PRACH_LAST and PRACH_LOST done");
+  endtask
+
   initial begin
     check_scrambler();
     for (int k = 0; k < 66; k++) check_offset(k, 100 + k);
     $display("model check: encoder and block lock round trip at offsets 0 to 65 done");
     check_relock();
     check_arithmetic();
+    check_lost_repetitions();
     if (errors == 0) $display("MODEL CHECK PASS");
     else $display("MODEL CHECK FAIL (%0d errors)", errors);
     $finish;

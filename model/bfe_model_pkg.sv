@@ -28,6 +28,7 @@ package bfe_model_pkg;
   localparam logic [13:0] ADDR_LANE_ERRORS = 14'h0010;
   localparam logic [13:0] ADDR_BLOCK_ERRORS = 14'h0014;
   localparam logic [13:0] ADDR_PRACH_STATUS = 14'h0018;
+  localparam logic [13:0] ADDR_PRACH_LAST = 14'h001C;
   localparam logic [13:0] ADDR_MAP = 14'h0100;
   localparam logic [13:0] ADDR_MAP_END = 14'h0140;
   localparam logic [13:0] ADDR_WEIGHTS = 14'h2000;
@@ -43,6 +44,7 @@ package bfe_model_pkg;
   localparam int COMMIT_ERROR = 1;
   localparam int FLUSH_SEEN = 2;
   localparam int SHADOW_WRITE_ERROR = 3;
+  localparam int PRACH_LOST = 4;
 
   localparam longint MAX32 = 64'sd2147483647;
   localparam longint MIN32 = -64'sd2147483648;
@@ -428,7 +430,12 @@ package bfe_model_pkg;
     bit          prach_running;
     map_entry_t  prach_entry;
     int          prach_repetitions_done;
+    int          prach_written;
+    int          prach_reached;
     int          last_occasion;
+    int          last_reached;
+    bit          last_lost;
+    bit          prach_lost;
     longint      accumulator_i[BEAMS][PRACH_WORDS];
     longint      accumulator_q[BEAMS][PRACH_WORDS];
     int          symbols_started;
@@ -457,6 +464,37 @@ package bfe_model_pkg;
       core_reset();
     endfunction
 
+    // Deep copy, for trying the cuts that a lost symbol may have made
+    function bfe_model copy();
+      bfe_model other;
+      other = new();
+      other.weights = weights;
+      other.weight_known = weight_known;
+      other.shadow = shadow;
+      other.shadow_known = shadow_known;
+      other.active = active;
+      other.pending = pending;
+      other.commit_error = commit_error;
+      other.shadow_write_error = shadow_write_error;
+      other.lane_enable = lane_enable;
+      other.prach_running = prach_running;
+      other.prach_entry = prach_entry;
+      other.prach_repetitions_done = prach_repetitions_done;
+      other.prach_written = prach_written;
+      other.prach_reached = prach_reached;
+      other.last_occasion = last_occasion;
+      other.last_reached = last_reached;
+      other.last_lost = last_lost;
+      other.prach_lost = prach_lost;
+      other.accumulator_i = accumulator_i;
+      other.accumulator_q = accumulator_q;
+      other.symbols_started = symbols_started;
+      other.commits_applied = commits_applied;
+      other.commits_rejected = commits_rejected;
+      other.fatal_count = fatal_count;
+      return other;
+    endfunction
+
     function void fatal(string message);
       $display("ERROR model: %s", message);
       fatal_count++;
@@ -470,7 +508,12 @@ package bfe_model_pkg;
       lane_enable = 8'hFF;
       prach_running = 0;
       prach_repetitions_done = 0;
+      prach_written = 0;
+      prach_reached = 0;
       last_occasion = -1;
+      last_reached = 0;
+      last_lost = 0;
+      prach_lost = 0;
       for (int e = 0; e < MAP_ENTRIES; e++) begin
         active[e] = '{default: 0};
       end
@@ -581,9 +624,10 @@ package bfe_model_pkg;
         ADDR_BLOCK_ERRORS: begin
           if (strobe[0] && data[COMMIT_ERROR]) commit_error = 0;
           if (strobe[0] && data[SHADOW_WRITE_ERROR]) shadow_write_error = 0;
+          if (strobe[0] && data[PRACH_LOST]) prach_lost = 0;
           return RESP_OKAY;
         end
-        ADDR_ID, ADDR_STATUS, ADDR_LANE_ERRORS, ADDR_PRACH_STATUS: return RESP_OKAY;
+        ADDR_ID, ADDR_STATUS, ADDR_LANE_ERRORS, ADDR_PRACH_STATUS, ADDR_PRACH_LAST: return RESP_OKAY;
         default: return RESP_SLVERR;
       endcase
     endfunction
@@ -614,12 +658,19 @@ package bfe_model_pkg;
         ADDR_STATUS: known = 32'hFFF0_0000;
         ADDR_LANE_ERRORS: known = 32'hFF00_0000;
         ADDR_BLOCK_ERRORS: begin
-          data = {28'b0, shadow_write_error, 1'b0, commit_error, 1'b0};
+          data = {27'b0, prach_lost, shadow_write_error, 1'b0, commit_error, 1'b0};
           known = 32'hFFFF_FFFA;
         end
         ADDR_PRACH_STATUS: known = 32'hFFFF_E000;
+        ADDR_PRACH_LAST: data = prach_last();
         default: response = RESP_SLVERR;
       endcase
+    endfunction
+
+    // Last completed occasion: LOST, REACHED and the occasion number
+    function logic [31:0] prach_last();
+      if (last_occasion < 0) return '0;
+      return {19'b0, last_lost, 4'(last_reached), 8'(last_occasion)};
     endfunction
 
     function void check_set(int set, logic [7:0] lanes, string name);
@@ -678,8 +729,9 @@ package bfe_model_pkg;
       end
     endfunction
 
-    // Symbol start: commit, PRACH start, tags, then the beam stream in order
-    function bfe_expected_symbol symbol_start(bfe_symbol symbol, logic [7:0] lanes, string name);
+    // Symbol start: commit, PRACH start, tags, then the beam stream in order. A symbol that is abandoned or
+    // flushed releases only the tones below cut.
+    function bfe_expected_symbol symbol_start(bfe_symbol symbol, logic [7:0] lanes, string name, int cut = TONES);
       bfe_expected_symbol expected;
       int tag[TONES];
       int last_tone[MAP_ENTRIES + 1];
@@ -712,6 +764,8 @@ package bfe_model_pkg;
             prach_entry = active[e];
             prach_running = 1;
             prach_repetitions_done = 0;
+            prach_written = 0;
+            prach_reached = 0;
             break;
           end
         end
@@ -749,8 +803,8 @@ package bfe_model_pkg;
         check_set(prach_entry.set, lanes, name);
       end
 
-      // Beam stream
-      for (int t = 0; t < TONES; t++) begin
+      // Beam stream of the released tones
+      for (int t = 0; t < cut && t < TONES; t++) begin
         if (tag[t] < 0) continue;
         if (tag[t] == MAP_ENTRIES) begin
           set = prach_entry.set;
@@ -765,14 +819,18 @@ package bfe_model_pkg;
         for (int b = 0; b < BEAMS; b++) begin
           out_i = sum_i[b];
           out_q = sum_q[b];
+          // Only words that this occasion has written are read, so a tone that earlier repetitions missed starts
+          // from zero.
           if (kind) begin
             slot = t - prach_entry.first;
-            if (prach_repetitions_done != 0) begin
+            if (slot < prach_written) begin
               out_i = saturate32(accumulator_i[b][slot] + sum_i[b]);
               out_q = saturate32(accumulator_q[b][slot] + sum_q[b]);
             end
-            accumulator_i[b][slot] = out_i;
-            accumulator_q[b][slot] = out_q;
+            if (!last_repetition) begin
+              accumulator_i[b][slot] = out_i;
+              accumulator_q[b][slot] = out_q;
+            end
           end
           if (!output_tag[tag[t]]) continue;
           word.data = {32'(out_q), 32'(out_i)};
@@ -780,14 +838,19 @@ package bfe_model_pkg;
           word.last = (b == BEAMS - 1) && (t == last_tone[tag[t]]);
           expected.words.push_back(word);
         end
+        if (tag[t] == MAP_ENTRIES && t - prach_entry.first == prach_written) prach_written++;
       end
 
-      // Repetition count
+      // Repetition count, and the report of a completed occasion
       if (prach_running) begin
+        if (cut > prach_entry.first + prach_entry.count - 1) prach_reached++;
         prach_repetitions_done++;
         if (prach_repetitions_done == prach_entry.repetitions) begin
           prach_running = 0;
           last_occasion = prach_entry.occasion;
+          last_reached = prach_reached;
+          last_lost = prach_reached < prach_entry.repetitions;
+          if (last_lost) prach_lost = 1;
         end
       end
       return expected;

@@ -49,6 +49,30 @@ package bfe_tb_pkg;
     endfunction
   endclass
 
+  // Word timing at the pins: common index i is lane word i + skew, which the lane captures one rx period after
+  // driving it
+  class bfe_lane_timing;
+    static function real arrival(real phase, int skew, real rx_period, longint index);
+      return phase + real'(index + skew + 1) * rx_period;
+    endfunction
+
+    static function real latest(real phase[LANES], int skew[LANES], real rx_period, longint index);
+      real t;
+      t = arrival(phase[0], skew[0], rx_period, index);
+      for (int l = 1; l < LANES; l++)
+        if (arrival(phase[l], skew[l], rx_period, index) > t) t = arrival(phase[l], skew[l], rx_period, index);
+      return t;
+    endfunction
+
+    static function real earliest(real phase[LANES], int skew[LANES], real rx_period, longint index);
+      real t;
+      t = arrival(phase[0], skew[0], rx_period, index);
+      for (int l = 1; l < LANES; l++)
+        if (arrival(phase[l], skew[l], rx_period, index) < t) t = arrival(phase[l], skew[l], rx_period, index);
+      return t;
+    endfunction
+  endclass
+
   class bfe_plan;
     bfe_segment segments[$];
 
@@ -169,6 +193,9 @@ package bfe_tb_pkg;
     int last_beam0_tone;
     bfe_expected_symbol last_beam0_symbol;
     int min_tone_spacing;
+    bit capturing;
+    beam_word_t captured[$];
+    longint captured_edges[$];
 
     function new();
       words_seen = 0;
@@ -178,6 +205,7 @@ package bfe_tb_pkg;
       last_beam0_tone = -10;
       last_beam0_symbol = null;
       min_tone_spacing = 1000000;
+      capturing = 0;
     endfunction
 
     function void push(bfe_expected_symbol s);
@@ -201,6 +229,13 @@ package bfe_tb_pkg;
       int tone;
       int beam;
       words_seen++;
+
+      // Words whose expected values are decided later are only kept
+      if (capturing) begin
+        captured.push_back(word);
+        captured_edges.push_back(at_edge);
+        return;
+      end
       tone = int'(word.user[11:0]);
       beam = int'(word.user[14:12]);
       forever begin
@@ -250,6 +285,12 @@ package bfe_tb_pkg;
     function int missing(bfe_expected_symbol s);
       if (s.cut_ok) return 0;
       return s.remaining();
+    endfunction
+
+    function void start_capture();
+      captured.delete();
+      captured_edges.delete();
+      capturing = 1;
     endfunction
 
     function void cut_all();

@@ -326,144 +326,194 @@ module tourmaline_bfe_tb;
     do @(posedge core_clk); while (!m_phase);
   endtask
 
+  // Transfers run in one process for each channel, so the handshake code is built once and not inlined at every
+  // call. The caller takes the axi_clk edge itself, so the transfer starts on the edge at which it was asked for.
+  bit          write_request = 0;
+  logic [13:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  int          write_bready_delay;
+  logic [1:0]  write_response;
+  bit          write_completed;
+  bit          read_request = 0;
+  logic [13:0] read_address;
+  int          read_rready_delay;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+  bit          read_completed;
+  longint      writes_done = 0;
+  longint      reads_done = 0;
+
   task automatic axi_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output bit completed, input int bready_delay = 0);
+    while (write_busy) @(posedge core_clk);
+    write_busy = 1;
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_bready_delay = bready_delay;
+    axi_edge();
+    write_request = 1;
+    @(writes_done);
+    response = write_response;
+    completed = write_completed;
+  endtask
+
+  task automatic axi_read(input logic [13:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed, input int rready_delay = 0);
+    while (read_busy) @(posedge core_clk);
+    read_busy = 1;
+    read_address = address;
+    read_rready_delay = rready_delay;
+    axi_edge();
+    read_request = 1;
+    @(reads_done);
+    data = read_data;
+    response = read_response;
+    completed = read_completed;
+  endtask
+
+  initial begin : write_channel
     bit aw_done;
     bit w_done;
     bit saw_bvalid;
     logic [1:0] held_bresp;
     int delay;
     int waited;
-    saw_bvalid = 0;
-    held_bresp = '0;
-    while (write_busy) @(posedge core_clk);
-    write_busy = 1;
-    completed = 0;
-    response = 2'b11;
-    aw_done = 0;
-    w_done = 0;
-    delay = bready_delay;
-    waited = 0;
-    axi_edge();
-    @(negedge core_clk);
-    awaddr = address;
-    wdata = data;
-    wstrb = strobe;
-    awvalid = 1;
-    wvalid = 1;
-    bready = 0;
     forever begin
-      axi_edge();
-      if (axi_abort) break;
-      if (aw_done && w_done && bready && m_bvalid) begin
-        response = m_bresp;
-        b_edge = cycle;
-        completed = 1;
-        break;
-      end
-      if (saw_bvalid && (!m_bvalid || m_bresp != held_bresp))
-        bfe_log::error($sformatf("BVALID or BRESP changed at edge %0d before BREADY", cycle));
-      if (m_bvalid) begin
-        saw_bvalid = 1;
-        held_bresp = m_bresp;
-      end
-      if (m_bvalid && !(aw_done && w_done))
-        bfe_log::error($sformatf("BVALID at edge %0d before the write to %h was accepted", cycle, address));
-      if (awvalid && m_awready) begin
-        aw_done = 1;
-        aw_edge = cycle;
-      end
-      if (wvalid && m_wready) begin
-        w_done = 1;
-        w_edge = cycle;
+      wait (write_request);
+      write_request = 0;
+      saw_bvalid = 0;
+      held_bresp = '0;
+      write_completed = 0;
+      write_response = 2'b11;
+      aw_done = 0;
+      w_done = 0;
+      delay = write_bready_delay;
+      waited = 0;
+      @(negedge core_clk);
+      awaddr = write_address;
+      wdata = write_data;
+      wstrb = write_strobe;
+      awvalid = 1;
+      wvalid = 1;
+      bready = 0;
+      forever begin
+        axi_edge();
+        if (axi_abort) break;
+        if (aw_done && w_done && bready && m_bvalid) begin
+          write_response = m_bresp;
+          b_edge = cycle;
+          write_completed = 1;
+          break;
+        end
+        if (saw_bvalid && (!m_bvalid || m_bresp != held_bresp))
+          bfe_log::error($sformatf("BVALID or BRESP changed at edge %0d before BREADY", cycle));
+        if (m_bvalid) begin
+          saw_bvalid = 1;
+          held_bresp = m_bresp;
+        end
+        if (m_bvalid && !(aw_done && w_done))
+          bfe_log::error($sformatf("BVALID at edge %0d before the write to %h was accepted", cycle, write_address));
+        if (awvalid && m_awready) begin
+          aw_done = 1;
+          aw_edge = cycle;
+        end
+        if (wvalid && m_wready) begin
+          w_done = 1;
+          w_edge = cycle;
+        end
+        @(negedge core_clk);
+        if (aw_done) awvalid = 0;
+        if (w_done) wvalid = 0;
+        if (aw_done && w_done) begin
+          if (delay == 0) bready = 1;
+          else delay--;
+        end
+        waited++;
+        if (waited > 300) begin
+          bfe_log::error($sformatf("AXI write to %h timed out (aw %b, w %b)", write_address, aw_done, w_done));
+          break;
+        end
       end
       @(negedge core_clk);
-      if (aw_done) awvalid = 0;
-      if (w_done) wvalid = 0;
-      if (aw_done && w_done) begin
-        if (delay == 0) bready = 1;
-        else delay--;
-      end
-      waited++;
-      if (waited > 300) begin
-        bfe_log::error($sformatf("AXI write to %h timed out (aw %b, w %b)", address, aw_done, w_done));
-        break;
-      end
+      awvalid = 0;
+      wvalid = 0;
+      bready = 0;
+      write_busy = 0;
+      writes_done++;
     end
-    @(negedge core_clk);
-    awvalid = 0;
-    wvalid = 0;
-    bready = 0;
-    write_busy = 0;
-  endtask
+  end
 
-  task automatic axi_read(input logic [13:0] address, output logic [31:0] data, output logic [1:0] response,
-                          output bit completed, input int rready_delay = 0);
+  initial begin : read_channel
     bit ar_done;
     bit saw_rvalid;
     logic [1:0] held_rresp;
     logic [31:0] held_rdata;
     int delay;
     int waited;
-    saw_rvalid = 0;
-    held_rresp = '0;
-    held_rdata = '0;
-    while (read_busy) @(posedge core_clk);
-    read_busy = 1;
-    completed = 0;
-    response = 2'b11;
-    data = '0;
-    ar_done = 0;
-    delay = rready_delay;
-    waited = 0;
-    axi_edge();
-    @(negedge core_clk);
-    araddr = address;
-    arvalid = 1;
-    rready = 0;
     forever begin
-      axi_edge();
-      if (axi_abort) break;
-      if (ar_done && rready && m_rvalid) begin
-        response = m_rresp;
-        data = m_rdata;
-        r_edge = cycle;
-        completed = 1;
-        break;
-      end
-      if (saw_rvalid && (!m_rvalid || m_rresp != held_rresp || m_rdata != held_rdata))
-        bfe_log::error($sformatf("RVALID, RRESP or RDATA changed at edge %0d before RREADY", cycle));
-      if (m_rvalid) begin
-        saw_rvalid = 1;
-        held_rresp = m_rresp;
-        held_rdata = m_rdata;
-      end
-      if (m_rvalid && !ar_done)
-        bfe_log::error($sformatf("RVALID at edge %0d before the read of %h was accepted", cycle, address));
-      if (arvalid && m_arready) begin
-        ar_done = 1;
-        ar_edge = cycle;
+      wait (read_request);
+      read_request = 0;
+      saw_rvalid = 0;
+      held_rresp = '0;
+      held_rdata = '0;
+      read_completed = 0;
+      read_response = 2'b11;
+      read_data = '0;
+      ar_done = 0;
+      delay = read_rready_delay;
+      waited = 0;
+      @(negedge core_clk);
+      araddr = read_address;
+      arvalid = 1;
+      rready = 0;
+      forever begin
+        axi_edge();
+        if (axi_abort) break;
+        if (ar_done && rready && m_rvalid) begin
+          read_response = m_rresp;
+          read_data = m_rdata;
+          r_edge = cycle;
+          read_completed = 1;
+          break;
+        end
+        if (saw_rvalid && (!m_rvalid || m_rresp != held_rresp || m_rdata != held_rdata))
+          bfe_log::error($sformatf("RVALID, RRESP or RDATA changed at edge %0d before RREADY", cycle));
+        if (m_rvalid) begin
+          saw_rvalid = 1;
+          held_rresp = m_rresp;
+          held_rdata = m_rdata;
+        end
+        if (m_rvalid && !ar_done)
+          bfe_log::error($sformatf("RVALID at edge %0d before the read of %h was accepted", cycle, read_address));
+        if (arvalid && m_arready) begin
+          ar_done = 1;
+          ar_edge = cycle;
+        end
+        @(negedge core_clk);
+        if (ar_done) begin
+          arvalid = 0;
+          if (delay == 0) rready = 1;
+          else delay--;
+        end
+        waited++;
+        if (waited > 300) begin
+          bfe_log::error($sformatf("AXI read of %h timed out (ar %b)", read_address, ar_done));
+          break;
+        end
       end
       @(negedge core_clk);
-      if (ar_done) begin
-        arvalid = 0;
-        if (delay == 0) rready = 1;
-        else delay--;
-      end
-      waited++;
-      if (waited > 300) begin
-        bfe_log::error($sformatf("AXI read of %h timed out (ar %b)", address, ar_done));
-        break;
-      end
+      arvalid = 0;
+      rready = 0;
+      read_busy = 0;
+      reads_done++;
     end
-    @(negedge core_clk);
-    arvalid = 0;
-    rready = 0;
-    read_busy = 0;
-  endtask
+  end
 
   function automatic bit read_only(logic [13:0] address);
-    return address == ADDR_ID || address == ADDR_STATUS || address == ADDR_PRACH_STATUS;
+    return address == ADDR_ID || address == ADDR_STATUS || address == ADDR_PRACH_STATUS
+           || address == ADDR_PRACH_LAST;
   endfunction
 
   // Register access checked against the model
@@ -648,23 +698,17 @@ module tourmaline_bfe_tb;
     end
   endtask
 
-  // Word timing: common index i is lane word i + skew, which the lane captures one rx period after driving it.
+  // Word timing, worked out in a class so that the lane loops are built once and not at every caller
   function automatic real arrival(int l, longint index);
-    return rx_phase[l] + real'(index + skew[l] + 1) * rx_period;
+    return bfe_lane_timing::arrival(rx_phase[l], skew[l], rx_period, index);
   endfunction
 
   function automatic real latest_arrival(longint index);
-    real t;
-    t = arrival(0, index);
-    for (int l = 1; l < LANES; l++) if (arrival(l, index) > t) t = arrival(l, index);
-    return t;
+    return bfe_lane_timing::latest(rx_phase, skew, rx_period, index);
   endfunction
 
   function automatic real earliest_arrival(longint index);
-    real t;
-    t = arrival(0, index);
-    for (int l = 1; l < LANES; l++) if (arrival(l, index) < t) t = arrival(l, index);
-    return t;
+    return bfe_lane_timing::earliest(rx_phase, skew, rx_period, index);
   endfunction
 
   function automatic longint free_index();
@@ -900,24 +944,24 @@ module tourmaline_bfe_tb;
 
   // Sticky errors: required bits must be set, others only if allowed; both registers are then cleared.
   task automatic check_errors(string where, logic [23:0] lane_required, logic [23:0] lane_allowed,
-                              logic [3:0] block_required, logic [3:0] block_allowed,
+                              logic [4:0] block_required, logic [4:0] block_allowed,
                               logic [7:0] overflow_some = 8'h00);
     logic [31:0] lane_errors;
     logic [31:0] block_errors;
     logic [1:0] response;
     bit completed;
-    logic [3:0] block_model;
+    logic [4:0] block_model;
     axi_read(ADDR_LANE_ERRORS, lane_errors, response, completed);
     axi_read(ADDR_BLOCK_ERRORS, block_errors, response, completed);
-    block_model = {model.shadow_write_error, 1'b0, model.commit_error, 1'b0};
+    block_model = {model.prach_lost, model.shadow_write_error, 1'b0, model.commit_error, 1'b0};
     block_required = block_required | block_model;
-    block_allowed = block_allowed & 4'b0101;
+    block_allowed = block_allowed & 5'b00101;
     note($sformatf("%s: LANE_ERRORS %h, BLOCK_ERRORS %h", where, lane_errors, block_errors));
     if ((lane_errors[23:0] & lane_required) != lane_required || (lane_errors & ~{8'h0, lane_required | lane_allowed}) != 0)
       bfe_log::error($sformatf("%s: LANE_ERRORS %h, required %h, allowed %h", where, lane_errors, lane_required,
                                lane_allowed));
-    if ((block_errors[3:0] & block_required) != block_required
-        || (block_errors & ~{28'h0, block_required | block_allowed}) != 0)
+    if ((block_errors[4:0] & block_required) != block_required
+        || (block_errors & ~{27'h0, block_required | block_allowed}) != 0)
       bfe_log::error($sformatf("%s: BLOCK_ERRORS %h, required %h, allowed %h", where, block_errors, block_required,
                                block_allowed));
     if (overflow_some != 0 && (lane_errors[7:0] & overflow_some) == 0)
@@ -1017,6 +1061,7 @@ module tourmaline_bfe_tb;
       "skew": watchdog_us = 100.0 + 60.0 * real'(draw_count);
       "flush": watchdog_us = 600.0;
       "scan": watchdog_us = 600.0;
+      "prach_loss": watchdog_us = 1500.0;
       default: watchdog_us = 300.0;
     endcase
 
@@ -1036,6 +1081,7 @@ module tourmaline_bfe_tb;
       "flush": setup_stepped_lanes(1);
       "strobe": setup_lanes(1, fixed_offset, 1);
       "reset_cycles": setup_lanes(0, (fixed_offset >= 0) ? fixed_offset : 0);
+      "prach_loss": setup_leading_lane(fixed_offset);
       default: setup_lanes(0, fixed_offset);
     endcase
     if (scan_run) begin
@@ -1043,20 +1089,73 @@ module tourmaline_bfe_tb;
       note("scan run: every lane word is launched on the falling edge of scan_clk, phases above not used");
     end
     setup_done = 1;
+  end
+
+  // Start each run in a branch of its own, which the simulator builds as a separate routine. The branches are not
+  // joined, because the simulator splits this block and a join across its parts does not compile.
+  bit run_done = 0;
+
+  initial begin : run
+    wait (setup_done);
     case (test_name)
-      "workload": test_workload();
-      "skew": test_skew();
-      "flush": test_flush();
-      "scan": test_scan();
-      "resets": test_resets();
-      "reset_cycles": test_reset_cycles();
-      "corners": test_corners();
-      "map": test_map();
-      "strobe": test_strobe();
-      "lanes": test_lanes();
-      "axi": test_axi();
-      default: bfe_log::error($sformatf("unknown test %s", test_name));
+      "workload", "skew", "flush", "scan", "resets", "reset_cycles", "corners", "map", "strobe", "lanes", "axi",
+      "prach_loss": ;
+      default: begin
+        bfe_log::error($sformatf("unknown test %s", test_name));
+        run_done = 1;
+      end
     endcase
+    fork
+      if (test_name == "workload") begin
+        test_workload();
+        run_done = 1;
+      end
+      if (test_name == "skew") begin
+        test_skew();
+        run_done = 1;
+      end
+      if (test_name == "flush") begin
+        test_flush();
+        run_done = 1;
+      end
+      if (test_name == "scan") begin
+        test_scan();
+        run_done = 1;
+      end
+      if (test_name == "resets") begin
+        test_resets();
+        run_done = 1;
+      end
+      if (test_name == "reset_cycles") begin
+        test_reset_cycles();
+        run_done = 1;
+      end
+      if (test_name == "corners") begin
+        test_corners();
+        run_done = 1;
+      end
+      if (test_name == "map") begin
+        test_map();
+        run_done = 1;
+      end
+      if (test_name == "strobe") begin
+        test_strobe();
+        run_done = 1;
+      end
+      if (test_name == "lanes") begin
+        test_lanes();
+        run_done = 1;
+      end
+      if (test_name == "axi") begin
+        test_axi();
+        run_done = 1;
+      end
+      if (test_name == "prach_loss") begin
+        test_prach_loss();
+        run_done = 1;
+      end
+    join_none
+    wait (run_done);
     finish_run();
   end
 

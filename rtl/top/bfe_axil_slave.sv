@@ -28,8 +28,9 @@ module bfe_axil_slave (
     input  logic [7:0]   read_lane_enable,
     input  logic [19:0]  read_status,
     input  logic [23:0]  read_lane_errors,
-    input  logic [3:0]   read_block_errors,
+    input  logic [4:0]   read_block_errors,
     input  logic [12:0]  read_prach_status,
+    input  logic [12:0]  read_prach_last,
 
     // shadow map
     output logic [511:0] map_shadow,
@@ -61,6 +62,7 @@ module bfe_axil_slave (
     localparam logic [2:0] INDEX_LANE_ERRORS  = 3'd4;
     localparam logic [2:0] INDEX_BLOCK_ERRORS = 3'd5;
     localparam logic [2:0] INDEX_PRACH_STATUS = 3'd6;
+    localparam logic [2:0] INDEX_PRACH_LAST   = 3'd7;
 
     // write channel state
     logic        aw_full_q;
@@ -129,7 +131,6 @@ module bfe_axil_slave (
     logic [2:0]  read_entry;
     logic        read_word;
     logic [31:0] read_register_data;
-    logic        read_register_hit;
     logic [31:0] read_map_data;
     logic [31:0] read_data;
     logic [1:0]  read_resp;
@@ -166,7 +167,7 @@ module bfe_axil_slave (
                 INDEX_ID:           write_read_only = 1'b1;
                 INDEX_STATUS:       write_read_only = 1'b1;
                 INDEX_PRACH_STATUS: write_read_only = 1'b1;
-                default:            write_read_only = 1'b0;
+                INDEX_PRACH_LAST:   write_read_only = 1'b1;
             endcase
         end
     end
@@ -308,19 +309,15 @@ module bfe_axil_slave (
 
     // select a register
     always_comb begin
-        read_register_hit = 1'b1;
         case (read_index)
             INDEX_ID:           read_register_data = ID_VALUE;
             INDEX_CONTROL:      read_register_data = {31'd0, commit_pending};
             INDEX_LANE_ENABLE:  read_register_data = {24'd0, read_lane_enable};
             INDEX_STATUS:       read_register_data = {12'd0, read_status};
             INDEX_LANE_ERRORS:  read_register_data = {8'd0, read_lane_errors};
-            INDEX_BLOCK_ERRORS: read_register_data = {28'd0, read_block_errors};
+            INDEX_BLOCK_ERRORS: read_register_data = {27'd0, read_block_errors};
             INDEX_PRACH_STATUS: read_register_data = {19'd0, read_prach_status};
-            default: begin
-                read_register_data = 32'd0;
-                read_register_hit  = 1'b0;
-            end
+            INDEX_PRACH_LAST:   read_register_data = {19'd0, read_prach_last};
         endcase
     end
 
@@ -328,7 +325,7 @@ module bfe_axil_slave (
     assign read_map_data = map_shadow[{read_entry, read_word, 5'd0} +: 32];
 
     always_comb begin
-        if (read_is_register & read_register_hit) begin
+        if (read_is_register) begin
             read_data = read_register_data;
             read_resp = RESP_OKAY;
         end else if (read_is_map) begin

@@ -20,6 +20,7 @@ module bfe_ctrl_start_tag (
     input  logic [3:0]   latched_set,
     input  logic [7:0]   latched_occasion,
     input  logic         latched_next_last,
+    input  logic         written_zero,
 
     // tag of tone 0
     output logic         tag_tagged,
@@ -35,7 +36,6 @@ module bfe_ctrl_start_tag (
     output logic         plan_new,
     output logic [2:0]   plan_index,
     output logic [7:0]   plan_number,
-    output logic         plan_rep_first,
     output logic         plan_rep_last
 );
 
@@ -71,7 +71,7 @@ module bfe_ctrl_start_tag (
     logic       prach_one;
     logic [3:0] prach_set;
     logic [7:0] prach_occasion;
-    logic       rep_first;
+    logic       tone_read;
     logic       rep_last;
     logic       prach_tone;
 
@@ -86,7 +86,6 @@ module bfe_ctrl_start_tag (
     logic       plan_new_q;
     logic [2:0] plan_index_q;
     logic [7:0] plan_number_q;
-    logic       plan_rep_first_q;
     logic       plan_rep_last_q;
 
     // find the lowest SRS entry that opens at tone 0
@@ -151,23 +150,24 @@ module bfe_ctrl_start_tag (
     assign prach_one      = prach_running ? latched_one : prach_one_q;
     assign prach_set      = prach_running ? latched_set : prach_set_q;
     assign prach_occasion = prach_running ? latched_occasion : prach_occasion_q;
-    assign rep_first      = ~prach_running;
     assign rep_last       = prach_running ? latched_next_last : prach_single_q;
     assign prach_tone     = has_prach & prach_zero;
+
+    // read tone 0's word only once this occasion has written it
+    assign tone_read = prach_running & written_zero;
 
     always_ff @(posedge clk) begin
         tag_tagged_q     <= prach_tone | srs_hit_q;
         tag_kind_q       <= prach_tone;
         tag_occasion_q   <= prach_tone ? prach_occasion : srs_occasion_q;
         tag_set_q        <= prach_tone ? prach_set : srs_set_q;
-        tag_rep_first_q  <= prach_tone ? rep_first : 1'b1;
+        tag_rep_first_q  <= prach_tone ? ~tone_read : 1'b1;
         tag_rep_last_q   <= prach_tone ? rep_last : 1'b1;
         tag_tone_last_q  <= prach_tone ? prach_one : srs_one_q;
         plan_prach_q     <= has_prach;
         plan_new_q       <= starts_new;
         plan_index_q     <= prach_index_q;
         plan_number_q    <= prach_occasion_q;
-        plan_rep_first_q <= rep_first;
         plan_rep_last_q  <= rep_last;
     end
 
@@ -182,7 +182,6 @@ module bfe_ctrl_start_tag (
     assign plan_new       = plan_new_q;
     assign plan_index     = plan_index_q;
     assign plan_number    = plan_number_q;
-    assign plan_rep_first = plan_rep_first_q;
     assign plan_rep_last  = plan_rep_last_q;
 
 endmodule

@@ -15,11 +15,23 @@ module bfe_occasion_map (
     input  logic         symbol_end,
     input  logic [11:0]  next_tone,
 
+    // tagged releases, registered at R
+    input  logic         rel_tagged,
+    input  logic         rel_kind,
+    input  logic [7:0]   rel_offset,
+    input  logic         rel_tone_last,
+
     output logic         commit_pending,
     output logic         commit_error,
     output logic         prach_running,
     output logic [7:0]   prach_occasion,
     output logic [3:0]   prach_repetitions,
+
+    // last completed occasion
+    output logic [7:0]   last_occasion,
+    output logic [3:0]   last_reached,
+    output logic         last_lost,
+    output logic         prach_lost,
 
     // tag of the next tone to release
     output logic         tag_tagged,
@@ -83,9 +95,20 @@ module bfe_occasion_map (
     logic         latched_one;
     logic         latched_next_last;
 
+    // lost repetitions
+    logic         rel_prach;
+    logic [8:0]   written_q;
+    logic         written_zero;
+    logic [3:0]   reached_q;
+    logic         occasion_end;
+    logic [1:0]   end_q;
+    logic         reached_short;
+    logic [7:0]   last_occasion_q;
+    logic [3:0]   last_reached_q;
+    logic         last_lost_q;
+
     // symbol plan
     logic         symbol_prach_q;
-    logic         symbol_rep_first_q;
     logic         symbol_rep_last_q;
 
     // tone 0 under each candidate map
@@ -100,7 +123,6 @@ module bfe_occasion_map (
     logic         active_plan_new;
     logic [2:0]   active_plan_index;
     logic [7:0]   active_plan_number;
-    logic         active_plan_rep_first;
     logic         active_plan_rep_last;
     logic         shadow_tag_tagged;
     logic         shadow_tag_kind;
@@ -113,13 +135,11 @@ module bfe_occasion_map (
     logic         shadow_plan_new;
     logic [2:0]   shadow_plan_index;
     logic [7:0]   shadow_plan_number;
-    logic         shadow_plan_rep_first;
     logic         shadow_plan_rep_last;
     logic         plan_prach;
     logic         plan_new;
     logic [2:0]   plan_index;
     logic [7:0]   plan_number;
-    logic         plan_rep_first;
     logic         plan_rep_last;
 
     // tones after tone 0
@@ -133,6 +153,7 @@ module bfe_occasion_map (
     logic         prach_hit_q;
     logic         prach_last_q;
     logic [7:0]   prach_offset_q;
+    logic         tone_read;
     logic         tone_tagged;
     logic         tone_kind;
     logic [7:0]   tone_occasion;
@@ -245,6 +266,7 @@ module bfe_occasion_map (
         .latched_set       (latched_set_q),
         .latched_occasion  (latched_occasion_q),
         .latched_next_last (latched_next_last),
+        .written_zero      (written_zero),
         .tag_tagged        (active_tag_tagged),
         .tag_kind          (active_tag_kind),
         .tag_occasion      (active_tag_occasion),
@@ -256,7 +278,6 @@ module bfe_occasion_map (
         .plan_new          (active_plan_new),
         .plan_index        (active_plan_index),
         .plan_number       (active_plan_number),
-        .plan_rep_first    (active_plan_rep_first),
         .plan_rep_last     (active_plan_rep_last)
     );
 
@@ -277,6 +298,7 @@ module bfe_occasion_map (
         .latched_set       (latched_set_q),
         .latched_occasion  (latched_occasion_q),
         .latched_next_last (latched_next_last),
+        .written_zero      (written_zero),
         .tag_tagged        (shadow_tag_tagged),
         .tag_kind          (shadow_tag_kind),
         .tag_occasion      (shadow_tag_occasion),
@@ -288,7 +310,6 @@ module bfe_occasion_map (
         .plan_new          (shadow_plan_new),
         .plan_index        (shadow_plan_index),
         .plan_number       (shadow_plan_number),
-        .plan_rep_first    (shadow_plan_rep_first),
         .plan_rep_last     (shadow_plan_rep_last)
     );
 
@@ -297,7 +318,6 @@ module bfe_occasion_map (
     assign plan_new       = use_shadow ? shadow_plan_new : active_plan_new;
     assign plan_index     = use_shadow ? shadow_plan_index : active_plan_index;
     assign plan_number    = use_shadow ? shadow_plan_number : active_plan_number;
-    assign plan_rep_first = use_shadow ? shadow_plan_rep_first : active_plan_rep_first;
     assign plan_rep_last  = use_shadow ? shadow_plan_rep_last : active_plan_rep_last;
 
     // Run the occasion for its repetitions, one per started symbol, and
@@ -312,14 +332,12 @@ module bfe_occasion_map (
             latch_wait_q       <= 1'b0;
             latch_load_q       <= 1'b0;
             symbol_prach_q     <= 1'b0;
-            symbol_rep_first_q <= 1'b0;
             symbol_rep_last_q  <= 1'b0;
         end else begin
             latch_wait_q <= 1'b0;
             latch_load_q <= latch_wait_q;
             if (symbol_start) begin
                 symbol_prach_q     <= plan_prach;
-                symbol_rep_first_q <= plan_rep_first;
                 symbol_rep_last_q  <= plan_rep_last;
                 if (plan_new) begin
                     running_q          <= 1'b1;
@@ -331,7 +349,7 @@ module bfe_occasion_map (
                 end else if (running_q) begin
                     repetitions_done_q <= repetitions_done_q + 4'd1;
                 end
-            end else if (symbol_end & symbol_prach_q & symbol_rep_last_q) begin
+            end else if (occasion_end) begin
                 running_q <= 1'b0;
             end
         end
@@ -352,6 +370,49 @@ module bfe_occasion_map (
     assign latched_zero      = (latched_first_q == 12'd0);
     assign latched_one       = (latched_last_q == 12'd0);
     assign latched_next_last = ((repetitions_done_q + 4'd1) == latched_repetitions_q);
+    assign occasion_end      = symbol_end & symbol_prach_q & symbol_rep_last_q;
+
+    // Count the occasion's tones, from its first, whose words it has written.
+    // Tones are released in order, so the count grows by one with each release
+    // of the tone at that offset, and a tone at a lower offset holds a word of
+    // this occasion.
+    assign rel_prach    = rel_tagged & rel_kind;
+    assign written_zero = (written_q != 9'd0);
+
+    always_ff @(posedge clk) begin
+        if (symbol_start & plan_new) begin
+            written_q <= 9'd0;
+            reached_q <= 4'd0;
+        end else if (rel_prach) begin
+            if ({1'b0, rel_offset} == written_q) begin
+                written_q <= written_q + 9'd1;
+            end
+            if (rel_tone_last) begin
+                reached_q <= reached_q + 4'd1;
+            end
+        end
+    end
+
+    // Load the last occasion two cycles after its end, once the release of
+    // a last tone in the symbol's last cycle has been counted. The next
+    // occasion starts eight cycles after the end at the earliest.
+    assign reached_short = (reached_q != latched_repetitions_q);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            end_q           <= 2'b00;
+            last_occasion_q <= 8'd0;
+            last_reached_q  <= 4'd0;
+            last_lost_q     <= 1'b0;
+        end else begin
+            end_q <= {end_q[0], occasion_end};
+            if (end_q[1]) begin
+                last_occasion_q <= number_q;
+                last_reached_q  <= reached_q;
+                last_lost_q     <= reached_short;
+            end
+        end
+    end
 
     // compare the next tone with every entry
 
@@ -373,6 +434,8 @@ module bfe_occasion_map (
         prach_last_q   <= prach_last;
         prach_offset_q <= prach_offset;
     end
+
+    assign tone_read = ({1'b0, prach_offset_q} < written_q);
 
     // give the running PRACH occasion priority, then the lowest SRS entry
     always_comb begin
@@ -398,7 +461,7 @@ module bfe_occasion_map (
             tone_occasion  = latched_occasion_q;
             tone_set       = latched_set_q;
             tone_offset    = prach_offset_q;
-            tone_rep_first = symbol_rep_first_q;
+            tone_rep_first = ~tone_read;
             tone_rep_last  = symbol_rep_last_q;
             tone_tone_last = prach_last_q;
         end
@@ -453,5 +516,9 @@ module bfe_occasion_map (
     assign prach_running     = running_q;
     assign prach_occasion    = number_q;
     assign prach_repetitions = repetitions_done_q;
+    assign last_occasion     = last_occasion_q;
+    assign last_reached      = last_reached_q;
+    assign last_lost         = last_lost_q;
+    assign prach_lost        = end_q[1] & reached_short;
 
 endmodule

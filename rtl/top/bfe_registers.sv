@@ -29,6 +29,10 @@ module bfe_registers (
     input  logic        prach_running,
     input  logic [7:0]  prach_occasion,
     input  logic [3:0]  prach_repetitions,
+    input  logic [7:0]  last_occasion,
+    input  logic [3:0]  last_reached,
+    input  logic        last_lost,
+    input  logic        prach_lost,
 
     output logic [7:0]  lane_enable,
     output logic        commit_request,
@@ -37,8 +41,9 @@ module bfe_registers (
     output logic [7:0]  read_lane_enable,
     output logic [19:0] read_status,
     output logic [23:0] read_lane_errors,
-    output logic [3:0]  read_block_errors,
-    output logic [12:0] read_prach_status
+    output logic [4:0]  read_block_errors,
+    output logic [12:0] read_prach_status,
+    output logic [12:0] read_prach_last
 );
 
     logic        write_take;
@@ -48,14 +53,14 @@ module bfe_registers (
     logic        write_block_errors;
     logic        shadow_error_take;
     logic [23:0] lane_errors_clear;
-    logic [3:0]  block_errors_clear;
+    logic [4:0]  block_errors_clear;
     logic [23:0] lane_errors_set;
-    logic [3:0]  block_errors_set;
+    logic [4:0]  block_errors_set;
 
     logic [7:0]  lane_enable_q;
     logic [7:0]  locked_q;
     logic [23:0] lane_errors_q;
-    logic [3:0]  block_errors_q;
+    logic [4:0]  block_errors_q;
     logic [19:0] status_q;
 
     // Take a forwarded write on the first core edge after the axi_clk edge
@@ -103,12 +108,12 @@ module bfe_registers (
     end
 
     // collect block errors
-    assign block_errors_set   = {shadow_error_take, flush_seen, commit_error, strobe_error};
-    assign block_errors_clear = write_block_errors ? reg_write_data[3:0] : 4'd0;
+    assign block_errors_set   = {prach_lost, shadow_error_take, flush_seen, commit_error, strobe_error};
+    assign block_errors_clear = write_block_errors ? reg_write_data[4:0] : 5'd0;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            block_errors_q <= 4'd0;
+            block_errors_q <= 5'd0;
         end else begin
             block_errors_q <= (block_errors_q & ~block_errors_clear) | block_errors_set;
         end
@@ -129,5 +134,6 @@ module bfe_registers (
     assign read_lane_errors  = lane_errors_q;
     assign read_block_errors = block_errors_q;
     assign read_prach_status = {prach_running, prach_repetitions, prach_occasion};
+    assign read_prach_last   = {last_lost, last_reached, last_occasion};
 
 endmodule

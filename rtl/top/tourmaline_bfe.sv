@@ -92,8 +92,9 @@ module tourmaline_bfe (
     logic [7:0]             read_lane_enable;
     logic [19:0]            read_status;
     logic [23:0]            read_lane_errors;
-    logic [3:0]             read_block_errors;
+    logic [4:0]             read_block_errors;
     logic [12:0]            read_prach_status;
+    logic [12:0]            read_prach_last;
     logic [7:0]             lane_enable;
     logic                   commit_request;
     logic                   commit_pending;
@@ -101,6 +102,10 @@ module tourmaline_bfe (
     logic                   prach_running;
     logic [7:0]             prach_occasion;
     logic [3:0]             prach_repetitions;
+    logic [7:0]             last_occasion;
+    logic [3:0]             last_reached;
+    logic                   last_lost;
+    logic                   prach_lost;
 
     // symbol state and the tag of the next tone
     logic                   symbol_active;
@@ -232,6 +237,7 @@ module tourmaline_bfe (
         .read_lane_errors   (read_lane_errors),
         .read_block_errors  (read_block_errors),
         .read_prach_status  (read_prach_status),
+        .read_prach_last    (read_prach_last),
         .map_shadow         (map_shadow),
         .reg_write          (reg_write),
         .reg_write_data     (reg_write_data),
@@ -268,13 +274,18 @@ module tourmaline_bfe (
         .prach_running        (prach_running),
         .prach_occasion       (prach_occasion),
         .prach_repetitions    (prach_repetitions),
+        .last_occasion        (last_occasion),
+        .last_reached         (last_reached),
+        .last_lost            (last_lost),
+        .prach_lost           (prach_lost),
         .lane_enable          (lane_enable),
         .commit_request       (commit_request),
         .read_lane_enable     (read_lane_enable),
         .read_status          (read_status),
         .read_lane_errors     (read_lane_errors),
         .read_block_errors    (read_block_errors),
-        .read_prach_status    (read_prach_status)
+        .read_prach_status    (read_prach_status),
+        .read_prach_last      (read_prach_last)
     );
 
     // active occasion map
@@ -288,11 +299,19 @@ module tourmaline_bfe (
         .symbol_start      (symbol_start),
         .symbol_end        (symbol_end),
         .next_tone         (next_tone),
+        .rel_tagged        (rel_tagged),
+        .rel_kind          (rel_kind),
+        .rel_offset        (rel_offset),
+        .rel_tone_last     (rel_tone_last),
         .commit_pending    (commit_pending),
         .commit_error      (commit_error),
         .prach_running     (prach_running),
         .prach_occasion    (prach_occasion),
         .prach_repetitions (prach_repetitions),
+        .last_occasion     (last_occasion),
+        .last_reached      (last_reached),
+        .last_lost         (last_lost),
+        .prach_lost        (prach_lost),
         .tag_tagged        (next_tagged),
         .tag_kind          (next_kind),
         .tag_occasion      (next_occasion),
