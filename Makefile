@@ -616,9 +616,9 @@ ci-flow:
 	  SIGNOFF_CORES=$(CI_DESIGN_CORES)
 
 # Floorplan check self-test
-# Each level's placed database, overfilled with buffers, must fail the check
-# on its utilization ceiling.
-CHECK_OVERFILL := tests/cases/floorplan/overfill.tcl
+# Each level's placed database, given one unplaced buffer, must fail the
+# check on its placement.
+CHECK_UNPLACED := tests/cases/floorplan/unplaced.tcl
 CHECK_EXPECT := tests/cases/measure/expect_failure.sh
 CHECK_SELFTEST ?= build/check_selftest
 
@@ -626,13 +626,13 @@ CHECK_SELFTEST ?= build/check_selftest
 
 check-selftest: lane-place top-place
 	@status=0; \
-	$(CHECK_EXPECT) lane_overfill 'FAIL utilization [0-9.]+% of [0-9]+ um2 \(target 58%' \
-	  $(CHECK_SELFTEST)/lane_overfill.log -- \
-	  env CHECK_LEVEL=bfe_lane CHECK_DATABASE=$(LANE_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_OVERFILL) \
+	$(CHECK_EXPECT) lane_unplaced 'FAIL every instance placed \(1 unplaced\)' \
+	  $(CHECK_SELFTEST)/lane_unplaced.log -- \
+	  env CHECK_LEVEL=bfe_lane CHECK_DATABASE=$(LANE_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_UNPLACED) \
 	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
-	$(CHECK_EXPECT) band_overfill 'FAIL band utilization [0-9.]+% of [0-9]+ um2 \(target 53%' \
-	  $(CHECK_SELFTEST)/band_overfill.log -- \
-	  env CHECK_LEVEL=tourmaline_bfe CHECK_DATABASE=$(TOP_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_OVERFILL) \
+	$(CHECK_EXPECT) top_unplaced 'FAIL every instance placed \(1 unplaced\)' \
+	  $(CHECK_SELFTEST)/top_unplaced.log -- \
+	  env CHECK_LEVEL=tourmaline_bfe CHECK_DATABASE=$(TOP_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_UNPLACED) \
 	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-selftest: a bad input was not caught"; exit 1; fi; \
 	echo "check-selftest: every bad input failed as expected"

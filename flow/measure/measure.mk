@@ -74,13 +74,13 @@ measure-lane-gray:
 	done; \
 	exit $$status
 
-# judge the utilization on the placed design and report it on the measured one
+# judge the utilization on the measured database and report the placed figure
 measure-lane-utilization:
 	@status=0; \
-	$(MEASURE_LANE_ENV) MEASURE_LANE_DB=$(MEASURE_LANE_DIR)/4_place.odb MEASURE_UTILIZATION=judged \
+	$(MEASURE_LANE_ENV) MEASURE_LANE_DB=$(MEASURE_LANE_DIR)/4_place.odb MEASURE_UTILIZATION=reported \
 	  $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization_placed.log -- \
 	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
-	$(MEASURE_LANE_ENV) MEASURE_UTILIZATION=reported $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization.log -- \
+	$(MEASURE_LANE_ENV) MEASURE_UTILIZATION=judged $(MEASURE_RUN) $(MEASURE_BUILD)/bfe_lane/utilization.log -- \
 	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
 	exit $$status
 
@@ -126,10 +126,10 @@ measure-top-flat: measure-top-inputs
 
 measure-top-utilization:
 	@status=0; \
-	$(MEASURE_TOP_ENV) MEASURE_TOP_DB=$(TOP_BUILD)/4_place.odb MEASURE_UTILIZATION=judged \
+	$(MEASURE_TOP_ENV) MEASURE_TOP_DB=$(TOP_BUILD)/4_place.odb MEASURE_UTILIZATION=reported \
 	  $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization_placed.log -- \
 	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
-	$(MEASURE_TOP_ENV) MEASURE_UTILIZATION=reported $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization.log -- \
+	$(MEASURE_TOP_ENV) MEASURE_UTILIZATION=judged $(MEASURE_RUN) $(MEASURE_BUILD)/tourmaline_bfe/utilization.log -- \
 	  $(OPENROAD_RUN) flow/measure/utilization.tcl || status=1; \
 	exit $$status
 

@@ -48,12 +48,10 @@ limit [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 # row, because the channels and end strips are blocked and hold no cells.
 if {$measure_level eq "bfe_lane"} {
     set target 58
-    set step_rows 1
     set bottom [$core yMin]
     set region "core"
 } else {
     set target 53
-    set step_rows 8
     if {![llength $lanes]} {
         limit 0 "partition row found"
         finish
@@ -74,29 +72,12 @@ set region_area [expr {[ord::dbu_to_microns [$core dx]] * $height}]
 set utilization [expr {100.0 * $area / $region_area}]
 puts [format "utilization: %.1f um2 of cells in a %s of %.1f um2" $area $region $region_area]
 
-# Judge the target as a ceiling on the placed design
-# The target sizes the outline, so it is judged where the outline is decided,
-# on the placed design. The outline's height can only change in whole steps
-# (one row for the partition, eight rows for the band to keep the north core
-# edge on the M4 tracks of the SRAM pins), so the nearest legal outline can
-# lie up to half a step over the target. No lower bound is set, because the
-# specification's die area limit holds the outline's size. On a later stage
-# the figure is reported with its growth from clock buffers, hold buffers and
-# repairs, and not judged.
-set rows [$block getRows]
-if {![llength $rows]} {
-    limit 0 "rows found for the outline's height step"
-    finish
-}
-set row_height [ord::dbu_to_microns [[[lindex $rows 0] getSite] getHeight]]
-set step [expr {$step_rows * $row_height}]
-set ceiling [expr {$target * (1.0 + $step / 2.0 / $height)}]
-puts [format "utilization: %s height %.2f um, step %d rows of %.2f um, half a step is %.2f points" \
-    $region $height $step_rows $row_height [expr {$ceiling - $target}]]
-set figure [format "%s utilization %.2f%% (target %d%%, ceiling %.2f%% at half of the %.2f um height step)" \
-    $measure_level $utilization $target $ceiling $step]
+# Judge the requirement's target on the measured database
+# MEASURE_UTILIZATION is judged for the database that ships and reported for
+# an earlier stage, where the figure only shows the growth still to come.
+set figure [format "%s utilization %.2f%% (target %d%%)" $measure_level $utilization $target]
 switch $::env(MEASURE_UTILIZATION) {
-    judged { limit [expr {$utilization <= $ceiling}] $figure }
+    judged { limit [expr {$utilization <= $target}] $figure }
     reported { puts "utilization: reported, not judged: $figure" }
     default { error "utilization: MEASURE_UTILIZATION must be judged or reported" }
 }
