@@ -14,6 +14,12 @@ module bfe_dp_tag_delay (
     input  logic        rel_rep_last,
     input  logic        rel_tone_last,
 
+    // release unit, a release that no lane took, at R + 4
+    input  logic        rel_unread,
+
+    // occasion map, last flag of an SRS tone 0 by R + 7
+    input  logic        tone_zero_last,
+
     // combiner, beam b read at R + 15 + b and written at R + 19 + b
     output logic [7:0]  beam_read,
     output logic [7:1]  beam_ready,
@@ -61,19 +67,24 @@ module bfe_dp_tag_delay (
         if (reset) begin
             stage_q <= '0;
         end else begin
-            stage_q <= {stage_q[23:1], rel_valid & rel_tagged};
+            stage_q <= {stage_q[23:5], stage_q[4] & ~rel_unread, stage_q[3:1], rel_valid & rel_tagged};
         end
     end
 
     // Hold the tag in three registers loaded at R + 1, R + 8 and R + 13.
     // Releases are at least 8 cycles apart, so each one holds its tone for the
-    // 8 cycles in which the next one may take it.
+    // 8 cycles in which the next one may take it. The last flag of an SRS
+    // tone 0 is taken from the occasion map here, because it depends on the
+    // map that the symbol's start applies.
     always_ff @(posedge clk) begin
         if (rel_valid && rel_tagged) begin
             entry_q <= release_tag;
         end
         if (stage_q[7]) begin
             middle_q <= entry_q;
+            if (~entry_q.kind && (entry_q.tone == 12'd0)) begin
+                middle_q.tone_last <= tone_zero_last;
+            end
         end
         if (stage_q[12]) begin
             beam_q <= middle_q;

@@ -15,8 +15,8 @@ module bfe_occasion_map (
     input  logic         symbol_end,
     input  logic [11:0]  next_tone,
 
-    // tagged releases, registered at R
-    input  logic         rel_tagged,
+    // tagged releases that a lane took, at R + 4, and the release's tags
+    input  logic         rel_read,
     input  logic         rel_kind,
     input  logic [7:0]   rel_offset,
     input  logic         rel_tone_last,
@@ -41,7 +41,10 @@ module bfe_occasion_map (
     output logic [7:0]   tag_offset,
     output logic         tag_rep_first,
     output logic         tag_rep_last,
-    output logic         tag_tone_last
+    output logic         tag_tone_last,
+
+    // last flag of an SRS tone 0 under the symbol's map
+    output logic         tone_zero_last
 );
 
     localparam logic [12:0] LAST_TONE        = 13'd3275;
@@ -101,7 +104,8 @@ module bfe_occasion_map (
     logic         written_zero;
     logic [3:0]   reached_q;
     logic         occasion_end;
-    logic [1:0]   end_q;
+    logic [5:0]   end_q;
+    logic         end_load;
     logic         reached_short;
     logic [7:0]   last_occasion_q;
     logic [3:0]   last_reached_q;
@@ -141,6 +145,21 @@ module bfe_occasion_map (
     logic [2:0]   plan_index;
     logic [7:0]   plan_number;
     logic         plan_rep_last;
+
+    // last tone that each SRS entry keeps
+    logic [8:0]         keep_member;
+    logic [8:0][11:0]   keep_first;
+    logic [8:0][11:0]   keep_last;
+    logic [7:0]         end_kept;
+    logic [7:0][8:0]    gap_kept;
+    logic [7:0]         end_kept_q;
+    logic [7:0][8:0]    gap_kept_q;
+    logic [12:0]        tone_after;
+    logic [7:0]         before_end;
+    logic [8:0]         before_gap;
+    logic [7:0]         zero_winner;
+    logic [7:0]         zero_later;
+    logic               tone_zero_last_q;
 
     // tones after tone 0
     logic [7:0]   srs_hit;
@@ -375,8 +394,9 @@ module bfe_occasion_map (
     // Count the occasion's tones, from its first, whose words it has written.
     // Tones are released in order, so the count grows by one with each release
     // of the tone at that offset, and a tone at a lower offset holds a word of
-    // this occasion.
-    assign rel_prach    = rel_tagged & rel_kind;
+    // this occasion. Only a release that a lane took counts, four cycles after
+    // it, which is before the next tone's tag is used.
+    assign rel_prach    = rel_read & rel_kind;
     assign written_zero = (written_q != 9'd0);
 
     always_ff @(posedge clk) begin
@@ -393,20 +413,22 @@ module bfe_occasion_map (
         end
     end
 
-    // Load the last occasion two cycles after its end, once the release of
-    // a last tone in the symbol's last cycle has been counted. The next
-    // occasion starts eight cycles after the end at the earliest.
+    // Load the last occasion six cycles after its end, once a last tone
+    // released in the symbol's last cycle has been counted, or at the start
+    // of a new occasion if that comes first. That start is eight cycles after
+    // the last release at the earliest, so the count is complete by then.
     assign reached_short = (reached_q != latched_repetitions_q);
+    assign end_load      = end_q[5] | ((|end_q[4:0]) & symbol_start & plan_new);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            end_q           <= 2'b00;
+            end_q           <= 6'd0;
             last_occasion_q <= 8'd0;
             last_reached_q  <= 4'd0;
             last_lost_q     <= 1'b0;
         end else begin
-            end_q <= {end_q[0], occasion_end};
-            if (end_q[1]) begin
+            end_q <= end_load ? 6'd0 : {end_q[4:0], occasion_end};
+            if (end_load) begin
                 last_occasion_q <= number_q;
                 last_reached_q  <= reached_q;
                 last_lost_q     <= reached_short;
@@ -414,12 +436,94 @@ module bfe_occasion_map (
         end
     end
 
+    // Find where each SRS entry may keep tones after the tone being tagged.
+    // The higher entries are the lower-numbered SRS entries and the running
+    // PRACH occasion (index 8). The last tone that an entry keeps is either
+    // its own last tone or the tone just below a higher entry's first, and
+    // that candidate must lie in no higher entry. The map and the occasion
+    // are fixed within a symbol, so the candidates are worked out once.
+    always_comb begin
+        for (int entry = 0; entry < 8; entry++) begin
+            keep_member[entry] = active_valid_q[entry] & ~active_kind_q[entry];
+            keep_first[entry]  = active_first_q[12*entry +: 12];
+            keep_last[entry]   = active_last_q[12*entry +: 12];
+        end
+        keep_member[8] = symbol_prach_q;
+        keep_first[8]  = latched_first_q;
+        keep_last[8]   = latched_last_q;
+    end
+
+    always_comb begin
+        for (int entry = 0; entry < 8; entry++) begin
+            end_kept[entry] = 1'b1;
+            gap_kept[entry] = 9'd0;
+            for (int higher = 0; higher < 9; higher++) begin
+                if ((higher < entry) || (higher == 8)) begin
+                    if (keep_member[higher] && (keep_first[higher] <= keep_last[entry]) &&
+                        (keep_last[entry] <= keep_last[higher])) begin
+                        end_kept[entry] = 1'b0;
+                    end
+                    gap_kept[entry][higher] = keep_member[higher] && (keep_first[higher] <= keep_last[entry]);
+                    for (int other = 0; other < 9; other++) begin
+                        if (((other < entry) || (other == 8)) && (other != higher)) begin
+                            if (keep_member[other] && (keep_first[other] < keep_first[higher]) &&
+                                (keep_first[higher] <= keep_last[other])) begin
+                                gap_kept[entry][higher] = 1'b0;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        end_kept_q <= end_kept;
+        gap_kept_q <= gap_kept;
+    end
+
+    // take the last flag of tone 0 from the entry that opens the symbol
+    always_comb begin
+        zero_winner = 8'd0;
+        for (int entry = 7; entry >= 0; entry--) begin
+            if (keep_member[entry] && (keep_first[entry] == 12'd0)) begin
+                zero_winner = 8'd1 << entry;
+            end
+        end
+        for (int entry = 0; entry < 8; entry++) begin
+            zero_later[entry] = end_kept_q[entry] & (keep_last[entry] != 12'd0);
+            for (int higher = 0; higher < 9; higher++) begin
+                if (gap_kept_q[entry][higher] && (keep_first[higher] > 12'd1)) begin
+                    zero_later[entry] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tone_zero_last_q <= ~|(zero_winner & zero_later);
+    end
+
     // compare the next tone with every entry
 
     always_comb begin
         for (int entry = 0; entry < 8; entry++) begin
             srs_hit[entry]  = active_valid_q[entry] & ~active_kind_q[entry] & (next_tone >= active_first_q[12*entry +: 12]) & (next_tone <= active_last_q[12*entry +: 12]);
-            srs_last[entry] = (next_tone == active_last_q[12*entry +: 12]);
+        end
+    end
+
+    // an SRS tone is its entry's last if no candidate lies after it
+    assign tone_after = {1'b0, next_tone} + 13'd1;
+
+    always_comb begin
+        for (int entry = 0; entry < 8; entry++) begin
+            before_end[entry] = (next_tone < keep_last[entry]);
+        end
+        for (int higher = 0; higher < 9; higher++) begin
+            before_gap[higher] = (tone_after < {1'b0, keep_first[higher]});
+        end
+        for (int entry = 0; entry < 8; entry++) begin
+            srs_last[entry] = ~((end_kept_q[entry] & before_end[entry]) | (|(gap_kept_q[entry] & before_gap)));
         end
     end
 
@@ -519,6 +623,7 @@ module bfe_occasion_map (
     assign last_occasion     = last_occasion_q;
     assign last_reached      = last_reached_q;
     assign last_lost         = last_lost_q;
-    assign prach_lost        = end_q[1] & reached_short;
+    assign prach_lost        = end_load & reached_short;
+    assign tone_zero_last    = tone_zero_last_q;
 
 endmodule

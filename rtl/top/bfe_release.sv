@@ -36,6 +36,10 @@ module bfe_release (
     output logic        rel_tone_last,
     output logic [7:0]  lane_cmd_flush,
 
+    // whether a lane of the set took the release, at R + 4
+    output logic        rel_read,
+    output logic        rel_unread,
+
     // symbol state to the occasion map
     output logic        symbol_active,
     output logic        symbol_start,
@@ -105,6 +109,10 @@ module bfe_release (
     logic                    rel_rep_last_q;
     logic                    rel_tone_last_q;
     logic [7:0]              lane_cmd_flush_q;
+    logic                    rel_held_tagged_q;
+    logic                    rel_read_q;
+    logic                    rel_unread_q;
+    logic                    rel_taken;
 
     logic [7:0]              ready_lanes;
     logic [7:0]              active_set;
@@ -326,6 +334,24 @@ module bfe_release (
             rel_rep_first_q <= tag_rep_first;
             rel_rep_last_q  <= tag_rep_last;
             rel_tone_last_q <= tag_tone_last;
+            rel_held_tagged_q <= tag_tagged;
+        end
+    end
+
+    // Check each release against the lanes' up flags when its command reached
+    // them. The command is sampled by the lane at R + 2, and its up flag of
+    // that cycle shows at R + 3, after the column register. A lane that went
+    // down before then drops the command, so a release that no lane took
+    // carries no data and is not sent.
+    assign rel_taken = |(rel_lanes_q & col_status_up);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rel_read_q   <= 1'b0;
+            rel_unread_q <= 1'b0;
+        end else begin
+            rel_read_q   <= history_q[3] & rel_held_tagged_q & rel_taken;
+            rel_unread_q <= history_q[3] & ~rel_taken;
         end
     end
 
@@ -341,6 +367,8 @@ module bfe_release (
     assign rel_rep_last   = rel_rep_last_q;
     assign rel_tone_last  = rel_tone_last_q;
     assign lane_cmd_flush = lane_cmd_flush_q;
+    assign rel_read       = rel_read_q;
+    assign rel_unread     = rel_unread_q;
 
     assign symbol_active = running;
     assign symbol_start  = start;

@@ -137,6 +137,9 @@ module tourmaline_bfe (
     logic                   rel_rep_first;
     logic                   rel_rep_last;
     logic                   rel_tone_last;
+    logic                   rel_read;
+    logic                   rel_unread;
+    logic                   tone_zero_last;
     logic [7:0]             lane_cmd_flush;
 
     // lane status after the column register
@@ -299,7 +302,7 @@ module tourmaline_bfe (
         .symbol_start      (symbol_start),
         .symbol_end        (symbol_end),
         .next_tone         (next_tone),
-        .rel_tagged        (rel_tagged),
+        .rel_read          (rel_read),
         .rel_kind          (rel_kind),
         .rel_offset        (rel_offset),
         .rel_tone_last     (rel_tone_last),
@@ -319,7 +322,8 @@ module tourmaline_bfe (
         .tag_offset        (next_offset),
         .tag_rep_first     (next_rep_first),
         .tag_rep_last      (next_rep_last),
-        .tag_tone_last     (next_tone_last)
+        .tag_tone_last     (next_tone_last),
+        .tone_zero_last    (tone_zero_last)
     );
 
     // release unit
@@ -353,6 +357,8 @@ module tourmaline_bfe (
         .rel_rep_last        (rel_rep_last),
         .rel_tone_last       (rel_tone_last),
         .lane_cmd_flush      (lane_cmd_flush),
+        .rel_read            (rel_read),
+        .rel_unread          (rel_unread),
         .symbol_active       (symbol_active),
         .symbol_start        (symbol_start),
         .symbol_end          (symbol_end),
@@ -635,6 +641,8 @@ module tourmaline_bfe (
         .rel_rep_first  (rel_rep_first),
         .rel_rep_last   (rel_rep_last),
         .rel_tone_last  (rel_tone_last),
+        .rel_unread     (rel_unread),
+        .tone_zero_last (tone_zero_last),
         .beam_read      (beam_read),
         .beam_ready     (beam_ready),
         .beam_write     (beam_write),
