@@ -30,6 +30,7 @@ module bfe_ctrl_start_tag (
     output logic         tag_rep_first,
     output logic         tag_rep_last,
     output logic         tag_tone_last,
+    output logic [2:0]   tag_entry,
 
     // symbol plan under this map
     output logic         plan_prach,
@@ -43,7 +44,7 @@ module bfe_ctrl_start_tag (
     logic       srs_hit;
     logic [3:0] srs_set;
     logic [7:0] srs_occasion;
-    logic       srs_one;
+    logic [2:0] srs_entry;
     logic       entry_prach;
     logic [2:0] entry_prach_index;
     logic [7:0] entry_prach_occasion;
@@ -55,7 +56,7 @@ module bfe_ctrl_start_tag (
     logic       srs_hit_q;
     logic [3:0] srs_set_q;
     logic [7:0] srs_occasion_q;
-    logic       srs_one_q;
+    logic [2:0] srs_entry_q;
     logic       prach_valid_q;
     logic [2:0] prach_index_q;
     logic [7:0] prach_occasion_q;
@@ -82,6 +83,7 @@ module bfe_ctrl_start_tag (
     logic       tag_rep_first_q;
     logic       tag_rep_last_q;
     logic       tag_tone_last_q;
+    logic [2:0] tag_entry_q;
     logic       plan_prach_q;
     logic       plan_new_q;
     logic [2:0] plan_index_q;
@@ -93,13 +95,13 @@ module bfe_ctrl_start_tag (
         srs_hit      = 1'b0;
         srs_set      = 4'd0;
         srs_occasion = 8'd0;
-        srs_one      = 1'b0;
+        srs_entry    = 3'd0;
         for (int entry = 7; entry >= 0; entry--) begin
             if (entry_valid[entry] & ~entry_kind[entry] & (entry_first[12*entry +: 12] == 12'd0)) begin
                 srs_hit      = 1'b1;
                 srs_set      = entry_set[4*entry +: 4];
                 srs_occasion = entry_occasion[8*entry +: 8];
-                srs_one      = (entry_last[12*entry +: 12] == 12'd0);
+                srs_entry    = entry[2:0];
             end
         end
     end
@@ -130,7 +132,7 @@ module bfe_ctrl_start_tag (
         srs_hit_q        <= srs_hit;
         srs_set_q        <= srs_set;
         srs_occasion_q   <= srs_occasion;
-        srs_one_q        <= srs_one;
+        srs_entry_q      <= srs_entry;
         prach_valid_q    <= entry_prach;
         prach_index_q    <= entry_prach_index;
         prach_occasion_q <= entry_prach_occasion;
@@ -163,7 +165,8 @@ module bfe_ctrl_start_tag (
         tag_set_q        <= prach_tone ? prach_set : srs_set_q;
         tag_rep_first_q  <= prach_tone ? ~tone_read : 1'b1;
         tag_rep_last_q   <= prach_tone ? rep_last : 1'b1;
-        tag_tone_last_q  <= prach_tone ? prach_one : srs_one_q;
+        tag_tone_last_q  <= prach_tone & prach_one;
+        tag_entry_q      <= srs_entry_q;
         plan_prach_q     <= has_prach;
         plan_new_q       <= starts_new;
         plan_index_q     <= prach_index_q;
@@ -178,6 +181,7 @@ module bfe_ctrl_start_tag (
     assign tag_rep_first  = tag_rep_first_q;
     assign tag_rep_last   = tag_rep_last_q;
     assign tag_tone_last  = tag_tone_last_q;
+    assign tag_entry      = tag_entry_q;
     assign plan_prach     = plan_prach_q;
     assign plan_new       = plan_new_q;
     assign plan_index     = plan_index_q;

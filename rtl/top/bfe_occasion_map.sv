@@ -15,8 +15,12 @@ module bfe_occasion_map (
     input  logic         symbol_end,
     input  logic [11:0]  next_tone,
 
-    // tagged releases that a lane took, at R + 4, and the release's tags
+    // tagged releases, the tagged ones that a lane took at R + 4, and the
+    // release's tags, held until the next release
+    input  logic         rel_tagged,
     input  logic         rel_read,
+    input  logic [11:0]  rel_tone,
+    input  logic [2:0]   rel_entry,
     input  logic         rel_kind,
     input  logic [7:0]   rel_offset,
     input  logic         rel_tone_last,
@@ -42,9 +46,10 @@ module bfe_occasion_map (
     output logic         tag_rep_first,
     output logic         tag_rep_last,
     output logic         tag_tone_last,
+    output logic [2:0]   tag_entry,
 
-    // last flag of an SRS tone 0 under the symbol's map
-    output logic         tone_zero_last
+    // last flag of the SRS tone released at R, from R + 6
+    output logic         srs_tone_last
 );
 
     localparam logic [12:0] LAST_TONE        = 13'd3275;
@@ -123,6 +128,7 @@ module bfe_occasion_map (
     logic         active_tag_rep_first;
     logic         active_tag_rep_last;
     logic         active_tag_tone_last;
+    logic [2:0]   active_tag_entry;
     logic         active_plan_prach;
     logic         active_plan_new;
     logic [2:0]   active_plan_index;
@@ -135,6 +141,7 @@ module bfe_occasion_map (
     logic         shadow_tag_rep_first;
     logic         shadow_tag_rep_last;
     logic         shadow_tag_tone_last;
+    logic [2:0]   shadow_tag_entry;
     logic         shadow_plan_prach;
     logic         shadow_plan_new;
     logic [2:0]   shadow_plan_index;
@@ -150,25 +157,26 @@ module bfe_occasion_map (
     logic [8:0]         keep_member;
     logic [8:0][11:0]   keep_first;
     logic [8:0][11:0]   keep_last;
-    logic [7:0]         end_kept;
-    logic [7:0][8:0]    gap_kept;
-    logic [7:0]         end_kept_q;
-    logic [7:0][8:0]    gap_kept_q;
-    logic [12:0]        tone_after;
-    logic [7:0]         before_end;
-    logic [8:0]         before_gap;
-    logic [7:0]         zero_winner;
-    logic [7:0]         zero_later;
-    logic               tone_zero_last_q;
+    logic [8:0][11:0]   keep_after;
+    logic [8:0]         walk_mask;
+    logic [11:0]        walk_end;
+    logic               walk_load_q;
+    logic               walk_live_q;
+    logic               walk_last_q;
+    logic [11:0]        walk_tone_q;
+    logic               step_live;
+    logic               step_last;
+    logic [11:0]        step_tone;
+    logic               walk_live;
+    logic               walk_last;
+    logic [11:0]        walk_tone;
 
     // tones after tone 0
     logic [7:0]   srs_hit;
-    logic [7:0]   srs_last;
     logic         prach_hit;
     logic         prach_last;
     logic [7:0]   prach_offset;
     logic [7:0]   srs_hit_q;
-    logic [7:0]   srs_last_q;
     logic         prach_hit_q;
     logic         prach_last_q;
     logic [7:0]   prach_offset_q;
@@ -181,6 +189,7 @@ module bfe_occasion_map (
     logic         tone_rep_first;
     logic         tone_rep_last;
     logic         tone_tone_last;
+    logic [2:0]   tone_entry;
     logic         tone_tagged_q;
     logic         tone_kind_q;
     logic [7:0]   tone_occasion_q;
@@ -189,6 +198,7 @@ module bfe_occasion_map (
     logic         tone_rep_first_q;
     logic         tone_rep_last_q;
     logic         tone_tone_last_q;
+    logic [2:0]   tone_entry_q;
 
     // unpack the shadow
     always_comb begin
@@ -293,6 +303,7 @@ module bfe_occasion_map (
         .tag_rep_first     (active_tag_rep_first),
         .tag_rep_last      (active_tag_rep_last),
         .tag_tone_last     (active_tag_tone_last),
+        .tag_entry         (active_tag_entry),
         .plan_prach        (active_plan_prach),
         .plan_new          (active_plan_new),
         .plan_index        (active_plan_index),
@@ -325,6 +336,7 @@ module bfe_occasion_map (
         .tag_rep_first     (shadow_tag_rep_first),
         .tag_rep_last      (shadow_tag_rep_last),
         .tag_tone_last     (shadow_tag_tone_last),
+        .tag_entry         (shadow_tag_entry),
         .plan_prach        (shadow_plan_prach),
         .plan_new          (shadow_plan_new),
         .plan_index        (shadow_plan_index),
@@ -436,94 +448,11 @@ module bfe_occasion_map (
         end
     end
 
-    // Find where each SRS entry may keep tones after the tone being tagged.
-    // The higher entries are the lower-numbered SRS entries and the running
-    // PRACH occasion (index 8). The last tone that an entry keeps is either
-    // its own last tone or the tone just below a higher entry's first, and
-    // that candidate must lie in no higher entry. The map and the occasion
-    // are fixed within a symbol, so the candidates are worked out once.
-    always_comb begin
-        for (int entry = 0; entry < 8; entry++) begin
-            keep_member[entry] = active_valid_q[entry] & ~active_kind_q[entry];
-            keep_first[entry]  = active_first_q[12*entry +: 12];
-            keep_last[entry]   = active_last_q[12*entry +: 12];
-        end
-        keep_member[8] = symbol_prach_q;
-        keep_first[8]  = latched_first_q;
-        keep_last[8]   = latched_last_q;
-    end
-
-    always_comb begin
-        for (int entry = 0; entry < 8; entry++) begin
-            end_kept[entry] = 1'b1;
-            gap_kept[entry] = 9'd0;
-            for (int higher = 0; higher < 9; higher++) begin
-                if ((higher < entry) || (higher == 8)) begin
-                    if (keep_member[higher] && (keep_first[higher] <= keep_last[entry]) &&
-                        (keep_last[entry] <= keep_last[higher])) begin
-                        end_kept[entry] = 1'b0;
-                    end
-                    gap_kept[entry][higher] = keep_member[higher] && (keep_first[higher] <= keep_last[entry]);
-                    for (int other = 0; other < 9; other++) begin
-                        if (((other < entry) || (other == 8)) && (other != higher)) begin
-                            if (keep_member[other] && (keep_first[other] < keep_first[higher]) &&
-                                (keep_first[higher] <= keep_last[other])) begin
-                                gap_kept[entry][higher] = 1'b0;
-                            end
-                        end
-                    end
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        end_kept_q <= end_kept;
-        gap_kept_q <= gap_kept;
-    end
-
-    // take the last flag of tone 0 from the entry that opens the symbol
-    always_comb begin
-        zero_winner = 8'd0;
-        for (int entry = 7; entry >= 0; entry--) begin
-            if (keep_member[entry] && (keep_first[entry] == 12'd0)) begin
-                zero_winner = 8'd1 << entry;
-            end
-        end
-        for (int entry = 0; entry < 8; entry++) begin
-            zero_later[entry] = end_kept_q[entry] & (keep_last[entry] != 12'd0);
-            for (int higher = 0; higher < 9; higher++) begin
-                if (gap_kept_q[entry][higher] && (keep_first[higher] > 12'd1)) begin
-                    zero_later[entry] = 1'b1;
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        tone_zero_last_q <= ~|(zero_winner & zero_later);
-    end
-
     // compare the next tone with every entry
 
     always_comb begin
         for (int entry = 0; entry < 8; entry++) begin
             srs_hit[entry]  = active_valid_q[entry] & ~active_kind_q[entry] & (next_tone >= active_first_q[12*entry +: 12]) & (next_tone <= active_last_q[12*entry +: 12]);
-        end
-    end
-
-    // an SRS tone is its entry's last if no candidate lies after it
-    assign tone_after = {1'b0, next_tone} + 13'd1;
-
-    always_comb begin
-        for (int entry = 0; entry < 8; entry++) begin
-            before_end[entry] = (next_tone < keep_last[entry]);
-        end
-        for (int higher = 0; higher < 9; higher++) begin
-            before_gap[higher] = (tone_after < {1'b0, keep_first[higher]});
-        end
-        for (int entry = 0; entry < 8; entry++) begin
-            srs_last[entry] = ~((end_kept_q[entry] & before_end[entry]) | (|(gap_kept_q[entry] & before_gap)));
         end
     end
 
@@ -533,7 +462,6 @@ module bfe_occasion_map (
 
     always_ff @(posedge clk) begin
         srs_hit_q      <= srs_hit;
-        srs_last_q     <= srs_last;
         prach_hit_q    <= prach_hit;
         prach_last_q   <= prach_last;
         prach_offset_q <= prach_offset;
@@ -551,12 +479,13 @@ module bfe_occasion_map (
         tone_rep_first = 1'b1;
         tone_rep_last  = 1'b1;
         tone_tone_last = 1'b0;
+        tone_entry     = 3'd0;
         for (int entry = 7; entry >= 0; entry--) begin
             if (srs_hit_q[entry]) begin
                 tone_tagged    = 1'b1;
                 tone_occasion  = active_occasion_q[8*entry +: 8];
                 tone_set       = active_set_q[4*entry +: 4];
-                tone_tone_last = srs_last_q[entry];
+                tone_entry     = entry[2:0];
             end
         end
         if (prach_hit_q) begin
@@ -580,6 +509,7 @@ module bfe_occasion_map (
         tone_rep_first_q <= tone_rep_first;
         tone_rep_last_q  <= tone_rep_last;
         tone_tone_last_q <= tone_tone_last;
+        tone_entry_q     <= tone_entry;
     end
 
     // During a symbol the next tone is tone k + 1, otherwise tone 0 of the
@@ -594,6 +524,7 @@ module bfe_occasion_map (
             tag_rep_first = tone_rep_first_q;
             tag_rep_last  = tone_rep_last_q;
             tag_tone_last = tone_tone_last_q;
+            tag_entry     = tone_entry_q;
         end else if (use_shadow) begin
             tag_tagged    = shadow_tag_tagged;
             tag_kind      = shadow_tag_kind;
@@ -603,6 +534,7 @@ module bfe_occasion_map (
             tag_rep_first = shadow_tag_rep_first;
             tag_rep_last  = shadow_tag_rep_last;
             tag_tone_last = shadow_tag_tone_last;
+            tag_entry     = shadow_tag_entry;
         end else begin
             tag_tagged    = active_tag_tagged;
             tag_kind      = active_tag_kind;
@@ -612,6 +544,76 @@ module bfe_occasion_map (
             tag_rep_first = active_tag_rep_first;
             tag_rep_last  = active_tag_rep_last;
             tag_tone_last = active_tag_tone_last;
+            tag_entry     = active_tag_entry;
+        end
+    end
+
+    // Find whether the entry of each released SRS tone keeps a later tone.
+    // Its higher entries are the lower-numbered SRS entries and the running
+    // PRACH occasion (index 8). From the tone after it, the walk jumps past
+    // any higher entry that covers the tone, and ends when the tone lies past
+    // the entry's last (the released tone is its last kept) or in no higher
+    // entry (a later tone is kept). Each jump leaves one higher entry behind,
+    // so eight jumps, two a cycle from R + 2, settle the walk before R + 6.
+    // The walk starts one cycle after the release, once a new occasion's
+    // bounds have been latched.
+    always_comb begin
+        for (int entry = 0; entry < 8; entry++) begin
+            keep_member[entry] = active_valid_q[entry] & ~active_kind_q[entry];
+            keep_first[entry]  = active_first_q[12*entry +: 12];
+            keep_last[entry]   = active_last_q[12*entry +: 12];
+        end
+        keep_member[8] = symbol_prach_q;
+        keep_first[8]  = latched_first_q;
+        keep_last[8]   = latched_last_q;
+        for (int entry = 0; entry < 9; entry++) begin
+            keep_after[entry] = keep_last[entry] + 12'd1;
+            walk_mask[entry]  = keep_member[entry] & ((entry == 8) || (entry < 32'(rel_entry)));
+        end
+        walk_end = keep_last[rel_entry];
+    end
+
+    // take two jumps of the walk
+    always_comb begin
+        walk_live = walk_live_q;
+        walk_last = walk_last_q;
+        walk_tone = walk_tone_q;
+        for (int jump = 0; jump < 2; jump++) begin
+            step_live = 1'b0;
+            step_last = walk_last;
+            step_tone = walk_tone;
+            if (walk_live) begin
+                step_last = (walk_tone > walk_end);
+                for (int higher = 8; higher >= 0; higher--) begin
+                    if (walk_mask[higher] && (keep_first[higher] <= walk_tone) && (walk_tone <= keep_last[higher])) begin
+                        step_live = ~step_last;
+                        step_tone = keep_after[higher];
+                    end
+                end
+            end
+            walk_live = step_live;
+            walk_last = step_last;
+            walk_tone = step_tone;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            walk_load_q <= 1'b0;
+            walk_live_q <= 1'b0;
+        end else begin
+            walk_load_q <= rel_tagged & ~rel_kind;
+            walk_live_q <= walk_load_q | walk_live;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (walk_load_q) begin
+            walk_tone_q <= rel_tone + 12'd1;
+            walk_last_q <= 1'b0;
+        end else begin
+            walk_tone_q <= walk_tone;
+            walk_last_q <= walk_last;
         end
     end
 
@@ -624,6 +626,6 @@ module bfe_occasion_map (
     assign last_reached      = last_reached_q;
     assign last_lost         = last_lost_q;
     assign prach_lost        = end_load & reached_short;
-    assign tone_zero_last    = tone_zero_last_q;
+    assign srs_tone_last     = walk_last_q;
 
 endmodule

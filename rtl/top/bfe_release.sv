@@ -21,6 +21,7 @@ module bfe_release (
     input  logic        tag_rep_first,
     input  logic        tag_rep_last,
     input  logic        tag_tone_last,
+    input  logic [2:0]  tag_entry,
 
     // release to the datapath, registered at R
     output logic        rel_valid,
@@ -34,6 +35,7 @@ module bfe_release (
     output logic        rel_rep_first,
     output logic        rel_rep_last,
     output logic        rel_tone_last,
+    output logic [2:0]  rel_entry,
     output logic [7:0]  lane_cmd_flush,
 
     // whether a lane of the set took the release, at R + 4
@@ -108,6 +110,7 @@ module bfe_release (
     logic                    rel_rep_first_q;
     logic                    rel_rep_last_q;
     logic                    rel_tone_last_q;
+    logic [2:0]              rel_entry_q;
     logic [7:0]              lane_cmd_flush_q;
     logic                    rel_held_tagged_q;
     logic                    rel_read_q;
@@ -334,6 +337,7 @@ module bfe_release (
             rel_rep_first_q <= tag_rep_first;
             rel_rep_last_q  <= tag_rep_last;
             rel_tone_last_q <= tag_tone_last;
+            rel_entry_q     <= tag_entry;
             rel_held_tagged_q <= tag_tagged;
         end
     end
@@ -366,6 +370,7 @@ module bfe_release (
     assign rel_rep_first  = rel_rep_first_q;
     assign rel_rep_last   = rel_rep_last_q;
     assign rel_tone_last  = rel_tone_last_q;
+    assign rel_entry      = rel_entry_q;
     assign lane_cmd_flush = lane_cmd_flush_q;
     assign rel_read       = rel_read_q;
     assign rel_unread     = rel_unread_q;

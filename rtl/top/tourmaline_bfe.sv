@@ -139,7 +139,9 @@ module tourmaline_bfe (
     logic                   rel_tone_last;
     logic                   rel_read;
     logic                   rel_unread;
-    logic                   tone_zero_last;
+    logic                   srs_tone_last;
+    logic [2:0]             next_entry;
+    logic [2:0]             rel_entry;
     logic [7:0]             lane_cmd_flush;
 
     // lane status after the column register
@@ -302,7 +304,10 @@ module tourmaline_bfe (
         .symbol_start      (symbol_start),
         .symbol_end        (symbol_end),
         .next_tone         (next_tone),
+        .rel_tagged        (rel_tagged),
         .rel_read          (rel_read),
+        .rel_tone          (rel_tone),
+        .rel_entry         (rel_entry),
         .rel_kind          (rel_kind),
         .rel_offset        (rel_offset),
         .rel_tone_last     (rel_tone_last),
@@ -323,7 +328,8 @@ module tourmaline_bfe (
         .tag_rep_first     (next_rep_first),
         .tag_rep_last      (next_rep_last),
         .tag_tone_last     (next_tone_last),
-        .tone_zero_last    (tone_zero_last)
+        .tag_entry         (next_entry),
+        .srs_tone_last     (srs_tone_last)
     );
 
     // release unit
@@ -345,6 +351,7 @@ module tourmaline_bfe (
         .tag_rep_first       (next_rep_first),
         .tag_rep_last        (next_rep_last),
         .tag_tone_last       (next_tone_last),
+        .tag_entry           (next_entry),
         .rel_valid           (rel_valid),
         .rel_tagged          (rel_tagged),
         .rel_lanes           (rel_lanes),
@@ -356,6 +363,7 @@ module tourmaline_bfe (
         .rel_rep_first       (rel_rep_first),
         .rel_rep_last        (rel_rep_last),
         .rel_tone_last       (rel_tone_last),
+        .rel_entry           (rel_entry),
         .lane_cmd_flush      (lane_cmd_flush),
         .rel_read            (rel_read),
         .rel_unread          (rel_unread),
@@ -642,7 +650,7 @@ module tourmaline_bfe (
         .rel_rep_last   (rel_rep_last),
         .rel_tone_last  (rel_tone_last),
         .rel_unread     (rel_unread),
-        .tone_zero_last (tone_zero_last),
+        .srs_tone_last  (srs_tone_last),
         .beam_read      (beam_read),
         .beam_ready     (beam_ready),
         .beam_write     (beam_write),
