@@ -390,12 +390,11 @@ that the plan left open.
        abandon whose lanes join again at once, the next occasion can start
        at E + 2 and replace the number, so a load at E + 3 reads the new
        occasion.
-     - PRACH_LAST loads at E + 2 from the values before that edge, which
-       are still the ended occasion's (Tourmaline-BFE specification, Lost
-       repetitions). The interface's row of a read in those cycles gives
-       the same edge.
-     - ``prach_loss``; equivalence of the ECO database against the patched
-       RTL
+     - PRACH_LAST loads at E + 6, or at the edge that starts the next
+       occasion if that comes first, from the values before that edge,
+       which are still the ended occasion's (Tourmaline-BFE specification,
+       Lost repetitions).
+     - ``prach_loss``
    * - n
      - medium
      - W cleared one or two edges after the occasion's start, with the

@@ -1,18 +1,20 @@
 Tourmaline-BFE functional ECO for release 1.2
 =============================================
 
-Release 1.2 is release 1.1 with one functional change in the top level: a
-PRACH tone whose earlier repetitions were lost no longer adds an accumulation
-word that an earlier occasion left in the SRAM. The behaviour is given in the
-specification (Tourmaline-BFE specification, Lost repetitions) and the new
-registers in the interface description (Tourmaline-BFE interface, Registers).
-The lane partition, the ports, pin order, outline, clocks, modes, latency and
-the beam stream's format are those of release 1.1.
+This is the plan of a functional ECO on release 1.1's routed top, for the
+first of release 1.2's changes: a PRACH tone whose earlier repetitions were
+lost no longer adds an accumulation word that an earlier occasion left in the
+SRAM (Tourmaline-BFE specification, Lost repetitions). Release 1.2 was not
+laid out by this ECO. It also mends two more faults, in the release unit and
+in the beam stream's last flags, and the whole change was laid out by a new
+run of the flow (README, Release 1.2).
 
-Release 1.1's RTL, scripts and constraints stay as they are, so that make
-still rebuilds its databases. The change is a set of patches in ``eco/`` that
-make applies to a copy of the sources, and a scripted ECO on release 1.1's
-final top database with its own sign-off configuration.
+The patches and scripts stay in ``eco/``, outside the build and CI. They
+apply to release 1.1's sources and database and run at commit 4f3d432, where
+``make eco-src`` copies and patches the sources and ``make eco-route`` runs
+the ECO on release 1.1's final top. Their trials are recorded in "Release 1.2
+ECO trials (E1 to E5)". The figures below are those of the plan and of those
+trials.
 
 Logic change
 ------------

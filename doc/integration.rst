@@ -261,7 +261,8 @@ with ``axi_phase``. The phase follows the block's divider, which only the AXI
 reset restarts, so it stays valid through a core reset, and a transaction that
 was accepted before a core reset still receives its response. While the AXI
 reset is asserted ``axi_clk`` runs at the core rate and ``axi_phase`` is high
-in every cycle, but no READY or VALID output of the block is high.
+in every cycle. The edge from which no READY or VALID output is high is given
+in Tourmaline-BFE interface, Top-level ports.
 
 Symbol strobe
 ~~~~~~~~~~~~~
@@ -379,17 +380,15 @@ To power up the block:
 
 The lanes come up by themselves when they lock, and ``LANE_ENABLE`` resets to
 8'hFF. Lanes that run before the first strobe overflow once and are flushed to
-their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits.
-Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS`` after the first symbol. Later you
-can reset one lane, the core or the AXI slave alone (Tourmaline-BFE clocking,
-Resets). The weight SRAMs have no reset, so the weights survive every reset,
-but the active map is empty after a core reset and must be committed again. A
-lane that returns joins the others at the next join point: the end of a
-symbol, the start or end of a flush, or a moment when the release unit is idle
-and no lane holds a word (Tourmaline-BFE specification, Release unit). A lane
-that has lost lock rejoins at the end of the flush that its loss caused, in
-time for the next symbol, so expect ``FLUSH_SEEN`` after a loss of lock as
-well.
+their next marker, which sets ``FLUSH_SEEN`` and the lanes' overflow bits, and
+can set their loss-of-lock bits. Clear ``LANE_ERRORS`` and ``BLOCK_ERRORS``
+after the first symbol. Later you can reset one lane, the core or the AXI
+slave alone (Tourmaline-BFE clocking, Resets). The weight SRAMs have no reset,
+so the weights survive every reset, but the active map is empty after a core
+reset and must be committed again. A lane that returns joins the others at
+the next join point: the end of a symbol, the start or end of a flush, or a
+moment when the release unit is idle and no lane holds a word (Tourmaline-BFE
+specification, Release unit). A loss of lock can also set ``FLUSH_SEEN``.
 
 Software sequence
 -----------------
@@ -402,8 +401,8 @@ any lane that you do not use.
 Each lane has its own sixteen weight sets of eight words, one word for each
 MAC cycle. For example, lane 2, set 5, MAC cycle 3 is word 5 x 8 + 3 = 43 of
 lane 2, at byte address 0x2000 + 0x800 + 8 x 43 = 0x2958 for units 0 and 1 and
-0x295C for units 2 and 3. Write only weight sets that no active map entry
-uses.
+0x295C for units 2 and 3. Write only weight sets that no active map entry or
+running PRACH occasion uses.
 
 To change the occasion map:
 
@@ -423,7 +422,8 @@ edge at which that strobe is sampled.
 
 To replace the weights of an entry in service, load the new weights into an
 idle set, commit a map whose entry names the new set, and wait until
-``COMMIT`` reads 0. The old set is then idle and can be rewritten.
+``COMMIT`` reads 0. The old set is then idle and can be rewritten, unless a
+running PRACH occasion uses it, which it does until the occasion ends.
 
 A PRACH occasion runs to its end once it has started, whatever is committed
 meanwhile. To start a new occasion, commit a PRACH entry whose occasion number

@@ -25,14 +25,15 @@ port                   width  direction  edge     clock and use
 ``beam_tdata``         64     out        north    I in 31:0, Q in 63:32, ``core_clk``
 ``beam_tuser``         24     out        north    tone, beam, occasion and kind
 ``beam_tvalid``        1      out        north    one beam word
-``beam_tlast``         1      out        north    beam 7 of the last tone of an occasion
+``beam_tlast``         1      out        north    beam 7 of the last tone of a map entry
 =====================  =====  =========  =======  ===========================================
 
 The AXI4-Lite slave has 14-bit byte addresses, 32-bit data and byte strobes, and
 no protection signals. It accepts one write and one read at a time, and the
-write address and data may arrive in either order. No VALID output is high
-while the AXI reset is asserted. No READY output is high while the AXI reset
-is asserted, nor at an ``axi_clk`` edge at which the core registers are in
+write address and data may arrive in either order. No READY or VALID output
+is high from the first ``axi_clk`` edge at or after F + 2, F being the first
+``core_clk`` edge that samples ``axi_rst_n`` low, until the AXI reset ends. No
+READY output is high at an ``axi_clk`` edge at which the core registers are in
 reset. A transfer that the slave accepts before a core reset lands in the core
 registers before they are reset, so a write takes effect and is then cleared,
 and a read returns the value from before the reset. Every transfer that has
@@ -49,6 +50,8 @@ after F + 2                          Every READY output is low after A.
 A + 2 to B + 1                       The core registers are reset.
 B, the first ``axi_clk`` edge at or  The slave sees the reset end. READY can
 after L + 3                          rise after B.
+B + 2                                The first edge at which ``symbol_strobe``
+                                     is taken.
 ===================================  ==========================================
 
 No transfer is therefore accepted at the ``axi_clk`` edges after A up to and
@@ -79,12 +82,17 @@ address    name            access  fields
                                    occasion running, 17 commit pending,
                                    18 symbol in progress, 19 flush in progress
 0x0010     LANE_ERRORS     W1C     7:0 overflow, 15:8 underflow, 23:16 loss of
-                                   lock, one bit per lane, sticky
+                                   lock, one bit per lane, sticky. A
+                                   loss-of-lock bit is set whenever a locked
+                                   lane loses lock, by its rx reset too, in
+                                   or between symbols.
 0x0014     BLOCK_ERRORS    W1C     0 STROBE_ERROR, 1 COMMIT_ERROR,
                                    2 FLUSH_SEEN, 3 SHADOW_WRITE_ERROR,
                                    4 PRACH_LOST, sticky
 0x0018     PRACH_STATUS    RO      7:0 running or last occasion number,
-                                   11:8 repetitions done, 12 running
+                                   11:8 symbols that the occasion has
+                                   started (the repetition count once it has
+                                   ended), 12 running
 0x001C     PRACH_LAST      RO      last completed occasion: 7:0 occasion
                                    number, 11:8 REACHED (repetitions that
                                    reached every tone), 12 LOST
@@ -98,12 +106,14 @@ address    name            access  fields
                                    63:32 at + 4
 =========  ==============  ======  ===============================================
 
-Registers are reset by the domain that holds them. CONTROL's pending flag,
-LANE_ENABLE, STATUS, both error registers, PRACH_STATUS and PRACH_LAST are in
-the ``core_clk`` domain and reset by the core reset. The shadow map is in the
-``axi_clk`` domain and reset by the AXI reset, which clears every VALID bit.
-The weight SRAMs have no reset, so the weights survive every reset, while the
-active map is empty after a core reset and must be committed again.
+Address bits 1:0 are ignored. Every register resets to zero except ID and
+LANE_ENABLE. Registers are reset by the domain that holds them. CONTROL's
+pending flag, LANE_ENABLE, STATUS, both error registers, PRACH_STATUS and
+PRACH_LAST are in the ``core_clk`` domain and reset by the core reset. The
+shadow map is in the ``axi_clk`` domain and reset by the AXI reset, which
+clears the shadow map to zero. The weight SRAMs have no reset, so the weights
+survive every reset, while the active map is empty after a core reset and
+must be committed again.
 
 Write strobes act by byte. LANE_ENABLE, BLOCK_ERRORS and ``CONTROL.COMMIT``
 take a write only when the strobe of byte 0 is set, and LANE_ERRORS clears
@@ -241,7 +251,7 @@ checks it.
      - The read returns the old word in the project's model of the macro.
        The kit's view of ``fakeregfile_128x64`` states no rule, so the outcome
        in silicon is not known. Software writes only weight sets that no
-       active map entry uses.
+       active map entry or running PRACH occasion uses.
      - Not checked.
    * - Weight writes to a set that an active entry uses
      - The tones read meanwhile take a mix of old and new words, or of the old
@@ -263,7 +273,9 @@ checks it.
      - Not checked.
    * - Two strobes before a symbol starts
      - The unit is armed once. A strobe sampled at the core edge before the
-       symbol's start edge arms the unit again for the following symbol.
+       symbol's start edge arms the unit again for the following symbol. A
+       strobe sampled at the start edge itself sets STROBE_ERROR and arms the
+       unit for the following symbol.
      - Not checked.
    * - An overflow during a symbol
      - A flush starts. Every lane drops the symbol, the arm is kept, and
@@ -279,10 +291,10 @@ checks it.
        overflow bit.
      - Not checked.
    * - A LANE_ENABLE bit cleared or set during a symbol
-     - A cleared lane leaves the release set from the second core edge after
-       the write's handshake, and the symbol goes on without it. A set lane
-       joins at the next join point (Tourmaline-BFE specification, Release
-       unit).
+     - A cleared lane is left out of every release from the third core edge
+       after the write's handshake, and the symbol goes on without it. A set
+       lane joins at the next join point (Tourmaline-BFE specification,
+       Release unit).
      - Not checked in mid-symbol.
    * - A lane that goes down during a symbol (its rx reset, loss of lock)
      - The lane leaves the release set at once and rejoins at a join point
@@ -320,9 +332,10 @@ checks it.
      - The lane goes down and comes up again with both pointers at zero.
      - ``reset_cycles``
    * - The core reset in mid-traffic
-     - ``beam_tvalid`` falls, the symbol is lost, every lane goes down and
-       comes up again, the weights and the shadow map are kept, and the
-       active map is empty.
+     - ``beam_tvalid`` falls, possibly within a tone, which then has no
+       ``beam_tlast``. The symbol is lost, every lane goes down and comes up
+       again, the weights and the shadow map are kept, and the active map is
+       empty.
      - ``resets``. That the shadow map is kept is not checked.
    * - The AXI reset in mid-traffic
      - The beam stream goes on. The shadow map clears.

@@ -32,7 +32,9 @@ header (1:0)    block         payload
 ``2'b01``       control       scrambled idle block (P[7:0] = 8'h1E after
                               descrambling, rest zero), or the alignment
                               marker, which is not scrambled
-``2'b00/11``    invalid       counts against block lock
+``2'b00/11``    invalid       counts against block lock and is not
+                              written. Its payload enters the descrambler
+                              history.
 ==============  ============  ==============================================
 
 The alignment marker is a control block whose raw payload equals
@@ -43,9 +45,10 @@ has passed through the descrambler.
 
 Data and idle payloads are scrambled with the self-synchronous polynomial
 x^58 + x^39 + 1 in line order: the line bit is s_i = p_i xor s_(i-39) xor
-s_(i-58), where s is the sequence of scrambled payload bits of data and idle
-blocks only. The descrambler recovers p_i = s_i xor s_(i-39) xor s_(i-58).
-Sync headers and marker payloads never enter the history.
+s_(i-58), where s is the sequence of scrambled payload bits of every block
+except the alignment marker, invalid blocks included. The descrambler recovers
+p_i = s_i xor s_(i-39) xor s_(i-58). Sync headers and marker payloads never
+enter the history.
 
 A descrambled data payload holds two antennas, each 16-bit two's complement I
 and Q:
@@ -75,8 +78,9 @@ sync-header state machine of IEEE 802.3 clause 49 in a reduced form:
 
 * Out of lock, every invalid header slips the offset by one bit and restarts
   the count. After 64 consecutive valid headers the lane is locked.
-* In lock, a window of 64 headers with 16 or more invalid ones loses lock,
-  and the search restarts at the next offset.
+* In lock, each of the consecutive, non-overlapping windows of 64 headers
+  that holds 16 or more invalid ones loses lock, and the search restarts at
+  the next offset.
 
 A lane locks from any of the 66 offsets.
 
@@ -135,9 +139,7 @@ Lanes that are enabled and up join only at these points:
 * when a flush starts and when it ends,
 * while the unit is idle and no lane of the set holds a word.
 
-A lane that loses lock therefore rejoins at the end of the flush that its
-loss caused, in time for the next symbol.
-
+A lane that loses lock rejoins at the next join point once it is up again.
 This keeps a lane that returns in mid-symbol out until its writing has
 restarted at a marker, so the others are not stalled.
 
@@ -147,6 +149,10 @@ starts the symbol, clears the arm and releases tone 0. It then releases tone k
 whenever every lane of the set holds a whole tone beyond the tones in flight,
 at most one tone in 8 cycles, tagged or not. After tone 3,275 it is idle
 again. If the set becomes empty during a symbol, the symbol is abandoned.
+A released tone that no lane of the set reads, because every lane of the set
+went down before its read command reached it, is not sent and does not count
+as reached. The symbol is abandoned at that tone, and a PRACH repetition is
+lost there.
 
 A release broadcasts a read command to every lane of the set. Untagged tones
 are read and dropped. Every lane reads the tone in the same cycle, so lane
@@ -348,7 +354,8 @@ one.
 Lost repetitions
 ~~~~~~~~~~~~~~~~
 
-A repetition reaches a tone when its symbol releases that tone. Tones are
+A repetition reaches a tone when its symbol releases that tone and a lane of
+the release set reads it (Release unit). Tones are
 released in order, so a symbol that is abandoned, or cleared by a flush, before
 tone c reaches the tones below c and none from c on. A loss after the
 occasion's last tone costs nothing.
@@ -357,7 +364,8 @@ The accumulation SRAMs have no reset and keep the words of earlier occasions,
 so the map keeps a count W of the occasion's tones, from its first, that a
 repetition has reached since the occasion started. W is cleared at the edge
 that starts the occasion's first symbol, which also releases its tone 0, and
-grows by one at the edge after each release of the tone at offset W. A PRACH
+grows by one at the fifth edge after each release of the tone at offset W
+that a lane reads. A PRACH
 tone at offset k < W reads its word and adds to it. A tone at k >= W takes
 zero in place of its word, as a first repetition does. Every repetition but
 the last writes the words of the tones that it reaches, so the total of a
@@ -391,16 +399,17 @@ non-empty loses no repetition: the tones released without it reach the
 combiner, their totals lack that lane's share, and only LANE_ERRORS reports
 it.
 
-R counts the occasion's repetitions that released its last tone, and with it
-every tone. R is cleared with W and grows at the edge after each release of
-the last tone. Let E be the edge at which the release unit ends the
-occasion's last symbol (its last release, an abandon or a flush). At E + 2,
-R, the occasion number and a LOST flag (R below the repetition count) are
-loaded into PRACH_LAST, where they stay until the next occasion ends, and a
-LOST occasion sets PRACH_LOST in BLOCK_ERRORS (Tourmaline-BFE interface,
-Registers). E + 2 is the earliest edge at which the next occasion can start,
-after an abandon whose lanes join again at once, and the load takes the values
-from before that edge.
+R counts the occasion's repetitions that reached its last tone, and with it
+every tone. R is cleared with W and grows at the fifth edge after each release
+of the last tone that a lane reads. Let E be the edge at which the release
+unit ends the occasion's last symbol (its last release, an abandon or a
+flush). At E + 6, or at the edge that starts the next occasion if that comes
+first, R, the occasion number and a LOST flag (R below the repetition count)
+are loaded into PRACH_LAST, where they stay until the next occasion ends, and
+a LOST occasion sets PRACH_LOST in BLOCK_ERRORS (Tourmaline-BFE interface,
+Registers). The next occasion can start as early as E + 2, after an abandon
+whose lanes join again at once, and the load takes the values from before
+that edge.
 
 A testbench cannot see c or E at the ports. It judges a lost repetition by its
 outcome: the totals that the tones send must match the table above with one
@@ -437,7 +446,10 @@ tuser bits  field
 23          kind, 1 for PRACH
 ==========  ==================================================
 
-``beam_tlast`` marks beam 7 of the last tone of an occasion in the symbol.
+``beam_tlast`` marks beam 7 of the last tone that each map entry, or the
+running PRACH occasion, keeps in the symbol, so two SRS entries with one
+occasion number each end with it. An occasion cut in a symbol before its last
+tone (abandon, flush or core reset) has no ``beam_tlast`` in that symbol.
 
 Clocks and resets
 -----------------

@@ -21,8 +21,8 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 | target | limit | measured |
 |---|---|---|
-| setup and hold, every mode and corner | met | lane +14.7 ps and +9.2 ps, top +2.0 ps and +3.6 ps |
-| flat timing of the whole design | met | func +14.7 ps and +9.2 ps, shift +298.8 ps and +9.2 ps (setup and hold) |
+| setup and hold, every mode and corner | met | lane +14.7 ps and +9.2 ps, top +2.0 ps and +3.6 ps (top an estimate, typical-only SRAM views) |
+| flat timing of the whole design | met | estimate: func +14.7 ps and +9.2 ps, shift +298.8 ps and +9.2 ps (setup and hold) |
 | core_clk insertion and skew | 595 ps, 100 ps | 462.4 ps and 91.3 ps at SS, 80.2 ps at TT, 74.0 ps at FF |
 | axi_clk insertion and skew | 420 ps, 80 ps | 392.3 ps, 24.8 ps |
 | rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps |
@@ -32,7 +32,7 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 | utilization, lane and top band, placed | 58%, 53% | 54.9%, 53.8% (ceilings 58.06% and 54.16%, half an outline step over the target); 57.1% and 54.7% routed |
 | SLVT share, lane and top | 28% | 9.9%, 4.3% |
 | channels between lanes | 10 um | 5.112 um |
-| static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, 1.68% (SRAMs at 5 mW) |
+| static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, estimate 1.68% (SRAMs at 5 mW) |
 | cycle 0 to last beam at the north port | 26 cycles, constant | 23, spread 0 |
 | MAC cycles per tone | 11 | 8 |
 | random lane skews and rx_clk phases | constant latency, no overflow or underflow | 100 of 100 seeds, latency 23, 0 overflows and underflows (commit e2ae61e) |
@@ -40,7 +40,7 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 | coverage of lines and branches | 90% | top 99.78% and 99.37%, lane 100% |
 | mutants caught at the release | the sign-off command's draw | top 30 of 30 and 19 of 20 control, lane 29 of 30 and 15 of 20 |
 | DRC, LVS, hand-off views read back and timed | clean, every view | passed at both levels |
-| power with the bench workload, TT | none | 181.3 mW, lane 11.0 mW |
+| power with the bench workload, TT | none | estimate 181.3 mW, lane 11.0 mW |
 
 ## Release 1.1
 
