@@ -23,6 +23,7 @@ package bfe_tb_pkg;
     int pause_length;
     int idle_every;
     int idle_count;
+    int sent_words;
 
     function new(string name, longint start, bfe_symbol symbol, int pause_at, int pause_length, int idle_every,
                  int idle_count = 1);
@@ -33,6 +34,12 @@ package bfe_tb_pkg;
       this.pause_length = pause_length;
       this.idle_every = idle_every;
       this.idle_count = idle_count;
+      sent_words = DATA_WORDS;
+    endfunction
+
+    // The lanes send only the first words of a symbol that is abandoned before them, and the next marker follows.
+    function void shorten(int words);
+      sent_words = words;
     endfunction
 
     // Before data word w come idle_count idles if w is a multiple of idle_every, and the pause if w is pause_at.
@@ -45,7 +52,7 @@ package bfe_tb_pkg;
     endfunction
 
     function longint end_index();
-      return data_index(DATA_WORDS - 1);
+      return data_index(sent_words - 1);
     endfunction
   endclass
 
@@ -153,7 +160,7 @@ package bfe_tb_pkg;
       end
       block = encoder.data_block(s.symbol.payload(lane, next_word));
       next_word++;
-      if (next_word == DATA_WORDS) begin
+      if (next_word == s.sent_words) begin
         in_segment = 0;
         segment++;
       end else begin
@@ -248,6 +255,11 @@ package bfe_tb_pkg;
         s = symbols[0];
         want = s.words[s.next];
         if (want == word || !s.cut_ok) break;
+
+        // A symbol may end early, but never on a tone that carries no lane's share
+        if (word.user == want.user && word.data == '0 && want.data != '0)
+          bfe_log::error($sformatf("%s tone %0d beam %0d at edge %0d left with I = Q = 0, a tone that no lane read",
+                                   s.name, tone, beam, at_edge));
         retire_head(1);
       end
       if (want != word) begin

@@ -318,12 +318,23 @@
     symbol_strobe = 0;
   endtask
 
+  // Trials of every rx reset together
+  localparam int TOGETHER_TRIALS = 8;
+  localparam int TOGETHER_TONE = 120;
+  localparam int TOGETHER_SENT = 220;
+  localparam int TOGETHER_DELAY_PS[4] = '{1000, 1900, 1400, 2400};
+
   // Every reset together from a random start, then each reset alone in mid-traffic, each followed by an access.
   // Tones 0 to 1499 are tagged, so every beam word of a symbol has left before its core reset.
   task automatic test_resets();
     bfe_segment segment[3];
     bfe_expected_symbol expected[3];
+    bfe_segment trial;
+    bfe_segment previous;
+    longint strobe_edge;
     logic [31:0] value;
+    string part;
+    int cut;
     note("random start, then every reset together at its minimum length");
     random_start();
     all_resets_pulse();
@@ -379,6 +390,31 @@
     check_errors("after the core reset", 0, 0, 0, 0);
     run_symbol(segment[2], segment[1], 1, expected[2]);
     settle();
+    check_errors("after the core reset alone", 0, 0, 0, 0);
+
+    // Every rx reset in one instant near tone 120. The lane that paces the release goes down first and the others
+    // one to three core cycles later, so a tone is released as the last of them leaves. It must reach one of them,
+    // or not be sent. Each trial has another pacing lane and delay and its own point of the tone's two words.
+    note("every rx reset together, the pacing lane first");
+    rx_reset_together(0, TOGETHER_DELAY_PS[0]);
+    wait_lanes_up(8'hFF, "before the trials");
+    previous = segment[2];
+    for (int k = 0; k < TOGETHER_TRIALS; k++) begin
+      part = $sformatf("every rx reset together, trial %0d, lane %0d first by %0d ps", k, k % LANES,
+                       TOGETHER_DELAY_PS[k % 4]);
+      trial = add_symbol(new_symbol(), 10);
+      trial.shorten(2 * TOGETHER_SENT);
+      scoreboard.start_capture();
+      fire_strobe(normal_strobe_time(trial, previous), strobe_edge);
+      wait_before_rise(k % LANES, latest_arrival(trial.data_index(2 * TOGETHER_TONE + 1))
+                                  + 2.0 * rx_period * real'(k) / real'(TOGETHER_TRIALS));
+      note($sformatf("%s: %s strobed at edge %0d, every rx reset asserted", part, trial.name, strobe_edge));
+      rx_reset_together((k + 1) % LANES, TOGETHER_DELAY_PS[(k + 1) % 4]);
+      wait_lanes_up(8'hFF, part);
+      judge_lanes_down(part, trial, 0, cut);
+      check_errors(part, 24'hFF_0000, 24'hFF_0000, 0, 0);
+      previous = trial;
+    end
     check_errors("end of the reset run", 0, 0, 0, 0);
   endtask
 
@@ -839,6 +875,13 @@
     clear_entry(5);
     write_entry(7, 1, 1, 0, 139, 1, 8, 2);
     write_entry(2, 1, 0, 2000, 100, 1, 2, 1);
+
+    // Entries whose configured last tone another one takes, so each must end on the last tone that it keeps:
+    // entry 0 takes tones 2080 to 2099 of entry 2, occasion 5 takes tones 300 to 310 of entry 5, and entry 1
+    // takes tones 1 to 4 of entry 3, which keeps tone 0 alone.
+    write_entry(0, 1, 0, 2080, 40, 1, 30, 1);
+    write_entry(5, 1, 0, 250, 61, 0, 31, 1);
+    write_entry(3, 1, 0, 0, 5, 1, 4, 1);
     write_reg(map_address(6, 1), entry_word1(0, 6, 1));
     commit_at_strobe(segment[1], segment[0], strobe_edge);
     expect_symbol(segment[1], 8'hFF, strobe_edge, 0, 0, expected[1]);
@@ -1545,6 +1588,169 @@
     wait_lanes_up(8'hFF, $sformatf("enabled again after %s", segment.name));
   endtask
 
+  // Assert every rx reset in one instant and hold each for at least eight cycles of its own rx_clk. Meanwhile take
+  // up the lane settings of the next trial: the pacing lane six words behind the others, and their rx_clk edges
+  // later than its own by the delay, so that it goes down first and they follow a few core cycles later.
+  task automatic rx_reset_together(int pacing, int delay_ps);
+    int base;
+    rx_rst_n = '0;
+    base = random.range(0, 5119);
+    for (int l = 0; l < LANES; l++) begin
+      skew[l] = (l == pacing) ? 6 : random.range(0, 5);
+      rx_phase[l] = real'((base + ((l == pacing) ? 0 : delay_ps + random.range(0, 300))) % 5120) / 1000.0;
+      source[l].skew = skew[l];
+    end
+    busy_lanes = LANES;
+    for (int l = 0; l < LANES; l++) begin
+      automatic int lane_index = l;
+      fork
+        begin
+          repeat (9) rx_fall(lane_index);
+          rx_rst_n[lane_index] = 1;
+          busy_lanes--;
+        end
+      join_none
+    end
+    wait (busy_lanes == 0);
+  endtask
+
+  // Wait until just before the first rx_clk rise of the lane at or after time t, so that the lane samples a reset
+  // asserted then ahead of the others
+  task automatic wait_before_rise(int lane, real t);
+    real rise;
+    rise = rx_phase[lane] + $ceil((t - rx_phase[lane]) / rx_period) * rx_period;
+    wait_until(rise - 0.25);
+  endtask
+
+  // Compare the eight beam words from first on with the sums of one set of lanes
+  function automatic bit shares_match(longint share_i[LANES][BEAMS], longint share_q[LANES][BEAMS],
+                                      logic [7:0] lanes, beam_word_t words[$], int first);
+    longint sum_i;
+    longint sum_q;
+    for (int b = 0; b < BEAMS; b++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!lanes[l]) continue;
+        sum_i += share_i[l][b];
+        sum_q += share_q[l][b];
+      end
+      if (words[first + b].data != {32'(wrap(sum_q, 29)), 32'(wrap(sum_i, 29))}) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Judge a captured symbol in which every lane went down. The tones released while every lane was up carry every
+  // share. The last two tones sent may lack the shares of the lanes already down, which then stay out of every
+  // later tone, but no tone may leave with the share of no lane. Tags and beam_tlast are those of the whole symbol.
+  // Only SRS tones and occasions of one repetition are judged, since their totals are the sums themselves.
+  // Returns the first tone not released, and the model goes on with that cut.
+  task automatic judge_lanes_down(input string part, input bfe_segment segment, input int set, output int cut);
+    bfe_model trial;
+    bfe_expected_symbol whole;
+    beam_word_t seen[$];
+    longint sum_i[BEAMS];
+    longint sum_q[BEAMS];
+    longint share_i[LANES][BEAMS];
+    longint share_q[LANES][BEAMS];
+    logic [7:0] lanes;
+    logic [7:0] kept;
+    bit failed;
+    bit zero;
+    bit whole_match;
+    int first;
+    int tone;
+    int tones;
+    int partial;
+    int first_partial;
+    wait_until(latest_arrival(segment.end_index()) + 400.0);
+    settle();
+    scoreboard.capturing = 0;
+    seen = scoreboard.captured;
+    trial = model.copy();
+    whole = trial.symbol_start(segment.symbol, 8'hFF, segment.name);
+    lanes = 8'hFF;
+    failed = 0;
+    cut = 0;
+    tones = 0;
+    partial = 0;
+    first_partial = 0;
+    first = 0;
+    while (!failed && first < seen.size()) begin
+      if (first + BEAMS > seen.size() || first + BEAMS > whole.words.size()) begin
+        bfe_log::error($sformatf("%s: word %0d is extra: %s", part, first, word_text(seen[first])));
+        failed = 1;
+        break;
+      end
+      tone = int'(whole.words[first].user[11:0]);
+
+      // Tags, beam_tlast and consecutive cycles as in the whole symbol
+      zero = 1;
+      whole_match = 1;
+      for (int b = 0; b < BEAMS; b++) begin
+        if (seen[first + b].user != whole.words[first + b].user
+            || seen[first + b].last != whole.words[first + b].last
+            || (b > 0 && scoreboard.captured_edges[first + b] != scoreboard.captured_edges[first + b - 1] + 1)) begin
+          bfe_log::error($sformatf("%s: word %0d is %s, expected %s", part, first + b, word_text(seen[first + b]),
+                                   word_text(whole.words[first + b])));
+          failed = 1;
+          break;
+        end
+        if (seen[first + b].data != '0) zero = 0;
+        if (seen[first + b].data != whole.words[first + b].data) whole_match = 0;
+      end
+      if (failed) break;
+      if (zero) begin
+        bfe_log::error($sformatf("%s: tone %0d left with I = Q = 0 on every beam, a tone that no lane read", part,
+                                 tone));
+        failed = 1;
+        break;
+      end
+
+      // Every share, else the set of the lanes still in that gives the sums
+      kept = 8'h00;
+      if (whole_match && lanes == 8'hFF) begin
+        kept = 8'hFF;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          trial.tone_sums(segment.symbol, 8'(1 << l), tone, set, sum_i, sum_q);
+          for (int b = 0; b < BEAMS; b++) begin
+            share_i[l][b] = sum_i[b];
+            share_q[l][b] = sum_q[b];
+          end
+        end
+        for (int m = 255; m > 0; m--) begin
+          if ((8'(m) & ~lanes) == 0 && shares_match(share_i, share_q, 8'(m), seen, first)) begin
+            kept = 8'(m);
+            break;
+          end
+        end
+      end
+      if (kept == 8'h00) begin
+        bfe_log::error($sformatf("%s: tone %0d matches the shares of no set of lanes %h, beam 0 %s", part, tone,
+                                 lanes, word_text(seen[first])));
+        failed = 1;
+        break;
+      end
+      if (kept != 8'hFF) begin
+        if (partial == 0) first_partial = tones;
+        partial++;
+        note($sformatf("%s: tone %0d carries the shares of lanes %h", part, tone, kept));
+      end
+      lanes = kept;
+      tones++;
+      cut = tone + 1;
+      first += BEAMS;
+    end
+    note($sformatf("%s: %0d tones up to tone %0d, %0d of them without every lane", part, tones, cut - 1, partial));
+
+    // The lanes go down within a few core cycles, so only the last two tones sent may lack a share
+    if (partial > 0 && tones - first_partial > 2)
+      bfe_log::error($sformatf("%s: a tone without every lane's share %0d tones before the last one sent", part,
+                               tones - first_partial - 1));
+    void'(model.symbol_start(segment.symbol, 8'hFF, segment.name, cut));
+  endtask
+
   // Outcome class of a cut: every cut between the SRS tones and the first PRACH tone, and every cut beyond the
   // last, give one outcome.
   function automatic int cut_class(int cut);
@@ -1735,11 +1941,21 @@
       bfe_log::error($sformatf("%s: BLOCK_ERRORS %h after the W1C write, PRACH_LOST must be clear", part, value));
   endtask
 
+  // Trials at an occasion's last tone, each at a rise of the pacing lane's rx_clk after that tone's last word
+  localparam int LAST_TONE_TRIALS = 8;
+  localparam int LAST_TONE_RISE[LAST_TONE_TRIALS] = '{1, 2, 1, 2, 0, 1, 2, 3};
+
   task automatic test_prach_loss();
     bfe_segment first;
     bfe_segment second;
     bfe_segment third;
     bfe_segment previous;
+    bfe_segment trial;
+    string part;
+    int count;
+    int last;
+    int cut;
+    bit reached;
     bfe_expected_symbol expected;
     longint strobe_edge;
     logic [31:0] value;
@@ -1949,5 +2165,38 @@
     add_step(third);
     note($sformatf("%s expected to start on the kept arm", third.name));
     finish_part("occasion 11, flush while idle and armed", 11, 2, 0, 0, 0, 0);
+    check_errors("after the flush while idle and armed", 0, 0, 0, 0);
+
+    // Occasions of one repetition, with every rx reset together around the time that the occasion's last tone
+    // reaches the pins, the lane that paces the release first. A last tone that reaches no lane is not sent, and
+    // the repetition is then lost at that tone.
+    note("every rx reset together at the last tone of an occasion, the pacing lane first");
+    rx_reset_together(0, TOGETHER_DELAY_PS[0]);
+    wait_lanes_up(8'hFF, "before the last-tone trials");
+    previous = third;
+    for (int k = 0; k < LAST_TONE_TRIALS; k++) begin
+      count = 24 + 8 * k;
+      last = LOSS_FIRST + count - 1;
+      part = $sformatf("occasion %0d on tones %0d to %0d, every rx reset together, lane %0d first by %0d ps", 12 + k,
+                       LOSS_FIRST, last, k % LANES, TOGETHER_DELAY_PS[k % 4]);
+      write_entry(0, 1, 1, LOSS_FIRST, count, 0, 12 + k, 1);
+      commit();
+      trial = add_symbol(new_symbol(), 10);
+      trial.shorten(2 * (last + 80));
+      scoreboard.start_capture();
+      fire_strobe(normal_strobe_time(trial, previous), strobe_edge);
+      wait_before_rise(k % LANES, latest_arrival(trial.data_index(2 * last + 1))
+                                  + real'(LAST_TONE_RISE[k]) * rx_period - 0.5);
+      note($sformatf("%s: %s strobed at edge %0d, every rx reset asserted %.2f ns after tone %0d at the pins", part,
+                     trial.name, strobe_edge, $realtime - latest_arrival(trial.data_index(2 * last + 1)), last));
+      rx_reset_together((k + 1) % LANES, TOGETHER_DELAY_PS[(k + 1) % 4]);
+      wait_lanes_up(8'hFF, part);
+      judge_lanes_down(part, trial, 0, cut);
+      reached = cut > last;
+      check_prach_last(part, 12 + k, reached, !reached);
+      check_errors(part, 24'hFF_0000, 24'hFF_0000, reached ? 5'b00000 : 5'b10000, 0);
+      write_reg(ADDR_BLOCK_ERRORS, 32'h1 << PRACH_LOST);
+      previous = trial;
+    end
     check_errors("end of the lost repetition run", 0, 0, 0, 0);
   endtask

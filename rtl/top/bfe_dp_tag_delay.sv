@@ -14,7 +14,7 @@ module bfe_dp_tag_delay (
     input  logic        rel_rep_last,
     input  logic        rel_tone_last,
 
-    // release unit, a release that no lane took, at R + 4
+    // release unit, a release that no lane took, at R + 5
     input  logic        rel_unread,
 
     // occasion map, last flag of the SRS tone released at R, from R + 6
@@ -67,7 +67,7 @@ module bfe_dp_tag_delay (
         if (reset) begin
             stage_q <= '0;
         end else begin
-            stage_q <= {stage_q[23:5], stage_q[4] & ~rel_unread, stage_q[3:1], rel_valid & rel_tagged};
+            stage_q <= {stage_q[23:6], stage_q[5] & ~rel_unread, stage_q[4:1], rel_valid & rel_tagged};
         end
     end
 

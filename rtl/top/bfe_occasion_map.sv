@@ -15,7 +15,7 @@ module bfe_occasion_map (
     input  logic         symbol_end,
     input  logic [11:0]  next_tone,
 
-    // tagged releases, the tagged ones that a lane took at R + 4, and the
+    // tagged releases, the tagged ones that a lane took at R + 5, and the
     // release's tags, held until the next release
     input  logic         rel_tagged,
     input  logic         rel_read,
@@ -109,7 +109,7 @@ module bfe_occasion_map (
     logic         written_zero;
     logic [3:0]   reached_q;
     logic         occasion_end;
-    logic [5:0]   end_q;
+    logic [6:0]   end_q;
     logic         end_load;
     logic         reached_short;
     logic [7:0]   last_occasion_q;
@@ -406,7 +406,7 @@ module bfe_occasion_map (
     // Count the occasion's tones, from its first, whose words it has written.
     // Tones are released in order, so the count grows by one with each release
     // of the tone at that offset, and a tone at a lower offset holds a word of
-    // this occasion. Only a release that a lane took counts, four cycles after
+    // this occasion. Only a release that a lane took counts, five cycles after
     // it, which is before the next tone's tag is used.
     assign rel_prach    = rel_read & rel_kind;
     assign written_zero = (written_q != 9'd0);
@@ -425,21 +425,21 @@ module bfe_occasion_map (
         end
     end
 
-    // Load the last occasion six cycles after its end, once a last tone
+    // Load the last occasion seven cycles after its end, once a last tone
     // released in the symbol's last cycle has been counted, or at the start
     // of a new occasion if that comes first. That start is eight cycles after
     // the last release at the earliest, so the count is complete by then.
     assign reached_short = (reached_q != latched_repetitions_q);
-    assign end_load      = end_q[5] | ((|end_q[4:0]) & symbol_start & plan_new);
+    assign end_load      = end_q[6] | ((|end_q[5:0]) & symbol_start & plan_new);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            end_q           <= 6'd0;
+            end_q           <= 7'd0;
             last_occasion_q <= 8'd0;
             last_reached_q  <= 4'd0;
             last_lost_q     <= 1'b0;
         end else begin
-            end_q <= end_load ? 6'd0 : {end_q[4:0], occasion_end};
+            end_q <= end_load ? 7'd0 : {end_q[5:0], occasion_end};
             if (end_load) begin
                 last_occasion_q <= number_q;
                 last_reached_q  <= reached_q;

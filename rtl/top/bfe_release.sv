@@ -38,7 +38,7 @@ module bfe_release (
     output logic [2:0]  rel_entry,
     output logic [7:0]  lane_cmd_flush,
 
-    // whether a lane of the set took the release, at R + 4
+    // whether a lane of the set took the release, at R + 5
     output logic        rel_read,
     output logic        rel_unread,
 
@@ -115,6 +115,7 @@ module bfe_release (
     logic                    rel_held_tagged_q;
     logic                    rel_read_q;
     logic                    rel_unread_q;
+    logic [7:0]              rel_first_q;
     logic                    rel_taken;
 
     logic [7:0]              ready_lanes;
@@ -342,20 +343,25 @@ module bfe_release (
         end
     end
 
-    // Check each release against the lanes' up flags when its command reached
-    // them. The command is sampled by the lane at R + 2, and its up flag of
-    // that cycle shows at R + 3, after the column register. A lane that went
-    // down before then drops the command, so a release that no lane took
-    // carries no data and is not sent.
-    assign rel_taken = |(rel_lanes_q & col_status_up);
+    // Check each release against the lanes' up flags while they read it. A
+    // lane reads the tone's two words in the cycles after R + 2 and R + 3,
+    // and its up flags of those cycles show one cycle later, after the column
+    // register. A lane that is down for either word drops the tone, so a
+    // release that no lane read both words of carries no data and is not
+    // sent.
+    always_ff @(posedge clk) begin
+        rel_first_q <= rel_lanes_q & col_status_up;
+    end
+
+    assign rel_taken = |(rel_first_q & col_status_up);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             rel_read_q   <= 1'b0;
             rel_unread_q <= 1'b0;
         end else begin
-            rel_read_q   <= history_q[3] & rel_held_tagged_q & rel_taken;
-            rel_unread_q <= history_q[3] & ~rel_taken;
+            rel_read_q   <= history_q[4] & rel_held_tagged_q & rel_taken;
+            rel_unread_q <= history_q[4] & ~rel_taken;
         end
     end
 
