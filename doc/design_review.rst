@@ -390,7 +390,7 @@ that the plan left open.
        abandon whose lanes join again at once, the next occasion can start
        at E + 2 and replace the number, so a load at E + 3 reads the new
        occasion.
-     - PRACH_LAST loads at E + 6, or at the edge that starts the next
+     - PRACH_LAST loads at E + 7, or at the edge that starts the next
        occasion if that comes first, from the values before that edge,
        which are still the ended occasion's (Tourmaline-BFE specification,
        Lost repetitions).

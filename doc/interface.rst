@@ -232,7 +232,10 @@ checks it.
      - The running PRACH occasion takes the tone, otherwise the
        lowest-numbered SRS entry that covers it. The other entries leave it
        out.
-     - ``corners`` (an SRS entry over another and over the PRACH occasion)
+       An entry ends with ``beam_tlast`` on the last tone that it keeps.
+     - ``corners`` (an SRS entry over another and over the PRACH occasion),
+       ``map`` (entries that lose their last tone to a lower entry or to the
+       occasion, and an entry that keeps only tone 0)
    * - A PRACH entry committed while an occasion runs
      - The running occasion goes on to its last repetition. An entry with its
        number is that occasion. An entry with a new number starts at the
@@ -299,9 +302,12 @@ checks it.
    * - A lane that goes down during a symbol (its rx reset, loss of lock)
      - The lane leaves the release set at once and rejoins at a join point
        once it is up. If the set becomes empty, the symbol is abandoned and
-       still uses up its PRACH repetition.
-     - ``lanes``, ``resets``. ``prach_loss`` abandons symbols of a PRACH
-       occasion (rows below).
+       still uses up its PRACH repetition. A tone released before the last
+       lanes went down, but read whole by none of them, is not sent, and the
+       repetition is lost at it.
+     - ``lanes``, ``resets`` (every rx reset aimed at a release).
+       ``prach_loss`` abandons symbols of a PRACH occasion (rows below) and
+       aims every rx reset at an occasion's last tone.
    * - A read command that finds a lane's buffer empty
      - The read pointer does not move, the lane's underflow bit is set, and
        the tone's second word is skipped too. The release unit never sends

@@ -149,9 +149,9 @@ starts the symbol, clears the arm and releases tone 0. It then releases tone k
 whenever every lane of the set holds a whole tone beyond the tones in flight,
 at most one tone in 8 cycles, tagged or not. After tone 3,275 it is idle
 again. If the set becomes empty during a symbol, the symbol is abandoned.
-A released tone that no lane of the set reads, because every lane of the set
-went down before its read command reached it, is not sent and does not count
-as reached. The symbol is abandoned at that tone, and a PRACH repetition is
+A released tone that no lane of the set reads whole, because every lane of
+the set went down before reading both of its words, is not sent and does not
+count as reached. The symbol is abandoned at that tone, and a PRACH repetition is
 lost there.
 
 A release broadcasts a read command to every lane of the set. Untagged tones
@@ -364,7 +364,7 @@ The accumulation SRAMs have no reset and keep the words of earlier occasions,
 so the map keeps a count W of the occasion's tones, from its first, that a
 repetition has reached since the occasion started. W is cleared at the edge
 that starts the occasion's first symbol, which also releases its tone 0, and
-grows by one at the fifth edge after each release of the tone at offset W
+grows by one at the sixth edge after each release of the tone at offset W
 that a lane reads. A PRACH
 tone at offset k < W reads its word and adds to it. A tone at k >= W takes
 zero in place of its word, as a first repetition does. Every repetition but
@@ -400,10 +400,10 @@ combiner, their totals lack that lane's share, and only LANE_ERRORS reports
 it.
 
 R counts the occasion's repetitions that reached its last tone, and with it
-every tone. R is cleared with W and grows at the fifth edge after each release
+every tone. R is cleared with W and grows at the sixth edge after each release
 of the last tone that a lane reads. Let E be the edge at which the release
 unit ends the occasion's last symbol (its last release, an abandon or a
-flush). At E + 6, or at the edge that starts the next occasion if that comes
+flush). At E + 7, or at the edge that starts the next occasion if that comes
 first, R, the occasion number and a LOST flag (R below the repetition count)
 are loaded into PRACH_LAST, where they stay until the next occasion ends, and
 a LOST occasion sets PRACH_LOST in BLOCK_ERRORS (Tourmaline-BFE interface,
