@@ -413,7 +413,9 @@ that the plan left open.
      - The ECO removes the fillers, legalizes the new cells with every other
        cell locked, and fills again. The fillers are named under [frozen]
        except, with their reason, and kept out of the cells_removed goal.
-     - the ECO configuration's frozen check
+     - Not run: release 1.2 was laid out by a new run of the flow, which
+       places every cell, so the ECO and its configuration with [frozen]
+       (kept with the ECO's scripts) did not run.
    * - p
      - low
      - New and removed flip-flops change their clock leaf nets, and a leaf
@@ -421,7 +423,8 @@ that the plan left open.
        8.7 ps of skew margin at SS.
      - The ECO measures the core_clk skew across the hierarchy on its
        database, against release 1.1's 91.3 ps at SS.
-     - measure-top on the ECO database
+     - measure-top on release 1.2's final top (clean run C10), which was
+       laid out by a new run rather than the ECO
    * - q
      - low
      - A testbench cannot see the loss point or the end edge at the ports.

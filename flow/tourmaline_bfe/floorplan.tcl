@@ -127,8 +127,10 @@ set band_y0 [expr {$lane_y + $lane_rows * $row_height}]
 # the count nearest the target is taken. The cells' area grows by about 16%
 # from here to the placed design (scan_en tree, port buffers, timing repair:
 # 2,434 to 2,839 um2 in the run that first had scan), so the band is sized
-# for the placed area.
+# for the placed area. No count may take the die over the specification's
+# die area, which then wins over the utilization target.
 set utilization 0.53
+set die_area_limit 79262.0
 set placement_growth 1.16
 set band_load 0.0
 set sram_height 0.0
@@ -152,11 +154,15 @@ set minimum [expr {int(ceil(($sram_height + $sram_halo) / $row_height))}]
 for {set rows $minimum} {$rows < $minimum + 200} {incr rows} {
     set top [expr {$band_y0 + $rows * $row_height}]
     if {abs($top - [snap $top $m4_pitch]) > 1e-6} continue
+    if {$die_width * ($top + $margin) > $die_area_limit} break
     set fill [expr {$band_load / ($core_width * ($top - $lane_top))}]
     if {$best eq "" || abs($fill - $utilization) < $best} {
         set best [expr {abs($fill - $utilization)}]
         set band_rows $rows
     }
+}
+if {$band_rows eq ""} {
+    error "floorplan: no band height fits the die area limit of $die_area_limit um2"
 }
 puts [format "floorplan: %.0f um2 of cells and SRAMs for the band, %d rows" $band_load $band_rows]
 set core_y1 [expr {$band_y0 + $band_rows * $row_height}]
