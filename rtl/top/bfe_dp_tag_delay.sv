@@ -17,7 +17,7 @@ module bfe_dp_tag_delay (
     // release unit, a release that no lane took, at R + 5
     input  logic        rel_unread,
 
-    // occasion map, last flag of the SRS tone released at R, from R + 6
+    // occasion map, last flag of the SRS tone released at R, at R + 9
     input  logic        srs_tone_last,
 
     // combiner, beam b read at R + 15 + b and written at R + 19 + b
@@ -74,16 +74,16 @@ module bfe_dp_tag_delay (
     // Hold the tag in three registers loaded at R + 1, R + 8 and R + 13.
     // Releases are at least 8 cycles apart, so each one holds its tone for the
     // 8 cycles in which the next one may take it. An SRS tone takes its last
-    // flag from the occasion map at R + 7.
+    // flag from the occasion map at R + 9.
     always_ff @(posedge clk) begin
         if (rel_valid && rel_tagged) begin
             entry_q <= release_tag;
         end
         if (stage_q[7]) begin
             middle_q <= entry_q;
-            if (~entry_q.kind) begin
-                middle_q.tone_last <= srs_tone_last;
-            end
+        end
+        if (stage_q[9] && ~middle_q.kind) begin
+            middle_q.tone_last <= srs_tone_last;
         end
         if (stage_q[12]) begin
             beam_q <= middle_q;

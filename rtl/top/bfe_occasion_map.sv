@@ -48,7 +48,7 @@ module bfe_occasion_map (
     output logic         tag_tone_last,
     output logic [2:0]   tag_entry,
 
-    // last flag of the SRS tone released at R, from R + 6
+    // last flag of the SRS tone released at R, from R + 9
     output logic         srs_tone_last
 );
 
@@ -160,13 +160,12 @@ module bfe_occasion_map (
     logic [8:0][11:0]   keep_after;
     logic [8:0]         walk_mask;
     logic [11:0]        walk_end;
-    logic               walk_load_q;
+    logic               walk_start;
     logic               walk_live_q;
     logic               walk_last_q;
     logic [11:0]        walk_tone_q;
-    logic               step_live;
-    logic               step_last;
-    logic [11:0]        step_tone;
+    logic [2:0]         walk_entry_q;
+    logic               walk_prach_q;
     logic               walk_live;
     logic               walk_last;
     logic [11:0]        walk_tone;
@@ -554,65 +553,63 @@ module bfe_occasion_map (
     // any higher entry that covers the tone, and ends when the tone lies past
     // the entry's last (the released tone is its last kept) or in no higher
     // entry (a later tone is kept). Each jump leaves one higher entry behind,
-    // so eight jumps, two a cycle from R + 2, settle the walk before R + 6.
-    // The walk starts one cycle after the release, once a new occasion's
-    // bounds have been latched.
+    // so the walk takes at most eight jumps, one a cycle from R + 1, and its
+    // result stands from R + 9 until the next walk's first jump. A new
+    // occasion's bounds are taken from the active map in the cycle before
+    // they are latched, and the entry and the occasion's presence are kept
+    // for the walk, because the next release and symbol start can change
+    // them before it ends.
     always_comb begin
         for (int entry = 0; entry < 8; entry++) begin
             keep_member[entry] = active_valid_q[entry] & ~active_kind_q[entry];
             keep_first[entry]  = active_first_q[12*entry +: 12];
             keep_last[entry]   = active_last_q[12*entry +: 12];
         end
-        keep_member[8] = symbol_prach_q;
-        keep_first[8]  = latched_first_q;
-        keep_last[8]   = latched_last_q;
+        keep_member[8] = walk_prach_q;
+        keep_first[8]  = latch_load_q ? active_first_q[12*index_q +: 12] : latched_first_q;
+        keep_last[8]   = latch_load_q ? active_last_q[12*index_q +: 12] : latched_last_q;
         for (int entry = 0; entry < 9; entry++) begin
             keep_after[entry] = keep_last[entry] + 12'd1;
-            walk_mask[entry]  = keep_member[entry] & ((entry == 8) || (entry < 32'(rel_entry)));
+            walk_mask[entry]  = keep_member[entry] & ((entry == 8) || (entry < 32'(walk_entry_q)));
         end
-        walk_end = keep_last[rel_entry];
+        walk_end = keep_last[walk_entry_q];
     end
 
-    // take two jumps of the walk
+    // take one jump of the walk
     always_comb begin
-        walk_live = walk_live_q;
+        walk_live = 1'b0;
         walk_last = walk_last_q;
         walk_tone = walk_tone_q;
-        for (int jump = 0; jump < 2; jump++) begin
-            step_live = 1'b0;
-            step_last = walk_last;
-            step_tone = walk_tone;
-            if (walk_live) begin
-                step_last = (walk_tone > walk_end);
-                for (int higher = 8; higher >= 0; higher--) begin
-                    if (walk_mask[higher] && (keep_first[higher] <= walk_tone) && (walk_tone <= keep_last[higher])) begin
-                        step_live = ~step_last;
-                        step_tone = keep_after[higher];
-                    end
+        if (walk_live_q) begin
+            walk_last = (walk_tone_q > walk_end);
+            for (int higher = 8; higher >= 0; higher--) begin
+                if (walk_mask[higher] && (keep_first[higher] <= walk_tone_q) && (walk_tone_q <= keep_last[higher])) begin
+                    walk_live = ~walk_last;
+                    walk_tone = keep_after[higher];
                 end
             end
-            walk_live = step_live;
-            walk_last = step_last;
-            walk_tone = step_tone;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            walk_load_q <= 1'b0;
             walk_live_q <= 1'b0;
         end else begin
-            walk_load_q <= rel_tagged & ~rel_kind;
-            walk_live_q <= walk_load_q | walk_live;
+            walk_live_q <= walk_start | walk_live;
         end
     end
 
+    assign walk_start = rel_tagged & ~rel_kind;
+
     always_ff @(posedge clk) begin
-        if (walk_load_q) begin
-            walk_tone_q <= rel_tone + 12'd1;
-            walk_last_q <= 1'b0;
+        if (walk_start) begin
+            walk_tone_q  <= rel_tone + 12'd1;
+            walk_entry_q <= rel_entry;
+            walk_prach_q <= symbol_prach_q;
         end else begin
-            walk_tone_q <= walk_tone;
+            walk_tone_q  <= walk_tone;
+        end
+        if (walk_live_q) begin
             walk_last_q <= walk_last;
         end
     end
