@@ -838,9 +838,43 @@
     end
   endtask
 
+  // Tones that carry beam_tlast in an expected symbol, against those derived from the map by hand
+  task automatic check_last_tones(bfe_expected_symbol expected, int tones[$]);
+    int seen[$];
+    bit same;
+    foreach (expected.words[i]) if (expected.words[i].last) seen.push_back(int'(expected.words[i].user[11:0]));
+    same = seen.size() == tones.size();
+    foreach (seen[i]) if (same && seen[i] != tones[i]) same = 0;
+    if (!same) bfe_log::error($sformatf("%s: the model puts beam_tlast on tones%s, derived from the map%s",
+                                        expected.name, tone_list(seen), tone_list(tones)));
+    else note($sformatf("%s: beam_tlast expected on tones%s", expected.name, tone_list(seen)));
+  endtask
+
+  function automatic string tone_list(int tones[$]);
+    string listed;
+    listed = "";
+    foreach (tones[i]) listed = {listed, $sformatf(" %0d", tones[i])};
+    return listed;
+  endfunction
+
+  // Eight pieces over tones 2520 to 2600 of entry 7, each overlapping the next by two tones, so that the walk
+  // from tone 2519 takes eight jumps. The occasion latched in the symbol before is the third piece. With a gap,
+  // entry 1 starts at tone 2593 and leaves tone 2592 to entry 7.
+  task automatic write_staircase(bit gap);
+    write_entry(7, 1, 0, 2500, 101, 1, 57, 1);
+    write_entry(3, 1, 0, 2520, 12, 0, 53, 1);
+    write_entry(6, 1, 0, 2530, 12, 1, 56, 1);
+    write_entry(0, 1, 0, 2550, 12, 0, 50, 1);
+    write_entry(5, 1, 0, 2560, 12, 1, 55, 1);
+    write_entry(2, 1, 0, 2570, 12, 0, 52, 1);
+    write_entry(4, 1, 0, 2580, 12, 1, 54, 1);
+    if (gap) write_entry(1, 1, 0, 2593, 8, 0, 51, 1);
+    else write_entry(1, 1, 0, 2590, 11, 0, 51, 1);
+  endtask
+
   task automatic test_map();
-    bfe_segment segment[3];
-    bfe_expected_symbol expected[3];
+    bfe_segment segment[7];
+    bfe_expected_symbol expected[7];
     logic [31:0] value;
     longint strobe_edge;
     power_up();
@@ -894,7 +928,59 @@
     run_symbol(segment[2], segment[1], 0, expected[2]);
     wait_cycles(100);
     check_prach_status("occasion 8 from the active map", 1, 8);
+
+    // Touching chains in the last repetition of occasion 8. Entry 7 loses tones 1100 to 1199 to entries 5, 6, 3
+    // and 4, and entry 6 loses tones 1140 to 1169 to entries 0, 1 and 2.
+    segment[3] = add_symbol(new_symbol());
+    write_entry(7, 1, 0, 1000, 200, 1, 57, 1);
+    write_entry(5, 1, 0, 1100, 20, 0, 55, 1);
+    write_entry(6, 1, 0, 1120, 50, 1, 56, 1);
+    write_entry(3, 1, 0, 1170, 15, 0, 53, 1);
+    write_entry(4, 1, 0, 1185, 15, 1, 54, 1);
+    write_entry(0, 1, 0, 1140, 10, 0, 50, 1);
+    write_entry(1, 1, 0, 1150, 10, 1, 51, 1);
+    write_entry(2, 1, 0, 1160, 10, 0, 52, 1);
+    commit();
+    run_symbol(segment[3], segment[2], 0, expected[3]);
+    check_last_tones(expected[3], '{138, 1099, 1119, 1139, 1149, 1159, 1169, 1184, 1199});
+
+    // Nested pieces, and occasion 40 of three repetitions latched from entry 7. Entries 0 (common start) and 1
+    // (inside) cut into entry 2, which covers the top of entry 5. Entry 4 shares the occasion's first tone and
+    // keeps no tone, and the occasion and entry 3 cover the top of entry 6.
+    segment[4] = add_symbol(new_symbol());
+    wait_cycles(100);
+    write_entry(7, 1, 1, 2540, 12, 1, 40, 3);
+    write_entry(0, 1, 0, 1100, 20, 0, 50, 1);
+    write_entry(1, 1, 0, 1130, 20, 1, 51, 1);
+    write_entry(2, 1, 0, 1100, 100, 0, 52, 1);
+    write_entry(5, 1, 0, 1000, 200, 1, 55, 1);
+    write_entry(3, 1, 0, 2552, 9, 0, 53, 1);
+    write_entry(4, 1, 0, 2540, 9, 1, 54, 1);
+    write_entry(6, 1, 0, 2520, 41, 0, 56, 1);
+    commit();
+    run_symbol(segment[4], segment[3], 0, expected[4]);
+    check_last_tones(expected[4], '{1099, 1119, 1149, 1199, 2539, 2560});
+
+    // Staircase in repetition 2 of occasion 40
+    segment[5] = add_symbol(new_symbol());
+    wait_cycles(100);
+    check_prach_status("occasion 40 latched", 1, 40);
+    note("staircase of eight pieces over the top of entry 7");
+    write_staircase(0);
+    commit();
+    run_symbol(segment[5], segment[4], 0, expected[5]);
+    check_last_tones(expected[5], '{2519, 2531, 2539, 2561, 2569, 2581, 2589, 2600});
+
+    // The same with a gap at tone 2592, in the last repetition of occasion 40
+    segment[6] = add_symbol(new_symbol());
+    wait_cycles(100);
+    note("staircase with a gap at tone 2592");
+    write_staircase(1);
+    commit();
+    run_symbol(segment[6], segment[5], 0, expected[6]);
+    check_last_tones(expected[6], '{2531, 2539, 2551, 2561, 2569, 2581, 2591, 2592, 2600});
     settle();
+    check_prach_status("end of the map run", 0, 40, 0);
     check_errors("end of the map run", 0, 0, 0, 0);
   endtask
 

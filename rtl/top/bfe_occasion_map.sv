@@ -158,6 +158,7 @@ module bfe_occasion_map (
     logic [8:0][11:0]   keep_first;
     logic [8:0][11:0]   keep_last;
     logic [8:0][11:0]   keep_after;
+    logic [8:0]         keep_past;
     logic [8:0]         walk_mask;
     logic [11:0]        walk_end;
     logic               walk_start;
@@ -552,8 +553,9 @@ module bfe_occasion_map (
     // PRACH occasion (index 8). From the tone after it, the walk jumps past
     // any higher entry that covers the tone, and ends when the tone lies past
     // the entry's last (the released tone is its last kept) or in no higher
-    // entry (a later tone is kept). Each jump leaves one higher entry behind,
-    // so the walk takes at most eight jumps, one a cycle from R + 1, and its
+    // entry (a later tone is kept). A jump that lands past the entry's last
+    // ends the walk at once. Each jump leaves one higher entry behind, so the
+    // walk takes at most eight jumps, one a cycle from R + 1, and its
     // result stands from R + 9 until the next walk's first jump. A new
     // occasion's bounds are taken from the active map in the cycle before
     // they are latched, and the entry and the occasion's presence are kept
@@ -573,6 +575,9 @@ module bfe_occasion_map (
             walk_mask[entry]  = keep_member[entry] & ((entry == 8) || (entry < 32'(walk_entry_q)));
         end
         walk_end = keep_last[walk_entry_q];
+        for (int entry = 0; entry < 9; entry++) begin
+            keep_past[entry] = (keep_after[entry] > walk_end);
+        end
     end
 
     // take one jump of the walk
@@ -584,7 +589,8 @@ module bfe_occasion_map (
             walk_last = (walk_tone_q > walk_end);
             for (int higher = 8; higher >= 0; higher--) begin
                 if (walk_mask[higher] && (keep_first[higher] <= walk_tone_q) && (walk_tone_q <= keep_last[higher])) begin
-                    walk_live = ~walk_last;
+                    walk_live = ~walk_last & ~keep_past[higher];
+                    walk_last = walk_last | keep_past[higher];
                     walk_tone = keep_after[higher];
                 end
             end
