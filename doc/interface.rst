@@ -235,7 +235,9 @@ checks it.
        An entry ends with ``beam_tlast`` on the last tone that it keeps.
      - ``corners`` (an SRS entry over another and over the PRACH occasion),
        ``map`` (entries that lose their last tone to a lower entry or to the
-       occasion, and an entry that keeps only tone 0)
+       occasion, an entry that keeps only tone 0, chains of two to eight
+       higher entries over an entry's top with and without a gap, nested
+       entries)
    * - A PRACH entry committed while an occasion runs
      - The running occasion goes on to its last repetition. An entry with its
        number is that occasion. An entry with a new number starts at the
