@@ -375,7 +375,10 @@ endef
 
 TOP_FLOW := flow/tourmaline_bfe
 TOP_FUNC_SDC ?= constraints/tourmaline_bfe.func.sdc
-TOP_PLACE_DENSITY ?= 0.60
+# Release 1.2's occasion map filled the logic columns between the west SRAMs
+# to 58% in 10 um bins at 0.60, and global routing then could not remove its
+# overflow, so the band's cells are spread further.
+TOP_PLACE_DENSITY ?= 0.50
 TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 	-s REPORTS_DIR=$(TOP_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' \
 	-s 'MACRO_LIBS=$(SRAM_LIBS)' -s FLOW_HOME=$(FLOW_HOME)
