@@ -456,16 +456,12 @@ chain          flip-flops                      budget in ``func``     length
 4L + 3
 32             the top's ``axi_clk``           355 ps, 40%            477
                flip-flops
-33 to 35       the top's ``core_clk``          355 ps, 40%            1,153, 1,153,
-               flip-flops                                             1,154
+33 to 35       the top's ``core_clk``          355 ps, 40%            1,176 each
+               flip-flops
 =============  ==============================  =====================  ==================
 
 The lengths are those of the placement stage's chain report of each level in
-clean run C5 (29,057 flip-flops in all). Release 1.2's ECO stitches its 29 new
-``core_clk`` flip-flops into the nearest ``core_clk`` chain and takes its 3
-removed ones out, which makes chains 33 to 35 1,172, 1,160 and 1,154 long
-(29,083 flip-flops in all, ECO trials E2 to E5). scan-shift-top reads the
-ECO's own chain report. The clock tree stage orders each
+clean run C10 (29,125 flip-flops in all). The clock tree stage orders each
 chain again by clock leaf, with the same ports, flip-flops and lengths. No chain mixes functional clock domains, and none ends
 on a synchronizer's first stage. The scan flip-flop (SDFH) has an inverted
 output only, so the data inverts at every stage, and a chain of odd length
@@ -559,14 +555,18 @@ survivors stand with their cause in the project's pending list
 (signoff/pending). The other weaknesses below are known and not listed
 there, and the views' own limits are described under Limits of the models.
 
-Release 1.2's functional ECO is not finished. Its patch (29 registers added,
-3 removed, 18 changed, 501 cells added and 250 removed, no start cell moved)
-routes clean (trial E2), but the copied AXI read multiplexer missed setup by
-327.7 ps until its cells were repaired before routing, and the routed,
-repaired patch (E5) has not yet been timed by the sign-off command or
-measured for the ``core_clk`` skew. Its hand-off views, sign-off run and
-``--release`` run, and a clean ``make signoff`` of a release commit, are still
-to come (Release 1.2 ECO trials, E1 to E5).
+Release 1.2 mends three faults of the top's RTL (README, Release 1.2). Its
+layout run, clean run C10, had not finished the top's detailed routing when
+its session ended (T55: global routes with no overflow, 80 routing
+violations after eleven iterations), so release 1.2 has no final top, and
+its ``core_clk`` skew across the hierarchy, routed utilization and extracted
+timing are not measured. Its placed band is at 55.2% against the
+specification's 53%, and release 1.1's routed band at 54.7% (both in
+signoff/pending). The lane, unchanged, passed its sign-off run again in C10.
+Release 1.2's occasion map is larger than release 1.1's (17,860 synthesized
+cells in the top against 16,607), and it meets the lanes' partial-sum nets in
+the 5 um of rows above lanes 1 and 2, where global routing overflowed until
+no M6 and M7 tracks were held back (Release 1.2 clean run C10, The run).
 
 Clock skew
 ~~~~~~~~~~

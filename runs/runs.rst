@@ -73,6 +73,13 @@ E2        top ECO      route     -327.7        -2,464      -40.0        0       
 E3        top ECO      route     n/m           n/m         n/m          n/m       646    n/m         n/m
 E4        top ECO      route     n/m           n/m         n/m          n/m       2,866  n/m         n/m
 E5        top ECO      route     n/m           n/m         n/m          n/m       4,750  n/m         n/m
+L16       bfe_lane     GDS       +14.7         0           +9.2         0         0      3,328       22,008
+T50       top          place     n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T51       top          cts       -179.8        -2,152      -70.5        n/m       n/m    n/m         24,340
+T52       top          cts       +7.9          0           -57.2        n/m       n/m    3,197       22,339
+T53       top          groute    +1.6 (cts)    0           -98.0        >0        n/m    n/m         n/m
+T54       top          groute    +4.3 (cts)    0           -108.8       >0        n/m    3,293       23,115
+T55       top          route     +11.3         0           +10.0        0         80     3,293       26,962
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -235,3 +242,15 @@ and E5 was still routing, at the violations shown, when the session ended. E2's
 figures are the routing stage's own, with both corners in one session; its
 setup miss is on the new AXI read multiplexer, which the later trials repair
 before routing. Their record is "Release 1.2 ECO trials (E1 to E5)".
+
+L16 and T50 to T55 belong to clean run C10 of ``make signoff``, started on
+commit 6157290 and started again in the same folder on each later commit
+that mended the top, so that the lane was built once. L16's figures are the
+sign-off command's and equal L15's. T50 to T54 were stopped at the stage
+shown; their figures are the flow's own after the clock tree, and an
+overflow of >0 marks a global route that was still removing overflow when
+it was stopped. T55's WNS and hold are the flow's after the global-route
+repair stages, its DRC count the detailed router's after eleven iterations,
+still running when the session ended, and its cells those of the last
+repair stage. T52's and T54's area is the band's placed cell area. Their
+record is "Release 1.2 clean run C10 (L16, T50 to T55)".

@@ -8,11 +8,15 @@ and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as
 
 ![Routed top level of T48 (run C8; the layout of T49 in run C9 is the same), the lanes in a row along the south edge and the SRAM band across the north](runs/tourmaline_bfe_final.png)
 
-Release 1.1 (commit ecc91d3) is signed off: clean run C9 of `make signoff` on that commit, from an empty build
-folder, gives SIGNOFF PASS at both levels and passes every own check, `--release` passes at both levels, and the
-core_clk skew across the hierarchy is 91.3 ps at SS and 80.2 ps at TT against the specification's 100 ps. The lane's
-mutant survivors 90 and 102 remain listed in signoff/pending. Release 1.2, a functional ECO on release 1.1's top that
-stops a lost first PRACH repetition from adding a stale accumulation word, is in progress and not signed off.
+Release 1.1 (commit ecc91d3) passed the sign-off command at both levels in clean run C9 of `make signoff` on that
+commit, from an empty build folder, with `--release` as well, and every own check as it was then written; its
+core_clk skew across the hierarchy is 91.3 ps at SS and 80.2 ps at TT against the specification's 100 ps. Its top
+band, however, measured 53.8% utilization placed and 54.7% routed against the specification's 53%, which the check
+then judged against an eased ceiling. Judged against 53% the top misses, so it is not signed off at that target
+(signoff/pending). Release 1.2 mends three faults of the top's RTL. Its RTL, bench and documents are complete and CI
+passes, but its layout run (clean run C10) had not finished the top's detailed routing when this session ended, so
+release 1.2 is not signed off. The lane, whose RTL release 1.2 leaves as it is, passed its sign-off run again in C10,
+with `--release`. The lane's mutant survivors 90 and 102 remain listed in signoff/pending.
 
 ## Targets and measured results
 
@@ -29,7 +33,7 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 | Gray pointer buses, each bit and bit to bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps (read pointer) |
 | slew and capacitance at the top | 320 ps | 0 pins over |
 | skew at the top's port registers | 44.4 ps | 9.3 ps |
-| utilization, lane and top band, placed | 58%, 53% | 54.9%, 53.8% (ceilings 58.06% and 54.16%, half an outline step over the target); 57.1% and 54.7% routed |
+| utilization, lane and top band | 58%, 53% | lane 57.1% routed; top 54.7% routed (53.8% placed), a miss; release 1.2 (C10) 55.2% placed |
 | SLVT share, lane and top | 28% | 9.9%, 4.3% |
 | channels between lanes | 10 um | 5.112 um |
 | static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, estimate 1.68% (SRAMs at 5 mW) |
@@ -41,6 +45,40 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 | mutants caught at the release | the sign-off command's draw | top 30 of 30 and 19 of 20 control, lane 29 of 30 and 15 of 20 |
 | DRC, LVS, hand-off views read back and timed | clean, every view | passed at both levels |
 | power with the bench workload, TT | none | estimate 181.3 mW, lane 11.0 mW |
+
+## Release 1.2
+
+Release 1.2 mends three faults of release 1.1's top level. The lanes' RTL, the ports, pin order, outline, clocks,
+modes, latency and the beam stream's format are those of release 1.1.
+
+- A PRACH tone that its occasion's first repetition never reached (that symbol abandoned or flushed before it) added
+  an accumulation word that an earlier occasion had left. The occasion map now counts the tones that the running
+  occasion has reached and reads a word only below that count, and PRACH_LAST and PRACH_LOST report a lost repetition
+  (Tourmaline-BFE specification, Lost repetitions; Tourmaline-BFE interface, Registers).
+- A tone released as the last lanes of the set went down reached none of them and left with I = Q = 0 on every beam.
+  The release unit now checks that a lane of the set read both of the tone's words, and a tone that none read is not
+  sent and not counted (Tourmaline-BFE specification, Release unit).
+- An SRS entry whose configured last tone another entry or the running occasion took never ended with `beam_tlast`.
+  `beam_tlast` now marks the last tone that each entry keeps (Tourmaline-BFE specification, Beam stream).
+
+The bench has a test for each fault that fails before its mend ("Release 1.2 clean run C10 (L16, T50 to T55)" gives the
+failing lines). The utilization check now judges the specification's 53% and 58% on the final databases, and the
+top's floorplan keeps the die at the specification's area. Release 1.2 is laid out by a new run of the whole flow, not
+by the functional ECO on release 1.1's top that was first planned: the ECO's patches and scripts stay in eco/, outside
+the build and CI, and run at commit 4f3d432 (`make eco-src`, `make eco-route` and the others in that commit's
+`make help`; Tourmaline-BFE functional ECO for release 1.2).
+
+Release 1.2 has no release commit and is not signed off. Clean run C10 of `make signoff` (record "Release 1.2 clean
+run C10 (L16, T50 to T55)") started at 16:56 UTC on 2026-12-27 and was started again in the same folder on each commit
+that mended the top, so the lane was built once:
+
+| level | state at the end of the session |
+|---|---|
+| `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 26 checks in `make signoff`; with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
+| `tourmaline_bfe` (T55, commit cc7ec8a) | placed (band 55.2%), clock tree, global routes with no overflow, repairs at global routing (setup +11.3 ps at SS, hold +10.0 ps at FF, estimates); detailed routing at 80 violations after eleven iterations, not finished; no sign-off run, no own check |
+
+Release 1.1 stays buildable from its commit: `git checkout ecc91d3` in a clean clone with an empty build folder, then
+`make signoff` (or `make lane-final top-final` for the layout alone).
 
 ## Release 1.1
 
@@ -67,38 +105,13 @@ only.
 Release 1.0 is commit e32fae8, built by clean run C5 (record "Clean build C5 (L13, T20)"). It passed the sign-off
 command at both levels, with `--release`, but not the core_clk skew (120.4 ps at SS), and is not signed off.
 
-## Release 1.2, in progress
-
-Release 1.2 is release 1.1 with one functional ECO in the top level. In release 1.1 only the symbol that starts a
-PRACH occasion takes zero in place of the accumulation word, so a tone that the occasion's first repetition never
-reached (its symbol abandoned or flushed before the tone) adds a word that an earlier occasion left in the SRAM, and
-nothing reports it. Release 1.2 counts the tones that the running occasion has reached, reads a word only below that
-count, and reports a lost repetition in the new register PRACH_LAST and the sticky bit PRACH_LOST
-(Tourmaline-BFE specification, Lost repetitions; Tourmaline-BFE interface, Registers). The ports, pin order,
-outline, clocks, modes, latency, the beam stream and the lane are those of release 1.1.
-
-Release 1.1's RTL, scripts and constraints are unchanged, so `make top-final` still rebuilds its top. The RTL, model
-and bench changes are patches in eco/, which `make eco-src` applies to a copy in build/eco/src, and the ECO is a
-scripted change of release 1.1's routed top (Tourmaline-BFE functional ECO for release 1.2):
-
-| command | what it does |
-|---|---|
-| `make eco-synth` | the patched copy synthesized with release 1.1's script |
-| `make eco-patch` | the changed registers' cones copied into release 1.1's final top database |
-| `make eco-route`, `make eco-final` | the patch repaired, routed, filled and streamed to GDS |
-| `make eco-signoff` | the ECO's hand-off views and `signoff run signoff/tourmaline_bfe_eco.toml` |
-| `make eco-bench-release` | the new bench run on release 1.1's RTL, where it must fail |
-
-Release 1.2 is not signed off and has no release commit yet. The state of its trials is in "Release 1.2 ECO trials
-(E1 to E5)". Release 1.1 (below) stays the signed-off release.
-
 ## Using it
 
 | command | what it does |
 |---|---|
 | `make lane-final`, `make top-final` | a level from RTL to GDS, in build/ |
 | `make lane-handoff`, `make top-handoff` | the hand-off views, in build/handoff |
-| `make ci` | the test command, which CI runs (about 17 minutes on commit f350359, with the top's placement) |
+| `make ci` | the test command, which CI runs (10 to 15 minutes on commits f657755 and cc7ec8a, with the top's placement) |
 | `make signoff` | both levels to GDS, the sign-off command and every own check (3 hours 39 minutes in C9) |
 | `make measure-top`, `make handoff-check` and the others in `make help` | one own check alone |
 | `make bench`, `make bench-seeds` | the testbench on the RTL, and the skew run over 100 seeds |
@@ -130,11 +143,15 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
 - The scan run cannot see a root clock mux that picks core_clk in test mode, and AXI writes in test mode are untested.
 - Each ECO stage's detailed routing takes about ten minutes for a dozen nets.
-- Release 1.2's ECO is not finished: its routed patch has not yet met setup (E2, before the repair stages), the
-  other nets are not held as special nets while it routes, and its sign-off configuration has not run beyond the
-  function checks.
-- The bench's runs take 59 to 69 s together with release 1.2's prach_loss (50 s without it), over the sign-off
-  command's guidance of 40 s, which slows gate simulation and mutants.
+- Release 1.2's top is not laid out to the end: with its larger occasion map, global routing overflowed above lanes 1
+  and 2 until no M6 and M7 tracks were held back, and detailed routing then stood at 80 violations after eleven
+  iterations (T55). Its axi_clk insertion read 423.0 ps at the clock tree stage's estimates, over the specification's
+  420 ps.
+- The top band misses the specification's 53% utilization (signoff/pending), and the die is at its area limit.
+- The bench's runs take 45 s together, over the sign-off command's guidance of 40 s, which slows gate simulation and
+  mutants.
+- The bench judges a tone that no lane read only in SRS symbols and in PRACH occasions of one repetition, and runs no
+  long last-tone search at the 8-cycle release pitch of a symbol's start.
 - The prach_loss run infers where a loss cuts a symbol from the beam words, within a window that assumes a tone is
   released within 120 ns of its words reaching the pins.
 
