@@ -423,8 +423,9 @@ that the plan left open.
        8.7 ps of skew margin at SS.
      - The ECO measures the core_clk skew across the hierarchy on its
        database, against release 1.1's 91.3 ps at SS.
-     - measure-top on release 1.2's final top (clean run C10), which was
-       laid out by a new run rather than the ECO
+     - Not run: release 1.2 is laid out by a new run rather than the ECO,
+       and its top was not finished in clean run C10, so measure-top has
+       not measured it (Release 1.2 clean run C10, Not done).
    * - q
      - low
      - A testbench cannot see the loss point or the end edge at the ports.

@@ -20,7 +20,7 @@ with `--release`. The lane's mutant survivors 90 and 102 remain listed in signof
 
 ## Targets and measured results
 
-The figures come from run C9 (lane L15, top T49) unless a row names another run, with setup at SS (0.63 V, 100 C),
+The figures are release 1.1's, from run C9 (lane L15, top T49), unless a row names another run, with setup at SS (0.63 V, 100 C),
 hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 | target | limit | measured |
