@@ -83,40 +83,31 @@ row count, so the band's height can only change in steps of eight rows
 47.38 and 51.70 um, would place the band at 55.4% and 50.8%, and the larger
 one would take the die over the specification's die area limit.
 
-Both targets are ceilings on the placed design, where the outline is
-decided. Because an outline can only be chosen in whole steps, the nearest
-legal outline can lie up to half a step over the target, so a level passes
-when its placed utilization is at most the target times (1 + s / 2h), where
-s is the outline's height step and h is the height of the partition's core
-or of the band. No lower bound is set, because the specification's die area
-limit holds the outline's size.
+The floorplan script takes no row count that would take the die over the
+specification's area of 79,262 um2, which then wins over the 53% target. For
+release 1.2, whose top has 17,860 synthesized cells against release 1.1's
+16,607, the count nearest 53% would have given a band of 51.70 um and a die
+of 410 x 195.48 um, so the band stays at 49.54 um.
 
-=============  ========  ============  ============  =========
-level          target    height h      step s        ceiling
-=============  ========  ============  ============  =========
-``bfe_lane``   58%       137.7 um      1 row,        58.06%
-                                       0.27 um
-band           53%       49.54 um      8 rows,       54.16%
-                                       2.16 um
-=============  ========  ============  ============  =========
+Both targets are judged on each level's final database, the one that ships,
+by the own measurement (``make measure-lane`` and ``make measure-top``). The
+measurement also reports the placed figure without judging it, and the
+floorplan check (``make lane-check`` and ``make top-check``, both in CI)
+prints the placed figure and the target. The figures are listed below.
 
-The floorplan check (``make lane-check`` and ``make top-check``, both in CI)
-and the own measurement (``make measure-lane`` and ``make measure-top``)
-judge the placed database. The measurement also reports the figure of the
-database that it measures, which grows after placement by the clock and
-hold buffers and the repairs, and does not judge it. Both read the row
-height and the heights from the database and print the figure, the target,
-the ceiling and the step. The figures of clean run C5 are listed below.
-
-=============  ==================  ==================  =========
-level          placed, judged      routed, reported    ceiling
-=============  ==================  ==================  =========
-``bfe_lane``   54.88% (L13)        57.07% (L13)        58.06%
-band           53.79% (T20)        54.71% (T20)        54.16%
-=============  ==================  ==================  =========
+=============  ==================  ==================  ======
+level          placed              final               target
+=============  ==================  ==================  ======
+``bfe_lane``   54.88% (L13)        57.07% (L13, L16)   58%
+band           53.79% (T20)        54.71% (T20)        53%
+band, 1.2      55.2% (T55)         not measured        53%
+=============  ==================  ==================  ======
 
 The band grew by 0.92 points from placement to the final database of T20,
-55% of it in hold buffers and 30% in clock buffers.
+55% of it in hold buffers and 30% in clock buffers. The band misses the
+target in both releases, and the miss stands in the project's pending list
+(signoff/pending). Meeting 53% with release 1.2's cells would need about 450
+um2 less cell area in the band at placement.
 
 Partition row
 -------------
