@@ -557,8 +557,8 @@ there, and the views' own limits are described under Limits of the models.
 
 Release 1.2 mends three faults of the top's RTL (README, Release 1.2). Its
 layout run, clean run C10, had not finished the top's detailed routing when
-its session ended (T55: global routes with no overflow, 80 routing
-violations after eleven iterations), so release 1.2 has no final top, and
+its session ended (T55: global routes with no overflow, 66 routing
+violations after thirteen iterations), so release 1.2 has no final top, and
 its ``core_clk`` skew across the hierarchy, routed utilization and extracted
 timing are not measured. Its placed band is at 55.2% against the
 specification's 53%, and release 1.1's routed band at 54.7% (both in

@@ -118,7 +118,8 @@ shift hold, SS and FF      +8.1 ps and +5.1 ps
 functional hold, FF        +10.0 ps
 detailed routing           12,276 violations after the first pass, 1,167
                            after the second, 138 after the eighth, 80 after
-                           the eleventh (at 20:50)
+                           the eleventh (20:50), 66 after the thirteenth
+                           (21:27), about ten minutes an iteration
 =========================  ==========================================
 
 The axi_clk insertion of the clock tree stage, 423.0 ps, is over the

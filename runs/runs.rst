@@ -79,7 +79,7 @@ T51       top          cts       -179.8        -2,152      -70.5        n/m     
 T52       top          cts       +7.9          0           -57.2        n/m       n/m    3,197       22,339
 T53       top          groute    +1.6 (cts)    0           -98.0        >0        n/m    n/m         n/m
 T54       top          groute    +4.3 (cts)    0           -108.8       >0        n/m    3,293       23,115
-T55       top          route     +11.3         0           +10.0        0         80     3,293       26,962
+T55       top          route     +11.3         0           +10.0        0         66     3,293       26,962
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -250,7 +250,7 @@ sign-off command's and equal L15's. T50 to T54 were stopped at the stage
 shown; their figures are the flow's own after the clock tree, and an
 overflow of >0 marks a global route that was still removing overflow when
 it was stopped. T55's WNS and hold are the flow's after the global-route
-repair stages, its DRC count the detailed router's after eleven iterations,
+repair stages, its DRC count the detailed router's after thirteen iterations,
 still running when the session ended, and its cells those of the last
 repair stage. T52's and T54's area is the band's placed cell area. Their
 record is "Release 1.2 clean run C10 (L16, T50 to T55)".

@@ -75,7 +75,7 @@ that mended the top, so the lane was built once:
 | level | state at the end of the session |
 |---|---|
 | `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 26 checks in `make signoff`; with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
-| `tourmaline_bfe` (T55, commit cc7ec8a) | placed (band 55.2%), clock tree, global routes with no overflow, repairs at global routing (setup +11.3 ps at SS, hold +10.0 ps at FF, estimates); detailed routing at 80 violations after eleven iterations, not finished; no sign-off run, no own check |
+| `tourmaline_bfe` (T55, commit cc7ec8a) | placed (band 55.2%), clock tree, global routes with no overflow, repairs at global routing (setup +11.3 ps at SS, hold +10.0 ps at FF, estimates); detailed routing at 66 violations after thirteen iterations (21:27 UTC), not finished; no sign-off run, no own check |
 
 Release 1.1 stays buildable from its commit: `git checkout ecc91d3` in a clean clone with an empty build folder, then
 `make signoff` (or `make lane-final top-final` for the layout alone).
@@ -144,8 +144,8 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - The scan run cannot see a root clock mux that picks core_clk in test mode, and AXI writes in test mode are untested.
 - Each ECO stage's detailed routing takes about ten minutes for a dozen nets.
 - Release 1.2's top is not laid out to the end: with its larger occasion map, global routing overflowed above lanes 1
-  and 2 until no M6 and M7 tracks were held back, and detailed routing then stood at 80 violations after eleven
-  iterations (T55). Its axi_clk insertion read 423.0 ps at the clock tree stage's estimates, over the specification's
+  and 2 until no M6 and M7 tracks were held back, and detailed routing then stood at 66 violations after thirteen
+  iterations, about ten minutes each (T55). Its axi_clk insertion read 423.0 ps at the clock tree stage's estimates, over the specification's
   420 ps.
 - The top band misses the specification's 53% utilization (signoff/pending), and the die is at its area limit.
 - The bench's runs take 45 s together, over the sign-off command's guidance of 40 s, which slows gate simulation and
