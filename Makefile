@@ -379,6 +379,8 @@ TOP_FUNC_SDC ?= constraints/tourmaline_bfe.func.sdc
 # to 58% in 10 um bins at 0.60, and global routing then could not remove its
 # overflow, so the band's cells are spread further.
 TOP_PLACE_DENSITY ?= 0.50
+# 1: the placer judges routability by the global router (see place.tcl).
+TOP_PLACE_ROUTABILITY_GRT ?= 1
 TOP_SETTINGS = -s DESIGN_TOP=tourmaline_bfe -s BUILD_DIR=$(TOP_BUILD) \
 	-s REPORTS_DIR=$(TOP_REPORTS) -s 'MACRO_LEFS=$(SRAM_LEFS) $(LANE_LEF)' \
 	-s 'MACRO_LIBS=$(SRAM_LIBS)' -s FLOW_HOME=$(FLOW_HOME)
@@ -425,6 +427,7 @@ top-place: top-pdn
 	  $(call settings,$(KIT_SETTINGS) BUFFER_CELL) $(TOP_SETTINGS) \
 	  -s 'SCAN_CHAINS=$(TOP_SCAN_CHAINS)' -s 'SCAN_DOMAINS=$(TOP_SCAN_DOMAINS)' \
 	  -s SDC_FILE=$(TOP_FUNC_SDC) -s LANE_VIEWS=$(LANE_VIEWS) -s PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  -s PLACE_ROUTABILITY_GRT=$(TOP_PLACE_ROUTABILITY_GRT) -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' \
 	  -s MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) -s REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
 	  -s REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  $(call outputs,$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.sdc \

@@ -25,9 +25,23 @@ puts "place: global placement"
 # The top's own chains are stitched on a first placement without timing, as
 # in the lane, and the timing-driven placement starts from it. The lanes'
 # chains run straight from the top's ports through the partitions.
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+# The placer judges routability by the global router, with the global-route
+# stage's layers and adjustments, since its default estimate (RUDY) does not
+# see that the SRAMs block M1 to M4: it read a congestion of 1.01 and
+# inflated 2.9 um2 of cells for release 1.2's occasion map, whose placement
+# straddled the SRAMs between columns 1 and 2, and the global router then
+# found M2, M4 and M6 over capacity there (below the SRAMs and over them).
+set routability {-routability_driven}
+if {$::env(PLACE_ROUTABILITY_GRT)} {
+    foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    lappend routability -routability_use_grt
+}
+puts "place: routability by [expr {$::env(PLACE_ROUTABILITY_GRT) ? {the global router} : {RUDY}}]"
+global_placement {*}$routability -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
-global_placement -timing_driven -routability_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+global_placement -timing_driven {*}$routability -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # Release the mode pins for repair
 # test_mode and scan_en are constant in each mode, so the resizer would leave

@@ -12,12 +12,12 @@ TOP_LANE_INPUTS = $(TOP_LANE_VIEWS)/bfe_lane_SS.lib $(TOP_LANE_VIEWS)/bfe_lane_F
 # Global routing
 # Layer ranges and the share of their tracks held back. With 0.25 on every
 # layer, 1,127 gcells overflowed after five rounds, most on M6 over the
-# western SRAMs; with 0.1 on M6 and M7, 39 did. Release 1.2's placement
-# overflowed on M6, M4 and M2 above lanes 1 and 2, where the occasion map
-# meets the lanes' partial-sum nets, and the router had not cleared it after
-# 90 rounds; with nothing held back on M6 and M7 it routed without overflow
-# in 12 rounds (trial on C10's clock tree database).
-TOP_GROUTE_ADJUSTMENTS ?= M2-M5 0.25 M6-M7 0.0
+# western SRAMs; with 0.1 on M6 and M7, 39 did. With nothing held back on
+# M6 and M7, release 1.2's global routes had no overflow, but the detailed
+# router was left with 30 to 60 shorts on M6 through 13 iterations (T55), so
+# the placer now judges routability by the global router with these
+# adjustments (see place.tcl).
+TOP_GROUTE_ADJUSTMENTS ?= M2-M5 0.25 M6-M7 0.1
 
 # Arguments of the global routes
 # TOP_GROUTE_ARGS go to every incremental route of the top (the global-route
