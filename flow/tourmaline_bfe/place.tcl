@@ -25,12 +25,17 @@ puts "place: global placement"
 # The top's own chains are stitched on a first placement without timing, as
 # in the lane, and the timing-driven placement starts from it. The lanes'
 # chains run straight from the top's ports through the partitions.
-# The placer judges routability by the global router, with the global-route
-# stage's layers and adjustments, since its default estimate (RUDY) does not
-# see that the SRAMs block M1 to M4: it read a congestion of 1.01 and
-# inflated 2.9 um2 of cells for release 1.2's occasion map, whose placement
-# straddled the SRAMs between columns 1 and 2, and the global router then
-# found M2, M4 and M6 over capacity there (below the SRAMs and over them).
+# The timing-driven placement judges routability by the global router, with
+# the global-route stage's layers and adjustments, since the default estimate
+# (RUDY) does not see that the SRAMs block M1 to M4: on release 1.2's
+# occasion map, whose cells straddled the SRAMs between columns 1 and 2, it
+# read a congestion of 1.01 and inflated 2.9 um2 of cells, and the global
+# router then found M2, M4 and M6 over capacity there (T53 to T55). The first
+# placement keeps the default estimate: once the global router has run in a
+# session, the placer's timing-driven buffering stops with a floating-point
+# exception (in dpl::Opendp::pointOffMacro, seen three times).
+global_placement -routability_driven -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
 set routability {-routability_driven}
 if {$::env(PLACE_ROUTABILITY_GRT)} {
     foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
@@ -39,8 +44,6 @@ if {$::env(PLACE_ROUTABILITY_GRT)} {
     lappend routability -routability_use_grt
 }
 puts "place: routability by [expr {$::env(PLACE_ROUTABILITY_GRT) ? {the global router} : {RUDY}}]"
-global_placement {*}$routability -density $::env(PLACE_DENSITY)
-source [file join [file dirname [info script]] .. scan_stitch.tcl]
 global_placement -timing_driven {*}$routability -skip_initial_place -density $::env(PLACE_DENSITY)
 
 # Release the mode pins for repair
