@@ -12,12 +12,15 @@ TOP_LANE_INPUTS = $(TOP_LANE_VIEWS)/bfe_lane_SS.lib $(TOP_LANE_VIEWS)/bfe_lane_F
 # Global routing
 # Layer ranges and the share of their tracks held back. With 0.25 on every
 # layer, 1,127 gcells overflowed after five rounds, most on M6 over the
-# western SRAMs; with 0.1 on M6 and M7, 39 did. With nothing held back on
-# M6 and M7, release 1.2's global routes had no overflow, but the detailed
-# router was left with 30 to 60 shorts on M6 through 13 iterations (T55), so
-# the placer now judges routability by the global router with these
-# adjustments (see place.tcl).
-TOP_GROUTE_ADJUSTMENTS ?= M2-M5 0.25 M6-M7 0.1
+# western SRAMs; with 0.1 on M6 and M7, 39 did. Release 1.2's placement
+# overflowed with 0.1 on M6 and M7, above lanes 1 and 2 and over and beside
+# the combiner SRAM of beam 1, and the router was still removing it after 67
+# rounds (T57). With nothing held back on M6 and M7 it routed without
+# overflow, but the detailed router packed M6 over that SRAM and was left
+# with 80 violations there after twelve iterations, 29 of them shorts on M6
+# (T59, as T55). With 0.15 on M2 to M5 the global routes take more of the
+# lower layers and the detailed router was left with 2 (T60).
+TOP_GROUTE_ADJUSTMENTS ?= M2-M5 0.15 M6-M7 0.0
 
 # Arguments of the global routes
 # TOP_GROUTE_ARGS go to every incremental route of the top (the global-route
@@ -175,12 +178,18 @@ top-groute: top-cts
 
 # Detailed routing
 TOP_ROUTE_THREADS := 8
+# Detailed routing: iterations of each routing pass, and rounds that route the
+# nets in the remaining violations again on new global routes (see route.tcl)
+TOP_ROUTE_END_ITER ?= 11
+TOP_ROUTE_CLEANUPS ?= 2
 
 top-route: top-groute
 	@$(STAGE) $(TOP_BUILD) 5_route \
 	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
 	    $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
+	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' \
+	  -s ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -s ROUTE_CLEANUPS=$(TOP_ROUTE_CLEANUPS) \
 	  $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(TOP_REPORTS)/5_route_summary.txt \
 	    $(TOP_REPORTS)/5_route_setup.txt $(TOP_REPORTS)/5_route_clock_tree.txt) \
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl

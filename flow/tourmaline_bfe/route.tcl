@@ -15,20 +15,68 @@ foreach corner {SS FF} {
 }
 
 # Route along the global guides kept in the database
+# The router stops after ROUTE_END_ITER iterations. In T55 it took ten (about
+# 60 minutes) from 12,276 violations to 81, and each later one about 15
+# minutes for a few: 66 after the thirteenth, 34 of them shorts on M6.
 puts "route: detailed routing on M2 to M7"
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-    -output_drc $reports/5_route_drc.rpt -verbose 1
-
-# Count the remaining violations
-# The router writes an empty report when it leaves none.
-if {![file exists $reports/5_route_drc.rpt]} {
-    error "route: the router wrote no DRC report"
+foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
 }
-set file [open $reports/5_route_drc.rpt r]
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-close $file
-puts "route: $violations DRC violations left"
+proc count_violations {report} {
+    # The router writes an empty report when it leaves none.
+    if {![file exists $report]} {
+        error "route: the router wrote no DRC report"
+    }
+    set file [open $report r]
+    set text [read $file]
+    close $file
+    return [list [llength [regexp -all -inline -line {^\s*violation type:} $text]] $text]
+}
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+lassign [count_violations $reports/5_route_drc.rpt] violations text
+puts "route: $violations DRC violations left after $::env(ROUTE_END_ITER) iterations"
+
+# Route the nets in the violations again, on new global routes
+# Up to ROUTE_CLEANUPS rounds: the signal nets that the report names lose
+# their wires, the global router finds them new guides around the wires that
+# stay, and the detailed router routes them, as the ECO stages do.
+set block [ord::get_db_block]
+set cleanups 0
+while {$violations && $cleanups < $::env(ROUTE_CLEANUPS)} {
+    incr cleanups
+    set names {}
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    global_route -start_incremental {*}$::env(GROUTE_ARGS)
+    set destroyed 0
+    set kept {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "route: no net $name in the database"
+        }
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            lappend kept $name
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    global_route -end_incremental {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/5_route_cleanup_${cleanups}_congestion.rpt
+    puts "route: clean-up $cleanups: $destroyed nets routed again, [llength $kept] supply nets kept ([join $kept { }])"
+    detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+    lassign [count_violations $reports/5_route_drc.rpt] violations text
+    puts "route: $violations DRC violations left after clean-up $cleanups"
+}
 
 set antenna_nets [check_antennas -report_file $reports/5_route_antenna.txt]
 puts "route: $antenna_nets nets over the antenna ratio"
