@@ -80,6 +80,11 @@ T52       top          cts       +7.9          0           -57.2        n/m     
 T53       top          groute    +1.6 (cts)    0           -98.0        >0        n/m    n/m         n/m
 T54       top          groute    +4.3 (cts)    0           -108.8       >0        n/m    3,293       23,115
 T55       top          route     +11.3         0           +10.0        0         66     3,293       26,962
+T56       top          place     n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T57       top          groute    -5.9 (place)  n/m         n/m          >0        n/m    n/m         n/m
+T58       top          groute    +3.0 (place)  n/m         n/m          >0        n/m    n/m         n/m
+T59       top          route     +11.3         0           +10.0        0         80     3,293       26,962
+T60       top          route     +10.4         0           +10.0        0         2      n/m         26,929
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -254,3 +259,12 @@ repair stages, its DRC count the detailed router's after thirteen iterations,
 still running when the session ended, and its cells those of the last
 repair stage. T52's and T54's area is the band's placed cell area. Their
 record is "Release 1.2 clean run C10 (L16, T50 to T55)".
+
+T56 to T60 are trials of the top's placement and routing settings on C10's
+lane and floorplan, in clones of their own. T56 stopped in placement on a
+fault of the placer, and T57 and T58 were stopped while global routing was
+still removing overflow (their WNS is the placement's after repair). T59's
+and T60's WNS and hold are the flow's after the global-route repair stages,
+and their DRC counts the detailed router's after twelve iterations (T59 was
+stopped in its clean-up round). Their record is "Release 1.2 top routing
+(T56 to T60) and run C11".

@@ -1,6 +1,6 @@
 # Top clock trees, routing, fill and GDS
 
-.PHONY: top-cts top-groute top-route top-eco top-final
+.PHONY: top-cts top-groute top-route-pass top-route top-eco top-final
 
 # Lane views and layout
 # The top reads the lane through its abstract views and merges the lane's
@@ -182,17 +182,30 @@ TOP_ROUTE_THREADS := 8
 # nets in the remaining violations again on new global routes (see route.tcl)
 TOP_ROUTE_END_ITER ?= 11
 TOP_ROUTE_CLEANUPS ?= 2
+# Share of the tracks held back on a violation's layer within the margin of
+# it while a clean-up round finds its nets new global routes (route_clean.tcl)
+TOP_ROUTE_CLEANUP_ADJUSTMENT ?= 0.9
+TOP_ROUTE_CLEANUP_MARGIN_UM ?= 2
 
-top-route: top-groute
+top-route-pass: top-groute
+	@$(STAGE) $(TOP_BUILD) 5_route_pass \
+	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl \
+	    $(TOP_LANE_INPUTS)) \
+	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
+	  $(call outputs,$(TOP_BUILD)/5_route_pass.odb $(TOP_REPORTS)/5_route_pass_summary.txt) \
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
+
+top-route: top-route-pass
 	@$(STAGE) $(TOP_BUILD) 5_route \
-	  $(call inputs,$(TOP_BUILD)/5_hold_func_FF.odb $(TOP_STAGE_INPUTS) $(TOP_FLOW)/route.tcl $(TOP_FUNC_SDC) \
-	    $(TOP_LANE_INPUTS) $(RCX_RULES)) \
+	  $(call inputs,$(TOP_BUILD)/5_route_pass.odb $(TOP_REPORTS)/5_route_pass_drc.rpt $(TOP_STAGE_INPUTS) \
+	    $(TOP_FLOW)/route_clean.tcl $(TOP_FUNC_SDC) $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' \
 	  -s ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -s ROUTE_CLEANUPS=$(TOP_ROUTE_CLEANUPS) \
+	  -s ROUTE_CLEANUP_ADJUSTMENT=$(TOP_ROUTE_CLEANUP_ADJUSTMENT) -s ROUTE_CLEANUP_MARGIN_UM=$(TOP_ROUTE_CLEANUP_MARGIN_UM) \
 	  $(call outputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(TOP_REPORTS)/5_route_summary.txt \
 	    $(TOP_REPORTS)/5_route_setup.txt $(TOP_REPORTS)/5_route_clock_tree.txt) \
-	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
+	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route_clean.tcl
 
 # Timing ECO on the routed top
 # Five stages on the routed database, each against its extracted parasitics

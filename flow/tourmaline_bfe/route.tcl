@@ -1,4 +1,4 @@
-# Top detailed routing
+# Top detailed routing, first pass
 
 set build $::env(BUILD_DIR)
 set reports $::env(REPORTS_DIR)
@@ -17,97 +17,21 @@ foreach corner {SS FF} {
 # Route along the global guides kept in the database
 # The router stops after ROUTE_END_ITER iterations. In T55 it took ten (about
 # 60 minutes) from 12,276 violations to 81, and each later one about 15
-# minutes for a few: 66 after the thirteenth, 34 of them shorts on M6.
+# minutes for a few: 66 after the thirteenth, 34 of them shorts on M6. What
+# is left goes to the clean-up stage (route_clean.tcl), so that a change
+# there does not cost this pass again.
 puts "route: detailed routing on M2 to M7"
 set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layers $adjustment
+detailed_route -output_drc $reports/5_route_pass_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+if {![file exists $reports/5_route_pass_drc.rpt]} {
+    error "route: the router wrote no DRC report"
 }
-proc count_violations {report} {
-    # The router writes an empty report when it leaves none.
-    if {![file exists $report]} {
-        error "route: the router wrote no DRC report"
-    }
-    set file [open $report r]
-    set text [read $file]
-    close $file
-    return [list [llength [regexp -all -inline -line {^\s*violation type:} $text]] $text]
-}
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
-lassign [count_violations $reports/5_route_drc.rpt] violations text
-puts "route: $violations DRC violations left after $::env(ROUTE_END_ITER) iterations"
-
-# Route the nets in the violations again, on new global routes
-# Up to ROUTE_CLEANUPS rounds: the signal nets that the report names lose
-# their wires, the global router finds them new guides around the wires that
-# stay, and the detailed router routes them, as the ECO stages do.
-set block [ord::get_db_block]
-set cleanups 0
-while {$violations && $cleanups < $::env(ROUTE_CLEANUPS)} {
-    incr cleanups
-    set names {}
-    foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
-        if {$name ni $names} {
-            lappend names $name
-        }
-    }
-    global_route -start_incremental {*}$::env(GROUTE_ARGS)
-    set destroyed 0
-    set kept {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "route: no net $name in the database"
-        }
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            lappend kept $name
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    global_route -end_incremental {*}$::env(GROUTE_ARGS) -congestion_report_file $reports/5_route_cleanup_${cleanups}_congestion.rpt
-    puts "route: clean-up $cleanups: $destroyed nets routed again, [llength $kept] supply nets kept ([join $kept { }])"
-    detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
-    lassign [count_violations $reports/5_route_drc.rpt] violations text
-    puts "route: $violations DRC violations left after clean-up $cleanups"
-}
-
-set antenna_nets [check_antennas -report_file $reports/5_route_antenna.txt]
-puts "route: $antenna_nets nets over the antenna ratio"
-
-write_db $build/5_route.odb
-puts "route: wrote $build/5_route.odb"
-
-# Extract the routed wires
-# The kit's extraction rules give one process corner, shared by SS and FF.
-# The technology LEF has no via resistance, so each cut gets the kit's
-# setRC.tcl value in ohms (V9, which it leaves out, takes the V8 value).
-puts "route: extraction"
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/5_route.spef
-read_spef -corner SS $build/5_route.spef
-read_spef -corner FF $build/5_route.spef
-
-# Time the routed top
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE) $build/logs/5_route_sdc.log
-report_stage 5_route $reports {rx_clk*}
-report_hierarchy_clocks 5_route $reports $::env(LANE_VIEWS)
-set file [open $reports/5_route_summary.txt a]
-puts $file "drc_violations $violations"
-puts $file "antenna_nets $antenna_nets"
+set file [open $reports/5_route_pass_drc.rpt r]
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
 close $file
-
-if {$violations} {
-    error "route: $violations DRC violations, see $reports/5_route_drc.rpt"
-}
+puts "route: $violations DRC violations left after $::env(ROUTE_END_ITER) iterations"
+set file [open $reports/5_route_pass_summary.txt w]
+puts $file "drc_violations $violations"
+close $file
+write_db $build/5_route_pass.odb
+puts "route: wrote $build/5_route_pass.odb"

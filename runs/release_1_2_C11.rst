@@ -1,0 +1,105 @@
+Release 1.2 top routing (T56 to T60) and run C11
+================================================
+
+Release 1.2's top (T55 in run C10) routed globally with no overflow once no
+M6 and M7 tracks were held back, but its detailed routing stood at 66
+violations after thirteen iterations. These trials looked for the cause and
+for settings that route; T60's folder then became run C11.
+
+Every trial ran the committed flow (or the commit named) in a clone under
+/var/cache whose build folder was a copy of C10's: the lane (L16) and the
+top's synthesis, floorplan and grid were taken over unchanged, since their
+inputs were the same, and each later stage ran again where its inputs or
+settings changed. Settings given on make's command line are named.
+
+Placement by the global router's estimate (T56)
+-----------------------------------------------
+
+T55's placement log shows that the placer's routability mode, on its default
+estimate (RUDY), read a weighted congestion of 1.01 and inflated 2.9 um2 of
+cells. RUDY does not see that the SRAMs block M1 to M4, and the occasion map's
+cells straddled the combiner SRAM of beam 1 and the weight SRAM of column 2,
+which stand side by side between columns 1 and 2 (the layout picture of
+``make top-image``: the occasion map fills the logic channels of columns 1
+and 2 and the rows below the SRAMs between them).
+
+T56 gave both placements ``-routability_use_grt`` (commit 89d2d50). In each of
+three trials (the second placement with and without
+``-keep_resize_below_overflow 0``, or with the default estimate after a first
+placement by the router) the placer's timing-driven buffering stopped::
+
+    Signal 8 received
+     2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+     3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+A second placement by the router in a session of its own did not stop, nor
+did one after a first placement on the default estimate in the same session,
+which the flow now does (commit 18f72bb).
+
+Overflow with 0.1 held back on M6 and M7 (T57, T58)
+---------------------------------------------------
+
+T57 (commit 18f72bb, 0.25 on M2 to M5, 0.1 on M6 and M7): band 55.2% placed,
+setup -5.9 ps after the placement's repair. Global routing was still removing
+overflow after 67 rounds and was stopped. A global route of its clock tree
+database with three rounds left 368 overflowed gcells (M6 206, M4 81, M2 70),
+most between x = 90 and 100 um and y = 140 and 160 um. T58 (the same at a
+placement density of 0.60) placed the band at 55.0% with setup +3.0 ps, and
+its global routing was still removing overflow after 53 rounds when stopped.
+
+The nets that cross x = 95 um above the lanes, counted on T57's clock tree
+database by their placed pins, number 809 (684 at x = 45 um, 721 at 145 um,
+501 at 195 um): 225 of the occasion map (whose cells lie on both sides), 200
+from gates of the AXI slave, 132 of the combiner, 72 of the lanes, the rest
+clock, reset and port nets. At x = 95 um only M6 runs east to west over the
+SRAMs, and M2 and M4 only in the 7.5 um of rows below the combiner SRAM.
+
+Two trials on the placement, judged by global routes of five rounds, did
+not help: keeping cells out of the rows below those two SRAMs (408
+overflowed gcells) or below every combiner SRAM (353), against 292 without.
+Removing the lane abstract's M6 obstruction in the session changed neither
+the global router's M6 resources nor its overflow (288 either way).
+
+Detailed routing with nothing held back on M6 and M7 (T59)
+----------------------------------------------------------
+
+T59 is T57 with ``TOP_GROUTE_ADJUSTMENTS='M2-M5 0.25 M6-M7 0.0'``. The
+router's estimate in placement then found nothing to inflate: placement,
+clock tree and global routes gave T55's figures, and detailed routing T55's
+counts (12,276 after the first iteration, 81 after the eleventh). With the
+route stage now stopping after iteration 11 (T59 ran commit d0b6615's route
+stage from the working tree), it left 80 violations, all between x = 87.1 and
+104.8 um and y = 154.1 and 162.1 um, over the combiner SRAM of beam 1 and at
+its two edges: 29 shorts and 12 end-of-line keep-outs on M6 between signal
+nets, and spacing on M4 and M5 against the SRAM's obstruction (13) and
+against the M5 supply straps in the 1.1 um between that SRAM and the weight
+SRAM of column 2 (9). Routing the 52 signal nets named there again on new
+incremental global routes gave 347, 168, 137 and 133 violations after four
+iterations, and T59 was stopped.
+
+Detailed routing with 0.15 held back on M2 to M5 (T60)
+------------------------------------------------------
+
+T60 is T59 with ``TOP_GROUTE_ADJUSTMENTS='M2-M5 0.15 M6-M7 0.0'``, the
+setting that commit d0b6615 makes the default. The global routes take more of
+M2 and M4 (demand 117,419 and 88,925 against T55's 109,460 and 86,528) and
+less of M6 (187,427 against 197,751):
+
+=========================  ==========================================
+stage                      figures
+=========================  ==========================================
+placement                  band 55.2%, setup -6.0 ps after repair
+clock tree                 setup +4.3 ps, hold -108.8 ps
+global routes              no overflow after 11 rounds; setup -73.6 ps
+                           before repair
+setup repair, SS           +10.4 ps
+shift hold, SS and FF      +7.1 ps and +5.3 ps
+functional hold, FF        +10.0 ps, 26,929 cells
+detailed routing           13,359 violations after the first iteration,
+                           61 after the fifth, 17 after the eighth, 8
+                           after the tenth, 2 after the twelfth (00:55),
+                           two shorts on M6 over the same SRAM
+clean-up 1                 4 nets routed again; 50 violations after the
+                           first iteration
+=========================  ==========================================
