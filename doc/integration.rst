@@ -556,17 +556,21 @@ survivors stand with their cause in the project's pending list
 there, and the views' own limits are described under Limits of the models.
 
 Release 1.2 mends three faults of the top's RTL (README, Release 1.2). Its
-layout run, clean run C10, had not finished the top's detailed routing when
-its session ended (T55: global routes with no overflow, 66 routing
-violations after thirteen iterations), so release 1.2 has no final top, and
-its ``core_clk`` skew across the hierarchy, routed utilization and extracted
+top is routed to two violations (T60) and has no final database, so its
+``core_clk`` skew across the hierarchy, routed utilization and extracted
 timing are not measured. Its placed band is at 55.2% against the
 specification's 53%, and release 1.1's routed band at 54.7% (both in
 signoff/pending). The lane, unchanged, passed its sign-off run again in C10.
 Release 1.2's occasion map is larger than release 1.1's (17,860 synthesized
-cells in the top against 16,607), and it meets the lanes' partial-sum nets in
-the 5 um of rows above lanes 1 and 2, where global routing overflowed until
-no M6 and M7 tracks were held back (Release 1.2 clean run C10, The run).
+cells in the top against 16,607). Its cells lie in the logic channels of
+columns 1 and 2 and in the rows below the combiner SRAM of beam 1 and the
+weight SRAM of column 2, which stand side by side between those columns, and
+about 800 nets cross there (809 at x = 95 um in T57), on M6 over the SRAMs
+and on M2 and M4 in the 7.5 um of rows below the combiner SRAM. Global
+routing overflowed there unless no M6 and M7 tracks were held back, and the
+detailed router then left its violations over and beside that SRAM: 80 with
+0.25 of M2 to M5 held back (T59), 2 shorts on M6 with 0.15 (T60). Record
+"Release 1.2 top routing (T56 to T60) and run C11".
 
 Clock skew
 ~~~~~~~~~~

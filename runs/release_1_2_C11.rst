@@ -100,6 +100,56 @@ detailed routing           13,359 violations after the first iteration,
                            61 after the fifth, 17 after the eighth, 8
                            after the tenth, 2 after the twelfth (00:55),
                            two shorts on M6 over the same SRAM
-clean-up 1                 4 nets routed again; 50 violations after the
-                           first iteration
+clean-ups 1 and 2          4 nets routed again in each: 50, 10, 6, 5,
+                           5 and 2 violations, then 50, 9, 5, 3, 3 and 2;
+                           the same two shorts between the same nets
+extracted, SS and FF       setup -42.5 ps (TNS -301.8 ps), hold -65.3 ps
+                           at FF, before the ECO stages; axi_clk
+                           insertion 395.1 ps at SS, core_clk 398.4 ps
+                           among the top's sinks (skew 38.1 ps)
 =========================  ==========================================
+
+The two shorts (``5_route_drc.rpt``, 01:51)::
+
+    violation type: Short
+    	srcs: net:net3178 net:net3171
+    	bbox = (95.6050, 156.9280) - (95.8910, 156.9600) on Layer M6
+    violation type: Short
+    	srcs: net:net2790 net:net6130
+    	bbox = (87.3970, 153.4720) - (87.6590, 153.5040) on Layer M6
+
+The route stage then stopped on its own check, as it should, and the run did
+not go on to the ECO stages. The incremental global routes gave the four
+nets the same guides in both rounds, since nothing told the global router
+that the gcells where they met were full. The flow's route now runs in two
+stages (commit 89b8671): the first pass of eleven iterations writes its
+database, and the clean-up stage holds back 0.9 of the violation's layer
+within 2 um of each violation while it finds the nets new global routes.
+
+The clean-up stage on T60's routes
+----------------------------------
+
+The clean-up stage of commit 89b8671 (route_clean.tcl) was run once, through
+the flow's own stage command, on T60's routed database and its DRC report in a
+scratch build folder (01:52 to 02:20 UTC). It held back 0.9 of M6 in the two
+regions around the shorts, routed the four nets again, and the detailed
+router left 51, 9, 5, 2, 2 and then no violations::
+
+    route: clean-up 1 holds back 0.9 of M6 in 93.605 154.928 97.891 158.96
+    route: clean-up 1 holds back 0.9 of M6 in 85.397 151.472 89.659 155.504
+    route: clean-up 1: 4 nets routed again, 0 supply nets kept ()
+
+On the extracted wires setup reads -42.5 ps at SS and hold -65.3 ps at FF,
+as before the clean-up; core_clk and axi_clk stay within their limits at SS
+and FF (axi_clk insertion 395.1 ps at SS). That database was made from T60's
+routes after two rounds of the older clean-up, not by the flow's first pass,
+so it was only a test of the stage and went no further.
+
+Run C11
+-------
+
+C11 is ``make top-route-pass`` in a new clone of commit 89b8671 (folder
+build_c12 under /var/cache/rel12, its build folder a copy of T60's, so every
+stage up to the functional hold stage was skipped), started at 01:27 UTC.
+Its first pass repeats T60's counts (13,359, 2,246, 1,436, 152 and 61 after
+the first five iterations).

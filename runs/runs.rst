@@ -84,7 +84,7 @@ T56       top          place     n/m           n/m         n/m          n/m     
 T57       top          groute    -5.9 (place)  n/m         n/m          >0        n/m    n/m         n/m
 T58       top          groute    +3.0 (place)  n/m         n/m          >0        n/m    n/m         n/m
 T59       top          route     +11.3         0           +10.0        0         80     3,293       26,962
-T60       top          route     +10.4         0           +10.0        0         2      n/m         26,929
+T60       top          route     -42.5         -302        -65.3        0         2      n/m         23,385
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -264,7 +264,8 @@ T56 to T60 are trials of the top's placement and routing settings on C10's
 lane and floorplan, in clones of their own. T56 stopped in placement on a
 fault of the placer, and T57 and T58 were stopped while global routing was
 still removing overflow (their WNS is the placement's after repair). T59's
-and T60's WNS and hold are the flow's after the global-route repair stages,
-and their DRC counts the detailed router's after twelve iterations (T59 was
-stopped in its clean-up round). Their record is "Release 1.2 top routing
+WNS and hold are the flow's after the global-route repair stages and its DRC
+count the detailed router's after twelve iterations (it was stopped in its
+clean-up round); T60's are the route stage's own on extracted wires, before
+the ECO stages, after two clean-up rounds. Their record is "Release 1.2 top routing
 (T56 to T60) and run C11".
