@@ -569,8 +569,12 @@ about 800 nets cross there (809 at x = 95 um in T57), on M6 over the SRAMs
 and on M2 and M4 in the 7.5 um of rows below the combiner SRAM. Global
 routing overflowed there unless no M6 and M7 tracks were held back, and the
 detailed router then left its violations over and beside that SRAM: 80 with
-0.25 of M2 to M5 held back (T59), 2 shorts on M6 with 0.15 (T60). Record
-"Release 1.2 top routing (T56 to T60) and run C11".
+0.25 of M2 to M5 held back (T59), 2 shorts on M6 with 0.15 (T60). The top's
+detailed routing now runs in two stages, a first pass and a clean-up that
+routes the nets of the remaining violations again with the violations'
+gcells held back; tried once on T60's routes it left none, and no full run
+has passed it yet. Record "Release 1.2 top routing (T56 to T60) and run
+C11".
 
 Clock skew
 ~~~~~~~~~~

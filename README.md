@@ -15,7 +15,8 @@ band, however, measured 53.8% utilization placed and 54.7% routed against the sp
 then judged against an eased ceiling. Judged against 53% the top misses, so it is not signed off at that target
 (signoff/pending). Release 1.2 mends three faults of the top's RTL. Its RTL, bench and documents are complete and CI
 passes, but its top is not yet laid out to the end: the runs after clean run C10 routed it to two violations (T60), and
-the stage that routes those nets again has not run in the flow, so release 1.2 is not signed off. The lane, whose RTL release 1.2 leaves as it is, passed its sign-off run again in C10,
+the flow's new clean-up stage, which left none when tried once on T60's routes, has not yet run in a full run of the
+flow, so release 1.2 is not signed off. The lane, whose RTL release 1.2 leaves as it is, passed its sign-off run again in C10,
 with `--release`. The lane's mutant survivors 90 and 102 remain listed in signoff/pending.
 
 ## Targets and measured results
@@ -77,7 +78,8 @@ run C11") ran the top's later stages again on C10's lane and floorplan:
 |---|---|
 | `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 26 checks in `make signoff`; with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
 | `tourmaline_bfe` (T55, commit cc7ec8a) | placed (band 55.2%), clock tree, global routes with no overflow, repairs at global routing (setup +11.3 ps at SS, hold +10.0 ps at FF, estimates); detailed routing at 66 violations after thirteen iterations (21:27 UTC), not finished; no sign-off run, no own check |
-| `tourmaline_bfe` (T60, the settings of commit d0b6615) | as T55 with 0.15 of M2 to M5 held back in global routing: setup +10.4 ps at SS and hold +10.0 ps at FF after the repairs at global routing (estimates); detailed routing left 2 shorts on M6 after twelve iterations, and both came back in two rounds that routed their nets again; no final database, no sign-off run, no own check |
+| `tourmaline_bfe` (T60, the settings of commit d0b6615) | as T55 with 0.15 of M2 to M5 held back in global routing: setup +10.4 ps at SS and hold +10.0 ps at FF after the repairs at global routing (estimates); detailed routing left 2 shorts on M6 after twelve iterations, and both came back in two rounds that routed their nets again; extracted, before the ECO stages, setup -42.5 ps and hold -65.3 ps; no final database, no sign-off run, no own check |
+| `tourmaline_bfe` (C11, commit 89b8671) | the route in two stages; the clean-up stage, tried once on T60's routes, left no violation; C11's first pass was still running when the session ended |
 
 Release 1.1 stays buildable from its commit: `git checkout ecc91d3` in a clean clone with an empty build folder, then
 `make signoff` (or `make lane-final top-final` for the layout alone).
@@ -149,7 +151,9 @@ Tourmaline-BFE integration, Open items, describes each of them.
   1 and the weight SRAM of column 2, and about 800 nets cross there, on M6 over the SRAMs and on M2 and M4 in the 7.5 um
   of rows below them. Global routing overflowed there unless no M6 and M7 tracks were held back, and the detailed
   router then left shorts on M6 over that SRAM: 80 violations with 0.25 of M2 to M5 held back (T59), 2 with 0.15
-  (T60). The flow's clean-up stage, which routes those nets again around the violations, has not run in the flow.
+  (T60). The flow's clean-up stage, which routes those nets again around the violations, left none when tried once
+  on T60's routes, but no full run of the flow has passed it yet (run C11 was in its first pass of detailed routing
+  when the session ended).
   Its axi_clk insertion read 423.0 ps at the clock tree stage's estimates, over the specification's 420 ps.
 - The top band misses the specification's 53% utilization (signoff/pending), and the die is at its area limit.
 - The bench's runs take 45 s together, over the sign-off command's guidance of 40 s, which slows gate simulation and
