@@ -4,7 +4,8 @@ Release 1.2 top routing (T56 to T60) and run C11
 Release 1.2's top (T55 in run C10) routed globally with no overflow once no
 M6 and M7 tracks were held back, but its detailed routing stood at 66
 violations after thirteen iterations. These trials looked for the cause and
-for settings that route; T60's folder then became run C11.
+for settings that route; run C11 went on from T60's build folder with the
+committed flow.
 
 Every trial ran the committed flow (or the commit named) in a clone under
 /var/cache whose build folder was a copy of C10's: the lane (L16) and the
@@ -67,9 +68,9 @@ Detailed routing with nothing held back on M6 and M7 (T59)
 T59 is T57 with ``TOP_GROUTE_ADJUSTMENTS='M2-M5 0.25 M6-M7 0.0'``. The
 router's estimate in placement then found nothing to inflate: placement,
 clock tree and global routes gave T55's figures, and detailed routing T55's
-counts (12,276 after the first iteration, 81 after the eleventh). With the
-route stage now stopping after iteration 11 (T59 ran commit d0b6615's route
-stage from the working tree), it left 80 violations, all between x = 87.1 and
+counts (12,276 after iteration 0, 81 after iteration 10). With the route
+stage now stopping after iteration 11 (T59 ran commit d0b6615's route stage
+from the working tree), it left 80 violations, all between x = 87.1 and
 104.8 um and y = 154.1 and 162.1 um, over the combiner SRAM of beam 1 and at
 its two edges: 29 shorts and 12 end-of-line keep-outs on M6 between signal
 nets, and spacing on M4 and M5 against the SRAM's obstruction (13) and
@@ -96,10 +97,10 @@ global routes              no overflow after 11 rounds; setup -73.6 ps
 setup repair, SS           +10.4 ps
 shift hold, SS and FF      +7.1 ps and +5.3 ps
 functional hold, FF        +10.0 ps, 26,929 cells
-detailed routing           13,359 violations after the first iteration,
-                           61 after the fifth, 17 after the eighth, 8
-                           after the tenth, 2 after the twelfth (00:55),
-                           two shorts on M6 over the same SRAM
+detailed routing           13,359 violations after iteration 0, 61
+                           after iteration 4, 17 after 7, 8 after 9, 2
+                           after 11 (00:55), two shorts on M6 over the
+                           same SRAM
 clean-ups 1 and 2          4 nets routed again in each: 50, 10, 6, 5,
                            5 and 2 violations, then 50, 9, 5, 3, 3 and 2;
                            the same two shorts between the same nets
@@ -152,4 +153,4 @@ C11 is ``make top-route-pass`` in a new clone of commit 89b8671 (folder
 build_c12 under /var/cache/rel12, its build folder a copy of T60's, so every
 stage up to the functional hold stage was skipped), started at 01:27 UTC.
 Its first pass repeats T60's counts (13,359, 2,246, 1,436, 152 and 61 after
-the first five iterations).
+iterations 0 to 4).

@@ -178,8 +178,9 @@ top-groute: top-cts
 
 # Detailed routing
 TOP_ROUTE_THREADS := 8
-# Detailed routing: iterations of each routing pass, and rounds that route the
-# nets in the remaining violations again on new global routes (see route.tcl)
+# Detailed routing: the last iteration of each routing pass, counted from 0,
+# and the clean-up rounds that route the nets in the remaining violations
+# again on new global routes (route_clean.tcl)
 TOP_ROUTE_END_ITER ?= 11
 TOP_ROUTE_CLEANUPS ?= 2
 # Share of the tracks held back on a violation's layer within the margin of

@@ -15,11 +15,11 @@ foreach corner {SS FF} {
 }
 
 # Route along the global guides kept in the database
-# The router stops after ROUTE_END_ITER iterations. In T55 it took ten (about
-# 60 minutes) from 12,276 violations to 81, and each later one about 15
-# minutes for a few: 66 after the thirteenth, 34 of them shorts on M6. What
-# is left goes to the clean-up stage (route_clean.tcl), so that a change
-# there does not cost this pass again.
+# The router stops after its iteration ROUTE_END_ITER, counted from 0. In
+# T55 iterations 0 to 10 took 83 minutes, from 12,276 violations to 81, and
+# each later one 14 to 19 minutes for a few: 66 after iteration 13, 34 of
+# them shorts on M6. What is left goes to the clean-up stage
+# (route_clean.tcl), so that a change there does not cost this pass again.
 puts "route: detailed routing on M2 to M7"
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/5_route_pass_drc.rpt -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
