@@ -144,7 +144,17 @@ On the extracted wires setup reads -42.5 ps at SS and hold -65.3 ps at FF,
 as before the clean-up; core_clk and axi_clk stay within their limits at SS
 and FF (axi_clk insertion 395.1 ps at SS). That database was made from T60's
 routes after two rounds of the older clean-up, not by the flow's first pass,
-so it was only a test of the stage and went no further.
+so it was only a test of the stage. The first ECO stage (setup at SS) was
+started on it in the same scratch folder (02:25) and stopped in its detailed
+routing (02:40) to free the cores for run C11. Its own lines before routing::
+
+    eco: func before repair at SS, setup -28.9 ps (total -185.1), hold 23.7 ps (total 0.0), 3 slew violations
+    eco: after setup at SS, setup -12.8 ps (total -12.8), hold 23.7 ps (total 0.0), 0 slew violations
+    eco: 532 new or resized cells legalized with a site free on each side
+    eco: 1313 nets to route again
+
+Release 1.1's first ECO stage started from -29.3 ps as well (record "Release
+1.1 clean run C9 (L15, T49)").
 
 Run C11
 -------
