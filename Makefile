@@ -67,7 +67,7 @@ help:
 	@echo "lane partition:  make lane-synth lane-floorplan lane-pdn lane-place lane-image lane-check"
 	@echo "                 make lane-cts lane-groute lane-route lane-final"
 	@echo "top level:       make top-synth top-floorplan top-pdn top-place top-image top-check"
-	@echo "                 make top-cts top-groute top-route top-eco top-final runs-image"
+	@echo "                 make top-cts top-groute top-route-pass top-route top-eco top-final runs-image"
 	@echo "test and CI:     make ci bench bench-seeds mutants model-check reset-x check-selftest measure-selftest"
 	@echo "sign-off:        make signoff lane-handoff top-handoff handoff-check"
 	@echo "                 make measure-lane measure-top scan-shift-lane scan-shift-top"
