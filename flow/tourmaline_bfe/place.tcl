@@ -30,7 +30,10 @@ puts "place: global placement"
 # (RUDY) does not see that the SRAMs block M1 to M4: on release 1.2's
 # occasion map, whose cells straddled the SRAMs between columns 1 and 2, it
 # read a congestion of 1.01 and inflated 2.9 um2 of cells, and the global
-# router then found M2, M4 and M6 over capacity there (T53 to T55). The first
+# router then found M2, M4 and M6 over capacity there (T53 to T55). With the
+# global-route stage's adjustments of 0 on M6 and M7 the router's estimate
+# found nothing to inflate, and the placement gave T55's figures (T59, T60);
+# with 0.1 it moved cells, but the same gcells overflowed (T57). The first
 # placement keeps the default estimate: once the global router has run in a
 # session, the placer's timing-driven buffering stops with a floating-point
 # exception (in dpl::Opendp::pointOffMacro, seen three times).
