@@ -164,3 +164,7 @@ build_c12 under /var/cache/rel12, its build folder a copy of T60's, so every
 stage up to the functional hold stage was skipped), started at 01:27 UTC.
 Its first pass repeats T60's counts (13,359, 2,246, 1,436, 152 and 61 after
 iterations 0 to 4).
+
+CI (``.ci/run`` with an empty HOME on a clean clone) passed on commit d0b6615
+in 16 min 29 s and on 98dc1e5 in about 18 minutes, with these runs beside it;
+the later commits change comments, the help text and this record only.
