@@ -93,6 +93,9 @@ module bfe_release (
     logic [1:0]              transit_count_q;
     logic                    transit_q;
     logic [7:0][1:0]         stale_count_q;
+    logic [7:0]              dirty_q;
+    logic [7:0]              purge_q;
+    logic [7:0][2:0]         purge_transit_q;
     logic [11:0]             next_tone_q;
     logic [11:0]             tone_after_q;
     logic                    tone_is_last_q;
@@ -119,6 +122,12 @@ module bfe_release (
     logic                    rel_taken;
 
     logic [7:0]              ready_lanes;
+    logic [7:0]              joinable;
+    logic [7:0]              lane_dirty_now;
+    logic [7:0]              purge_start;
+    logic [7:0]              purge_done;
+    logic [7:0]              lane_returning;
+    logic [7:0]              lane_in_transit;
     logic [7:0]              active_set;
     logic                    set_empty;
     logic                    in_flight;
@@ -150,6 +159,10 @@ module bfe_release (
     // keep only lanes that are still enabled and up
     assign ready_lanes = lane_enable_q & col_status_up;
     assign active_set  = set_q & ready_lanes;
+
+    // A lane that is up while disabled keeps the words it was not read, so
+    // when enabled again it flushes them on its own and joins only after it.
+    assign joinable = ready_lanes & ~dirty_q;
     assign set_empty   = (active_set == 8'd0);
 
     // Count the last STATUS_DELAY releases as in flight. The 8-cycle slot
@@ -192,13 +205,14 @@ module bfe_release (
         end
     end
 
-    assign lane_overflow = col_status_overflow & lane_enable_q & ~lane_stale;
+    assign lane_overflow = col_status_overflow & lane_enable_q & ~lane_stale & ~dirty_q;
 
     // decide this cycle's action
     assign flush_start  = |lane_overflow;
     assign abandon      = running & set_empty & ~flush_start;
     assign release_tone = running & ~set_empty & all_have_tone & slot_open & ~flush_start;
-    assign start        = idle & armed_q & ~set_empty & all_have_start & slot_open & ~flush_start;
+    assign start        = idle & armed_q & ~set_empty & all_have_start & slot_open & ~flush_start
+                        & ~(|(ready_lanes & dirty_q));
     assign release_now  = start | release_tone;
     assign last_release = release_tone & tone_is_last_q;
     assign flush_end    = flushing & ~transit_q & ~any_flushing & ~flush_start;
@@ -207,6 +221,22 @@ module bfe_release (
     // flush is a join point too, so that a lane that went down and came back
     // during the flush takes part in the next symbol.
     assign join_point = last_release | flush_start | flush_end | (idle & none_hold_word);
+
+    // track the lanes that may hold words from before they were disabled
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            lane_dirty_now[lane]  = col_status_up[lane] & ~lane_enable_q[lane] & (lane_holds_word[lane] | ~idle);
+            lane_in_transit[lane] = (purge_transit_q[lane] != 3'd0);
+            purge_done[lane]      = purge_q[lane] & ~lane_in_transit[lane] & ~lane_stale[lane]
+                                  & ~col_status_flushing[lane];
+        end
+    end
+
+    assign purge_start = dirty_q & ready_lanes & ~purge_q & {8{~flush_start}};
+
+    // A clean lane outside the set with SOS at its head holds the next
+    // symbol's start while the unit is idle, so it joins before the start.
+    assign lane_returning = joinable & col_status_sos & lane_holds_word & {8{idle & ~start}};
 
     // check the strobe window
     assign strobe_outside = strobe_q & ~flushing & (running | any_over_window);
@@ -242,6 +272,9 @@ module bfe_release (
             transit_count_q <= 2'd0;
             transit_q      <= 1'b0;
             stale_count_q  <= '0;
+            dirty_q        <= 8'd0;
+            purge_q        <= 8'd0;
+            purge_transit_q <= '0;
             next_tone_q    <= 12'd0;
             strobe_error_q <= 1'b0;
             flush_seen_q   <= 1'b0;
@@ -256,10 +289,12 @@ module bfe_release (
 
             armed_q <= strobe_q | (armed_q & ~start);
 
-            if (join_point) begin
+            if (flush_start) begin
                 set_q <= ready_lanes;
+            end else if (join_point) begin
+                set_q <= joinable;
             end else begin
-                set_q <= active_set;
+                set_q <= active_set | lane_returning;
             end
 
             if (release_now) begin
@@ -284,11 +319,17 @@ module bfe_release (
             // it writes again only from a marker.
             for (int lane = 0; lane < 8; lane++) begin
                 if (flush_start) begin
-                    stale_count_q[lane] <= ready_lanes[lane] ? STALE_WAIT : 2'd0;
+                    if (ready_lanes[lane]) begin
+                        stale_count_q[lane] <= STALE_WAIT;
+                    end else if (~purge_q[lane]) begin
+                        stale_count_q[lane] <= 2'd0;
+                    end
+                end else if (purge_start[lane]) begin
+                    stale_count_q[lane] <= STALE_WAIT;
                 end else if (stale_count_q[lane] == STALE_WAIT) begin
                     if (~col_status_up[lane]) begin
                         stale_count_q[lane] <= 2'd0;
-                    end else if (~transit_q & col_status_flushing[lane]) begin
+                    end else if (~transit_q & ~lane_in_transit[lane] & col_status_flushing[lane]) begin
                         stale_count_q[lane] <= STALE_WAIT - 2'd1;
                     end
                 end else if (stale_count_q[lane] != 2'd0) begin
@@ -300,6 +341,24 @@ module bfe_release (
                 next_tone_q <= 12'd0;
             end else if (release_now) begin
                 next_tone_q <= tone_after_q;
+            end
+
+            // A unit flush also clears a returning lane, and a lane that
+            // goes down writes again only from a marker.
+            for (int lane = 0; lane < 8; lane++) begin
+                if (~col_status_up[lane] | (flush_start & ready_lanes[lane])) begin
+                    dirty_q[lane] <= 1'b0;
+                    purge_q[lane] <= 1'b0;
+                end else begin
+                    dirty_q[lane] <= lane_dirty_now[lane] | (dirty_q[lane] & ~purge_done[lane]);
+                    purge_q[lane] <= purge_start[lane] | (purge_q[lane] & ~purge_done[lane]);
+                end
+
+                if (purge_start[lane]) begin
+                    purge_transit_q[lane] <= 3'd4;
+                end else if (lane_in_transit[lane]) begin
+                    purge_transit_q[lane] <= purge_transit_q[lane] - 3'd1;
+                end
             end
 
             strobe_error_q <= strobe_outside;
@@ -323,7 +382,7 @@ module bfe_release (
         end else begin
             rel_valid_q      <= release_now;
             rel_tagged_q     <= release_now & tag_tagged;
-            lane_cmd_flush_q <= flush_start ? ready_lanes : 8'd0;
+            lane_cmd_flush_q <= flush_start ? ready_lanes : purge_start;
         end
     end
 
