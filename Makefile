@@ -623,8 +623,10 @@ ci-flow:
 
 # Floorplan check self-test
 # Each level's placed database, given one unplaced buffer, must fail the
-# check on its placement.
+# check on its placement, and given buffers worth 5% of its outline, on its
+# utilization.
 CHECK_UNPLACED := tests/cases/floorplan/unplaced.tcl
+CHECK_OVERFILL := tests/cases/floorplan/overfill.tcl
 CHECK_EXPECT := tests/cases/measure/expect_failure.sh
 CHECK_SELFTEST ?= build/check_selftest
 
@@ -639,6 +641,14 @@ check-selftest: lane-place top-place
 	$(CHECK_EXPECT) top_unplaced 'FAIL every instance placed \(1 unplaced\)' \
 	  $(CHECK_SELFTEST)/top_unplaced.log -- \
 	  env CHECK_LEVEL=tourmaline_bfe CHECK_DATABASE=$(TOP_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_UNPLACED) \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
+	$(CHECK_EXPECT) lane_overfill 'FAIL utilization [0-9.]+% of [0-9]+ um2 placed \(target 58%\)' \
+	  $(CHECK_SELFTEST)/lane_overfill.log -- \
+	  env CHECK_LEVEL=bfe_lane CHECK_DATABASE=$(LANE_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_OVERFILL) \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
+	$(CHECK_EXPECT) top_overfill 'FAIL band utilization [0-9.]+% of [0-9]+ um2 placed \(target 53%\)' \
+	  $(CHECK_SELFTEST)/top_overfill.log -- \
+	  env CHECK_LEVEL=tourmaline_bfe CHECK_DATABASE=$(TOP_BUILD)/4_place.odb CHECK_EXTRA=$(CHECK_OVERFILL) \
 	  $(OPENROAD_RUN) flow/check_floorplan.tcl || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-selftest: a bad input was not caught"; exit 1; fi; \
 	echo "check-selftest: every bad input failed as expected"

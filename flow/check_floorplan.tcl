@@ -44,8 +44,38 @@ proc check_utilization {target} {
     }
     set utilization [expr {100.0 * $cell_area / $core_area}]
     result [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
-    puts [format "check: utilization %.2f%% of %.0f um2 (target %d%%), judged on the final database" \
-        $utilization $core_area $target]
+    judge_utilization utilization $utilization $core_area $target
+}
+
+# Placed utilization against its target. A band figure over the target passes
+# only as a miss that signoff/pending lists with this placed figure, to the
+# digits given there, so that a new placement fails until the row is updated.
+proc judge_utilization {what utilization area target} {
+    set text [format "%s %.2f%% of %.0f um2 placed (target %d%%)" $what $utilization $area $target]
+    if {$utilization <= $target} {
+        result 1 $text
+        return
+    }
+    set listed {}
+    if {$what eq "band utilization" && [file exists signoff/pending]} {
+        set file [open signoff/pending]
+        foreach line [split [read $file] "\n"] {
+            if {[string match "utilization *" $line]} {
+                foreach {match figure} [regexp -all -inline {([0-9]+\.[0-9]+)% placed} $line] {
+                    lappend listed $figure
+                }
+            }
+        }
+        close $file
+    }
+    foreach figure $listed {
+        set decimals [string length [lindex [split $figure .] 1]]
+        if {[format "%.${decimals}f" $utilization] eq $figure} {
+            puts "MISS $text, listed in signoff/pending at $figure% placed"
+            return
+        }
+    }
+    result 0 "$text[expr {[llength $listed] ? ", signoff/pending lists [join $listed {% and }]% placed" : ""}]"
 }
 
 # Edge of each signal pin, and its layer
@@ -510,8 +540,7 @@ proc top_check_utilization {lanes} {
     set band [expr {[ord::dbu_to_microns [$core dx]] * $height}]
     set utilization [expr {100.0 * $area / $band}]
     result [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
-    puts [format "check: band utilization %.2f%% of %.0f um2 (target 53%%), judged on the final database" \
-        $utilization $band]
+    judge_utilization "band utilization" $utilization $band 53
 }
 
 # Ports: each rx group under its own lane, the beam stream and core_clk at
