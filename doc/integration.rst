@@ -387,8 +387,11 @@ slave alone (Tourmaline-BFE clocking, Resets). The weight SRAMs have no reset,
 so the weights survive every reset, but the active map is empty after a core
 reset and must be committed again. A lane that returns joins the others at
 the next join point: the end of a symbol, the start or end of a flush, or a
-moment when the release unit is idle and no lane holds a word (Tourmaline-BFE
-specification, Release unit). A loss of lock can also set ``FLUSH_SEEN``.
+moment when the release unit is idle and either no lane holds a word or the
+returning lane shows SOS at its head. A lane that you enable again after it
+held words while disabled first discards them up to its next SOS
+(Tourmaline-BFE specification, Release unit). A loss of lock can also set
+``FLUSH_SEEN``.
 
 Software sequence
 -----------------

@@ -292,15 +292,18 @@ checks it.
      - ``flush``
    * - An overflow of an enabled lane outside the release set, or of a
        disabled lane
-     - The enabled lane starts a flush. The disabled lane only sets its
-       overflow bit.
+     - The enabled lane starts a flush, unless its own flush after being
+       enabled again is in progress. The disabled lane only sets its overflow
+       bit.
      - Not checked.
    * - A LANE_ENABLE bit cleared or set during a symbol
      - A cleared lane is left out of every release from the third core edge
        after the write's handshake, and the symbol goes on without it. A set
-       lane joins at the next join point (Tourmaline-BFE specification,
-       Release unit).
-     - Not checked in mid-symbol.
+       lane that held words while disabled first flushes them up to its next
+       SOS, and then joins at the next join point (Tourmaline-BFE
+       specification, Release unit).
+     - ``reenable`` (set between symbols), otherwise not checked in
+       mid-symbol.
    * - A lane that goes down during a symbol (its rx reset, loss of lock)
      - The lane leaves the release set at once and rejoins at a join point
        once it is up. If the set becomes empty, the symbol is abandoned and

@@ -137,11 +137,24 @@ Lanes that are enabled and up join only at these points:
 
 * when the last tone of a symbol is released,
 * when a flush starts and when it ends,
-* while the unit is idle and no lane of the set holds a word.
+* while the unit is idle and no lane of the set holds a word,
+* while the unit is idle and before a start, for a lane that shows SOS at its
+  head.
 
 A lane that loses lock rejoins at the next join point once it is up again.
 This keeps a lane that returns in mid-symbol out until its writing has
 restarted at a marker, so the others are not stalled.
+
+A disabled lane that is up keeps writing, and nothing reads the words it
+holds. A lane is marked as returning while it is up and disabled, if it holds
+a word or the unit is not idle. When a returning lane is enabled again, the
+unit sends it a flush command of its own, which discards its words up to the
+next SOS (see Flush), and ignores its overflow reports until two cycles after
+it first sees that lane flushing. The lane joins no set until its flushing
+status has cleared. A unit flush also clears the mark, and so does the lane
+going down. While the unit is idle, a start waits for the own flush of every
+enabled returning lane, so that the lane can join with the symbol's SOS.
+Every tone therefore carries the products of one symbol on every lane.
 
 ``symbol_strobe`` arms the unit. When the unit is idle and armed, and every
 lane of a non-empty set shows SOS at the head with at least two words, it
