@@ -73,7 +73,8 @@ proc print_figures {label corner figures} {
 proc eco_resume {reason} {
     write_db $::resume_db
     set file [open $::resume_state w]
-    foreach name {before repairs cells_before rerouted slews_left holds_left route_round cleanups whole} {
+    foreach name {before repairs cells_before rerouted slews_left holds_left route_round cleanups whole
+            cleanup_nets cleanup_boxes} {
         puts $file [list set ::$name [set ::$name]]
     }
     close $file
@@ -86,6 +87,9 @@ if {$resuming} {
     source $resume_state
     puts "eco: resumed from $resume_db at routing round $route_round, repairs $repairs"
     set_routing_layers -signal M2-M7 -clock M4-M7
+    if {[llength $cleanup_nets]} {
+        eco_cleanup_guides $reports $stage
+    }
     print_figures "$::env(ECO_MODE) before repair" $corner $before
 } else {
     set before [eco_figures $corner]
@@ -163,6 +167,8 @@ if {$resuming} {
     set holds_left 0
     set route_round 1
     set cleanups 0
+    set cleanup_nets {}
+    set cleanup_boxes {}
     set whole 0
     if {[llength $repairs]} {
         puts "eco: repairing $repairs at $corner"

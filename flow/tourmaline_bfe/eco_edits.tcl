@@ -410,9 +410,12 @@ proc eco_repair_holds {reports stage margin_ps hold_cell} {
 # Route the changed nets
 # The router can stop with DRT-1231 on a pin of an untouched net next to a
 # new cell: that net's wires are destroyed as well and the routing runs
-# again. Violations that the search and repair leaves are handled the same
-# way, twice at most, by destroying every net that a violation names; after
-# that every signal net is routed again on its guides. Clock nets keep their
+# again. Violations that the search and repair leaves are handled twice at
+# most as in the route stage's clean-up (route_clean.tcl): the next session
+# holds back part of each violation's layer around it, destroys the wires of
+# every net that a violation names and routes them globally again
+# (eco_cleanup_guides), since on their old guides T60's nets met again in the
+# same short. After that every signal net is routed again on its guides. Clock nets keep their
 # wires in both: T9's ECO destroyed the trunks that its violations named,
 # and the router then left 464 violations between them and the rails.
 # Each new routing runs in a new session (eco_resume). The router reads the
@@ -466,27 +469,18 @@ proc eco_route {reports stage} {
     }
     if {$::cleanups < 2} {
         incr ::cleanups
-        set names {}
+        set ::cleanup_nets {}
         foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
-            if {$name ni $names} {
-                lappend names $name
+            if {$name ni $::cleanup_nets} {
+                lappend ::cleanup_nets $name
             }
         }
-        set destroyed 0
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
+        set ::cleanup_boxes [regexp -all -inline \
+            {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
+        if {[llength $::cleanup_boxes] != 6 * $violations} {
+            error "eco: [expr {[llength $::cleanup_boxes] / 6}] boxes read for $violations violations"
         }
-        incr ::rerouted $destroyed
-        puts "eco: $destroyed nets named by the violations routed again"
-        if {$destroyed} {
+        if {[llength $::cleanup_nets]} {
             eco_resume "routing round $round left $violations violations"
         }
     }
@@ -505,4 +499,40 @@ proc eco_route {reports stage} {
     set ::rerouted $destroyed
     puts "eco: every signal net routed again on its guides ($destroyed nets)"
     eco_resume "routing round $round left $violations violations after two clean-ups"
+}
+
+# Give the nets that the last violations named new global routes
+# Each violation's layer is held back by ROUTE_CLEANUP_ADJUSTMENT within
+# ROUTE_CLEANUP_MARGIN_UM of it. Clock and supply nets keep their wires.
+proc eco_cleanup_guides {reports stage} {
+    set block [ord::get_db_block]
+    set margin $::env(ROUTE_CLEANUP_MARGIN_UM)
+    foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    foreach {_ x0 y0 x1 y1 layer} $::cleanup_boxes {
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} continue
+        set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(ROUTE_CLEANUP_ADJUSTMENT)
+    }
+    puts "eco: clean-up $::cleanups holds back $::env(ROUTE_CLEANUP_ADJUSTMENT) around [expr {[llength $::cleanup_boxes] / 6}] violations"
+    global_route -start_incremental {*}$::env(GROUTE_ARGS)
+    set destroyed 0
+    foreach name $::cleanup_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    global_route -end_incremental {*}$::env(GROUTE_ARGS) \
+        -congestion_report_file $reports/${stage}_cleanup_${::cleanups}_congestion.rpt
+    incr ::rerouted $destroyed
+    puts "eco: $destroyed nets named by the violations routed again on new global routes"
+    set ::cleanup_nets {}
+    set ::cleanup_boxes {}
 }
