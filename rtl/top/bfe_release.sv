@@ -212,7 +212,7 @@ module bfe_release (
     assign abandon      = running & set_empty & ~flush_start;
     assign release_tone = running & ~set_empty & all_have_tone & slot_open & ~flush_start;
     assign start        = idle & armed_q & ~set_empty & all_have_start & slot_open & ~flush_start
-                        & ~(|(ready_lanes & dirty_q));
+                        & ~(|(ready_lanes & dirty_q)) & ~(|(lane_returning & ~active_set));
     assign release_now  = start | release_tone;
     assign last_release = release_tone & tone_is_last_q;
     assign flush_end    = flushing & ~transit_q & ~any_flushing & ~flush_start;
@@ -236,7 +236,7 @@ module bfe_release (
 
     // A clean lane outside the set with SOS at its head holds the next
     // symbol's start while the unit is idle, so it joins before the start.
-    assign lane_returning = joinable & col_status_sos & lane_holds_word & {8{idle & ~start}};
+    assign lane_returning = joinable & col_status_sos & lane_holds_word & {8{idle}};
 
     // check the strobe window
     assign strobe_outside = strobe_q & ~flushing & (running | any_over_window);
