@@ -1049,6 +1049,7 @@ module tourmaline_bfe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("draws=%d", draw_count));
+    void'($value$plusargs("rounds=%d", reenable_rounds));
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++) name_hash = mix64(name_hash ^ longint'(test_name[i]));
     random = new(name_hash ^ longint'(seed));
@@ -1062,6 +1063,8 @@ module tourmaline_bfe_tb;
       "flush": watchdog_us = 600.0;
       "scan": watchdog_us = 600.0;
       "prach_loss": watchdog_us = 1500.0;
+      "reenable": watchdog_us = 100.0 + 240.0 * real'(reenable_rounds + 1);
+      "lanes": watchdog_us = 400.0 + 240.0 * real'(reenable_rounds + 1);
       default: watchdog_us = 300.0;
     endcase
 
@@ -1082,6 +1085,7 @@ module tourmaline_bfe_tb;
       "strobe": setup_lanes(1, fixed_offset, 1);
       "reset_cycles": setup_lanes(0, (fixed_offset >= 0) ? fixed_offset : 0);
       "prach_loss": setup_leading_lane(fixed_offset);
+      "reenable": setup_reenable_lanes(fixed_offset);
       default: setup_lanes(0, fixed_offset);
     endcase
     if (scan_run) begin
@@ -1099,7 +1103,7 @@ module tourmaline_bfe_tb;
     wait (setup_done);
     case (test_name)
       "workload", "skew", "flush", "scan", "resets", "reset_cycles", "corners", "map", "strobe", "lanes", "axi",
-      "prach_loss": ;
+      "prach_loss", "reenable": ;
       default: begin
         bfe_log::error($sformatf("unknown test %s", test_name));
         run_done = 1;
@@ -1144,6 +1148,7 @@ module tourmaline_bfe_tb;
       end
       if (test_name == "lanes") begin
         test_lanes();
+        test_reenable(1);
         run_done = 1;
       end
       if (test_name == "axi") begin
@@ -1152,6 +1157,10 @@ module tourmaline_bfe_tb;
       end
       if (test_name == "prach_loss") begin
         test_prach_loss();
+        run_done = 1;
+      end
+      if (test_name == "reenable") begin
+        test_reenable();
         run_done = 1;
       end
     join_none

@@ -2286,3 +2286,326 @@
     end
     check_errors("end of the lost repetition run", 0, 0, 0, 0);
   endtask
+
+  // Lane 6 disabled between symbols 0 and 1 and enabled again between symbols 2 and 3. While it is out it is not
+  // read, so it holds the first 16 words of symbol 1 and overflows. Symbol 3 may then run with every lane or
+  // without lane 6, or be dropped by a flush, but no tone may mix samples of two symbols. From symbol 4 on every
+  // tone carries every lane. Each round takes new skews and phases, with lane 6 five words behind the earliest
+  // lane, and the last round has lane 6 ahead of the others.
+  localparam int REENABLE_LANE = 6;
+  localparam logic [7:0] REENABLE_WITHOUT = 8'hBF;
+  localparam int REENABLE_GAP = 300;
+  localparam int REENABLE_SET = 0;
+  localparam int REENABLE_SYMBOLS = 6;
+
+  // Rounds with lane 6 behind, +rounds=N, followed by one with lane 6 ahead
+  int reenable_rounds = 3;
+  string reenable_outcomes[$];
+
+  // Lane 6 five words and up to 0.6 ns behind the earliest other lane, or ahead of every other lane by two to
+  // four words
+  task automatic draw_reenable_lanes(bit leads);
+    int zero_lane;
+    real earliest;
+    real target;
+    for (int l = 0; l < LANES; l++) offset[l] = random.range(1, 65);
+    if (leads) begin
+      skew[REENABLE_LANE] = 0;
+      rx_phase[REENABLE_LANE] = real'(random.range(0, 1000)) / 1000.0;
+      for (int l = 0; l < LANES; l++) begin
+        if (l == REENABLE_LANE) continue;
+        skew[l] = random.range(2, 4);
+        rx_phase[l] = real'(random.range(int'(rx_phase[REENABLE_LANE] * 1000.0), 5119)) / 1000.0;
+      end
+    end else begin
+      zero_lane = (REENABLE_LANE + random.range(1, LANES - 1)) % LANES;
+      earliest = 1.0e9;
+      for (int l = 0; l < LANES; l++) begin
+        if (l == REENABLE_LANE) continue;
+        skew[l] = (l == zero_lane) ? 0 : random.range(0, 4);
+        rx_phase[l] = real'(random.range(0, 5119)) / 1000.0;
+        if (rx_phase[l] + real'(skew[l]) * rx_period < earliest) earliest = rx_phase[l] + real'(skew[l]) * rx_period;
+      end
+      target = earliest + 5.0 * rx_period + real'(random.range(0, 600)) / 1000.0;
+      skew[REENABLE_LANE] = int'($floor(target / rx_period));
+      rx_phase[REENABLE_LANE] = target - real'(skew[REENABLE_LANE]) * rx_period;
+    end
+  endtask
+
+  // Lead of lane 6 at the pins over the earliest other lane, negative when it trails
+  function automatic real reenable_lead();
+    real earliest;
+    earliest = 1.0e9;
+    for (int l = 0; l < LANES; l++) begin
+      if (l == REENABLE_LANE) continue;
+      if (rx_phase[l] + real'(skew[l]) * rx_period < earliest) earliest = rx_phase[l] + real'(skew[l]) * rx_period;
+    end
+    return earliest - (rx_phase[REENABLE_LANE] + real'(skew[REENABLE_LANE]) * rx_period);
+  endfunction
+
+  task automatic setup_reenable_lanes(int fixed_offset);
+    draw_reenable_lanes(0);
+    for (int l = 0; l < LANES; l++) begin
+      if (fixed_offset >= 0) offset[l] = fixed_offset;
+      source[l] = new(l, skew[l], offset[l], random.next64(), plan);
+      note($sformatf("lane %0d: skew %0d words, rx_clk phase %.3f ns, bit offset %0d", l, skew[l], rx_phase[l],
+                     offset[l]));
+    end
+  endtask
+
+  // Wait until the last tone of a symbol has left, or until its deadline
+  task automatic wait_symbol_left(bfe_segment segment, bfe_expected_symbol expected);
+    real limit;
+    wait_for_word(segment, DATA_WORDS - 1);
+    limit = latest_arrival(segment.end_index()) + 400.0;
+    while (expected.remaining() > 0 && $realtime < limit) wait_cycles(8);
+    note($sformatf("%s: %0d of %0d beam words out", segment.name, expected.next, expected.words.size()));
+  endtask
+
+  // Write LANE_ENABLE between two symbols. The release set takes it at the third core edge after the handshake,
+  // which must come before the next symbol's marker reaches the pins of the earliest lane.
+  task automatic write_lane_enable(logic [7:0] lanes, bfe_segment next);
+    longint handshake;
+    real effect;
+    real marker;
+    write_reg(ADDR_LANE_ENABLE, {24'h0, lanes});
+    handshake = (aw_edge > w_edge) ? aw_edge : w_edge;
+    effect = (real'(handshake + 3) - 0.5) * period;
+    marker = earliest_arrival(next.start) - rx_period;
+    note($sformatf("LANE_ENABLE %h written, in effect at %.3f us, %.0f ns before the marker of %s", lanes,
+                   effect / 1000.0, marker - effect, next.name));
+    if (effect >= marker)
+      bfe_log::error($sformatf("bench plan: LANE_ENABLE %h in effect at %.3f us, after the marker of %s at %.3f us",
+                               lanes, effect / 1000.0, next.name, marker / 1000.0));
+  endtask
+
+  // Whether a tone left as the sums without lane 6 plus lane 6's products of the same tone of another symbol
+  function automatic bit tone_mixes(bfe_symbol symbol, bfe_symbol other, int tone, beam_word_t words[$],
+                                    int first);
+    longint sum_i[BEAMS];
+    longint sum_q[BEAMS];
+    longint share_i[BEAMS];
+    longint share_q[BEAMS];
+    model.tone_sums(symbol, REENABLE_WITHOUT, tone, REENABLE_SET, sum_i, sum_q);
+    model.tone_sums(other, 8'(1 << REENABLE_LANE), tone, REENABLE_SET, share_i, share_q);
+    for (int b = 0; b < BEAMS; b++) begin
+      if (words[first + b].data != {32'(wrap(sum_q[b] + share_q[b], 29)), 32'(wrap(sum_i[b] + share_i[b], 29))})
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Judge the captured words of the symbol after the enable. Every tone must carry one lane set, all eight lanes
+  // or every lane but lane 6, the same for the whole symbol. The symbol may also be cut or dropped by a flush.
+  task automatic judge_reenabled(input string where, input bfe_segment segment, input bfe_segment earlier[$],
+                                 output string outcome, output bit flushed);
+    logic [7:0] sets[2];
+    bfe_model trial;
+    bfe_expected_symbol whole[2];
+    beam_word_t seen[$];
+    bit fits[2];
+    bit tags_ok;
+    int chosen;
+    int first;
+    int tone;
+    int tones;
+    int wrong;
+    string cause;
+    sets[0] = 8'hFF;
+    sets[1] = REENABLE_WITHOUT;
+    wait_until(latest_arrival(segment.end_index()) + 400.0);
+    scoreboard.capturing = 0;
+    seen = scoreboard.captured;
+    for (int s = 0; s < 2; s++) begin
+      trial = model.copy();
+      whole[s] = trial.symbol_start(segment.symbol, sets[s], segment.name);
+    end
+    chosen = -1;
+    tones = 0;
+    wrong = 0;
+    first = 0;
+    while (first < seen.size()) begin
+      if (first + BEAMS > seen.size() || first + BEAMS > whole[0].words.size()) begin
+        bfe_log::error($sformatf("%s: %s word %0d is extra or ends inside a tone: %s", where, segment.name, first,
+                                 word_text(seen[first])));
+        wrong++;
+        break;
+      end
+      tone = int'(whole[0].words[first].user[11:0]);
+
+      // Check tags, beam_tlast and consecutive cycles
+      tags_ok = 1;
+      for (int b = 0; b < BEAMS; b++) begin
+        if (seen[first + b].user != whole[0].words[first + b].user
+            || seen[first + b].last != whole[0].words[first + b].last
+            || (b > 0 && scoreboard.captured_edges[first + b] != scoreboard.captured_edges[first + b - 1] + 1)) begin
+          bfe_log::error($sformatf("%s: %s word %0d is %s, expected %s", where, segment.name, first + b,
+                                   word_text(seen[first + b]), word_text(whole[0].words[first + b])));
+          tags_ok = 0;
+          break;
+        end
+      end
+      if (!tags_ok) begin
+        wrong++;
+        break;
+      end
+
+      // Match the tone against each lane set
+      for (int s = 0; s < 2; s++) begin
+        fits[s] = 1;
+        for (int b = 0; b < BEAMS; b++)
+          if (seen[first + b].data != whole[s].words[first + b].data) fits[s] = 0;
+      end
+      if (chosen < 0 && fits[0]) chosen = 0;
+      else if (chosen < 0 && fits[1]) chosen = 1;
+      if (chosen < 0 || !fits[chosen]) begin
+        wrong++;
+        if (wrong <= 3) begin
+          cause = "";
+          foreach (earlier[k]) begin
+            if (cause == "" && tone_mixes(segment.symbol, earlier[k].symbol, tone, seen, first))
+              cause = $sformatf(", the sums without lane %0d plus its products of tone %0d of %s", REENABLE_LANE,
+                                tone, earlier[k].name);
+          end
+          if (chosen >= 0 && fits[1 - chosen])
+            cause = $sformatf(", lanes %h where the symbol began with lanes %h", sets[1 - chosen], sets[chosen]);
+          for (int b = 0; b < BEAMS; b++) begin
+            if (chosen >= 0 && seen[first + b].data == whole[chosen].words[first + b].data) continue;
+            bfe_log::error($sformatf("%s: %s tone %0d beam %0d: tdata %h, expected %h with every lane or %h %s%0d%s",
+                                     where, segment.name, tone, b, seen[first + b].data,
+                                     whole[0].words[first + b].data, whole[1].words[first + b].data,
+                                     "without lane ", REENABLE_LANE, cause));
+          end
+        end
+      end
+      tones++;
+      first += BEAMS;
+    end
+    if (wrong > 3)
+      bfe_log::error($sformatf("%s: %s has %0d tones that match no single lane set, only the first 3 are listed",
+                               where, segment.name, wrong));
+
+    // Name the outcome, and let the model go on with it
+    flushed = 0;
+    if (seen.size() == 0) begin
+      outcome = "dropped";
+      flushed = 1;
+    end else if (chosen < 0) begin
+      outcome = $sformatf("%0d of %0d tones out, none of them from one lane set", tones, TONES);
+    end else begin
+      outcome = $sformatf("lanes %h", sets[chosen]);
+      if (tones < TONES) begin
+        outcome = $sformatf("%s, cut after %0d tones", outcome, tones);
+        flushed = 1;
+      end
+      if (wrong > 0) outcome = $sformatf("%s, %0d tones from neither lane set", outcome, wrong);
+      void'(model.symbol_start(segment.symbol, sets[chosen], segment.name, tones));
+    end
+    note($sformatf("%s: %s: %s", where, segment.name, outcome));
+  endtask
+
+  task automatic reenable_round(int round, bit leads);
+    string where;
+    bfe_segment segment[REENABLE_SYMBOLS];
+    bfe_expected_symbol expected[REENABLE_SYMBOLS];
+    bfe_segment earlier[$];
+    longint strobe_edge;
+    string outcome;
+    bit flushed;
+    int errors_before;
+    real deadline;
+    logic [31:0] value;
+    string direction;
+    where = $sformatf("round %0d", round);
+    errors_before = bfe_log::errors;
+    direction = leads ? "leads" : "trails";
+    note($sformatf("%s: lane %0d %s the earliest other lane by %.2f ns", where, REENABLE_LANE, direction,
+                   leads ? reenable_lead() : -reenable_lead()));
+    note($sformatf("%s: symbols 0 to 5 of the round are symbols %0d to %0d", where, symbol_count, symbol_count + 5));
+
+    // Symbol 0 with every lane, probing the latency
+    segment[0] = add_symbol(new_symbol(), REENABLE_GAP, 1);
+    run_symbol(segment[0], null, 1, expected[0]);
+    segment[1] = add_symbol(new_symbol(), REENABLE_GAP);
+
+    // Take lane 6 out between symbols 0 and 1
+    wait_symbol_left(segment[0], expected[0]);
+    write_lane_enable(REENABLE_WITHOUT, segment[1]);
+
+    // Run symbols 1 and 2 without lane 6, which fills and overflows
+    run_symbol(segment[1], segment[0], 0, expected[1], REENABLE_WITHOUT);
+    segment[2] = add_symbol(new_symbol(), REENABLE_GAP);
+    wait_for_word(segment[1], 3000);
+    check_status_running($sformatf("%s, %s without lane %0d", where, segment[1].name, REENABLE_LANE),
+                         REENABLE_WITHOUT);
+    wait_symbol_left(segment[1], expected[1]);
+    check_errors($sformatf("%s, %s without lane %0d", where, segment[1].name, REENABLE_LANE),
+                 24'(1 << REENABLE_LANE), 24'(1 << REENABLE_LANE), 0, 0);
+    run_symbol(segment[2], segment[1], 0, expected[2], REENABLE_WITHOUT);
+    segment[3] = add_symbol(new_symbol(), REENABLE_GAP);
+    wait_symbol_left(segment[2], expected[2]);
+    check_errors($sformatf("%s, %s without lane %0d", where, segment[2].name, REENABLE_LANE), 0,
+                 24'(1 << REENABLE_LANE), 0, 0);
+
+    // Enable lane 6 again, then judge symbol 3 on its captured words
+    write_lane_enable(8'hFF, segment[3]);
+    scoreboard.start_capture();
+    fire_strobe(normal_strobe_time(segment[3], segment[2]), strobe_edge);
+    note($sformatf("%s strobed at edge %0d, lane %0d enabled again", segment[3].name, strobe_edge, REENABLE_LANE));
+    deadline = latest_arrival(segment[3].end_index()) + 400.0;
+    if (deadline > last_deadline) last_deadline = deadline;
+    segment[4] = add_symbol(new_symbol(), REENABLE_GAP);
+    earlier.push_back(segment[1]);
+    earlier.push_back(segment[2]);
+    judge_reenabled(where, segment[3], earlier, outcome, flushed);
+
+    // Lane 6 can join the set while it still holds the words of symbol 1, and the strobe window counts them, so
+    // STROBE_ERROR is allowed for this strobe alone. It is noted in the outcome.
+    read_reg(ADDR_BLOCK_ERRORS, value);
+    if (value[STROBE_ERROR]) begin
+      note($sformatf("%s: STROBE_ERROR set, %s was strobed early inside its window", where, segment[3].name));
+      outcome = {outcome, ", STROBE_ERROR"};
+    end
+    check_errors($sformatf("%s, %s after the enable", where, segment[3].name), 0, 24'h00_00FF,
+                 flushed ? 5'b00100 : 5'b00000, 5'b00101);
+
+    // Run symbols 4 and 5 with every lane
+    run_symbol(segment[4], segment[3], 0, expected[4]);
+    segment[5] = add_symbol(new_symbol(), REENABLE_GAP);
+    wait_for_word(segment[4], 3000);
+    check_status_running($sformatf("%s, %s with every lane", where, segment[4].name), 8'hFF);
+    run_symbol(segment[5], segment[4], 0, expected[5]);
+    settle();
+    check_errors($sformatf("end of %s", where), 0, 0, 0, 0);
+    reenable_outcomes.push_back($sformatf("%s (%s to %0d): lane %0d %s by %.2f ns, symbol 3: %s, %0d errors", where,
+                                          segment[0].name, segment[0].symbol.id + 5, REENABLE_LANE, direction,
+                                          leads ? reenable_lead() : -reenable_lead(),
+                                          outcome, bfe_log::errors - errors_before));
+  endtask
+
+  // After another run, the rounds start from that run's state with a new map and new lane settings
+  task automatic test_reenable(bit after_other = 0);
+    bit leads;
+    if (after_other) begin
+      note("re-enable rounds after the run before");
+      write_reg(ADDR_LANE_ENABLE, 32'hFF);
+      clear_map();
+    end else begin
+      power_up();
+    end
+    write_weight_set(REENABLE_SET, WEIGHTS_RANDOM);
+    write_entry(0, 1, 0, 0, TONES, REENABLE_SET, 1, 1);
+    commit();
+    wait_lanes_up(8'hFF, "after power-up");
+    for (int round = 0; round <= reenable_rounds; round++) begin
+      leads = round > 0 && round == reenable_rounds;
+      if (round > 0 || after_other) begin
+        draw_reenable_lanes(leads);
+        relock_lanes($sformatf("round %0d", round));
+        wait_lanes_up(8'hFF, $sformatf("round %0d", round));
+        check_errors($sformatf("round %0d after the rx resets", round), 0, 24'hFF_0000, 0, 0);
+      end
+      reenable_round(round, leads);
+    end
+    foreach (reenable_outcomes[i]) $display("REENABLE %s", reenable_outcomes[i]);
+  endtask
