@@ -558,26 +558,25 @@ survivors stand with their cause in the project's pending list
 (signoff/pending). The other weaknesses below are known and not listed
 there, and the views' own limits are described under Limits of the models.
 
-Release 1.2 mends three faults of the top's RTL (README, Release 1.2). Its
-top is routed to two violations (T60) and has no final database, so its
-``core_clk`` skew across the hierarchy, routed utilization and extracted
-timing are not measured. Its placed band is at 55.2% against the
-specification's 53%, and release 1.1's routed band at 54.7% (both in
-signoff/pending). The lane, unchanged, passed its sign-off run again in C10.
-Release 1.2's occasion map is larger than release 1.1's (17,860 synthesized
-cells in the top against 16,607). Its cells lie in the logic channels of
-columns 1 and 2 and in the rows below the combiner SRAM of beam 1 and the
-weight SRAM of column 2, which stand side by side between those columns, and
-about 800 nets cross there (809 at x = 95 um in T57), on M6 over the SRAMs
-and on M2 and M4 in the 7.5 um of rows below the combiner SRAM. Global
-routing overflowed there unless no M6 and M7 tracks were held back, and the
-detailed router then left its violations over and beside that SRAM: 80 with
-0.25 of M2 to M5 held back (T59), 2 shorts on M6 with 0.15 (T60). The top's
-detailed routing now runs in two stages, a first pass and a clean-up that
-routes the nets of the remaining violations again with the violations'
-gcells held back; tried once on T60's routes it left none, and no full run
-has passed it yet. Record "Release 1.2 top routing (T56 to T60) and run
-C11".
+Release 1.2 mends four faults of the top's RTL (README, Release 1.2). Its
+top has no final database, so its ``core_clk`` skew across the hierarchy,
+routed utilization and extracted timing are not measured. Its placed band is
+at 55.57% against the specification's 53% (run C12), and release 1.1's
+routed band at 54.7% (both in signoff/pending). The lane, unchanged, passed
+its sign-off run again in C10 and C12. Release 1.2's occasion map is larger
+than release 1.1's (18,647 synthesized cells in the top in C12 against
+16,607). Its cells lie in the logic channels on both sides of a combiner
+SRAM and in the rows below it, and several hundred nets cross there (809 at
+x = 95 um in T57), on M6 over the SRAM and on M2 and M4 in the 7.5 um of
+rows below it. Global routing overflowed there unless no M6 and M7 tracks
+were held back, and the detailed router then left M6 shorts over that SRAM:
+80 violations with 0.25 of M2 to M5 held back (T59), 2 with 0.15 over the
+SRAM of beam 1 (T60), and 7 over the SRAM of beam 0 in C12 (T61). The top's
+detailed routing runs in two stages, a first pass and a clean-up that routes
+the nets of the remaining violations again with the violations' gcells held
+back. Tried on T60's routes it left none. In C12 its first round stood at 15
+violations after eight iterations when the session ended. Records "Release
+1.2 top routing (T56 to T60) and run C11" and "Release 1.2 run C12 (T61)".
 
 Clock skew
 ~~~~~~~~~~

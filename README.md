@@ -13,11 +13,12 @@ commit, from an empty build folder, with `--release` as well, and every own chec
 core_clk skew across the hierarchy is 91.3 ps at SS and 80.2 ps at TT against the specification's 100 ps. Its top
 band, however, measured 53.8% utilization placed and 54.7% routed against the specification's 53%, which the check
 then judged against an eased ceiling. Judged against 53% the top misses, so it is not signed off at that target
-(signoff/pending). Release 1.2 mends three faults of the top's RTL. Its RTL, bench and documents are complete and CI
-passes, but its top is not yet laid out to the end: the runs after clean run C10 routed it to two violations (T60), and
-the flow's new clean-up stage, which left none when tried once on T60's routes, has not yet run in a full run of the
-flow, so release 1.2 is not signed off. The lane, whose RTL release 1.2 leaves as it is, passed its sign-off run again in C10,
-with `--release`. The lane's mutant survivors 90 and 102 remain listed in signoff/pending.
+(signoff/pending). Release 1.2 mends four faults of the top's RTL. Its RTL, bench and documents are complete and CI
+passes, but its top is not yet laid out to the end: run C12 (T61) routed it to 7 violations in its first pass, and the
+clean-up stage, which routes their nets again with their gcells held back, was still removing the last ones when the
+session ended, so release 1.2 has no final top database and is not signed off. The lane, whose RTL release 1.2 leaves
+as it is, passed its sign-off run again in C10, with `--release`, and in C12. The lane's mutant survivors 90 and 102
+remain listed in signoff/pending.
 
 ## Targets and measured results
 
@@ -34,7 +35,7 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 | Gray pointer buses, each bit and bit to bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps (read pointer) |
 | slew and capacitance at the top | 320 ps | 0 pins over |
 | skew at the top's port registers | 44.4 ps | 9.3 ps |
-| utilization, lane and top band | 58%, 53% | lane 57.1% routed; top 54.7% routed (53.8% placed), a miss; release 1.2 (C10) 55.2% placed |
+| utilization, lane and top band | 58%, 53% | lane 57.1% routed; top 54.7% routed (53.8% placed), a miss; release 1.2 (C12) 55.57% placed |
 | SLVT share, lane and top | 28% | 9.9%, 4.3% |
 | channels between lanes | 10 um | 5.112 um |
 | static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, estimate 1.68% (SRAMs at 5 mW) |
@@ -49,7 +50,7 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 ## Release 1.2
 
-Release 1.2 mends three faults of release 1.1's top level. The lanes' RTL, the ports, pin order, outline, clocks,
+Release 1.2 mends four faults of release 1.1's top level. The lanes' RTL, the ports, pin order, outline, clocks,
 modes, latency and the beam stream's format are those of release 1.1.
 
 - A PRACH tone that its occasion's first repetition never reached (that symbol abandoned or flushed before it) added
@@ -61,25 +62,28 @@ modes, latency and the beam stream's format are those of release 1.1.
   sent and not counted (Tourmaline-BFE specification, Release unit).
 - An SRS entry whose configured last tone another entry or the running occasion took never ended with `beam_tlast`.
   `beam_tlast` now marks the last tone that each entry keeps (Tourmaline-BFE specification, Beam stream).
+- A lane that was disabled while up kept the words that nobody read, and when enabled again it joined with them, so
+  tone 0 of the next symbol could carry its products of an earlier symbol. Such a lane now flushes its own words up to
+  its next SOS before it joins, and a start while the unit is idle waits for that flush (Tourmaline-BFE specification,
+  Release unit).
 
-The bench has a test for each fault that fails before its mend ("Release 1.2 clean run C10 (L16, T50 to T55)" gives the
-failing lines). The utilization check now judges the specification's 53% and 58% on the final databases, and the
-top's floorplan keeps the die at the specification's area. Release 1.2 is laid out by a new run of the whole flow, not
+The bench has a test for each fault that fails before its mend (records "Release 1.2 clean run C10 (L16, T50 to T55)"
+and "Release 1.2 run C12 (T61)" give the failing lines). The utilization check judges the specification's 53% and 58%
+on the final databases, and the floorplan check in CI the placed figures; the top's floorplan keeps the die at the
+specification's area. Release 1.2 is laid out by a new run of the whole flow, not
 by the functional ECO on release 1.1's top that was first planned: the ECO's patches and scripts stay in eco/, outside
 the build and CI, and run at commit 4f3d432 (`make eco-src`, `make eco-route` and the others in that commit's
 `make help`; Tourmaline-BFE functional ECO for release 1.2).
 
-Release 1.2 has no release commit and is not signed off. Clean run C10 of `make signoff` (record "Release 1.2 clean
-run C10 (L16, T50 to T55)") started at 16:56 UTC on 2026-12-27 and was started again in the same folder on each commit
-that mended the top, so the lane was built once. The trials after it (record "Release 1.2 top routing (T56 to T60) and
-run C11") ran the top's later stages again on C10's lane and floorplan:
+Release 1.2 has no release commit and is not signed off. Its last run, C12 of `make signoff` (record "Release 1.2 run
+C12 (T61)"), ran in a clone whose build folder held C11's lane (L16), so the lane was taken over and the top was built
+again from synthesis; the earlier runs are recorded in "Release 1.2 clean run C10 (L16, T50 to T55)" and "Release 1.2
+top routing (T56 to T60) and run C11".
 
 | level | state at the end of the session |
 |---|---|
-| `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 26 checks in `make signoff`; with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
-| `tourmaline_bfe` (T55, commit cc7ec8a) | placed (band 55.2%), clock tree, global routes with no overflow, repairs at global routing (setup +11.3 ps at SS, hold +10.0 ps at FF, estimates); detailed routing at 66 violations after thirteen iterations (21:27 UTC), not finished; no sign-off run, no own check |
-| `tourmaline_bfe` (T60, the settings of commit d0b6615) | as T55 with 0.15 of M2 to M5 held back in global routing: setup +10.4 ps at SS and hold +10.0 ps at FF after the repairs at global routing (estimates); detailed routing left 2 shorts on M6 after twelve iterations, and both came back in two rounds that routed their nets again; extracted, before the ECO stages, setup -42.5 ps and hold -65.3 ps; no final database, no sign-off run, no own check |
-| `tourmaline_bfe` (C11, commit 89b8671) | the route in two stages; the clean-up stage, tried once on T60's routes, left no violation; C11's first pass was still running when the session ended |
+| `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 27 checks in C12's `make signoff`; in C10 with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
+| `tourmaline_bfe` (T61, run C12 on commits a138d0a and 5761174) | placed (band 55.57%), clock tree, global routes with no overflow, repairs at global routing (setup -3.3 ps at SS, hold +8.0 ps at FF, estimates); first pass of detailed routing left 7 violations after eleven iterations; the clean-up's first round stood at 15 violations (M6 shorts over the combiner SRAM of beam 0) when the session ended; no final database, no sign-off run, no own check |
 
 Release 1.1 stays buildable from its commit: `git checkout ecc91d3` in a clean clone with an empty build folder, then
 `make signoff` (or `make lane-final top-final` for the layout alone).
@@ -115,7 +119,7 @@ command at both levels, with `--release`, but not the core_clk skew (120.4 ps at
 |---|---|
 | `make lane-final`, `make top-final` | a level from RTL to GDS, in build/ |
 | `make lane-handoff`, `make top-handoff` | the hand-off views, in build/handoff |
-| `make ci` | the test command, which CI runs (10 to 15 minutes on commits f657755 and cc7ec8a, with the top's placement) |
+| `make ci` | the test command, which CI runs (20 minutes on commit 5761174 with the top's placement, beside run C12) |
 | `make signoff` | both levels to GDS, the sign-off command and every own check (3 hours 39 minutes in C9) |
 | `make measure-top`, `make handoff-check` and the others in `make help` | one own check alone |
 | `make bench`, `make bench-seeds` | the testbench on the RTL, and the skew run over 100 seeds |
@@ -147,16 +151,21 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
 - The scan run cannot see a root clock mux that picks core_clk in test mode, and AXI writes in test mode are untested.
 - Each ECO stage's detailed routing takes about ten minutes for a dozen nets.
-- Release 1.2's top is not laid out to the end. Its larger occasion map lies on both sides of the combiner SRAM of beam
-  1 and the weight SRAM of column 2, and about 800 nets cross there, on M6 over the SRAMs and on M2 and M4 in the 7.5 um
-  of rows below them. Global routing overflowed there unless no M6 and M7 tracks were held back, and the detailed
-  router then left shorts on M6 over that SRAM: 80 violations with 0.25 of M2 to M5 held back (T59), 2 with 0.15
-  (T60). The flow's clean-up stage, which routes those nets again around the violations, left none when tried once
-  on T60's routes, but no full run of the flow has passed it yet (run C11 was in its first pass of detailed routing
-  when the session ended).
-  Its axi_clk insertion read 423.0 ps at the clock tree stage's estimates, over the specification's 420 ps.
+- Release 1.2's top is not laid out to the end. Its larger occasion map lies on both sides of a combiner SRAM, and
+  several hundred nets cross there, on M6 over the SRAM and on M2 and M4 in the 7.5 um of rows below it (beam 1 in
+  T57 to T60, beam 0 in C12). The detailed router leaves M6 shorts over that SRAM: 2 after the first pass in T60, 7 in
+  C12 (T61), and the clean-up stage, which routes their nets again with their gcells held back, brought C12's 7 to 15
+  after eight iterations of its first round (87 after its first iteration). T60's 2 cleared in a trial of the same
+  stage.
+- A lane enabled again after holding words while disabled flushes them to its next SOS, so when the next symbol's
+  SOS was already in its buffer behind the old words, that symbol goes on without the lane. While the unit is idle, a
+  start waits for such a lane's flush; if no SOS reaches the lane, the start waits until an overflow of the set's
+  lanes flushes every lane. A lane disabled and enabled again within about four word times, before any word shows
+  in its count, is not marked as returning. These follow from the design and are not in the bench.
+- The bench's re-enable rounds allow STROBE_ERROR after lane 6 is enabled again, and their outcome "cut after N tones"
+  was seen only on the first version of the mend.
 - The top band misses the specification's 53% utilization (signoff/pending), and the die is at its area limit.
-- The bench's runs take 45 s together, over the sign-off command's guidance of 40 s, which slows gate simulation and
+- The bench's runs take 82 s together, over the sign-off command's guidance of 40 s, which slows gate simulation and
   mutants.
 - The bench judges a tone that no lane read only in SRS symbols and in PRACH occasions of one repetition, and runs no
   long last-tone search at the 8-cycle release pitch of a symbol's start.
