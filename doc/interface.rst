@@ -302,7 +302,7 @@ checks it.
        lane that held words while disabled first flushes them up to its next
        SOS, and then joins at the next join point (Tourmaline-BFE
        specification, Release unit).
-     - ``reenable`` (set between symbols), otherwise not checked in
+     - ``lanes`` (set between symbols), otherwise not checked in
        mid-symbol.
    * - A lane that goes down during a symbol (its rx reset, loss of lock)
      - The lane leaves the release set at once and rejoins at a join point

@@ -39,8 +39,9 @@ The first version of the mend (commit 3eafa54) decided the start and the
 late join in the same cycle, so a lane whose own flush ended in the cycle
 that released the start missed the symbol, overflowed and flushed it: the
 standalone run ``+test=reenable`` gave ``symbol 3: lanes bf, cut after 8
-tones`` in 9 of 12 late rounds on seeds 1 to 3, which the bench allows.
-With commit a138d0a every round of seeds 1 to 7 gives::
+tones`` in 9 of 12 late rounds on seeds 1, 2, 3 and 5, which the bench
+allows. With commit a138d0a every round of the ``lanes`` run at seeds 1 to 7
+gives::
 
     REENABLE round 1 (symbol 9 to 14): lane 6 trails by 25.85 ns, symbol 3: lanes ff, 0 errors
 
