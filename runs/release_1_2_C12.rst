@@ -46,7 +46,11 @@ gives::
     REENABLE round 1 (symbol 9 to 14): lane 6 trails by 25.85 ns, symbol 3: lanes ff, 0 errors
 
 ``signoff run signoff/tourmaline_bfe.toml --only lock,design,bench`` on
-commit 9f307e3 passed 24 of 24 items (the runs took 82 s in all).
+commit 9f307e3 passed 24 of 24 items (the runs took 82 s in all), ``make
+bench-seeds`` passed 100 of 100 seeds (2,000 draws, latency 23 cycles, no
+overflow or underflow), and ``make mutants`` (the sign-off command's draw)
+passed both items on commit 4d01994, which has the same RTL and bench (30 of
+30 caught, one more proved equivalent, and 20 of 20 control).
 
 Utilization in the floorplan check
 ----------------------------------

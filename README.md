@@ -41,7 +41,7 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 | static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, estimate 1.68% (SRAMs at 5 mW) |
 | cycle 0 to last beam at the north port | 26 cycles, constant | 23, spread 0 |
 | MAC cycles per tone | 11 | 8 |
-| random lane skews and rx_clk phases | constant latency, no overflow or underflow | 100 of 100 seeds, latency 23, 0 overflows and underflows (commit e2ae61e) |
+| random lane skews and rx_clk phases | constant latency, no overflow or underflow | 100 of 100 seeds, latency 23, 0 overflows and underflows (commit 9f307e3) |
 | scan chains, lane and top | 4 and 36, none on a first stage | all flushed, 29,057 flops |
 | coverage of lines and branches | 90% | top 99.78% and 99.37%, lane 100% |
 | mutants caught at the release | the sign-off command's draw | top 30 of 30 and 19 of 20 control, lane 29 of 30 and 15 of 20 |
