@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] .. place_checks.tcl]
 source [file join [file dirname [info script]] .. stage_reports.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 if {[llength $corners] != 1} {
     error "eco: one corner expected, FLOW_CORNERS gives $corners"
 }

@@ -507,27 +507,11 @@ proc eco_route {reports stage} {
 # ROUTE_CLEANUP_MARGIN_UM of it. Clock and supply nets keep their wires.
 proc eco_cleanup_guides {reports stage} {
     set block [ord::get_db_block]
-    set margin $::env(ROUTE_CLEANUP_MARGIN_UM)
     foreach {layers adjustment} $::env(GROUTE_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layers $adjustment
     }
-    foreach {_ x0 y0 x1 y1 layer} $::cleanup_boxes {
-        set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        set tech_layer [[ord::get_db_tech] findLayer $layer]
-        if {$tech_layer eq "NULL"} {
-            error "eco: no layer $layer in the technology"
-        }
-        switch [$tech_layer getType] {
-            ROUTING {set layers [list $layer]}
-            CUT {set layers [list [[$tech_layer getLowerLayer] getName] [[$tech_layer getUpperLayer] getName]]}
-            default {set layers {}}
-        }
-        foreach layer $layers {
-            if {$layer ni {M2 M3 M4 M5 M6 M7}} continue
-            set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(ROUTE_CLEANUP_ADJUSTMENT)
-        }
-    }
-    puts "eco: clean-up $::cleanups holds back $::env(ROUTE_CLEANUP_ADJUSTMENT) around [expr {[llength $::cleanup_boxes] / 6}] violations"
+    hold_back_violations $::cleanup_boxes $::env(ROUTE_CLEANUP_MARGIN_UM) $::env(ROUTE_CLEANUP_ADJUSTMENT) \
+        "eco: clean-up $::cleanups"
     global_route -start_incremental {*}$::env(GROUTE_ARGS)
     set destroyed 0
     foreach name $::cleanup_nets {

@@ -199,7 +199,7 @@ top-route-pass: top-groute
 top-route: top-route-pass
 	@$(STAGE) $(TOP_BUILD) 5_route \
 	  $(call inputs,$(TOP_BUILD)/5_route_pass.odb $(TOP_REPORTS)/5_route_pass_drc.rpt $(TOP_STAGE_INPUTS) \
-	    $(TOP_FLOW)/route_clean.tcl $(TOP_FUNC_SDC) $(TOP_LANE_INPUTS) $(RCX_RULES)) \
+	    $(TOP_FLOW)/route_clean.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FUNC_SDC) $(TOP_LANE_INPUTS) $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s SDC_FILE=$(TOP_FUNC_SDC) -s RCX_RULES=$(RCX_RULES) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' \
 	  -s ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) -s ROUTE_CLEANUPS=$(TOP_ROUTE_CLEANUPS) \
@@ -295,7 +295,7 @@ TOP_ECO_GROUTE_ADJUSTMENTS ?= $(TOP_GROUTE_ADJUSTMENTS)
 define top_eco
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl \
-	    $(TOP_FLOW)/eco_edits.tcl $(TOP_FLOW)/eco_run.sh $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
+	    $(TOP_FLOW)/eco_edits.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/eco_run.sh $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
 	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
 	  -s ECO_INPUT=$(TOP_BUILD)/$(2).odb -s ECO_SPEF=$(TOP_BUILD)/$(2).spef -s ECO_MODE=$(3) -s ECO_SDC=$(4) \
 	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(8) -s ECO_SETUP_TRIGGER_PS=$(9) -s ECO_HOLD_MARGIN_PS=$(7) \

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. place_checks.tcl]
 source [file join [file dirname [info script]] .. stage_reports.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 
 # Read the lane views, one for each corner
 foreach corner {SS FF} {
@@ -42,20 +43,6 @@ proc read_violations {report} {
     return [list $count $text $boxes]
 }
 
-# A violation on a cut layer holds back the signal layers on either side of it.
-proc routing_layers_of {name} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL"} {
-        error "route: no layer $name in the technology"
-    }
-    switch [$layer getType] {
-        ROUTING {set layers [list $name]}
-        CUT {set layers [list [[$layer getLowerLayer] getName] [[$layer getUpperLayer] getName]]}
-        default {set layers {}}
-    }
-    return [lmap layer $layers {expr {$layer in {M2 M3 M4 M5 M6 M7} ? $layer : [continue]}}]
-}
-
 lassign [read_violations $reports/5_route_pass_drc.rpt] violations text boxes
 puts "route: $violations DRC violations from the first pass"
 
@@ -70,13 +57,7 @@ while {$violations && $cleanups < $::env(ROUTE_CLEANUPS)} {
             lappend names $name
         }
     }
-    foreach {_ x0 y0 x1 y1 layer} $boxes {
-        set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        foreach layer [routing_layers_of $layer] {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(ROUTE_CLEANUP_ADJUSTMENT)
-            puts "route: clean-up $cleanups holds back $::env(ROUTE_CLEANUP_ADJUSTMENT) of $layer in $region"
-        }
-    }
+    hold_back_violations $boxes $margin $::env(ROUTE_CLEANUP_ADJUSTMENT) "route: clean-up $cleanups"
     global_route -start_incremental {*}$::env(GROUTE_ARGS)
     set destroyed 0
     set kept {}
