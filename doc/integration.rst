@@ -574,8 +574,9 @@ were held back, and the detailed router then left M6 shorts over that SRAM:
 SRAM of beam 1 (T60), and 7 over the SRAM of beam 0 in C12 (T61). The top's
 detailed routing runs in two stages, a first pass and a clean-up that routes
 the nets of the remaining violations again with the violations' gcells held
-back. Tried on T60's routes it left none. In C12 its first round stood at 15
-violations after eight iterations when the session ended. Records "Release
+back. Tried on T60's routes it left none. In C12 it left 12 after its first
+round and 19 after its second, and about 220 nets of the AXI slave
+cross the combiner SRAM of beam 0 there. Records "Release
 1.2 top routing (T56 to T60) and run C11" and "Release 1.2 run C12 (T61)".
 
 Clock skew

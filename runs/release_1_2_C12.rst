@@ -109,4 +109,46 @@ global routes and their repairs        04:46     overflow 0; setup -3.3 ps at SS
 detailed routing, first pass           06:32     13,835 violations after iteration 0, then
                                                  2,657, 1,756, 154, 74, 73, 73, 17, 16, 16,
                                                  and 7 after iteration 10
+clean-up, first round                  07:35     10 nets routed again with 0.9 of M5 and M6
+                                                 held back within 2 um of each violation:
+                                                 87 after iteration 0, 12 at the end
+clean-up, second round                 09:03     14 nets routed again: 112 after iteration
+                                                 1, 19 at the end
 =====================================  ========  =============================================
+
+The route stage wrote its database, extracted it and timed it before it
+stopped with an error on its violations (reports/5_route_summary.txt)::
+
+    setup_wns_ps -19.5
+    setup_tns_ps -61.1
+    hold_wns_ps -46.8
+    clock core_clk SS sinks 3568 insertion_min_ps 362.1 insertion_max_ps 384.9 skew_ps 22.8
+    clock axi_clk SS sinks 477 insertion_min_ps 337.7 insertion_max_ps 348.3 skew_ps 10.6
+    drc_violations 19
+
+Setup is at SS and hold at FF, before the ECO stages, which did not run;
+nor did the final database, the top's sign-off run or its own checks.
+
+Where the routes crowd
+----------------------
+
+The first pass's 7 violations lie between x = 39.6 and 49.1 um and y = 165.9
+and 171.7 um, over the combiner SRAM of beam 0 (x = 37.2 to 53.9 um), where
+only M6 runs east to west across the SRAM: 3 shorts and 3 spacings on M6
+(two to VDD, one to the axi_clk root net) and a cut spacing on V5. In T60 they lay
+over the combiner SRAM of beam 1. Counted on C12's placed database by the
+pins of each net with a pin in the band (north of y = 142 um), the nets
+that cross x = 45.5 um number 741: 218 driven by gates of the AXI slave, 125
+of the occasion map, 64 of the combiner and about 300 buffers of the
+placement's repair. At x = 95.6 um they number 797 (occasion map 135,
+combiner 63, AXI slave 46) and at 145.8 um 721. The AXI slave's nets across
+beam 0's SRAM are therefore as many as the occasion map's across beam 1's in
+T57 (225 of 809 at x = 95 um).
+
+Continuous integration
+----------------------
+
+``env -u HOME CI=true bash .ci/run`` on a clean clone ended with "ci: every
+check passed" on commits 4d01994 (25 min), 5761174 (20 min) and 2c458b6 (20
+min), each beside run C12. The commits after 2c458b6 change documents, run
+records and the text of a pending row only.

@@ -85,7 +85,7 @@ T57       top          groute    -5.9 (place)  n/m         n/m          >0      
 T58       top          groute    +3.0 (place)  n/m         n/m          >0        n/m    n/m         n/m
 T59       top          route     +11.3         0           +10.0        0         80     3,293       26,962
 T60       top          route     -42.5         -302        -65.3        0         2      n/m         23,385
-T61       top          route     -3.3          -3          +8.0         0         15     3,361       27,373
+T61       top          route     -19.5         -61         -46.8        0         19     n/m         23,829
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -273,8 +273,6 @@ the ECO stages, after two clean-up rounds. Their record is "Release 1.2 top rout
 
 T61 is the top of run C12 of ``make signoff`` on commit a138d0a, built again
 from synthesis in a clone whose build folder held C11's lane (L16), with the
-rest of the top's group run on commit 5761174. Its WNS and hold are the
-flow's after the global-route repair stages (estimates), its DRC count the
-clean-up stage's after eight iterations of its first round, still running
-when the session ended, its area the band's placed cell area and its cells
-those of the last repair stage. Its record is "Release 1.2 run C12 (T61)".
+rest of the top's group run on commit 5761174. Its figures are the route
+stage's own on extracted wires, before the ECO stages, after the clean-up
+stage's second round. Its record is "Release 1.2 run C12 (T61)".

@@ -15,8 +15,8 @@ band, however, measured 53.8% utilization placed and 54.7% routed against the sp
 then judged against an eased ceiling. Judged against 53% the top misses, so it is not signed off at that target
 (signoff/pending). Release 1.2 mends four faults of the top's RTL. Its RTL, bench and documents are complete and CI
 passes, but its top is not yet laid out to the end: run C12 (T61) routed it to 7 violations in its first pass, and the
-clean-up stage, which routes their nets again with their gcells held back, was still removing the last ones when the
-session ended, so release 1.2 has no final top database and is not signed off. The lane, whose RTL release 1.2 leaves
+clean-up stage, which routes their nets again with their gcells held back, did not remove them (12 after its first
+round, 19 after its second), so release 1.2 has no final top database and is not signed off. The lane, whose RTL release 1.2 leaves
 as it is, passed its sign-off run again in C10, with `--release`, and in C12. The lane's mutant survivors 90 and 102
 remain listed in signoff/pending.
 
@@ -83,7 +83,7 @@ top routing (T56 to T60) and run C11".
 | level | state at the end of the session |
 |---|---|
 | `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 27 checks in C12's `make signoff`; in C10 with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
-| `tourmaline_bfe` (T61, run C12 on commits a138d0a and 5761174) | placed (band 55.57%), clock tree, global routes with no overflow, repairs at global routing (setup -3.3 ps at SS, hold +8.0 ps at FF, estimates); first pass of detailed routing left 7 violations after eleven iterations; the clean-up's first round stood at 15 violations (M6 shorts over the combiner SRAM of beam 0) when the session ended; no final database, no sign-off run, no own check |
+| `tourmaline_bfe` (T61, run C12 on commits a138d0a and 5761174) | placed (band 55.57%), clock tree, global routes with no overflow, repairs at global routing (setup -3.3 ps at SS, hold +8.0 ps at FF, estimates); first pass of detailed routing left 7 violations after eleven iterations (M6 shorts and spacings, one V5 cut spacing, over the combiner SRAM of beam 0); the clean-up stage's first round left 12, and its second round 19 (14 shorts and 3 spacings on M6, 2 cut spacings on V5); extracted, before the ECO stages, setup -19.5 ps and hold -46.8 ps; no final database, no sign-off run, no own check |
 
 Release 1.1 stays buildable from its commit: `git checkout ecc91d3` in a clean clone with an empty build folder, then
 `make signoff` (or `make lane-final top-final` for the layout alone).
@@ -154,9 +154,9 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - Release 1.2's top is not laid out to the end. Its larger occasion map lies on both sides of a combiner SRAM, and
   several hundred nets cross there, on M6 over the SRAM and on M2 and M4 in the 7.5 um of rows below it (beam 1 in
   T57 to T60, beam 0 in C12). The detailed router leaves M6 shorts over that SRAM: 2 after the first pass in T60, 7 in
-  C12 (T61), and the clean-up stage, which routes their nets again with their gcells held back, brought C12's 7 to 15
-  after eight iterations of its first round (87 after its first iteration). T60's 2 cleared in a trial of the same
-  stage.
+  C12 (T61), and the clean-up stage, which routes their nets again with their gcells held back, turned C12's 7 into 12
+  after its first round and 19 after its second. T60's 2 cleared in a trial of the same stage. In C12, 218 nets
+  of the AXI slave cross the combiner SRAM of beam 0, beside 125 of the occasion map.
 - A lane enabled again after holding words while disabled flushes them to its next SOS, so when the next symbol's
   SOS was already in its buffer behind the old words, that symbol goes on without the lane. While the unit is idle, a
   start waits for such a lane's flush; if no SOS reaches the lane, the start waits until an overflow of the set's
