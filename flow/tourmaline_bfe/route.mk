@@ -177,7 +177,11 @@ top-groute: top-cts
 	$(call top_hold,5_hold_func_FF,$(TOP_BUILD)/5_hold_shift_FF.odb,func,$(TOP_FUNC_SDC),FF,$(TOP_HOLD_MARGIN_PS))
 
 # Detailed routing
+# Threads of the route stages and of the ECO stages. Each count is pinned,
+# since the router's result depends on it; the ECO stages of release 1.2's
+# run C13 ran at 7 beside another run of 8.
 TOP_ROUTE_THREADS := 8
+TOP_ECO_THREADS := 7
 # Detailed routing: the last iteration of each routing pass, counted from 0,
 # and the clean-up rounds that route the nets in the remaining violations
 # again on new global routes (route_clean.tcl)
@@ -296,7 +300,7 @@ define top_eco
 	@$(STAGE) $(TOP_BUILD) $(1) \
 	  $(call inputs,$(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).spef $(TOP_STAGE_INPUTS) $(TOP_FLOW)/eco.tcl \
 	    $(TOP_FLOW)/eco_edits.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/eco_run.sh $(4) $(TOP_LANE_VIEWS)/bfe_lane_$(5).lib $(RCX_RULES)) \
-	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ROUTE_THREADS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
+	  $(TOP_STAGE_SETTINGS) -s THREADS=$(TOP_ECO_THREADS) -s FLOW_CORNERS=$(5) -s ECO_STAGE=$(1) \
 	  -s ECO_INPUT=$(TOP_BUILD)/$(2).odb -s ECO_SPEF=$(TOP_BUILD)/$(2).spef -s ECO_MODE=$(3) -s ECO_SDC=$(4) \
 	  -s 'ECO_REPAIRS=$(6)' -s ECO_SETUP_MARGIN_PS=$(8) -s ECO_SETUP_TRIGGER_PS=$(9) -s ECO_HOLD_MARGIN_PS=$(7) \
 	  -s ECO_DETOUR_PERCENT=$(TOP_ECO_DETOUR_PERCENT) \
@@ -309,7 +313,7 @@ define top_eco
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
 	    $(TOP_REPORTS)/$(1)_setup.txt $(TOP_REPORTS)/$(1)_hold.txt) \
-	  -- $(TOP_FLOW)/eco_run.sh $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/eco.tcl
+	  -- $(TOP_FLOW)/eco_run.sh $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ECO_THREADS) $(TOP_FLOW)/eco.tcl
 endef
 
 top-eco: top-route

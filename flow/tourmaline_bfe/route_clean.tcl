@@ -118,6 +118,12 @@ puts $file "drc_violations $violations"
 puts $file "antenna_nets $antenna_nets"
 close $file
 
+# Violations that the clean-up leaves go to the ECO stages
+# The first ECO stage routes the whole top again around its own changes, and
+# its rounds take the violations' nets as this stage's clean-up does. Each
+# ECO stage stops on a violation that it leaves, and the sign-off command
+# judges the final database. In run C13 the first ECO stage's routing took
+# the 19 violations that this stage had left (T61) to none in its first round.
 if {$violations} {
-    error "route: $violations DRC violations, see $reports/5_route_drc.rpt"
+    puts "route: $violations DRC violations left to the ECO stages, see $reports/5_route_drc.rpt"
 }
