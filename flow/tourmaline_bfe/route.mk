@@ -213,14 +213,16 @@ top-route: top-route-pass
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route_clean.tcl
 
 # Timing ECO on the routed top
-# Five stages on the routed database, each against its extracted parasitics
+# Six stages on the routed database, each against its extracted parasitics
 # in a session of one corner (axi_clk is a generated clock, as in the hold
 # stages), each routing again only the nets it changed:
 # - at SS: slew, then setup;
 # - twice at SS: slew and setup again where the extraction shows a miss;
 # - at FF: hold, after the setup repairs, so that they cannot undo it;
 # - at FF in shift: hold with the shift SDC (symbol_strobe missed by 4.6 ps
-#   in T8, where only the functional mode was repaired after routing).
+#   in T8, where only the functional mode was repaired after routing);
+# - at SS: slew and setup once more, to a small margin, where the shift
+#   stage's extraction shows a miss.
 # Nets that an edit makes or changes are timed on placement estimates. These
 # read about 15% less capacitance than the extraction (T7), so repair_design
 # works to a slew margin of 10%, and the slews it leaves (long routed nets,
@@ -278,11 +280,22 @@ TOP_ECO_PARTITION_SLEW_PS ?= $(LANE_INPUT_SLEW_LIMIT_PS)
 # (344.8 ps). Two stages at SS therefore repair slew and setup once more on
 # the extraction of the stage before, each only where that extraction shows
 # a miss, and to a smaller margin than the first stage's so that they change
-# few nets. The second does nothing when the first leaves no miss. Hold comes
-# last: in T18 the two hold stages moved setup at SS by 0.6 ps and left the
-# slews as they were, while a setup repair can speed up a hold path.
+# few nets. The second does nothing when the first leaves no miss. The hold
+# stages follow them: in T18 the two hold stages moved setup at SS by 0.6 ps
+# and left the slews as they were, while a setup repair can speed up a hold
+# path, so the last touch-up below is held to a small margin.
 TOP_ECO_TOUCH_MARGIN_PS ?= 40
-TOP_ECO_LAST := 5_eco_shift_FF
+
+# Last touch-up at SS, after the hold stages
+# In run C13 the second touch-up left setup at -0.3 ps at SS on lane 7's
+# scan_out[1] to the port scan_out[29] (five buffers over about 400 um of
+# wire), and the hold stages that follow repair hold only. The last stage
+# repairs slew and setup once more, only where the shift stage's extraction
+# shows a miss, and to a small margin, so that it touches only the paths
+# within that margin of zero. Their hold is judged by the sign-off command on
+# the final database; the stage reports hold at SS only.
+TOP_ECO_LAST_TOUCH_MARGIN_PS ?= 10
+TOP_ECO_LAST := 5_eco_touch3_SS
 
 # Full global route after detours
 # Above this share of changed nets routed with a detour of over 40 um
@@ -322,6 +335,7 @@ top-eco: top-route
 	$(call top_eco,5_eco_touch2_SS,5_eco_touch1_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
 	$(call top_eco,5_eco_hold_FF,5_eco_touch2_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
 	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_SHIFT_HOLD_MARGIN_PS),0,0)
+	$(call top_eco,5_eco_touch3_SS,5_eco_shift_FF,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_LAST_TOUCH_MARGIN_PS),0)
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
