@@ -234,7 +234,9 @@ top-route: top-route-pass
 # endpoints that repair_timing leaves (RSZ-0064) get a delay buffer at the pin.
 # $(1) stage, $(2) stage before it, $(3) mode, $(4) SDC, $(5) corner,
 # $(6) repairs, $(7) hold margin in ps, $(8) setup margin in ps, $(9) the
-# setup slack in ps below which setup is repaired
+# setup slack in ps below which setup is repaired, $(10) the wire length in
+# um over which a net on a setup path left below zero is buffered halfway
+# (TOP_ECO_SETUP_SPLIT_UM if not given)
 # The setup repair aims 90 ps high: with 10 ps, T12's first stage read +11.5
 # ps on its estimates and -60.7 ps once routed and extracted. With 90 ps the
 # resizer stopped at +34.1 ps on T12's routes and the extraction read +35.1
@@ -295,6 +297,12 @@ TOP_ECO_TOUCH_MARGIN_PS ?= 40
 # within that margin of zero. Their hold is judged by the sign-off command on
 # the final database; the stage reports hold at SS only.
 TOP_ECO_LAST_TOUCH_MARGIN_PS ?= 10
+# The resizer left that path as it was (-0.8 ps at SS on the shift stage's
+# extraction): its four repeaters, BUFx12f and BUFx16f, stand 81 to 96 um
+# apart and each stage takes 60 to 66 ps, mostly in the wire. The last stage
+# therefore buffers halfway the nets over 60 um long on the paths it leaves
+# below zero.
+TOP_ECO_LAST_SPLIT_UM ?= 60
 TOP_ECO_LAST := 5_eco_touch3_SS
 
 # Full global route after detours
@@ -321,7 +329,7 @@ define top_eco
 	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
-	  -s ECO_SETUP_SPLIT_UM=$(TOP_ECO_SETUP_SPLIT_UM) -s ECO_SETUP_BUFFER=$(TOP_ECO_SETUP_BUFFER) \
+	  -s ECO_SETUP_SPLIT_UM=$(or $(10),$(TOP_ECO_SETUP_SPLIT_UM)) -s ECO_SETUP_BUFFER=$(TOP_ECO_SETUP_BUFFER) \
 	  -s 'ECO_PARTITION_PINS=$(TOP_ECO_PARTITION_PINS)' -s ECO_PARTITION_SLEW_PS=$(TOP_ECO_PARTITION_SLEW_PS) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
@@ -335,7 +343,7 @@ top-eco: top-route
 	$(call top_eco,5_eco_touch2_SS,5_eco_touch1_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
 	$(call top_eco,5_eco_hold_FF,5_eco_touch2_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
 	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_SHIFT_HOLD_MARGIN_PS),0,0)
-	$(call top_eco,5_eco_touch3_SS,5_eco_shift_FF,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_LAST_TOUCH_MARGIN_PS),0)
+	$(call top_eco,5_eco_touch3_SS,5_eco_shift_FF,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_LAST_TOUCH_MARGIN_PS),0,$(TOP_ECO_LAST_SPLIT_UM))
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
