@@ -213,16 +213,14 @@ top-route: top-route-pass
 	  -- $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route_clean.tcl
 
 # Timing ECO on the routed top
-# Six stages on the routed database, each against its extracted parasitics
+# Five stages on the routed database, each against its extracted parasitics
 # in a session of one corner (axi_clk is a generated clock, as in the hold
 # stages), each routing again only the nets it changed:
 # - at SS: slew, then setup;
 # - twice at SS: slew and setup again where the extraction shows a miss;
 # - at FF: hold, after the setup repairs, so that they cannot undo it;
 # - at FF in shift: hold with the shift SDC (symbol_strobe missed by 4.6 ps
-#   in T8, where only the functional mode was repaired after routing);
-# - at SS: slew and setup once more, to a small margin, where the shift
-#   stage's extraction shows a miss.
+#   in T8, where only the functional mode was repaired after routing).
 # Nets that an edit makes or changes are timed on placement estimates. These
 # read about 15% less capacitance than the extraction (T7), so repair_design
 # works to a slew margin of 10%, and the slews it leaves (long routed nets,
@@ -234,9 +232,7 @@ top-route: top-route-pass
 # endpoints that repair_timing leaves (RSZ-0064) get a delay buffer at the pin.
 # $(1) stage, $(2) stage before it, $(3) mode, $(4) SDC, $(5) corner,
 # $(6) repairs, $(7) hold margin in ps, $(8) setup margin in ps, $(9) the
-# setup slack in ps below which setup is repaired, $(10) the wire length in
-# um over which a net on a setup path left below zero is buffered halfway
-# (TOP_ECO_SETUP_SPLIT_UM if not given)
+# setup slack in ps below which setup is repaired
 # The setup repair aims 90 ps high: with 10 ps, T12's first stage read +11.5
 # ps on its estimates and -60.7 ps once routed and extracted. With 90 ps the
 # resizer stopped at +34.1 ps on T12's routes and the extraction read +35.1
@@ -282,28 +278,11 @@ TOP_ECO_PARTITION_SLEW_PS ?= $(LANE_INPUT_SLEW_LIMIT_PS)
 # (344.8 ps). Two stages at SS therefore repair slew and setup once more on
 # the extraction of the stage before, each only where that extraction shows
 # a miss, and to a smaller margin than the first stage's so that they change
-# few nets. The second does nothing when the first leaves no miss. The hold
-# stages follow them: in T18 the two hold stages moved setup at SS by 0.6 ps
-# and left the slews as they were, while a setup repair can speed up a hold
-# path, so the last touch-up below is held to a small margin.
+# few nets. The second does nothing when the first leaves no miss. Hold comes
+# last: in T18 the two hold stages moved setup at SS by 0.6 ps and left the
+# slews as they were, while a setup repair can speed up a hold path.
 TOP_ECO_TOUCH_MARGIN_PS ?= 40
-
-# Last touch-up at SS, after the hold stages
-# In run C13 the second touch-up left setup at -0.3 ps at SS on lane 7's
-# scan_out[1] to the port scan_out[29] (five buffers over about 400 um of
-# wire), and the hold stages that follow repair hold only. The last stage
-# repairs slew and setup once more, only where the shift stage's extraction
-# shows a miss, and to a small margin, so that it touches only the paths
-# within that margin of zero. Their hold is judged by the sign-off command on
-# the final database; the stage reports hold at SS only.
-TOP_ECO_LAST_TOUCH_MARGIN_PS ?= 10
-# The resizer left that path as it was (-0.8 ps at SS on the shift stage's
-# extraction): its four repeaters, BUFx12f and BUFx16f, stand 81 to 96 um
-# apart and each stage takes 60 to 66 ps, mostly in the wire. The last stage
-# therefore buffers halfway the nets over 60 um long on the paths it leaves
-# below zero.
-TOP_ECO_LAST_SPLIT_UM ?= 60
-TOP_ECO_LAST := 5_eco_touch3_SS
+TOP_ECO_LAST := 5_eco_shift_FF
 
 # Full global route after detours
 # Above this share of changed nets routed with a detour of over 40 um
@@ -329,7 +308,7 @@ define top_eco
 	  -s ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) -s ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	  -s ECO_SPLIT_UM=$(TOP_ECO_SPLIT_UM) -s ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	  -s ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
-	  -s ECO_SETUP_SPLIT_UM=$(or $(10),$(TOP_ECO_SETUP_SPLIT_UM)) -s ECO_SETUP_BUFFER=$(TOP_ECO_SETUP_BUFFER) \
+	  -s ECO_SETUP_SPLIT_UM=$(TOP_ECO_SETUP_SPLIT_UM) -s ECO_SETUP_BUFFER=$(TOP_ECO_SETUP_BUFFER) \
 	  -s 'ECO_PARTITION_PINS=$(TOP_ECO_PARTITION_PINS)' -s ECO_PARTITION_SLEW_PS=$(TOP_ECO_PARTITION_SLEW_PS) \
 	  -s 'GROUTE_ADJUSTMENTS=$(TOP_ECO_GROUTE_ADJUSTMENTS)' -s 'GROUTE_ARGS=$(TOP_GROUTE_ARGS)' -s RCX_RULES=$(RCX_RULES) \
 	  $(call outputs,$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).spef $(TOP_REPORTS)/$(1)_summary.txt \
@@ -343,7 +322,6 @@ top-eco: top-route
 	$(call top_eco,5_eco_touch2_SS,5_eco_touch1_SS,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_TOUCH_MARGIN_PS),0)
 	$(call top_eco,5_eco_hold_FF,5_eco_touch2_SS,func,$(TOP_FUNC_SDC),FF,hold,$(TOP_ECO_HOLD_MARGIN_PS),0,0)
 	$(call top_eco,5_eco_shift_FF,5_eco_hold_FF,shift,$(TOP_SHIFT_SDC),FF,hold,$(TOP_ECO_SHIFT_HOLD_MARGIN_PS),0,0)
-	$(call top_eco,5_eco_touch3_SS,5_eco_shift_FF,func,$(TOP_FUNC_SDC),SS,design setup,$(TOP_ECO_HOLD_MARGIN_PS),$(TOP_ECO_LAST_TOUCH_MARGIN_PS),0,$(TOP_ECO_LAST_SPLIT_UM))
 
 # Fill and GDS
 # The lane's GDS is merged into its cell. The kit's SRAMs have no layout, so
