@@ -559,25 +559,33 @@ survivors stand with their cause in the project's pending list
 there, and the views' own limits are described under Limits of the models.
 
 Release 1.2 mends four faults of the top's RTL (README, Release 1.2). Its
-top has no final database, so its ``core_clk`` skew across the hierarchy,
-routed utilization and extracted timing are not measured. Its placed band is
-at 55.57% against the specification's 53% (run C12), and release 1.1's
-routed band at 54.7% (both in signoff/pending). The lane, unchanged, passed
-its sign-off run again in C10 and C12. Release 1.2's occasion map is larger
-than release 1.1's (18,647 synthesized cells in the top in C12 against
-16,607). Its cells lie in the logic channels on both sides of a combiner
-SRAM and in the rows below it, and several hundred nets cross there (809 at
-x = 95 um in T57), on M6 over the SRAM and on M2 and M4 in the 7.5 um of
-rows below it. Global routing overflowed there unless no M6 and M7 tracks
-were held back, and the detailed router then left M6 shorts over that SRAM:
-80 violations with 0.25 of M2 to M5 held back (T59), 2 with 0.15 over the
-SRAM of beam 1 (T60), and 7 over the SRAM of beam 0 in C12 (T61). The top's
-detailed routing runs in two stages, a first pass and a clean-up that routes
-the nets of the remaining violations again with the violations' gcells held
-back. Tried on T60's routes it left none. In C12 it left 12 after its first
-round and 19 after its second, and about 220 nets of the AXI slave
-cross the combiner SRAM of beam 0 there. Records "Release
-1.2 top routing (T56 to T60) and run C11" and "Release 1.2 run C12 (T61)".
+top was laid out in run C13 (T65): the ECO stages ran on the routes of C12
+(T61), whose route stage had left 19 violations, and the first of them
+routed the top without a violation. Its placed band is at 55.57% against the
+specification's 53% (run C12), and release 1.1's routed band at 54.7% (both
+in signoff/pending). The lane, unchanged, passed its sign-off run again in
+C10 and C12. Release 1.2's occasion map is larger than release 1.1's (18,647
+synthesized cells in the top in C12 against 16,607). The AXI slave's and
+the occasion map's cells lie in the logic channels on both sides of a
+combiner SRAM and in the rows below it, and several hundred nets cross there
+(743 at x = 45.5 um in C12, 144 of them between the two halves of the AXI
+slave), on M6 over the SRAM and on M2 and M4 in the 7.5 um of rows below it.
+Global routing overflowed there unless no M6 and M7 tracks were held back,
+and the detailed router then left M6 shorts over that SRAM: 80 violations
+with 0.25 of M2 to M5 held back (T59), 2 with 0.15 over the SRAM of beam 1
+(T60), and 7 over the SRAM of beam 0 after twelve iterations in C12 (T61).
+The route stage's clean-up, which routes the violations' nets again with
+their gcells held back, left none on T60's routes but 12 and then 19 on
+T61's, and it restarts the router's schedule over the whole top each round.
+The route stage now hands what it leaves to the ECO stages, which stop on
+any violation of their own. Run on the same inputs, the first pass reached
+none after iteration 27 (T64, 118 minutes). An inclusive placement region
+for the AXI slave and the occasion map made the placer diverge (T62), and
+M6 straps kept off the SRAMs raised the static drop at a weight SRAM from
+1.66% to 27.6% (T63). The worst setup path at SS is lane 7's ``scan_out[1]``
+to the port ``scan_out[29]`` (Clock skew, below). Records "Release 1.2 top
+routing (T56 to T60) and run C11", "Release 1.2 run C12 (T61)" and "Release
+1.2 trials T62 to T64 and run C13 (T65)".
 
 Clock skew
 ~~~~~~~~~~
@@ -598,8 +606,13 @@ by a whole buffer stage without coming within about 2 ps of its own 420 ps.
 That leaves 8.7 ps of the limit at SS.
 
 The path from lane 7's ``scan_out[1]`` across the die to the west port
-``scan_out[29]`` sets the top's setup margin, +2.0 ps at SS in T48 (Top ECO
-and routing).
+``scan_out[29]`` sets the top's setup margin: +2.0 ps at SS in T48 (Top ECO
+and routing), and -0.79 ps in release 1.2's run C13 (T65), a miss listed in
+signoff/pending. There a third touch-up stage at SS changed nothing, and
+buffering the path's four nets halfway made it -29.5 ps (record "Release
+1.2 trials T62 to T64 and run C13 (T65)"). Release 1.2's ``core_clk`` skew
+across the hierarchy is 65.2 ps at SS, 58.7 ps at TT and 56.9 ps at FF
+(C13).
 
 Verification
 ~~~~~~~~~~~~

@@ -86,6 +86,10 @@ T58       top          groute    +3.0 (place)  n/m         n/m          >0      
 T59       top          route     +11.3         0           +10.0        0         80     3,293       26,962
 T60       top          route     -42.5         -302        -65.3        0         2      n/m         23,385
 T61       top          route     -19.5         -61         -46.8        0         19     n/m         23,829
+T62       top          place     n/m           n/m         n/m          n/m       n/m    n/m         n/m
+T63       top          groute    +2.2          0           +10.2        0         n/m    3,331       27,074
+T64       top          eco       -13.4         -25         n/m          0         0      n/m         n/m
+T65       top          GDS       -0.8          -0.8        +3.3         0         0      3,545       24,353
 ========  ===========  ========  ============  ==========  ===========  ========  =====  ==========  ========
 
 For the top, WNS and TNS are given before and after the placement stage's
@@ -239,8 +243,10 @@ is "Release 1.1 clean run C9 (L15, T49)".
 runs/signoff.csv holds the main figures of C9's sign-off runs (L15 and
 T49), written by the sign-off command's ``--record``; it is byte-identical
 to C8's. The layout pictures runs/tourmaline_bfe_final.png and
-runs/bfe_lane_final.png are made by ``make runs-image``, from T48's final
-database and from L13's, whose final DEFs T49's and L15's equal.
+runs/bfe_lane_final.png are made by ``make runs-image``: the top's from
+T65's final database (release 1.2, run C13, by ``make top-final-image``
+and the command's resize), the lane's from L13's, whose final DEF L15's
+equals.
 
 E1 to E5 are trials of release 1.2's functional ECO on T49's final database.
 E1, E3 and E4 were stopped in detailed routing with the violations shown,
@@ -276,3 +282,14 @@ from synthesis in a clone whose build folder held C11's lane (L16), with the
 rest of the top's group run on commit 5761174. Its figures are the route
 stage's own on extracted wires, before the ECO stages, after the clean-up
 stage's second round. Its record is "Release 1.2 run C12 (T61)".
+
+T62 to T64 are trials on C12's inputs in clones of their own. T62 stopped in
+placement (the placer diverged in a placement region). T63's figures are the
+flow's after the global-route repair stages and its area the band's placed
+cell area; its first pass of detailed routing was stopped after one
+iteration. T64 repeated C12's first pass to iteration 27, with no violation
+left, and its figures are the first ECO touch-up stage's, extracted, where it
+was stopped. T65 is the ECO stages, final database and sign-off group of run
+C13 on T61's routes; its figures are the sign-off command's on the final
+database, and its area the band's routed cell area (measure-top). Their record is "Release 1.2
+trials T62 to T64 and run C13 (T65)".

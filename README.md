@@ -6,19 +6,20 @@ weight set in a MAC array, sums the eight lanes into eight beams, accumulates PR
 and streams the beams north as AXI4-Stream. It is built in ASAP7 at 1.125 GHz as one hardened lane partition
 (`bfe_lane`, placed eight times) under the top level `tourmaline_bfe`, which holds the shared logic and 16 SRAMs.
 
-![Routed top level of T48 (run C8; the layout of T49 in run C9 is the same), the lanes in a row along the south edge and the SRAM band across the north](runs/tourmaline_bfe_final.png)
+![Routed top level of T65 (release 1.2, run C13), the lanes in a row along the south edge and the SRAM band across the north; each unit of the band in its own colour](runs/tourmaline_bfe_final.png)
 
 Release 1.1 (commit ecc91d3) passed the sign-off command at both levels in clean run C9 of `make signoff` on that
 commit, from an empty build folder, with `--release` as well, and every own check as it was then written; its
 core_clk skew across the hierarchy is 91.3 ps at SS and 80.2 ps at TT against the specification's 100 ps. Its top
 band, however, measured 53.8% utilization placed and 54.7% routed against the specification's 53%, which the check
 then judged against an eased ceiling. Judged against 53% the top misses, so it is not signed off at that target
-(signoff/pending). Release 1.2 mends four faults of the top's RTL. Its RTL, bench and documents are complete and CI
-passes, but its top is not yet laid out to the end: run C12 (T61) routed it to 7 violations in its first pass, and the
-clean-up stage, which routes their nets again with their gcells held back, did not remove them (12 after its first
-round, 19 after its second), so release 1.2 has no final top database and is not signed off. The lane, whose RTL release 1.2 leaves
-as it is, passed its sign-off run again in C10, with `--release`, and in C12. The lane's mutant survivors 90 and 102
-remain listed in signoff/pending.
+(signoff/pending). Release 1.2 mends four faults of the top's RTL. Its top is laid out to GDS in run C13 (T65), and
+its sign-off run fails one item: setup at SS misses by 0.79 ps on the path from lane 7's scan_out[1] to the port
+scan_out[29] (SIGNOFF FAIL: 28 checks passed, slack failed; every other own check passes but the
+utilization figure, 56.48% routed against 53%). Release 1.2 is therefore not signed off. The setup miss now stands
+in signoff/pending under the slack check's item, so a sign-off run of the same top reads it as open. The lane, whose
+RTL release 1.2 leaves as it is, passed its sign-off run again in C10, with `--release`, and in C12. The top band's
+53% utilization and the lane's mutant survivors 90 and 102 remain listed in signoff/pending.
 
 ## Targets and measured results
 
@@ -27,26 +28,26 @@ hold at FF and extracted parasitics. The run table in runs/ describes each run.
 
 | target | limit | measured |
 |---|---|---|
-| setup and hold, every mode and corner | met | lane +14.7 ps and +9.2 ps, top +2.0 ps and +3.6 ps (top an estimate, typical-only SRAM views) |
+| setup and hold, every mode and corner | met | lane +14.7 ps and +9.2 ps, top +2.0 ps and +3.6 ps (top an estimate, typical-only SRAM views); release 1.2 (C13) top -0.79 ps (a miss, listed) and +3.3 ps |
 | flat timing of the whole design | met | estimate: func +14.7 ps and +9.2 ps, shift +298.8 ps and +9.2 ps (setup and hold) |
-| core_clk insertion and skew | 595 ps, 100 ps | 462.4 ps and 91.3 ps at SS, 80.2 ps at TT, 74.0 ps at FF |
+| core_clk insertion and skew | 595 ps, 100 ps | 462.4 ps and 91.3 ps at SS, 80.2 ps at TT, 74.0 ps at FF; release 1.2 (C13) 453.5 ps and 65.2 ps at SS, 58.7 ps at TT, 56.9 ps at FF |
 | axi_clk insertion and skew | 420 ps, 80 ps | 392.3 ps, 24.8 ps |
 | rx_clk insertion and skew in the lane | 350 ps, 80 ps | 263.1 ps, 22.4 ps |
 | Gray pointer buses, each bit and bit to bit | 700 ps, 150 ps | 323.0 ps, 33.0 ps (read pointer) |
 | slew and capacitance at the top | 320 ps | 0 pins over |
 | skew at the top's port registers | 44.4 ps | 9.3 ps |
-| utilization, lane and top band | 58%, 53% | lane 57.1% routed; top 54.7% routed (53.8% placed), a miss; release 1.2 (C12) 55.57% placed |
+| utilization, lane and top band | 58%, 53% | lane 57.1% routed; top 54.7% routed (53.8% placed), a miss; release 1.2 55.57% placed (C12) and 56.48% routed (C13), a miss |
 | SLVT share, lane and top | 28% | 9.9%, 4.3% |
 | channels between lanes | 10 um | 5.112 um |
-| static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, estimate 1.68% (SRAMs at 5 mW) |
+| static IR drop (VDD), lane and top | 0.5%, 2.5% | 0.47%, estimate 1.68% (SRAMs at 5 mW); release 1.2 (C13) 1.66% |
 | cycle 0 to last beam at the north port | 26 cycles, constant | 23, spread 0 |
 | MAC cycles per tone | 11 | 8 |
 | random lane skews and rx_clk phases | constant latency, no overflow or underflow | 100 of 100 seeds, latency 23, 0 overflows and underflows (commit 9f307e3) |
 | scan chains, lane and top | 4 and 36, none on a first stage | all flushed, 29,057 flops |
 | coverage of lines and branches | 90% | top 99.78% and 99.37%, lane 100% |
 | mutants caught at the release | the sign-off command's draw | top 30 of 30 and 19 of 20 control, lane 29 of 30 and 15 of 20 |
-| DRC, LVS, hand-off views read back and timed | clean, every view | passed at both levels |
-| power with the bench workload, TT | none | estimate 181.3 mW, lane 11.0 mW |
+| DRC, LVS, hand-off views read back and timed | clean, every view | passed at both levels; release 1.2's top (C13) too |
+| power with the bench workload, TT | none | estimate 181.3 mW, lane 11.0 mW; release 1.2 (C13) 181.7 mW |
 
 ## Release 1.2
 
@@ -75,15 +76,18 @@ by the functional ECO on release 1.1's top that was first planned: the ECO's pat
 the build and CI, and run at commit 4f3d432 (`make eco-src`, `make eco-route` and the others in that commit's
 `make help`; Tourmaline-BFE functional ECO for release 1.2).
 
-Release 1.2 has no release commit and is not signed off. Its last run, C12 of `make signoff` (record "Release 1.2 run
-C12 (T61)"), ran in a clone whose build folder held C11's lane (L16), so the lane was taken over and the top was built
-again from synthesis; the earlier runs are recorded in "Release 1.2 clean run C10 (L16, T50 to T55)" and "Release 1.2
-top routing (T56 to T60) and run C11".
+Release 1.2 has no release commit and is not signed off. Its top was laid out in run C13 (record "Release 1.2
+trials T62 to T64 and run C13 (T65)"): in a clone whose build folder held C12's lane (L16) and top, the ECO stages ran
+on the routes of C12 (T61), whose route stage had left 19 violations; the first ECO stage routed the top without a
+violation, and every later stage did the same. The route stage now hands the violations that it leaves to the ECO
+stages (commit 7a9bd07); its stamp in C13 was written for C12's database without running it again, since the stage
+differs from C12's only in not stopping on them. The earlier runs are recorded in "Release 1.2 clean run C10 (L16,
+T50 to T55)", "Release 1.2 top routing (T56 to T60) and run C11" and "Release 1.2 run C12 (T61)".
 
 | level | state at the end of the session |
 |---|---|
 | `bfe_lane` (L16, same figures as L15) | SIGNOFF PASS, 27 checks in C12's `make signoff`; in C10 with `--release` and the locked limits, SIGNOFF PASS, 28 checks; measure-lane (57.07% against 58%), scan-shift-lane and reset-x pass |
-| `tourmaline_bfe` (T61, run C12 on commits a138d0a and 5761174) | placed (band 55.57%), clock tree, global routes with no overflow, repairs at global routing (setup -3.3 ps at SS, hold +8.0 ps at FF, estimates); first pass of detailed routing left 7 violations after eleven iterations (M6 shorts and spacings, one V5 cut spacing, over the combiner SRAM of beam 0); the clean-up stage's first round left 12, and its second round 19 (14 shorts and 3 spacings on M6, 2 cut spacings on V5); extracted, before the ECO stages, setup -19.5 ps and hold -46.8 ps; no final database, no sign-off run, no own check |
+| `tourmaline_bfe` (T65, run C13 on commit 06594dd) | from C12 (T61): band 55.57% placed, routes with 19 violations; ECO stages: none left, setup -0.3 ps at SS after the second touch-up; final database and GDS. Sign-off run: SIGNOFF FAIL, 28 checks passed, `slack` failed on one item (output setup at SS, -0.79 ps, u_lane7/scan_out[1] to scan_out[29]); hold +3.3 ps (shift, FF), DRC and LVS clean, IR 1.66%, 181.7 mW. measure-top: core_clk skew across the hierarchy 65.2 ps at SS, 58.7 ps at TT, 56.9 ps at FF; flat timing met; utilization 56.48% routed against 53% (fails, listed). scan-shift-top (36 chains, 29,165 flip-flops) and handoff-check pass |
 
 Release 1.1 stays buildable from its commit: `git checkout ecc91d3` in a clean clone with an empty build folder, then
 `make signoff` (or `make lane-final top-final` for the layout alone).
@@ -119,8 +123,8 @@ command at both levels, with `--release`, but not the core_clk skew (120.4 ps at
 |---|---|
 | `make lane-final`, `make top-final` | a level from RTL to GDS, in build/ |
 | `make lane-handoff`, `make top-handoff` | the hand-off views, in build/handoff |
-| `make ci` | the test command, which CI runs (20 minutes on commit 5761174 with the top's placement, beside run C12) |
-| `make signoff` | both levels to GDS, the sign-off command and every own check (3 hours 39 minutes in C9) |
+| `make ci` | the test command, which CI runs (about 17 minutes on commit 06594dd, beside the top's hand-off stages of run C13) |
+| `make signoff` | both levels to GDS, the sign-off command and every own check (3 hours 39 minutes in C9 for release 1.1) |
 | `make measure-top`, `make handoff-check` and the others in `make help` | one own check alone |
 | `make bench`, `make bench-seeds` | the testbench on the RTL, and the skew run over 100 seeds |
 | `make runs-image` | the pictures of the routed top and lane in runs/ |
@@ -141,7 +145,8 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - The top's ECO times its changed nets on placement estimates.
 - The band's register tree leaves 8.7 ps of the core_clk skew limit at SS (T48): the lane trunk runs on M4 above the
   lanes, and lanes 0 to 3 arrive 14 to 20 ps after lanes 4 to 7 (T42).
-- The top's setup margin is +2.0 ps, on the path from lane 7 across the die to the west port scan_out[29].
+- Release 1.2's top misses setup at SS by 0.79 ps on the path from lane 7 across the die to the west port
+  scan_out[29] (release 1.1: +2.0 ps); neither the resizer nor more repeaters on that path mended it in C13.
 - The flow's shift sessions read hold into the axi_clk registers up to 11.3 ps better than sign-off, so the shift hold
   stage repairs to 15 ps.
 - ECO routing can stop on DRT-1231 (no pin access next to new cells); each stop costs a new session and one more
@@ -151,12 +156,11 @@ Tourmaline-BFE integration, Open items, describes each of them.
 - In a capture cycle on scan_clk, each lane's rx tree is clocked about 230 ps before its core tree.
 - The scan run cannot see a root clock mux that picks core_clk in test mode, and AXI writes in test mode are untested.
 - Each ECO stage's detailed routing takes about ten minutes for a dozen nets.
-- Release 1.2's top is not laid out to the end. Its larger occasion map lies on both sides of a combiner SRAM, and
-  several hundred nets cross there, on M6 over the SRAM and on M2 and M4 in the 7.5 um of rows below it (beam 1 in
-  T57 to T60, beam 0 in C12). The detailed router leaves M6 shorts over that SRAM: 2 after the first pass in T60, 7 in
-  C12 (T61), and the clean-up stage, which routes their nets again with their gcells held back, turned C12's 7 into 12
-  after its first round and 19 after its second. T60's 2 cleared in a trial of the same stage. In C12, 218 nets
-  of the AXI slave cross the combiner SRAM of beam 0, beside 125 of the occasion map.
+- Release 1.2's larger occasion map and the AXI slave lie on both sides of a combiner SRAM, and several hundred nets
+  cross there, on M6 over the SRAM and on M2 and M4 in the 7.5 um of rows below it (beam 1 in T57 to T60, beam 0 in
+  C12: 743 nets at x = 45.5 um, 144 of them between the AXI slave's two halves). The first pass of detailed routing
+  leaves a few M6 shorts over that SRAM after twelve iterations (7 in C12) and needs 28 to clear them (T64); the
+  route stage's clean-up turned C12's 7 into 19, and the first ECO stage's routing then cleared them (C13).
 - A lane enabled again after holding words while disabled flushes them to its next SOS, so when the next symbol's
   SOS was already in its buffer behind the old words, that symbol goes on without the lane. While the unit is idle, a
   start waits for such a lane's flush; if no SOS reaches the lane, the start waits until an overflow of the set's
