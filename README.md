@@ -81,7 +81,8 @@ trials T62 to T64 and run C13 (T65)"): in a clone whose build folder held C12's 
 on the routes of C12 (T61), whose route stage had left 19 violations; the first ECO stage routed the top without a
 violation, and every later stage did the same. The route stage now hands the violations that it leaves to the ECO
 stages (commit 7a9bd07); its stamp in C13 was written for C12's database without running it again, since the stage
-differs from C12's only in not stopping on them. The earlier runs are recorded in "Release 1.2 clean run C10 (L16,
+differs from C12's only in not stopping on them. No clean `make signoff` of release 1.2 from an empty build folder
+has been run, so that C12 and C13 are repeated from the committed files is expected, not shown. The earlier runs are recorded in "Release 1.2 clean run C10 (L16,
 T50 to T55)", "Release 1.2 top routing (T56 to T60) and run C11" and "Release 1.2 run C12 (T61)".
 
 | level | state at the end of the session |
