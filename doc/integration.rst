@@ -609,8 +609,10 @@ The path from lane 7's ``scan_out[1]`` across the die to the west port
 ``scan_out[29]`` sets the top's setup margin: +2.0 ps at SS in T48 (Top ECO
 and routing), and -0.79 ps in release 1.2's run C13 (T65), a miss listed in
 signoff/pending. There a third touch-up stage at SS changed nothing, and
-buffering the path's four nets halfway made it -29.5 ps (record "Release
-1.2 trials T62 to T64 and run C13 (T65)"). Release 1.2's ``core_clk`` skew
+buffering the path's four nets halfway made it -29.5 ps, while a what-if
+in OpenSTA read +2.5 ps with one of its BUFx16f repeaters made a BUFx12f,
+which no ECO stage has tried (record "Release 1.2 trials T62 to T64 and run
+C13 (T65)"). Release 1.2's ``core_clk`` skew
 across the hierarchy is 65.2 ps at SS, 58.7 ps at TT and 56.9 ps at FF
 (C13).
 

@@ -124,6 +124,15 @@ the same stage buffering halfway every net over 60 um on the paths that it
 left below zero, which split the path's four nets and read -29.5 ps once
 routed and extracted (eight stages of 26 to 45 ps).
 
+A what-if in OpenSTA afterwards (a scratch script, not in the repository: the
+final database, the shift stage's extraction, the functional SDC, SS views),
+which read the same -0.79 ps, points the other way: each buffer of the path
+made larger read worse (place4858 BUFx6f to BUFx12f -1.1 ps, output5943
+BUFx12f to BUFx16f -5.2 ps, wire6425 BUFx12f to BUFx16f -9.0 ps, each on
+top of the one before), while eco_setup_4 or wire6424 made smaller, BUFx16f
+to BUFx12f, read +2.5 and +2.6 ps, on the same wires. A smaller repeater
+loads the long wire before it less. No ECO stage has tried that.
+
 The final database and GDS were written at 19:47 from the shift stage. A
 ``make signoff-top-group`` of the withdrawn stage (commit 800a013) was
 still running in the same folder and had written its own final database
